@@ -1,0 +1,270 @@
+// Release arbiter, release queue, macro read and fabric write channel.
+module pwo_release (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [3:0]      rel_valid,
+  input  logic [3:0][4:0] rel_entry,
+  output logic [3:0]      rel_grant,
+  output logic [3:0]      rel_free,
+  output logic [3:0][4:0] rel_free_entry,
+  input  logic            line_push,
+  input  logic [6:0]      line_address,
+  output logic            queue_room,
+  output logic            read_enable,
+  output logic [6:0]      read_address,
+  input  logic [511:0]    read_data,
+  input  logic [63:0]     read_be,
+  input  logic [63:0]     read_meta,
+  output logic            fab_wr_valid,
+  input  logic            fab_wr_ready,
+  output logic [51:6]     fab_wr_addr,
+  output logic [511:0]    fab_wr_data,
+  output logic [63:0]     fab_wr_be,
+  output logic [15:0]     fab_wr_rid,
+  output logic            fab_wr_ro,
+  output logic            fab_wr_ido
+);
+
+  typedef struct packed {
+    logic [63:0]  meta;
+    logic [63:0]  be;
+    logic [511:0] data;
+  } line_t;
+
+  logic [3:0] request;
+  logic [3:0] grant;
+  logic [1:0] grant_port;
+  logic [1:0] last_port_q;
+  logic       arbiter_push;
+  logic [6:0] arbiter_address;
+
+  logic [6:0] queue_address [8];
+  logic [7:0] queue_write;
+  logic [7:0] queue_clk;
+  logic [2:0] write_pointer_q;
+  logic [2:0] read_pointer_q;
+  logic [3:0] count_q;
+  logic [3:0] count_next;
+  logic       first_push;
+  logic [6:0] first_address;
+  logic       second_push;
+  logic [2:0] second_pointer;
+  logic       pop;
+  logic [6:0] head;
+
+  logic       in_flight_q;
+  line_t      read_line;
+  line_t      skid [2];
+  logic [1:0] skid_clk;
+  logic [1:0] skid_count_q;
+  logic       skid_write_pointer_q;
+  logic       skid_read_pointer_q;
+  logic       skid_empty;
+  logic       take_skid;
+  logic       to_skid;
+  logic       load_enable;
+  logic       output_clk;
+  line_t      output_q;
+
+  // RELEASE ARBITER
+  // rel_grant is the previous cycle's grant. That port still shows the entry just granted, so it is skipped.
+  assign request = rel_valid & ~rel_grant & {4{queue_room}};
+
+  always_comb begin
+    grant = '0;
+    for (int step = 1; step <= 4; step++) begin
+      if (grant == '0 && request[2'(last_port_q + 2'(step))]) begin
+        grant[2'(last_port_q + 2'(step))] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    grant_port = '0;
+    for (int port = 0; port < 4; port++) begin
+      if (grant[port]) begin
+        grant_port = 2'(port);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_grant <= '0;
+      last_port_q <= '0;
+    end else begin
+      rel_grant <= grant;
+      if (grant != '0) begin
+        last_port_q <= grant_port;
+      end
+    end
+  end
+
+  assign arbiter_push = grant != '0;
+  assign arbiter_address = {grant_port, rel_entry[grant_port]};
+
+  // RELEASE QUEUE
+  // A granted request goes in ahead of an early release in the same cycle, which keeps a port's commit order.
+  assign first_push = arbiter_push || line_push;
+  assign first_address = arbiter_push ? arbiter_address : line_address;
+  assign second_push = arbiter_push && line_push;
+  assign second_pointer = write_pointer_q + 3'd1;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_queue
+    assign queue_write[slot] = (first_push && write_pointer_q == 3'(slot)) || (second_push && second_pointer == 3'(slot));
+
+    pwo_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[slot])
+    );
+
+    logic [6:0] address_q;
+
+    always_ff @(posedge queue_clk[slot]) begin
+      if (write_pointer_q == 3'(slot)) begin
+        address_q <= first_address;
+      end else begin
+        address_q <= line_address;
+      end
+    end
+
+    assign queue_address[slot] = address_q;
+  end
+
+  assign head = queue_address[read_pointer_q];
+  assign pop = count_q != '0 && 3'(skid_count_q) + 3'(in_flight_q) < 3'd2;
+  assign count_next = count_q + 4'(first_push) + 4'(second_push) - 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+      queue_room <= 1'b1;
+    end else begin
+      write_pointer_q <= write_pointer_q + 3'(first_push) + 3'(second_push);
+      read_pointer_q <= read_pointer_q + 3'(pop);
+      count_q <= count_next;
+      queue_room <= count_next <= 4'd6;
+    end
+  end
+
+  // MACRO READ
+  assign read_enable = pop;
+  assign read_address = head;
+  assign read_line = '{meta: read_meta, be: read_be, data: read_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight_q <= 1'b0;
+      rel_free <= '0;
+    end else begin
+      in_flight_q <= pop;
+      for (int port = 0; port < 4; port++) begin
+        rel_free[port] <= pop && head[6:5] == 2'(port);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      rel_free_entry[port] <= head[4:0];
+    end
+  end
+
+  // SKID ENTRIES
+  // A line in flight always has a free skid entry, so it is written there whether or not the output register takes it.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_skid
+    pwo_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (in_flight_q && skid_write_pointer_q == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[slot])
+    );
+
+    line_t entry_q;
+
+    always_ff @(posedge skid_clk[slot]) begin
+      entry_q <= read_line;
+    end
+
+    assign skid[slot] = entry_q;
+  end
+
+  assign skid_empty = skid_count_q == '0;
+  assign take_skid = load_enable && !skid_empty;
+  assign to_skid = in_flight_q && !(load_enable && skid_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count_q <= '0;
+      skid_write_pointer_q <= 1'b0;
+      skid_read_pointer_q <= 1'b0;
+    end else begin
+      skid_count_q <= skid_count_q + 2'(to_skid) - 2'(take_skid);
+      skid_write_pointer_q <= skid_write_pointer_q ^ to_skid;
+      skid_read_pointer_q <= skid_read_pointer_q ^ take_skid;
+    end
+  end
+
+  // OUTPUT REGISTER
+  // fab_wr_ready reaches the clock gate with no other logic, because it arrives late in the cycle.
+  assign load_enable = !fab_wr_valid || fab_wr_ready;
+
+  pwo_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_empty) begin
+      output_q <= read_line;
+    end else begin
+      output_q <= skid[skid_read_pointer_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_wr_valid <= 1'b0;
+    end else if (load_enable) begin
+      fab_wr_valid <= !skid_empty || in_flight_q;
+    end
+  end
+
+  assign fab_wr_addr = output_q.meta[63:18];
+  assign fab_wr_rid = output_q.meta[17:2];
+  assign fab_wr_ro = output_q.meta[1];
+  assign fab_wr_ido = output_q.meta[0];
+  assign fab_wr_data = output_q.data;
+  assign fab_wr_be = output_q.be;
+
+  // INVARIANTS
+  logic [7:0] queued;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      queued[slot] = 4'(3'(slot) - read_pointer_q) < count_q;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_check
+    no_double_release : assert property (@(posedge clk) disable iff (!rst_n)
+      !(queued[slot] && ((arbiter_push && queue_address[slot] == arbiter_address) || (line_push && queue_address[slot] == line_address))));
+  end
+
+  no_same_line_twice : assert property (@(posedge clk) disable iff (!rst_n)
+    !(second_push && arbiter_address == line_address));
+
+  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+    count_q + 4'(first_push) + 4'(second_push) <= 4'd8);
+
+  skid_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+    !(to_skid && skid_count_q == 2'd2));
+
+endmodule
