@@ -1,0 +1,832 @@
+=========================
+Honiara-PWO specification
+=========================
+
+Honiara-PWO is the inbound posted-write ordering pipeline of one x16 Gen5 stack, bifurcated into four x4 root
+ports. It takes posted memory-write TLPs from the four port controllers, cuts them into 64-byte lines with byte
+enables, asks the fabric for ownership of each line out of order, and writes the owned lines to the fabric in the
+order that PCIe requires. Relaxed ordering (RO) lets a write pass older writes, and ID-based ordering (IDO) limits
+the check to writes of the same requester.
+
+The block is built in ASAP7 at a fabric clock of 1.125 GHz in two levels. The port partition ``pwo_port`` is
+hardened once and placed four times. The top ``honiara_pwo`` holds the shared arbiters, ten two-port 128x64
+macros and the AXI4-Lite configuration port. Ports, registers and the outcome of every collision are specified in
+*Ports and registers*.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 12 42
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - contents
+   * - partition
+     - ``pwo_port``
+     - ``u_port0`` to ``u_port3``
+     - 24,500
+     - ingress, asynchronous FIFO, line assembly, write queue, commit tracker
+   * - top
+     - ``honiara_pwo``
+     - 1
+     - 12,500 of its own
+     - line-write arbiter, RFO arbiter, grant router, release queue and write channel, configuration, clocks
+
+Cell counts are estimates until the first synthesis. The sign-off size ceilings (49,000 and 25,000 cells) are
+twice these and are not the plan. The project counts cells at every synthesis and compares them with the
+planned figures.
+
+The partition units, in the order in which data passes through them:
+
+* ``pwo_ingress`` (pclk) registers every port input at the pins, counts beats to find TLP boundaries, checks the
+  header and writes each beat into the FIFO. ``port_ready`` comes from a register.
+* ``pwo_async_fifo`` is a flop array of 8 beats written on pclk and read on fclk. Its Gray pointers cross
+  through two-flop synchronisers.
+* ``pwo_line_asm`` (fclk) reads at most one beat per cycle, splits each TLP at 64-byte boundaries, computes the
+  byte enables and holds two 576-bit line buffers (512 data bits and 64 byte enables). A line buffer is the
+  partition's registered output to the top.
+* ``pwo_write_queue`` (fclk) holds ``QUEUE_DEPTH`` entries (default 32, allowed 24 to 32). An entry is
+  allocated at the first beat of a line, and its RFO is issued at once.
+* ``pwo_commit_tracker`` (fclk) keeps the dependency and age matrices and decides which owned line may be
+  released.
+
+The top units are ``pwo_line_write`` (4:1 arbiter onto the macros' write port), ``pwo_rfo_arb`` (4:1 arbiter
+onto the fabric request channel), ``pwo_grant_route`` (grant tag to port), ``pwo_release`` (4:1 release
+arbiter, release queue, macro read and write channel), ``pwo_cfg`` (AXI4-Lite slave and registers) and
+``pwo_clocks`` (scan clock muxes, the cfg_clk divider and the reset synchronisers). SRAMs, clock gates,
+synchronisers and clock muxes sit behind the wrappers ``pwo_sram_2p``, ``pwo_clock_gate``, ``pwo_sync``,
+``pwo_reset_sync`` and ``pwo_clock_mux``.
+
+Line life
+=========
+
+Normal operation
+----------------
+
+A TLP arrives as 16-byte beats, address aligned, with its header on the first beat. The ingress counts
+``((addr[3:2] + len + 3) >> 2)`` beats for it and writes them into the FIFO. Line assembly reads the beats on
+fclk. At the first beat of each 64-byte line it allocates a queue entry and hands the queue the line address,
+requester ID and attributes. The entry sends its RFO as soon as it is allocated, and grants return in any order.
+
+At allocation the tracker writes the new entry's row of the dependency matrix. Entry *i* depends on every
+older, allocated and uncommitted entry *j* that holds the same 64-byte line, and on every other such *j* unless
+*i* has RO set, or *i* has IDO set and the requester IDs differ. The settings ``strict_ro`` and ``strict_ido``
+clear the attribute for this purpose only, for lines allocated while they are set. The fabric still sees the
+TLP's attributes as received.
+
+When a line completes, it is offered to the top on the line bus. If its entry was already owned and free of
+uncommitted dependencies in the cycle before, the line carries the release flag (early release). The top writes
+the line into the macros at the line-write grant and, if flagged, pushes it into the release queue in the same
+cycle. Otherwise the tracker later asks for release of the oldest entry that is owned, written, uncommitted and
+free of dependencies, and the release arbiter's grant pushes it.
+
+Commit and entry life
+---------------------
+
+A line is committed when it enters the release queue. The queue holds only ``{port, entry}`` and is in order for
+all four ports, so every later line of the port leaves the write channel after it. On the commit the tracker
+clears the committed entry's column, and a younger entry that waited only for it may ask for release in the next
+cycle. Commit evaluation across all entries takes one fclk cycle.
+
+The head of the release queue is read from all ten macros, and the top reports the read to the partition
+(``rel_free``). The entry becomes free at that report. The macro latches the read address at the pop edge, and a
+reallocated entry can be written no earlier than two edges later, so old data is never overwritten before it is
+read.
+
+Every top arbiter (line write, RFO and release) skips a port in the cycle after granting it, because the
+partition sees the grant one cycle late through a register. For the same reason the tracker never selects an
+entry for release in the cycle in which its grant arrives. A port needs a grant at most once every 4.5 fclk
+(section Rate), so the skip costs no rate.
+
+Grants, timeouts and dropped lines
+----------------------------------
+
+The request tag is ``{generation, port[1:0], entry[4:0]}``. A grant is taken only by an entry that is waiting
+for one and whose generation bit matches. Any other grant is dropped and counted in status. The generation bit
+toggles at every allocation and at a reissue.
+
+Each port counts fclk cycles while any of its entries waits for a grant. When the count reaches the port's
+timeout, a sticky status bit is set and the oldest waiting entry, if not yet reissued, sends its RFO once more
+with the generation bit toggled. A late grant for the old generation is then dropped and counted.
+
+A port reset drops the line that is being assembled. That line is completed at once with every byte enable
+clear and follows the normal path, so its entry waits for its grant and the fabric receives a write with
+``be = 0``. This returns ownership for every RFO that was sent.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 38 12 12
+
+   * - instances
+     - macro
+     - content at address ``{port[1:0], entry[4:0]}``
+     - written
+     - read
+   * - ``u_data0`` to ``u_data7``
+     - ``fakeregfile_128x64``
+     - bytes 8k to 8k+7 of the line in ``u_data{k}``
+     - line-write grant
+     - release pop
+   * - ``u_meta_addr``
+     - ``fakeregfile_128x64``
+     - address [51:6] in bits [63:18], requester ID in [17:2], RO in [1], IDO in [0]
+     - RFO grant (again at a reissue)
+     - release pop
+   * - ``u_meta_be``
+     - ``fakeregfile_128x64``
+     - 64 byte enables
+     - line-write grant
+     - release pop
+
+The 128 words give 32 entries to each of the four ports. Each macro has one write port and one read port, both on
+fclk, and the write mask is tied high. A read and a write of one address at one edge return the old word in our
+model (``rtl/models/fakeregfile_128x64.sv``). The design never does this (section Commit and entry life). We use our
+own model because the kit's Verilog has other ports. The Liberty view is typical only, so every macro timing
+figure here is an estimate and sign-off derates macro arcs by 10%. From that Liberty the read clock-to-output is
+218 ps and the setup and hold requirements are 50 ps.
+
+Rate
+====
+
+A port at full rate delivers one 16-byte beat per pclk, so one 64-byte line every 4 pclk (4.0 ns). In fclk
+cycles this is 4.0 / 0.889 = 4.5 fclk per line. With all four ports at full rate the top sees 4 lines every
+4.5 fclk, which is 0.89 lines per cycle. The macro write port, the macro read port, the request channel and the
+write channel each move one line (or one request) per cycle, so each runs at 89%.
+
+* Round robin gives a waiting port a grant within 4 fclk, because at most three other ports go first. A port
+  needs one every 4.5 fclk.
+* A strictly ordered stream needs each line committed before the next may ask for release. The loop is 3 fclk
+  (request registered, grant registered, commit seen and the next request selected). With the round-robin wait
+  it gives one line per 4 fclk, which is below the 4.5 fclk that the port delivers.
+* ``fab_wr_ready`` and ``fab_req_ready`` drive the load enable of their output registers directly, through the
+  register's clock gate. With the input budget of 490 ps this leaves 889 - 490 - 25 = 374 ps for the pin,
+  the buffering and the gate's enable setup. A ready that was registered first would let a slot turn over only
+  once in three cycles, which would hold the write channel to 2 lines per 3 fclk and every port to one line per
+  6 fclk.
+* The stages behind those registers count free slots from registered state. The write channel has two skid
+  entries, because when ``fab_wr_ready`` falls one line may be in its macro read and one more may have been
+  popped in the same cycle. The request channel has one, because only the request granted in the current cycle
+  can be in flight.
+
+The sustained rate is checked by the testbench's workload run, which prints ``FIGURE pclk_per_line``, the worst
+port's pclk cycles per accepted line over a window that starts and ends on line boundaries. The goal is at most
+4.0. No figure has been measured yet.
+
+Latency
+=======
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - clock
+     - action
+   * - P1
+     - pclk
+     - port inputs registered at the pins (the acceptance edge)
+   * - P2
+     - pclk
+     - beat written into the FIFO, write pointer advanced
+   * - F1 to F3
+     - fclk
+     - write pointer through the synchroniser, counted as three edges to cover phase and metastability
+   * - F4
+     - fclk
+     - FIFO read merged into the line buffer, line complete
+   * - F5
+     - fclk
+     - line-write grant, macros written, a flagged line pushed into the release queue (wait W5)
+   * - F6
+     - fclk
+     - release queue head read from the macros (wait W6)
+   * - F7
+     - fclk
+     - write-channel register drives ``fab_wr_*``
+
+The latency of a line is counted from the pclk edge at which its last beat is accepted at the port pins to the
+fclk edge at which ``fab_wr_valid`` shows it. Without waits it is 2 pclk + 7 fclk. Every stage is counted as a
+whole cycle, so the real figure lies below the count by up to one pclk and one fclk.
+
+W5 is the number of lines written ahead of the line after it completes, and W6 the number of lines ahead of it in
+the release queue when it is pushed. With ``fab_wr_ready`` high each of them costs one fclk, so
+
+  latency = 2 pclk + (7 + W5 + W6) fclk.
+
+The bound
+---------
+
+The block promises a latency of at most 2 pclk + 15 fclk (15.34 ns) for a line that is owned and has no
+uncommitted dependency when it completes, while ``fab_wr_ready`` stays high. This holds whenever
+W5 + W6 is at most 8.
+
+* Sustained traffic. Every port completes at most one line per 4 pclk on average, and each of its line buffers
+  is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3)
+  and at most three lines are ahead in the release queue (W6 at most 3). The latency is 2 pclk + 13 fclk
+  (13.56 ns), with two stages spare.
+* Both line buffers of every port full. Seven lines can be written first: the six lines in the other ports'
+  buffers and the port's own older line. W5 reaches 7. If the release queue also holds up to three lines of
+  earlier releases, the latency is 2 pclk + 17 fclk (17.11 ns), which is outside the bound.
+* The burst of the review's finding O2. Each port finishes a 512-byte TLP that starts 16 bytes into a line, so
+  its eighth line and its one-beat ninth line complete about one pclk apart and both buffers of every port are
+  full. Port 0's ninth line is written behind seven lines (W5 = 7). Every line of the burst is early-released,
+  and the queue drains one line per cycle as fast as the line writes fill it, so W6 = 0. The latency is
+  2 pclk + 14 fclk (14.45 ns), inside the bound. With one further line ahead in the release queue it reaches
+  the bound exactly.
+
+Without early release the same burst would reach 2 pclk + 18 fclk, because a blocked line needs its accept to be
+seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
+every line that is owned and unblocked at completion. A line that was blocked at completion is not bounded by
+this rule.
+
+The testbench asserts the bound in every run whose traffic meets one of the first and third cases above, prints
+the largest latency of every run, and drives the O2 burst in a directed run. No latency has been measured yet.
+
+Sizes
+=====
+
+FIFO depth
+----------
+
+``port_ready`` is a register, so a slot must be counted as used from the cycle in which ready is loaded until
+the pclk side sees that the beat has been read. We count the loop from the edge that loads ready (time 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - time after the ready edge
+   * - beat accepted at the pins (P1)
+     - 1 pclk
+   * - beat written, write pointer advanced (P2)
+     - 2 pclk
+   * - pointer through two fclk flops and read at F4
+     - 3.8 to 4.7 ns (1.8 to 2.7 ns after P2)
+   * - read pointer through two pclk flops
+     - second pclk edge after the read, at 5 or 6 pclk
+   * - ready register loaded with the free slot
+     - 6 or 7 pclk
+
+A slot is therefore held for at most 7 pclk, and at one beat per pclk at most 7 beats are in flight. The FIFO
+takes the next power of two for its Gray pointers, 8 beats, which leaves one slot spare. A flop that resolves
+late only moves a pointer to the next edge, which is already inside these ranges. The depth assumes that line
+assembly reads whenever a beat is visible. A read held back by a full line buffer or a full queue lowers
+``port_ready``, which is the intended backpressure.
+
+Queue depth and covered ownership latency
+-----------------------------------------
+
+We define the ownership latency as the time from the fabric taking a request (``fab_req_valid`` and
+``fab_req_ready`` high at an edge) to the edge at which ``fab_gnt_valid`` carries its tag. An entry lives for
+that latency plus 7 to 13 fclk of registers and arbitration. The 7 cycles are the request register, the fabric
+request register, the grant register at the east edge, the routed grant register, the release request, the
+release grant and the read at the queue head. Up to 6 more come from waits of 3 cycles at the release arbiter and
+3 at the queue head. The split is an estimate until the RTL runs.
+
+At full rate a port allocates one entry every 4.5 fclk, so N entries sustain full rate while an entry lives for at
+most 4.5 N fclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - ``QUEUE_DEPTH``
+     - life at full rate
+     - covered latency, 13-cycle overhead
+     - covered latency, 7-cycle overhead
+   * - 32
+     - 144 fclk (128 ns)
+     - 131 fclk (116 ns)
+     - 137 fclk (122 ns)
+   * - 24
+     - 108 fclk (96 ns)
+     - 95 fclk (84 ns)
+     - 101 fclk (90 ns)
+
+The nominal 128 ns of the requirements is therefore not covered at 32 entries. At 128 ns an entry lives 151 to
+157 fclk, and a port sustains one line per 4.19 to 4.36 pclk. We state the covered latency as 116 ns at 32 entries
+and 84 ns at 24. ``QUEUE_DEPTH`` is set within 24 to 32 at trial synthesis to come nearest the planned cell count.
+The workload run holds the ownership latency at a value that the configured depth covers, and one run uses the
+covered latency's upper edge.
+
+Release queue and write channel
+-------------------------------
+
+The release queue holds 8 entries of ``{port, entry}`` (7 bits). Two pushes can land in one cycle, the release
+arbiter's first and then the early release. Both arbiters grant only when the queue, counted from registered
+state, has room for two pushes, so the queue holds at most 6 entries before a granting cycle and at most 8 after
+it. The head is popped when the skid count plus the read in flight is below two.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 20 26
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - sinks
+   * - ``fclk``
+     - top pin, east edge
+     - 889 ps
+     - 25 / 10 ps
+     - top flops, macros, partitions' fclk side
+   * - ``pclk0`` to ``pclk3``
+     - top pins, west edge, beside their port
+     - 1.0 ns
+     - 30 / 10 ps
+     - partition ingress and FIFO write side, the top's port reset synchronisers
+   * - ``cfg_clk``
+     - fclk divided by two in ``pwo_clocks``
+     - 1.778 ns
+     - 50 / 10 ps
+     - ``pwo_cfg``
+   * - ``scan_clk``
+     - top pin, south edge
+     - 10 ns
+     - 200 / 10 ps
+     - every scan flop in shift
+
+The pclks are asynchronous to fclk and to each other. cfg_clk and fclk are one family, and the paths between them
+are timed. The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` selects ``scan_clk`` at a
+``pwo_clock_mux`` in front of each root (fclk, each pclk and cfg_clk). All muxes are at the top, so a partition
+has only its ``fclk`` and ``pclk`` pins.
+
+Domain crossings are few. pclk to fclk goes only through the asynchronous FIFO, the flush handshake and the
+malformed-TLP toggle. The port enable goes from fclk to pclk through ``pwo_sync``.
+
+Insertion delay and skew
+------------------------
+
+The requirements give 600 ps of insertion delay at the partition flops from the top pins and 420 ps for cfg_clk
+at the top flops. We split it between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 18 18
+
+   * - clock
+     - top tree to partition pin
+     - partition internal tree
+     - sum
+     - spare
+   * - fclk
+     - at most 330 ps
+     - at most 250 ps
+     - 580 ps
+     - 20 ps
+   * - pclk
+     - at most 100 ps
+     - at most 250 ps
+     - 350 ps
+     - 250 ps
+
+* The top's own fclk flops are balanced to the partitions' fclk flops (about 580 ps).
+* The top's pclkN registers are that port's reset synchronisers, placed beside the partition. They are
+  balanced within 30 ps of the partition's port registers (about 350 ps). Sign-off counts the top's port budgets
+  from the mean arrival at the top's own registers and leaves hardened blocks out. Without this balance every
+  port input would miss hold by about 220 ps at the top (review finding B1).
+* cfg_clk reaches the top flops at no more than 420 ps. The divider register is clocked about 200 ps ahead of
+  the cfg_clk leaves, at about 220 ps.
+
+The skew target is 80 ps within a level for each domain and 100 ps across the hierarchy. Each level holds its own
+flops within 80 ps. The remaining 20 ps is given to the top, which must deliver fclk to the four partition pins
+within 20 ps of each other and keep its own fclk flops within 20 ps of the partitions' mean, using the clock
+latency of the partition's Liberty view. Skew is measured over flops. The macro offset below is reported beside
+it.
+
+Macro clock offset
+------------------
+
+The macros' clock pins are clocked ahead of the flops that feed them. Without this, hold at the fast corner would
+need delay cells on about 800 timed macro inputs (64 data, 14 address and 2 enable pins on each of the ten macros,
+with the write mask tied high). The offset must cover:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - term
+     - low
+     - high
+   * - macro hold requirement
+     - 50 ps
+     - 50 ps
+   * - 10% derate on the typical-only macro (of 50 ps)
+     - 5 ps
+     - 5 ps
+   * - hold uncertainty
+     - 10 ps
+     - 10 ps
+   * - 5% OCV on the unshared tree, macro branch plus flop branch (about 300 + 400 ps to 500 + 600 ps)
+     - 35 ps
+     - 55 ps
+   * - total
+     - 100 ps
+     - 120 ps
+
+The unshared tree lengths are estimates, because the macro branch leaves the flops' branch near the top's fclk
+root. We take no credit for the feeding flop's clock-to-output, which stays as margin. The same offset gives time
+to the read path. With the macro clocked 110 ps early:
+
+* A write into a macro has 889 - 25 - 55 - 110 = 699 ps from the feeding flop's clock for its clock-to-output,
+  the write mux and the route (setup of 50 ps with the 10% derate).
+* A read has 889 - 25 - 240 + 110 = 734 ps after the macro's derated 240 ps clock-to-output to reach the
+  write-channel registers.
+
+Both are estimates on the typical-only Liberty.
+
+cfg_clk and axil_phase
+----------------------
+
+The AXI4-Lite master runs on fclk and uses ``axil_phase`` to find the cfg_clk edges. ``axil_phase`` is high in
+the fclk cycle that ends at a cfg_clk rising edge, and is the divider register's inverted output. It is launched
+from the divider register, not from an fclk flop balanced to the partitions, and that register is listed as a
+timing offset with this reason.
+
+The output budget is 700 ps against cfg_clk's mean arrival (at most 420 ps), and the master samples the pin at
+every fclk edge. The pin must therefore settle within 420 + 889 - 700 - 25 = 584 ps of the fclk pin's edge, and
+must not change before 420 + 10 = 430 ps. From the divider's clock at about 220 ps the path (clock-to-output,
+route and output buffer) must lie between 210 and 364 ps. From an fclk flop at 580 ps the slack would have been
+about -130 ps (review finding B2). These figures are estimates until the first clock tree. A short path gets delay
+cells on this single output.
+
+Port budgets
+============
+
+The budgets at the top pins come from the requirements and count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``portN_*``
+     - pclkN
+     - 450 ps
+     - 500 ps (``portN_ready``)
+   * - ``fab_*``
+     - fclk
+     - 490 ps
+     - 445 ps
+   * - ``axil_*``
+     - cfg_clk
+     - 700 ps
+     - 700 ps
+
+The partition's budgets are split from these. Port inputs pass through the top only as wire and buffers, and
+every east-side signal runs from a flop on one side of the boundary to a flop on the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 20 18
+
+   * - partition ports
+     - arithmetic
+     - top share
+     - partition budget
+   * - ``port_*`` inputs
+     - 1000 - 450 - 30 = 520 ps after the top budget
+     - 100 ps
+     - input delay 550 ps
+   * - ``port_ready``
+     - 1000 - 500 - 30 = 470 ps from the ready register
+     - 100 ps
+     - output delay 600 ps
+   * - ``line_``, ``rfo_``, ``rel_`` outputs
+     - 889 - 25 = 864 ps flop to flop
+     - 614 ps
+     - output delay 614 ps
+   * - fclk inputs from top flops
+     - 889 - 25 = 864 ps flop to flop
+     - 300 ps
+     - input delay 300 ps
+
+The top share of a port input covers its input buffer, the route of at most about 30 um to the partition pin, and
+the 30 ps between the top's and the partition's reference registers. The partition keeps 250 ps on its outputs for
+clock-to-output and the drive to the pin. The top's part of the line bus contains the write mux and the macro
+setup with the offset (699 - 250 = 449 ps). These splits are the plan's. They are not measured, and the
+constraints carry them.
+
+Resets
+======
+
+Each domain has its own active-low reset pin. Assertion is asynchronous at a ``pwo_reset_sync`` in ``pwo_clocks``,
+and release is synchronous after two edges. Logic uses the synchronised reset synchronously, because ASAP7's scan
+flops have no asynchronous reset, so the synchroniser flops are the only flops outside the scan chains. In
+``scan_mode`` every synchronised reset is the raw pin. Clocks run during reset, except that cfg_clk stops low
+while the fabric reset holds the divider.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - synchronised reset
+     - clock, input
+     - resets
+   * - ``fclk_rst_sync_n``
+     - fclk, ``fclk_rst_n``
+     - every fclk flop of the top, the divider, the partitions' ``fclk_rst_n``
+   * - ``cfg_rst_sync_n``
+     - cfg_clk, ``cfg_rst_n``
+     - ``pwo_cfg``
+   * - ``pclk_rst_sync_n[N]``
+     - pclkN, ``pclkN_rst_n`` and ``fclk_rst_n``
+     - partition N's pclk side except the FIFO write pointer
+   * - ``pclk_fifo_rst_sync_n[N]``
+     - pclkN, ``fclk_rst_n``
+     - partition N's FIFO write pointer
+
+A ready output is the AND of its register with the asynchronously asserted resets behind it. ``portN_ready``
+falls with either ``pclkN_rst_n`` or ``fclk_rst_n``, and the AXI4-Lite readies fall with ``cfg_rst_n``, in the same
+instant as the pin and not at the next edge. What each reset does to traffic in flight is listed in *Ports and
+registers*, section Resets in traffic.
+
+Port reset
+----------
+
+``pclkN_rst_n`` alone resets port N's pclk side and leaves the other ports, the top and the settings alone. It
+holds the FIFO write pointer. The fclk side synchronises the port reset as a flush request and, while it is seen,
+sets the read pointer to the synchronised write pointer in every cycle and drops the TLP state. Lines already
+complete stay queued, and the line being assembled is dropped with ``be = 0``. A flag ``flush_busy`` returns to
+the pclk side and keeps ``port_ready`` low until the flush has ended, so a reset of any length completes its flush
+before a new beat is taken.
+
+The minimum length is 4 pclk, and two conditions set it. Every pclk flop must see the synchronised reset at an
+edge. Any pulse gives this, because the synchronised reset stays low until the second pclk edge after the pin
+rises. The fclk side must also still see the flush after the write pointer has settled there. The last write comes
+before the reset asserts, and its pointer settles within three fclk edges, the same time that the flush request
+needs to cross. The synchronised port reset stays low for the pin's length plus one to two pclk, so a 4 pclk pulse
+is seen on fclk for at least 5 ns, or at least four fclk edges after one is allowed for the capture window. Two such
+edges are needed, which a 2 pclk pulse would already give, so the specified length is twice the need.
+
+The malformed-TLP toggle is not returned to zero by a port reset, because that would show a false toggle on the
+fclk side. A port reset alone therefore leaves the status registers unchanged.
+
+Fabric reset
+------------
+
+``fclk_rst_n`` clears every queue, flushes every FIFO and clears the partitions' status, and it asserts the
+port resets of all four ports. It is asserted only together with the mesh stop's reset, so no request or grant is
+outstanding across it. The divider is held, so cfg_clk stops low and ``axil_phase`` stays high for the length of
+the reset. The registers keep their values unless ``cfg_rst_n`` is asserted too.
+
+The minimum length is 16 fclk (14.2 ns). The reset must give every fclk flop one edge, and it must reach the pclk
+side, where both synchronisers of each port assert at once and need one pclk edge to reset the FIFO write pointer
+and the pclk logic (1.125 fclk). The flush then runs after release, as for a port reset, and needs no length of
+its own. About 2 pclk + 2 fclk (4.5 fclk) would be enough, and 16 fclk leaves more than three times that, which
+also covers a mesh stop whose reset is a few cycles longer.
+
+Configuration reset
+-------------------
+
+``cfg_rst_n`` returns the registers to their defaults (ports enabled, no strict ordering, timeout off) and drops
+an AXI4-Lite transfer in progress. It touches no traffic and no status bit. It is the AXI4-Lite interface's
+reset, so the master must be reset with it.
+
+The minimum length is 4 cfg_clk (8 fclk). The registers need one cfg_clk edge. The synchroniser then holds the
+reset for two more edges after the pin rises. The settings reach the partitions through one top register
+and, for the enable, two pclk flops, which need no reset length because they follow the registers. The
+specified length is twice the two edges that the synchroniser needs to pass a release. If cfg_clk is stopped by a
+fabric reset, the assertion still takes effect at once and the release waits for cfg_clk.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a 2:1 rectangle, about 120 um east to west by 60 um north to south. We estimate 4,000 um2 of
+synthesized cells, two thirds of it in about 6,500 scan flops, and at the starting utilization of 56% that needs
+4,000 / 0.56 = 7,140 um2. A 2:1 outline of that area is 119.5 by 59.8 um. The outline is fixed at RTL freeze from
+the synthesized area.
+
+* The pclk ingress and the FIFO storage take the west third.
+* FIFO read and line assembly take the middle, with the queue and tracker beside them.
+* The line buffers stand against the east edge, behind their pins.
+
+The east edge carries 676 signal pins: 584 on the line bus, 72 on the RFO channel, 7 on the grant and 13 on the
+release interface. On M4 (48 nm pitch) the 60 um edge has 1,250 tracks, one pin every 1.85 tracks. The pin plan is
+checked at the first floorplan. Port pins are on the west edge, settings and status on the north and south edges.
+The partition routes on M1 to M5 and brings its supplies out on M5.
+
+Top
+---
+
+::
+
+   west                                                                   east
+   +---------------------------------------------------------------------------+
+   |  +--------------+                                                         |
+   |  | u_port0   R0 |==>  write mux   [u_data0]  [u_meta_addr]  fab_wr_* regs |
+   |  +--------------+     slices,     [u_data1]                 in bit order  |
+   |     12 um             each next   [u_data2]  [u_meta_be]                  |
+   |  +--------------+     to its      [u_data3]                 fab_req_*,    |
+   |  | u_port1   R0 |==>  macro       [u_data4]                 fab_gnt_*     |
+   |  +--------------+                 [u_data5]                 registers     |
+   |  +--------------+                 [u_data6]                               |
+   |  | u_port2   R0 |==>              [u_data7]                               |
+   |  +--------------+                                                         |
+   |  +--------------+                 line-write, RFO, release arbiters       |
+   |  | u_port3   R0 |==>              release queue      pwo_cfg, pwo_clocks   |
+   |  +--------------+                                                         |
+   |                    axil_*, scan_*, scan_clk (south)                       |
+   +---------------------------------------------------------------------------+
+
+The top is 1.6:1, taller than wide. The four partitions stand in a column on the west edge in port order, north
+to south, each behind its own port pins and its pclk pin, with 12 um channels. The column needs
+4 x 60 + 3 x 12 = 276 um of height. The 576-bit line buses (2,304 wires) run east into a write mux that is split by
+byte slice, each slice placed beside its data macro. The eight data macros (8.36 by 33.6 um each) stand in one
+column in bit order, 8 x 33.6 = 269 um of height, with their pins facing west. The two entry macros stand in a
+second column to the east. Each slice's read data then runs straight east over the macros on M6 to the
+write-channel registers, which sit along the east edge in the same bit order as the ``fab_wr_data`` pins. A
+single column of all ten macros would need 336 um, and a row of the eight data macros would fill 67 of the
+roughly 70 um east of the partitions.
+
+A height of 303 um holds the partition column with 27 um to spare, and at 1.6:1 the width is 190 um, which leaves
+70 um east of the partitions for the channel, the write mux, both macro columns and the east registers. The top
+routes on M1 to M7, over the partitions on M6 and M7. M8 and M9 carry only power.
+
+The utilization of this outline is above the starting figure of 52%, counted with the partitions as macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - content
+     - area
+     - share of 190 x 303 um
+   * - four partitions, 120 x 60 um each
+     - 28,800 um2
+     - 50.0%
+   * - ten macros, 8.36 x 33.6 um each
+     - 2,809 um2
+     - 4.9%
+   * - top cells, 12,500 at the partition's 0.16 um2 per cell (estimate)
+     - 2,000 um2
+     - 3.5%
+   * - total
+     - 33,609 um2
+     - 58.4%
+
+At 52% the same content needs 64,600 um2, about 201 by 322 um. The outline is fixed at RTL freeze from the
+synthesized areas. Until then we work with 190 by 303 um, because the height is set by the partition column and
+the standard cells of the top alone fill under 10% of the area left between the hard blocks.
+
+Power
+=====
+
+The partition has M1 rails, M2 followpins and M5 straps, which are also its supply pins. The top uses the same low
+layers, M6 and M7 straps joined to the partitions' M5, and an M8 and M9 mesh fed at a regular bump array that is
+given to sign-off as the sources.
+
+The static drop limit is 3% of the supply on each rail. A partition's drop adds to the top's at the place where it
+is fed, so the limit is shared: 2.0% for the top and 1.0% for each partition. Each macro is taken as 3 mW, 30 mW
+for all ten. The power of the cells comes from sign-off's power check on the final netlist with parasitics, using
+the activity of the testbench's workload run. No power or drop figure has been measured yet.
+
+Scan and clock gating
+=====================
+
+Every flop except the reset synchronisers is a scan flop, inserted after synthesis. Chains never mix clock
+domains, so no lockup latches are needed. In shift every domain runs on scan_clk, but through its own root and
+tree. Each chain holds a few hundred to about a thousand flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - level
+     - chains
+     - domain
+     - flops per chain (estimate)
+   * - partition
+     - ``scan_in[1:0]``
+     - pclk
+     - about 1,000 (FIFO array and input registers, about 2,000 in all)
+   * - partition
+     - ``scan_in[7:2]``
+     - fclk
+     - about 750 (about 4,500 in all)
+   * - top, partition N
+     - ``scan_in[8N+7:8N]``
+     - as the partition
+     - as the partition
+   * - top
+     - ``scan_in[34:32]``
+     - fclk
+     - about 800 (write channel and skid registers, arbiters)
+   * - top
+     - ``scan_in[35]``
+     - cfg_clk
+     - about 200 (registers and AXI4-Lite state)
+
+The top has 36 chains. Each partition's chains come out to their own top ports, so a partition's chain numbers
+stay the same inside the top. The top's pclk registers are only reset synchronisers and form no chain.
+``scan_out`` is tied low in the RTL and connected when the chains are stitched.
+
+Clock gates are placed in the RTL through ``pwo_clock_gate`` on every register group with a common enable (FIFO
+entries, line buffers, queue entries, matrix rows and output registers). ``scan_en`` drives their test enable.
+
+Verification
+============
+
+The specification and a reference model come before the RTL. The reference model (``pwo_ref_pkg``) and the
+self-checking top-level testbench (``tb_honiara_pwo``) are written from this specification by an engineer other
+than the RTL's author. The model predicts, for every port, which lines reach the fabric, with which data and byte
+enables, and in which order they may appear. The testbench checks every ``fab_wr`` line against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - run
+     - traffic and checks
+     - review findings
+   * - ``+test=workload``
+     - all four ports at full rate, fixed ownership latency within the covered figure, ``FIGURE pclk_per_line``,
+       activity for power
+     - O1, L5
+   * - ``+test=ordering``
+     - RO, IDO, strict settings, same-line writes, a single-port strictly ordered stream, no tag sent twice
+     - O3
+   * - ``+test=backpressure``
+     - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle, then random
+     - O1
+   * - ``+test=grants``
+     - delayed, stray, repeated and lost grants, timeout, reissue and the old generation's late grant
+     - L1, L4
+   * - ``+test=settings``
+     - enable and strict settings changed mid-TLP, timeout changes, every register and an unmapped address
+     -
+   * - ``+test=resets_port``
+     - each port reset at random phases in mid-TLP, grants delayed past the reset
+     - L1, L2, L3
+   * - ``+test=resets_fabric``
+     - fabric reset with the fabric model restarted, configuration reset, both in mid-traffic
+     - L2
+   * - ``+test=resets_min``
+     - each reset at its minimum length, alone and together, from a random start state, in each cycle of a transfer
+       between clocks, and an access in the first cycle after each reset ends
+     - L2, L3
+   * - ``+test=latency_burst``
+     - the O2 burst with nothing else in the release queue
+     - O2
+
+Every run asserts that no handshake completes while a reset behind its port is asserted, that no tag is sent
+twice while it is outstanding, and the latency bound where its traffic allows. Every run prints its largest
+latency.
+
+Beyond the testbench, sign-off runs the bench on the synthesized and the final netlists, and measures coverage
+(from RTL freeze on) and the mutants that the bench catches. A mutant that survives is answered with a better
+test. The project's own scripts run a scan shift simulation through every chain, a short four-state simulation in
+Icarus in which no control output is unknown after reset, flat timing across the hierarchy, and the hold-fix area
+by level, mode and corner against the 8% budget.
+
+.. include:: protocol_models.rst
+
+Estimates and measurements
+==========================
+
+Every figure in this specification is an estimate or a plan unless a run is named for it. None has been measured
+yet. The figures that runs will give are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - source
+   * - pclk cycles per line, the largest latency
+     - testbench workload run and every other run
+   * - cells per level
+     - synthesis of each level, and sign-off's size check
+   * - partition and top utilization, pin spacing
+     - first floorplan and placement runs
+   * - insertion delay, skew, macro offset
+     - clock tree of each level, and sign-off's clock check
+   * - setup and hold slack, port budgets
+     - sign-off timing in both modes at both corners
+   * - hold-fix area
+     - the project's hold-fix report by level, mode and corner
+   * - power and static drop
+     - sign-off's power and drop checks on the workload activity
+
+Macro timing rests on a typical-only Liberty view and stays an estimate even after sign-off.
