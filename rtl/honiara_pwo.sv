@@ -142,7 +142,6 @@ module honiara_pwo (
   logic [3:0]          sts_timeout;
   logic [3:0]          sts_malformed;
   logic [3:0][7:0]     sts_drop_count;
-  logic [3:0][7:0]     port_scan_out;
 
   logic                write_enable;
   logic [6:0]          write_address;
@@ -229,7 +228,7 @@ module honiara_pwo (
     .sts_drop_count  (sts_drop_count[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
-    .scan_out        (port_scan_out[0])
+    .scan_out        ()
   );
 
   pwo_port u_port1 (
@@ -281,7 +280,7 @@ module honiara_pwo (
     .sts_drop_count  (sts_drop_count[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:8]),
-    .scan_out        (port_scan_out[1])
+    .scan_out        ()
   );
 
   pwo_port u_port2 (
@@ -333,7 +332,7 @@ module honiara_pwo (
     .sts_drop_count  (sts_drop_count[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:16]),
-    .scan_out        (port_scan_out[2])
+    .scan_out        ()
   );
 
   pwo_port u_port3 (
@@ -385,7 +384,7 @@ module honiara_pwo (
     .sts_drop_count  (sts_drop_count[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:24]),
-    .scan_out        (port_scan_out[3])
+    .scan_out        ()
   );
 
   // LINE WRITE
@@ -601,7 +600,7 @@ module honiara_pwo (
   );
 
   // SCAN
-  // Each partition's chains come out on its own bits. The top's chains are stitched after synthesis.
-  assign scan_out = {4'd0, port_scan_out[3], port_scan_out[2], port_scan_out[1], port_scan_out[0]};
+  // Chains are stitched after synthesis, which also connects the partitions' scan_out.
+  assign scan_out = '0;
 
 endmodule
