@@ -1,0 +1,316 @@
+// Write queue entries, allocation, RFO issue, grant check and RFO timeout.
+module pwo_write_queue #(
+  parameter int QUEUE_DEPTH = 32
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+
+  // ALLOCATION
+  input  logic                                    alloc_valid,
+  input  logic [51:6]                             alloc_addr,
+  input  logic [15:0]                             alloc_rid,
+  input  logic                                    alloc_ro,
+  input  logic                                    alloc_ido,
+  output logic                                    alloc_ready,
+  output logic [4:0]                              alloc_entry,
+
+  // RFO
+  output logic                                    rfo_valid,
+  input  logic                                    rfo_ready,
+  output logic [4:0]                              rfo_entry,
+  output logic                                    rfo_gen,
+  output logic [51:6]                             rfo_addr,
+  output logic [15:0]                             rfo_rid,
+  output logic                                    rfo_ro,
+  output logic                                    rfo_ido,
+
+  // GRANT AND FREE
+  input  logic                                    gnt_valid,
+  input  logic [4:0]                              gnt_entry,
+  input  logic                                    gnt_gen,
+  input  logic                                    rel_free,
+  input  logic [4:0]                              rel_free_entry,
+
+  // SETTINGS AND STATUS
+  input  logic [15:0]                             cfg_timeout,
+  input  logic                                    cfg_clear_timeout,
+  input  logic                                    cfg_clear_drops,
+  output logic                                    sts_timeout,
+  output logic [7:0]                              sts_drop_count,
+
+  // ENTRY STATE
+  output logic [QUEUE_DEPTH-1:0]                  allocated,
+  output logic [QUEUE_DEPTH-1:0]                  owned,
+  output logic [QUEUE_DEPTH-1:0][51:6]            entry_addr,
+  output logic [QUEUE_DEPTH-1:0][15:0]            entry_rid,
+  output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older      // [i][j]: entry j was allocated earlier entry i
+);
+
+  logic [QUEUE_DEPTH-1:0] pending;
+  logic [QUEUE_DEPTH-1:0] waiting;
+  logic [QUEUE_DEPTH-1:0] generation;
+  logic [QUEUE_DEPTH-1:0] reissued;
+  logic [QUEUE_DEPTH-1:0] entry_ro;
+  logic [QUEUE_DEPTH-1:0] entry_ido;
+
+  logic [QUEUE_DEPTH-1:0] alloc_onehot;
+  logic [QUEUE_DEPTH-1:0] candidate_onehot;
+  logic [QUEUE_DEPTH-1:0] free_after;
+  logic [QUEUE_DEPTH-1:0] next_candidate;
+  logic [4:0]             next_candidate_entry;
+  logic [QUEUE_DEPTH-1:0] free_onehot;
+
+  logic [QUEUE_DEPTH-1:0] rfo_onehot;
+  logic [QUEUE_DEPTH-1:0] sent_onehot;
+  logic [QUEUE_DEPTH-1:0] rfo_candidates;
+  logic [QUEUE_DEPTH-1:0] rfo_select;
+  logic                   rfo_load;
+  logic                   rfo_clock;
+  logic [4:0]             rfo_select_entry;
+  logic                   rfo_select_gen;
+  logic [51:6]            rfo_select_addr;
+  logic [15:0]            rfo_select_rid;
+  logic                   rfo_select_ro;
+  logic                   rfo_select_ido;
+
+  logic [QUEUE_DEPTH-1:0] take_onehot;
+  logic                   grant_dropped;
+
+  logic [15:0]            timer;
+  logic                   expire;
+  logic [QUEUE_DEPTH-1:0] oldest_waiting;
+  logic [QUEUE_DEPTH-1:0] reissue_onehot;
+
+  // ALLOCATION CANDIDATE
+  // The lowest free entry is registered one cycle ahead, so allocation needs no search in the read cycle.
+  // An entry freed at an edge becomes a candidate one cycle later.
+  assign alloc_onehot = alloc_valid ? candidate_onehot : '0;
+  assign free_after = ~allocated & ~alloc_onehot;
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      next_candidate[i] = free_after[i] & ~below;
+      below = below | free_after[i];
+    end
+  end
+
+  always_comb begin
+    next_candidate_entry = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (next_candidate[i]) begin
+        next_candidate_entry = next_candidate_entry | 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ready <= 1'b0;
+      alloc_entry <= '0;
+      candidate_onehot <= '0;
+    end else begin
+      alloc_ready <= free_after != '0;
+      alloc_entry <= next_candidate_entry;
+      candidate_onehot <= next_candidate;
+    end
+  end
+
+  // ENTRY FIELDS
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_field
+    logic        field_clock;
+    logic [51:6] addr;
+    logic [15:0] rid;
+    logic        ro;
+    logic        ido;
+
+    pwo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      addr <= alloc_addr;
+      rid <= alloc_rid;
+      ro <= alloc_ro;
+      ido <= alloc_ido;
+    end
+
+    assign entry_addr[i] = addr;
+    assign entry_rid[i] = rid;
+    assign entry_ro[i] = ro;
+    assign entry_ido[i] = ido;
+  end
+
+  // AGE MATRIX
+  // Only the lower triangle is stored. Bit j of row i is set when entry j was allocated earlier entry i,
+  // and both bits of a pair are rewritten whenever either entry is allocated.
+  for (genvar i = 1; i < QUEUE_DEPTH; i++) begin : g_age
+    logic [i-1:0] earlier;
+    logic         row_clock;
+
+    pwo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_onehot[i:0] != '0),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      earlier <= alloc_onehot[i] ? '1 : earlier & ~alloc_onehot[i-1:0];
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_older
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_pair
+      if (j < i) begin : g_lower
+        assign older[i][j] = g_age[i].earlier[j];
+      end else if (j > i) begin : g_upper
+        assign older[i][j] = ~g_age[j].earlier[i];
+      end else begin : g_self
+        assign older[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // RFO SELECTION
+  // The entry on rfo_* is left out, so the entry accepted in this cycle is never offered again.
+  assign sent_onehot = rfo_ready ? rfo_onehot : '0;
+  assign rfo_candidates = pending & ~(rfo_valid ? rfo_onehot : '0);
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      rfo_select[i] = rfo_candidates[i] & ((rfo_candidates & older[i]) == '0);
+    end
+  end
+
+  always_comb begin
+    rfo_select_entry = '0;
+    rfo_select_gen = 1'b0;
+    rfo_select_addr = '0;
+    rfo_select_rid = '0;
+    rfo_select_ro = 1'b0;
+    rfo_select_ido = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (rfo_select[i]) begin
+        rfo_select_entry = rfo_select_entry | 5'(i);
+        rfo_select_gen = rfo_select_gen | generation[i];
+        rfo_select_addr = rfo_select_addr | entry_addr[i];
+        rfo_select_rid = rfo_select_rid | entry_rid[i];
+        rfo_select_ro = rfo_select_ro | entry_ro[i];
+        rfo_select_ido = rfo_select_ido | entry_ido[i];
+      end
+    end
+  end
+
+  // RFO OUTPUT
+  assign rfo_load = !rfo_valid || rfo_ready;
+
+  pwo_clock_gate u_rfo_gate (
+    .clk         (clk),
+    .enable      (rfo_load),
+    .test_enable (scan_en),
+    .gated_clk   (rfo_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rfo_valid <= 1'b0;
+    end else if (rfo_load) begin
+      rfo_valid <= rfo_candidates != '0;
+    end
+  end
+
+  always_ff @(posedge rfo_clock) begin
+    rfo_onehot <= rfo_select;
+    rfo_entry <= rfo_select_entry;
+    rfo_gen <= rfo_select_gen;
+    rfo_addr <= rfo_select_addr;
+    rfo_rid <= rfo_select_rid;
+    rfo_ro <= rfo_select_ro;
+    rfo_ido <= rfo_select_ido;
+  end
+
+  // GRANT CHECK
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      take_onehot[i] = gnt_valid && gnt_entry == 5'(i) && waiting[i] && generation[i] == gnt_gen;
+    end
+  end
+
+  assign grant_dropped = gnt_valid && take_onehot == '0;
+
+  // RFO TIMEOUT
+  // A grant taken in the expiry cycle restarts the timer instead, so an entry that has just become owned is never reissued.
+  assign expire = cfg_timeout != '0 && waiting != '0 && take_onehot == '0 && timer >= cfg_timeout;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      oldest_waiting[i] = waiting[i] & ((waiting & older[i]) == '0);
+    end
+  end
+
+  assign reissue_onehot = expire ? oldest_waiting & ~reissued : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer <= '0;
+    end else if (waiting == '0 || take_onehot != '0 || expire) begin
+      timer <= '0;
+    end else begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // ENTRY STATE
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      free_onehot[i] = rel_free && rel_free_entry == 5'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      pending <= '0;
+      waiting <= '0;
+      owned <= '0;
+      generation <= '0;
+      reissued <= '0;
+    end else begin
+      allocated <= (allocated | alloc_onehot) & ~free_onehot;
+      pending <= (pending & ~sent_onehot) | alloc_onehot | reissue_onehot;
+      waiting <= (waiting & ~take_onehot & ~reissue_onehot) | sent_onehot;
+      owned <= (owned | take_onehot) & ~free_onehot;
+      generation <= generation ^ alloc_onehot ^ reissue_onehot;
+      reissued <= (reissued & ~alloc_onehot) | reissue_onehot;
+    end
+  end
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_timeout <= 1'b0;
+      sts_drop_count <= '0;
+    end else begin
+      sts_timeout <= (sts_timeout && !cfg_clear_timeout) || expire;
+      if (cfg_clear_drops) begin
+        sts_drop_count <= {7'd0, grant_dropped};
+      end else if (grant_dropped && sts_drop_count != 8'hff) begin
+        sts_drop_count <= sts_drop_count + 8'd1;
+      end
+    end
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) (take_onehot & ~allocated) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (alloc_onehot & allocated) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (free_onehot & ~allocated) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !rfo_ready || rfo_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || alloc_ready);
+
+endmodule
