@@ -1,0 +1,146 @@
+===========================
+Honiara-PWO design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They took one
+class of failure each across the whole design: ordinary operation, limits and mode changes, and budgets. They
+worked concrete cases through the plan and recomputed its numbers. The plan was then fixed, and the fixes are part
+of *Honiara-PWO specification*.
+
+Every serious finding is covered by a testbench run, an assertion or a flow run. None of these has been run yet,
+so every entry in the last column is planned.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - O1
+     - With ``fab_wr_ready`` registered before use, a write slot turns over once in three cycles. The channel
+       carries 2 lines per 3 fclk and each port gets one line per 6 fclk (5.3 pclk against 4.0). The request
+       channel reaches 0.5 per fclk.
+     - serious
+     - Both ready pins drive their output register's load enable through its clock gate, with 374 ps after the
+       input budget. Two skid entries on the write channel and one on the request channel, counted from
+       registered state.
+     - ``+test=workload`` (``pclk_per_line`` at most 4.0), ``+test=backpressure`` with both readies toggling every
+       cycle.
+     - planned
+   * - O2
+     - Four ports finish a 512-byte TLP starting 16 bytes into a line. The eighth and the one-beat ninth line of
+       each port complete one pclk apart, and port 0's ninth line is written seven edges after completion. It
+       reaches ``fab_wr_`` at 2 pclk + 18 fclk.
+     - serious
+     - Early release queues an owned, unblocked line at its write, which takes two stages out. The bound of
+       2 pclk + 15 fclk holds when W5 + W6 is at most 8, which covers sustained traffic (2 pclk + 13 fclk) and this
+       burst (2 pclk + 14 fclk). The specification derives the case with both line buffers of every port full.
+     - The latency assertion and the printed largest latency in every run, ``+test=latency_burst``.
+     - planned
+   * - O3
+     - The release request for entry A is still in its register in the cycle after its grant. With no other port
+       requesting, A is granted again, goes to the fabric twice, and the second grant commits and frees a newly
+       allocated entry. The line bus has the same late accept.
+     - serious
+     - Every top arbiter (line write, RFO and release) skips a port in the cycle after granting it, and the
+       tracker never selects an entry in the cycle in which its grant arrives.
+     - ``+test=ordering`` with a single-port strictly ordered stream checked line by line against the reference
+       model, and the assertion that no tag is sent twice while outstanding, which a mutant must trip.
+     - planned
+   * - L1
+     - A port reset drops line A after its RFO. Its entry is reused by line B with the same tag, and A's late
+       grant makes B writable without ownership. A's ownership is never returned.
+     - serious
+     - A dropped line keeps its entry until its grant and is then written with every byte enable clear. The tag
+       carries a generation bit. ``fclk_rst_n`` is asserted only with the mesh stop's reset.
+     - ``+test=resets_port`` with grants delayed past the reset, ``+test=grants`` with a stray and a repeated
+       grant, each against the reference model.
+     - planned
+   * - L2
+     - ``pclk0_rst_n`` falls 0.3 ns before an edge while the registered ready is high, and the beat transfers and
+       is lost. After a fabric reset the pclk side learns of it two edges late and takes three beats that the
+       flush discards.
+     - serious
+     - Each ready is the AND of its register with the asynchronously asserted resets behind the port (pclkN and
+       fclk for ``portN_ready``, cfg for the AXI4-Lite readies).
+     - ``+test=resets_port``, ``+test=resets_fabric`` and ``+test=resets_min``, with the assertion that no
+       handshake completes while a reset behind its port is asserted, and an access in the first cycle after
+       each reset ends.
+     - planned
+   * - L3
+     - Write pointer 7 is reset to 0, which changes one Gray bit and crosses cleanly, while the flush flag
+       resolves a cycle later. The read side reads slot 7 of the previous lap and completes a line with 16 wrong
+       bytes.
+     - serious
+     - A port reset holds the write pointer. The read side discards up to the synchronised write pointer while
+       the flush is seen, and ``flush_busy`` keeps ready low until the flush has ended.
+     - ``+test=resets_min`` with port resets at the minimum length in each cycle of a transfer between clocks,
+       from random start states, against the reference model.
+     - planned
+   * - L4
+     - With the timeout only setting a status bit, a grant that never returns blocks every later ordered line.
+       The queue fills in 128 ns and the port stalls until a fabric reset, which also drops the other ports'
+       lines.
+     - serious
+     - On expiry the RFO is reissued once with the generation bit toggled. A late grant of the old generation is
+       dropped and counted.
+     - ``+test=grants`` drops one grant and checks the sticky status, the reissue, the dropped count and that
+       traffic resumes.
+     - planned
+   * - L5
+     - An entry lives for the round trip plus 7 to 13 fclk, so 32 entries cover 116 to 122 ns and not the nominal
+       128 ns. At 128 ns the port sustains one line per 4.19 pclk.
+     - minor
+     - The specification states the covered latency (116 ns at 32 entries, 84 ns at 24). The workload run uses a
+       latency that the configured depth covers.
+     - ``+test=workload``, and a run at the upper edge of the covered latency.
+     - planned
+   * - B1
+     - Sign-off counts the top's port budgets from the mean arrival at the top's own pclkN registers. With only
+       reset synchronisers on a 100 ps tree against port registers at 350 ps, each of 864 inputs misses hold by
+       about 220 ps at SS. That is about six buffers each, over three times the top's hold-fix budget.
+     - serious
+     - The top's pclkN registers are balanced within 30 ps of the partition's port registers, and the top's fclk
+       flops to the partitions' fclk flops.
+     - The top's sign-off timing in both modes at both corners, and the hold-fix area report by level, mode and
+       corner.
+     - planned
+   * - B2
+     - ``axil_phase`` launched from an fclk register balanced to the partitions (530 to 580 ps) against cfg_clk's
+       mean of at most 420 ps has about -130 ps of slack at 700 ps.
+     - serious
+     - It is launched from the divider register, which is clocked about 200 ps ahead of the cfg_clk leaves and is
+       listed as a timing offset with its reason.
+     - The top's sign-off timing and clock checks in ``func``.
+     - planned
+   * - B3
+     - The locked size ceilings (49,000 and 25,000 cells) are twice the plan, so sign-off's 1.5 times check admits
+       three times the planned counts.
+     - serious as reported
+     - Not changed. The locked figure is a ceiling, because synthesis settings alone move the count by half. The
+       planned sizes are tracked by the project's count at every synthesis, ``QUEUE_DEPTH`` is set within 24 to 32
+       to come nearest them, and no logic is added or removed to reach them.
+     - The cell count of each synthesis against 24,500 and 12,500, and sign-off's size check.
+     - planned
+   * - B4
+     - The same case as L5.
+     - minor
+     - As L5.
+     - As L5.
+     - planned
+   * - B5
+     - Eight data macros in a row take 67 of the 77 um east of the partitions, and ten in a column need 336 of
+       303 um. About 6,500 scan flops take 2,370 um2, two thirds of the earlier 3,600 um2 estimate.
+     - minor
+     - Data macros in one column in bit order (269 um), the two entry macros in a second column. Partition estimate
+       4,000 um2, about 120 by 60 um, with east pins about 1.9 M4 tracks apart.
+     - The first floorplan and placement runs, with the pin plan and congestion map kept, and the floorplan check
+       in CI.
+     - planned
