@@ -42,7 +42,7 @@ Findings
      - Early release queues an owned, unblocked line at its write, which takes two stages out. The bound of
        2 pclk + 15 fclk holds when W5 + W6 is at most 8, which covers sustained traffic (2 pclk + 13 fclk) and this
        burst (2 pclk + 14 fclk). The specification derives the case with both line buffers of every port full.
-     - The latency assertion and the printed largest latency in every run, ``+test=latency_burst``.
+     - The latency check and the printed largest latency in every run, and the O2 burst in ``+test=latency``.
      - planned
    * - O3
      - The release request for entry A is still in its register in the cycle after its grant. With no other port
@@ -51,8 +51,9 @@ Findings
      - serious
      - Every top arbiter (line write, RFO and release) skips a port in the cycle after granting it, and the
        tracker never selects an entry in the cycle in which its grant arrives.
-     - ``+test=ordering`` with a single-port strictly ordered stream checked line by line against the reference
-       model, and the assertion that no tag is sent twice while outstanding, which a mutant must trip.
+     - ``+test=latency`` with a single-port strictly ordered stream and grants out of order, checked line by line
+       against the reference model. Every run checks that no tag is reused while outstanding, and the mutant
+       check must show that a broken skip trips it.
      - planned
    * - L1
      - A port reset drops line A after its RFO. Its entry is reused by line B with the same tag, and A's late
@@ -70,9 +71,9 @@ Findings
      - serious
      - Each ready is the AND of its register with the asynchronously asserted resets behind the port (pclkN and
        fclk for ``portN_ready``, cfg for the AXI4-Lite readies).
-     - ``+test=resets_port``, ``+test=resets_fabric`` and ``+test=resets_min``, with the assertion that no
-       handshake completes while a reset behind its port is asserted, and an access in the first cycle after
-       each reset ends.
+     - ``+test=resets_port``, ``+test=resets_fclk``, ``+test=resets_cfg`` and ``+test=resets_together``, with
+       the check that no handshake completes while a reset behind its port is asserted, and an access in the
+       first cycle after each reset ends.
      - planned
    * - L3
      - Write pointer 7 is reset to 0, which changes one Gray bit and crosses cleanly, while the flush flag
@@ -81,8 +82,8 @@ Findings
      - serious
      - A port reset holds the write pointer. The read side discards up to the synchronised write pointer while
        the flush is seen, and ``flush_busy`` keeps ready low until the flush has ended.
-     - ``+test=resets_min`` with port resets at the minimum length in each cycle of a transfer between clocks,
-       from random start states, against the reference model.
+     - ``+test=resets_port`` with minimum-length port resets that start at successive points of one beat's
+       crossing, and ``+test=resets_together`` from random traffic, both against the reference model.
      - planned
    * - L4
      - With the timeout only setting a status bit, a grant that never returns blocks every later ordered line.
@@ -100,7 +101,8 @@ Findings
      - minor
      - The specification states the covered latency (116 ns at 32 entries, 84 ns at 24). The workload run uses a
        latency that the configured depth covers.
-     - ``+test=workload``, and a run at the upper edge of the covered latency.
+     - ``+test=workload`` at 80 ns, and ``+test=latency`` at the covered latency's upper edge
+       (``FIGURE edge_pclk_per_line``, at most 4.0).
      - planned
    * - B1
      - Sign-off counts the top's port budgets from the mean arrival at the top's own pclkN registers. With only

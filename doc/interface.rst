@@ -671,5 +671,5 @@ normally.
    * - ``cfg_rst_n``
      - The AXI4-Lite readies rise at the second cfg_clk edge after the pin rises.
 
-The times after a reset are derived from the registers on each path and are not yet measured. The testbench run
-``+test=resets_min`` makes an access in the first cycle after each reset ends.
+The times after a reset are derived from the registers on each path and are not yet measured. The testbench's
+reset runs make an access in the first cycle after each reset ends.

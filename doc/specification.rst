@@ -317,8 +317,8 @@ most 4.5 N fclk.
 The nominal 128 ns of the requirements is therefore not covered at 32 entries. At 128 ns an entry lives 151 to
 157 fclk, and a port sustains one line per 4.19 to 4.36 pclk. We state the covered latency as 116 ns at 32 entries
 and 84 ns at 24. ``QUEUE_DEPTH`` is set within 24 to 32 at trial synthesis to come nearest the planned cell count.
-The workload run holds the ownership latency at a value that the configured depth covers, and one run uses the
-covered latency's upper edge.
+The workload run holds the ownership latency at 80 ns, which both depths cover. The latency run uses
+4 x ``QUEUE_DEPTH`` - 12 ns, the upper edge (116 ns at 32 entries, 84 ns at 24).
 
 Release queue and write channel
 -------------------------------
@@ -492,38 +492,47 @@ The budgets at the top pins come from the requirements and count from the mean c
      - 700 ps
 
 The partition's budgets are split from these. Port inputs pass through the top only as wire and buffers, and
-every east-side signal runs from a flop on one side of the boundary to a flop on the other.
+every east-side signal runs from a flop on one side of the boundary to a flop on the other. The top's shares are
+our estimates:
+
+* 30 ps for the route from a top port pin to the partition pin beside it,
+* 70 ps for a top flop's clock-to-output,
+* 130 ps for a route across the channel to the partition's east pins,
+* 400 ps for the write mux and the route along the macro column, to which the macro's derated setup (55 ps) and
+  the clock offset (110 ps) are added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 20 18
+   :widths: 26 22 22 30
 
    * - partition ports
-     - arithmetic
      - top share
      - partition budget
-   * - ``port_*`` inputs
-     - 1000 - 450 - 30 = 520 ps after the top budget
-     - 100 ps
-     - input delay 550 ps
-   * - ``port_ready``
-     - 1000 - 500 - 30 = 470 ps from the ready register
-     - 100 ps
-     - output delay 600 ps
-   * - ``line_``, ``rfo_``, ``rel_`` outputs
-     - 889 - 25 = 864 ps flop to flop
-     - 614 ps
-     - output delay 614 ps
+     - left inside the partition
+   * - ``port_*`` inputs (pclk)
+     - 450 + 30
+     - input delay 480 ps
+     - 1000 - 480 - 30 = 490 ps
+   * - ``port_ready`` (pclk)
+     - 500 + 30
+     - output delay 530 ps
+     - 1000 - 530 - 30 = 440 ps
+   * - ``pclk_rst_n``, ``pclk_fifo_rst_n``
+     - 70 + 30
+     - input delay 100 ps
+     - 1000 - 100 - 30 = 870 ps
    * - fclk inputs from top flops
-     - 889 - 25 = 864 ps flop to flop
-     - 300 ps
-     - input delay 300 ps
+     - 70 + 130
+     - input delay 200 ps
+     - 889 - 200 - 25 = 664 ps
+   * - ``line_``, ``rfo_``, ``rel_``, ``sts_`` outputs
+     - 400 + 55 + 110
+     - output delay 565 ps
+     - 889 - 565 - 25 = 299 ps
 
-The top share of a port input covers its input buffer, the route of at most about 30 um to the partition pin, and
-the 30 ps between the top's and the partition's reference registers. The partition keeps 250 ps on its outputs for
-clock-to-output and the drive to the pin. The top's part of the line bus contains the write mux and the macro
-setup with the offset (699 - 250 = 449 ps). These splits are the plan's. They are not measured, and the
-constraints carry them.
+The partition's outputs come straight from flops, so its 299 ps holds a clock-to-output and the drive to the pin.
+Its port inputs go straight to the P1 registers. In functional timing a scan port gets half its domain's period
+plus 150 ps for the route to the top pins. These splits are what the constraints carry. They are not measured.
 
 Resets
 ======
@@ -761,38 +770,48 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - traffic and checks
      - review findings
    * - ``+test=workload``
-     - all four ports at full rate, fixed ownership latency within the covered figure, ``FIGURE pclk_per_line``,
-       activity for power
+     - all four ports at full rate with an ownership latency of 80 ns, inside the covered 116 ns, and
+       ``FIGURE pclk_per_line``. Its activity gives the power figure.
      - O1, L5
-   * - ``+test=ordering``
-     - RO, IDO, strict settings, same-line writes, a single-port strictly ordered stream, no tag sent twice
-     - O3
+   * - ``+test=mixed``
+     - RO, IDO and requester mixes, the same line from one port and from two, long unaligned TLPs, ownership
+       latencies of 2 to 150 fclk
+     -
    * - ``+test=backpressure``
-     - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle, then random
+     - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle at full rate, then random
      - O1
    * - ``+test=grants``
-     - delayed, stray, repeated and lost grants, timeout, reissue and the old generation's late grant
+     - repeated grants, stray grants on an idle port, a lost grant with its timeout, reissue, late old-generation
+       grant and the traffic resuming
      - L1, L4
    * - ``+test=settings``
-     - enable and strict settings changed mid-TLP, timeout changes, every register and an unmapped address
+     - the register map and reset values, byte strobes, unused bits, an unmapped address, malformed TLPs, and
+       settings changed under traffic
      -
    * - ``+test=resets_port``
-     - each port reset at random phases in mid-TLP, grants delayed past the reset
+     - port resets at random phases in mixed traffic with grants held past the reset, then minimum-length port
+       resets that start at successive points of one beat's crossing
      - L1, L2, L3
-   * - ``+test=resets_fabric``
-     - fabric reset with the fabric model restarted, configuration reset, both in mid-traffic
+   * - ``+test=resets_fclk``
+     - fabric resets in traffic with the fabric model restarted, settings kept, and a read held through the reset
+       as the first access after it
      - L2
-   * - ``+test=resets_min``
-     - each reset at its minimum length, alone and together, from a random start state, in each cycle of a transfer
-       between clocks, and an access in the first cycle after each reset ends
+   * - ``+test=resets_cfg``
+     - configuration resets in traffic, minimum-length resets at successive points of a setting's crossing
+     - L2
+   * - ``+test=resets_together``
+     - every reset at its minimum length at once, from random traffic and across a crossing
      - L2, L3
-   * - ``+test=latency_burst``
-     - the O2 burst with nothing else in the release queue
-     - O2
+   * - ``+test=latency``
+     - the queue depth (``FIGURE queue_depth``), the O2 burst, a single-port strictly ordered stream with grants
+       out of order, and full rate at the covered ownership latency of 4 x ``QUEUE_DEPTH`` - 12 ns
+       (``FIGURE edge_pclk_per_line``, at most 4.0)
+     - O2, O3, L5
 
-Every run asserts that no handshake completes while a reset behind its port is asserted, that no tag is sent
-twice while it is outstanding, and the latency bound where its traffic allows. Every run prints its largest
-latency.
+Every run checks that no beat or AXI4-Lite handshake is taken while a reset behind its port is asserted, that no
+tag is reused while it is outstanding, that no line is written without ownership, and the latency bound for the
+lines whose traffic allows it. Every run prints its largest latency (``FIGURE max_latency_ns``) and fails if no
+line fell under the latency check.
 
 Beyond the testbench, sign-off runs the bench on the synthesized and the final netlists, and measures coverage
 (from RTL freeze on) and the mutants that the bench catches. A mutant that survives is answered with a better
