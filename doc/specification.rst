@@ -249,8 +249,8 @@ seen, a release request, a grant and the macro read before it can leave. Early r
 every line that is owned and unblocked at completion. A line that was blocked at completion is not bounded by
 this rule.
 
-The testbench asserts the bound in every run whose traffic meets one of the first and third cases above, prints
-the largest latency of every run, and drives the O2 burst in a directed run. No latency has been measured yet.
+The testbench checks the bound in every run for the lines whose traffic meets the first or the third case, prints
+the largest latency of every run, and drives the O2 burst in its latency run. No latency has been measured yet.
 
 Sizes
 =====
