@@ -20,54 +20,51 @@ module pwo_line_write (
   logic [3:0] request;
   logic [3:0] grant;
   logic [1:0] grant_port;
-  logic [1:0] last_port_q;
+  logic [4:0] grant_entry;
+  logic [3:0][3:0] ahead_q;    // ports served before each port
 
   // ARBITER
   // line_accept is the previous cycle's grant. That port still shows the line just written, so it is skipped.
   assign request = line_valid & ~line_accept & {4{queue_room}};
 
-  always_comb begin
-    grant = '0;
-    for (int step = 1; step <= 4; step++) begin
-      if (grant == '0 && request[2'(last_port_q + 2'(step))]) begin
-        grant[2'(last_port_q + 2'(step))] = 1'b1;
-      end
-    end
+  for (genvar port = 0; port < 4; port++) begin : g_grant
+    assign grant[port] = request[port] && (request & ahead_q[port]) == '0;
   end
 
-  always_comb begin
-    grant_port = '0;
-    for (int port = 0; port < 4; port++) begin
-      if (grant[port]) begin
-        grant_port = 2'(port);
-      end
-    end
-  end
+  assign grant_port = {grant[3] || grant[2], grant[3] || grant[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_accept <= '0;
-      last_port_q <= '0;
+      for (int port = 0; port < 4; port++) begin
+        ahead_q[port] <= 4'((1 << port) - 1);
+      end
     end else begin
       line_accept <= grant;
       if (grant != '0) begin
-        last_port_q <= grant_port;
+        for (int port = 0; port < 4; port++) begin
+          for (int other = 0; other < 4; other++) begin
+            ahead_q[port][other] <= 2'(other - int'(grant_port) - 1) < 2'(port - int'(grant_port) - 1);
+          end
+        end
       end
     end
   end
 
   // WRITE MUX
   always_comb begin
+    grant_entry = '0;
     write_data = '0;
     write_be = '0;
     for (int port = 0; port < 4; port++) begin
+      grant_entry |= line_entry[port] & {5{grant[port]}};
       write_data |= line_data[port] & {512{grant[port]}};
       write_be |= line_be[port] & {64{grant[port]}};
     end
   end
 
   assign write_enable = grant != '0;
-  assign write_address = {grant_port, line_entry[grant_port]};
+  assign write_address = {grant_port, grant_entry};
 
   // EARLY RELEASE
   assign release_push = (grant & line_release) != '0;

@@ -23,7 +23,9 @@ module pwo_rfo_arb (
   logic [3:0]  request;
   logic [3:0]  grant;
   logic [1:0]  grant_port;
-  logic [1:0]  last_port_q;
+  logic [4:0]  grant_entry;
+  logic        grant_gen;
+  logic [3:0][3:0] ahead_q;    // ports served before each port
   logic        push;
   logic [51:6] push_addr;
   logic [7:0]  push_tag;
@@ -41,43 +43,41 @@ module pwo_rfo_arb (
   // Grant only while the skid entry is free, so the request always has a place whatever fab_req_ready does.
   assign request = rfo_valid & ~rfo_ready & {4{!skid_valid_q}};
 
-  always_comb begin
-    grant = '0;
-    for (int step = 1; step <= 4; step++) begin
-      if (grant == '0 && request[2'(last_port_q + 2'(step))]) begin
-        grant[2'(last_port_q + 2'(step))] = 1'b1;
-      end
-    end
+  for (genvar port = 0; port < 4; port++) begin : g_grant
+    assign grant[port] = request[port] && (request & ahead_q[port]) == '0;
   end
 
-  always_comb begin
-    grant_port = '0;
-    for (int port = 0; port < 4; port++) begin
-      if (grant[port]) begin
-        grant_port = 2'(port);
-      end
-    end
-  end
+  assign grant_port = {grant[3] || grant[2], grant[3] || grant[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rfo_ready <= '0;
-      last_port_q <= '0;
+      for (int port = 0; port < 4; port++) begin
+        ahead_q[port] <= 4'((1 << port) - 1);
+      end
     end else begin
       rfo_ready <= grant;
       if (grant != '0) begin
-        last_port_q <= grant_port;
+        for (int port = 0; port < 4; port++) begin
+          for (int other = 0; other < 4; other++) begin
+            ahead_q[port][other] <= 2'(other - int'(grant_port) - 1) < 2'(port - int'(grant_port) - 1);
+          end
+        end
       end
     end
   end
 
   // REQUEST MUX
   always_comb begin
+    grant_entry = '0;
+    grant_gen = 1'b0;
     push_addr = '0;
     push_rid = '0;
     push_ro = 1'b0;
     push_ido = 1'b0;
     for (int port = 0; port < 4; port++) begin
+      grant_entry |= rfo_entry[port] & {5{grant[port]}};
+      grant_gen |= rfo_gen[port] & grant[port];
       push_addr |= rfo_addr[port] & {46{grant[port]}};
       push_rid |= rfo_rid[port] & {16{grant[port]}};
       push_ro |= rfo_ro[port] & grant[port];
@@ -86,7 +86,7 @@ module pwo_rfo_arb (
   end
 
   assign push = grant != '0;
-  assign push_tag = {rfo_gen[grant_port], grant_port, rfo_entry[grant_port]};
+  assign push_tag = {grant_gen, grant_port, grant_entry};
 
   // ENTRY METADATA WRITE
   assign meta_write_enable = push;
