@@ -17,3 +17,75 @@ sdc = ["constraints/pwo_port_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# PORT SIDE
+[[timing.port]]
+name = ["port_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["pclk_rst_n", "pclk_fifo_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+# FABRIC SIDE
+[[timing.port]]
+name = ["line_*", "rfo_*", "gnt_*", "rel_*", "cfg_*", "sts_*", "fclk_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.565]
+
+# SCAN PORTS
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+# SHIFT
+[[timing.port]]
+name = ["scan_*", "port_*", "line_*", "rfo_*", "gnt_*", "rel_*", "cfg_*", "sts_*", "*_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo/write_gray", "u_fifo/write_ptr", "u_fifo/read_gray", "u_fifo/read_ptr"]
+modes = ["func"]
+reason = "FIFO Gray pointers into two-flop synchronisers; synthesis keeps the top Gray bit in the binary pointer's register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pclk_rst_n"]
+to = ["u_fifo/u_port_rst_sync/meta"]
+modes = ["func"]
+reason = "the port reset is the flush request on fclk; elsewhere it is a synchronous pclk input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo/flush", "u_ingress/malformed_toggle", "cfg_enable"]
+modes = ["func"]
+reason = "flush acknowledge, malformed toggle and port enable, each a level or toggle held for several cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo/g_slot*"]
+modes = ["func"]
+reason = "FIFO words are read on fclk only behind the synchronised write pointer"
+
+# SCAN INSERTION
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and scan_out is tied low in the RTL"
