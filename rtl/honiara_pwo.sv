@@ -153,6 +153,7 @@ module honiara_pwo (
   logic                line_push;
   logic [6:0]          line_address;
   logic                queue_room;
+  logic                line_room;
   logic                read_enable;
   logic [6:0]          read_address;
   logic [511:0]        read_data;
@@ -396,7 +397,7 @@ module honiara_pwo (
     .line_release    (line_release),
     .line_data       (line_data),
     .line_be         (line_be),
-    .queue_room      (queue_room),
+    .queue_room      (line_room),
     .line_accept     (line_accept),
     .write_enable    (write_enable),
     .write_address   (write_address),
@@ -452,6 +453,7 @@ module honiara_pwo (
     .line_push      (line_push),
     .line_address   (line_address),
     .queue_room     (queue_room),
+    .line_room      (line_room),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .read_data      (read_data),

@@ -7,7 +7,7 @@ module pwo_line_write (
   input  logic [3:0]        line_release,
   input  logic [3:0][511:0] line_data,
   input  logic [3:0][63:0]  line_be,
-  input  logic              queue_room,
+  input  logic              queue_room,    // room for this grant's push in the next cycle
   output logic [3:0]        line_accept,
   output logic              write_enable,
   output logic [6:0]        write_address,
@@ -20,7 +20,8 @@ module pwo_line_write (
   logic [3:0] request;
   logic [3:0] grant;
   logic [1:0] grant_port;
-  logic [4:0] grant_entry;
+  logic [1:0] accept_port;
+  logic [4:0] accept_entry;
   logic [3:0][3:0] ahead_q;    // ports served before each port
 
   // ARBITER
@@ -52,22 +53,26 @@ module pwo_line_write (
   end
 
   // WRITE MUX
+  // The mux is selected by the registered grant, so the macros are written one cycle after the grant. The port
+  // holds its line and release flag through that cycle, and it commits with the flag that it shows then.
+  assign accept_port = {line_accept[3] || line_accept[2], line_accept[3] || line_accept[1]};
+
   always_comb begin
-    grant_entry = '0;
+    accept_entry = '0;
     write_data = '0;
     write_be = '0;
     for (int port = 0; port < 4; port++) begin
-      grant_entry |= line_entry[port] & {5{grant[port]}};
-      write_data |= line_data[port] & {512{grant[port]}};
-      write_be |= line_be[port] & {64{grant[port]}};
+      accept_entry |= line_entry[port] & {5{line_accept[port]}};
+      write_data |= line_data[port] & {512{line_accept[port]}};
+      write_be |= line_be[port] & {64{line_accept[port]}};
     end
   end
 
-  assign write_enable = grant != '0;
-  assign write_address = {grant_port, grant_entry};
+  assign write_enable = line_accept != '0;
+  assign write_address = {accept_port, accept_entry};
 
   // EARLY RELEASE
-  assign release_push = (grant & line_release) != '0;
+  assign release_push = (line_accept & line_release) != '0;
   assign release_address = write_address;
 
 endmodule

@@ -11,6 +11,7 @@ module pwo_release (
   input  logic            line_push,
   input  logic [6:0]      line_address,
   output logic            queue_room,
+  output logic            line_room,        // room for a line grant's push one cycle later
   output logic            read_enable,
   output logic [6:0]      read_address,
   input  logic [511:0]    read_data,
@@ -146,11 +147,13 @@ module pwo_release (
       read_pointer_q <= '0;
       count_q <= '0;
       queue_room <= 1'b1;
+      line_room <= 1'b1;
     end else begin
       write_pointer_q <= write_pointer_q + 3'(first_push) + 3'(second_push);
       read_pointer_q <= read_pointer_q + 3'(pop);
       count_q <= count_next;
       queue_room <= count_next <= 4'd6;
+      line_room <= count_next <= 4'd4;
     end
   end
 
