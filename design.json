@@ -44,7 +44,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=13",
+      "+test=backpressure +seed=3",
+      "+test=grants +seed=4",
+      "+test=settings +seed=5",
+      "+test=resets_port +seed=6",
+      "+test=resets_port +seed=11",
+      "+test=resets_fclk +seed=7",
+      "+test=resets_cfg +seed=8",
+      "+test=resets_together +seed=9",
+      "+test=latency +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pwo_ref_pkg.sv",

@@ -1,0 +1,1611 @@
+module tb_honiara_pwo;
+  import pwo_ref_pkg::*;
+
+  // RUN SETTINGS
+  string       test;
+  int          seed;
+  realtime     fclk_ns;
+  realtime     pclk_ns [4];
+  realtime     pclk_phase [4];
+  realtime     drive_ns;
+  realtime     limit_ns;
+  int          errors;
+  pwo_fabric   fabric;
+  pwo_scoreboard sb;
+
+  // CLOCKS AND RESETS
+  logic        fclk;
+  logic [3:0]  pclk;
+  logic        scan_clk;
+  logic        fclk_rst_n;
+  logic [3:0]  pclk_rst_n;
+  logic        cfg_rst_n;
+  longint      fclk_count;
+  longint      pclk_count [4];
+
+  // ROOT PORTS
+  logic [3:0]   port_valid;
+  wire  [3:0]   port_ready;
+  logic [3:0]   port_sop;
+  logic [127:0] port_data [4];
+  logic [51:2]  port_addr [4];
+  logic [9:0]   port_len [4];
+  logic [3:0]   port_first_be [4];
+  logic [3:0]   port_last_be [4];
+  logic [15:0]  port_rid [4];
+  logic [3:0]   port_ro;
+  logic [3:0]   port_ido;
+
+  // FABRIC
+  wire          fab_req_valid;
+  logic         req_ready_drive;
+  wire          fab_req_ready = req_ready_drive & fclk_rst_n;
+  wire [51:6]   fab_req_addr;
+  wire [7:0]    fab_req_tag;
+  logic         gnt_valid_drive;
+  logic [7:0]   fab_gnt_tag;
+  wire          fab_gnt_valid = gnt_valid_drive & fclk_rst_n;
+  wire          fab_wr_valid;
+  logic         wr_ready_drive;
+  wire          fab_wr_ready = wr_ready_drive & fclk_rst_n;
+  wire [51:6]   fab_wr_addr;
+  wire [511:0]  fab_wr_data;
+  wire [63:0]   fab_wr_be;
+  wire [15:0]   fab_wr_rid;
+  wire          fab_wr_ro;
+  wire          fab_wr_ido;
+
+  // AXI4-LITE
+  logic         axil_awvalid;
+  wire          axil_awready;
+  logic [11:0]  axil_awaddr;
+  logic         axil_wvalid;
+  wire          axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  wire          axil_bvalid;
+  logic         bready_drive;
+  wire          axil_bready = bready_drive & cfg_rst_n;
+  wire [1:0]    axil_bresp;
+  logic         axil_arvalid;
+  wire          axil_arready;
+  logic [11:0]  axil_araddr;
+  wire          axil_rvalid;
+  logic         rready_drive;
+  wire          axil_rready = rready_drive & cfg_rst_n;
+  wire [31:0]   axil_rdata;
+  wire [1:0]    axil_rresp;
+  wire          axil_phase;
+
+  // SCAN
+  logic         scan_en;
+  logic         scan_mode;
+  logic [35:0]  scan_in;
+  wire  [35:0]  scan_out;
+
+  honiara_pwo dut (
+    .fclk           (fclk),
+    .pclk0          (pclk[0]),
+    .pclk1          (pclk[1]),
+    .pclk2          (pclk[2]),
+    .pclk3          (pclk[3]),
+    .scan_clk       (scan_clk),
+    .fclk_rst_n     (fclk_rst_n),
+    .pclk0_rst_n    (pclk_rst_n[0]),
+    .pclk1_rst_n    (pclk_rst_n[1]),
+    .pclk2_rst_n    (pclk_rst_n[2]),
+    .pclk3_rst_n    (pclk_rst_n[3]),
+    .cfg_rst_n      (cfg_rst_n),
+    .port0_valid    (port_valid[0]),
+    .port0_ready    (port_ready[0]),
+    .port0_sop      (port_sop[0]),
+    .port0_data     (port_data[0]),
+    .port0_addr     (port_addr[0]),
+    .port0_len      (port_len[0]),
+    .port0_first_be (port_first_be[0]),
+    .port0_last_be  (port_last_be[0]),
+    .port0_rid      (port_rid[0]),
+    .port0_ro       (port_ro[0]),
+    .port0_ido      (port_ido[0]),
+    .port1_valid    (port_valid[1]),
+    .port1_ready    (port_ready[1]),
+    .port1_sop      (port_sop[1]),
+    .port1_data     (port_data[1]),
+    .port1_addr     (port_addr[1]),
+    .port1_len      (port_len[1]),
+    .port1_first_be (port_first_be[1]),
+    .port1_last_be  (port_last_be[1]),
+    .port1_rid      (port_rid[1]),
+    .port1_ro       (port_ro[1]),
+    .port1_ido      (port_ido[1]),
+    .port2_valid    (port_valid[2]),
+    .port2_ready    (port_ready[2]),
+    .port2_sop      (port_sop[2]),
+    .port2_data     (port_data[2]),
+    .port2_addr     (port_addr[2]),
+    .port2_len      (port_len[2]),
+    .port2_first_be (port_first_be[2]),
+    .port2_last_be  (port_last_be[2]),
+    .port2_rid      (port_rid[2]),
+    .port2_ro       (port_ro[2]),
+    .port2_ido      (port_ido[2]),
+    .port3_valid    (port_valid[3]),
+    .port3_ready    (port_ready[3]),
+    .port3_sop      (port_sop[3]),
+    .port3_data     (port_data[3]),
+    .port3_addr     (port_addr[3]),
+    .port3_len      (port_len[3]),
+    .port3_first_be (port_first_be[3]),
+    .port3_last_be  (port_last_be[3]),
+    .port3_rid      (port_rid[3]),
+    .port3_ro       (port_ro[3]),
+    .port3_ido      (port_ido[3]),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_ready  (fab_req_ready),
+    .fab_req_addr   (fab_req_addr),
+    .fab_req_tag    (fab_req_tag),
+    .fab_gnt_valid  (fab_gnt_valid),
+    .fab_gnt_tag    (fab_gnt_tag),
+    .fab_wr_valid   (fab_wr_valid),
+    .fab_wr_ready   (fab_wr_ready),
+    .fab_wr_addr    (fab_wr_addr),
+    .fab_wr_data    (fab_wr_data),
+    .fab_wr_be      (fab_wr_be),
+    .fab_wr_rid     (fab_wr_rid),
+    .fab_wr_ro      (fab_wr_ro),
+    .fab_wr_ido     (fab_wr_ido),
+    .axil_awvalid   (axil_awvalid),
+    .axil_awready   (axil_awready),
+    .axil_awaddr    (axil_awaddr),
+    .axil_wvalid    (axil_wvalid),
+    .axil_wready    (axil_wready),
+    .axil_wdata     (axil_wdata),
+    .axil_wstrb     (axil_wstrb),
+    .axil_bvalid    (axil_bvalid),
+    .axil_bready    (axil_bready),
+    .axil_bresp     (axil_bresp),
+    .axil_arvalid   (axil_arvalid),
+    .axil_arready   (axil_arready),
+    .axil_araddr    (axil_araddr),
+    .axil_rvalid    (axil_rvalid),
+    .axil_rready    (axil_rready),
+    .axil_rdata     (axil_rdata),
+    .axil_rresp     (axil_rresp),
+    .axil_phase     (axil_phase),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ERRORS
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  task automatic delay_until(realtime t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // Nudges a reset edge away from every clock edge, so that no flop sees it in its own time step.
+  task automatic clear_of_edges();
+    bit near;
+    do begin
+      near = 0;
+      for (int c = 0; c < 5; c++) begin
+        realtime period;
+        realtime phase;
+        realtime position;
+        period = (c == 4) ? fclk_ns : pclk_ns[c];
+        phase = (c == 4) ? 0.0 : pclk_phase[c];
+        position = $realtime - phase - period * $floor(($realtime - phase) / period);
+        if (position < 0.02 || position > period - 0.02)
+          near = 1;
+      end
+      if (near)
+        #0.013;
+    end while (near);
+  endtask
+
+  // CLOCK GENERATION
+  task automatic run_clock(int c);
+    realtime period;
+    realtime high;
+    period = (c == 4) ? fclk_ns : pclk_ns[c];
+    high = $floor(period * 500.0 + 0.5) / 1000.0;
+    if (c < 4)
+      #(pclk_phase[c]);
+    forever begin
+      if (c == 4)
+        fclk = 1;
+      else
+        pclk[c] = 1;
+      #(high);
+      if (c == 4)
+        fclk = 0;
+      else
+        pclk[c] = 0;
+      #(period - high);
+    end
+  endtask
+
+  // TRAFFIC
+  typedef struct {
+    bit aligned;
+    int len_min;
+    int len_max;
+    int ro_pct;
+    int ido_pct;
+    int rids;
+    int shared_pct;
+    int same_line_pct;
+    int gap_pct;
+    int gap_max;
+    int tlp_gap_pct;
+    int sop_noise_pct;
+    int hold_last;
+  } traffic_t;
+
+  traffic_t     traffic [4];
+  int           feed [4];
+  pwo_tlp       queue [4][$];
+  logic [51:6]  next_line [4];
+  logic [51:6]  previous_line [4];
+  logic [51:6]  shared_line;
+
+  function automatic traffic_t full_rate();
+    traffic_t k;
+    k.aligned = 1;
+    k.len_min = 16;
+    k.len_max = 128;
+    k.ro_pct = 25;
+    k.ido_pct = 25;
+    k.rids = 4;
+    k.shared_pct = 0;
+    k.same_line_pct = 0;
+    k.gap_pct = 0;
+    k.gap_max = 0;
+    k.tlp_gap_pct = 0;
+    k.sop_noise_pct = 0;
+    k.hold_last = 0;
+    return k;
+  endfunction
+
+  function automatic traffic_t mixed();
+    traffic_t k;
+    k = full_rate();
+    k.aligned = 0;
+    k.len_min = 1;
+    k.ro_pct = 30;
+    k.ido_pct = 40;
+    k.rids = 3;
+    k.shared_pct = 8;
+    k.same_line_pct = 12;
+    k.gap_pct = 8;
+    k.gap_max = 6;
+    k.tlp_gap_pct = 20;
+    k.sop_noise_pct = 10;
+    return k;
+  endfunction
+
+  function automatic void set_traffic(traffic_t k);
+    foreach (traffic[p])
+      traffic[p] = k;
+  endfunction
+
+  function automatic pwo_tlp make_tlp(int p);
+    pwo_tlp t;
+    traffic_t k;
+    int len;
+    int offset;
+    int roll;
+    logic [51:6] line;
+    longint unsigned start;
+    longint unsigned stop;
+    k = traffic[p];
+    t = new;
+
+    // length and place
+    if (k.aligned) begin
+      len = 16 * int'($urandom_range(k.len_max / 16, k.len_min / 16));
+      line = next_line[p];
+      offset = 0;
+    end else begin
+      case ($urandom_range(9))
+        0, 1:    len = $urandom_range(4, 1);
+        2, 3, 4: len = $urandom_range(40, 5);
+        5, 6:    len = $urandom_range(127, 41);
+        default: len = 128;
+      endcase
+      if (len < k.len_min)
+        len = k.len_min;
+      if (len > k.len_max)
+        len = k.len_max;
+      offset = $urandom_range(15);
+      roll = $urandom_range(99);
+      if (roll < k.shared_pct)
+        line = shared_line + 46'($urandom_range(15));
+      else if (roll < k.shared_pct + k.same_line_pct)
+        line = previous_line[p];
+      else
+        line = next_line[p];
+    end
+    start = {line, 6'b0} + 4 * offset;
+    if ((start & 64'hfff) + 4 * len > 4096)
+      start = (start & ~64'hfff) + 4096 - 4 * len;
+    stop = start + 4 * len;
+    previous_line[p] = start[51:6];
+    if (stop > {next_line[p], 6'b0})
+      next_line[p] = 46'((stop + 63) >> 6) + 46'($urandom_range(2));
+    if (next_line[p][11:6] > 56)
+      next_line[p] = {next_line[p][51:12] + 40'd1, 6'b0};
+
+    // header
+    t.addr = start[51:2];
+    t.len = 10'(len);
+    t.first_be = 4'($urandom_range(15, 1));
+    t.last_be = (len == 1) ? 4'h0 : 4'($urandom_range(15, 1));
+    if (k.aligned) begin
+      t.first_be = 4'hf;
+      t.last_be = 4'hf;
+    end
+    t.rid = 16'((p + 1) << 12) + 16'($urandom_range(k.rids - 1));
+    t.ro = $urandom_range(99) < k.ro_pct;
+    t.ido = $urandom_range(99) < k.ido_pct;
+    t.fill();
+
+    // pacing
+    if ($urandom_range(99) < k.tlp_gap_pct)
+      t.gap[0] = $urandom_range(12, 1);
+    for (int b = 1; b < t.beats(); b++)
+      if ($urandom_range(99) < k.gap_pct)
+        t.gap[b] = $urandom_range(k.gap_max, 1);
+    if (k.hold_last > 0)
+      for (longint unsigned l = start >> 6; l <= (stop - 1) >> 6; l++) begin
+        longint unsigned low;
+        longint unsigned high;
+        int first;
+        int last;
+        low = (start > l * 64) ? start : l * 64;
+        high = (stop < l * 64 + 64) ? stop : l * 64 + 64;
+        first = int'((low - (start & ~64'hf)) >> 4);
+        last = int'((high - 1 - (start & ~64'hf)) >> 4);
+        if (last > first)
+          t.gap[last] += k.hold_last;
+      end
+    return t;
+  endfunction
+
+  // A TLP the ingress must discard: too long, or a first beat without sop
+  function automatic pwo_tlp make_malformed(int p, bit no_sop);
+    pwo_tlp t;
+    t = new;
+    t.addr = {next_line[p], 4'h0};
+    t.len = no_sop ? 10'd4 : 10'($urandom_range(140, 129));
+    t.first_be = 4'hf;
+    t.last_be = 4'hf;
+    t.rid = 16'((p + 1) << 12);
+    t.ro = 0;
+    t.ido = 0;
+    t.no_sop = no_sop;
+    t.fill();
+    return t;
+  endfunction
+
+  // PORT DRIVERS
+  pwo_tlp      active [4];
+  int          beat_index [4];
+  int          gap_left [4];
+  bit          presenting [4];
+  bit          abort [4];
+  longint      beats_accepted [4];
+  realtime     last_accept [4];
+
+  task automatic port_step(int p);
+    realtime now;
+    now = $realtime;
+    pclk_count[p]++;
+
+    // handshake
+    if (presenting[p] && port_ready[p] === 1'b1) begin
+      if (!pclk_rst_n[p] || !fclk_rst_n)
+        fail($sformatf("port %0d took a beat while its reset was asserted", p));
+      if (beat_index[p] == 0) begin
+        sb.tlp_start(p, active[p]);
+        if (!active[p].malformed() && sb.enable[p].always_clear(now, now))
+          fail($sformatf("port %0d started a TLP while disabled", p));
+      end
+      void'(sb.beat(p, now, pclk_count[p]));
+      beats_accepted[p]++;
+      last_accept[p] = now;
+      beat_index[p]++;
+      presenting[p] = 0;
+      if (beat_index[p] == active[p].beats()) begin
+        active[p] = null;
+        beat_index[p] = 0;
+      end else
+        gap_left[p] = active[p].gap[beat_index[p]];
+    end else if (fclk_rst_n && pclk_rst_n[p] && $isunknown(port_ready[p]) && pclk_count[p] > 64)
+      fail($sformatf("port %0d ready unknown", p));
+
+    // reset
+    if (abort[p]) begin
+      abort[p] = 0;
+      active[p] = null;
+      beat_index[p] = 0;
+      presenting[p] = 0;
+    end
+
+    // next beat
+    if (!presenting[p]) begin
+      if (active[p] == null) begin
+        if (queue[p].size() == 0 && feed[p] > 0) begin
+          queue[p].push_back(make_tlp(p));
+          feed[p]--;
+        end
+        if (queue[p].size() > 0) begin
+          active[p] = queue[p].pop_front();
+          beat_index[p] = 0;
+          gap_left[p] = active[p].gap[0];
+        end
+      end
+      if (active[p] != null) begin
+        if (gap_left[p] > 0)
+          gap_left[p]--;
+        else
+          presenting[p] = 1;
+      end
+    end
+
+    #(drive_ns);
+    port_valid[p] = presenting[p];
+    if (presenting[p]) begin
+      pwo_tlp t;
+      t = active[p];
+      port_data[p] = t.beat[beat_index[p]];
+      if (t.no_sop)
+        port_sop[p] = 0;
+      else if (beat_index[p] == 0) begin
+        port_sop[p] = 1;
+        port_addr[p] = t.addr;
+        port_len[p] = t.len;
+        port_first_be[p] = t.first_be;
+        port_last_be[p] = t.last_be;
+        port_rid[p] = t.rid;
+        port_ro[p] = t.ro;
+        port_ido[p] = t.ido;
+      end else begin
+        port_sop[p] = $urandom_range(99) < traffic[p].sop_noise_pct;
+        port_addr[p] = {$urandom, $urandom};
+        port_len[p] = 10'($urandom);
+        port_first_be[p] = 4'($urandom);
+        port_last_be[p] = 4'($urandom);
+        port_rid[p] = 16'($urandom);
+        port_ro[p] = 1'($urandom);
+        port_ido[p] = 1'($urandom);
+      end
+    end else
+      port_sop[p] = 1'($urandom);
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++)
+      if (feed[p] > 0 || queue[p].size() > 0 || active[p] != null)
+        return 0;
+    return 1;
+  endfunction
+
+  bit running;
+
+  for (genvar gp = 0; gp < 4; gp++) begin : g_driver
+    initial begin
+      wait (running);
+      forever begin
+        @(posedge pclk[gp]);
+        port_step(gp);
+      end
+    end
+  end
+
+  // FABRIC MODEL
+  int           wr_ready_mode;        // 0 high, 1 toggling, 2 random
+  int           req_ready_mode;
+  int           ready_pct;
+  int           repeat_pct;
+  int           repeat_left [4];
+  bit           gnt_real;
+  bit [7:0]     gnt_tag_driven;
+  realtime      ready_low;
+  realtime      fclk_high_since;
+  longint       request_count [4];
+  bit [7:0]     reissued_tag;
+  bit [7:0]     stale_tag;
+  int           reissues;
+  int           low_run;
+
+  function automatic bit ready_policy(int mode, bit current);
+    case (mode)
+      1: return !current;
+      2: begin
+        if (low_run > 0) begin
+          low_run--;
+          return 0;
+        end
+        if ($urandom_range(199) == 0)
+          low_run = $urandom_range(40, 5);
+        return $urandom_range(99) < ready_pct;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic fabric_step();
+    realtime now;
+    string message;
+    int tag;
+    now = $realtime;
+    fclk_count++;
+
+    if (fclk_rst_n) begin
+      // write channel
+      if (fab_wr_valid === 1'b1 && fab_wr_ready) begin
+        message = sb.write(fab_wr_addr, fab_wr_data, fab_wr_be, fab_wr_rid, fab_wr_ro, fab_wr_ido, now);
+        if (message != "")
+          fail(message);
+      end
+
+      // grant taken by the block
+      if (fab_gnt_valid) begin
+        fabric.granted(gnt_tag_driven, gnt_real, now);
+        if (gnt_real && repeat_left[gnt_tag_driven[6:5]] > 0 && $urandom_range(99) < repeat_pct) begin
+          repeat_left[gnt_tag_driven[6:5]]--;
+          fabric.add_extra(gnt_tag_driven, fclk_count + $urandom_range(3));
+        end
+      end
+
+      // request channel
+      if (fab_req_valid === 1'b1 && fab_req_ready) begin
+        bit [7:0] old_tag;
+        int p;
+        p = fab_req_tag[6:5];
+        request_count[p]++;
+        old_tag = fab_req_tag ^ 8'h80;
+        if (fabric.outstanding[old_tag] && fabric.lost[old_tag] && fabric.request_addr[old_tag] == fab_req_addr) begin
+          reissues++;
+          reissued_tag = fab_req_tag;
+          stale_tag = old_tag;
+          fabric.forget(old_tag);
+          fabric.add_extra(old_tag, fclk_count + 40);
+        end
+        message = fabric.request(fab_req_tag, fab_req_addr, fclk_count);
+        if (message != "")
+          fail(message);
+      end
+
+      if (now - fclk_high_since > 40 * fclk_ns && $isunknown({fab_wr_valid, fab_req_valid, axil_phase}))
+        fail("fabric or AXI control output unknown after reset");
+    end
+    if (!fab_wr_ready)
+      ready_low = now;
+    message = sb.latency_check(now, ready_low);
+    if (message != "")
+      fail(message);
+
+    // next cycle
+    tag = fabric.next_grant(fclk_count, gnt_real);
+    #(drive_ns);
+    wr_ready_drive = ready_policy(wr_ready_mode, wr_ready_drive);
+    req_ready_drive = ready_policy(req_ready_mode, req_ready_drive);
+    gnt_valid_drive = tag >= 0;
+    gnt_tag_driven = (tag >= 0) ? 8'(tag) : 8'($urandom);
+    fab_gnt_tag = gnt_tag_driven;
+  endtask
+
+  // Ownership latency, from the edge that takes the request to the edge that takes the grant
+  function automatic void set_latency(realtime low_ns, realtime high_ns);
+    fabric.latency_low = int'(low_ns / fclk_ns) - 1;
+    fabric.latency_high = int'(high_ns / fclk_ns) - 1;
+    if (fabric.latency_low < 0)
+      fabric.latency_low = 0;
+    if (fabric.latency_high < fabric.latency_low)
+      fabric.latency_high = fabric.latency_low;
+  endfunction
+
+  // AXI4-LITE MASTER
+  // The master works on cfg_clk edges, which are the fclk edges that end a cycle with axil_phase high.
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          order;                // 0 together, 1 address first, 2 data first
+  } axi_request_t;
+
+  axi_request_t axi_request;
+  axi_request_t axi_op;
+  bit           axi_start;
+  bit           axi_lock;
+  bit           axi_busy;
+  bit           axi_aborted;
+  bit           axi_frozen;
+  bit           axi_cfg_reset_seen;
+  logic [1:0]   axi_resp;
+  logic [31:0]  axi_data;
+  bit           aw_done;
+  bit           w_done;
+  bit           ar_done;
+  int           axi_wait;
+  longint       cfg_edges;
+  logic [2:0]   ctrl_shadow [4];
+  logic [15:0]  timeout_shadow [4];
+
+  task automatic axi_step();
+    bit aw_handshake;
+    bit w_handshake;
+    bit b_handshake;
+    bit ar_handshake;
+    bit r_handshake;
+    if (!fclk_rst_n) begin
+      axi_frozen = 1;
+      return;
+    end
+    if (axi_frozen) begin
+      if (axil_phase === 1'b0)
+        axi_frozen = 0;
+      return;
+    end
+    if (axil_phase !== 1'b1)
+      return;
+    cfg_edges++;
+
+    // handshakes
+    aw_handshake = axil_awvalid && axil_awready === 1'b1;
+    w_handshake = axil_wvalid && axil_wready === 1'b1;
+    ar_handshake = axil_arvalid && axil_arready === 1'b1;
+    b_handshake = axil_bvalid === 1'b1 && axil_bready;
+    r_handshake = axil_rvalid === 1'b1 && axil_rready;
+    if (!cfg_rst_n && (aw_handshake || w_handshake || ar_handshake))
+      fail("AXI4-Lite handshake while cfg_rst_n was asserted");
+    if (aw_handshake)
+      aw_done = 1;
+    if (w_handshake)
+      w_done = 1;
+    if (ar_handshake)
+      ar_done = 1;
+    if (b_handshake) begin
+      if (!axi_busy || !axi_op.write || !aw_done || !w_done)
+        fail("AXI4-Lite write response without a whole write");
+      axi_resp = axil_bresp;
+      axi_busy = 0;
+    end
+    if (r_handshake) begin
+      if (!axi_busy || axi_op.write || !ar_done)
+        fail("AXI4-Lite read data without a read");
+      axi_resp = axil_rresp;
+      axi_data = axil_rdata;
+      axi_busy = 0;
+    end
+
+    // an access half done is lost with the registers
+    if (axi_cfg_reset_seen) begin
+      axi_cfg_reset_seen = 0;
+      if (axi_busy && (aw_done || w_done || ar_done)) begin
+        axi_busy = 0;
+        axi_aborted = 1;
+      end
+    end
+
+    // next access
+    if (!axi_busy && axi_start) begin
+      axi_start = 0;
+      axi_op = axi_request;
+      axi_busy = 1;
+      axi_aborted = 0;
+      aw_done = 0;
+      w_done = 0;
+      ar_done = 0;
+      axi_wait = 0;
+    end
+    if (axi_busy)
+      axi_wait++;
+    if (axi_wait > 400)
+      fail($sformatf("AXI4-Lite access to %03x hangs", axi_op.addr));
+
+    #(drive_ns);
+    axil_awvalid = axi_busy && axi_op.write && !aw_done && (axi_op.order != 2 || w_done);
+    axil_wvalid = axi_busy && axi_op.write && !w_done && (axi_op.order != 1 || aw_done);
+    axil_arvalid = axi_busy && !axi_op.write && !ar_done;
+    axil_awaddr = axil_awvalid ? axi_op.addr : 12'($urandom);
+    axil_araddr = axil_arvalid ? axi_op.addr : 12'($urandom);
+    axil_wdata = axil_wvalid ? axi_op.data : $urandom;
+    axil_wstrb = axil_wvalid ? axi_op.strb : 4'($urandom);
+    bready_drive = $urandom_range(3) != 0;
+    rready_drive = $urandom_range(3) != 0;
+  endtask
+
+  task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                            output logic [31:0] rdata, output logic [1:0] resp, output bit aborted);
+    while (axi_lock)
+      @(posedge fclk);
+    axi_lock = 1;
+    axi_request.write = write;
+    axi_request.addr = addr;
+    axi_request.data = data;
+    axi_request.strb = strb;
+    axi_request.order = $urandom_range(2);
+    axi_start = 1;
+    while (axi_start)
+      @(posedge fclk);
+    while (axi_busy)
+      @(posedge fclk);
+    rdata = axi_data;
+    resp = axi_resp;
+    aborted = axi_aborted;
+    axi_lock = 0;
+  endtask
+
+  function automatic bit mapped(logic [11:0] addr);
+    return addr < 12'h030 && addr[1:0] == 2'b00;
+  endfunction
+
+  // Writes a register and keeps the model of the settings. A CTRL change is known to the
+  // block somewhere between the first valid and the settling time after the response.
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf);
+    logic [31:0] rdata;
+    logic [1:0] resp;
+    bit aborted;
+    pwo_change changes [$];
+    int p;
+    p = addr[3:2];
+    if (mapped(addr) && addr[5:4] == 2'd0 && strb[0]) begin
+      changes.push_back(sb.enable[p].open($realtime, data[0], 0));
+      changes.push_back(sb.strict_ro[p].open($realtime, data[1], 0));
+      changes.push_back(sb.strict_ido[p].open($realtime, data[2], 0));
+    end
+    axi_access(1, addr, data, strb, rdata, resp, aborted);
+    foreach (changes[i]) begin
+      changes[i].high = $realtime + SETTLE_NS;
+      if (aborted)
+        changes[i].unknown = 1;
+    end
+    if (aborted)
+      return;
+    if (resp !== (mapped(addr) ? 2'b00 : 2'b10))
+      fail($sformatf("write to %03x answered %b", addr, resp));
+    if (mapped(addr) && addr[5:4] == 2'd0 && strb[0])
+      ctrl_shadow[p] = data[2:0];
+    if (mapped(addr) && addr[5:4] == 2'd1) begin
+      if (strb[0])
+        timeout_shadow[p][7:0] = data[7:0];
+      if (strb[1])
+        timeout_shadow[p][15:8] = data[15:8];
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata);
+    logic [1:0] resp;
+    bit aborted;
+    axi_access(0, addr, 0, 0, rdata, resp, aborted);
+    if (aborted)
+      return;
+    if (resp !== (mapped(addr) ? 2'b00 : 2'b10))
+      fail($sformatf("read of %03x answered %b", addr, resp));
+    if (!mapped(addr) && rdata !== 0)
+      fail($sformatf("read of unmapped %03x gave %h", addr, rdata));
+  endtask
+
+  // CTRL and TIMEOUT against the model
+  task automatic reg_check(logic [11:0] addr);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    reg_read(addr, rdata);
+    case (addr[5:4])
+      2'd0:    expected = {29'b0, ctrl_shadow[addr[3:2]]};
+      2'd1:    expected = {16'b0, timeout_shadow[addr[3:2]]};
+      default: expected = 0;
+    endcase
+    if (rdata !== expected)
+      fail($sformatf("register %03x reads %h, expected %h", addr, rdata, expected));
+  endtask
+
+  task automatic status_check(int p, bit timeout, bit malformed, int drops);
+    logic [31:0] rdata;
+    reg_read(12'h020 + 12'(4 * p), rdata);
+    if (rdata !== {16'b0, 8'(drops), 6'b0, malformed, timeout})
+      fail($sformatf("STATUS_%0d reads %h, expected timeout %b malformed %b drops %0d", p, rdata, timeout,
+                     malformed, drops));
+  endtask
+
+  // RESETS
+  task automatic port_reset(int p, realtime length);
+    clear_of_edges();
+    pclk_rst_n[p] = 0;
+    sb.port_reset(p, $realtime);
+    abort[p] = 1;
+    #(length);
+    clear_of_edges();
+    pclk_rst_n[p] = 1;
+  endtask
+
+  // The mesh stop is reset with fclk_rst_n, so the fabric model forgets every request too.
+  task automatic fclk_reset(realtime length);
+    pwo_change changes [$];
+    clear_of_edges();
+    fclk_rst_n = 0;
+    sb.fclk_reset($realtime);
+    fabric.reset();
+    for (int p = 0; p < 4; p++) begin
+      abort[p] = 1;
+      changes.push_back(sb.enable[p].open($realtime, sb.enable[p].value, 1));
+      changes.push_back(sb.strict_ro[p].open($realtime, sb.strict_ro[p].value, 1));
+      changes.push_back(sb.strict_ido[p].open($realtime, sb.strict_ido[p].value, 1));
+    end
+    #(length);
+    clear_of_edges();
+    fclk_rst_n = 1;
+    fclk_high_since = $realtime;
+    foreach (changes[i])
+      changes[i].high = $realtime + 2 * SETTLE_NS;
+  endtask
+
+  task automatic cfg_reset(realtime length);
+    pwo_change changes [$];
+    clear_of_edges();
+    cfg_rst_n = 0;
+    sb.note_reset($realtime);
+    axi_cfg_reset_seen = 1;
+    for (int p = 0; p < 4; p++) begin
+      changes.push_back(sb.enable[p].open($realtime, 1, 0));
+      changes.push_back(sb.strict_ro[p].open($realtime, 0, 0));
+      changes.push_back(sb.strict_ido[p].open($realtime, 0, 0));
+      ctrl_shadow[p] = 3'b001;
+      timeout_shadow[p] = 0;
+    end
+    #(length);
+    clear_of_edges();
+    cfg_rst_n = 1;
+    foreach (changes[i])
+      changes[i].high = $realtime + SETTLE_NS;
+  endtask
+
+  // RUN CONTROL
+  task automatic wait_ready(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (port_ready !== 4'hf || axi_frozen) begin
+      @(posedge fclk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("ports not ready %0.1f ns after reset (ready %b)", limit, port_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_after(int which, realtime delay);
+    #(delay);
+    clear_of_edges();
+    if (which < 4)
+      pclk_rst_n[which] = 1;
+    else if (which == 4)
+      cfg_rst_n = 1;
+    else begin
+      fclk_rst_n = 1;
+      fclk_high_since = $realtime;
+    end
+  endtask
+
+  task automatic start_run();
+    fclk_rst_n = 0;
+    pclk_rst_n = '0;
+    cfg_rst_n = 0;
+    #(30 * fclk_ns + $urandom_range(900) / 1000.0);
+    fork
+      release_after(4, $urandom_range(4000) / 1000.0);
+      release_after(0, $urandom_range(4000) / 1000.0);
+      release_after(1, $urandom_range(4000) / 1000.0);
+      release_after(2, $urandom_range(4000) / 1000.0);
+      release_after(3, $urandom_range(4000) / 1000.0);
+      release_after(5, $urandom_range(4000) / 1000.0);
+    join
+    #5;
+    wait_ready(400.0);
+  endtask
+
+  // Waits until every TLP is written and every grant returned, then settles the lines that a
+  // port reset may have lost.
+  task automatic drain(realtime limit, string phase);
+    realtime start;
+    int quiet;
+    start = $realtime;
+    quiet = 0;
+    while (quiet < 150) begin
+      @(posedge fclk);
+      if (ports_idle() && sb.waiting() == 0 && fabric.pending() == 0 && fabric.held_ownership() == 0
+          && fabric.extra_due.size() == 0 && !fab_wr_valid && !fab_req_valid)
+        quiet++;
+      else
+        quiet = 0;
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: not drained after %0.0f ns: %0d lines waiting (first %s), %0d requests open, %0d grants held, ports idle %b",
+                       phase, limit, sb.waiting(), sb.first_waiting(), fabric.pending(), fabric.held_ownership(),
+                       ports_idle()));
+        return;
+      end
+    end
+    begin
+      string message;
+      message = sb.settle();
+      if (message != "")
+        fail({phase, ": ", message});
+    end
+  endtask
+
+  task automatic wait_lines(int p, int count, realtime limit);
+    realtime start;
+    start = $realtime;
+    while (sb.completed_cycles[p].size() < count && $realtime - start < limit)
+      @(posedge fclk);
+  endtask
+
+  // Worst port's pclk cycles per line, over lines first..last of every port
+  function automatic real pclk_per_line(int first [4], int last [4]);
+    real worst;
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      real rate;
+      if (last[p] <= first[p])
+        return 1.0e9;
+      rate = real'(sb.completed_cycles[p][last[p]] - sb.completed_cycles[p][first[p]]) / real'(last[p] - first[p]);
+      if (rate > worst)
+        worst = rate;
+    end
+    return worst;
+  endfunction
+
+  // Full-rate aligned traffic on every port at a fixed ownership latency; returns pclk per line.
+  task automatic full_rate_window(realtime latency, int tlps_per_port, output real rate);
+    int first [4];
+    int last [4];
+    set_traffic(full_rate());
+    set_latency(latency, latency);
+    for (int p = 0; p < 4; p++) begin
+      first[p] = sb.completed_cycles[p].size() + 48;
+      feed[p] = tlps_per_port;
+    end
+    while (!ports_idle())
+      @(posedge fclk);
+    for (int p = 0; p < 4; p++)
+      last[p] = sb.completed_cycles[p].size() - 1;
+    rate = pclk_per_line(first, last);
+    drain(3000.0, "full rate");
+  endtask
+
+  // Lines held before their last beat, so that ownership is in place when they complete
+  task automatic latency_probe();
+    traffic_t k;
+    wr_ready_mode = 0;
+    req_ready_mode = 0;
+    set_latency(3 * fclk_ns, 6 * fclk_ns);
+    k = full_rate();
+    k.len_max = 32;
+    k.hold_last = 24;
+    k.ro_pct = 0;
+    k.ido_pct = 0;
+    set_traffic(k);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 3;
+    drain(3000.0, "latency probe");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real rate;
+    // 80 ns lies well inside the 116 ns that 32 entries cover at full rate (84 ns at 24), so
+    // the queue never runs dry and the port rate is the design's own.
+    full_rate_window(80.0, 140, rate);
+    $display("FIGURE pclk_per_line %0.3f", rate);
+    latency_probe();
+  endtask
+
+  task automatic test_mixed();
+    set_traffic(mixed());
+    set_latency(2 * fclk_ns, 150 * fclk_ns);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 120;
+    drain(12000.0, "mixed");
+
+    // same line from one port and from two
+    set_traffic(mixed());
+    for (int p = 0; p < 4; p++) begin
+      traffic[p].shared_pct = 40;
+      traffic[p].same_line_pct = 40;
+      traffic[p].len_max = 16;
+      feed[p] = 40;
+    end
+    drain(8000.0, "same line");
+
+    // long unaligned TLPs
+    set_traffic(mixed());
+    for (int p = 0; p < 4; p++) begin
+      traffic[p].len_min = 100;
+      traffic[p].gap_pct = 0;
+      traffic[p].tlp_gap_pct = 0;
+      feed[p] = 12;
+    end
+    drain(8000.0, "long TLPs");
+    latency_probe();
+  endtask
+
+  task automatic test_backpressure();
+    set_latency(2 * fclk_ns, 60 * fclk_ns);
+    wr_ready_mode = 1;
+    req_ready_mode = 1;
+    set_traffic(full_rate());
+    for (int p = 0; p < 4; p++)
+      feed[p] = 40;
+    drain(8000.0, "toggling readies, full rate");
+    set_traffic(mixed());
+    for (int p = 0; p < 4; p++)
+      feed[p] = 30;
+    drain(8000.0, "toggling readies, mixed");
+    wr_ready_mode = 2;
+    req_ready_mode = 2;
+    ready_pct = 50;
+    for (int p = 0; p < 4; p++)
+      feed[p] = 60;
+    drain(12000.0, "random readies");
+    latency_probe();
+  endtask
+
+  task automatic test_grants();
+    traffic_t k;
+    int expected_drops [4];
+    for (int p = 0; p < 4; p++)
+      reg_write(12'h010 + 12'(4 * p), 400);
+    set_latency(60 * fclk_ns, 60 * fclk_ns);
+
+    // repeated grants on ports 0 to 2, stray ones on idle port 3
+    k = mixed();
+    k.ro_pct = 0;
+    set_traffic(k);
+    repeat_pct = 30;
+    for (int p = 0; p < 3; p++) begin
+      repeat_left[p] = 12;
+      feed[p] = 40;
+    end
+    for (int i = 0; i < 10; i++) begin
+      repeat ($urandom_range(40, 5))
+        @(posedge fclk);
+      fabric.add_extra({1'($urandom), 2'd3, 5'($urandom)}, fclk_count + 1);
+    end
+    drain(8000.0, "stray and repeated grants");
+    repeat_pct = 0;
+    for (int p = 0; p < 4; p++) begin
+      expected_drops[p] = fabric.drops[p];
+      status_check(p, 0, 0, expected_drops[p]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_write(12'h020 + 12'(4 * p), 32'h4);
+      status_check(p, 0, 0, 0);
+      fabric.drops[p] = 0;
+    end
+
+    // a lost grant on port 1: the timeout reissues the request with the other generation
+    set_traffic(k);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 30;
+    repeat (60)
+      @(posedge fclk);
+    fabric.lose[1] = 1;
+    drain(10000.0, "lost grant");
+    if (reissues != 1)
+      fail($sformatf("%0d reissued requests after one lost grant", reissues));
+    if (fabric.drops[1] != 1)
+      fail($sformatf("the stale grant %02x was not sent", stale_tag));
+    for (int p = 0; p < 4; p++)
+      status_check(p, p == 1, 0, fabric.drops[p]);
+    reg_write(12'h024, 32'h5);
+    status_check(1, 0, 0, 0);
+    fabric.drops[1] = 0;
+
+    // traffic resumes
+    set_traffic(mixed());
+    for (int p = 0; p < 4; p++)
+      feed[p] = 30;
+    drain(8000.0, "after lost grant");
+    for (int p = 0; p < 4; p++)
+      status_check(p, 0, 0, 0);
+    latency_probe();
+  endtask
+
+  task automatic test_settings();
+    logic [31:0] rdata;
+    traffic_t k;
+
+    // reset values and the register map
+    for (int p = 0; p < 4; p++) begin
+      reg_check(12'h000 + 12'(4 * p));
+      reg_check(12'h010 + 12'(4 * p));
+      status_check(p, 0, 0, 0);
+    end
+    reg_read(12'h030, rdata);
+    reg_read(12'h100, rdata);
+    reg_read(12'hffc, rdata);
+    reg_write(12'h040, 32'hffff_ffff);
+    reg_write(12'h800, 32'hffff_ffff);
+    for (int p = 0; p < 4; p++) begin
+      reg_check(12'h000 + 12'(4 * p));
+      reg_check(12'h010 + 12'(4 * p));
+    end
+
+    // byte strobes and unused bits
+    reg_write(12'h018, 32'ha5a5_1234, 4'b0001);
+    reg_check(12'h018);
+    reg_write(12'h018, 32'h0000_5600, 4'b0010);
+    reg_check(12'h018);
+    reg_write(12'h018, 32'hffff_ffff, 4'b1100);
+    reg_check(12'h018);
+    reg_write(12'h018, 32'hffff_ffff, 4'b0000);
+    reg_check(12'h018);
+    reg_write(12'h018, 32'h0);
+    reg_check(12'h018);
+    reg_write(12'h004, 32'hffff_fffe, 4'b1110);
+    reg_check(12'h004);
+    reg_write(12'h004, 32'hffff_ffff);
+    reg_check(12'h004);
+    reg_write(12'h004, 32'h1);
+    reg_check(12'h004);
+    reg_write(12'h028, 32'hffff_ffff);
+    status_check(2, 0, 0, 0);
+
+    // malformed TLPs set the sticky bit
+    queue[2].push_back(make_malformed(2, 0));
+    queue[3].push_back(make_malformed(3, 1));
+    drain(2000.0, "malformed");
+    status_check(2, 0, 1, 0);
+    status_check(3, 0, 1, 0);
+    reg_write(12'h02c, 32'h2);
+    status_check(3, 0, 0, 0);
+    status_check(2, 0, 1, 0);
+    reg_write(12'h028, 32'h2);
+    status_check(2, 0, 0, 0);
+
+    // settings changed under traffic
+    k = mixed();
+    k.ro_pct = 50;
+    k.ido_pct = 50;
+    set_traffic(k);
+    set_latency(2 * fclk_ns, 120 * fclk_ns);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 100;
+    fork
+      begin
+        repeat (2) begin
+          repeat ($urandom_range(300, 100))
+            @(posedge fclk);
+          reg_write(12'h000, 32'h3);
+          reg_check(12'h000);
+          repeat ($urandom_range(400, 200))
+            @(posedge fclk);
+          reg_write(12'h000, 32'h1);
+        end
+      end
+      begin
+        repeat ($urandom_range(200, 50))
+          @(posedge fclk);
+        reg_write(12'h004, 32'h5);
+        repeat ($urandom_range(500, 300))
+          @(posedge fclk);
+        reg_write(12'h004, 32'h7);
+        repeat ($urandom_range(300, 100))
+          @(posedge fclk);
+        reg_write(12'h004, 32'h1);
+      end
+      begin
+        repeat ($urandom_range(300, 100))
+          @(posedge fclk);
+        reg_write(12'h008, 32'h0);
+        repeat ($urandom_range(400, 250))
+          @(posedge fclk);
+        reg_write(12'h008, 32'h1);
+        repeat ($urandom_range(100, 20))
+          @(posedge fclk);
+        reg_write(12'h00c, 32'h0);
+        repeat ($urandom_range(8, 1))
+          @(posedge fclk);
+        reg_write(12'h00c, 32'h7);
+        repeat ($urandom_range(300, 100))
+          @(posedge fclk);
+        reg_write(12'h00c, 32'h1);
+      end
+    join
+    drain(12000.0, "settings under traffic");
+    for (int p = 0; p < 4; p++)
+      reg_check(12'h000 + 12'(4 * p));
+    latency_probe();
+  endtask
+
+  // Resets at random phases in mixed traffic, with grants held past the reset
+  task automatic test_resets_port();
+    set_traffic(mixed());
+    set_latency(2 * fclk_ns, 200 * fclk_ns);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 1000;
+    for (int i = 0; i < 12; i++) begin
+      int p;
+      repeat ($urandom_range(250, 60))
+        @(posedge fclk);
+      p = $urandom_range(3);
+      #($urandom_range(999) / 1000.0);
+      port_reset(p, (i == 0) ? 4 * pclk_ns[p] : $urandom_range(24, 4) * pclk_ns[p]);
+    end
+    for (int p = 0; p < 4; p++)
+      feed[p] = 0;
+    drain(10000.0, "port resets");
+    sweep_port_reset(2);
+    latency_probe();
+  endtask
+
+  // Minimum-length port resets that start at successive points of one beat's crossing
+  task automatic sweep_port_reset(int p);
+    traffic_t k;
+    k = mixed();
+    k.gap_pct = 0;
+    k.tlp_gap_pct = 0;
+    for (int step = 0; step < 14; step++) begin
+      longint target;
+      realtime offset;
+      traffic[p] = k;
+      traffic[p].len_min = 20;
+      traffic[p].len_max = 40;
+      target = beats_accepted[p] + $urandom_range(8, 3);
+      feed[p] = 2;
+      while (beats_accepted[p] < target && (feed[p] > 0 || active[p] != null)) begin
+        @(posedge pclk[p]);
+        #0.01;
+      end
+      offset = 0.05 + 0.33 * step;
+      delay_until(last_accept[p] + offset);
+      port_reset(p, 4 * pclk_ns[p]);
+      drain(4000.0, $sformatf("port reset sweep step %0d", step));
+    end
+  endtask
+
+  task automatic test_resets_fclk();
+    set_traffic(mixed());
+    set_latency(2 * fclk_ns, 120 * fclk_ns);
+    for (int i = 0; i < 5; i++) begin
+      for (int p = 0; p < 4; p++)
+        feed[p] = 1000;
+      repeat ($urandom_range(400, 100))
+        @(posedge fclk);
+      while (axi_busy)
+        @(posedge fclk);
+      #($urandom_range(999) / 1000.0);
+      fclk_reset(((i == 0) ? 16 : $urandom_range(40, 16)) * fclk_ns);
+      for (int p = 0; p < 4; p++)
+        feed[p] = 8;
+      reg_check(12'h010);
+      drain(6000.0, $sformatf("after fclk reset %0d", i));
+    end
+    for (int step = 0; step < 10; step++) begin
+      longint target;
+      traffic[0].len_min = 16;
+      target = beats_accepted[0] + $urandom_range(6, 2);
+      feed[0] = 2;
+      while (beats_accepted[0] < target && (feed[0] > 0 || active[0] != null)) begin
+        @(posedge pclk[0]);
+        #0.01;
+      end
+      delay_until(last_accept[0] + 0.05 + 0.41 * step);
+      fclk_reset(16 * fclk_ns);
+      feed[0] = 2;
+      drain(4000.0, $sformatf("fclk reset sweep step %0d", step));
+    end
+    latency_probe();
+  endtask
+
+  task automatic test_resets_cfg();
+    logic [31:0] rdata;
+    set_traffic(mixed());
+    set_latency(2 * fclk_ns, 100 * fclk_ns);
+    for (int i = 0; i < 5; i++) begin
+      // settings that the reset must undo, port 3 held off
+      reg_write(12'h000, 32'h3);
+      reg_write(12'h004, 32'h5);
+      reg_write(12'h00c, 32'h0);
+      reg_write(12'h014, 32'h3000);
+      for (int p = 0; p < 4; p++)
+        feed[p] = 20;
+      repeat ($urandom_range(300, 60))
+        @(posedge fclk);
+      #($urandom_range(999) / 1000.0);
+
+      // a read held through the reset is the first access after it
+      fork
+        cfg_reset(((i == 0) ? 8 : $urandom_range(20, 8)) * fclk_ns);
+        begin
+          #0.3;
+          reg_check(12'h00c);
+        end
+      join
+      reg_check(12'h000);
+      reg_check(12'h014);
+      drain(8000.0, $sformatf("cfg reset %0d", i));
+    end
+
+    // minimum-length resets that start at successive points of a setting's crossing
+    for (int step = 0; step < 10; step++) begin
+      for (int p = 0; p < 4; p++)
+        feed[p] = 4;
+      reg_write(12'h008, 32'h0);
+      #(0.05 + 0.45 * step);
+      fork
+        cfg_reset(8 * fclk_ns);
+        begin
+          #0.3;
+          reg_write(12'h010, 32'h55);
+        end
+      join
+      reg_check(12'h010);
+      reg_check(12'h008);
+      drain(4000.0, $sformatf("cfg reset sweep step %0d", step));
+      reg_write(12'h010, 32'h0);
+    end
+    latency_probe();
+  endtask
+
+  // Every reset at its minimum length at once, from random traffic and across a crossing
+  task automatic test_resets_together();
+    set_traffic(mixed());
+    set_latency(2 * fclk_ns, 120 * fclk_ns);
+    for (int i = 0; i < 12; i++) begin
+      reg_write(12'h000 + 12'(4 * $urandom_range(3)), 32'h7);
+      for (int p = 0; p < 4; p++)
+        feed[p] = 1000;
+      if (i < 6) begin
+        repeat ($urandom_range(300, 80))
+          @(posedge fclk);
+        #($urandom_range(999) / 1000.0);
+      end else begin
+        longint target;
+        target = beats_accepted[1] + $urandom_range(6, 2);
+        while (beats_accepted[1] < target) begin
+          @(posedge pclk[1]);
+          #0.01;
+        end
+        delay_until(last_accept[1] + 0.05 + 0.5 * (i - 6));
+      end
+      fork
+        fclk_reset(16 * fclk_ns);
+        cfg_reset(8 * fclk_ns);
+        port_reset(0, 4 * pclk_ns[0]);
+        port_reset(1, 4 * pclk_ns[1]);
+        port_reset(2, 4 * pclk_ns[2]);
+        port_reset(3, 4 * pclk_ns[3]);
+      join
+      for (int p = 0; p < 4; p++)
+        feed[p] = 6;
+      for (int p = 0; p < 4; p++)
+        reg_check(12'h000 + 12'(4 * p));
+      drain(6000.0, $sformatf("resets together %0d", i));
+    end
+    latency_probe();
+  endtask
+
+  task automatic test_latency();
+    traffic_t k;
+    int requests;
+    int depth;
+    real rate;
+    realtime stalled;
+
+    // queue depth: withhold port 0's grants until its ingress stops
+    set_latency(4 * fclk_ns, 4 * fclk_ns);
+    set_traffic(full_rate());
+    fabric.hold[0] = 1;
+    requests = request_count[0];
+    feed[0] = 20;
+    stalled = $realtime;
+    while ($realtime - stalled < 200.0) begin
+      @(posedge pclk[0]);
+      if (port_ready[0] && feed[0] + queue[0].size() > 0)
+        stalled = $realtime;
+    end
+    depth = request_count[0] - requests;
+    $display("FIGURE queue_depth %0d", depth);
+    if (depth < 24 || depth > 32)
+      fail($sformatf("port 0 held %0d requests with no grant, outside 24 to 32", depth));
+    fabric.hold[0] = 0;
+    feed[0] = 0;
+    queue[0].delete();
+    drain(4000.0, "queue depth");
+
+    // four ports each finishing a 512-byte TLP at line offset 4, owned lines held before their last beat
+    for (int round = 0; round < 3; round++) begin
+      k = full_rate();
+      k.aligned = 0;
+      k.ro_pct = 0;
+      k.ido_pct = 0;
+      k.hold_last = 20 + round;
+      set_traffic(k);
+      set_latency(3 * fclk_ns, 3 * fclk_ns);
+      for (int p = 0; p < 4; p++) begin
+        pwo_tlp t;
+        t = make_tlp(p);
+        t.addr = {next_line[p], 4'd4};
+        t.len = 10'd128;
+        t.first_be = 4'hf;
+        t.last_be = 4'hf;
+        t.fill();
+        for (int b = 1; b < t.beats(); b++)
+          t.gap[b] = ((b - 2) % 4 == 0 && b < t.beats() - 1) ? k.hold_last : 0;
+        next_line[p] = next_line[p] + 46'd10;
+        queue[p].push_back(t);
+      end
+      drain(4000.0, "latency burst");
+    end
+
+    // one port, every line ordered, grants out of order
+    k = full_rate();
+    k.ro_pct = 0;
+    k.ido_pct = 0;
+    k.rids = 1;
+    set_traffic(k);
+    set_latency(1 * fclk_ns, 12 * fclk_ns);
+    feed[1] = 80;
+    drain(6000.0, "ordered stream");
+
+    // the ownership latency that the queue depth is stated to cover
+    full_rate_window(4.0 * depth - 12.0, 90, rate);
+    $display("FIGURE edge_pclk_per_line %0.3f", rate);
+    if (rate > 4.0)
+      fail($sformatf("%0.3f pclk per line at %0.0f ns ownership latency", rate, 4.0 * depth - 12.0));
+    latency_probe();
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    running = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", fclk_ns))
+      fclk_ns = 0.889;
+    void'($urandom(seed));
+    drive_ns = 0.1;
+    limit_ns = 25000.0;
+
+    // clocks: pclks a little apart in period and phase, except in the workload
+    for (int p = 0; p < 4; p++) begin
+      int skew;
+      skew = int'($urandom_range(4)) - 2;
+      pclk_ns[p] = (test == "workload") ? 1.0 : 1.0 + skew / 1000.0;
+      pclk_phase[p] = $urandom_range(997, 3) / 1000.0;
+    end
+    fclk = 0;
+    pclk = '0;
+    scan_clk = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    fclk_count = 0;
+
+    // idle pins
+    port_valid = '0;
+    port_sop = '0;
+    port_ro = '0;
+    port_ido = '0;
+    for (int p = 0; p < 4; p++) begin
+      port_data[p] = '0;
+      port_addr[p] = '0;
+      port_len[p] = '0;
+      port_first_be[p] = '0;
+      port_last_be[p] = '0;
+      port_rid[p] = '0;
+      pclk_count[p] = 0;
+      feed[p] = 0;
+      active[p] = null;
+      presenting[p] = 0;
+      abort[p] = 0;
+      beats_accepted[p] = 0;
+      repeat_left[p] = 0;
+      request_count[p] = 0;
+      ctrl_shadow[p] = 3'b001;
+      timeout_shadow[p] = 0;
+      next_line[p] = {10'($urandom), 2'(p), 34'($urandom) << 12};
+      previous_line[p] = next_line[p];
+    end
+    shared_line = {10'($urandom), 36'hf_0000_0000};
+    req_ready_drive = 0;
+    wr_ready_drive = 0;
+    gnt_valid_drive = 0;
+    fab_gnt_tag = '0;
+    wr_ready_mode = 0;
+    req_ready_mode = 0;
+    ready_pct = 50;
+    repeat_pct = 0;
+    ready_low = 0;
+    reissues = 0;
+    low_run = 0;
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_arvalid = 0;
+    axil_awaddr = '0;
+    axil_araddr = '0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    bready_drive = 0;
+    rready_drive = 0;
+    axi_start = 0;
+    axi_lock = 0;
+    axi_busy = 0;
+    axi_frozen = 1;
+    axi_cfg_reset_seen = 0;
+    cfg_edges = 0;
+    fabric = new;
+    sb = new(fabric, fclk_ns, 1.002);
+
+    fork
+      run_clock(4);
+      run_clock(0);
+      run_clock(1);
+      run_clock(2);
+      run_clock(3);
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: %s still running at %0.0f ns; beats %0d %0d %0d %0d, ready %b, %0d lines waiting (first %s), %0d requests open, %0d grants held",
+                       test, limit_ns, beats_accepted[0], beats_accepted[1], beats_accepted[2], beats_accepted[3],
+                       port_ready, sb.waiting(), sb.first_waiting(), fabric.pending(), fabric.held_ownership()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      forever begin
+        @(posedge fclk);
+        fabric_step();
+      end
+      forever begin
+        @(posedge fclk);
+        axi_step();
+      end
+    join_none
+    running = 1;
+    start_run();
+    case (test)
+      "workload":        test_workload();
+      "mixed":           test_mixed();
+      "backpressure":    test_backpressure();
+      "grants":          test_grants();
+      "settings":        test_settings();
+      "resets_port":     test_resets_port();
+      "resets_fclk":     test_resets_fclk();
+      "resets_cfg":      test_resets_cfg();
+      "resets_together": test_resets_together();
+      "latency":         test_latency();
+      default:           fail({"unknown test ", test});
+    endcase
+
+    // every run ends with the latency assertion having had lines to judge
+    if (sb.latency_lines == 0)
+      fail("no line fell under the latency assertion");
+    $display("FIGURE max_latency_ns %0.3f", sb.max_latency);
+    $display("FIGURE latency_lines %0d", sb.latency_lines);
+    $display("FIGURE lines_written %0d", sb.written_lines);
+    $display("FIGURE lines_dropped %0d", sb.dropped_lines);
+    $display("FIGURE lines_lost_in_reset %0d", sb.vanished_lines);
+    if (errors > 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
