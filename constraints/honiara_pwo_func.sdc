@@ -1,0 +1,111 @@
+# CLOCKS
+create_clock -name fclk -period 889 [get_ports fclk]
+set_clock_uncertainty -setup 25 [get_clocks fclk]
+set_clock_uncertainty -hold 10 [get_clocks fclk]
+
+foreach port {0 1 2 3} {
+    create_clock -name pclk$port -period 1000 [get_ports pclk$port]
+    set_clock_uncertainty -setup 30 [get_clocks pclk$port]
+    set_clock_uncertainty -hold 10 [get_clocks pclk$port]
+}
+
+# Divider output after its clock mux, so the tree builder sees a gate and not the register.
+create_generated_clock -name cfg_clk -source [get_ports fclk] -divide_by 2 [get_pins u_clocks/u_cfg_clk_mux/u_mux/Y]
+set_clock_uncertainty -setup 50 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+
+# FUNCTIONAL MODE
+# The clock muxes pass fclk, the pclks and the divider, and the reset synchronisers are in the path.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan flops capture D and every clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low outside scan, and scan_mode has already deselected it.
+set_case_analysis 0 [get_ports scan_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register file has a typical view only, so it carries twice the usual margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ROOT PORTS
+foreach port {0 1 2 3} {
+    set outside [at_mean_arrival pclk$port]
+    set inputs [get_ports -filter "direction == input" port${port}_*]
+    set_input_delay {*}$outside -max 450 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 500 [get_ports port${port}_ready]
+    set_output_delay {*}$outside -min 0 [get_ports port${port}_ready]
+}
+
+# FABRIC
+set outside [at_mean_arrival fclk]
+set inputs [get_ports -filter "direction == input" fab_*]
+set outputs [get_ports -filter "direction == output" fab_*]
+set_input_delay {*}$outside -max 490 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 445 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# AXI4-LITE
+set outside [at_mean_arrival cfg_clk]
+set inputs [get_ports -filter "direction == input" axil_*]
+set outputs [get_ports -filter "direction == output" axil_*]
+set_input_delay {*}$outside -max 700 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 700 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# SCAN PORTS
+set scan_budget 500
+foreach port {0 1 2 3} {
+    foreach {clock chains} [list pclk$port {0 1} fclk {2 3 4 5 6 7}] {
+        set outside [at_mean_arrival $clock]
+        foreach chain $chains {
+            set bit [expr {8 * $port + $chain}]
+            set_input_delay {*}$outside -max $scan_budget [get_ports scan_in[$bit]]
+            set_input_delay {*}$outside -min 0 [get_ports scan_in[$bit]]
+            set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[$bit]]
+            set_output_delay {*}$outside -min 0 [get_ports scan_out[$bit]]
+        }
+    }
+}
+
+set outside [at_mean_arrival fclk]
+set inputs [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set outputs [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set_input_delay {*}$outside -max $scan_budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $scan_budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# RESETS
+set resets [get_ports {fclk_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_n cfg_rst_n}]
+set_input_delay -clock fclk 0 $resets
+
+# The raw resets are asynchronous. Bound them to one fclk period, so that every synchroniser and every
+# ready gated by a synchroniser sees an assertion within a cycle, and leave release to the synchronisers.
+set_max_delay -ignore_clock_latency 889 -from $resets
+set_false_path -hold -from $resets
+
+# PARTITION CROSSINGS
+# Each partition takes cfg_enable into its own pclk synchroniser and pclk_rst_n into its own fclk
+# synchroniser as the flush request. Bound both to one fclk period and leave hold to the synchronisers.
+foreach port {0 1 2 3} {
+    set enable [get_pins u_port$port/cfg_enable]
+    set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -through $enable -to [get_clocks pclk$port]
+    set_false_path -hold -from [get_clocks cfg_clk] -through $enable -to [get_clocks pclk$port]
+    set flush [get_pins u_port$port/pclk_rst_n]
+    set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk$port] -through $flush -to [get_clocks fclk]
+    set_false_path -hold -from [get_clocks pclk$port] -through $flush -to [get_clocks fclk]
+}
