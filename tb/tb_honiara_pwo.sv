@@ -729,8 +729,8 @@ module tb_honiara_pwo;
     rready_drive = $urandom_range(3) != 0;
   endtask
 
-  task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
-                            output logic [31:0] rdata, output logic [1:0] resp, output bit aborted);
+  // An access is posted, then collected, so that a test can hold one across a reset.
+  task automatic axi_post(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
     while (axi_lock)
       @(posedge fclk);
     axi_lock = 1;
@@ -740,6 +740,9 @@ module tb_honiara_pwo;
     axi_request.strb = strb;
     axi_request.order = $urandom_range(2);
     axi_start = 1;
+  endtask
+
+  task automatic axi_collect(output logic [31:0] rdata, output logic [1:0] resp, output bit aborted);
     while (axi_start)
       @(posedge fclk);
     while (axi_busy)
@@ -748,6 +751,12 @@ module tb_honiara_pwo;
     resp = axi_resp;
     aborted = axi_aborted;
     axi_lock = 0;
+  endtask
+
+  task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                            output logic [31:0] rdata, output logic [1:0] resp, output bit aborted);
+    axi_post(write, addr, data, strb);
+    axi_collect(rdata, resp, aborted);
   endtask
 
   function automatic bit mapped(logic [11:0] addr);
@@ -823,55 +832,104 @@ module tb_honiara_pwo;
   endtask
 
   // RESETS
-  task automatic port_reset(int p, realtime length);
+  pwo_change    fclk_changes [$];
+  pwo_change    cfg_changes [$];
+
+  task automatic port_reset_assert(int p);
     clear_of_edges();
     pclk_rst_n[p] = 0;
     sb.port_reset(p, $realtime);
     abort[p] = 1;
-    #(length);
+  endtask
+
+  task automatic port_reset_release(int p);
     clear_of_edges();
     pclk_rst_n[p] = 1;
   endtask
 
+  task automatic port_reset(int p, realtime length);
+    port_reset_assert(p);
+    #(length);
+    port_reset_release(p);
+  endtask
+
   // The mesh stop is reset with fclk_rst_n, so the fabric model forgets every request too.
-  task automatic fclk_reset(realtime length);
-    pwo_change changes [$];
+  task automatic fclk_reset_assert();
     clear_of_edges();
     fclk_rst_n = 0;
     sb.fclk_reset($realtime);
     fabric.reset();
     for (int p = 0; p < 4; p++) begin
       abort[p] = 1;
-      changes.push_back(sb.enable[p].open($realtime, sb.enable[p].value, 1));
-      changes.push_back(sb.strict_ro[p].open($realtime, sb.strict_ro[p].value, 1));
-      changes.push_back(sb.strict_ido[p].open($realtime, sb.strict_ido[p].value, 1));
+      fclk_changes.push_back(sb.enable[p].open($realtime, sb.enable[p].value, 1));
+      fclk_changes.push_back(sb.strict_ro[p].open($realtime, sb.strict_ro[p].value, 1));
+      fclk_changes.push_back(sb.strict_ido[p].open($realtime, sb.strict_ido[p].value, 1));
     end
-    #(length);
+  endtask
+
+  task automatic fclk_reset_release();
     clear_of_edges();
     fclk_rst_n = 1;
     fclk_high_since = $realtime;
-    foreach (changes[i])
-      changes[i].high = $realtime + 2 * SETTLE_NS;
+    foreach (fclk_changes[i])
+      fclk_changes[i].high = $realtime + 2 * SETTLE_NS;
+    fclk_changes.delete();
   endtask
 
-  task automatic cfg_reset(realtime length);
-    pwo_change changes [$];
+  task automatic fclk_reset(realtime length);
+    fclk_reset_assert();
+    #(length);
+    fclk_reset_release();
+  endtask
+
+  task automatic cfg_reset_assert();
     clear_of_edges();
     cfg_rst_n = 0;
     sb.note_reset($realtime);
     axi_cfg_reset_seen = 1;
     for (int p = 0; p < 4; p++) begin
-      changes.push_back(sb.enable[p].open($realtime, 1, 0));
-      changes.push_back(sb.strict_ro[p].open($realtime, 0, 0));
-      changes.push_back(sb.strict_ido[p].open($realtime, 0, 0));
+      cfg_changes.push_back(sb.enable[p].open($realtime, 1, 0));
+      cfg_changes.push_back(sb.strict_ro[p].open($realtime, 0, 0));
+      cfg_changes.push_back(sb.strict_ido[p].open($realtime, 0, 0));
       ctrl_shadow[p] = 3'b001;
       timeout_shadow[p] = 0;
     end
-    #(length);
+  endtask
+
+  task automatic cfg_reset_release();
     clear_of_edges();
     cfg_rst_n = 1;
-    foreach (changes[i])
-      changes[i].high = $realtime + SETTLE_NS;
+    foreach (cfg_changes[i])
+      cfg_changes[i].high = $realtime + SETTLE_NS;
+    cfg_changes.delete();
+  endtask
+
+  task automatic cfg_reset(realtime length);
+    cfg_reset_assert();
+    #(length);
+    cfg_reset_release();
+  endtask
+
+  // Releases pclk0..3 (0 to 3), cfg (4) and fclk (5) resets at the given times, earliest first.
+  // A negative time leaves that reset alone.
+  task automatic release_in_order(realtime at [6]);
+    forever begin
+      int next;
+      next = -1;
+      for (int r = 0; r < 6; r++)
+        if (at[r] >= 0 && (next < 0 || at[r] < at[next]))
+          next = r;
+      if (next < 0)
+        return;
+      delay_until(at[next]);
+      at[next] = -1;
+      if (next < 4)
+        port_reset_release(next);
+      else if (next == 4)
+        cfg_reset_release();
+      else
+        fclk_reset_release();
+    end
   endtask
 
   // RUN CONTROL
@@ -887,32 +945,15 @@ module tb_honiara_pwo;
     end
   endtask
 
-  task automatic release_after(int which, realtime delay);
-    #(delay);
-    clear_of_edges();
-    if (which < 4)
-      pclk_rst_n[which] = 1;
-    else if (which == 4)
-      cfg_rst_n = 1;
-    else begin
-      fclk_rst_n = 1;
-      fclk_high_since = $realtime;
-    end
-  endtask
-
   task automatic start_run();
+    realtime at [6];
     fclk_rst_n = 0;
     pclk_rst_n = '0;
     cfg_rst_n = 0;
     #(30 * fclk_ns + $urandom_range(900) / 1000.0);
-    fork
-      release_after(4, $urandom_range(4000) / 1000.0);
-      release_after(0, $urandom_range(4000) / 1000.0);
-      release_after(1, $urandom_range(4000) / 1000.0);
-      release_after(2, $urandom_range(4000) / 1000.0);
-      release_after(3, $urandom_range(4000) / 1000.0);
-      release_after(5, $urandom_range(4000) / 1000.0);
-    join
+    for (int r = 0; r < 6; r++)
+      at[r] = $realtime + $urandom_range(4000) / 1000.0;
+    release_in_order(at);
     #5;
     wait_ready(400.0);
   endtask
@@ -1124,6 +1165,12 @@ module tb_honiara_pwo;
     latency_probe();
   endtask
 
+  task automatic settings_step(logic [11:0] addr, logic [2:0] value, int cycles);
+    repeat ($urandom_range(2 * cycles, cycles))
+      @(posedge fclk);
+    reg_write(addr, {29'b0, value});
+  endtask
+
   task automatic test_settings();
     logic [31:0] rdata;
     traffic_t k;
@@ -1184,47 +1231,19 @@ module tb_honiara_pwo;
     set_latency(2 * fclk_ns, 120 * fclk_ns);
     for (int p = 0; p < 4; p++)
       feed[p] = 100;
-    fork
-      begin
-        repeat (2) begin
-          repeat ($urandom_range(300, 100))
-            @(posedge fclk);
-          reg_write(12'h000, 32'h3);
-          reg_check(12'h000);
-          repeat ($urandom_range(400, 200))
-            @(posedge fclk);
-          reg_write(12'h000, 32'h1);
-        end
-      end
-      begin
-        repeat ($urandom_range(200, 50))
-          @(posedge fclk);
-        reg_write(12'h004, 32'h5);
-        repeat ($urandom_range(500, 300))
-          @(posedge fclk);
-        reg_write(12'h004, 32'h7);
-        repeat ($urandom_range(300, 100))
-          @(posedge fclk);
-        reg_write(12'h004, 32'h1);
-      end
-      begin
-        repeat ($urandom_range(300, 100))
-          @(posedge fclk);
-        reg_write(12'h008, 32'h0);
-        repeat ($urandom_range(400, 250))
-          @(posedge fclk);
-        reg_write(12'h008, 32'h1);
-        repeat ($urandom_range(100, 20))
-          @(posedge fclk);
-        reg_write(12'h00c, 32'h0);
-        repeat ($urandom_range(8, 1))
-          @(posedge fclk);
-        reg_write(12'h00c, 32'h7);
-        repeat ($urandom_range(300, 100))
-          @(posedge fclk);
-        reg_write(12'h00c, 32'h1);
-      end
-    join
+    settings_step(12'h004, 3'h5, 200);
+    settings_step(12'h000, 3'h3, 100);
+    reg_check(12'h000);
+    settings_step(12'h008, 3'h0, 150);
+    settings_step(12'h004, 3'h7, 200);
+    settings_step(12'h000, 3'h1, 150);
+    settings_step(12'h008, 3'h1, 250);
+    settings_step(12'h00c, 3'h0, 60);
+    settings_step(12'h00c, 3'h7, 4);
+    settings_step(12'h000, 3'h3, 120);
+    settings_step(12'h004, 3'h1, 150);
+    settings_step(12'h00c, 3'h1, 150);
+    settings_step(12'h000, 3'h1, 200);
     drain(12000.0, "settings under traffic");
     for (int p = 0; p < 4; p++)
       reg_check(12'h000 + 12'(4 * p));
@@ -1313,6 +1332,9 @@ module tb_honiara_pwo;
 
   task automatic test_resets_cfg();
     logic [31:0] rdata;
+    logic [1:0] resp;
+    bit aborted;
+    realtime length;
     set_traffic(mixed());
     set_latency(2 * fclk_ns, 100 * fclk_ns);
     for (int i = 0; i < 5; i++) begin
@@ -1328,13 +1350,15 @@ module tb_honiara_pwo;
       #($urandom_range(999) / 1000.0);
 
       // a read held through the reset is the first access after it
-      fork
-        cfg_reset(((i == 0) ? 8 : $urandom_range(20, 8)) * fclk_ns);
-        begin
-          #0.3;
-          reg_check(12'h00c);
-        end
-      join
+      length = ((i == 0) ? 8 : $urandom_range(20, 8)) * fclk_ns;
+      cfg_reset_assert();
+      #0.3;
+      axi_post(0, 12'h00c, 0, 0);
+      #(length - 0.3);
+      cfg_reset_release();
+      axi_collect(rdata, resp, aborted);
+      if (aborted || resp !== 2'b00 || rdata !== 32'h1)
+        fail($sformatf("CTRL_3 read through a cfg reset gave %h, response %b, aborted %b", rdata, resp, aborted));
       reg_check(12'h000);
       reg_check(12'h014);
       drain(8000.0, $sformatf("cfg reset %0d", i));
@@ -1346,13 +1370,15 @@ module tb_honiara_pwo;
         feed[p] = 4;
       reg_write(12'h008, 32'h0);
       #(0.05 + 0.45 * step);
-      fork
-        cfg_reset(8 * fclk_ns);
-        begin
-          #0.3;
-          reg_write(12'h010, 32'h55);
-        end
-      join
+      cfg_reset_assert();
+      #0.3;
+      axi_post(1, 12'h010, 32'h55, 4'hf);
+      #(8 * fclk_ns - 0.3);
+      cfg_reset_release();
+      axi_collect(rdata, resp, aborted);
+      if (aborted || resp !== 2'b00)
+        fail($sformatf("TIMEOUT_0 write through a cfg reset answered %b, aborted %b", resp, aborted));
+      timeout_shadow[0] = 16'h55;
       reg_check(12'h010);
       reg_check(12'h008);
       drain(4000.0, $sformatf("cfg reset sweep step %0d", step));
@@ -1363,6 +1389,7 @@ module tb_honiara_pwo;
 
   // Every reset at its minimum length at once, from random traffic and across a crossing
   task automatic test_resets_together();
+    realtime at [6];
     set_traffic(mixed());
     set_latency(2 * fclk_ns, 120 * fclk_ns);
     for (int i = 0; i < 12; i++) begin
@@ -1382,14 +1409,15 @@ module tb_honiara_pwo;
         end
         delay_until(last_accept[1] + 0.05 + 0.5 * (i - 6));
       end
-      fork
-        fclk_reset(16 * fclk_ns);
-        cfg_reset(8 * fclk_ns);
-        port_reset(0, 4 * pclk_ns[0]);
-        port_reset(1, 4 * pclk_ns[1]);
-        port_reset(2, 4 * pclk_ns[2]);
-        port_reset(3, 4 * pclk_ns[3]);
-      join
+      fclk_reset_assert();
+      cfg_reset_assert();
+      for (int p = 0; p < 4; p++) begin
+        port_reset_assert(p);
+        at[p] = $realtime + 4 * pclk_ns[p];
+      end
+      at[4] = $realtime + 8 * fclk_ns;
+      at[5] = $realtime + 16 * fclk_ns;
+      release_in_order(at);
       for (int p = 0; p < 4; p++)
         feed[p] = 6;
       for (int p = 0; p < 4; p++)
