@@ -103,9 +103,9 @@ set_false_path -hold -from $resets
 # synchroniser as the flush request. Bound both to one fclk period and leave hold to the synchronisers.
 foreach port {0 1 2 3} {
     set enable [get_pins u_port$port/cfg_enable]
-    set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -through $enable -to [get_clocks pclk$port]
-    set_false_path -hold -from [get_clocks cfg_clk] -through $enable -to [get_clocks pclk$port]
-    set flush [get_pins u_port$port/pclk_rst_n]
-    set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk$port] -through $flush -to [get_clocks fclk]
-    set_false_path -hold -from [get_clocks pclk$port] -through $flush -to [get_clocks fclk]
+    set_max_delay -ignore_clock_latency 889 -to $enable
+    set_false_path -hold -to $enable
+    set flush [get_cells u_clocks/g_port_rst?$port?.u_pclk_rst_sync/u_second]
+    set_max_delay -ignore_clock_latency 889 -from $flush -to [get_clocks fclk]
+    set_false_path -hold -from $flush -to [get_clocks fclk]
 }

@@ -50,6 +50,21 @@ from = ["fclk_rst_n", "pclk0_rst_n", "pclk1_rst_n", "pclk2_rst_n", "pclk3_rst_n"
 modes = ["func"]
 reason = "raw reset pins, asserted asynchronously and released through the reset synchronisers"
 
+# PARTITION CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["u_clocks/g_port_rst[*]/u_pclk_rst_sync/u_second"]
+to = ["u_port*/pclk_rst_n"]
+modes = ["func"]
+reason = "the port reset enters the partition's own fclk synchroniser as the flush request, which the partition's sign-off verifies"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_enable"]
+to = ["u_port*/cfg_enable"]
+modes = ["func"]
+reason = "the port enable enters the partition's own pclk synchroniser, which the partition's sign-off verifies"
+
 # SCAN INSERTION
 [[inserted]]
 hold = { scan_en = 0 }
