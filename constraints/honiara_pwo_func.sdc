@@ -93,8 +93,8 @@ set_output_delay {*}$outside -min 0 $outputs
 set resets [get_ports {fclk_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_n cfg_rst_n}]
 set_input_delay -clock fclk 0 $resets
 
-# The raw resets are asynchronous. Bound them to one fclk period, so that every synchroniser and every
-# ready gated by a synchroniser sees an assertion within a cycle, and leave release to the synchronisers.
+# The raw resets are asynchronous and reach only the reset synchronisers. Bound them to one fclk period
+# into the synchronisers and leave release timing to the synchronisers' own flops.
 set_max_delay -ignore_clock_latency 889 -from $resets
 set_false_path -hold -from $resets
 
