@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+
+# The platform sets its own DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_MAKE  = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
+             DONT_USE_CELLS='$(DONT_USE)'
+STAGE_MAKE = $(MAKE) -s -f flow/scripts/stage.mk FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+             DONT_USE_CELLS='$(DONT_USE)'
+
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+PORT = build/pwo_port
+TOP  = build/honiara_pwo
+
+PORT_RTL = $(call rtl_files,designs/pwo_port.json)
+TOP_RTL  = $(call rtl_files,design.json)
+
+COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
+
+.PHONY: all synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
+        views-port synth-top scan-top floorplan-top macros-top pins-top pdn-top global-place-top \
+        place-top check-floorplan test-check-floorplan early early-port early-top model bench ci \
+        clean FORCE
+
+all: place-top
+
+# A stamp holds the hash of its inputs and is rewritten only when that
+# changes, so a stage reruns on new content and never on a new date alone.
+define hash
+@mkdir -p $(dir $@)
+@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# $(1) level, $(2) RTL files
+define synth_rule
+build/$(1)/hash/synth: $(2) flow/$(1)/config.mk constraints/$(1)_func.sdc FORCE
+	$$(hash)
+
+build/$(1)/synth.v: build/$(1)/hash/synth
+	rm -rf build/$(1)/orfs
+	mkdir -p build/$(1)/logs build/$(1)/reports
+	/usr/bin/time -f "synth %e s %M kB" -o build/$(1)/logs/synth.time \
+	  $$(ORFS_MAKE) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1)/orfs \
+	  $$(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > build/$(1)/logs/synth.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/synth.log; exit 1; }
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/reports/synth_stat.txt
+	cat build/$(1)/logs/synth.time
+endef
+
+$(eval $(call synth_rule,pwo_port,$(PORT_RTL)))
+$(eval $(call synth_rule,honiara_pwo,$(TOP_RTL)))
+
+# OPENROAD STAGES
+# $(1) level, $(2) stage script, $(3) input, $(4) output database, $(5) more inputs
+define stage_rule
+build/$(1)/hash/$(2): build/$(1)/$(3) flow/scripts/$(2).tcl flow/$(1)/config.mk $(COMMON_TCL) \
+                      constraints/$(1)_func.sdc $(5) FORCE
+	$$(hash)
+
+build/$(1)/$(4): build/$(1)/hash/$(2)
+	$$(STAGE_MAKE) LEVEL=$(1) STAGE=$(2)
+endef
+
+TIMING_TCL = flow/scripts/timing.tcl
+
+$(eval $(call stage_rule,pwo_port,scan,synth.v,scan.odb))
+$(eval $(call stage_rule,pwo_port,floorplan,scan.odb,floorplan.odb))
+$(eval $(call stage_rule,pwo_port,pins,floorplan.odb,pins.odb,flow/scripts/pins_pwo_port.tcl))
+$(eval $(call stage_rule,pwo_port,pdn,pins.odb,pdn.odb,flow/scripts/pdn_pwo_port.tcl))
+$(eval $(call stage_rule,pwo_port,global_place,pdn.odb,global_place.odb,$(TIMING_TCL)))
+$(eval $(call stage_rule,pwo_port,detail_place,global_place.odb,placed.odb,$(TIMING_TCL)))
+
+PORT_VIEWS = $(PORT)/views/pwo_port.lef $(PORT)/views/pwo_port_slow.lib $(PORT)/views/pwo_port_fast.lib
+
+# One corner per session, because with both loaded the fast view takes the
+# slow clock-to-output.
+$(PORT)/hash/views: $(PORT)/placed.odb flow/scripts/views.tcl flow/pwo_port/config.mk $(COMMON_TCL) \
+                    constraints/pwo_port_func.sdc FORCE
+	$(hash)
+
+$(PORT_VIEWS) &: $(PORT)/hash/views
+	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_slow CORNER=WC VIEW=slow
+	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_fast CORNER=BC VIEW=fast
+
+TOP_VIEWS = $(PORT_VIEWS)
+
+$(eval $(call stage_rule,honiara_pwo,scan,synth.v,scan.odb,$(TOP_VIEWS)))
+$(eval $(call stage_rule,honiara_pwo,floorplan,scan.odb,floorplan.odb))
+$(eval $(call stage_rule,honiara_pwo,macros,floorplan.odb,macros.odb))
+$(eval $(call stage_rule,honiara_pwo,pins,macros.odb,pins.odb,flow/scripts/pins_honiara_pwo.tcl))
+$(eval $(call stage_rule,honiara_pwo,pdn,pins.odb,pdn.odb,flow/scripts/pdn_honiara_pwo.tcl))
+$(eval $(call stage_rule,honiara_pwo,global_place,pdn.odb,global_place.odb,$(TIMING_TCL)))
+$(eval $(call stage_rule,honiara_pwo,detail_place,global_place.odb,placed.odb,$(TIMING_TCL)))
+
+synth-port:        $(PORT)/synth.v
+scan-port:         $(PORT)/scan.odb
+floorplan-port:    $(PORT)/floorplan.odb
+pins-port:         $(PORT)/pins.odb
+pdn-port:          $(PORT)/pdn.odb
+global-place-port: $(PORT)/global_place.odb
+place-port:        $(PORT)/placed.odb
+views-port:        $(PORT_VIEWS)
+
+synth-top:         $(TOP)/synth.v
+scan-top:          $(TOP)/scan.odb
+floorplan-top:     $(TOP)/floorplan.odb
+macros-top:        $(TOP)/macros.odb
+pins-top:          $(TOP)/pins.odb
+pdn-top:           $(TOP)/pdn.odb
+global-place-top:  $(TOP)/global_place.odb
+place-top:         $(TOP)/placed.odb
+
+# FLOORPLAN AND SCAN TARGETS
+# Each level is checked on its latest placement, global or detailed.
+CHECK_MAKE = $(STAGE_MAKE) STAGE=check_floorplan SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+check-floorplan: $(PORT)/global_place.odb
+	$(CHECK_MAKE) LEVEL=pwo_port DATABASE=$(CURDIR)/$(PORT)/$(if $(wildcard $(PORT)/placed.odb),placed,global_place).odb
+	$(if $(wildcard $(TOP)/global_place.odb),$(CHECK_MAKE) LEVEL=honiara_pwo \
+	  DATABASE=$(CURDIR)/$(TOP)/$(if $(wildcard $(TOP)/placed.odb),placed,global_place).odb)
+
+test-check-floorplan: $(PORT)/global_place.odb
+	tests/check_floorplan/run.sh
+
+# SIGN-OFF
+EARLY_PORT = $(if $(wildcard $(PORT)/placed.odb),$(PORT)/placed.odb,$(PORT)/global_place.odb)
+EARLY_TOP  = $(if $(wildcard $(TOP)/placed.odb),$(TOP)/placed.odb,$(TOP)/synth.v)
+
+early: early-port early-top
+
+early-port: $(PORT)/global_place.odb
+	signoff run signoff/pwo_port.toml -j $(THREADS) --early $(EARLY_PORT) --out build/signoff-pwo_port-early
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/honiara_pwo.toml -j $(THREADS) --early $(EARLY_TOP) --out build/signoff-honiara_pwo-early
+
+bench:
+	signoff run signoff/pwo_port.toml -j $(THREADS) --only lock,design,bench --out build/signoff-pwo_port-bench
+	signoff run signoff/honiara_pwo.toml -j $(THREADS) --only lock,design,bench --out build/signoff-honiara_pwo-bench
+
+model:
+	$(MAKE) -C model
+
+ci: bench global-place-port early check-floorplan test-check-floorplan
+
+clean:
+	rm -rf $(PORT) $(TOP) build/signoff-pwo_port-* build/signoff-honiara_pwo-*
+
+FORCE:

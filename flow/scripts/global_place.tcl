@@ -1,0 +1,21 @@
+source $::env(SCRIPT_DIR)/open.tcl
+open_stage pdn.odb
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# BUFFERS
+# Synthesis buffers go, so the timing-driven placer sizes the nets itself.
+remove_buffers
+buffer_ports -inputs -outputs
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+source $::env(SCRIPT_DIR)/timing.tcl
+report_stage_timing global_place
+
+write_stage global_place.odb
