@@ -51,6 +51,8 @@ module pwo_write_queue #(
   logic [QUEUE_DEPTH-1:0] waiting;
   logic [QUEUE_DEPTH-1:0] generation;
   logic [QUEUE_DEPTH-1:0] reissued;
+  logic [QUEUE_DEPTH-1:0] stale;        // old-generation grant still outstanding
+  logic [QUEUE_DEPTH-1:0] stale_onehot;
   logic [QUEUE_DEPTH-1:0] entry_ro;
   logic [QUEUE_DEPTH-1:0] entry_ido;
 
@@ -244,6 +246,14 @@ module pwo_write_queue #(
 
   assign grant_dropped = gnt_valid && take_onehot == '0;
 
+  // The fabric may still hold the grant of a reissued RFO. Until that grant comes back, the entry keeps its
+  // generation bit at the next allocation and is not reissued again, so the old tag is never sent twice.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      stale_onehot[i] = gnt_valid && gnt_entry == 5'(i) && generation[i] != gnt_gen;
+    end
+  end
+
   // RFO TIMEOUT
   // A grant taken in the expiry cycle restarts the timer instead, so an entry that has just become owned is never reissued.
   assign expire = cfg_timeout != '0 && waiting != '0 && take_onehot == '0 && timer >= cfg_timeout;
@@ -254,7 +264,7 @@ module pwo_write_queue #(
     end
   end
 
-  assign reissue_onehot = expire ? oldest_waiting & ~reissued : '0;
+  assign reissue_onehot = expire ? oldest_waiting & ~reissued & ~stale : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,13 +291,15 @@ module pwo_write_queue #(
       owned <= '0;
       generation <= '0;
       reissued <= '0;
+      stale <= '0;
     end else begin
       allocated <= (allocated | alloc_onehot) & ~free_onehot;
       pending <= (pending & ~sent_onehot) | alloc_onehot | reissue_onehot;
       waiting <= (waiting & ~take_onehot & ~reissue_onehot) | sent_onehot;
       owned <= (owned | take_onehot) & ~free_onehot;
-      generation <= generation ^ alloc_onehot ^ reissue_onehot;
+      generation <= generation ^ (alloc_onehot & ~stale) ^ reissue_onehot;
       reissued <= (reissued & ~alloc_onehot) | reissue_onehot;
+      stale <= (stale & ~stale_onehot) | reissue_onehot;
     end
   end
 
