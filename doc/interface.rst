@@ -570,7 +570,8 @@ Requests that meet
      - Taken as any other. The line is written with every byte enable clear.
    * - grant with the old generation after a reissue
      - Dropped and counted. The entry waits for the grant with the new generation. The fabric receives one line
-       write for the two requests.
+       write for the two requests. Until this grant arrives the entry keeps its generation bit when it is
+       allocated again and is not reissued, so its old tag is never requested twice.
    * - timeout expiry
      - When the count of a port reaches its timeout, ``sts_timeout`` is set and the oldest waiting entry, if not yet
        reissued, toggles its generation and requests again. An entry is reissued once. If it has been reissued

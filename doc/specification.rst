@@ -109,6 +109,12 @@ The request tag is ``{generation, port[1:0], entry[4:0]}``. A grant is taken onl
 for one and whose generation bit matches. Any other grant is dropped and counted in status. The generation bit
 toggles at every allocation and at a reissue.
 
+After a reissue the fabric may still hold the first grant. The entry then carries a stale flag until a grant
+with the other generation arrives for it (that grant is dropped and counted as usual). While the flag is set the
+entry keeps its generation bit when it is allocated again, and it is not reissued a second time. Without this
+the generation bit would toggle back at the next allocation and the late first grant would be taken as the new
+line's ownership, which the messages model found in ten steps (see *Protocol models*).
+
 Each port counts fclk cycles while any of its entries waits for a grant. When the count reaches the port's
 timeout, a sticky status bit is set and the oldest waiting entry, if not yet reissued, sends its RFO once more
 with the generation bit toggled. A late grant for the old generation is then dropped and counted.
