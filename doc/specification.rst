@@ -49,7 +49,7 @@ The partition units, in the order in which data passes through them:
 * ``pwo_line_asm`` (fclk) reads at most one beat per cycle, splits each TLP at 64-byte boundaries, computes the
   byte enables and holds two 576-bit line buffers (512 data bits and 64 byte enables). A line buffer is the
   partition's registered output to the top.
-* ``pwo_write_queue`` (fclk) holds ``QUEUE_DEPTH`` entries (default 32, allowed 24 to 32). An entry is
+* ``pwo_write_queue`` (fclk) holds ``QUEUE_DEPTH`` entries (24, chosen from 24 to 32 at the first synthesis). An entry is
   allocated at the first beat of a line, and its RFO is issued at once.
 * ``pwo_commit_tracker`` (fclk) keeps the dependency and age matrices and decides which owned line may be
   released.
@@ -119,6 +119,11 @@ Each port counts fclk cycles while any of its entries waits for a grant. When th
 timeout, a sticky status bit is set and the oldest waiting entry, if not yet reissued, sends its RFO once more
 with the generation bit toggled. A late grant for the old generation is then dropped and counted.
 
+For a lone waiting entry the count starts in the cycle after the fabric takes its request. The reissue then
+needs four more edges (expiry, the pending entry registered on ``rfo_*``, the arbiter's grant into the request
+register, the transfer), so with the request channel free the fabric takes the reissued request T + 4 fclk
+after the first one, where T is the timeout.
+
 A port reset drops the line that is being assembled. That line is completed at once with every byte enable
 clear and follows the normal path, so its entry waits for its grant and the fabric receives a write with
 ``be = 0``. This returns ownership for every RFO that was sent.
@@ -168,9 +173,15 @@ write channel each move one line (or one request) per cycle, so each runs at 89%
 
 * Round robin gives a waiting port a grant within 4 fclk, because at most three other ports go first. A port
   needs one every 4.5 fclk.
-* A strictly ordered stream needs each line committed before the next may ask for release. The loop is 3 fclk
-  (request registered, grant registered, commit seen and the next request selected). With the round-robin wait
-  it gives one line per 4 fclk, which is below the 4.5 fclk that the port delivers.
+* When every port has complete, owned and unblocked lines waiting and ``fab_wr_ready`` is high, the line-write
+  grants rotate over the four ports. A granted port shows its next line in the cycle after its skip, so the
+  rotation is not broken by the skip. Early release pushes the lines in grant order, so any four consecutive
+  writes of such a burst come from four different ports.
+* A strictly ordered stream needs each line committed before the next may ask for release. The release request
+  is registered, and in the cycle in which its registered grant arrives the commit is seen and the next request
+  is selected, so one port releases one line every 2 fclk. A younger line that waits only for a committed line
+  therefore reaches ``fab_wr`` 2 fclk after it when both are owned and written. With four ports in such a loop
+  the release arbiter gives each one line per 4 fclk, which is below the 4.5 fclk that the port delivers.
 * ``fab_wr_ready`` and ``fab_req_ready`` drive the load enable of their output registers directly, through the
   register's clock gate. With the input budget of 490 ps this leaves 889 - 490 - 25 = 374 ps for the pin,
   the buffering and the gate's enable setup. A ready that was registered first would let a slot turn over only
@@ -212,45 +223,56 @@ Stages
      - FIFO read merged into the line buffer, line complete
    * - F5
      - fclk
-     - line-write grant, macros written, a flagged line pushed into the release queue (wait W5)
+     - line-write grant, registered (wait W5)
    * - F6
      - fclk
-     - release queue head read from the macros (wait W6)
+     - macros written, a flagged line pushed into the release queue
    * - F7
+     - fclk
+     - release queue head read from the macros (wait W6)
+   * - F8
      - fclk
      - write-channel register drives ``fab_wr_*``
 
 The latency of a line is counted from the pclk edge at which its last beat is accepted at the port pins to the
-fclk edge at which ``fab_wr_valid`` shows it. Without waits it is 2 pclk + 7 fclk. Every stage is counted as a
-whole cycle, so the real figure lies below the count by up to one pclk and one fclk.
+fclk edge at which ``fab_wr_valid`` shows it. Without waits it is 2 pclk + 8 fclk. Every stage is counted as a
+whole cycle, so the real figure lies below the count by up to one pclk and one fclk. The write mux is selected
+from the registered grant to keep the arbiter off the path to the macro pins, which costs F6.
 
 W5 is the number of lines written ahead of the line after it completes, and W6 the number of lines ahead of it in
 the release queue when it is pushed. With ``fab_wr_ready`` high each of them costs one fclk, so
 
-  latency = 2 pclk + (7 + W5 + W6) fclk.
+  latency = 2 pclk + (8 + W5 + W6) fclk.
+
+An owned line with no dependency on an otherwise idle block has no waits. Its exact latency is shorter than the
+count, because P1 is the acceptance edge itself and F1 is the first fclk edge after P2, which comes within one
+fclk. The line therefore reaches ``fab_wr_valid`` 1 pclk + 6 fclk plus that phase after its last beat, at most
+1 pclk + 7 fclk (7.22 ns), when the synchroniser resolves at its first edge as it does in simulation. A
+synchroniser that resolves one edge late adds one fclk, which the count of three edges for F1 to F3 already
+holds. The testbench asserts 1 pclk + 7 fclk for such lines on every port.
 
 The bound
 ---------
 
 The block promises a latency of at most 2 pclk + 15 fclk (15.34 ns) for a line that is owned and has no
 uncommitted dependency when it completes, while ``fab_wr_ready`` stays high. This holds whenever
-W5 + W6 is at most 8.
+W5 + W6 is at most 7.
 
 * Sustained traffic. Every port completes at most one line per 4 pclk on average, and each of its line buffers
   is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3)
-  and at most three lines are ahead in the release queue (W6 at most 3). The latency is 2 pclk + 13 fclk
-  (13.56 ns), with two stages spare.
+  and at most three lines are ahead in the release queue (W6 at most 3). The latency is 2 pclk + 14 fclk
+  (14.45 ns), with one stage spare.
 * Both line buffers of every port full. Seven lines can be written first: the six lines in the other ports'
   buffers and the port's own older line. W5 reaches 7. If the release queue also holds up to three lines of
-  earlier releases, the latency is 2 pclk + 17 fclk (17.11 ns), which is outside the bound.
+  earlier releases, the latency is 2 pclk + 18 fclk (18.0 ns), which is outside the bound.
 * The burst of the review's finding O2. Each port finishes a 512-byte TLP that starts 16 bytes into a line, so
   its eighth line and its one-beat ninth line complete about one pclk apart and both buffers of every port are
   full. Port 0's ninth line is written behind seven lines (W5 = 7). Every line of the burst is early-released,
   and the queue drains one line per cycle as fast as the line writes fill it, so W6 = 0. The latency is
-  2 pclk + 14 fclk (14.45 ns), inside the bound. With one further line ahead in the release queue it reaches
-  the bound exactly.
+  2 pclk + 15 fclk (15.34 ns), which reaches the bound exactly. One further line ahead in the release queue
+  would take it outside.
 
-Without early release the same burst would reach 2 pclk + 18 fclk, because a blocked line needs its accept to be
+Without early release the same burst would reach 2 pclk + 19 fclk, because a blocked line needs its accept to be
 seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
 every line that is owned and unblocked at completion. A line that was blocked at completion is not bounded by
 this rule.
@@ -323,6 +345,9 @@ most 4.5 N fclk.
 The nominal 128 ns of the requirements is therefore not covered at 32 entries. At 128 ns an entry lives 151 to
 157 fclk, and a port sustains one line per 4.19 to 4.36 pclk. We state the covered latency as 116 ns at 32 entries
 and 84 ns at 24. ``QUEUE_DEPTH`` is set within 24 to 32 at trial synthesis to come nearest the planned cell count.
+The first synthesis of the partition gave 31,366 cells at 32 entries and 24,472 at 24 (against 24,500 planned),
+so the depth is 24 and the block covers 84 ns of ownership latency at full rate. A mesh stop whose ownership
+latency is longer will see the port rate fall below one line per 4 pclk.
 The workload run holds the ownership latency at 80 ns, which both depths cover. The latency run uses
 4 x ``QUEUE_DEPTH`` - 12 ns, the upper edge (116 ns at 32 entries, 84 ns at 24).
 
@@ -760,6 +785,14 @@ stay the same inside the top. The top's pclk registers are only reset synchronis
 Clock gates are placed in the RTL through ``pwo_clock_gate`` on every register group with a common enable (FIFO
 entries, line buffers, queue entries, matrix rows and output registers). ``scan_en`` drives their test enable.
 
+With ``scan_mode`` high and ``scan_en`` low every flop runs on ``scan_clk``, and every synchronised reset follows
+its pin. cfg_clk is then ``scan_clk`` itself, while the divider still toggles at every ``scan_clk`` rising edge, so
+``axil_phase`` changes at every edge and no longer marks the cfg_clk edges. The AXI4-Lite port works as in
+functional mode, with its master sampling and driving at every ``scan_clk`` rising edge. Its readies rise with
+``cfg_rst_n``, and ``axil_phase`` toggles from the first ``scan_clk`` edge after ``fclk_rst_n`` rises. The
+testbench's settings run checks this with ``scan_clk`` at 10 ns and returns to functional mode through a reset of
+every domain.
+
 Verification
 ============
 
@@ -781,22 +814,27 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - O1, L5
    * - ``+test=mixed``
      - RO, IDO and requester mixes, the same line from one port and from two, long unaligned TLPs, ownership
-       latencies of 2 to 150 fclk
+       latencies of 2 to 150 fclk, then ordered streams and same-line chains with latencies up to 300 fclk, and on
+       every port a younger line that reuses a lower entry and waits only for an older line in a higher entry
+       (2 fclk between the two writes, and no release at another commit)
      -
    * - ``+test=backpressure``
      - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle at full rate, then random
      - O1
    * - ``+test=grants``
      - repeated grants, stray grants on an idle port, a lost grant with its timeout, reissue, late old-generation
-       grant and the traffic resuming
+       grant and the traffic resuming, then a lone lost grant on every port with its own timeout (reissue within
+       T to T + 4 fclk)
      - L1, L4
    * - ``+test=settings``
-     - the register map and reset values, byte strobes, unused bits, an unmapped address, malformed TLPs, and
-       settings changed under traffic
+     - the register map and reset values, every byte strobe alone and together on every register, unused bits,
+       an unmapped address, malformed TLPs on every port, settings changed under traffic, then scan mode with
+       register accesses on ``scan_clk``
      -
    * - ``+test=resets_port``
-     - port resets at random phases in mixed traffic with grants held past the reset, then minimum-length port
-       resets that start at successive points of one beat's crossing
+     - port resets at random phases in mixed traffic with grants held past the reset, minimum-length port
+       resets that start at successive points of one beat's crossing, and on every port a reset that cuts the
+       line in the second line buffer while the write channel is held
      - L1, L2, L3
    * - ``+test=resets_fclk``
      - fabric resets in traffic with the fabric model restarted, settings kept, and a read held through the reset
@@ -810,8 +848,10 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - L2, L3
    * - ``+test=latency``
      - the queue depth (``FIGURE queue_depth``), the O2 burst, a single-port strictly ordered stream with grants
-       out of order, and full rate at the covered ownership latency of 4 x ``QUEUE_DEPTH`` - 12 ns
-       (``FIGURE edge_pclk_per_line``, at most 4.0)
+       out of order, the unloaded latency on every port (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
+       strictly ordered run of 24 lines on every port granted youngest first (``FIGURE chain_fclk_per_line``,
+       at most 2), the line-write rotation of a four-port burst, and full rate at the covered ownership latency
+       of 4 x ``QUEUE_DEPTH`` - 12 ns (``FIGURE edge_pclk_per_line``, at most 4.0)
      - O2, O3, L5
 
 Every run checks that no beat or AXI4-Lite handshake is taken while a reset behind its port is asserted, that no

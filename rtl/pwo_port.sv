@@ -1,6 +1,6 @@
 // Port partition: ingress, clock crossing, line assembly, write queue and commit tracker.
 module pwo_port #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   // CLOCKS AND RESETS
   input  logic         pclk,
