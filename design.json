@@ -27,7 +27,7 @@
     {"port": "pclk1", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "pclk2", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "pclk3", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "fclk_rst_n", "active": "low", "sync": false},
   "more_resets": [

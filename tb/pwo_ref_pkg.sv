@@ -187,6 +187,7 @@ package pwo_ref_pkg;
     bit            outstanding[256];
     bit            lost[256];
     logic [51:6]   request_addr[256];
+    longint        request_cycle[256];
     longint        due[256];
     int            owned[bit [45:0]];
     realtime       owned_since[bit [45:0]];
@@ -233,6 +234,7 @@ package pwo_ref_pkg;
         return $sformatf("request tag %02x reused while outstanding (addr %h)", tag, addr);
       outstanding[tag] = 1;
       request_addr[tag] = addr;
+      request_cycle[tag] = cycle;
       due[tag] = cycle + latency_low;
       if (latency_high > latency_low)
         due[tag] += $urandom_range(latency_high - latency_low);
@@ -331,6 +333,28 @@ package pwo_ref_pkg;
       return 8'hff;
     endfunction
 
+    // Youngest request of a port first, one per cycle from the given cycle on
+    function void reverse_due(int port, longint cycle);
+      longint order[256];
+      foreach (outstanding[t]) begin
+        order[t] = 0;
+        if (outstanding[t] && t[6:5] == port)
+          foreach (outstanding[u])
+            if (outstanding[u] && u[6:5] == port && due[u] > due[t])
+              order[t]++;
+      end
+      foreach (outstanding[t])
+        if (outstanding[t] && t[6:5] == port)
+          due[t] = cycle + order[t];
+    endfunction
+
+    function int find(int port, logic [51:6] addr);
+      foreach (outstanding[t])
+        if (outstanding[t] && t[6:5] == port && request_addr[t] == addr)
+          return t;
+      return -1;
+    endfunction
+
     function void forget(bit [7:0] tag);
       outstanding[tag] = 0;
       lost[tag] = 0;
@@ -349,6 +373,7 @@ package pwo_ref_pkg;
     pwo_setting   enable[PORTS];
     pwo_cut       cuts[$];
     pwo_line      candidates[$];          // lines under the latency assertion
+    pwo_line      latest;                 // last line written
     realtime      recent[PORTS][$];       // times of recent line completions
     realtime      reset_times[$];
     longint       completed_cycles[PORTS][$];
@@ -561,6 +586,7 @@ package pwo_ref_pkg;
       if (found == null)
         return $sformatf("unexpected write: addr %h be %h rid %h ro %b ido %b", addr, be, rid, ro, ido);
 
+      latest = found;
       message = fabric.write(addr);
       if (message != "")
         return message;

@@ -2,6 +2,9 @@ module tb_honiara_pwo;
   import pwo_ref_pkg::*;
 
   // RUN SETTINGS
+  localparam realtime SCAN_NS = 10.0;
+  localparam int TIMEOUT_SLACK = 4;      // fclk from expiry to the reissued request at the pins
+
   string       test;
   int          seed;
   realtime     fclk_ns;
@@ -527,11 +530,15 @@ module tb_honiara_pwo;
   bit [7:0]     reissued_tag;
   bit [7:0]     stale_tag;
   int           reissues;
+  int           reissue_gap [4];      // fclk from a lost request to its reissue
   int           low_run;
+  int           write_port [$];       // port and fclk count of every line written
+  longint       write_cycle [$];
 
   function automatic bit ready_policy(int mode, bit current);
     case (mode)
       1: return !current;
+      3: return 0;
       2: begin
         if (low_run > 0) begin
           low_run--;
@@ -558,6 +565,10 @@ module tb_honiara_pwo;
         message = sb.write(fab_wr_addr, fab_wr_data, fab_wr_be, fab_wr_rid, fab_wr_ro, fab_wr_ido, now);
         if (message != "")
           fail(message);
+        else begin
+          write_port.push_back(sb.latest.port);
+          write_cycle.push_back(fclk_count);
+        end
       end
 
       // grant taken by the block
@@ -578,6 +589,7 @@ module tb_honiara_pwo;
         old_tag = fab_req_tag ^ 8'h80;
         if (fabric.outstanding[old_tag] && fabric.lost[old_tag] && fabric.request_addr[old_tag] == fab_req_addr) begin
           reissues++;
+          reissue_gap[p] = int'(fclk_count - fabric.request_cycle[old_tag]);
           reissued_tag = fab_req_tag;
           stale_tag = old_tag;
           fabric.forget(old_tag);
@@ -655,6 +667,8 @@ module tb_honiara_pwo;
       axi_frozen = 1;
       return;
     end
+    if (scan_mode)
+      return;
     if (axi_frozen) begin
       if (axil_phase === 1'b0)
         axi_frozen = 0;
@@ -1044,6 +1058,560 @@ module tb_honiara_pwo;
     drain(3000.0, "latency probe");
   endtask
 
+  // DIRECTED CHECKS
+  // Waits until the given number of lines have been written since a mark in the write log
+  task automatic wait_writes(int mark, int count, realtime limit, string phase);
+    realtime start;
+    start = $realtime;
+    while (write_port.size() < mark + count) begin
+      @(posedge fclk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: %0d of %0d lines written after %0.0f ns", phase, write_port.size() - mark, count,
+                       limit));
+        return;
+      end
+    end
+  endtask
+
+  // Single owned lines on an otherwise idle block, one port at a time
+  task automatic unloaded_latency();
+    traffic_t k;
+    realtime worst;
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    k.ro_pct = 0;
+    k.ido_pct = 0;
+    set_traffic(k);
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    worst = 0;
+    for (int i = 0; i < 12; i++) begin
+      int p;
+      int mark;
+      realtime latency;
+      realtime bound;
+      p = i % 4;
+      traffic[p].hold_last = $urandom_range(40, 24);
+      mark = write_port.size();
+      queue[p].push_back(make_tlp(p));
+      wait_writes(mark, 1, 300.0, "unloaded line");
+      if (write_port.size() <= mark)
+        return;
+      latency = sb.latest.write_time - fclk_ns - sb.latest.last_time;
+      bound = pclk_ns[p] + 7 * fclk_ns;
+      if (latency > worst)
+        worst = latency;
+      if (!sb.latest.latency_candidate)
+        fail($sformatf("port %0d unloaded line was not owned when it completed", p));
+      else if (latency > bound + 0.001)
+        fail($sformatf("port %0d unloaded line reached fab_wr %0.3f ns after its last beat, bound %0.3f ns", p,
+                       latency, bound));
+      repeat ($urandom_range(12, 4))
+        @(posedge fclk);
+    end
+    $display("FIGURE unloaded_latency_ns %0.3f", worst);
+    drain(2000.0, "unloaded latency");
+  endtask
+
+  // A strictly ordered run of one port, every line written and owned before the oldest: once the
+  // oldest commits, each younger line waits only for the one before it.
+  task automatic release_chain(int p, output int widest);
+    traffic_t k;
+    int mark;
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    k.ro_pct = 0;
+    k.ido_pct = 0;
+    k.rids = 1;
+    traffic[p] = k;
+    set_latency(2 * fclk_ns, 2 * fclk_ns);
+    fabric.hold[p] = 1;
+    feed[p] = 24;
+    while (feed[p] > 0 || queue[p].size() > 0 || active[p] != null)
+      @(posedge fclk);
+    repeat (40)
+      @(posedge fclk);
+    mark = write_port.size();
+    fabric.reverse_due(p, fclk_count + 1);
+    fabric.hold[p] = 0;
+    wait_writes(mark, 24, 1000.0, $sformatf("port %0d release chain", p));
+    widest = 0;
+    for (int i = mark + 1; i < mark + 24 && i < write_cycle.size(); i++) begin
+      if (write_port[i] != p)
+        fail($sformatf("port %0d release chain: a line of port %0d was written", p, write_port[i]));
+      if (write_cycle[i] - write_cycle[i - 1] > widest)
+        widest = int'(write_cycle[i] - write_cycle[i - 1]);
+    end
+    if (widest > 2)
+      fail($sformatf("port %0d release chain: a line left %0d fclk after the one it waited for", p, widest));
+    repeat (16)
+      @(posedge fclk);
+  endtask
+
+  // Every port with complete, owned lines at once: the line writes rotate over the ports
+  task automatic fairness_burst();
+    traffic_t k;
+    int mark;
+    int first;
+    realtime start;
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    k.ro_pct = 100;
+    k.hold_last = 10;
+    set_traffic(k);
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+
+    // port 0 alone fills the release queue and the write channel
+    wr_ready_mode = 3;
+    feed[0] = 16;
+    start = $realtime;
+    while ($realtime - start < 30.0) begin
+      @(posedge fclk);
+      if (last_accept[0] > $realtime - 30.0 || beats_accepted[0] == 0)
+        start = $realtime;
+    end
+    for (int p = 1; p < 4; p++)
+      feed[p] = 4;
+    start = $realtime;
+    while ($realtime - start < 60.0) begin
+      @(posedge fclk);
+      for (int p = 1; p < 4; p++)
+        if (feed[p] > 0 || last_accept[p] > $realtime - 25.0)
+          start = $realtime;
+    end
+    repeat (20)
+      @(posedge fclk);
+    mark = write_port.size();
+    wr_ready_mode = 0;
+    wait_writes(mark, 20, 1000.0, "fairness burst");
+
+    // the lines queued before the burst are port 0's
+    first = mark;
+    while (first < write_port.size() && write_port[first] == 0)
+      first++;
+    for (int i = first; i + 3 < first + 8 && i + 3 < write_port.size(); i++) begin
+      bit [3:0] seen;
+      seen = '0;
+      for (int j = i; j < i + 4; j++)
+        seen[write_port[j]] = 1;
+      if (seen != 4'hf)
+        fail($sformatf("fairness burst: line writes %0d to %0d came from ports %0d %0d %0d %0d", i - first,
+                       i - first + 3, write_port[i], write_port[i + 1], write_port[i + 2], write_port[i + 3]));
+    end
+    drain(3000.0, "fairness burst");
+  endtask
+
+  // Port reset while the cut line sits in the second line buffer: the write channel is held, so the
+  // output buffer keeps a complete line and the next line stops at the given beat.
+  task automatic second_buffer_reset(int p, int held_beat);
+    traffic_t k;
+    pwo_tlp t;
+    longint base;
+    realtime start;
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    k.ro_pct = 100;
+    k.hold_last = 10;
+    set_traffic(k);
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    wr_ready_mode = 3;
+    for (int q = 0; q < 4; q++)
+      if (q != p)
+        feed[q] = 5;
+    start = $realtime;
+    while ($realtime - start < 40.0) begin
+      @(posedge fclk);
+      for (int q = 0; q < 4; q++)
+        if (q != p && (feed[q] > 0 || last_accept[q] > $realtime - 25.0))
+          start = $realtime;
+    end
+
+    // three lines, the second held after held_beat of its beats
+    traffic[p].hold_last = 0;
+    t = make_tlp(p);
+    t.addr = {next_line[p], 4'd0};
+    t.len = 10'd48;
+    t.ro = 1;
+    t.fill();
+    t.gap[4 + held_beat] = 400;
+    next_line[p] = next_line[p] + 46'd4;
+    base = beats_accepted[p];
+    queue[p].push_back(t);
+    while (beats_accepted[p] < base + 4 + held_beat)
+      @(posedge fclk);
+    repeat (30)
+      @(posedge fclk);
+    #($urandom_range(999) / 1000.0);
+    port_reset(p, 4 * pclk_ns[p]);
+    repeat (20)
+      @(posedge fclk);
+    wr_ready_mode = 0;
+    drain(3000.0, $sformatf("port %0d reset with the second buffer open", p));
+  endtask
+
+  // Each byte lane of every register alone, then all of them, then the lanes of STATUS on set bits
+  task automatic strobe_sweep();
+    for (int r = 0; r < 12; r++) begin
+      logic [11:0] addr;
+      addr = 12'(4 * r);
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_write(addr, $urandom, 4'(1 << lane));
+        reg_check(addr);
+      end
+      reg_write(addr, $urandom, 4'hf);
+      reg_check(addr);
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_write(12'h000 + 12'(4 * p), 32'h1);
+      reg_write(12'h010 + 12'(4 * p), 32'h0);
+      reg_check(12'h000 + 12'(4 * p));
+      reg_check(12'h010 + 12'(4 * p));
+      status_check(p, 0, 0, 0);
+    end
+    for (int p = 0; p < 4; p++)
+      queue[p].push_back(make_malformed(p, p[0]));
+    drain(2000.0, "malformed on every port");
+    for (int p = 0; p < 4; p++) begin
+      status_check(p, 0, 1, 0);
+      reg_write(12'h020 + 12'(4 * p), 32'hffff_ffff, 4'b1110);
+      status_check(p, 0, 1, 0);
+      reg_write(12'h020 + 12'(4 * p), 32'h0000_0002, 4'b0001);
+      status_check(p, 0, 0, 0);
+    end
+  endtask
+
+  // Lone lost requests: each reissue follows its own port's timeout
+  task automatic timeout_reissue();
+    traffic_t k;
+    logic [15:0] value [4];
+    value = '{16'h0105, 16'h0141, 16'h0123, 16'h0117};
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    set_traffic(k);
+    set_latency(20 * fclk_ns, 20 * fclk_ns);
+    reissues = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_write(12'h010 + 12'(4 * p), {16'b0, value[p]});
+      reg_check(12'h010 + 12'(4 * p));
+      reissue_gap[p] = -1;
+      fabric.drops[p] = 0;
+      fabric.lose[p] = 1;
+      queue[p].push_back(make_tlp(p));
+    end
+    drain(4000.0, "timeout per port");
+    for (int p = 0; p < 4; p++) begin
+      if (reissue_gap[p] < value[p] || reissue_gap[p] > value[p] + TIMEOUT_SLACK)
+        fail($sformatf("port %0d reissued %0d fclk after its request, timeout %0d", p, reissue_gap[p], value[p]));
+      status_check(p, 1, 0, fabric.drops[p]);
+      reg_write(12'h020 + 12'(4 * p), 32'h5);
+      status_check(p, 0, 0, 0);
+      fabric.drops[p] = 0;
+      reg_write(12'h010 + 12'(4 * p), 32'h0);
+    end
+    $display("FIGURE reissue_fclk_over_timeout %0d", reissue_gap[0] - value[0]);
+  endtask
+
+  // One single-line TLP of a port, with its ordering attributes
+  function automatic pwo_tlp single_line(int p, bit ro, bit ido, logic [15:0] rid);
+    pwo_tlp t;
+    t = new;
+    t.addr = {next_line[p], 4'd0};
+    t.len = 10'd16;
+    t.first_be = 4'hf;
+    t.last_be = 4'hf;
+    t.rid = rid;
+    t.ro = ro;
+    t.ido = ido;
+    t.fill();
+    next_line[p] = next_line[p] + 46'd1;
+    return t;
+  endfunction
+
+  function automatic int request_tag(int p, pwo_tlp t);
+    return fabric.find(p, t.addr[51:6]);
+  endfunction
+
+  task automatic wait_request(int p, pwo_tlp t, output int tag);
+    realtime start;
+    start = $realtime;
+    tag = request_tag(p, t);
+    while (tag < 0 && $realtime - start < 400.0) begin
+      @(posedge fclk);
+      tag = request_tag(p, t);
+    end
+    if (tag < 0)
+      fail($sformatf("port %0d: no request for line %h", p, t.addr[51:6]));
+  endtask
+
+  // A younger line whose only dependency is an older line in a higher entry. Entries are taken lowest
+  // first, so the older line takes entry high and the younger one reuses entry low, freed just before.
+  // Another commit falls while the younger line is owned and blocked, then the older line is granted.
+  task automatic reused_entry(int p, int high, int low);
+    pwo_tlp lines [$];
+    pwo_tlp young;
+    int tags [$];
+    int tag;
+    int start;
+    int mark;
+    int other;
+    logic [15:0] shared_rid;
+    logic [15:0] own_rid;
+    shared_rid = 16'((p + 1) << 12) + 16'h0100;
+    own_rid = shared_rid + 16'h0001;
+    fabric.latency_low = 1000000;
+    fabric.latency_high = 1000000;
+    start = write_port.size();
+    for (int k = 0; k <= high; k++) begin
+      lines.push_back((k == high) ? single_line(p, 0, 1, own_rid) : single_line(p, 1, 0, shared_rid));
+      queue[p].push_back(lines[k]);
+    end
+    for (int k = 0; k <= high; k++) begin
+      wait_request(p, lines[k], tag);
+      tags.push_back(tag);
+    end
+    if (tags[high] < 0 || tags[low] < 0 || tags[high][4:0] != high || tags[low][4:0] != low) begin
+      fail($sformatf("port %0d: entries %0d and %0d not taken lowest first", p, high, low));
+      return;
+    end
+
+    // free entry low, then the younger line takes it
+    mark = write_port.size();
+    fabric.due[tags[low]] = fclk_count + 1;
+    wait_writes(mark, 1, 400.0, "reused entry");
+    repeat (20)
+      @(posedge fclk);
+    young = single_line(p, 0, 1, own_rid);
+    queue[p].push_back(young);
+    wait_request(p, young, tag);
+    if (tag < 0 || tag[4:0] != low) begin
+      fail($sformatf("port %0d: the younger line took entry %0d, not the freed entry %0d", p, tag[4:0], low));
+      return;
+    end
+    fabric.due[tag] = fclk_count + 1;
+    repeat (30)
+      @(posedge fclk);
+
+    // an unrelated commit, then the older line
+    other = (low == 0) ? 1 : 0;
+    if (other != high) begin
+      mark = write_port.size();
+      fabric.due[tags[other]] = fclk_count + 1;
+      wait_writes(mark, 1, 400.0, "reused entry");
+      repeat (30)
+        @(posedge fclk);
+    end
+    mark = write_port.size();
+    fabric.due[tags[high]] = fclk_count + 1;
+    wait_writes(mark, 2, 400.0, "reused entry");
+    if (write_port.size() >= mark + 2 && write_cycle[mark + 1] - write_cycle[mark] > 2)
+      fail($sformatf("port %0d: the line in entry %0d left %0d fclk after entry %0d, the only line it waited for",
+                     p, low, write_cycle[mark + 1] - write_cycle[mark], high));
+    for (int t = 0; t < 256; t++)
+      if (fabric.outstanding[t] && t[6:5] == p)
+        fabric.due[t] = fclk_count + 1;
+    set_latency(2 * fclk_ns, 60 * fclk_ns);
+    wait_writes(start, high + 2, 1000.0, "reused entry");
+    repeat (16)
+      @(posedge fclk);
+  endtask
+
+  // Strictly ordered streams and same-line chains on every port, with long grant latencies in any order
+  task automatic ordering_pressure();
+    traffic_t k;
+    k = mixed();
+    k.len_max = 24;
+    k.ro_pct = 15;
+    k.ido_pct = 15;
+    k.rids = 2;
+    k.shared_pct = 0;
+    k.same_line_pct = 30;
+    k.gap_pct = 2;
+    k.tlp_gap_pct = 5;
+    set_traffic(k);
+    set_latency(2 * fclk_ns, 300 * fclk_ns);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 80;
+    drain(12000.0, "ordering pressure");
+  endtask
+
+  // SCAN MODE
+  // With scan_mode high every root is scan_clk and every synchronised reset is its pin, so the AXI4-Lite
+  // port is driven and sampled at every scan_clk edge.
+  bit scan_running;
+
+  task automatic run_scan_clock();
+    forever begin
+      wait (scan_running);
+      scan_clk = 1;
+      #(SCAN_NS / 2);
+      scan_clk = 0;
+      #(SCAN_NS / 2);
+    end
+  endtask
+
+  task automatic scan_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                             output logic [31:0] rdata, output logic [1:0] resp);
+    bit aw;
+    bit w;
+    bit ar;
+    bit done;
+    int edges;
+    aw = !write;
+    w = !write;
+    ar = write;
+    done = 0;
+    edges = 0;
+    resp = 2'bxx;
+    rdata = 'x;
+    bready_drive = 1;
+    rready_drive = 1;
+    while (!done) begin
+      axil_awvalid = !aw;
+      axil_wvalid = !w;
+      axil_arvalid = !ar;
+      axil_awaddr = addr;
+      axil_araddr = addr;
+      axil_wdata = data;
+      axil_wstrb = strb;
+      @(posedge scan_clk);
+      edges++;
+      if (axil_bvalid === 1'b1) begin
+        if (!write || !aw || !w)
+          fail("scan mode: write response without a whole write");
+        resp = axil_bresp;
+        done = 1;
+      end
+      if (axil_rvalid === 1'b1) begin
+        if (write || !ar)
+          fail("scan mode: read data without a read");
+        resp = axil_rresp;
+        rdata = axil_rdata;
+        done = 1;
+      end
+      if (axil_awvalid && axil_awready === 1'b1)
+        aw = 1;
+      if (axil_wvalid && axil_wready === 1'b1)
+        w = 1;
+      if (axil_arvalid && axil_arready === 1'b1)
+        ar = 1;
+      if (edges > 8) begin
+        fail($sformatf("scan mode: access to %03x not answered within 8 scan_clk edges", addr));
+        done = 1;
+      end
+      #(SCAN_NS / 4);
+    end
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_arvalid = 0;
+
+    // a response is taken at the edge that shows it
+    repeat (2) begin
+      @(posedge scan_clk);
+      if (axil_bvalid === 1'b1 || axil_rvalid === 1'b1)
+        fail($sformatf("scan mode: response to %03x still shown after its handshake", addr));
+    end
+    #(SCAN_NS / 4);
+  endtask
+
+  task automatic scan_phase();
+    logic [31:0] rdata;
+    logic [1:0] resp;
+    logic phase;
+    drain(2000.0, "before scan mode");
+    while (axi_busy || axi_start)
+      @(posedge fclk);
+    repeat (4)
+      @(posedge fclk);
+    scan_mode = 1;
+    scan_en = 0;
+    scan_running = 1;
+    repeat (2)
+      @(posedge scan_clk);
+
+    // the divider runs on scan_clk
+    #(SCAN_NS / 4);
+    phase = axil_phase;
+    repeat (6) begin
+      @(posedge scan_clk);
+      #(SCAN_NS / 4);
+      if (axil_phase !== !phase)
+        fail("scan mode: axil_phase did not toggle at a scan_clk edge");
+      phase = axil_phase;
+    end
+
+    // resets follow their pins
+    cfg_rst_n = 0;
+    #0.1;
+    if (axil_awready !== 1'b0 || axil_arready !== 1'b0)
+      fail("scan mode: AXI4-Lite readies high with cfg_rst_n asserted");
+    repeat (2)
+      @(posedge scan_clk);
+    #(SCAN_NS / 4);
+    cfg_rst_n = 1;
+    #0.1;
+    if (axil_awready !== 1'b1 || axil_wready !== 1'b1 || axil_arready !== 1'b1)
+      fail("scan mode: AXI4-Lite readies did not rise with cfg_rst_n");
+    fclk_rst_n = 0;
+    repeat (2)
+      @(posedge scan_clk);
+    #(SCAN_NS / 4);
+    if (axil_phase !== 1'b1)
+      fail("scan mode: axil_phase low with fclk_rst_n asserted");
+    fclk_rst_n = 1;
+    @(posedge scan_clk);
+    #0.1;
+    if (axil_phase !== 1'b0)
+      fail("scan mode: the divider did not start at the first scan_clk edge after fclk_rst_n rose");
+    #(SCAN_NS / 4);
+
+    // register accesses timed by scan_clk
+    scan_access(1, 12'h004, 32'h0000_0006, 4'hf, rdata, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("scan mode: write to CTRL_1 answered %b", resp));
+    scan_access(1, 12'h018, 32'h0000_beef, 4'b0011, rdata, resp);
+    scan_access(0, 12'h004, 0, 0, rdata, resp);
+    if (resp !== 2'b00 || rdata !== 32'h6)
+      fail($sformatf("scan mode: CTRL_1 reads %h, response %b", rdata, resp));
+    scan_access(0, 12'h018, 0, 0, rdata, resp);
+    if (resp !== 2'b00 || rdata !== 32'hbeef)
+      fail($sformatf("scan mode: TIMEOUT_2 reads %h, response %b", rdata, resp));
+    scan_access(0, 12'h100, 0, 0, rdata, resp);
+    if (resp !== 2'b10 || rdata !== 0)
+      fail($sformatf("scan mode: unmapped read gave %h, response %b", rdata, resp));
+
+    // back to functional mode through a reset of every domain
+    scan_running = 0;
+    #(SCAN_NS);
+    scan_mode = 0;
+    begin
+      realtime at [6];
+      fclk_reset_assert();
+      cfg_reset_assert();
+      for (int p = 0; p < 4; p++) begin
+        port_reset_assert(p);
+        at[p] = $realtime + 4 * pclk_ns[p];
+      end
+      at[4] = $realtime + 8 * fclk_ns;
+      at[5] = $realtime + 16 * fclk_ns;
+      release_in_order(at);
+    end
+    wait_ready(400.0);
+    for (int p = 0; p < 4; p++) begin
+      reg_check(12'h000 + 12'(4 * p));
+      reg_check(12'h010 + 12'(4 * p));
+      status_check(p, 0, 0, 0);
+    end
+    set_traffic(mixed());
+    set_latency(2 * fclk_ns, 60 * fclk_ns);
+    for (int p = 0; p < 4; p++)
+      feed[p] = 10;
+    drain(4000.0, "after scan mode");
+  endtask
+
   // TESTS
   task automatic test_workload();
     real rate;
@@ -1080,6 +1648,15 @@ module tb_honiara_pwo;
       feed[p] = 12;
     end
     drain(8000.0, "long TLPs");
+    ordering_pressure();
+    for (int p = 0; p < 4; p++) begin
+      int high;
+      reused_entry(p, 3, 1);
+      reused_entry(p, 16, 12);
+      high = $urandom_range(20, 2);
+      reused_entry(p, high, $urandom_range(high - 1, 0));
+    end
+    drain(2000.0, "reused entries");
     latency_probe();
   endtask
 
@@ -1162,6 +1739,7 @@ module tb_honiara_pwo;
     drain(8000.0, "after lost grant");
     for (int p = 0; p < 4; p++)
       status_check(p, 0, 0, 0);
+    timeout_reissue();
     latency_probe();
   endtask
 
@@ -1210,6 +1788,7 @@ module tb_honiara_pwo;
     reg_check(12'h004);
     reg_write(12'h028, 32'hffff_ffff);
     status_check(2, 0, 0, 0);
+    strobe_sweep();
 
     // malformed TLPs set the sticky bit
     queue[2].push_back(make_malformed(2, 0));
@@ -1248,6 +1827,7 @@ module tb_honiara_pwo;
     for (int p = 0; p < 4; p++)
       reg_check(12'h000 + 12'(4 * p));
     latency_probe();
+    scan_phase();
   endtask
 
   // Resets at random phases in mixed traffic, with grants held past the reset
@@ -1268,6 +1848,12 @@ module tb_honiara_pwo;
       feed[p] = 0;
     drain(10000.0, "port resets");
     sweep_port_reset(2);
+    for (int p = 0; p < 4; p++)
+      second_buffer_reset(p, 1 + (p + seed) % 3);
+
+    // clear of the resets, so that the probe's lines are judged
+    repeat (340)
+      @(posedge fclk);
     latency_probe();
   endtask
 
@@ -1490,6 +2076,22 @@ module tb_honiara_pwo;
     feed[1] = 80;
     drain(6000.0, "ordered stream");
 
+    // directed: unloaded latency, commit chains on every port, line-write rotation
+    unloaded_latency();
+    begin
+      int widest;
+      int worst;
+      worst = 0;
+      for (int p = 0; p < 4; p++) begin
+        release_chain(p, widest);
+        if (widest > worst)
+          worst = widest;
+      end
+      $display("FIGURE chain_fclk_per_line %0d", worst);
+      drain(2000.0, "release chains");
+    end
+    fairness_burst();
+
     // the ownership latency that the queue depth is stated to cover
     full_rate_window(4.0 * depth - 12.0, 90, rate);
     $display("FIGURE edge_pclk_per_line %0.3f", rate);
@@ -1522,6 +2124,7 @@ module tb_honiara_pwo;
     fclk = 0;
     pclk = '0;
     scan_clk = 0;
+    scan_running = 0;
     scan_en = 0;
     scan_mode = 0;
     scan_in = '0;
@@ -1588,6 +2191,7 @@ module tb_honiara_pwo;
       run_clock(1);
       run_clock(2);
       run_clock(3);
+      run_scan_clock();
       begin
         #(limit_ns);
         fail($sformatf("watchdog: %s still running at %0.0f ns; beats %0d %0d %0d %0d, ready %b, %0d lines waiting (first %s), %0d requests open, %0d grants held",
