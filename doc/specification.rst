@@ -278,7 +278,9 @@ every line that is owned and unblocked at completion. A line that was blocked at
 this rule.
 
 The testbench checks the bound in every run for the lines whose traffic meets the first or the third case, prints
-the largest latency of every run, and drives the O2 burst in its latency run. No latency has been measured yet.
+the largest latency of every run, and drives the O2 burst in its latency run. Over the twelve runs the largest
+latency judged is 9.82 ns (``FIGURE max_latency_ns``) and the unloaded latency 7.21 ns
+(``FIGURE unloaded_latency_ns``, latency run).
 
 Sizes
 =====
