@@ -40,7 +40,7 @@ endef
 # SYNTHESIS
 # $(1) level, $(2) RTL files
 define synth_rule
-build/$(1)/hash/synth: $(2) flow/$(1)/config.mk constraints/$(1)_func.sdc FORCE
+build/$(1)/hash/synth: $(2) $(wildcard flow/$(1)/synth_*.tcl) flow/$(1)/config.mk constraints/$(1)_func.sdc FORCE
 	$$(hash)
 
 build/$(1)/synth.v: build/$(1)/hash/synth
@@ -117,6 +117,13 @@ pins-top:          $(TOP)/pins.odb
 pdn-top:           $(TOP)/pdn.odb
 global-place-top:  $(TOP)/global_place.odb
 place-top:         $(TOP)/placed.odb
+
+# PICTURES
+# The placement picture and congestion map committed under runs/.
+pictures-%: build/%/placed.odb
+	QT_QPA_PLATFORM=offscreen $(STAGE_MAKE) LEVEL=$* STAGE=pictures
+	convert build/$*/pictures/placed.png -resize 700x -colors 64 runs/$*_placed.png
+	convert build/$*/pictures/congestion.png -resize 700x -colors 64 runs/$*_congestion.png
 
 # FLOORPLAN AND SCAN TARGETS
 # Each level is checked on its latest placement, global or detailed.

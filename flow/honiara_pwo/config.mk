@@ -14,6 +14,7 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_BLACKBOXES        = pwo_port
+export SYNTH_CANONICALIZE_TCL   = $(PROJECT_DIR)/flow/honiara_pwo/synth_canonicalize.tcl
 
 # The stock adder map (FAx1, HAxp5) and ABC's own pass inside synth give slow
 # carry chains at SS, so both are left out and the flow's ABC speed script maps.
@@ -58,6 +59,10 @@ export PLACE_DENSITY     = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER   = M4
+
+# Timing-driven placement of the top aborted in OpenSTA's parallel required-time
+# search (RequiredCmp::requiredsSave) with 8 threads, so it runs on one.
+export PLACE_THREADS = 1
 
 # SCAN
 export SCAN_CHAINS      = fclk:2 cfg_clk:1 pclk:1

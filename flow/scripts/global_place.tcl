@@ -11,6 +11,9 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # PLACEMENT
+if { [info exists ::env(PLACE_THREADS)] } {
+  set_thread_count $::env(PLACE_THREADS)
+}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement

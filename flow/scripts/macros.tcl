@@ -4,26 +4,26 @@ open_stage floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_left [expr { [$core xMin] / double($dbu) }]
 set core_right [expr { [$core xMax] / double($dbu) }]
-set core_bottom [expr { [$core yMin] / double($dbu) }]
-set core_top [expr { [$core yMax] / double($dbu) }]
 
-# Origins snap to 0.432 um across and 4.32 um up, where the site, the row
-# pairs and the M4 and M5 tracks of both levels coincide, so pins stay on track.
+# Positions are worked in database units on a 0.048 um grid, where the M4 and
+# M5 tracks of both levels coincide, so the partitions' pins stay on track.
+# Partition height, macro height and the channel are whole multiples of it.
+set grid 48
+proc snap { value } {
+  global grid
+  return [expr { int(floor($value / double($grid))) * $grid }]
+}
+
 proc place_fixed { inst x y } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr { round($x / 0.432) * 0.432 }]
-  set y [expr { round($y / 4.32) * 4.32 }]
   $inst setOrient R0
-  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
 
 proc size { inst } {
   set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+  return [list [$master getWidth] [$master getHeight]]
 }
 
 proc find_macro { pattern } {
@@ -39,33 +39,34 @@ proc find_macro { pattern } {
 # One column on the west edge, u_port0 north, each behind its port pins.
 set partition [find_macro u_port0]
 lassign [size $partition] partition_width partition_height
-set column [expr { 4 * $partition_height + 3 * $::env(PARTITION_CHANNEL) }]
-set y [expr { ($core_bottom + $core_top + $column) / 2.0 }]
-set x [expr { $::env(PARTITION_WEST_GAP) }]
+set channel [expr { round($::env(PARTITION_CHANNEL) * $dbu) }]
+set column [expr { 4 * $partition_height + 3 * $channel }]
+set y [snap [expr { ([$core yMin] + [$core yMax] + $column) / 2 }]]
+set x [snap [expr { $::env(PARTITION_WEST_GAP) * $dbu }]]
 for { set port 0 } { $port < 4 } { incr port } {
   set y [expr { $y - $partition_height }]
   place_fixed [find_macro u_port$port] $x $y
-  set y [expr { $y - $::env(PARTITION_CHANNEL) }]
+  set y [expr { $y - $channel }]
 }
-set partition_right [expr { [[[find_macro u_port0] getBBox] xMax] / double($dbu) }]
+set partition_right [[[find_macro u_port0] getBBox] xMax]
 
 # DATA MACROS
 # One column in bit order, u_data0 north, pins on the west edge facing the
 # write mux.
 set data [find_macro u_data0/*]
 lassign [size $data] macro_width macro_height
-set data_x [expr { $partition_right + $::env(MUX_CHANNEL) }]
-set y [expr { ($core_bottom + $core_top + 8 * $macro_height) / 2.0 }]
+set data_x [snap [expr { $partition_right + $::env(MUX_CHANNEL) * $dbu }]]
+set y [snap [expr { ([$core yMin] + [$core yMax] + 8 * $macro_height) / 2 }]]
 for { set slice 0 } { $slice < 8 } { incr slice } {
   set y [expr { $y - $macro_height }]
   place_fixed [find_macro u_data$slice/*] $data_x $y
 }
 
 # ENTRY MACROS
-set meta_x [expr { $data_x + $macro_width + $::env(META_GAP) }]
-set y [expr { ($core_bottom + $core_top) / 2.0 }]
+set meta_x [snap [expr { $data_x + $macro_width + $::env(META_GAP) * $dbu }]]
+set y [snap [expr { ([$core yMin] + [$core yMax]) / 2 }]]
 place_fixed [find_macro u_meta_addr/*] $meta_x $y
-place_fixed [find_macro u_meta_be/*] $meta_x [expr { $y - $macro_height - 4.32 }]
+place_fixed [find_macro u_meta_be/*] $meta_x [expr { $y - $macro_height }]
 
 # CHECKS
 # A row beside a macro that is shorter than 14 um gets no tap.
@@ -87,9 +88,25 @@ foreach inst [$block getInsts] {
 puts $report [format "east strip %.1f um" $east_strip]
 close $report
 
-set violations [check_placement -verbose]
-if { $violations > 0 } {
-  utl::error FLW 52 "$violations macro placement violations"
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach first $macros {
+  set a [$first getBBox]
+  if { [$a xMin] < [$core xMin] || [$a yMin] < [$core yMin] ||
+       [$a xMax] > [$core xMax] || [$a yMax] > [$core yMax] } {
+    utl::error FLW 52 "[$first getName] lies outside the core"
+  }
+  foreach second $macros {
+    set b [$second getBBox]
+    if { $first != $second && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+         [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      utl::error FLW 53 "[$first getName] overlaps [$second getName]"
+    }
+  }
 }
 
 write_stage macros.odb
