@@ -78,7 +78,8 @@ $(eval $(call stage_rule,pwo_port,pdn,pins.odb,pdn.odb,flow/scripts/pdn_pwo_port
 $(eval $(call stage_rule,pwo_port,global_place,pdn.odb,global_place.odb,$(TIMING_TCL)))
 $(eval $(call stage_rule,pwo_port,detail_place,global_place.odb,placed.odb,$(TIMING_TCL)))
 
-PORT_VIEWS = $(PORT)/views/pwo_port.lef $(PORT)/views/pwo_port_slow.lib $(PORT)/views/pwo_port_fast.lib
+PORT_VIEWS = $(PORT)/views/pwo_port.lef $(PORT)/views/pwo_port_slow.lib $(PORT)/views/pwo_port_typical.lib \
+             $(PORT)/views/pwo_port_fast.lib
 
 # One corner per session, because with both loaded the fast view takes the
 # slow clock-to-output.
@@ -88,6 +89,7 @@ $(PORT)/hash/views: $(PORT)/placed.odb flow/scripts/views.tcl flow/pwo_port/conf
 
 $(PORT_VIEWS) &: $(PORT)/hash/views
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_slow CORNER=WC VIEW=slow
+	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_typical CORNER=TC VIEW=typical
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_fast CORNER=BC VIEW=fast
 
 TOP_VIEWS = $(PORT_VIEWS)

@@ -60,9 +60,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER   = M4
 
-# Timing-driven placement of the top aborted in OpenSTA's parallel required-time
-# search (RequiredCmp::requiredsSave) with 8 threads, so it runs on one.
-export PLACE_THREADS = 1
+# Timing-driven placement of the top aborts in OpenSTA's required-time search
+# (RequiredCmp::requiredsSave, an index assertion) on one thread and on eight,
+# so the top is placed for wire length and repaired after.
+export PLACE_TIMING_DRIVEN = 0
 
 # SCAN
 export SCAN_CHAINS      = fclk:2 cfg_clk:1 pclk:1

@@ -11,10 +11,11 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # PLACEMENT
-if { [info exists ::env(PLACE_THREADS)] } {
-  set_thread_count $::env(PLACE_THREADS)
+set placement_options {}
+if { $::env(PLACE_TIMING_DRIVEN) } {
+  lappend placement_options -timing_driven
 }
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+global_placement {*}$placement_options -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 

@@ -17,7 +17,12 @@ proc report_stage_timing { stage } {
     dict set worst [get_name $clock] 0.0
     dict set total [get_name $clock] 0.0
   }
+  set clocked {}
   foreach path $paths {
+    if { [get_property $path endpoint_clock] == "NULL" } {
+      continue
+    }
+    lappend clocked $path
     set clock [get_name [get_property $path endpoint_clock]]
     set slack [get_property $path slack]
     if { $slack < [dict get $worst $clock] } {
@@ -28,7 +33,7 @@ proc report_stage_timing { stage } {
   puts $report "clock        WNS (ps)   TNS (ps)   failing endpoints"
   foreach clock [dict keys $worst] {
     set failing 0
-    foreach path $paths {
+    foreach path $clocked {
       if { [get_name [get_property $path endpoint_clock]] == $clock } {
         incr failing
       }
