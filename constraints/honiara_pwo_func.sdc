@@ -69,7 +69,7 @@ set_output_delay {*}$outside -min 0 $outputs
 # SCAN PORTS
 set scan_budget 500
 foreach port {0 1 2 3} {
-    foreach {clock chains} [list pclk$port {0 1} fclk {2 3 4 5 6 7}] {
+    foreach {clock chains} [list pclk$port {0 1 2} fclk {3 4 5 6 7}] {
         set outside [at_mean_arrival $clock]
         foreach chain $chains {
             set bit [expr {8 * $port + $chain}]

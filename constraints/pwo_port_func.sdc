@@ -57,7 +57,7 @@ set_output_delay {*}$outside -max [expr {$top_write_logic + $macro_setup + $macr
 set_output_delay {*}$outside -min 0 $outputs
 
 # SCAN PORTS
-foreach {clock chains} {pclk {0 1} fclk {2 3 4 5 6 7}} {
+foreach {clock chains} {pclk {0 1 2} fclk {3 4 5 6 7}} {
     set outside [at_mean_arrival $clock]
     foreach chain $chains {
         set_input_delay {*}$outside -max [expr {$scan_budget + $top_scan_route}] [get_ports scan_in[$chain]]

@@ -122,7 +122,7 @@ Scan
      - scan_clk at every clock root, every clock gate open, each reset taken straight from its pin
 
 The block has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 8N+7 to 8N belong to partition N,
-with its chains 0 and 1 on pclk and 2 to 7 on fclk. Bits 34 to 32 are the top's fclk chains and bit 35 its cfg_clk
+with its chains 0 to 2 on pclk and 3 to 7 on fclk. Bits 34 to 32 are the top's fclk chains and bit 35 its cfg_clk
 chain. No chain mixes clock domains. Each chain holds a few hundred to about a thousand flops, and the exact
 lengths come with the scan-inserted netlist. The reset synchronisers are the only flops outside the chains.
 Only the two modes above are signed off.

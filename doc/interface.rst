@@ -464,7 +464,7 @@ straight from a flop, and every fclk input comes straight from a flop in the top
      - in, out
      - 8 each
      -
-     - chains 0 and 1 on pclk, 2 to 7 on fclk, ``scan_out`` tied low in the RTL
+     - chains 0 to 2 on pclk, 3 to 7 on fclk, ``scan_out`` tied low in the RTL
 
 On ``line_``, ``rfo_`` and ``rel_`` the accept comes one cycle late, from a register in the top. The partition
 holds valid and the fields until the accept arrives, and in the cycle in which the accept is high its output

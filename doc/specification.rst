@@ -760,13 +760,13 @@ tree. Each chain holds a few hundred to about a thousand flops.
      - domain
      - flops per chain (estimate)
    * - partition
-     - ``scan_in[1:0]``
+     - ``scan_in[2:0]``
      - pclk
-     - about 1,000 (FIFO array and input registers, about 2,000 in all)
+     - about 670 (FIFO array and input registers, 2,008 in all at the first placement)
    * - partition
-     - ``scan_in[7:2]``
+     - ``scan_in[7:3]``
      - fclk
-     - about 750 (about 4,500 in all)
+     - about 800 (about 4,000 in all at 24 entries)
    * - top, partition N
      - ``scan_in[8N+7:8N]``
      - as the partition
@@ -780,7 +780,8 @@ tree. Each chain holds a few hundred to about a thousand flops.
      - cfg_clk
      - about 200 (registers and AXI4-Lite state)
 
-The top has 36 chains. Each partition's chains come out to their own top ports, so a partition's chain numbers
+The pclk side was first given two chains. The first placement counted 2,008 pclk flops, which two chains of
+at most 1,000 cannot hold, so the pclk side has three chains and the fclk side five. The top has 36 chains. Each partition's chains come out to their own top ports, so a partition's chain numbers
 stay the same inside the top. The top's pclk registers are only reset synchronisers and form no chain.
 ``scan_out`` is tied low in the RTL and connected when the chains are stitched.
 

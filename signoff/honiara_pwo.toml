@@ -22,7 +22,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "pwo_port"
 lef = "build/pwo_port/views/pwo_port.lef"
 gds = "build/pwo_port/final.gds"
-lib = { slow = "build/pwo_port/views/pwo_port_slow.lib", fast = "build/pwo_port/views/pwo_port_fast.lib" }
+lib = { slow = "build/pwo_port/views/pwo_port_slow.lib", typical = "build/pwo_port/views/pwo_port_typical.lib", fast = "build/pwo_port/views/pwo_port_fast.lib" }
 
 # SCAN PORTS
 [[timing.port]]

@@ -43,5 +43,5 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLOCK_LAYER   = M4
 
 # SCAN
-export SCAN_CHAINS = pclk:2 fclk:6
+export SCAN_CHAINS = pclk:3 fclk:5
 export SCAN_CHAIN_LIMIT = 1000
