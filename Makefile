@@ -24,7 +24,7 @@ COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 
 .PHONY: all synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         views-port synth-top scan-top floorplan-top macros-top pins-top pdn-top global-place-top \
-        place-top check-floorplan test-check-floorplan early early-port early-top model bench ci \
+        place-top check-floorplan test-check-floorplan early early-port early-top model bench mutants ci \
         clean FORCE
 
 all: place-top
@@ -155,10 +155,28 @@ bench:
 	signoff run signoff/pwo_port.toml -j $(THREADS) --only lock,design,bench --out build/signoff-pwo_port-bench
 	signoff run signoff/honiara_pwo.toml -j $(THREADS) --only lock,design,bench --out build/signoff-honiara_pwo-bench
 
+# Mutant runs are independent simulations, so they take every core; the flow
+# stages keep THREADS so that their results repeat.
+SIGNOFF_JOBS ?= 14
+
+mutants:
+	signoff run signoff/pwo_port.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff-pwo_port-mutants
+	signoff run signoff/honiara_pwo.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff-honiara_pwo-mutants
+
 model:
 	$(MAKE) -C model
 
-ci: bench global-place-port early check-floorplan test-check-floorplan
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS = bench mutants global-place-port early check-floorplan test-check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(PORT) $(TOP) build/signoff-pwo_port-* build/signoff-honiara_pwo-*
