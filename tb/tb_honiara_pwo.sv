@@ -1347,14 +1347,15 @@ module tb_honiara_pwo;
       fail($sformatf("port %0d: no request for line %h", p, t.addr[51:6]));
   endtask
 
-  // A younger line whose only dependency is an older line in a higher entry. Entries are taken lowest
-  // first, so the older line takes entry high and the younger one reuses entry low, freed just before.
+  // A younger line whose only dependency is one older line, in the given entries. Entries are taken
+  // lowest first. A younger line in a lower entry reuses it, freed just after the older line took its own.
   // Another commit falls while the younger line is owned and blocked, then the older line is granted.
-  task automatic reused_entry(int p, int high, int low);
+  task automatic only_dependency(int p, int older, int younger);
     pwo_tlp lines [$];
     pwo_tlp young;
     int tags [$];
     int tag;
+    int high;
     int start;
     int mark;
     int other;
@@ -1365,56 +1366,65 @@ module tb_honiara_pwo;
     fabric.latency_low = 1000000;
     fabric.latency_high = 1000000;
     start = write_port.size();
+    high = (older > younger) ? older : younger;
     for (int k = 0; k <= high; k++) begin
-      lines.push_back((k == high) ? single_line(p, 0, 1, own_rid) : single_line(p, 1, 0, shared_rid));
+      if (k == older || (k == younger && younger > older))
+        lines.push_back(single_line(p, 0, 1, own_rid));
+      else
+        lines.push_back(single_line(p, 1, 0, shared_rid));
       queue[p].push_back(lines[k]);
     end
     for (int k = 0; k <= high; k++) begin
       wait_request(p, lines[k], tag);
       tags.push_back(tag);
     end
-    if (tags[high] < 0 || tags[low] < 0 || tags[high][4:0] != high || tags[low][4:0] != low) begin
-      fail($sformatf("port %0d: entries %0d and %0d not taken lowest first", p, high, low));
+    if (tags[older] < 0 || tags[younger] < 0 || tags[older][4:0] != older || tags[younger][4:0] != younger) begin
+      fail($sformatf("port %0d: entries %0d and %0d not taken lowest first", p, older, younger));
       return;
     end
 
-    // free entry low, then the younger line takes it
-    mark = write_port.size();
-    fabric.due[tags[low]] = fclk_count + 1;
-    wait_writes(mark, 1, 400.0, "reused entry");
-    repeat (20)
-      @(posedge fclk);
-    young = single_line(p, 0, 1, own_rid);
-    queue[p].push_back(young);
-    wait_request(p, young, tag);
-    if (tag < 0 || tag[4:0] != low) begin
-      fail($sformatf("port %0d: the younger line took entry %0d, not the freed entry %0d", p, tag[4:0], low));
-      return;
-    end
+    // a lower entry is freed, then the younger line takes it
+    if (younger < older) begin
+      mark = write_port.size();
+      fabric.due[tags[younger]] = fclk_count + 1;
+      wait_writes(mark, 1, 400.0, "only dependency");
+      repeat (20)
+        @(posedge fclk);
+      young = single_line(p, 0, 1, own_rid);
+      queue[p].push_back(young);
+      wait_request(p, young, tag);
+      if (tag < 0 || tag[4:0] != younger) begin
+        fail($sformatf("port %0d: the younger line took entry %0d, not the freed entry %0d", p, tag[4:0], younger));
+        return;
+      end
+    end else
+      tag = tags[younger];
     fabric.due[tag] = fclk_count + 1;
     repeat (30)
       @(posedge fclk);
 
     // an unrelated commit, then the older line
-    other = (low == 0) ? 1 : 0;
-    if (other != high) begin
+    other = 0;
+    while (other == older || other == younger)
+      other++;
+    if (other <= high) begin
       mark = write_port.size();
       fabric.due[tags[other]] = fclk_count + 1;
-      wait_writes(mark, 1, 400.0, "reused entry");
+      wait_writes(mark, 1, 400.0, "only dependency");
       repeat (30)
         @(posedge fclk);
     end
     mark = write_port.size();
-    fabric.due[tags[high]] = fclk_count + 1;
-    wait_writes(mark, 2, 400.0, "reused entry");
+    fabric.due[tags[older]] = fclk_count + 1;
+    wait_writes(mark, 2, 400.0, "only dependency");
     if (write_port.size() >= mark + 2 && write_cycle[mark + 1] - write_cycle[mark] > 2)
       fail($sformatf("port %0d: the line in entry %0d left %0d fclk after entry %0d, the only line it waited for",
-                     p, low, write_cycle[mark + 1] - write_cycle[mark], high));
+                     p, younger, write_cycle[mark + 1] - write_cycle[mark], older));
     for (int t = 0; t < 256; t++)
       if (fabric.outstanding[t] && t[6:5] == p)
         fabric.due[t] = fclk_count + 1;
     set_latency(2 * fclk_ns, 60 * fclk_ns);
-    wait_writes(start, high + 2, 1000.0, "reused entry");
+    wait_writes(start, (younger < older) ? high + 2 : high + 1, 1000.0, "only dependency");
     repeat (16)
       @(posedge fclk);
   endtask
@@ -1650,13 +1660,18 @@ module tb_honiara_pwo;
     drain(8000.0, "long TLPs");
     ordering_pressure();
     for (int p = 0; p < 4; p++) begin
-      int high;
-      reused_entry(p, 3, 1);
-      reused_entry(p, 16, 12);
-      high = $urandom_range(20, 2);
-      reused_entry(p, high, $urandom_range(high - 1, 0));
+      int first;
+      int second;
+      only_dependency(p, 3, 1);
+      only_dependency(p, 16, 12);
+      only_dependency(p, 2, 21);
+      first = $urandom_range(20, 0);
+      second = $urandom_range(20, 0);
+      if (second == first)
+        second = (first + 7) % 21;
+      only_dependency(p, first, second);
     end
-    drain(2000.0, "reused entries");
+    drain(2000.0, "only dependencies");
     latency_probe();
   endtask
 
