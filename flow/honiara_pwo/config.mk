@@ -65,6 +65,11 @@ export MIN_CLOCK_LAYER   = M4
 # so the top is placed for wire length and repaired after.
 export PLACE_TIMING_DRIVEN = 0
 
+# Routability-driven placement inflated the top's own cells by 324% against the
+# line-bus crossing east of the partitions and then diverged (GPL-0305), so the
+# top is placed without it and its congestion is judged at global route.
+export PLACE_ROUTABILITY_DRIVEN = 0
+
 # SCAN
 export SCAN_CHAINS      = fclk:2 cfg_clk:1 pclk:1
 export SCAN_CHAIN_LIMIT = 1000

@@ -15,7 +15,10 @@ set placement_options {}
 if { $::env(PLACE_TIMING_DRIVEN) } {
   lappend placement_options -timing_driven
 }
-global_placement {*}$placement_options -routability_driven -density $::env(PLACE_DENSITY) \
+if { ![info exists ::env(PLACE_ROUTABILITY_DRIVEN)] || $::env(PLACE_ROUTABILITY_DRIVEN) } {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 

@@ -21,7 +21,7 @@ save_image -resolution $resolution $pictures/placed.png
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion.rpt \
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt \
   -verbose
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
