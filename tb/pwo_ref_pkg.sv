@@ -195,6 +195,7 @@ package pwo_ref_pkg;
     int            latency_high;
     bit            hold[PORTS];       // withhold grants of a port
     int            lose[PORTS];       // requests of a port to lose
+    int            lose_entry[PORTS]; // entry whose next request is lost, -1 for none
     int            drops[PORTS];      // grants the block must drop and count
     int            requests[PORTS];
     int            grants;
@@ -222,6 +223,7 @@ package pwo_ref_pkg;
       foreach (hold[p]) begin
         hold[p] = 0;
         lose[p] = 0;
+        lose_entry[p] = -1;
         requests[p] = 0;
       end
     endfunction
@@ -240,6 +242,9 @@ package pwo_ref_pkg;
         due[tag] += $urandom_range(latency_high - latency_low);
       if (lose[port] > 0) begin
         lose[port]--;
+        lost[tag] = 1;
+      end else if (lose_entry[port] == int'(tag[4:0])) begin
+        lose_entry[port] = -1;
         lost[tag] = 1;
       end
       return "";

@@ -531,6 +531,7 @@ module tb_honiara_pwo;
   bit [7:0]     stale_tag;
   int           reissues;
   int           reissue_gap [4];      // fclk from a lost request to its reissue
+  int           reissue_entry [4];
   int           low_run;
   int           write_port [$];       // port and fclk count of every line written
   longint       write_cycle [$];
@@ -590,6 +591,7 @@ module tb_honiara_pwo;
         if (fabric.outstanding[old_tag] && fabric.lost[old_tag] && fabric.request_addr[old_tag] == fab_req_addr) begin
           reissues++;
           reissue_gap[p] = int'(fclk_count - fabric.request_cycle[old_tag]);
+          reissue_entry[p] = fab_req_tag[4:0];
           reissued_tag = fab_req_tag;
           stale_tag = old_tag;
           fabric.forget(old_tag);
@@ -1315,6 +1317,105 @@ module tb_honiara_pwo;
     $display("FIGURE reissue_fclk_over_timeout %0d", reissue_gap[0] - value[0]);
   endtask
 
+  // Entry 1 is reissued, freed and allocated again, and its new line is lost as well. Every allocation may
+  // be reissued once. The last beat of the first line is held until entry 0 is owned, so entry 1 waits alone
+  // and entry 0 is still allocated when the second line starts.
+  task automatic reissue_reuse();
+    logic [15:0] value [4];
+    value = '{16'h0033, 16'h0047, 16'h0029, 16'h003d};
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    for (int p = 0; p < 4; p++)
+      reg_write(12'h010 + 12'(4 * p), {16'b0, value[p]});
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        pwo_tlp t;
+        t = new;
+        t.addr = {next_line[p], 4'd0};
+        t.len = 10'd32;
+        t.first_be = 4'hf;
+        t.last_be = 4'hf;
+        t.rid = 16'((p + 1) << 12);
+        t.ro = 0;
+        t.ido = 0;
+        t.fill();
+        t.gap[3] = 24;
+        next_line[p] = next_line[p] + 46'd3;
+        reissue_gap[p] = -1;
+        reissue_entry[p] = -1;
+        fabric.lose_entry[p] = 1;
+        queue[p].push_back(t);
+      end
+      drain(4000.0, $sformatf("reissue of a reused entry, round %0d", round));
+      for (int p = 0; p < 4; p++) begin
+        if (reissue_entry[p] != 1)
+          fail($sformatf("port %0d round %0d: the lost request of entry 1 was not reissued (entry %0d)", p, round,
+                         reissue_entry[p]));
+        else if (reissue_gap[p] < value[p] || reissue_gap[p] > value[p] + TIMEOUT_SLACK)
+          fail($sformatf("port %0d round %0d: entry 1 reissued %0d fclk after its request, timeout %0d", p, round,
+                         reissue_gap[p], value[p]));
+        fabric.lose_entry[p] = -1;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      status_check(p, 1, 0, fabric.drops[p]);
+      reg_write(12'h020 + 12'(4 * p), 32'h5);
+      fabric.drops[p] = 0;
+      reg_write(12'h010 + 12'(4 * p), 32'h0);
+    end
+  endtask
+
+  // Port disabled in the middle of a paced TLP: the TLP is taken to its last beat, then ready stays low
+  task automatic disable_mid_tlp(int p);
+    pwo_tlp t;
+    longint base;
+    longint seen;
+    realtime settled;
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    t = new;
+    t.addr = {next_line[p], 4'd0};
+    t.len = 10'd128;
+    t.first_be = 4'hf;
+    t.last_be = 4'hf;
+    t.rid = 16'((p + 1) << 12);
+    t.ro = 0;
+    t.ido = 0;
+    t.fill();
+    for (int b = 4; b < t.beats(); b++)
+      t.gap[b] = 3;
+    next_line[p] = next_line[p] + 46'd9;
+    base = beats_accepted[p];
+    queue[p].push_back(t);
+    while (beats_accepted[p] < base + 4)
+      @(posedge pclk[p]);
+    reg_write(12'h000 + 12'(4 * p), 32'h0);
+
+    // the rest of the TLP
+    settled = $realtime + SETTLE_NS;
+    delay_until(settled);
+    seen = beats_accepted[p];
+    if (seen >= base + t.beats())
+      fail($sformatf("port %0d: the TLP ended before the cleared enable reached the port", p));
+    while (beats_accepted[p] < base + t.beats() && $realtime - settled < 400.0)
+      @(posedge pclk[p]);
+    if (beats_accepted[p] < base + t.beats())
+      fail($sformatf("port %0d: disabled TLP stopped after %0d of %0d beats", p, beats_accepted[p] - base,
+                     t.beats()));
+
+    // low between TLPs, with the next TLP waiting
+    queue[p].push_back(single_line(p, 0, 0, 16'((p + 1) << 12)));
+    repeat (3)
+      @(posedge pclk[p]);
+    repeat (60) begin
+      @(posedge pclk[p]);
+      if (port_ready[p] !== 1'b0) begin
+        fail($sformatf("port %0d ready high between TLPs while disabled", p));
+        break;
+      end
+    end
+    reg_write(12'h000 + 12'(4 * p), 32'h1);
+    drain(3000.0, $sformatf("port %0d disabled in a TLP", p));
+  endtask
+
   // One single-line TLP of a port, with its ordering attributes
   function automatic pwo_tlp single_line(int p, bit ro, bit ido, logic [15:0] rid);
     pwo_tlp t;
@@ -1755,6 +1856,7 @@ module tb_honiara_pwo;
     for (int p = 0; p < 4; p++)
       status_check(p, 0, 0, 0);
     timeout_reissue();
+    reissue_reuse();
     latency_probe();
   endtask
 
@@ -1841,6 +1943,8 @@ module tb_honiara_pwo;
     drain(12000.0, "settings under traffic");
     for (int p = 0; p < 4; p++)
       reg_check(12'h000 + 12'(4 * p));
+    for (int p = 0; p < 4; p++)
+      disable_mid_tlp(p);
     latency_probe();
     scan_phase();
   endtask
