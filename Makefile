@@ -125,7 +125,7 @@ place-top:         $(TOP)/placed.odb
 pictures-%: build/%/placed.odb
 	QT_QPA_PLATFORM=offscreen $(STAGE_MAKE) LEVEL=$* STAGE=pictures
 	convert build/$*/pictures/placed.png -resize 700x -colors 64 runs/$*_placed.png
-	convert build/$*/pictures/congestion.png -resize 700x -colors 64 runs/$*_congestion.png
+	grep -A12 "GRT-0096" build/$*/logs/pictures.log > runs/$*_congestion.txt
 
 # FLOORPLAN AND SCAN TARGETS
 # Each level is checked on its latest placement, global or detailed.

@@ -13,6 +13,7 @@
     "rtl/pwo_write_queue.sv",
     "rtl/pwo_port.sv",
     "rtl/pwo_line_write.sv",
+    "rtl/pwo_line_mux.sv",
     "rtl/pwo_rfo_arb.sv",
     "rtl/pwo_grant_route.sv",
     "rtl/pwo_release.sv",
@@ -22,24 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fclk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "pclk0", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk1", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk2", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk3", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "fclk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "fclk_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "fclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pclk0_rst_n", "active": "low", "sync": false},
-    {"port": "pclk1_rst_n", "active": "low", "sync": false},
-    {"port": "pclk2_rst_n", "active": "low", "sync": false},
-    {"port": "pclk3_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pclk0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pclk1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pclk2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pclk3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_honiara_pwo",
-    "files": ["tb/pwo_ref_pkg.sv", "tb/tb_honiara_pwo.sv"],
+    "files": [
+      "tb/pwo_ref_pkg.sv",
+      "tb/tb_honiara_pwo.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -61,9 +113,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/pwo_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64", "pwo_port"],
+  "macros": [
+    "fakeregfile_128x64",
+    "pwo_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/honiara_pwo/config.mk", "sdc": ["constraints/honiara_pwo_func.sdc"]},
-  "goal": {"figure": "bench_pclk_per_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/honiara_pwo/config.mk",
+    "sdc": [
+      "constraints/honiara_pwo_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pclk_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,13 +12,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fclk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "pclk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "fclk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "fclk_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "fclk_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "pclk_rst_n", "active": "low", "sync": true},
-    {"port": "pclk_fifo_rst_n", "active": "low", "sync": true}
+    {
+      "port": "pclk_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "pclk_fifo_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tb_honiara_pwo",
@@ -27,6 +47,7 @@
       "rtl/pwo_clock_mux.sv",
       "rtl/pwo_sram_2p.sv",
       "rtl/pwo_line_write.sv",
+      "rtl/pwo_line_mux.sv",
       "rtl/pwo_rfo_arb.sv",
       "rtl/pwo_grant_route.sv",
       "rtl/pwo_release.sv",
@@ -58,9 +79,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/pwo_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pwo_port/config.mk", "sdc": ["constraints/pwo_port_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pwo_port/config.mk",
+    "sdc": [
+      "constraints/pwo_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -143,6 +143,7 @@ module honiara_pwo (
   logic [3:0]          sts_malformed;
   logic [3:0][7:0]     sts_drop_count;
 
+  logic [3:0]          line_grant;
   logic                write_enable;
   logic [6:0]          write_address;
   logic [511:0]        write_data;
@@ -395,16 +396,23 @@ module honiara_pwo (
     .line_valid      (line_valid),
     .line_entry      (line_entry),
     .line_release    (line_release),
-    .line_data       (line_data),
-    .line_be         (line_be),
     .queue_room      (line_room),
     .line_accept     (line_accept),
+    .grant           (line_grant),
     .write_enable    (write_enable),
     .write_address   (write_address),
-    .write_data      (write_data),
-    .write_be        (write_be),
     .release_push    (line_push),
     .release_address (line_address)
+  );
+
+  pwo_line_mux u_line_mux (
+    .clk        (fclk_root),
+    .rst_n      (fclk_rst_sync_n),
+    .grant      (line_grant),
+    .line_data  (line_data),
+    .line_be    (line_be),
+    .write_data (write_data),
+    .write_be   (write_be)
   );
 
   // RFO REQUESTS

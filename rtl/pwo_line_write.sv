@@ -5,20 +5,16 @@ module pwo_line_write (
   input  logic [3:0]        line_valid,
   input  logic [3:0][4:0]   line_entry,
   input  logic [3:0]        line_release,
-  input  logic [3:0][511:0] line_data,
-  input  logic [3:0][63:0]  line_be,
   input  logic              queue_room,    // room for this grant's push in the next cycle
   output logic [3:0]        line_accept,
+  output logic [3:0]        grant,
   output logic              write_enable,
   output logic [6:0]        write_address,
-  output logic [511:0]      write_data,
-  output logic [63:0]       write_be,
   output logic              release_push,
   output logic [6:0]        release_address
 );
 
   logic [3:0] request;
-  logic [3:0] grant;
   logic [1:0] grant_port;
   logic [1:0] accept_port;
   logic [4:0] accept_entry;
@@ -52,19 +48,15 @@ module pwo_line_write (
     end
   end
 
-  // WRITE MUX
-  // The mux is selected by the registered grant, so the macros are written one cycle after the grant. The port
-  // holds its line and release flag through that cycle, and it commits with the flag that it shows then.
+  // WRITE ADDRESS
+  // The macros are written one cycle after the grant, from the registered grant. The port holds its line and
+  // release flag through that cycle, and it commits with the flag that it shows then.
   assign accept_port = {line_accept[3] || line_accept[2], line_accept[3] || line_accept[1]};
 
   always_comb begin
     accept_entry = '0;
-    write_data = '0;
-    write_be = '0;
     for (int port = 0; port < 4; port++) begin
       accept_entry |= line_entry[port] & {5{line_accept[port]}};
-      write_data |= line_data[port] & {512{line_accept[port]}};
-      write_be |= line_be[port] & {64{line_accept[port]}};
     end
   end
 

@@ -70,6 +70,9 @@ export PLACE_TIMING_DRIVEN = 0
 # top is placed without it and its congestion is judged at global route.
 export PLACE_ROUTABILITY_DRIVEN = 0
 
+# Cut from timing repair only; see detail_place.tcl.
+export REPAIR_SKIP_PORTS = axil_phase
+
 # SCAN
 export SCAN_CHAINS      = fclk:2 cfg_clk:1 pclk:1
 export SCAN_CHAIN_LIMIT = 1000

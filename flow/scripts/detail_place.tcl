@@ -7,8 +7,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 estimate_parasitics -placement
 
 # REPAIR
+# OpenSTA's required-time search aborts in repair_timing where a clock is also
+# data (the divider register that drives cfg_clk and axil_phase), so those
+# ports are cut for the repair alone and timed again in the report below.
 repair_design
+if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
+  set_false_path -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer"
+if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
+  unset_path_exceptions -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
 
 # LEGALIZATION
 set_placement_padding -global -left 0 -right 0
