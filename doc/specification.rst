@@ -827,12 +827,13 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
    * - ``+test=grants``
      - repeated grants, stray grants on an idle port, a lost grant with its timeout, reissue, late old-generation
        grant and the traffic resuming, then a lone lost grant on every port with its own timeout (reissue within
-       T to T + 4 fclk)
+       T to T + 4 fclk), and a reused entry whose request is lost again and reissued again
      - L1, L4
    * - ``+test=settings``
      - the register map and reset values, every byte strobe alone and together on every register, unused bits,
-       an unmapped address, malformed TLPs on every port, settings changed under traffic, then scan mode with
-       register accesses on ``scan_clk``
+       an unmapped address, malformed TLPs on every port, settings changed under traffic, ``enable`` cleared in
+       the middle of a paced TLP on every port (the TLP completes, then ``portN_ready`` stays low), then scan mode
+       with register accesses on ``scan_clk``
      -
    * - ``+test=resets_port``
      - port resets at random phases in mixed traffic with grants held past the reset, minimum-length port

@@ -31,3 +31,12 @@ Commands::
       WORK_HOME=$PWD/build/flow-dev/count24 VERILOG_TOP_PARAMS='QUEUE_DEPTH 24' ...
 
 Not checked: timing at depth 24, which was only counted.
+
+Decision
+--------
+
+``QUEUE_DEPTH`` was set to 24 in the RTL (commit 1e1948a), the depth that comes
+nearest the planned size. The build at 24, with the stale-flag change, gave
+24,629 cells and 3,510 um2 (``build/pwo_port/reports/synth_stat.txt``). The
+twelve bench runs pass at 24, with 4.0 pclk per line at 80 ns of ownership
+latency and at the 84 ns edge that 24 entries cover.

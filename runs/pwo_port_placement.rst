@@ -56,6 +56,37 @@ two chains of 1,000::
 Early sign-off on the placed database passed lock, placement (taps), sdc,
 constrained and exceptions (``make early-port``, SIGNOFF PARTIAL).
 
-Not checked here: hold, clock tree, routing. A global route for the
-congestion map ran over 25 overflow iterations on M2 to M5 without finishing
-in the time given, so the east edge's routability is still open.
+Placement at 24 entries
+-----------------------
+
+With ``QUEUE_DEPTH`` at 24 (commit 1e1948a) and three pclk scan chains, the
+partition was placed again by ``make place-top`` (which builds the partition
+first, 8 threads):
+
+======================  =========================================================
+outline (core)          118.9 x 59.9 um, 7,124 um2
+die                     121.0 x 62.1 um
+cell area at floorplan  3,954 um2 (55.5 %)
+scan flops              6,027
+======================  =========================================================
+
+===========================  ==========  ==========  ==========
+run                          clock       WNS (ps)    TNS (ps)
+===========================  ==========  ==========  ==========
+24 entries (1e1948a)         fclk        0.0         0.0
+24 entries (1e1948a)         pclk        0.0         0.0
+===========================  ==========  ==========  ==========
+
+The smaller tracker (24 by 24 matrices) brought the release selection inside
+the cycle, so no RTL change was made for the path above.
+
+A global route for the congestion map (``make pictures-pwo_port``, ten
+congestion iterations at most) finished with one overflowed gcell on M4 and
+45% of the routing resources used (M2 65%, M3 52%, M4 52%, M5 9%); the
+excerpt is ``pwo_port_congestion.txt``. The east edge is routable at this
+estimate. The picture of the congestion heat map came out without the map,
+so it is not committed.
+
+Not checked here: hold, clock tree, routing. The first global route for the
+congestion map (32 entries) ran over 25 overflow iterations on M2 to M5
+without finishing and was stopped.

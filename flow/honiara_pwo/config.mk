@@ -74,5 +74,5 @@ export PLACE_ROUTABILITY_DRIVEN = 0
 export REPAIR_SKIP_PORTS = axil_phase
 
 # SCAN
-export SCAN_CHAINS      = fclk:2 cfg_clk:1 pclk:1
+export SCAN_CHAINS      = fclk:3 cfg_clk:1
 export SCAN_CHAIN_LIMIT = 1000
