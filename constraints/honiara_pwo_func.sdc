@@ -93,19 +93,17 @@ set_output_delay {*}$outside -min 0 $outputs
 set resets [get_ports {fclk_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_n cfg_rst_n}]
 set_input_delay -clock fclk 0 $resets
 
-# The raw resets are asynchronous and reach only the reset synchronisers. Bound them to one fclk period
-# into the synchronisers and leave release timing to the synchronisers' own flops.
+# The raw resets are asynchronous and reach only the reset synchronisers, whose outputs fall with them and
+# feed only capture flops. Bound both steps to one fclk period, which the reset edge counts rely on, and leave
+# release timing to the synchronisers' own flops.
 set_max_delay -ignore_clock_latency 889 -from $resets
 set_false_path -hold -from $resets
 
 # PARTITION CROSSINGS
-# Each partition takes cfg_enable into its own pclk synchroniser and pclk_rst_n into its own fclk
-# synchroniser as the flush request. Bound both to one fclk period and leave hold to the synchronisers.
+# Each partition takes cfg_enable and the fabric reset on pclk_fifo_rst_n into its own pclk synchronisers.
+# Bound both to one fclk period and leave hold to the synchronisers.
 foreach port {0 1 2 3} {
-    set enable [get_pins u_port$port/cfg_enable]
-    set_max_delay -ignore_clock_latency 889 -to $enable
-    set_false_path -hold -to $enable
-    set flush [get_cells u_clocks/g_port_rst?$port?.u_pclk_rst_sync/u_second]
-    set_max_delay -ignore_clock_latency 889 -from $flush -to [get_clocks fclk]
-    set_false_path -hold -from $flush -to [get_clocks fclk]
+    set into_pclk [get_pins [list u_port$port/cfg_enable u_port$port/pclk_fifo_rst_n]]
+    set_max_delay -ignore_clock_latency 889 -to $into_pclk
+    set_false_path -hold -to $into_pclk
 }

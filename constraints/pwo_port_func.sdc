@@ -43,13 +43,13 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {$port_ready_budget + $top_port_route}] [get_ports port_ready]
 set_output_delay {*}$outside -min 0 [get_ports port_ready]
 
-set resets [get_ports {pclk_rst_n pclk_fifo_rst_n}]
-set_input_delay {*}$outside -max [expr {$top_clock_to_output + $top_port_route}] $resets
-set_input_delay {*}$outside -min 0 $resets
+set reset [get_ports pclk_rst_n]
+set_input_delay {*}$outside -max [expr {$top_clock_to_output + $top_port_route}] $reset
+set_input_delay {*}$outside -min 0 $reset
 
 # FABRIC SIDE
 set outside [at_mean_arrival fclk]
-set inputs [get_ports -filter "direction == input" {line_* rfo_* gnt_* rel_* cfg_* fclk_rst_n}]
+set inputs [get_ports -filter "direction == input" {line_* rfo_* gnt_* rel_* cfg_* fclk_rst_n pclk_fifo_rst_n}]
 set outputs [get_ports -filter "direction == output" {line_* rfo_* rel_* sts_*}]
 set_input_delay {*}$outside -max [expr {$top_clock_to_output + $top_east_route}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
@@ -70,7 +70,8 @@ foreach {clock chains} {pclk {0 1 2} fclk {3 4 5 6 7}} {
 # CLOCK CROSSINGS
 set crossing_bound [get_property [get_clocks fclk] period]
 set into_fclk [get_cells {u_fifo/u_write_sync/meta* u_fifo/u_port_rst_sync/meta* u_ingress/u_malformed_sync/meta*}]
-set into_pclk [get_cells {u_fifo/u_read_sync/meta* u_fifo/u_flush_sync/meta* u_ingress/u_enable_sync/meta*}]
+set into_pclk [get_cells {u_fifo/u_read_sync/meta* u_fifo/u_flush_sync/meta* u_ingress/u_enable_sync/meta*
+                          u_ingress/u_fabric_rst_capture/meta*}]
 
 # Every signal into a first synchroniser stage is a Gray pointer, a level or a toggle held for several
 # cycles of the receiving clock. Bound it to one fclk period, so that the bits of a pointer stay within

@@ -69,8 +69,8 @@ Findings
        is lost. After a fabric reset the pclk side learns of it two edges late and takes three beats that the
        flush discards.
      - serious
-     - Each ready is the AND of its register with the asynchronously asserted resets behind the port (pclkN and
-       fclk for ``portN_ready``, cfg for the AXI4-Lite readies).
+     - Each ready was made the AND of its register with the asynchronously asserted resets behind the port.
+       Replaced by the fix of R5, in which each ready is a register cleared one edge before the logic behind it.
      - ``+test=resets_port``, ``+test=resets_fclk``, ``+test=resets_cfg`` and ``+test=resets_together``, with
        the check that no handshake completes while a reset behind its port is asserted, and an access in the
        first cycle after each reset ends.
@@ -90,10 +90,10 @@ Findings
        The queue fills in 128 ns and the port stalls until a fabric reset, which also drops the other ports'
        lines.
      - serious
-     - On expiry the RFO is reissued once with the generation bit toggled. A late grant of the old generation is
-       dropped and counted.
-     - ``+test=grants`` drops one grant and checks the sticky status, the reissue, the dropped count and that
-       traffic resumes.
+     - The RFO was reissued once on expiry. Replaced by the fix of R4: under one holder per line a reissue can
+       hang the entry, so the fabric contract excludes lost grants and the timeout only sets its status bit.
+     - ``+test=grants`` delays one grant past the timeout on every port and checks the sticky status, that no
+       second request is sent, and that traffic resumes.
      - planned
    * - L5
      - An entry lives for the round trip plus 7 to 13 fclk, so 32 entries cover 116 to 122 ns and not the nominal
@@ -146,3 +146,71 @@ Findings
      - The first floorplan and placement runs, with the pin plan and congestion map kept, and the floorplan check
        in CI.
      - planned
+
+Second review
+=============
+
+A second reading of the plan and the requirements, with nothing run, gave five more cases. Each was worked
+through the design as it then stood. Four needed a change, and one was already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R1
+     - Port 0 has strict writes to X then Y and port 1 to Y then X. The fabric grants Y to port 0 and X to port 1.
+       Each port holds the line that the other waits for, there is no recall, and a held line returns only by a
+       write, so both ports hang. Two instances, or a port and another agent, can block each other the same way.
+     - serious
+     - Each port counts 1,024 fclk while its oldest open entry has no grant and an owned entry waits behind an
+       open one. At expiry every such entry yields: its line is written with every byte enable clear, which
+       returns ownership, and the entry keeps its data and requests the line again once nothing older holds it.
+     - ``+test=grants`` with crossed strict lines on two ports and with a line that another agent waits for,
+       yields checked at 1,032 to 1,034 fclk after the blocking grant, and the tracker's yield assertions
+     - pass
+   * - R2
+     - With ``fab_wr_ready`` low, an early-released entry could be freed at its line accept. The next line would
+       take the entry, and its RFO would overwrite ``u_meta_addr`` before the queued release is read.
+     - serious if present
+     - Already handled. An entry is freed only at ``rel_free``, which the top sends when the queue head's read
+       address is latched at the macros. The interface now states that this is the only free event.
+     - ``+test=backpressure`` with the release queue full of early releases while entries are reused, and the
+       ``write_after_read`` assertion in ``pwo_release`` (seen to fire with the free moved to the grant)
+     - pass
+   * - R3
+     - Two writes of one port to line X take entries 4 and 5, and both request X. Under one holder per line, a
+       grant to entry 5 first leaves entry 5 waiting for entry 4, which waits for X.
+     - serious
+     - The fabric contract is stated as one holder per line, with each tag of the block a holder of its own. A
+       new entry's RFO is held until the youngest older open entry of the port with the same line commits.
+     - ``+test=grants`` with same-line pairs and chains of three granted youngest first, the request-order
+       check in every run, and the ``rfo_behind_open_line`` assertion
+     - pass
+   * - R4
+     - A timeout reissues entry 7's RFO while another agent holds X. The fabric then grants the first request,
+       the block drops it as an old generation, and the fabric waits for a write that never comes, so entry 7
+       and every line behind it hang.
+     - serious
+     - The reissue is removed (this replaces the fix of L4). The fabric never loses a grant, so the timeout only
+       sets ``sts_timeout``, and the entry keeps waiting for its grant. The generation bit toggles at every
+       allocation and at a granted yield.
+     - ``+test=grants`` with a grant delayed past its timeout on every port, with no second request allowed
+     - pass
+   * - R5
+     - A reset asserted asynchronously was used by synchronous logic and gated into the readies. A reset edge near
+       a clock edge could update part of the held FIFO write pointer, and ``portN_ready`` could fall at any point
+       of the port controller's cycle.
+     - serious
+     - Every reset passes two ordinary flops in its receiving domain before any synchronous use. Every ready is
+       a register cleared one edge before the logic behind it. The fclk logic enters reset five fclk (4.44 ns)
+       after the pin, after every ``portN_ready`` has fallen. This replaces the fix of L2.
+     - the four reset runs with the ready edge counts of the specification, RTL assertions that a ready is low
+       whenever its logic is in reset, and the four-state reset simulation
+     - pass
+

@@ -86,11 +86,15 @@ are synchronised inside the block, and logic sees them synchronously.
      - The AXI4-Lite reset. The AXI4-Lite master must be reset with it.
 
 * The clocks must run during a reset. cfg_clk runs only while fclk runs and ``fclk_rst_n`` is high.
-* At power-up all resets are asserted together and released in any order once the longest minimum has passed.
+* At power-up all resets are asserted together. ``fclk_rst_n`` is released first, after 16 fclk, and
+  ``cfg_rst_n`` and every ``pclkN_rst_n`` at least 24 fclk later, because cfg_clk only starts when the fabric
+  reset ends (*Honiara-PWO specification*, section Power-up).
 * ``fclk_rst_n`` stops cfg_clk and holds ``axil_phase`` high. Assert ``cfg_rst_n`` with it, or keep the
   AXI4-Lite master idle until ``axil_phase`` toggles again, because a handshake seen in that time is not taken.
-* The readies of a port fall in the same instant as a reset behind it. After a reset ends, a port takes its next
-  transfer once its ready rises, which is a few cycles later (*Ports and registers*, section After a reset ends).
+* Every ready is a plain register. It falls at the third or fourth edge of its own clock after a reset pin
+  behind it, and a transfer can complete up to that edge. After a reset ends, a port takes its next transfer once
+  its ready rises, which is a few cycles later (*Ports and registers*, sections Resets in traffic and After a
+  reset ends).
 
 AXI4-Lite and axil_phase
 ========================
@@ -119,7 +123,7 @@ Scan
      - functional clocks and synchronised resets
    * - ``shift``
      - ``scan_mode`` = 1, ``scan_en`` = 1
-     - scan_clk at every clock root, every clock gate open, each reset taken straight from its pin
+     - scan_clk at every clock root, every clock gate open, every reset synchroniser passing its pin
 
 The block has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 8N+7 to 8N belong to partition N,
 with its chains 0 to 2 on pclk and 3 to 7 on fclk. Bits 34 to 32 are the top's fclk chains and bit 35 its cfg_clk

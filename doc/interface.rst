@@ -190,7 +190,7 @@ Fabric
    * - ``fab_wr_be``
      - out
      - 64
-     - byte enables, all clear for a line dropped by a port reset
+     - byte enables, all clear for a line dropped by a port reset and for a yield
    * - ``fab_wr_rid``
      - out
      - 16
@@ -273,8 +273,8 @@ Those edges are the cfg_clk rising edges. ``axil_phase`` itself is an fclk signa
 Partition ports
 ===============
 
-Each partition ``pwo_port`` sees one root port. Every output except ``port_ready`` and ``scan_out`` comes
-straight from a flop, and every fclk input comes straight from a flop in the top.
+Each partition ``pwo_port`` sees one root port. Every output except ``scan_out`` comes straight from a flop, and
+every fclk input comes straight from a flop in the top.
 
 .. list-table::
    :header-rows: 1
@@ -294,12 +294,15 @@ straight from a flop, and every fclk input comes straight from a flop in the top
      - in
      - 1
      - pclk
-     - synchronised (``pclkN_rst_n`` and ``fclk_rst_n``), resets the pclk side except the FIFO write pointer
+     - port reset (``pclkN_rst_n`` and ``fclk_rst_n``) from the top's reset synchroniser, asserted
+       asynchronously and released on pclk. It passes the partition's pclk capture flops and resets
+       ``port_ready``, then the pclk side except the FIFO write pointer.
    * - ``pclk_fifo_rst_n``
      - in
      - 1
-     - pclk
-     - synchronised ``fclk_rst_n``, resets the FIFO write pointer only
+     - fclk
+     - the top's ``fclk_rst_sync_n``. It passes the partition's pclk capture flops and resets ``port_ready``, then
+       the pclk side with the FIFO write pointer and the malformed toggle.
    * - ``fclk``
      - in
      - 1
@@ -309,12 +312,12 @@ straight from a flop, and every fclk input comes straight from a flop in the top
      - in
      - 1
      - fclk
-     - synchronised fabric reset
+     - the top's ``fclk_rst_sync_n``, the synchronous fabric reset
    * - ``port_valid`` to ``port_ido``
      - 
      - 
      - pclk
-     - as the top's ``portN_`` fields, with ``port_ready = ready register AND pclk_rst_n``
+     - as the top's ``portN_`` fields
    * - ``line_valid``
      - out
      - 1
@@ -405,21 +408,27 @@ straight from a flop, and every fclk input comes straight from a flop in the top
      - 5
      - fclk
      - entry to release
+   * - ``rel_yield``
+     - out
+     - 1
+     - fclk
+     - the request is a yield, written with every byte enable clear and not committed
    * - ``rel_grant``
      - in
      - 1
      - fclk
-     - the request offered in the previous cycle was granted, and its entry is committed
+     - the request offered in the previous cycle was granted. A release commits its entry, a yield gives up
+       the entry's ownership.
    * - ``rel_free``
      - in
      - 1
      - fclk
-     - the line of ``rel_free_entry`` has been read from the macros
+     - the line of ``rel_free_entry`` has been read from the macros. This is the only event that frees an entry.
    * - ``rel_free_entry``
      - in
      - 5
      - fclk
-     - entry read, which becomes free
+     - entry read, which becomes free, or deferred after a yield
    * - ``cfg_enable``
      - in
      - 1
@@ -491,10 +500,23 @@ field of 0 counted as 1024 DW.
 Fabric transfers
 ================
 
-Each line sends one request, and the block expects exactly one grant for it. The tag names the port and entry,
-and the generation bit tells a reissued request from the first. A grant may come any number of cycles after the
-fabric takes the request. The block writes every granted line once, with its own byte enables and no merging of
-lines. A line dropped by a port reset is written with every byte enable clear, which returns its ownership.
+The block relies on this ownership contract with the fabric:
+
+* The fabric keeps ownership per request tag. It grants a line to one holder at a time, and every tag of the
+  block is a holder of its own, as a tag of another agent is. Two requests of the block for one line are
+  therefore never granted together, and the second is granted only after the line has been written back.
+* A write of a line by the block returns the ownership that the block holds for it, whatever the byte enables.
+  Because only one tag of the block can hold a line, the write carries no tag.
+* The fabric never loses a grant and never grants a tag that it did not receive. It may hold a grant back for any
+  time while another agent holds the line, and grants return in any order.
+* The fabric never asks for a line back. A line held by the block returns only by a write.
+
+Each line sends one request, and one more after each of its yields. The block expects exactly one grant for each
+request. The tag names the port and entry, and its generation bit toggles at every allocation of the entry and
+at every granted yield, so a grant can only match the entry's latest request. A grant may come any number of
+cycles after the fabric takes the request. The block writes every granted line once, with its own byte enables
+and no merging of lines. A line dropped by a port reset is written with every byte enable clear, which returns
+its ownership.
 
 For two lines A and B of one port, with A allocated first, B's write leaves after A's unless one of these holds:
 
@@ -502,8 +524,42 @@ For two lines A and B of one port, with A allocated first, B's write leaves afte
 * B's effective IDO is set, the requester IDs differ and the two lines are different 64-byte lines.
 
 The effective attributes are the received ones, cleared by ``strict_ro`` or ``strict_ido`` for lines allocated
-while the setting is set. Lines of different ports have no order between them. Requests leave in any order. Within
-a port the oldest request not yet taken is offered first, and the ports are served round robin.
+while the setting is set. Lines of different ports have no order between them, and yield writes have no order
+against any other write.
+
+Requests leave in any order, with one exception. When A and B are the same 64-byte line of one port, B's request
+is sent only after A has committed, that is after A has entered the release queue. Within a port the oldest
+request not yet taken is offered first, and the ports are served round robin.
+
+Yields
+------
+
+An entry is blocked-owned when it is owned, not committed and still waits for an uncommitted older line of its
+port. Each port counts the fclk cycles in which both of these hold:
+
+* the port's oldest uncommitted entry has no grant (its request waits to be sent, waits at the fabric, or is
+  yet to be sent again after a yield),
+* at least one entry of the port is blocked-owned.
+
+The count restarts at 0 in every cycle in which either condition fails, which includes the commit of the oldest
+entry. When both have held for 1,024 consecutive cycles (``YIELD_CYCLES`` of ``pwo_port``, 1.15 us), every entry
+that is then blocked-owned yields, and the count restarts.
+
+* A yield is arbitrated, queued and read like a release. The fabric sees a write of the entry's line address,
+  requester ID and attributes with ``be = 0`` and data that has no meaning. The yield commits nothing.
+* An entry yields only once its line has been written to the macros, so a blocked-owned entry whose line is still
+  being assembled yields when the line is complete.
+* An entry that stops being blocked-owned before its yield is offered to the top is released normally instead.
+* When a release and a yield of one port are ready in the same cycle, the release goes first.
+* After a yield the entry requests the line again, with the other generation bit, as soon as it no longer waits
+  for an uncommitted older line. After that grant its line is written normally.
+* Yield writes use write channel slots. Traffic without conflicts on lines has none.
+* With the release path and the write channel idle, a yield write reaches ``fab_wr_valid`` 1,032 fclk after the
+  ``fab_gnt_valid`` edge of the grant that made the entry blocked-owned, when the oldest entry already had no
+  grant.
+
+This breaks a cycle in which each side holds a line that the other waits for: two ports of one instance, two
+instances, or a port and another agent.
 
 Registers
 =========
@@ -529,7 +585,7 @@ The registers sit on cfg_clk behind the AXI4-Lite port, with 12-bit byte address
      - ``TIMEOUT_N``
      - RW
      - 0x0
-     - [15:0] timeout in fclk cycles, 0 is off
+     - [15:0] grant timeout in fclk cycles, 0 is off
    * - 0x020 + 4N
      - ``STATUS_N``
      - RO, W1C
@@ -547,6 +603,10 @@ N runs from 0 to 3. Unused bits read 0, and writes to them or to read-only bits 
 * An offset from 0x030 to 0xFFF is unmapped. A read of it returns 0 with SLVERR, and a write to it changes
   nothing and is answered with SLVERR.
 * ``STATUS_N`` reads the partition's status flops directly.
+* Port N's timeout count runs while any of its entries waits at the fabric for a grant, and restarts when a grant
+  is taken or when the count reaches ``TIMEOUT_N``. Reaching it sets ``STATUS_N`` bit 0 and changes nothing else.
+  For a lone waiting entry the bit is set at the edge T + 1 fclk after the fabric takes the request, where T is
+  the timeout.
 * The clear pulses to the partitions last one cfg_clk cycle.
 
 Requests that meet
@@ -560,24 +620,29 @@ Requests that meet
      - outcome
    * - two TLPs of one port write the same 64-byte line
      - Two entries, two requests and two grants. The younger always depends on the older, whatever its RO and
-       IDO. The fabric sees two writes in allocation order, each with its own byte enables.
+       IDO. Its request is sent only after the older line has committed. With three or more, each waits for the
+       one before it. The fabric sees the writes in allocation order, each with its own byte enables.
    * - two ports write the same 64-byte line
-     - Each port sends its own request and writes its own line. The order of the two requests, of the grants
-       and of the two writes is free, and the fabric decides ownership between them.
-   * - grant for a free entry, for an entry whose request has not been taken, or a second grant for an owned entry
+     - Each port sends its own request and writes its own line. The fabric grants the line to one of them and to
+       the other after that write. The order of the two requests, of the grants and of the two writes is free.
+   * - two ports, two instances or a port and another agent each hold a line that the other waits for
+     - Each port with a blocked-owned entry yields after its count (section Yields), and the other side is
+       granted the line. The yielded line is requested again and written later.
+   * - a release and a yield of one port ready in the same cycle
+     - The release is offered first. The yield follows in a later cycle if the entry is still blocked-owned.
+   * - grant for a free entry, for an entry whose request has not been sent or taken, for an entry after its
+       yield, or a second grant for an owned entry
      - The grant is dropped and ``sts_drop_count`` increments, saturating at 255. No entry changes.
    * - grant for an entry of a line dropped by a port reset
      - Taken as any other. The line is written with every byte enable clear.
-   * - grant with the old generation after a reissue
-     - Dropped and counted. The entry waits for the grant with the new generation. The fabric receives one line
-       write for the two requests. Until this grant arrives the entry keeps its generation bit when it is
-       allocated again and is not reissued, so its old tag is never requested twice.
+   * - grant whose generation bit does not match the entry's latest request
+     - Dropped and counted. The entry keeps waiting for its own grant.
    * - timeout expiry
-     - When the count of a port reaches its timeout, ``sts_timeout`` is set and the oldest waiting entry, if not yet
-       reissued, toggles its generation and requests again. An entry is reissued once. If it has been reissued
-       already, only the status bit is set and the port waits for the grant.
+     - When the count of a port reaches its timeout, ``sts_timeout`` is set and the count restarts. Nothing else
+       changes, and the entry keeps waiting for its grant. A grant that never comes holds the entry, and every
+       younger line that depends on it, until a fabric reset.
    * - grant taken in the cycle in which the count expires
-     - The grant wins. The entry becomes owned, the count restarts at 0, and no request is reissued.
+     - The grant wins. The entry becomes owned, the count restarts at 0, and ``sts_timeout`` is not set.
    * - ``TIMEOUT_N`` changed while the count runs
      - The new value applies at once. If the count is already at or above it, the count expires in the next cycle.
        0 stops expiry.
@@ -598,8 +663,10 @@ Requests that meet
    * - a release requested for an entry in the cycle in which its grant arrives
      - Not possible. The tracker never selects an entry in the cycle in which its grant arrives.
    * - read and write of the same macro address at one edge
-     - Never issued. An entry is written at least two edges after the read that frees it. If it happened, the read
-       would return the old word.
+     - Never issued. ``rel_free`` is the only event that frees an entry, and the top sends it when the release
+       queue head's read address is latched at the macros, for an early release as for a requested one. The
+       reallocated entry's first write is its request's write of ``u_meta_addr``, at least two edges later. If it
+       happened, the read would return the old word.
    * - AXI4-Lite write and read in the same cycle
      - Both are taken. A read whose address is taken at or before the edge at which ``axil_bvalid`` rises
        returns the old value of ``CTRL_N`` or ``TIMEOUT_N``, and a later read the new value. A ``STATUS_N``
@@ -613,6 +680,10 @@ Requests that meet
 Resets in traffic
 =================
 
+Edges are counted at the registers, from the pin's fall. The first figure holds when the capture flop takes the
+asserted reset at its first edge, and the one in brackets when it takes it one edge later. A ready falls after
+the edge given, and a transfer can still complete at that edge but at no later one.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 22 20 22
@@ -623,37 +694,42 @@ Resets in traffic
      - dropped, ``be = 0``
      - lost
    * - ``pclkN_rst_n``
-     - ``portN_ready`` falls with the pin. Other readies are unchanged.
+     - ``portN_ready`` falls after the third (fourth) pclkN edge. Other readies are unchanged.
      - Every complete line of port N, and all traffic of the other ports.
      - Port N's line being assembled, if line assembly has started it.
      - Port N's beats in its input registers and FIFO, which includes the rest of the TLP in progress.
    * - ``fclk_rst_n``
-     - All four ``portN_ready`` fall with the pin. ``fab_req_valid`` and ``fab_wr_valid`` fall at the first fclk
-       edge. The AXI4-Lite readies are unchanged.
-     - Nothing after the first fclk edge.
+     - All four ``portN_ready`` fall as for a port reset. ``fab_req_valid`` and ``fab_wr_valid`` fall after the
+       sixth (seventh) fclk edge, which is always after every ``portN_ready``. The AXI4-Lite readies are
+       unchanged.
+     - What the fabric takes up to the sixth (seventh) fclk edge.
      - None.
-     - Every beat, line, request and release in the block. The mesh stop is reset with it.
+     - Every other beat, line, request and release in the block. The mesh stop is reset with it.
    * - ``cfg_rst_n``
-     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` fall with the pin. ``axil_bvalid`` and
-       ``axil_rvalid`` fall at the first cfg_clk edge.
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` fall after the third (fourth) cfg_clk edge,
+       ``axil_bvalid`` and ``axil_rvalid`` after the fourth (fifth).
      - All traffic.
      - None.
      - An AXI4-Lite transfer without its response.
 
 * A port reset leaves the settings and ``STATUS_N`` unchanged, and the other ports run on.
-* A fabric reset clears ``STATUS_N`` and keeps ``CTRL_N`` and ``TIMEOUT_N``. It holds the cfg_clk divider, so
-  cfg_clk stops low and ``axil_phase`` stays high. The AXI4-Lite port must be idle from the assertion of
-  ``fclk_rst_n`` until ``axil_phase`` toggles again, because a handshake seen by the master in that time is not
-  taken by the registers. Asserting ``cfg_rst_n`` with ``fclk_rst_n`` keeps the AXI4-Lite readies low for that
-  time.
+* A fabric reset clears ``STATUS_N`` and keeps ``CTRL_N`` and ``TIMEOUT_N``. It holds the cfg_clk divider from the
+  sixth (seventh) fclk edge, so cfg_clk stops low and ``axil_phase`` stays high. The AXI4-Lite port must be idle
+  from the assertion of ``fclk_rst_n`` until ``axil_phase`` toggles again, because a handshake seen by the master
+  in that time is not taken by the registers. The AXI4-Lite readies keep their value while cfg_clk is stopped, and
+  a configuration reset asserted in that time takes effect after cfg_clk restarts.
 * A configuration reset returns every port to enabled, with no strict ordering and no timeout. These values
   apply to traffic as a register write does.
+* After power-up the AXI4-Lite readies are unknown until the third cfg_clk edge after the divider first runs,
+  which is the twelfth (thirteenth) fclk edge after ``fclk_rst_n`` rises. ``cfg_rst_n`` must be asserted at
+  power-up.
 
 After a reset ends
 ------------------
 
 An access in the first cycle after a reset ends is held by its master until ready rises and is then taken
-normally.
+normally. Edges are counted from the pin's rise. The counts take every synchroniser at its first edge, and each
+one that resolves one edge late adds one edge of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -662,15 +738,20 @@ normally.
    * - reset
      - first transfer taken
    * - ``pclkN_rst_n``
-     - ``portN_ready`` rises once the flush has ended. The path is the reset synchroniser (2 pclk), the crossing to
-       fclk (3 fclk), ``flush_busy`` (1 fclk), the crossing back (3 pclk) and the ready register (1 pclk), at
-       most 6 pclk + 4 fclk (9.6 ns) after the pin rises.
+     - ``portN_ready`` rises once the flush has ended. The path is the top's reset synchroniser (2 pclk), the
+       partition's capture flops (2 pclk), the logic reset register (1 pclk), the crossing to fclk (2 fclk), the
+       flush register (1 fclk), the crossing back (2 pclk), the ready register (1 pclk) and the transfer
+       (1 pclk). The first beat is taken at most 9 pclk + 3 fclk (11.7 ns) after the pin rises, and at most
+       11 pclk + 4 fclk (14.6 ns) when the reset synchroniser and both crossings resolve late.
    * - ``fclk_rst_n``
-     - The fabric ports act from the third fclk edge after the pin rises. ``portN_ready`` follows the same flush
-       path as a port reset, counted from the pin. cfg_clk restarts with the divider, and ``axil_phase`` toggles
-       again from the third fclk edge.
+     - ``fclk_rst_sync_n`` rises after the seventh (eighth) fclk edge, and the fabric ports act from the next
+       edge. cfg_clk restarts with the divider at that edge, and ``axil_phase`` falls after it. ``portN_ready``
+       waits for the partition's capture flops (2 pclk) and logic reset register (1 pclk), and then for the
+       flush as for a port reset (3 fclk + 4 pclk). The first beat is taken at most 10 fclk + 7 pclk (15.9 ns)
+       after the pin rises, and at most 12 fclk + 9 pclk (19.7 ns) when every synchroniser resolves late.
    * - ``cfg_rst_n``
-     - The AXI4-Lite readies rise at the second cfg_clk edge after the pin rises.
+     - The AXI4-Lite readies rise after the fifth (sixth) cfg_clk edge after the pin rises, and the first
+       transfer is taken at the next edge.
 
 The times after a reset are derived from the registers on each path and are not yet measured. The testbench's
 reset runs make an access in the first cycle after each reset ends.

@@ -70,7 +70,13 @@ Normal operation
 A TLP arrives as 16-byte beats, address aligned, with its header on the first beat. The ingress counts
 ``((addr[3:2] + len + 3) >> 2)`` beats for it and writes them into the FIFO. Line assembly reads the beats on
 fclk. At the first beat of each 64-byte line it allocates a queue entry and hands the queue the line address,
-requester ID and attributes. The entry sends its RFO as soon as it is allocated, and grants return in any order.
+requester ID and attributes. The entry sends its RFO as soon as it is allocated, unless an older entry of the
+port holds the same line (section Requests for one line), and grants return in any order.
+
+The fabric grants a line to one request tag at a time and takes it back only when the block writes the line,
+with any byte enables. Each tag of the block counts as a holder of its own, so two requests of the block for one
+line are never granted together. The fabric never loses a grant and never recalls a line, but it may hold a grant
+back while another agent holds the line. *Ports and registers*, section Fabric transfers, states this contract.
 
 At allocation the tracker writes the new entry's row of the dependency matrix. Entry *i* depends on every
 older, allocated and uncommitted entry *j* that holds the same 64-byte line, and on every other such *j* unless
@@ -93,36 +99,81 @@ clears the committed entry's column, and a younger entry that waited only for it
 cycle. Commit evaluation across all entries takes one fclk cycle.
 
 The head of the release queue is read from all ten macros, and the top reports the read to the partition
-(``rel_free``). The entry becomes free at that report. The macro latches the read address at the pop edge, and a
-reallocated entry can be written no earlier than two edges later, so old data is never overwritten before it is
-read.
+(``rel_free``). The entry becomes free at that report, which is the only event that frees an entry, for an early
+release as for a requested one. The macro latches the read address at the pop edge. The first write of a
+reallocated entry is its RFO's write of ``u_meta_addr`` at the RFO grant, no earlier than two edges later, so old
+data is never overwritten before it is read. ``pwo_release`` asserts that no write of a data, byte-enable or entry
+macro reaches an address that waits in the release queue.
 
 Every top arbiter (line write, RFO and release) skips a port in the cycle after granting it, because the
 partition sees the grant one cycle late through a register. For the same reason the tracker never selects an
 entry for release in the cycle in which its grant arrives. A port needs a grant at most once every 4.5 fclk
 (section Rate), so the skip costs no rate.
 
+Requests for one line
+---------------------
+
+Two entries of one port that hold the same line are always ordered, so the younger can commit only after the
+older. If both requests were out, the fabric could grant the line to the younger first, which would then wait
+for the older entry while the older waits for the line. The younger entry's RFO is therefore held until the
+older entry commits.
+
+* The tracker decides at its new-entry stage, one cycle after allocation, with the address comparators that
+  also build the dependency row. No comparator is added.
+* Same-line entries commit in allocation order, so only the youngest open one matters. Each entry keeps a flag
+  that marks the youngest allocated entry of its line, and a held entry keeps the number of the entry that it
+  waits for.
+* The commit of that entry, at a release grant or at an early release, makes the held RFO pending in the next
+  cycle. The hold decision does not see the commits of its own cycle, which keeps ``rel_grant`` off the path to
+  ``rfo_valid``. A commit of the awaited entry in that cycle makes the RFO pending again at once, one cycle late.
+* A new entry is pending from its allocation, and the stage takes it back when it is held. It is then the
+  youngest pending request, so taking it back changes no other choice. An entry that is not held sends its RFO
+  as early as without the hold.
+
+Lines of different ports need no hold, because the fabric orders them.
+
+Yields
+------
+
+An entry is blocked-owned when it is owned, not committed and still has an uncommitted dependency. Such an entry
+can close a cycle with another port, another instance or another agent, where each side holds a line that the
+other waits for. Each port therefore returns the ownership of its blocked-owned entries after a bounded wait, and
+requests those lines again later. The count, its limit ``YIELD_CYCLES`` and what the fabric sees are given in
+*Ports and registers*, section Yields.
+
+* The count's condition is formed from registered state and registered once more before the counter, which
+  keeps the age search for the oldest uncommitted entry off the counter's path.
+* At expiry every blocked-owned entry is marked. A marked entry asks for release with ``rel_yield`` set once its
+  line has been written, because the top must never write a line whose address waits in the release queue. The
+  mark is dropped when the entry is no longer blocked-owned.
+* The release request register takes a normal release first, the oldest as before, and otherwise the marked
+  entry with the lowest number.
+* The release queue keeps a yield bit with each entry, and the write channel clears every byte enable of a yield
+  after the macro read. The macros keep the line for its later write.
+* A granted yield commits nothing and clears no dependency. The entry stops being owned and its generation bit
+  toggles at the grant. At the yield's ``rel_free`` the entry is not freed. It keeps its data, byte enables and
+  dependency row and becomes deferred.
+* A deferred entry makes its RFO pending again when its dependency row is empty. After that grant it is released
+  by a normal release request, since its line is already written.
+
+Assertions in the tracker check that a yield never commits, that a deferred entry is not owned until its new
+grant, that every release request names an owned, written and uncommitted entry, and that no RFO is started
+while an older open entry of the port holds its line.
+
 Grants, timeouts and dropped lines
 ----------------------------------
 
 The request tag is ``{generation, port[1:0], entry[4:0]}``. A grant is taken only by an entry that is waiting
 for one and whose generation bit matches. Any other grant is dropped and counted in status. The generation bit
-toggles at every allocation and at a reissue.
-
-After a reissue the fabric may still hold the first grant. The entry then carries a stale flag until a grant
-with the other generation arrives for it (that grant is dropped and counted as usual). While the flag is set the
-entry keeps its generation bit when it is allocated again, and it is not reissued a second time. Without this
-the generation bit would toggle back at the next allocation and the late first grant would be taken as the new
-line's ownership, which the messages model found in ten steps (see *Protocol models*).
+toggles at every allocation and at every granted yield, so it always differs between an entry's consecutive
+requests and a grant can only match the latest one.
 
 Each port counts fclk cycles while any of its entries waits for a grant. When the count reaches the port's
-timeout, a sticky status bit is set and the oldest waiting entry, if not yet reissued, sends its RFO once more
-with the generation bit toggled. A late grant for the old generation is then dropped and counted.
-
-For a lone waiting entry the count starts in the cycle after the fabric takes its request. The reissue then
-needs four more edges (expiry, the pending entry registered on ``rfo_*``, the arbiter's grant into the request
-register, the transfer), so with the request channel free the fabric takes the reissued request T + 4 fclk
-after the first one, where T is the timeout.
+timeout, the sticky ``sts_timeout`` bit is set and the count restarts. Nothing else happens, and the entry keeps
+waiting for its grant. A grant that the fabric never sends therefore hangs the entry and every younger line that
+depends on it. The fabric contract excludes this, and the status bit reports it. The RFO is not sent again,
+because the fabric never loses a grant and would grant a second request for the line only after the first had
+been written back.
 
 A port reset drops the line that is being assembled. That line is completed at once with every byte enable
 clear and follows the normal path, so its entry waits for its grant and the fabric receives a write with
@@ -148,7 +199,7 @@ Memories
    * - ``u_meta_addr``
      - ``fakeregfile_128x64``
      - address [51:6] in bits [63:18], requester ID in [17:2], RO in [1], IDO in [0]
-     - RFO grant (again at a reissue)
+     - RFO grant (again at the RFO after a yield)
      - release pop
    * - ``u_meta_be``
      - ``fakeregfile_128x64``
@@ -400,7 +451,7 @@ are timed. The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` sel
 has only its ``fclk`` and ``pclk`` pins.
 
 Domain crossings are few. pclk to fclk goes only through the asynchronous FIFO, the flush handshake and the
-malformed-TLP toggle. The port enable goes from fclk to pclk through ``pwo_sync``.
+malformed-TLP toggle. The port enable and the fabric reset go from fclk to pclk through ``pwo_sync``.
 
 Insertion delay and skew
 ------------------------
@@ -570,54 +621,85 @@ plus 150 ps for the route to the top pins. These splits are what the constraints
 Resets
 ======
 
-Each domain has its own active-low reset pin. Assertion is asynchronous at a ``pwo_reset_sync`` in ``pwo_clocks``,
-and release is synchronous after two edges. Logic uses the synchronised reset synchronously, because ASAP7's scan
-flops have no asynchronous reset, so the synchroniser flops are the only flops outside the scan chains. In
-``scan_mode`` every synchronised reset is the raw pin. Clocks run during reset, except that cfg_clk stops low
-while the fabric reset holds the divider.
+Each domain has its own active-low reset pin, and each pin enters a ``pwo_reset_sync`` in ``pwo_clocks``. It
+asserts at once and releases after two edges of its clock. No logic uses its output directly. In every receiving
+domain the output first passes two ordinary flops (``pwo_sync``, the capture flops), which assert and release on
+that domain's clock, and only their output resets logic. ASAP7's scan flops have no asynchronous reset, so the
+``pwo_reset_sync`` flops are the only flops outside the scan chains. Clocks run during reset, except that cfg_clk
+stops low while the fabric reset holds the divider.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 22 18 30 30
 
-   * - synchronised reset
-     - clock, input
+   * - pin
+     - ``pwo_reset_sync`` on
+     - synchronous reset
      - resets
-   * - ``fclk_rst_sync_n``
-     - fclk, ``fclk_rst_n``
-     - every fclk flop of the top, the divider, the partitions' ``fclk_rst_n``
-   * - ``cfg_rst_sync_n``
-     - cfg_clk, ``cfg_rst_n``
-     - ``pwo_cfg``
-   * - ``pclk_rst_sync_n[N]``
-     - pclkN, ``pclkN_rst_n`` and ``fclk_rst_n``
-     - partition N's pclk side except the FIFO write pointer
-   * - ``pclk_fifo_rst_sync_n[N]``
-     - pclkN, ``fclk_rst_n``
-     - partition N's FIFO write pointer
+   * - ``fclk_rst_n``
+     - fclk
+     - ``fclk_rst_sync_n``, after two capture flops and three delay flops in ``pwo_clocks``
+     - every fclk flop of the top and the partitions, and the divider. Each partition also takes it on
+       ``pclk_fifo_rst_n`` into its own pclk capture flops.
+   * - ``pclkN_rst_n`` and ``fclk_rst_n``, combined before the synchroniser
+     - pclkN
+     - two capture flops on pclk in partition N
+     - ``portN_ready``, then partition N's pclk side except the FIFO write pointer
+   * - ``fclk_rst_sync_n`` on ``pclk_fifo_rst_n``
+     - none
+     - two capture flops on pclk in partition N
+     - ``portN_ready``, then partition N's pclk side with the FIFO write pointer and the malformed toggle
+   * - ``cfg_rst_n``
+     - cfg_clk
+     - ``cfg_rst_sync_n``, after two capture flops in ``pwo_clocks``
+     - the AXI4-Lite readies, then the rest of ``pwo_cfg``
 
-A ready output is the AND of its register with the asynchronously asserted resets behind it. ``portN_ready``
-falls with either ``pclkN_rst_n`` or ``fclk_rst_n``, and the AXI4-Lite readies fall with ``cfg_rst_n``, in the same
-instant as the pin and not at the next edge. What each reset does to traffic in flight is listed in *Ports and
-registers*, section Resets in traffic.
+Every ready output is a register of its own (``portN_ready``, ``axil_awready``, ``axil_wready`` and
+``axil_arready``). It is cleared at the first edge at which the synchronous reset is seen, and the logic behind
+it is reset one edge later through a register that follows the same reset. A transfer can still complete at the
+edge that clears ready, and it is then taken by logic that is not yet in reset. No transfer completes at a later
+edge. RTL assertions check that each ready register is low at every edge at which the logic behind it is in
+reset, and that the FIFO write pointer is never written while its reset is applied.
+
+The raw pins and the ``pwo_reset_sync`` outputs reach the capture flops within one fclk period (889 ps), a bound
+set in the top's constraints. That is less than a pclk or cfg_clk period, so the first capture flop takes an
+asserted reset at the first or the second edge of its clock after the pin falls. All edge counts in *Ports and
+registers*, section Resets in traffic, follow from this.
+
+The fclk logic must enter reset only after every ``portN_ready`` has fallen, so that no fclk state is reset while
+a port can still take a beat. ``portN_ready`` is cleared at the third or fourth pclk edge after the pin, at most
+4 pclk (4.0 ns) later. On fclk the first capture flop can take the pin at an edge that follows it at once. With
+two capture flops and *k* delay flops, the fclk logic sees the reset at edge *k* + 3, which is at least *k* + 2
+fclk periods after the pin. The smallest such time above 4.0 ns is 5 fclk (4.44 ns), so ``pwo_clocks`` has three
+delay flops. The 0.44 ns left covers the clock-to-output of the ready register. The top and all four
+partitions take the same ``fclk_rst_sync_n``, so every fclk flop enters and leaves reset at the same edge.
+
+In ``scan_mode`` each ``pwo_reset_sync`` passes its pin. The capture and delay flops are scan flops, so in shift
+the tester loads them, and in capture they carry the pins to the logic after the same number of ``scan_clk``
+edges as in functional mode.
 
 Port reset
 ----------
 
 ``pclkN_rst_n`` alone resets port N's pclk side and leaves the other ports, the top and the settings alone. It
-holds the FIFO write pointer. The fclk side synchronises the port reset as a flush request and, while it is seen,
-sets the read pointer to the synchronised write pointer in every cycle and drops the TLP state. Lines already
-complete stay queued, and the line being assembled is dropped with ``be = 0``. A flag ``flush_busy`` returns to
-the pclk side and keeps ``port_ready`` low until the flush has ended, so a reset of any length completes its flush
-before a new beat is taken.
+holds the FIFO write pointer. The register that resets the pclk logic is also the flush request, and it crosses
+to fclk through a ``pwo_sync``. While the fclk side sees the request, it sets the read pointer to the synchronised
+write pointer in every cycle and drops the TLP state. Lines already complete stay queued, and the line being
+assembled is dropped with ``be = 0``. A flag ``flush_busy`` returns the flush to the pclk side and keeps
+``port_ready`` low until the flush has ended.
 
-The minimum length is 4 pclk, and two conditions set it. Every pclk flop must see the synchronised reset at an
-edge. Any pulse gives this, because the synchronised reset stays low until the second pclk edge after the pin
-rises. The fclk side must also still see the flush after the write pointer has settled there. The last write comes
-before the reset asserts, and its pointer settles within three fclk edges, the same time that the flush request
-needs to cross. The synchronised port reset stays low for the pin's length plus one to two pclk, so a 4 pclk pulse
-is seen on fclk for at least 5 ns, or at least four fclk edges after one is allowed for the capture window. Two such
-edges are needed, which a 2 pclk pulse would already give, so the specified length is twice the need.
+``beat_write`` is gated by the pclk logic reset, so the last beat reaches the FIFO at the edge at which the
+request falls. Its pointer crosses to fclk no later than the request, and the first cycle of flush already copies
+the final write pointer.
+
+The minimum length is 4 pclk, and the return of the flush sets it. ``flush_busy`` is held high while the pclk
+logic is in reset and takes its first sample of ``flush`` one pclk after the request rises. ``flush`` must be
+high by then, or ready could rise for a cycle in the middle of the flush and a beat would be discarded. The flush
+register is set at most 4 fclk (3.56 ns) after the request falls, and its value reaches the pclk synchroniser
+within one more fclk period, 4.44 ns in all. The request must therefore stay low for 4 pclk. It stays low for the
+pin's length rounded down to whole pclk, plus one, because the capture flop may take the fall one edge late
+while the reset synchroniser releases after its usual two edges. A 3 pclk pin gives this, and the specified
+4 pclk leaves one pclk of margin.
 
 The malformed-TLP toggle is not returned to zero by a port reset, because that would show a false toggle on the
 fclk side. A port reset alone therefore leaves the status registers unchanged.
@@ -630,11 +712,19 @@ port resets of all four ports. It is asserted only together with the mesh stop's
 outstanding across it. The divider is held, so cfg_clk stops low and ``axil_phase`` stays high for the length of
 the reset. The registers keep their values unless ``cfg_rst_n`` is asserted too.
 
-The minimum length is 16 fclk (14.2 ns). The reset must give every fclk flop one edge, and it must reach the pclk
-side, where both synchronisers of each port assert at once and need one pclk edge to reset the FIFO write pointer
-and the pclk logic (1.125 fclk). The flush then runs after release, as for a port reset, and needs no length of
-its own. About 2 pclk + 2 fclk (4.5 fclk) would be enough, and 16 fclk leaves more than three times that, which
-also covers a mesh stop whose reset is a few cycles longer.
+Each partition takes ``fclk_rst_sync_n`` into its own pclk capture flops, which reset the FIFO write pointer and
+the malformed toggle. The write pointer is therefore reset only after the read side is in reset, so its jump to
+zero is never read as data. The pclk logic stays in reset until the write pointer has been released, and the
+flush that follows the reset copies the final pointer.
+
+The minimum length is 16 fclk (14.2 ns). The order of the fclk reset after every ``portN_ready`` holds for a pulse
+of any length. The length is set by the malformed toggle, whose return to zero must reach the fclk side before
+that side leaves reset, or it would be taken as an event. ``fclk_rst_sync_n`` falls at most 6 fclk (5.33 ns)
+after the pin. The toggle is reset at most 5.89 ns later, which is the crossing bound, one pclk to the first
+capture edge and four more pclk edges. Its new value needs one more crossing bound (889 ps) to reach the fclk
+synchroniser. That synchroniser takes its first sample 7 fclk (6.22 ns) after the pin rises at the earliest. The
+pin must therefore stay low for 5.33 + 5.89 + 0.89 - 6.22 = 5.89 ns, which is 7 fclk. The specified 16 fclk is
+more than twice that and also covers a mesh stop whose reset is a few cycles longer.
 
 Configuration reset
 -------------------
@@ -643,11 +733,27 @@ Configuration reset
 an AXI4-Lite transfer in progress. It touches no traffic and no status bit. It is the AXI4-Lite interface's
 reset, so the master must be reset with it.
 
-The minimum length is 4 cfg_clk (8 fclk). The registers need one cfg_clk edge. The synchroniser then holds the
-reset for two more edges after the pin rises. The settings reach the partitions through one top register
-and, for the enable, two pclk flops, which need no reset length because they follow the registers. The
-specified length is twice the two edges that the synchroniser needs to pass a release. If cfg_clk is stopped by a
-fabric reset, the assertion still takes effect at once and the release waits for cfg_clk.
+The minimum length is 4 cfg_clk (8 fclk). The capture flops see a pulse of any length, because the reset
+synchroniser holds its output low for two cfg_clk edges after the pin rises. The specified length is twice those
+two edges. The settings reach the partitions through one top register and, for the enable, two pclk flops, which
+need no reset length because they follow the registers.
+
+While a fabric reset holds the divider, cfg_clk does not run and a configuration reset makes no progress. It
+completes after cfg_clk restarts, because the reset synchroniser's output stays low until two cfg_clk edges after
+the pin rises, however early the pin rose. For the same reason the AXI4-Lite readies keep their value through a
+fabric reset, and after power-up they are unknown until the third cfg_clk edge after the divider first runs.
+
+Power-up
+--------
+
+At power-up every flop is unknown, and the configuration registers and the pclk sides depend on each other
+through the port enable. All resets are asserted together, and ``fclk_rst_n`` is released first after its
+minimum length. cfg_clk restarts with the divider at about the seventh fclk edge after that, and the configuration
+reset then needs its own four cfg_clk edges before the registers hold their defaults and the enable crosses to
+every port. ``cfg_rst_n`` and every ``pclkN_rst_n`` are therefore released at least 24 fclk (21.3 ns) after
+``fclk_rst_n``. The four-state reset simulation (``make check-reset-x``) follows this sequence. With 12 fclk the
+AXI4-Lite readies and the port readies were still unknown after release, and 16 fclk was the shortest spacing that
+passed, so 24 fclk leaves half that again.
 
 Floorplan
 =========
@@ -788,11 +894,13 @@ stay the same inside the top. The top's pclk registers are only reset synchronis
 Clock gates are placed in the RTL through ``pwo_clock_gate`` on every register group with a common enable (FIFO
 entries, line buffers, queue entries, matrix rows and output registers). ``scan_en`` drives their test enable.
 
-With ``scan_mode`` high and ``scan_en`` low every flop runs on ``scan_clk``, and every synchronised reset follows
-its pin. cfg_clk is then ``scan_clk`` itself, while the divider still toggles at every ``scan_clk`` rising edge, so
-``axil_phase`` changes at every edge and no longer marks the cfg_clk edges. The AXI4-Lite port works as in
-functional mode, with its master sampling and driving at every ``scan_clk`` rising edge. Its readies rise with
-``cfg_rst_n``, and ``axil_phase`` toggles from the first ``scan_clk`` edge after ``fclk_rst_n`` rises. The
+With ``scan_mode`` high and ``scan_en`` low every flop runs on ``scan_clk``, and every reset reaches the logic
+through its capture flops without the reset synchroniser. cfg_clk is then ``scan_clk`` itself, while the divider
+still toggles at every ``scan_clk`` rising edge, so ``axil_phase`` changes at every edge and no longer marks the
+cfg_clk edges. The AXI4-Lite port works as in functional mode, with its master sampling and driving at every
+``scan_clk`` rising edge. Its readies fall and rise at the third ``scan_clk`` edge after ``cfg_rst_n`` falls or
+rises. The divider is held from the sixth ``scan_clk`` edge after ``fclk_rst_n`` falls, and ``axil_phase``
+toggles again from the sixth edge after it rises. The
 testbench's settings run checks this with ``scan_clk`` at 10 ns and returns to functional mode through a reset of
 every domain.
 
@@ -822,13 +930,17 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        (2 fclk between the two writes, and no release at another commit)
      -
    * - ``+test=backpressure``
-     - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle at full rate, then random
-     - O1
+     - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle at full rate, then random, then
+       ``fab_wr_ready`` held low for 400 fclk and high in 12% of cycles while every port sends short relaxed
+       TLPs that reuse entries, so early-released entries wait in a full release queue
+     - O1, R2
    * - ``+test=grants``
-     - repeated grants, stray grants on an idle port, a lost grant with its timeout, reissue, late old-generation
-       grant and the traffic resuming, then a lone lost grant on every port with its own timeout (reissue within
-       T to T + 4 fclk), and a reused entry whose request is lost again and reissued again
-     - L1, L4
+     - repeated grants and stray grants on an idle port, a grant delayed past its timeout on every port
+       (``sts_timeout`` set, no second request, the late grant taken, traffic resuming), two ports with crossed
+       strict lines granted crosswise and a port whose line another agent waits for (yields 1,032 to 1,034 fclk
+       after the blocking grant, then every line written once in order), and same-line pairs and chains of
+       three granted youngest first
+     - L1, L4, R1, R3, R4
    * - ``+test=settings``
      - the register map and reset values, every byte strobe alone and together on every register, unused bits,
        an unmapped address, malformed TLPs on every port, settings changed under traffic, ``enable`` cleared in
@@ -838,8 +950,9 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
    * - ``+test=resets_port``
      - port resets at random phases in mixed traffic with grants held past the reset, minimum-length port
        resets that start at successive points of one beat's crossing, and on every port a reset that cuts the
-       line in the second line buffer while the write channel is held
-     - L1, L2, L3
+       line in the second line buffer while the write channel is held, with the ready edge counts of section
+       Resets
+     - L1, L2, L3, R5
    * - ``+test=resets_fclk``
      - fabric resets in traffic with the fabric model restarted, settings kept, and a read held through the reset
        as the first access after it
@@ -849,7 +962,7 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - L2
    * - ``+test=resets_together``
      - every reset at its minimum length at once, from random traffic and across a crossing
-     - L2, L3
+     - L2, L3, R5
    * - ``+test=latency``
      - the queue depth (``FIGURE queue_depth``), the O2 burst, a single-port strictly ordered stream with grants
        out of order, the unloaded latency on every port (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
@@ -858,9 +971,11 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        of 4 x ``QUEUE_DEPTH`` - 12 ns (``FIGURE edge_pclk_per_line``, at most 4.0)
      - O2, O3, L5
 
-Every run checks that no beat or AXI4-Lite handshake is taken while a reset behind its port is asserted, that no
-tag is reused while it is outstanding, that no line is written without ownership, and the latency bound for the
-lines whose traffic allows it. Every run prints its largest latency (``FIGURE max_latency_ns``) and fails if no
+Every run checks that no beat or AXI4-Lite handshake completes after the edge at which its ready must have
+fallen behind a reset, that no tag is reused while it is outstanding, that no entry requests a line while an
+older request of its port for that line is ungranted, that no line is written without ownership, and the latency
+bound for the lines whose traffic allows it. The fabric model keeps one holder per line, with each tag of the
+block and each other agent a holder of its own. Every run prints its largest latency (``FIGURE max_latency_ns``) and fails if no
 line fell under the latency check.
 
 Beyond the testbench, sign-off runs the bench on the synthesized and the final netlists, and measures coverage

@@ -110,7 +110,6 @@ module honiara_pwo (
   logic                fclk_rst_sync_n;
   logic                cfg_rst_sync_n;
   logic [3:0]          pclk_rst_sync_n;
-  logic [3:0]          pclk_fifo_rst_sync_n;
 
   logic [3:0]          line_valid;
   logic [3:0]          line_accept;
@@ -131,6 +130,7 @@ module honiara_pwo (
   logic [3:0]          gnt_gen;
   logic [3:0]          rel_valid;
   logic [3:0][4:0]     rel_entry;
+  logic [3:0]          rel_yield;
   logic [3:0]          rel_grant;
   logic [3:0]          rel_free;
   logic [3:0][4:0]     rel_free_entry;
@@ -176,15 +176,14 @@ module honiara_pwo (
     .axil_phase           (axil_phase),
     .fclk_rst_sync_n      (fclk_rst_sync_n),
     .cfg_rst_sync_n       (cfg_rst_sync_n),
-    .pclk_rst_sync_n      (pclk_rst_sync_n),
-    .pclk_fifo_rst_sync_n (pclk_fifo_rst_sync_n)
+    .pclk_rst_sync_n      (pclk_rst_sync_n)
   );
 
   // PORT PARTITIONS
   pwo_port u_port0 (
     .pclk            (pclk_root[0]),
     .pclk_rst_n      (pclk_rst_sync_n[0]),
-    .pclk_fifo_rst_n (pclk_fifo_rst_sync_n[0]),
+    .pclk_fifo_rst_n (fclk_rst_sync_n),
     .fclk            (fclk_root),
     .fclk_rst_n      (fclk_rst_sync_n),
     .port_valid      (port0_valid),
@@ -217,6 +216,7 @@ module honiara_pwo (
     .gnt_gen         (gnt_gen[0]),
     .rel_valid       (rel_valid[0]),
     .rel_entry       (rel_entry[0]),
+    .rel_yield       (rel_yield[0]),
     .rel_grant       (rel_grant[0]),
     .rel_free        (rel_free[0]),
     .rel_free_entry  (rel_free_entry[0]),
@@ -236,7 +236,7 @@ module honiara_pwo (
   pwo_port u_port1 (
     .pclk            (pclk_root[1]),
     .pclk_rst_n      (pclk_rst_sync_n[1]),
-    .pclk_fifo_rst_n (pclk_fifo_rst_sync_n[1]),
+    .pclk_fifo_rst_n (fclk_rst_sync_n),
     .fclk            (fclk_root),
     .fclk_rst_n      (fclk_rst_sync_n),
     .port_valid      (port1_valid),
@@ -269,6 +269,7 @@ module honiara_pwo (
     .gnt_gen         (gnt_gen[1]),
     .rel_valid       (rel_valid[1]),
     .rel_entry       (rel_entry[1]),
+    .rel_yield       (rel_yield[1]),
     .rel_grant       (rel_grant[1]),
     .rel_free        (rel_free[1]),
     .rel_free_entry  (rel_free_entry[1]),
@@ -288,7 +289,7 @@ module honiara_pwo (
   pwo_port u_port2 (
     .pclk            (pclk_root[2]),
     .pclk_rst_n      (pclk_rst_sync_n[2]),
-    .pclk_fifo_rst_n (pclk_fifo_rst_sync_n[2]),
+    .pclk_fifo_rst_n (fclk_rst_sync_n),
     .fclk            (fclk_root),
     .fclk_rst_n      (fclk_rst_sync_n),
     .port_valid      (port2_valid),
@@ -321,6 +322,7 @@ module honiara_pwo (
     .gnt_gen         (gnt_gen[2]),
     .rel_valid       (rel_valid[2]),
     .rel_entry       (rel_entry[2]),
+    .rel_yield       (rel_yield[2]),
     .rel_grant       (rel_grant[2]),
     .rel_free        (rel_free[2]),
     .rel_free_entry  (rel_free_entry[2]),
@@ -340,7 +342,7 @@ module honiara_pwo (
   pwo_port u_port3 (
     .pclk            (pclk_root[3]),
     .pclk_rst_n      (pclk_rst_sync_n[3]),
-    .pclk_fifo_rst_n (pclk_fifo_rst_sync_n[3]),
+    .pclk_fifo_rst_n (fclk_rst_sync_n),
     .fclk            (fclk_root),
     .fclk_rst_n      (fclk_rst_sync_n),
     .port_valid      (port3_valid),
@@ -373,6 +375,7 @@ module honiara_pwo (
     .gnt_gen         (gnt_gen[3]),
     .rel_valid       (rel_valid[3]),
     .rel_entry       (rel_entry[3]),
+    .rel_yield       (rel_yield[3]),
     .rel_grant       (rel_grant[3]),
     .rel_free        (rel_free[3]),
     .rel_free_entry  (rel_free_entry[3]),
@@ -450,31 +453,36 @@ module honiara_pwo (
 
   // RELEASE AND WRITE CHANNEL
   pwo_release u_release (
-    .clk            (fclk_root),
-    .rst_n          (fclk_rst_sync_n),
-    .scan_en        (scan_en),
-    .rel_valid      (rel_valid),
-    .rel_entry      (rel_entry),
-    .rel_grant      (rel_grant),
-    .rel_free       (rel_free),
-    .rel_free_entry (rel_free_entry),
-    .line_push      (line_push),
-    .line_address   (line_address),
-    .queue_room     (queue_room),
-    .line_room      (line_room),
-    .read_enable    (read_enable),
-    .read_address   (read_address),
-    .read_data      (read_data),
-    .read_be        (read_be),
-    .read_meta      (read_meta),
-    .fab_wr_valid   (fab_wr_valid),
-    .fab_wr_ready   (fab_wr_ready),
-    .fab_wr_addr    (fab_wr_addr),
-    .fab_wr_data    (fab_wr_data),
-    .fab_wr_be      (fab_wr_be),
-    .fab_wr_rid     (fab_wr_rid),
-    .fab_wr_ro      (fab_wr_ro),
-    .fab_wr_ido     (fab_wr_ido)
+    .clk                (fclk_root),
+    .rst_n              (fclk_rst_sync_n),
+    .scan_en            (scan_en),
+    .rel_valid          (rel_valid),
+    .rel_entry          (rel_entry),
+    .rel_yield          (rel_yield),
+    .rel_grant          (rel_grant),
+    .rel_free           (rel_free),
+    .rel_free_entry     (rel_free_entry),
+    .line_push          (line_push),
+    .line_address       (line_address),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .meta_write_enable  (meta_write_enable),
+    .meta_write_address (meta_write_address),
+    .queue_room         (queue_room),
+    .line_room          (line_room),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (read_data),
+    .read_be            (read_be),
+    .read_meta          (read_meta),
+    .fab_wr_valid       (fab_wr_valid),
+    .fab_wr_ready       (fab_wr_ready),
+    .fab_wr_addr        (fab_wr_addr),
+    .fab_wr_data        (fab_wr_data),
+    .fab_wr_be          (fab_wr_be),
+    .fab_wr_rid         (fab_wr_rid),
+    .fab_wr_ro          (fab_wr_ro),
+    .fab_wr_ido         (fab_wr_ido)
   );
 
   // MACROS
@@ -608,6 +616,10 @@ module honiara_pwo (
     .sts_malformed  (sts_malformed),
     .sts_drop_count (sts_drop_count)
   );
+
+  // INVARIANTS
+  assert property (@(posedge fclk_root)
+    fclk_rst_sync_n || !(port0_ready || port1_ready || port2_ready || port3_ready));
 
   // SCAN
   // Chains are stitched after synthesis, which also connects the partitions' scan_out.

@@ -7,7 +7,7 @@ module pwo_async_fifo #(
   // WRITE SIDE
   input  logic             write_clk,
   input  logic             write_rst_n,     // pointer reset, fabric reset only
-  input  logic             port_rst_n,
+  input  logic             port_rst_n,      // pclk logic reset, also the flush request
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic [3:0]       write_used,
@@ -143,6 +143,7 @@ module pwo_async_fifo #(
 
   // INVARIANTS
   assert property (@(posedge write_clk) disable iff (!write_rst_n) !write_enable || write_used < 4'd8);
+  assert property (@(posedge write_clk) write_rst_n || !write_enable);
   assert property (@(posedge read_clk) disable iff (!read_rst_n) !read_enable || read_valid);
 
 endmodule

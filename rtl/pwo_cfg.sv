@@ -32,9 +32,17 @@ module pwo_cfg (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  logic        awready_q;
-  logic        wready_q;
-  logic        arready_q;
+  logic        logic_rst_n;
+  logic        aw_transfer;
+  logic        w_transfer;
+  logic        b_transfer;
+  logic        ar_transfer;
+  logic        r_transfer;
+  logic        address_held;
+  logic        data_held;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        read_held_next;
   logic [9:0]  write_word_q;     // byte address [11:2]
   logic [15:0] wdata_q;
   logic [1:0]  wstrb_q;
@@ -47,54 +55,61 @@ module pwo_cfg (
   logic        read_hit;
   logic [31:0] read_value;
 
-  // Readies also fall with the asynchronously asserted reset, so no transfer is taken while in reset.
-  assign axil_awready = awready_q && rst_n;
-  assign axil_wready = wready_q && rst_n;
-  assign axil_arready = arready_q && rst_n;
+  // RESET
+  // The readies are cleared at the first edge that sees rst_n and the rest one edge later, so no transfer is
+  // taken by logic in reset. On release the readies rise at the edge at which the rest leaves reset.
+  always_ff @(posedge clk) begin
+    logic_rst_n <= rst_n;
+  end
+
+  assign aw_transfer = axil_awvalid && axil_awready;
+  assign w_transfer = axil_wvalid && axil_wready;
+  assign b_transfer = axil_bvalid && axil_bready;
+  assign ar_transfer = axil_arvalid && axil_arready;
+  assign r_transfer = axil_rvalid && axil_rready;
 
   // WRITE CHANNELS
   always_ff @(posedge clk) begin
-    if (axil_awvalid && axil_awready) begin
+    if (aw_transfer) begin
       write_word_q <= axil_awaddr[11:2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (axil_wvalid && axil_wready) begin
+    if (w_transfer) begin
       wdata_q <= axil_wdata[15:0];
       wstrb_q <= axil_wstrb[1:0];
     end
   end
 
-  // Address and data are both held and no response is waiting.
-  assign write_now = !awready_q && !wready_q && !axil_bvalid;
+  assign write_now = address_held && data_held && !axil_bvalid;
 
   assign write_group = write_word_q[3:2];
   assign write_port = write_word_q[1:0];
   assign write_hit = write_word_q[9:4] == '0 && write_group != 2'd3;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      awready_q <= 1'b1;
-      wready_q <= 1'b1;
+    if (!logic_rst_n) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
       axil_bvalid <= 1'b0;
       axil_bresp <= OKAY;
     end else begin
-      if (axil_awvalid && axil_awready) begin
-        awready_q <= 1'b0;
+      if (aw_transfer) begin
+        address_held <= 1'b1;
       end
 
-      if (axil_wvalid && axil_wready) begin
-        wready_q <= 1'b0;
+      if (w_transfer) begin
+        data_held <= 1'b1;
       end
 
       if (write_now) begin
         axil_bvalid <= 1'b1;
         axil_bresp <= write_hit ? OKAY : SLVERR;
-      end else if (axil_bvalid && axil_bready) begin
+      end else if (b_transfer) begin
         axil_bvalid <= 1'b0;
-        awready_q <= 1'b1;
-        wready_q <= 1'b1;
+        address_held <= 1'b0;
+        data_held <= 1'b0;
       end
     end
   end
@@ -102,7 +117,7 @@ module pwo_cfg (
   // REGISTERS
   for (genvar port = 0; port < 4; port++) begin : g_port
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!logic_rst_n) begin
         cfg_enable[port] <= 1'b1;
         cfg_strict_ro[port] <= 1'b0;
         cfg_strict_ido[port] <= 1'b0;
@@ -154,20 +169,38 @@ module pwo_cfg (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arready_q <= 1'b1;
+    if (!logic_rst_n) begin
       axil_rvalid <= 1'b0;
       axil_rdata <= '0;
       axil_rresp <= OKAY;
-    end else if (axil_arvalid && axil_arready) begin
-      arready_q <= 1'b0;
+    end else if (ar_transfer) begin
       axil_rvalid <= 1'b1;
       axil_rdata <= read_hit ? read_value : '0;
       axil_rresp <= read_hit ? OKAY : SLVERR;
-    end else if (axil_rvalid && axil_rready) begin
-      arready_q <= 1'b1;
+    end else if (r_transfer) begin
       axil_rvalid <= 1'b0;
     end
   end
+
+  // READIES
+  // Each ready is its own register, high while its channel holds nothing.
+  assign address_held_next = logic_rst_n && (aw_transfer || (address_held && !b_transfer));
+  assign data_held_next = logic_rst_n && (w_transfer || (data_held && !b_transfer));
+  assign read_held_next = logic_rst_n && (ar_transfer || (axil_rvalid && !r_transfer));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_awready <= 1'b0;
+      axil_wready <= 1'b0;
+      axil_arready <= 1'b0;
+    end else begin
+      axil_awready <= !address_held_next;
+      axil_wready <= !data_held_next;
+      axil_arready <= !read_held_next;
+    end
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) logic_rst_n || !(axil_awready || axil_wready || axil_arready));
 
 endmodule

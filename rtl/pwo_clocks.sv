@@ -13,12 +13,17 @@ module pwo_clocks (
   output logic       axil_phase,
   output logic       fclk_rst_sync_n,
   output logic       cfg_rst_sync_n,
-  output logic [3:0] pclk_rst_sync_n,
-  output logic [3:0] pclk_fifo_rst_sync_n
+  output logic [3:0] pclk_rst_sync_n
 );
 
-  logic divide_q;
-  logic [3:0] port_rst_n;
+  localparam int FCLK_RESET_DELAY = 3;
+
+  logic                        divide_q;
+  logic                        fclk_rst_async_n;
+  logic                        fclk_rst_seen_n;
+  logic [FCLK_RESET_DELAY-1:0] fclk_rst_delay_n;
+  logic                        cfg_rst_async_n;
+  logic [3:0]                  port_rst_n;
 
   // SCAN CLOCK MUXES
   pwo_clock_mux u_fclk_mux (
@@ -57,21 +62,47 @@ module pwo_clocks (
   // Taken from the divider register itself, which is clocked well ahead of the cfg_clk leaves.
   assign axil_phase = !divide_q;
 
-  // RESET SYNCHRONISERS
+  // FABRIC RESET
   pwo_reset_sync u_fclk_rst_sync (
     .clk        (fclk_root),
     .rst_n      (fclk_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (fclk_rst_sync_n)
+    .rst_sync_n (fclk_rst_async_n)
   );
 
+  pwo_sync u_fclk_rst_capture (
+    .clk   (fclk_root),
+    .rst_n (1'b1),
+    .d     (fclk_rst_async_n),
+    .q     (fclk_rst_seen_n)
+  );
+
+  // The fclk logic must enter reset after every portN_ready has fallen, at most 4.0 ns after the pin. Three
+  // flops after the capture make five, so the logic sees the reset five fclk periods (4.44 ns) after the pin
+  // at the earliest.
+  always_ff @(posedge fclk_root) begin
+    fclk_rst_delay_n <= {fclk_rst_delay_n[FCLK_RESET_DELAY-2:0], fclk_rst_seen_n};
+  end
+
+  assign fclk_rst_sync_n = fclk_rst_delay_n[FCLK_RESET_DELAY-1];
+
+  // CONFIGURATION RESET
   pwo_reset_sync u_cfg_rst_sync (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (cfg_rst_sync_n)
+    .rst_sync_n (cfg_rst_async_n)
   );
 
+  pwo_sync u_cfg_rst_capture (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_async_n),
+    .q     (cfg_rst_sync_n)
+  );
+
+  // PORT RESETS
+  // Each partition passes its port reset through its own pclk synchroniser.
   for (genvar port = 0; port < 4; port++) begin : g_port_rst
     assign port_rst_n[port] = pclk_rst_n[port] & fclk_rst_n;
 
@@ -80,13 +111,6 @@ module pwo_clocks (
       .rst_n      (port_rst_n[port]),
       .scan_mode  (scan_mode),
       .rst_sync_n (pclk_rst_sync_n[port])
-    );
-
-    pwo_reset_sync u_pclk_fifo_rst_sync (
-      .clk        (pclk_root[port]),
-      .rst_n      (fclk_rst_n),
-      .scan_mode  (scan_mode),
-      .rst_sync_n (pclk_fifo_rst_sync_n[port])
     );
   end
 

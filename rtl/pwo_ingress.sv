@@ -6,6 +6,8 @@ module pwo_ingress (
   input  logic         fclk,
   input  logic         fclk_rst_n,
   input  logic         scan_en,
+  output logic         pclk_logic_rst_n,
+  output logic         pclk_pointer_rst_n,
 
   // PORT
   input  logic         port_valid,
@@ -37,6 +39,10 @@ module pwo_ingress (
   input  logic         cfg_clear_malformed,
   output logic         sts_malformed
 );
+
+  logic         port_rst_seen_n;
+  logic         fabric_rst_seen_n;
+  logic         ready_rst_n;
 
   logic         ready;
   logic         accept;
@@ -82,10 +88,34 @@ module pwo_ingress (
   logic         malformed_sync;
   logic         malformed_seen;
 
+  // RESETS
+  // pclk_rst_n is asserted asynchronously and pclk_fifo_rst_n comes from fclk, so each passes a synchroniser
+  // before any use. Ready is cleared at the first edge that sees either, and the logic behind it one edge
+  // later. The FIFO write pointer takes the fabric reset only.
+  pwo_sync u_port_rst_capture (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (pclk_rst_n),
+    .q     (port_rst_seen_n)
+  );
+
+  pwo_sync u_fabric_rst_capture (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (pclk_fifo_rst_n),
+    .q     (fabric_rst_seen_n)
+  );
+
+  assign ready_rst_n = port_rst_seen_n && fabric_rst_seen_n;
+
+  always_ff @(posedge pclk) begin
+    pclk_logic_rst_n <= ready_rst_n;
+    pclk_pointer_rst_n <= fabric_rst_seen_n;
+  end
+
   // INPUT REGISTERS
-  // port_ready falls with the reset itself, because the synchronized reset is asserted asynchronously.
-  assign port_ready = ready && pclk_rst_n;
-  assign accept = port_valid && port_ready;
+  assign port_ready = ready;
+  assign accept = port_valid && ready;
 
   pwo_clock_gate u_input_gate (
     .clk         (pclk),
@@ -95,7 +125,7 @@ module pwo_ingress (
   );
 
   always_ff @(posedge pclk) begin
-    if (!pclk_rst_n) begin
+    if (!pclk_logic_rst_n) begin
       p1_valid <= 1'b0;
     end else begin
       p1_valid <= accept;
@@ -123,11 +153,11 @@ module pwo_ingress (
   assign bad_len = p1_len == 10'd0 || p1_len > 10'd128;
   assign malformed = first && (!p1_sop || bad_len);
 
-  assign beat_write = pclk_rst_n && (start ? !bad_len : p1_valid && in_tlp && !tlp_drop);
+  assign beat_write = pclk_logic_rst_n && (start ? !bad_len : p1_valid && in_tlp && !tlp_drop);
   assign beat_last = start ? last_dw[10:2] == 9'd0 : beats_left == 9'd1;
 
   always_ff @(posedge pclk) begin
-    if (!pclk_rst_n) begin
+    if (!pclk_logic_rst_n) begin
       in_tlp <= 1'b0;
       beats_left <= '0;
       tlp_drop <= 1'b0;
@@ -214,13 +244,13 @@ module pwo_ingress (
 
   pwo_sync u_enable_sync (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (pclk_logic_rst_n),
     .d     (cfg_enable),
     .q     (enable_sync)
   );
 
   always_ff @(posedge pclk) begin
-    if (!pclk_rst_n) begin
+    if (!ready_rst_n) begin
       ready <= 1'b0;
     end else begin
       ready <= reserved_beats < 5'd8 && !flush_busy && (enable_sync || tlp_continues);
@@ -230,9 +260,9 @@ module pwo_ingress (
   // MALFORMED STATUS
   // The toggle is reset only with the FIFO pointer, so a port reset never shows up as a malformed event.
   always_ff @(posedge pclk) begin
-    if (!pclk_fifo_rst_n) begin
+    if (!pclk_pointer_rst_n) begin
       malformed_toggle <= 1'b0;
-    end else if (pclk_rst_n && malformed) begin
+    end else if (pclk_logic_rst_n && malformed) begin
       malformed_toggle <= !malformed_toggle;
     end
   end
@@ -253,5 +283,9 @@ module pwo_ingress (
       sts_malformed <= (sts_malformed && !cfg_clear_malformed) || malformed_sync != malformed_seen;
     end
   end
+
+  // INVARIANTS
+  assert property (@(posedge pclk) pclk_logic_rst_n || !ready);
+  assert property (@(posedge pclk) pclk_pointer_rst_n || !pclk_logic_rst_n);
 
 endmodule

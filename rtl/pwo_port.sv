@@ -1,6 +1,7 @@
 // Port partition: ingress, clock crossing, line assembly, write queue and commit tracker.
 module pwo_port #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH  = 24,
+  parameter int YIELD_CYCLES = 1024
 ) (
   // CLOCKS AND RESETS
   input  logic         pclk,
@@ -48,6 +49,7 @@ module pwo_port #(
   // RELEASE
   output logic         rel_valid,
   output logic [4:0]   rel_entry,
+  output logic         rel_yield,
   input  logic         rel_grant,
   input  logic         rel_free,
   input  logic [4:0]   rel_free_entry,
@@ -70,6 +72,8 @@ module pwo_port #(
 
   localparam int BEAT_WIDTH = 211;
 
+  logic                                    pclk_logic_rst_n;
+  logic                                    pclk_pointer_rst_n;
   logic                                    write_beat;
   logic [127:0]                            write_data;
   logic [15:0]                             write_be;
@@ -101,6 +105,10 @@ module pwo_port #(
   logic [QUEUE_DEPTH-1:0][51:6]            entry_addr;
   logic [QUEUE_DEPTH-1:0][15:0]            entry_rid;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
+  logic [QUEUE_DEPTH-1:0]                  rfo_cancel;
+  logic [QUEUE_DEPTH-1:0]                  rfo_start;
+  logic [QUEUE_DEPTH-1:0]                  yield_taken;
+  logic [QUEUE_DEPTH-1:0]                  entry_free;
 
   // Chains are stitched after synthesis.
   assign scan_out = '0;
@@ -113,6 +121,8 @@ module pwo_port #(
     .fclk                (fclk),
     .fclk_rst_n          (fclk_rst_n),
     .scan_en             (scan_en),
+    .pclk_logic_rst_n    (pclk_logic_rst_n),
+    .pclk_pointer_rst_n  (pclk_pointer_rst_n),
     .port_valid          (port_valid),
     .port_ready          (port_ready),
     .port_sop            (port_sop),
@@ -145,8 +155,8 @@ module pwo_port #(
   ) u_fifo (
     .scan_en      (scan_en),
     .write_clk    (pclk),
-    .write_rst_n  (pclk_fifo_rst_n),
-    .port_rst_n   (pclk_rst_n),
+    .write_rst_n  (pclk_pointer_rst_n),
+    .port_rst_n   (pclk_logic_rst_n),
     .write_enable (write_beat),
     .write_data   ({write_last, write_ido, write_ro, write_rid, write_addr, write_be, write_data}),
     .write_used   (fifo_used),
@@ -215,8 +225,10 @@ module pwo_port #(
     .gnt_valid         (gnt_valid),
     .gnt_entry         (gnt_entry),
     .gnt_gen           (gnt_gen),
-    .rel_free          (rel_free),
-    .rel_free_entry    (rel_free_entry),
+    .rfo_cancel        (rfo_cancel),
+    .rfo_start         (rfo_start),
+    .yield_taken       (yield_taken),
+    .entry_free        (entry_free),
     .cfg_timeout       (cfg_timeout),
     .cfg_clear_timeout (cfg_clear[0]),
     .cfg_clear_drops   (cfg_clear[2]),
@@ -231,7 +243,8 @@ module pwo_port #(
 
   // COMMIT TRACKER
   pwo_commit_tracker #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH  (QUEUE_DEPTH),
+    .YIELD_CYCLES (YIELD_CYCLES)
   ) u_tracker (
     .clk            (fclk),
     .rst_n          (fclk_rst_n),
@@ -249,6 +262,10 @@ module pwo_port #(
     .entry_addr     (entry_addr),
     .entry_rid      (entry_rid),
     .older          (older),
+    .rfo_cancel     (rfo_cancel),
+    .rfo_start      (rfo_start),
+    .yield_taken    (yield_taken),
+    .entry_free     (entry_free),
     .offer_load     (offer_load),
     .offer_entry    (offer_entry),
     .line_accept    (line_accept),
@@ -256,6 +273,7 @@ module pwo_port #(
     .line_release   (line_release),
     .rel_valid      (rel_valid),
     .rel_entry      (rel_entry),
+    .rel_yield      (rel_yield),
     .rel_grant      (rel_grant),
     .rel_free       (rel_free),
     .rel_free_entry (rel_free_entry)

@@ -5,11 +5,16 @@ module pwo_release (
   input  logic            scan_en,
   input  logic [3:0]      rel_valid,
   input  logic [3:0][4:0] rel_entry,
+  input  logic [3:0]      rel_yield,
   output logic [3:0]      rel_grant,
   output logic [3:0]      rel_free,
   output logic [3:0][4:0] rel_free_entry,
   input  logic            line_push,
   input  logic [6:0]      line_address,
+  input  logic            write_enable,     // macro writes, checked against the queue only
+  input  logic [6:0]      write_address,
+  input  logic            meta_write_enable,
+  input  logic [6:0]      meta_write_address,
   output logic            queue_room,
   output logic            line_room,        // room for a line grant's push one cycle later
   output logic            read_enable,
@@ -37,11 +42,13 @@ module pwo_release (
   logic [3:0] grant;
   logic [1:0] grant_port;
   logic [4:0] grant_entry;
+  logic       grant_yield;
   logic [3:0][3:0] ahead_q;    // ports served before each port
   logic       arbiter_push;
   logic [6:0] arbiter_address;
 
   logic [6:0] queue_address [8];
+  logic [7:0] queue_yield;
   logic [7:0] queue_write;
   logic [7:0] queue_clk;
   logic [2:0] write_pointer_q;
@@ -50,12 +57,15 @@ module pwo_release (
   logic [3:0] count_next;
   logic       first_push;
   logic [6:0] first_address;
+  logic       first_yield;
   logic       second_push;
   logic [2:0] second_pointer;
   logic       pop;
   logic [6:0] head;
+  logic       head_yield;
 
   logic       in_flight_q;
+  logic       in_flight_yield_q;
   line_t      read_line;
   line_t      skid [2];
   logic [1:0] skid_clk;
@@ -104,6 +114,8 @@ module pwo_release (
     end
   end
 
+  assign grant_yield = (rel_yield & grant) != '0;
+
   assign arbiter_push = grant != '0;
   assign arbiter_address = {grant_port, grant_entry};
 
@@ -111,6 +123,7 @@ module pwo_release (
   // A granted request goes in ahead of an early release in the same cycle, which keeps a port's commit order.
   assign first_push = arbiter_push || line_push;
   assign first_address = arbiter_push ? arbiter_address : line_address;
+  assign first_yield = arbiter_push && grant_yield;
   assign second_push = arbiter_push && line_push;
   assign second_pointer = write_pointer_q + 3'd1;
 
@@ -125,19 +138,24 @@ module pwo_release (
     );
 
     logic [6:0] address_q;
+    logic       yield_q;
 
     always_ff @(posedge queue_clk[slot]) begin
       if (write_pointer_q == 3'(slot)) begin
         address_q <= first_address;
+        yield_q <= first_yield;
       end else begin
         address_q <= line_address;
+        yield_q <= 1'b0;
       end
     end
 
     assign queue_address[slot] = address_q;
+    assign queue_yield[slot] = yield_q;
   end
 
   assign head = queue_address[read_pointer_q];
+  assign head_yield = queue_yield[read_pointer_q];
   assign pop = count_q != '0 && 3'(skid_count_q) + 3'(in_flight_q) < 3'd2;
   assign count_next = count_q + 4'(first_push) + 4'(second_push) - 4'(pop);
 
@@ -158,9 +176,11 @@ module pwo_release (
   end
 
   // MACRO READ
+  // A yield returns ownership with every byte enable clear. The entry's line stays in the macros for its
+  // later write, so the enables are cleared here and not in u_meta_be.
   assign read_enable = pop;
   assign read_address = head;
-  assign read_line = '{meta: read_meta, be: read_be, data: read_data};
+  assign read_line = '{meta: read_meta, be: read_be & {64{!in_flight_yield_q}}, data: read_data};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,6 +195,7 @@ module pwo_release (
   end
 
   always_ff @(posedge clk) begin
+    in_flight_yield_q <= head_yield;
     for (int port = 0; port < 4; port++) begin
       rel_free_entry[port] <= head[4:0];
     end
@@ -261,6 +282,14 @@ module pwo_release (
   for (genvar slot = 0; slot < 8; slot++) begin : g_check
     no_double_release : assert property (@(posedge clk) disable iff (!rst_n)
       !(queued[slot] && ((arbiter_push && queue_address[slot] == arbiter_address) || (line_push && queue_address[slot] == line_address))));
+  end
+
+  // A queued entry's words must be read before they are written again. The early release pushes in its own
+  // write cycle, which is not yet counted as queued.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_read_first
+    write_after_read : assert property (@(posedge clk) disable iff (!rst_n)
+      !(queued[slot] && ((write_enable && write_address == queue_address[slot])
+                         || (meta_write_enable && meta_write_address == queue_address[slot]))));
   end
 
   no_same_line_twice : assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,4 +1,4 @@
-// Write queue entries, allocation, RFO issue, grant check and RFO timeout.
+// Write queue entries, allocation, RFO issue, grant check and RFO timeout count.
 module pwo_write_queue #(
   parameter int QUEUE_DEPTH = 32
 ) (
@@ -25,12 +25,14 @@ module pwo_write_queue #(
   output logic                                    rfo_ro,
   output logic                                    rfo_ido,
 
-  // GRANT AND FREE
+  // GRANT, YIELD AND FREE
   input  logic                                    gnt_valid,
   input  logic [4:0]                              gnt_entry,
   input  logic                                    gnt_gen,
-  input  logic                                    rel_free,
-  input  logic [4:0]                              rel_free_entry,
+  input  logic [QUEUE_DEPTH-1:0]                  rfo_cancel,  // new entry held behind an older one of its line
+  input  logic [QUEUE_DEPTH-1:0]                  rfo_start,   // held or deferred entry may request
+  input  logic [QUEUE_DEPTH-1:0]                  yield_taken, // ownership returned by a granted yield
+  input  logic [QUEUE_DEPTH-1:0]                  entry_free,
 
   // SETTINGS AND STATUS
   input  logic [15:0]                             cfg_timeout,
@@ -44,15 +46,12 @@ module pwo_write_queue #(
   output logic [QUEUE_DEPTH-1:0]                  owned,
   output logic [QUEUE_DEPTH-1:0][51:6]            entry_addr,
   output logic [QUEUE_DEPTH-1:0][15:0]            entry_rid,
-  output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older      // [i][j]: entry j was allocated earlier entry i
+  output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older      // [i][j]: entry j was allocated before entry i
 );
 
   logic [QUEUE_DEPTH-1:0] pending;
   logic [QUEUE_DEPTH-1:0] waiting;
   logic [QUEUE_DEPTH-1:0] generation;
-  logic [QUEUE_DEPTH-1:0] reissued;
-  logic [QUEUE_DEPTH-1:0] stale;        // old-generation grant still outstanding
-  logic [QUEUE_DEPTH-1:0] stale_onehot;
   logic [QUEUE_DEPTH-1:0] entry_ro;
   logic [QUEUE_DEPTH-1:0] entry_ido;
 
@@ -61,7 +60,6 @@ module pwo_write_queue #(
   logic [QUEUE_DEPTH-1:0] free_after;
   logic [QUEUE_DEPTH-1:0] next_candidate;
   logic [4:0]             next_candidate_entry;
-  logic [QUEUE_DEPTH-1:0] free_onehot;
 
   logic [QUEUE_DEPTH-1:0] rfo_onehot;
   logic [QUEUE_DEPTH-1:0] sent_onehot;
@@ -81,8 +79,6 @@ module pwo_write_queue #(
 
   logic [15:0]            timer;
   logic                   expire;
-  logic [QUEUE_DEPTH-1:0] oldest_waiting;
-  logic [QUEUE_DEPTH-1:0] reissue_onehot;
 
   // ALLOCATION CANDIDATE
   // The lowest free entry is registered one cycle ahead, so allocation needs no search in the read cycle.
@@ -149,7 +145,7 @@ module pwo_write_queue #(
   end
 
   // AGE MATRIX
-  // Only the lower triangle is stored. Bit j of row i is set when entry j was allocated earlier entry i,
+  // Only the lower triangle is stored. Bit j of row i is set when entry j was allocated before entry i,
   // and both bits of a pair are rewritten whenever either entry is allocated.
   for (genvar i = 1; i < QUEUE_DEPTH; i++) begin : g_age
     logic [i-1:0] earlier;
@@ -223,7 +219,7 @@ module pwo_write_queue #(
     if (!rst_n) begin
       rfo_valid <= 1'b0;
     end else if (rfo_load) begin
-      rfo_valid <= rfo_candidates != '0;
+      rfo_valid <= (rfo_candidates & ~rfo_cancel) != '0;
     end
   end
 
@@ -246,25 +242,9 @@ module pwo_write_queue #(
 
   assign grant_dropped = gnt_valid && take_onehot == '0;
 
-  // The fabric may still hold the grant of a reissued RFO. Until that grant comes back, the entry keeps its
-  // generation bit at the next allocation and is not reissued again, so the old tag is never sent twice.
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      stale_onehot[i] = gnt_valid && gnt_entry == 5'(i) && generation[i] != gnt_gen;
-    end
-  end
-
   // RFO TIMEOUT
-  // A grant taken in the expiry cycle restarts the timer instead, so an entry that has just become owned is never reissued.
+  // Expiry only sets sts_timeout. A grant taken in the expiry cycle restarts the timer instead.
   assign expire = cfg_timeout != '0 && waiting != '0 && take_onehot == '0 && timer >= cfg_timeout;
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      oldest_waiting[i] = waiting[i] & ((waiting & older[i]) == '0);
-    end
-  end
-
-  assign reissue_onehot = expire ? oldest_waiting & ~reissued & ~stale : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,12 +257,8 @@ module pwo_write_queue #(
   end
 
   // ENTRY STATE
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      free_onehot[i] = rel_free && rel_free_entry == 5'(i);
-    end
-  end
-
+  // The generation bit toggles at every allocation and when a yield gives up the line, so a grant that
+  // belongs to an earlier request of the entry can never match.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocated <= '0;
@@ -290,16 +266,12 @@ module pwo_write_queue #(
       waiting <= '0;
       owned <= '0;
       generation <= '0;
-      reissued <= '0;
-      stale <= '0;
     end else begin
-      allocated <= (allocated | alloc_onehot) & ~free_onehot;
-      pending <= (pending & ~sent_onehot) | alloc_onehot | reissue_onehot;
-      waiting <= (waiting & ~take_onehot & ~reissue_onehot) | sent_onehot;
-      owned <= (owned | take_onehot) & ~free_onehot;
-      generation <= generation ^ (alloc_onehot & ~stale) ^ reissue_onehot;
-      reissued <= (reissued & ~alloc_onehot) | reissue_onehot;
-      stale <= (stale & ~stale_onehot) | reissue_onehot;
+      allocated <= (allocated | alloc_onehot) & ~entry_free;
+      pending <= (pending & ~sent_onehot & ~rfo_cancel) | alloc_onehot | rfo_start;
+      waiting <= (waiting & ~take_onehot) | sent_onehot;
+      owned <= (owned | take_onehot) & ~entry_free & ~yield_taken;
+      generation <= generation ^ alloc_onehot ^ yield_taken;
     end
   end
 
@@ -321,7 +293,14 @@ module pwo_write_queue #(
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) (take_onehot & ~allocated) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (alloc_onehot & allocated) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (free_onehot & ~allocated) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (entry_free & ~allocated) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (entry_free & (pending | waiting)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (rfo_cancel & ~rfo_candidates) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(rfo_load && (rfo_select & rfo_cancel) != '0 && (rfo_candidates & ~rfo_cancel) != '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (rfo_start & (~allocated | (pending & ~rfo_cancel) | waiting | owned)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (yield_taken & ~owned) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) !rfo_ready || rfo_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || alloc_ready);
 

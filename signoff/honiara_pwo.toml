@@ -24,6 +24,64 @@ lef = "build/pwo_port/views/pwo_port.lef"
 gds = "build/pwo_port/final.gds"
 lib = { slow = "build/pwo_port/views/pwo_port_slow.lib", typical = "build/pwo_port/views/pwo_port_typical.lib", fast = "build/pwo_port/views/pwo_port_fast.lib" }
 
+# POWER SOURCES
+# A regular micro-bump array at 43.2 um for each rail, twice the M9 strap
+# pitch, so every bump stands on an M9 strap of its own net. The other rail's
+# bumps sit in the middle of each square, so no cell lies more than 31 um from
+# a bump of either rail. A bump is given as three points 6 um apart along its
+# strap, under a 16 um pad, because a single point reads about twice the drop
+# of the pad.
+[power]
+sources.VDD = [
+  ["M9", 27.08, 6.60], ["M9", 27.08, 12.60], ["M9", 27.08, 18.60], ["M9", 70.28, 6.60], ["M9", 70.28, 12.60],
+  ["M9", 70.28, 18.60], ["M9", 113.48, 6.60], ["M9", 113.48, 12.60], ["M9", 113.48, 18.60], ["M9", 156.68, 6.60],
+  ["M9", 156.68, 12.60], ["M9", 156.68, 18.60], ["M9", 199.88, 6.60], ["M9", 199.88, 12.60], ["M9", 199.88, 18.60],
+  ["M9", 27.08, 49.80], ["M9", 27.08, 55.80], ["M9", 27.08, 61.80], ["M9", 70.28, 49.80], ["M9", 70.28, 55.80],
+  ["M9", 70.28, 61.80], ["M9", 113.48, 49.80], ["M9", 113.48, 55.80], ["M9", 113.48, 61.80], ["M9", 156.68, 49.80],
+  ["M9", 156.68, 55.80], ["M9", 156.68, 61.80], ["M9", 199.88, 49.80], ["M9", 199.88, 55.80], ["M9", 199.88, 61.80],
+  ["M9", 27.08, 93.00], ["M9", 27.08, 99.00], ["M9", 27.08, 105.00], ["M9", 70.28, 93.00], ["M9", 70.28, 99.00],
+  ["M9", 70.28, 105.00], ["M9", 113.48, 93.00], ["M9", 113.48, 99.00], ["M9", 113.48, 105.00], ["M9", 156.68, 93.00],
+  ["M9", 156.68, 99.00], ["M9", 156.68, 105.00], ["M9", 199.88, 93.00], ["M9", 199.88, 99.00], ["M9", 199.88, 105.00],
+  ["M9", 27.08, 136.20], ["M9", 27.08, 142.20], ["M9", 27.08, 148.20], ["M9", 70.28, 136.20], ["M9", 70.28, 142.20],
+  ["M9", 70.28, 148.20], ["M9", 113.48, 136.20], ["M9", 113.48, 142.20], ["M9", 113.48, 148.20], ["M9", 156.68, 136.20],
+  ["M9", 156.68, 142.20], ["M9", 156.68, 148.20], ["M9", 199.88, 136.20], ["M9", 199.88, 142.20], ["M9", 199.88, 148.20],
+  ["M9", 27.08, 179.40], ["M9", 27.08, 185.40], ["M9", 27.08, 191.40], ["M9", 70.28, 179.40], ["M9", 70.28, 185.40],
+  ["M9", 70.28, 191.40], ["M9", 113.48, 179.40], ["M9", 113.48, 185.40], ["M9", 113.48, 191.40], ["M9", 156.68, 179.40],
+  ["M9", 156.68, 185.40], ["M9", 156.68, 191.40], ["M9", 199.88, 179.40], ["M9", 199.88, 185.40], ["M9", 199.88, 191.40],
+  ["M9", 27.08, 222.60], ["M9", 27.08, 228.60], ["M9", 27.08, 234.60], ["M9", 70.28, 222.60], ["M9", 70.28, 228.60],
+  ["M9", 70.28, 234.60], ["M9", 113.48, 222.60], ["M9", 113.48, 228.60], ["M9", 113.48, 234.60], ["M9", 156.68, 222.60],
+  ["M9", 156.68, 228.60], ["M9", 156.68, 234.60], ["M9", 199.88, 222.60], ["M9", 199.88, 228.60], ["M9", 199.88, 234.60],
+  ["M9", 27.08, 265.80], ["M9", 27.08, 271.80], ["M9", 27.08, 277.80], ["M9", 70.28, 265.80], ["M9", 70.28, 271.80],
+  ["M9", 70.28, 277.80], ["M9", 113.48, 265.80], ["M9", 113.48, 271.80], ["M9", 113.48, 277.80], ["M9", 156.68, 265.80],
+  ["M9", 156.68, 271.80], ["M9", 156.68, 277.80], ["M9", 199.88, 265.80], ["M9", 199.88, 271.80], ["M9", 199.88, 277.80],
+  ["M9", 27.08, 309.00], ["M9", 27.08, 315.00], ["M9", 27.08, 321.00], ["M9", 70.28, 309.00], ["M9", 70.28, 315.00],
+  ["M9", 70.28, 321.00], ["M9", 113.48, 309.00], ["M9", 113.48, 315.00], ["M9", 113.48, 321.00], ["M9", 156.68, 309.00],
+  ["M9", 156.68, 315.00], ["M9", 156.68, 321.00], ["M9", 199.88, 309.00], ["M9", 199.88, 315.00], ["M9", 199.88, 321.00]
+]
+sources.VSS = [
+  ["M9", 3.08, 28.20], ["M9", 3.08, 34.20], ["M9", 3.08, 40.20], ["M9", 46.28, 28.20], ["M9", 46.28, 34.20],
+  ["M9", 46.28, 40.20], ["M9", 89.48, 28.20], ["M9", 89.48, 34.20], ["M9", 89.48, 40.20], ["M9", 132.68, 28.20],
+  ["M9", 132.68, 34.20], ["M9", 132.68, 40.20], ["M9", 175.88, 28.20], ["M9", 175.88, 34.20], ["M9", 175.88, 40.20],
+  ["M9", 3.08, 71.40], ["M9", 3.08, 77.40], ["M9", 3.08, 83.40], ["M9", 46.28, 71.40], ["M9", 46.28, 77.40],
+  ["M9", 46.28, 83.40], ["M9", 89.48, 71.40], ["M9", 89.48, 77.40], ["M9", 89.48, 83.40], ["M9", 132.68, 71.40],
+  ["M9", 132.68, 77.40], ["M9", 132.68, 83.40], ["M9", 175.88, 71.40], ["M9", 175.88, 77.40], ["M9", 175.88, 83.40],
+  ["M9", 3.08, 114.60], ["M9", 3.08, 120.60], ["M9", 3.08, 126.60], ["M9", 46.28, 114.60], ["M9", 46.28, 120.60],
+  ["M9", 46.28, 126.60], ["M9", 89.48, 114.60], ["M9", 89.48, 120.60], ["M9", 89.48, 126.60], ["M9", 132.68, 114.60],
+  ["M9", 132.68, 120.60], ["M9", 132.68, 126.60], ["M9", 175.88, 114.60], ["M9", 175.88, 120.60], ["M9", 175.88, 126.60],
+  ["M9", 3.08, 157.80], ["M9", 3.08, 163.80], ["M9", 3.08, 169.80], ["M9", 46.28, 157.80], ["M9", 46.28, 163.80],
+  ["M9", 46.28, 169.80], ["M9", 89.48, 157.80], ["M9", 89.48, 163.80], ["M9", 89.48, 169.80], ["M9", 132.68, 157.80],
+  ["M9", 132.68, 163.80], ["M9", 132.68, 169.80], ["M9", 175.88, 157.80], ["M9", 175.88, 163.80], ["M9", 175.88, 169.80],
+  ["M9", 3.08, 201.00], ["M9", 3.08, 207.00], ["M9", 3.08, 213.00], ["M9", 46.28, 201.00], ["M9", 46.28, 207.00],
+  ["M9", 46.28, 213.00], ["M9", 89.48, 201.00], ["M9", 89.48, 207.00], ["M9", 89.48, 213.00], ["M9", 132.68, 201.00],
+  ["M9", 132.68, 207.00], ["M9", 132.68, 213.00], ["M9", 175.88, 201.00], ["M9", 175.88, 207.00], ["M9", 175.88, 213.00],
+  ["M9", 3.08, 244.20], ["M9", 3.08, 250.20], ["M9", 3.08, 256.20], ["M9", 46.28, 244.20], ["M9", 46.28, 250.20],
+  ["M9", 46.28, 256.20], ["M9", 89.48, 244.20], ["M9", 89.48, 250.20], ["M9", 89.48, 256.20], ["M9", 132.68, 244.20],
+  ["M9", 132.68, 250.20], ["M9", 132.68, 256.20], ["M9", 175.88, 244.20], ["M9", 175.88, 250.20], ["M9", 175.88, 256.20],
+  ["M9", 3.08, 287.40], ["M9", 3.08, 293.40], ["M9", 3.08, 299.40], ["M9", 46.28, 287.40], ["M9", 46.28, 293.40],
+  ["M9", 46.28, 299.40], ["M9", 89.48, 287.40], ["M9", 89.48, 293.40], ["M9", 89.48, 299.40], ["M9", 132.68, 287.40],
+  ["M9", 132.68, 293.40], ["M9", 132.68, 299.40], ["M9", 175.88, 287.40], ["M9", 175.88, 293.40], ["M9", 175.88, 299.40]
+]
+
 # SCAN PORTS
 [[timing.port]]
 name = ["scan_in", "scan_out"]
@@ -56,7 +114,14 @@ scheme = "other"
 from = ["u_clocks/g_port_rst[*]/u_pclk_rst_sync/u_second"]
 to = ["u_port*/pclk_rst_n"]
 modes = ["func"]
-reason = "the port reset enters the partition's own fclk synchroniser as the flush request, which the partition's sign-off verifies"
+reason = "the port reset synchroniser's output falls with its pin and enters only the partition's own pclk synchroniser, which the partition's sign-off verifies"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocks/fclk_rst_sync_n"]
+to = ["u_port*/pclk_fifo_rst_n"]
+modes = ["func"]
+reason = "the fabric reset register on fclk enters the partition's own pclk synchroniser, which the partition's sign-off verifies"
 
 [[crossing]]
 scheme = "other"

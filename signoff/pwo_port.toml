@@ -62,20 +62,29 @@ load_ff = 10.0
 scheme = "synchroniser"
 from = ["u_fifo/write_gray", "u_fifo/write_ptr", "u_fifo/read_gray", "u_fifo/read_ptr"]
 modes = ["func"]
-reason = "FIFO Gray pointers into two-flop synchronisers; synthesis keeps the top Gray bit in the binary pointer's register"
+gated_by = ["u_ingress/pclk_pointer_rst_n"]
+reason = "FIFO Gray pointers into two-flop synchronisers; synthesis keeps the top Gray bit in the binary pointer's register. The pclk side's synchroniser is cleared by the write pointer's own reset register"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["pclk_rst_n"]
+from = ["u_ingress/pclk_logic_rst_n"]
 to = ["u_fifo/u_port_rst_sync/meta"]
 modes = ["func"]
-reason = "the port reset is the flush request on fclk; elsewhere it is a synchronous pclk input"
+reason = "the pclk logic reset register is the flush request on fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pclk_fifo_rst_n"]
+to = ["u_ingress/u_fabric_rst_capture/meta"]
+modes = ["func"]
+reason = "the fabric reset comes from the top's fclk reset register and passes a pclk synchroniser before it resets the pclk side and the write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo/flush", "u_ingress/malformed_toggle", "cfg_enable"]
 modes = ["func"]
-reason = "flush acknowledge, malformed toggle and port enable, each a level or toggle held for several cycles of the receiving clock"
+gated_by = ["u_ingress/pclk_logic_rst_n"]
+reason = "flush acknowledge, malformed toggle and port enable, each a level or toggle held for several cycles of the receiving clock. The pclk synchronisers are cleared by the pclk logic reset register"
 
 [[crossing]]
 scheme = "qualified"

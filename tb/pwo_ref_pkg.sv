@@ -14,6 +14,13 @@ package pwo_ref_pkg;
 
   localparam realtime NEVER = 1.0e12;
 
+  // A port yields its blocked owned lines after its oldest line has waited this long for a grant.
+  localparam int YIELD_CYCLES = 1024;
+
+  // Holders of a line beside the block's 256 tags
+  localparam int AGENTS = 2;
+  localparam int AGENT_BASE = 256;
+
   typedef enum int {LINE_WAITING, LINE_FULL, LINE_DROPPED} line_state_e;
 
   // TLP
@@ -112,6 +119,7 @@ package pwo_ref_pkg;
     realtime       write_time;
     bit            latency_candidate;
     bit            latency_done;
+    int            zero_writes;       // writes with no byte enabled, for a cut line that may also yield
   endclass
 
   // SETTING HISTORY
@@ -181,77 +189,134 @@ package pwo_ref_pkg;
   endclass
 
   // FABRIC
-  // Keeps the requests the mesh stop holds and the ownership it has handed out. Ownership is
-  // counted per line address: a grant for an outstanding request adds one, a write takes one.
+  // The mesh stop gives each line to one holder at a time. Every tag of the block is a holder of its
+  // own, as is every other agent. A request waits while its line is held, and a write of the line by
+  // the block returns it, whatever its byte enables.
   class pwo_fabric;
     bit            outstanding[256];
-    bit            lost[256];
     logic [51:6]   request_addr[256];
     longint        request_cycle[256];
     longint        due[256];
-    int            owned[bit [45:0]];
-    realtime       owned_since[bit [45:0]];
-    int            latency_low;       // fclk cycles from request to grant
+    longint        grant_cycle[256];
+    int            last_generation[PORTS][32];   // -1 until the entry's first request
+    logic [51:6]   yield_addr[PORTS][32];
+    bit            yielded[PORTS][32];
+    int            holder[bit [45:0]];           // a tag, or AGENT_BASE + agent
+    realtime       held_since[bit [45:0]];
+    int            latency_low;                  // fclk cycles from request to grant
     int            latency_high;
-    bit            hold[PORTS];       // withhold grants of a port
-    int            lose[PORTS];       // requests of a port to lose
-    int            lose_entry[PORTS]; // entry whose next request is lost, -1 for none
-    int            drops[PORTS];      // grants the block must drop and count
+    bit            youngest_first;
+    bit            hold[PORTS];                  // withhold grants of a port
+    int            delay_next[PORTS];            // requests of a port to delay
+    int            delay_entry[PORTS];           // entry whose next request is delayed, -1 for none
+    int            delay_cycles[PORTS];
+    int            drops[PORTS];                 // grants the block must drop and count
     int            requests[PORTS];
+    int            entry_requests[PORTS][32];
     int            grants;
-    bit [7:0]      granted_tags[$];
-    longint        extra_due[$];      // stray and repeated grants
+    longint        extra_due[$];                 // stray and repeated grants
     bit [7:0]      extra_tag[$];
+    int            written_tag;                  // holder returned by the last write
+
+    // other agents
+    logic [51:6]   agent_wants[AGENTS][$];
+    logic [51:6]   agent_holds[AGENTS][$];
+    bit            agent_finish[AGENTS];
+    longint        agent_release[AGENTS];
+    int            agent_keep;
 
     function new();
       reset();
       latency_low = 4;
       latency_high = 4;
+      agent_keep = 20;
       foreach (drops[p])
         drops[p] = 0;
     endfunction
 
+    // The mesh stop is reset with the block, so every request and every held line is forgotten.
     function void reset();
-      foreach (outstanding[t]) begin
+      foreach (outstanding[t])
         outstanding[t] = 0;
-        lost[t] = 0;
-      end
-      owned.delete();
-      owned_since.delete();
+      holder.delete();
+      held_since.delete();
       extra_due.delete();
       extra_tag.delete();
+      youngest_first = 0;
       foreach (hold[p]) begin
         hold[p] = 0;
-        lose[p] = 0;
-        lose_entry[p] = -1;
+        delay_next[p] = 0;
+        delay_entry[p] = -1;
+        delay_cycles[p] = 0;
         requests[p] = 0;
+        for (int e = 0; e < 32; e++) begin
+          last_generation[p][e] = -1;
+          yielded[p][e] = 0;
+          entry_requests[p][e] = 0;
+        end
+      end
+      foreach (agent_wants[a]) begin
+        agent_wants[a].delete();
+        agent_holds[a].delete();
+        agent_finish[a] = 0;
+        agent_release[a] = -1;
       end
     endfunction
 
+    function string holder_name(int h);
+      if (h >= AGENT_BASE)
+        return $sformatf("agent %0d", h - AGENT_BASE);
+      return $sformatf("tag %02x", h);
+    endfunction
+
+    // REQUESTS
     function string request(bit [7:0] tag, logic [51:6] addr, longint cycle);
       int port;
+      int entry;
       port = tag[6:5];
+      entry = tag[4:0];
       requests[port]++;
+      entry_requests[port][entry]++;
       if (outstanding[tag])
         return $sformatf("request tag %02x reused while outstanding (addr %h)", tag, addr);
+      if (outstanding[tag ^ 8'h80])
+        return $sformatf("port %0d entry %0d requested again (tag %02x) while its request %02x waits for its grant",
+                         port, entry, tag, tag ^ 8'h80);
+      foreach (outstanding[t])
+        if (outstanding[t] && t[6:5] == port && request_addr[t] == addr)
+          return $sformatf("port %0d requested line %h (tag %02x) before its older request %02x for that line was granted",
+                           port, addr, tag, t);
+      if (last_generation[port][entry] == int'(tag[7]))
+        return $sformatf("port %0d entry %0d requested with generation %0d twice in a row", port, entry, tag[7]);
+      if (yielded[port][entry] && yield_addr[port][entry] != addr)
+        return $sformatf("port %0d entry %0d yielded line %h but requested line %h next", port, entry,
+                         yield_addr[port][entry], addr);
+      yielded[port][entry] = 0;
+      last_generation[port][entry] = tag[7];
       outstanding[tag] = 1;
       request_addr[tag] = addr;
       request_cycle[tag] = cycle;
       due[tag] = cycle + latency_low;
       if (latency_high > latency_low)
         due[tag] += $urandom_range(latency_high - latency_low);
-      if (lose[port] > 0) begin
-        lose[port]--;
-        lost[tag] = 1;
-      end else if (lose_entry[port] == int'(tag[4:0])) begin
-        lose_entry[port] = -1;
-        lost[tag] = 1;
+      if (delay_next[port] > 0) begin
+        delay_next[port]--;
+        due[tag] += delay_cycles[port];
+      end else if (delay_entry[port] == entry) begin
+        delay_entry[port] = -1;
+        due[tag] += delay_cycles[port];
       end
       return "";
     endfunction
 
-    // Grant to drive in the next cycle: a stray or repeated one first, else the due request that
-    // waited longest. Returns -1 when there is none.
+    function bit line_free(logic [51:6] addr);
+      bit [45:0] a;
+      a = addr;
+      return !holder.exists(a);
+    endfunction
+
+    // Grant to drive in the next cycle: a stray or repeated one first, else a due request whose line
+    // is free, the oldest or the youngest. Returns -1 when there is none.
     function int next_grant(longint cycle, output bit real_grant);
       int best;
       real_grant = 0;
@@ -263,31 +328,30 @@ package pwo_ref_pkg;
       end
       best = -1;
       for (int t = 0; t < 256; t++)
-        if (outstanding[t] && !lost[t] && !hold[t[6:5]] && due[t] <= cycle)
-          if (best < 0 || due[t] < due[best])
+        if (outstanding[t] && !hold[t[6:5]] && due[t] <= cycle && line_free(request_addr[t]))
+          if (best < 0 || (youngest_first ? request_cycle[t] > request_cycle[best] : due[t] < due[best]))
             best = t;
       real_grant = best >= 0;
       return best;
     endfunction
 
     // A grant sampled by the block at an fclk edge
-    function void granted(bit [7:0] tag, bit real_grant, realtime t);
+    function string granted(bit [7:0] tag, bit real_grant, realtime t, longint cycle);
       bit [45:0] a;
       if (!real_grant) begin
         drops[tag[6:5]]++;
-        return;
+        return "";
       end
       outstanding[tag] = 0;
       a = request_addr[tag];
-      if (!owned.exists(a) || owned[a] == 0) begin
-        owned[a] = 0;
-        owned_since[a] = t;
-      end
-      owned[a]++;
+      if (holder.exists(a))
+        return $sformatf("fabric model: line %h granted to tag %02x while %s holds it", request_addr[tag], tag,
+                         holder_name(holder[a]));
+      holder[a] = tag;
+      held_since[a] = t;
+      grant_cycle[tag] = cycle;
       grants++;
-      granted_tags.push_back(tag);
-      if (granted_tags.size() > 64)
-        void'(granted_tags.pop_front());
+      return "";
     endfunction
 
     function void add_extra(bit [7:0] tag, longint cycle);
@@ -299,26 +363,106 @@ package pwo_ref_pkg;
       extra_tag.insert(i, tag);
     endfunction
 
-    function string write(logic [51:6] addr);
+    // WRITES
+    // Tag of the block that holds a line, or -1
+    function int block_holder(logic [51:6] addr);
       bit [45:0] a;
       a = addr;
-      if (!owned.exists(a) || owned[a] == 0)
-        return $sformatf("line %h written without ownership", addr);
-      owned[a]--;
+      if (!holder.exists(a) || holder[a] >= AGENT_BASE)
+        return -1;
+      return holder[a];
+    endfunction
+
+    function string write(logic [51:6] addr, logic [63:0] be);
+      bit [45:0] a;
+      a = addr;
+      written_tag = block_holder(addr);
+      if (written_tag < 0) begin
+        if (be == '0)
+          return $sformatf("zero-byte write of line %h, which the block does not hold (%s)", addr,
+                           holder.exists(a) ? holder_name(holder[a]) : "free");
+        return $sformatf("line %h written with bytes enabled without ownership (%s)", addr,
+                         holder.exists(a) ? holder_name(holder[a]) : "free");
+      end
+      holder.delete(a);
+      held_since.delete(a);
       return "";
     endfunction
 
+    // A write that returned ownership without committing its line: the entry must ask for the same
+    // line again, with the other generation.
+    function void note_yield(int tag, logic [51:6] addr);
+      yielded[tag[6:5]][tag[4:0]] = 1;
+      yield_addr[tag[6:5]][tag[4:0]] = addr;
+    endfunction
+
+    // OTHER AGENTS
+    function void agent_take(int agent, logic [51:6] addr);
+      agent_wants[agent].push_back(addr);
+    endfunction
+
+    // The agent lets every line go once it holds all that it asked for.
+    function void agent_done(int agent);
+      agent_finish[agent] = 1;
+    endfunction
+
+    // A free line goes to the agent unless a due request of the block waits for it.
+    function string agent_step(longint cycle);
+      for (int a = 0; a < AGENTS; a++) begin
+        for (int i = 0; i < agent_wants[a].size(); i++) begin
+          bit [45:0] line;
+          bit blocked;
+          line = agent_wants[a][i];
+          blocked = holder.exists(line);
+          foreach (outstanding[t])
+            if (outstanding[t] && request_addr[t] == agent_wants[a][i] && due[t] <= cycle && !hold[t[6:5]])
+              blocked = 1;
+          if (blocked)
+            continue;
+          holder[line] = AGENT_BASE + a;
+          held_since[line] = $realtime;
+          agent_holds[a].push_back(agent_wants[a][i]);
+          agent_wants[a].delete(i);
+          i--;
+        end
+        if (agent_finish[a] && agent_wants[a].size() == 0 && agent_release[a] < 0)
+          agent_release[a] = cycle + agent_keep;
+        if (agent_release[a] >= 0 && cycle >= agent_release[a]) begin
+          foreach (agent_holds[a][i]) begin
+            bit [45:0] line;
+            line = agent_holds[a][i];
+            if (!holder.exists(line) || holder[line] != AGENT_BASE + a)
+              return $sformatf("fabric model: agent %0d lost line %h", a, agent_holds[a][i]);
+            holder.delete(line);
+            held_since.delete(line);
+          end
+          agent_holds[a].delete();
+          agent_finish[a] = 0;
+          agent_release[a] = -1;
+        end
+      end
+      return "";
+    endfunction
+
+    function bit agents_idle();
+      foreach (agent_wants[a])
+        if (agent_wants[a].size() > 0 || agent_holds[a].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    // STATE
     function bit owns(logic [51:6] addr, realtime since);
       bit [45:0] a;
       a = addr;
-      return owned.exists(a) && owned[a] > 0 && owned_since[a] <= since;
+      return block_holder(addr) >= 0 && held_since[a] <= since;
     endfunction
 
     function int pending();
       int n;
       n = 0;
       foreach (outstanding[t])
-        if (outstanding[t] && !lost[t])
+        if (outstanding[t])
           n++;
       return n;
     endfunction
@@ -326,16 +470,29 @@ package pwo_ref_pkg;
     function int held_ownership();
       int n;
       n = 0;
-      foreach (owned[a])
-        n += owned[a];
+      foreach (holder[a])
+        if (holder[a] < AGENT_BASE)
+          n++;
       return n;
     endfunction
 
-    function bit [7:0] lost_tag(int port);
+    // Open requests and held lines, for a hang report
+    function string describe();
+      string text;
+      int shown;
+      text = "";
+      shown = 0;
       foreach (outstanding[t])
-        if (outstanding[t] && lost[t] && t[6:5] == port)
-          return t;
-      return 8'hff;
+        if (outstanding[t] && shown < 8) begin
+          text = {text, $sformatf("; request %02x line %h due %0d", t, request_addr[t], due[t])};
+          shown++;
+        end
+      foreach (holder[a])
+        if (shown < 16) begin
+          text = {text, $sformatf("; line %h held by %s", a, holder_name(holder[a]))};
+          shown++;
+        end
+      return text;
     endfunction
 
     // Youngest request of a port first, one per cycle from the given cycle on
@@ -358,11 +515,6 @@ package pwo_ref_pkg;
         if (outstanding[t] && t[6:5] == port && request_addr[t] == addr)
           return t;
       return -1;
-    endfunction
-
-    function void forget(bit [7:0] tag);
-      outstanding[tag] = 0;
-      lost[tag] = 0;
     endfunction
   endclass
 
@@ -387,6 +539,9 @@ package pwo_ref_pkg;
     int           dropped_lines;
     int           vanished_lines;
     int           latency_lines;
+    int           yields[PORTS];
+    realtime      yield_times[$];
+    realtime      long_wait[PORTS];       // last time a line of the port had waited long enough to yield
     realtime      max_latency;
     realtime      fclk_ns;
     realtime      pclk_ns;
@@ -404,6 +559,8 @@ package pwo_ref_pkg;
         strict_ro[p] = new(0);
         strict_ido[p] = new(0);
         enable[p] = new(1);
+        yields[p] = 0;
+        long_wait[p] = -NEVER;
       end
       max_latency = 0;
     endfunction
@@ -545,6 +702,17 @@ package pwo_ref_pkg;
       reset_times.push_back(t);
     endfunction
 
+    // Lines that a port started after the fabric reset pin fell are lost with the fclk logic.
+    function void flush_port(int port);
+      lines[port].delete();
+      open_lines[port].delete();
+      reset_beat[port] = beats[port];
+      recent[port].delete();
+      for (int i = candidates.size() - 1; i >= 0; i--)
+        if (candidates[i].port == port)
+          candidates.delete(i);
+    endfunction
+
     function void note_reset(realtime t);
       reset_times.push_back(t);
     endfunction
@@ -556,32 +724,106 @@ package pwo_ref_pkg;
       return "";
     endfunction
 
+    // YIELDS
+    // A port can yield only after its oldest uncommitted line has waited YIELD_CYCLES for a grant. At the
+    // pins that line is older still, so a yield needs a line of the port waiting that long not long before.
+    function void track_waits(realtime now);
+      realtime limit;
+      limit = now - YIELD_CYCLES * fclk_ns;
+      foreach (lines[p])
+        foreach (lines[p][i]) begin
+          pwo_line line;
+          line = lines[p][i];
+          if (!line.started || line.first_time > limit)
+            break;
+          if (line.state == LINE_WAITING && (line.cut == null || now - line.cut.time_ns < 2000.0)) begin
+            long_wait[p] = now;
+            break;
+          end
+        end
+      while (yield_times.size() > 0 && yield_times[0] < now - 2000.0)
+        void'(yield_times.pop_front());
+    endfunction
+
+    function bit yield_possible(int port, realtime t);
+      return long_wait[port] >= t - 3000.0;
+    endfunction
+
     // WRITE
     function string write(logic [51:6] addr, logic [511:0] data, logic [63:0] be, logic [15:0] rid,
-                          logic ro, logic ido, realtime t);
+                          logic ro, logic ido, realtime t, output bit yield);
       pwo_line found;
       int found_index;
+      int tag;
+      int port;
       string message;
       logic [511:0] mask;
       for (int k = 0; k < 64; k++)
         mask[8*k +: 8] = {8{be[k]}};
+      yield = 0;
+
+      // holder
+      tag = fabric.block_holder(addr);
+      if (tag < 0)
+        return fabric.write(addr, be);
+      port = tag[6:5];
 
       // match
       found = null;
       found_index = -1;
-      for (int p = 0; p < PORTS && found == null; p++)
-        foreach (lines[p][i]) begin
+      if (be == '0) begin
+        pwo_line any_line;
+        pwo_line cut_line;
+        int cut_index;
+        any_line = null;
+        cut_line = null;
+        cut_index = -1;
+        foreach (lines[port][i]) begin
           pwo_line line;
-          line = lines[p][i];
+          line = lines[port][i];
+          if (line.state != LINE_WAITING || !line.started || line.addr != addr)
+            continue;
+          if (line.rid != rid || line.ro != ro || line.ido != ido)
+            continue;
+          if (any_line == null)
+            any_line = line;
+          if (line.cut != null && cut_line == null) begin
+            cut_line = line;
+            cut_index = i;
+          end
+        end
+        if (any_line == null)
+          return $sformatf("unexpected zero-byte write by port %0d: addr %h rid %h ro %b ido %b", port, addr, rid,
+                           ro, ido);
+        if (cut_line != null && !yield_possible(port, t)) begin
+          found = cut_line;
+          found_index = cut_index;
+        end else begin
+          // yield: ownership returns, the line stays in its order
+          message = fabric.write(addr, be);
+          if (message != "")
+            return message;
+          yield = 1;
+          yields[port]++;
+          yield_times.push_back(t);
+          if (cut_line != null) begin
+            cut_line.zero_writes++;
+            return "";
+          end
+          fabric.note_yield(tag, addr);
+          if (!yield_possible(port, t))
+            return $sformatf("port %0d yielded line %h although none of its lines had waited %0d fclk", port, addr,
+                             YIELD_CYCLES);
+          return "";
+        end
+      end else
+        foreach (lines[port][i]) begin
+          pwo_line line;
+          line = lines[port][i];
           if (line.state != LINE_WAITING || line.addr != addr)
             continue;
           if (line.rid != rid || line.ro != ro || line.ido != ido)
             continue;
-          if (be == '0 && line.cut != null) begin
-            found = line;
-            found_index = i;
-            break;
-          end
           if (be == line.be && ((data ^ line.data) & mask) == '0) begin
             found = line;
             found_index = i;
@@ -589,10 +831,11 @@ package pwo_ref_pkg;
           end
         end
       if (found == null)
-        return $sformatf("unexpected write: addr %h be %h rid %h ro %b ido %b", addr, be, rid, ro, ido);
+        return $sformatf("unexpected write by port %0d: addr %h be %h rid %h ro %b ido %b", port, addr, be, rid, ro,
+                         ido);
 
       latest = found;
-      message = fabric.write(addr);
+      message = fabric.write(addr, be);
       if (message != "")
         return message;
 
@@ -685,6 +928,9 @@ package pwo_ref_pkg;
         foreach (reset_times[i])
           if (reset_times[i] > line.last_time - 300.0 && reset_times[i] <= line.last_time + bound_ns)
             counts = 0;
+        foreach (yield_times[i])
+          if (yield_times[i] > line.last_time - 300.0 && yield_times[i] <= line.last_time + bound_ns)
+            counts = 0;
         if (!counts)
           continue;
         latency_lines++;
@@ -721,6 +967,16 @@ package pwo_ref_pkg;
           if (line.cut == null) begin
             if (message == "")
               message = $sformatf("port %0d line %0d (addr %h) never written", p, line.number, line.addr);
+            continue;
+          end
+          if (line.zero_writes > 0) begin
+            dropped_lines++;
+            if (line.cut.low < line.first_beat + 1)
+              line.cut.low = line.first_beat + 1;
+            if (line.cut.high > line.last_beat)
+              line.cut.high = line.last_beat;
+            if (message == "")
+              message = cut_check(line.cut);
             continue;
           end
           vanished_lines++;

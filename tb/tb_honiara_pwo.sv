@@ -3,7 +3,30 @@ module tb_honiara_pwo;
 
   // RUN SETTINGS
   localparam realtime SCAN_NS = 10.0;
-  localparam int TIMEOUT_SLACK = 4;      // fclk from expiry to the reissued request at the pins
+
+  // Last edge at which a handshake may complete after a reset pin falls, and the last edge at which a
+  // fabric valid may still be high. Every capture flop takes the pin at its first edge in zero-delay
+  // simulation, so the specification's first figures apply.
+  localparam int PORT_READY_EDGES = 3;   // pclk
+  localparam int AXI_READY_EDGES = 3;    // cfg_clk
+  localparam int FABRIC_VALID_EDGES = 6; // fclk
+
+  // First transfer after a reset pin rises: port beats within these clock counts, AXI4-Lite exactly at
+  // this cfg_clk edge. In scan mode the AXI4-Lite readies change at the given scan_clk edge after
+  // cfg_rst_n, and the divider holds and restarts at the given edge after fclk_rst_n.
+  localparam int PORT_FIRST_PCLK = 9;    // plus 3 fclk, after pclkN_rst_n
+  localparam int FABRIC_FIRST_FCLK = 10; // plus 7 pclk, after fclk_rst_n
+  localparam int AXI_FIRST_EDGE = 6;
+  localparam int SCAN_READY_EDGE = 3;
+  localparam int SCAN_DIVIDER_EDGE = 6;
+
+  // Expiry of the RFO timeout against the cycle in which the fabric took the request
+  localparam int TIMEOUT_EARLY = 6;
+  localparam int TIMEOUT_LATE = 6;
+
+  // Yield write after the grant that left a line blocked and owned, with the release path idle
+  localparam int YIELD_WRITE_FCLK = 1032;
+  localparam int YIELD_SLACK = 2;
 
   string       test;
   int          seed;
@@ -59,10 +82,13 @@ module tb_honiara_pwo;
   wire          fab_wr_ido;
 
   // AXI4-LITE
-  logic         axil_awvalid;
+  // The master is reset with cfg_rst_n, so its valids are low while the pin is.
+  logic         awvalid_drive;
+  wire          axil_awvalid = awvalid_drive & cfg_rst_n;
   wire          axil_awready;
   logic [11:0]  axil_awaddr;
-  logic         axil_wvalid;
+  logic         wvalid_drive;
+  wire          axil_wvalid = wvalid_drive & cfg_rst_n;
   wire          axil_wready;
   logic [31:0]  axil_wdata;
   logic [3:0]   axil_wstrb;
@@ -70,7 +96,8 @@ module tb_honiara_pwo;
   logic         bready_drive;
   wire          axil_bready = bready_drive & cfg_rst_n;
   wire [1:0]    axil_bresp;
-  logic         axil_arvalid;
+  logic         arvalid_drive;
+  wire          axil_arvalid = arvalid_drive & cfg_rst_n;
   wire          axil_arready;
   logic [11:0]  axil_araddr;
   wire          axil_rvalid;
@@ -288,7 +315,7 @@ module tb_honiara_pwo;
     k.ro_pct = 30;
     k.ido_pct = 40;
     k.rids = 3;
-    k.shared_pct = 8;
+    k.shared_pct = 3;
     k.same_line_pct = 12;
     k.gap_pct = 8;
     k.gap_max = 6;
@@ -409,16 +436,40 @@ module tb_honiara_pwo;
   bit          abort [4];
   longint      beats_accepted [4];
   realtime     last_accept [4];
+  int          reset_edges [4];        // pclk edges since a reset pin behind the port fell, -1 for none
+  bit [1:0]    reset_kind [4];         // port reset, fabric reset
+  realtime     reset_time [4];
+  realtime     release_time [4];       // last rise of a reset pin behind the port
+  realtime     first_beat_by [4];      // deadline of the first beat after it, 0 for none
+  realtime     presented_at [4];
 
   task automatic port_step(int p);
     realtime now;
+    bit in_reset;
     now = $realtime;
     pclk_count[p]++;
+    in_reset = !pclk_rst_n[p] || !fclk_rst_n;
+
+    // ready after a reset pin fell
+    if (reset_edges[p] >= 0) begin
+      reset_edges[p]++;
+      if (reset_edges[p] > PORT_READY_EDGES && in_reset && port_ready[p] !== 1'b0)
+        fail($sformatf("port %0d ready %b at pclk edge %0d after its reset pin fell", p, port_ready[p],
+                       reset_edges[p]));
+    end
+
+    // first beat after the reset pins rose, for a beat held since then on an enabled port
+    if (first_beat_by[p] > 0 && now > first_beat_by[p]) begin
+      if (presenting[p] && presented_at[p] <= release_time[p] && !in_reset
+          && sb.enable[p].always_set(reset_time[p], now))
+        fail($sformatf("port %0d took no beat within %0.3f ns after its reset pins rose", p,
+                       first_beat_by[p] - release_time[p]));
+      first_beat_by[p] = 0;
+    end
 
     // handshake
     if (presenting[p] && port_ready[p] === 1'b1) begin
-      if (!pclk_rst_n[p] || !fclk_rst_n)
-        fail($sformatf("port %0d took a beat while its reset was asserted", p));
+      first_beat_by[p] = 0;
       if (beat_index[p] == 0) begin
         sb.tlp_start(p, active[p]);
         if (!active[p].malformed() && sb.enable[p].always_clear(now, now))
@@ -434,8 +485,22 @@ module tb_honiara_pwo;
         beat_index[p] = 0;
       end else
         gap_left[p] = active[p].gap[beat_index[p]];
-    end else if (fclk_rst_n && pclk_rst_n[p] && $isunknown(port_ready[p]) && pclk_count[p] > 64)
+    end else if (!in_reset && reset_edges[p] < 0 && $isunknown(port_ready[p]) && pclk_count[p] > 64)
       fail($sformatf("port %0d ready unknown", p));
+
+    // The master keeps sending until the last edge at which the port may still take a beat. What was
+    // taken by then is judged as cut by the reset, and the master starts its next TLP.
+    if (reset_edges[p] == PORT_READY_EDGES) begin
+      if (reset_kind[p][1])
+        sb.flush_port(p);
+      else
+        sb.port_reset(p, reset_time[p]);
+      abort[p] = 1;
+    end
+    if (reset_edges[p] >= PORT_READY_EDGES && !in_reset) begin
+      reset_edges[p] = -1;
+      reset_kind[p] = 0;
+    end
 
     // reset
     if (abort[p]) begin
@@ -461,8 +526,10 @@ module tb_honiara_pwo;
       if (active[p] != null) begin
         if (gap_left[p] > 0)
           gap_left[p]--;
-        else
+        else begin
           presenting[p] = 1;
+          presented_at[p] = now;
+        end
       end
     end
 
@@ -527,14 +594,13 @@ module tb_honiara_pwo;
   realtime      ready_low;
   realtime      fclk_high_since;
   longint       request_count [4];
-  bit [7:0]     reissued_tag;
-  bit [7:0]     stale_tag;
-  int           reissues;
-  int           reissue_gap [4];      // fclk from a lost request to its reissue
-  int           reissue_entry [4];
   int           low_run;
   int           write_port [$];       // port and fclk count of every line written
   longint       write_cycle [$];
+  int           yield_port [$];       // port, fclk count and line of every yield
+  longint       yield_cycle [$];
+  logic [51:6]  yield_line [$];
+  int           fclk_reset_edges;
 
   function automatic bit ready_policy(int mode, bit current);
     case (mode)
@@ -560,13 +626,28 @@ module tb_honiara_pwo;
     now = $realtime;
     fclk_count++;
 
+    // valids after the fabric reset pin fell
+    if (fclk_reset_edges >= 0) begin
+      fclk_reset_edges++;
+      if (fclk_rst_n)
+        fclk_reset_edges = -1;
+      else if (fclk_reset_edges > FABRIC_VALID_EDGES && {fab_req_valid, fab_wr_valid} !== 2'b00)
+        fail($sformatf("fab_req_valid %b fab_wr_valid %b at fclk edge %0d after fclk_rst_n fell", fab_req_valid,
+                       fab_wr_valid, fclk_reset_edges));
+    end
+
     if (fclk_rst_n) begin
       // write channel
       if (fab_wr_valid === 1'b1 && fab_wr_ready) begin
-        message = sb.write(fab_wr_addr, fab_wr_data, fab_wr_be, fab_wr_rid, fab_wr_ro, fab_wr_ido, now);
+        bit yield;
+        message = sb.write(fab_wr_addr, fab_wr_data, fab_wr_be, fab_wr_rid, fab_wr_ro, fab_wr_ido, now, yield);
         if (message != "")
           fail(message);
-        else begin
+        else if (yield) begin
+          yield_port.push_back(fabric.written_tag[6:5]);
+          yield_cycle.push_back(fclk_count);
+          yield_line.push_back(fab_wr_addr);
+        end else begin
           write_port.push_back(sb.latest.port);
           write_cycle.push_back(fclk_count);
         end
@@ -574,7 +655,9 @@ module tb_honiara_pwo;
 
       // grant taken by the block
       if (fab_gnt_valid) begin
-        fabric.granted(gnt_tag_driven, gnt_real, now);
+        message = fabric.granted(gnt_tag_driven, gnt_real, now, fclk_count);
+        if (message != "")
+          fail(message);
         if (gnt_real && repeat_left[gnt_tag_driven[6:5]] > 0 && $urandom_range(99) < repeat_pct) begin
           repeat_left[gnt_tag_driven[6:5]]--;
           fabric.add_extra(gnt_tag_driven, fclk_count + $urandom_range(3));
@@ -583,30 +666,23 @@ module tb_honiara_pwo;
 
       // request channel
       if (fab_req_valid === 1'b1 && fab_req_ready) begin
-        bit [7:0] old_tag;
-        int p;
-        p = fab_req_tag[6:5];
-        request_count[p]++;
-        old_tag = fab_req_tag ^ 8'h80;
-        if (fabric.outstanding[old_tag] && fabric.lost[old_tag] && fabric.request_addr[old_tag] == fab_req_addr) begin
-          reissues++;
-          reissue_gap[p] = int'(fclk_count - fabric.request_cycle[old_tag]);
-          reissue_entry[p] = fab_req_tag[4:0];
-          reissued_tag = fab_req_tag;
-          stale_tag = old_tag;
-          fabric.forget(old_tag);
-          fabric.add_extra(old_tag, fclk_count + 40);
-        end
+        request_count[fab_req_tag[6:5]]++;
         message = fabric.request(fab_req_tag, fab_req_addr, fclk_count);
         if (message != "")
           fail(message);
       end
+
+      // other agents
+      message = fabric.agent_step(fclk_count);
+      if (message != "")
+        fail(message);
 
       if (now - fclk_high_since > 40 * fclk_ns && $isunknown({fab_wr_valid, fab_req_valid, axil_phase}))
         fail("fabric or AXI control output unknown after reset");
     end
     if (!fab_wr_ready)
       ready_low = now;
+    sb.track_waits(now);
     message = sb.latency_check(now, ready_low);
     if (message != "")
       fail(message);
@@ -655,6 +731,10 @@ module tb_honiara_pwo;
   bit           w_done;
   bit           ar_done;
   int           axi_wait;
+  longint       axi_ar_cycle;
+  longint       axi_r_cycle;
+  int           cfg_reset_edges;
+  int           cfg_release_edges;
   longint       cfg_edges;
   logic [2:0]   ctrl_shadow [4];
   logic [15:0]  timeout_shadow [4];
@@ -680,20 +760,44 @@ module tb_honiara_pwo;
       return;
     cfg_edges++;
 
+    // readies after cfg_rst_n fell
+    if (cfg_reset_edges >= 0) begin
+      cfg_reset_edges++;
+      if (cfg_rst_n)
+        cfg_reset_edges = -1;
+      else if (cfg_reset_edges > AXI_READY_EDGES && {axil_awready, axil_wready, axil_arready} !== 3'b000)
+        fail($sformatf("AXI4-Lite readies %b at cfg_clk edge %0d after cfg_rst_n fell",
+                       {axil_awready, axil_wready, axil_arready}, cfg_reset_edges));
+    end
+
+    // readies after cfg_rst_n rose alone
+    if (cfg_release_edges >= 0) begin
+      cfg_release_edges++;
+      if (cfg_release_edges < AXI_FIRST_EDGE && {axil_awready, axil_wready, axil_arready} !== 3'b000)
+        fail($sformatf("AXI4-Lite readies %b at cfg_clk edge %0d after cfg_rst_n rose",
+                       {axil_awready, axil_wready, axil_arready}, cfg_release_edges));
+      if (cfg_release_edges == AXI_FIRST_EDGE) begin
+        if ({axil_awready, axil_wready, axil_arready} !== 3'b111)
+          fail($sformatf("AXI4-Lite readies %b at cfg_clk edge %0d after cfg_rst_n rose",
+                         {axil_awready, axil_wready, axil_arready}, cfg_release_edges));
+        cfg_release_edges = -1;
+      end
+    end
+
     // handshakes
     aw_handshake = axil_awvalid && axil_awready === 1'b1;
     w_handshake = axil_wvalid && axil_wready === 1'b1;
     ar_handshake = axil_arvalid && axil_arready === 1'b1;
     b_handshake = axil_bvalid === 1'b1 && axil_bready;
     r_handshake = axil_rvalid === 1'b1 && axil_rready;
-    if (!cfg_rst_n && (aw_handshake || w_handshake || ar_handshake))
-      fail("AXI4-Lite handshake while cfg_rst_n was asserted");
     if (aw_handshake)
       aw_done = 1;
     if (w_handshake)
       w_done = 1;
-    if (ar_handshake)
+    if (ar_handshake) begin
       ar_done = 1;
+      axi_ar_cycle = fclk_count;
+    end
     if (b_handshake) begin
       if (!axi_busy || !axi_op.write || !aw_done || !w_done)
         fail("AXI4-Lite write response without a whole write");
@@ -705,6 +809,7 @@ module tb_honiara_pwo;
         fail("AXI4-Lite read data without a read");
       axi_resp = axil_rresp;
       axi_data = axil_rdata;
+      axi_r_cycle = fclk_count;
       axi_busy = 0;
     end
 
@@ -734,13 +839,13 @@ module tb_honiara_pwo;
       fail($sformatf("AXI4-Lite access to %03x hangs", axi_op.addr));
 
     #(drive_ns);
-    axil_awvalid = axi_busy && axi_op.write && !aw_done && (axi_op.order != 2 || w_done);
-    axil_wvalid = axi_busy && axi_op.write && !w_done && (axi_op.order != 1 || aw_done);
-    axil_arvalid = axi_busy && !axi_op.write && !ar_done;
-    axil_awaddr = axil_awvalid ? axi_op.addr : 12'($urandom);
-    axil_araddr = axil_arvalid ? axi_op.addr : 12'($urandom);
-    axil_wdata = axil_wvalid ? axi_op.data : $urandom;
-    axil_wstrb = axil_wvalid ? axi_op.strb : 4'($urandom);
+    awvalid_drive = axi_busy && axi_op.write && !aw_done && (axi_op.order != 2 || w_done);
+    wvalid_drive = axi_busy && axi_op.write && !w_done && (axi_op.order != 1 || aw_done);
+    arvalid_drive = axi_busy && !axi_op.write && !ar_done;
+    axil_awaddr = awvalid_drive ? axi_op.addr : 12'($urandom);
+    axil_araddr = arvalid_drive ? axi_op.addr : 12'($urandom);
+    axil_wdata = wvalid_drive ? axi_op.data : $urandom;
+    axil_wstrb = wvalid_drive ? axi_op.strb : 4'($urandom);
     bready_drive = $urandom_range(3) != 0;
     rready_drive = $urandom_range(3) != 0;
   endtask
@@ -851,16 +956,33 @@ module tb_honiara_pwo;
   pwo_change    fclk_changes [$];
   pwo_change    cfg_changes [$];
 
+  // The port is judged from the last edge at which it may still take a beat (port_step).
+  function automatic void reset_reaches_port(int p, int kind);
+    if (reset_edges[p] < 0) begin
+      reset_edges[p] = 0;
+      reset_time[p] = $realtime;
+    end
+    first_beat_by[p] = 0;
+    reset_kind[p][kind] = 1'b1;
+  endfunction
+
   task automatic port_reset_assert(int p);
     clear_of_edges();
     pclk_rst_n[p] = 0;
-    sb.port_reset(p, $realtime);
-    abort[p] = 1;
+    sb.note_reset($realtime);
+    reset_reaches_port(p, 0);
   endtask
+
+  function automatic void first_beat_deadline(int p, realtime deadline);
+    release_time[p] = $realtime;
+    if (deadline > first_beat_by[p])
+      first_beat_by[p] = deadline;
+  endfunction
 
   task automatic port_reset_release(int p);
     clear_of_edges();
     pclk_rst_n[p] = 1;
+    first_beat_deadline(p, $realtime + PORT_FIRST_PCLK * pclk_ns[p] + 3 * fclk_ns + 0.02);
   endtask
 
   task automatic port_reset(int p, realtime length);
@@ -875,8 +997,10 @@ module tb_honiara_pwo;
     fclk_rst_n = 0;
     sb.fclk_reset($realtime);
     fabric.reset();
+    if (fclk_reset_edges < 0)
+      fclk_reset_edges = 0;
     for (int p = 0; p < 4; p++) begin
-      abort[p] = 1;
+      reset_reaches_port(p, 1);
       fclk_changes.push_back(sb.enable[p].open($realtime, sb.enable[p].value, 1));
       fclk_changes.push_back(sb.strict_ro[p].open($realtime, sb.strict_ro[p].value, 1));
       fclk_changes.push_back(sb.strict_ido[p].open($realtime, sb.strict_ido[p].value, 1));
@@ -887,6 +1011,8 @@ module tb_honiara_pwo;
     clear_of_edges();
     fclk_rst_n = 1;
     fclk_high_since = $realtime;
+    for (int p = 0; p < 4; p++)
+      first_beat_deadline(p, $realtime + FABRIC_FIRST_FCLK * fclk_ns + 7 * pclk_ns[p] + 0.02);
     foreach (fclk_changes[i])
       fclk_changes[i].high = $realtime + 2 * SETTLE_NS;
     fclk_changes.delete();
@@ -903,6 +1029,8 @@ module tb_honiara_pwo;
     cfg_rst_n = 0;
     sb.note_reset($realtime);
     axi_cfg_reset_seen = 1;
+    if (cfg_reset_edges < 0)
+      cfg_reset_edges = 0;
     for (int p = 0; p < 4; p++) begin
       cfg_changes.push_back(sb.enable[p].open($realtime, 1, 0));
       cfg_changes.push_back(sb.strict_ro[p].open($realtime, 0, 0));
@@ -915,6 +1043,8 @@ module tb_honiara_pwo;
   task automatic cfg_reset_release();
     clear_of_edges();
     cfg_rst_n = 1;
+    if (fclk_rst_n && !axi_frozen && cfg_reset_edges > AXI_READY_EDGES)
+      cfg_release_edges = 0;
     foreach (cfg_changes[i])
       cfg_changes[i].high = $realtime + SETTLE_NS;
     cfg_changes.delete();
@@ -966,6 +1096,13 @@ module tb_honiara_pwo;
     fclk_rst_n = 0;
     pclk_rst_n = '0;
     cfg_rst_n = 0;
+    fclk_reset_edges = 0;
+    cfg_reset_edges = 0;
+    for (int p = 0; p < 4; p++) begin
+      reset_edges[p] = 0;
+      reset_kind[p] = 2'b11;
+      reset_time[p] = 0;
+    end
     #(30 * fclk_ns + $urandom_range(900) / 1000.0);
     for (int r = 0; r < 6; r++)
       at[r] = $realtime + $urandom_range(4000) / 1000.0;
@@ -984,14 +1121,14 @@ module tb_honiara_pwo;
     while (quiet < 150) begin
       @(posedge fclk);
       if (ports_idle() && sb.waiting() == 0 && fabric.pending() == 0 && fabric.held_ownership() == 0
-          && fabric.extra_due.size() == 0 && !fab_wr_valid && !fab_req_valid)
+          && fabric.agents_idle() && fabric.extra_due.size() == 0 && !fab_wr_valid && !fab_req_valid)
         quiet++;
       else
         quiet = 0;
       if ($realtime - start > limit) begin
-        fail($sformatf("%s: not drained after %0.0f ns: %0d lines waiting (first %s), %0d requests open, %0d grants held, ports idle %b",
+        fail($sformatf("%s: not drained after %0.0f ns: %0d lines waiting (first %s), %0d requests open, %0d grants held, ports idle %b%s",
                        phase, limit, sb.waiting(), sb.first_waiting(), fabric.pending(), fabric.held_ownership(),
-                       ports_idle()));
+                       ports_idle(), fabric.describe()));
         return;
       end
     end
@@ -1285,75 +1422,261 @@ module tb_honiara_pwo;
     end
   endtask
 
-  // Lone lost requests: each reissue follows its own port's timeout
-  task automatic timeout_reissue();
-    traffic_t k;
-    logic [15:0] value [4];
-    value = '{16'h0105, 16'h0141, 16'h0123, 16'h0117};
-    k = full_rate();
-    k.len_min = 16;
-    k.len_max = 16;
-    set_traffic(k);
-    set_latency(20 * fclk_ns, 20 * fclk_ns);
-    reissues = 0;
-    for (int p = 0; p < 4; p++) begin
-      reg_write(12'h010 + 12'(4 * p), {16'b0, value[p]});
-      reg_check(12'h010 + 12'(4 * p));
-      reissue_gap[p] = -1;
-      fabric.drops[p] = 0;
-      fabric.lose[p] = 1;
-      queue[p].push_back(make_tlp(p));
+  // One TLP within one line, at a DW offset
+  function automatic pwo_tlp line_tlp(int p, logic [51:6] line, int offset, int len, bit ro, bit ido,
+                                      logic [15:0] rid);
+    pwo_tlp t;
+    t = new;
+    t.addr = {line, 4'(offset)};
+    t.len = 10'(len);
+    t.first_be = 4'hf;
+    t.last_be = 4'hf;
+    t.rid = rid;
+    t.ro = ro;
+    t.ido = ido;
+    t.fill();
+    return t;
+  endfunction
+
+  task automatic wait_yields(int mark, int count, realtime limit, string phase);
+    realtime start;
+    start = $realtime;
+    while (yield_port.size() < mark + count) begin
+      @(posedge fclk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: %0d of %0d yields after %0.0f ns", phase, yield_port.size() - mark, count, limit));
+        return;
+      end
     end
-    drain(4000.0, "timeout per port");
-    for (int p = 0; p < 4; p++) begin
-      if (reissue_gap[p] < value[p] || reissue_gap[p] > value[p] + TIMEOUT_SLACK)
-        fail($sformatf("port %0d reissued %0d fclk after its request, timeout %0d", p, reissue_gap[p], value[p]));
-      status_check(p, 1, 0, fabric.drops[p]);
-      reg_write(12'h020 + 12'(4 * p), 32'h5);
-      status_check(p, 0, 0, 0);
-      fabric.drops[p] = 0;
-      reg_write(12'h010 + 12'(4 * p), 32'h0);
-    end
-    $display("FIGURE reissue_fclk_over_timeout %0d", reissue_gap[0] - value[0]);
   endtask
 
-  // Entry 1 is reissued, freed and allocated again, and its new line is lost as well. Every allocation may
-  // be reissued once. The last beat of the first line is held until entry 0 is owned, so entry 1 waits alone
-  // and entry 0 is still allocated when the second line starts.
-  task automatic reissue_reuse();
+  // A yield of the given port and line, the bounded wait after the grant that left the line blocked
+  task automatic check_yield(int i, int p, logic [51:6] line, longint granted, string phase);
+    longint wait_cycles;
+    if (i >= yield_port.size())
+      return;
+    wait_cycles = yield_cycle[i] - granted;
+    if (yield_port[i] != p || yield_line[i] != line)
+      fail($sformatf("%s: port %0d yielded line %h, expected port %0d line %h", phase, yield_port[i], yield_line[i],
+                     p, line));
+    else if (wait_cycles < YIELD_WRITE_FCLK || wait_cycles > YIELD_WRITE_FCLK + YIELD_SLACK)
+      fail($sformatf("%s: port %0d yielded line %h %0d fclk after its grant, expected %0d to %0d", phase, p, line,
+                     wait_cycles, YIELD_WRITE_FCLK, YIELD_WRITE_FCLK + YIELD_SLACK));
+  endtask
+
+  // CASE 1
+  // Port 0 writes X then Y and port 1 writes Y then X, all strictly ordered. The fabric grants Y to port 0
+  // and X to port 1 first, so each port holds the line that the other waits for.
+  task automatic crossed_lines();
+    logic [51:6] x;
+    logic [51:6] y;
+    pwo_tlp lines [4];
+    int tags [4];
+    int mark;
+    int yields;
+    realtime start;
+    $display("CASE 1: port 0 writes X then Y, port 1 Y then X, Y granted to port 0 and X to port 1 first");
+    x = shared_line + 46'd64;
+    y = x + 46'd1;
+    fabric.latency_low = 1000000;
+    fabric.latency_high = 1000000;
+    lines[0] = line_tlp(0, x, 0, 16, 0, 0, 16'h1000);
+    lines[1] = line_tlp(0, y, 0, 16, 0, 0, 16'h1000);
+    lines[2] = line_tlp(1, y, 0, 16, 0, 0, 16'h2000);
+    lines[3] = line_tlp(1, x, 0, 16, 0, 0, 16'h2000);
+    mark = write_port.size();
+    yields = yield_port.size();
+    for (int i = 0; i < 4; i++)
+      queue[i / 2].push_back(lines[i]);
+    for (int i = 0; i < 4; i++) begin
+      wait_request(i / 2, lines[i], tags[i]);
+      if (tags[i] < 0)
+        return;
+    end
+
+    // the younger lines first, then every request at the fabric's usual pace
+    fabric.due[tags[1]] = fclk_count + 1;
+    fabric.due[tags[3]] = fclk_count + 1;
+    fabric.due[tags[0]] = fclk_count + 8;
+    fabric.due[tags[2]] = fclk_count + 8;
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    start = $realtime;
+    while ((fabric.outstanding[tags[1]] || fabric.outstanding[tags[3]]) && $realtime - start < 100.0)
+      @(posedge fclk);
+    if (fabric.block_holder(y) != tags[1] || fabric.block_holder(x) != tags[3]) begin
+      fail("case 1: the crossed grants were not taken");
+      return;
+    end
+
+    // both ports yield, then every line is written once in its port's order
+    wait_yields(yields, 2, (YIELD_CYCLES + 200) * fclk_ns, "case 1");
+    for (int i = yields; i < yields + 2; i++)
+      if (i < yield_port.size() && yield_port[i] == 0)
+        check_yield(i, 0, y, fabric.grant_cycle[tags[1]], "case 1");
+      else
+        check_yield(i, 1, x, fabric.grant_cycle[tags[3]], "case 1");
+    wait_writes(mark, 4, 1000.0, "case 1");
+    if (yield_port.size() != yields + 2)
+      fail($sformatf("case 1: %0d yields, expected 2", yield_port.size() - yields));
+    drain(2000.0, "case 1");
+  endtask
+
+  // CASE 1 with another agent
+  // Port 0 writes Y then X strictly. Another agent holds Y, port 0 is granted X, and the agent then asks
+  // for X and lets both lines go only when it has it.
+  task automatic agent_cycle();
+    logic [51:6] x;
+    logic [51:6] y;
+    int mark;
+    int yields;
+    int tag;
+    realtime start;
+    $display("CASE 1: port 0 holds X behind Y, another agent holds Y and waits for X");
+    y = shared_line + 46'd80;
+    x = y + 46'd1;
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    fabric.agent_take(0, y);
+    repeat (4)
+      @(posedge fclk);
+    mark = write_port.size();
+    yields = yield_port.size();
+    queue[0].push_back(line_tlp(0, y, 0, 16, 0, 0, 16'h1000));
+    queue[0].push_back(line_tlp(0, x, 0, 16, 0, 0, 16'h1000));
+    start = $realtime;
+    tag = fabric.block_holder(x);
+    while (tag < 0 && $realtime - start < 400.0) begin
+      @(posedge fclk);
+      tag = fabric.block_holder(x);
+    end
+    if (tag < 0) begin
+      fail("case 1 with an agent: line X was not granted to port 0");
+      return;
+    end
+    fabric.agent_take(0, x);
+    fabric.agent_done(0);
+    wait_yields(yields, 1, (YIELD_CYCLES + 200) * fclk_ns, "case 1 with an agent");
+    check_yield(yields, 0, x, fabric.grant_cycle[tag], "case 1 with an agent");
+    wait_writes(mark, 2, 1000.0, "case 1 with an agent");
+    drain(2000.0, "case 1 with an agent");
+  endtask
+
+  // CASE 3
+  // Two and three writes of one port to one line, granted youngest first whenever the fabric can. A
+  // younger request must wait for the older request's grant (checked at every request), and no line
+  // may need a yield.
+  task automatic same_line_holds();
+    int mark;
+    int yields;
+    $display("CASE 3: two and three writes of one port to one line, youngest granted first");
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    fabric.youngest_first = 1;
+    mark = write_port.size();
+    yields = yield_port.size();
+    for (int p = 0; p < 4; p++) begin
+      logic [51:6] pair;
+      logic [51:6] chain;
+      logic [15:0] rid;
+      pair = next_line[p];
+      chain = pair + 46'd1;
+      next_line[p] = pair + 46'd2;
+      rid = 16'((p + 1) << 12);
+      queue[p].push_back(line_tlp(p, pair, 0, 8, 1, 0, rid));
+      queue[p].push_back(line_tlp(p, pair, 4, 8, 1, 1, rid + 16'd1));
+      queue[p].push_back(line_tlp(p, chain, 0, 8, 0, 1, rid));
+      queue[p].push_back(line_tlp(p, chain, 4, 8, 1, 1, rid + 16'd1));
+      queue[p].push_back(line_tlp(p, chain, 8, 8, 0, 0, rid + 16'd2));
+    end
+    wait_writes(mark, 20, 1500.0, "case 3");
+    if (yield_port.size() != yields)
+      fail($sformatf("case 3: %0d yields for writes of one port to one line", yield_port.size() - yields));
+    fabric.youngest_first = 0;
+    drain(2000.0, "case 3");
+  endtask
+
+  // CASE 4
+  // A grant later than the port's timeout. The status bit is set near the expiry, the entry keeps its
+  // one request, drops a grant of the other generation and takes the late grant.
+  task automatic late_grant(int p, int timeout);
+    pwo_tlp t;
+    int tag;
+    int mark;
+    longint requests;
+    longint asked;
+    bit expired;
+    logic [31:0] rdata;
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    reg_write(12'h010 + 12'(4 * p), timeout);
+    fabric.drops[p] = 0;
+    fabric.delay_cycles[p] = timeout + 150;
+    fabric.delay_next[p] = 1;
+    mark = write_port.size();
+    t = single_line(p, 0, 0, 16'((p + 1) << 12));
+    queue[p].push_back(t);
+    wait_request(p, t, tag);
+    if (tag < 0)
+      return;
+    asked = fabric.request_cycle[tag];
+    requests = request_count[p];
+    fabric.add_extra(8'(tag) ^ 8'h80, fclk_count + 2);
+
+    // status around the expiry
+    while (fclk_count < asked + timeout - 30)
+      @(posedge fclk);
+    expired = 0;
+    while (!expired && fclk_count < asked + timeout + 60) begin
+      reg_read(12'h020 + 12'(4 * p), rdata);
+      expired = rdata[0];
+      if (expired && axi_r_cycle < asked + timeout - TIMEOUT_EARLY)
+        fail($sformatf("port %0d: sts_timeout set %0d fclk after the request, timeout %0d", p, axi_r_cycle - asked,
+                       timeout));
+      if (!expired && axi_ar_cycle > asked + timeout + TIMEOUT_LATE)
+        fail($sformatf("port %0d: sts_timeout still clear %0d fclk after the request, timeout %0d", p,
+                       axi_ar_cycle - asked, timeout));
+    end
+    if (!expired)
+      fail($sformatf("port %0d: sts_timeout not set %0d fclk after the request, timeout %0d", p,
+                     fclk_count - asked, timeout));
+
+    wait_writes(mark, 1, 1000.0, $sformatf("port %0d late grant", p));
+    if (request_count[p] != requests)
+      fail($sformatf("port %0d sent %0d more requests while its one line waited past the timeout", p,
+                     request_count[p] - requests));
+    status_check(p, 1, 0, 1);
+    reg_write(12'h020 + 12'(4 * p), 32'h5);
+    status_check(p, 0, 0, 0);
+    fabric.drops[p] = 0;
+    reg_write(12'h010 + 12'(4 * p), 32'h0);
+  endtask
+
+  // Entry 1 waits past its timeout, is freed, allocated again and waits past it again: one request for
+  // each allocation. The last beat of the first line is held until entry 0 is owned, so entry 1 waits
+  // alone and entry 0 is still allocated when the second line starts.
+  task automatic reused_entry_timeout();
     logic [15:0] value [4];
     value = '{16'h0033, 16'h0047, 16'h0029, 16'h003d};
     set_latency(3 * fclk_ns, 3 * fclk_ns);
     for (int p = 0; p < 4; p++)
       reg_write(12'h010 + 12'(4 * p), {16'b0, value[p]});
     for (int round = 0; round < 2; round++) begin
+      int sent [4];
       for (int p = 0; p < 4; p++) begin
         pwo_tlp t;
-        t = new;
-        t.addr = {next_line[p], 4'd0};
-        t.len = 10'd32;
-        t.first_be = 4'hf;
-        t.last_be = 4'hf;
-        t.rid = 16'((p + 1) << 12);
-        t.ro = 0;
-        t.ido = 0;
-        t.fill();
+        t = line_tlp(p, next_line[p], 0, 32, 0, 0, 16'((p + 1) << 12));
         t.gap[3] = 24;
         next_line[p] = next_line[p] + 46'd3;
-        reissue_gap[p] = -1;
-        reissue_entry[p] = -1;
-        fabric.lose_entry[p] = 1;
+        sent[p] = fabric.entry_requests[p][1];
+        fabric.delay_cycles[p] = value[p] + 40;
+        fabric.delay_entry[p] = 1;
         queue[p].push_back(t);
       end
-      drain(4000.0, $sformatf("reissue of a reused entry, round %0d", round));
+      drain(4000.0, $sformatf("reused entry past its timeout, round %0d", round));
       for (int p = 0; p < 4; p++) begin
-        if (reissue_entry[p] != 1)
-          fail($sformatf("port %0d round %0d: the lost request of entry 1 was not reissued (entry %0d)", p, round,
-                         reissue_entry[p]));
-        else if (reissue_gap[p] < value[p] || reissue_gap[p] > value[p] + TIMEOUT_SLACK)
-          fail($sformatf("port %0d round %0d: entry 1 reissued %0d fclk after its request, timeout %0d", p, round,
-                         reissue_gap[p], value[p]));
-        fabric.lose_entry[p] = -1;
+        if (fabric.delay_entry[p] != -1)
+          fail($sformatf("port %0d round %0d: entry 1 sent no request", p, round));
+        else if (fabric.entry_requests[p][1] != sent[p] + 1)
+          fail($sformatf("port %0d round %0d: entry 1 sent %0d requests for one line", p, round,
+                         fabric.entry_requests[p][1] - sent[p]));
+        fabric.delay_entry[p] = -1;
       end
     end
     for (int p = 0; p < 4; p++) begin
@@ -1581,9 +1904,9 @@ module tb_honiara_pwo;
     bready_drive = 1;
     rready_drive = 1;
     while (!done) begin
-      axil_awvalid = !aw;
-      axil_wvalid = !w;
-      axil_arvalid = !ar;
+      awvalid_drive = !aw;
+      wvalid_drive = !w;
+      arvalid_drive = !ar;
       axil_awaddr = addr;
       axil_araddr = addr;
       axil_wdata = data;
@@ -1615,9 +1938,9 @@ module tb_honiara_pwo;
       end
       #(SCAN_NS / 4);
     end
-    axil_awvalid = 0;
-    axil_wvalid = 0;
-    axil_arvalid = 0;
+    awvalid_drive = 0;
+    wvalid_drive = 0;
+    arvalid_drive = 0;
 
     // a response is taken at the edge that shows it
     repeat (2) begin
@@ -1626,6 +1949,39 @@ module tb_honiara_pwo;
         fail($sformatf("scan mode: response to %03x still shown after its handshake", addr));
     end
     #(SCAN_NS / 4);
+  endtask
+
+  // The AXI4-Lite readies keep their value up to the given scan_clk edge after cfg_rst_n changes and
+  // take the new one there.
+  task automatic scan_readies(bit was_high, string change);
+    for (int edge_count = 1; edge_count <= SCAN_READY_EDGE; edge_count++) begin
+      @(posedge scan_clk);
+      #(SCAN_NS / 4);
+      if ({axil_awready, axil_wready, axil_arready} !== ((edge_count < SCAN_READY_EDGE) ? {3{was_high}} : {3{!was_high}}))
+        fail($sformatf("scan mode: AXI4-Lite readies %b at scan_clk edge %0d after cfg_rst_n %s",
+                       {axil_awready, axil_wready, axil_arready}, edge_count, change));
+    end
+  endtask
+
+  // The divider toggles axil_phase at every scan_clk edge. After fclk_rst_n falls it is held from the given
+  // edge on, so axil_phase stays high, and after the pin rises it toggles again from that edge.
+  task automatic scan_divider(bit held, string change);
+    logic phase;
+    #0.1;
+    phase = axil_phase;
+    for (int edge_count = 1; edge_count <= SCAN_DIVIDER_EDGE + 2; edge_count++) begin
+      bit expected;
+      @(posedge scan_clk);
+      #(SCAN_NS / 4);
+      if (held)
+        expected = (edge_count < SCAN_DIVIDER_EDGE) ? !phase : 1'b1;
+      else
+        expected = (edge_count < SCAN_DIVIDER_EDGE) ? 1'b1 : !phase;
+      if (axil_phase !== expected)
+        fail($sformatf("scan mode: axil_phase %b at scan_clk edge %0d after fclk_rst_n %s, expected %b", axil_phase,
+                       edge_count, change, expected));
+      phase = axil_phase;
+    end
   endtask
 
   task automatic scan_phase();
@@ -1654,30 +2010,15 @@ module tb_honiara_pwo;
       phase = axil_phase;
     end
 
-    // resets follow their pins
+    // resets reach the logic through their capture flops on scan_clk
     cfg_rst_n = 0;
-    #0.1;
-    if (axil_awready !== 1'b0 || axil_arready !== 1'b0)
-      fail("scan mode: AXI4-Lite readies high with cfg_rst_n asserted");
-    repeat (2)
-      @(posedge scan_clk);
-    #(SCAN_NS / 4);
+    scan_readies(1'b1, "fell");
     cfg_rst_n = 1;
-    #0.1;
-    if (axil_awready !== 1'b1 || axil_wready !== 1'b1 || axil_arready !== 1'b1)
-      fail("scan mode: AXI4-Lite readies did not rise with cfg_rst_n");
+    scan_readies(1'b0, "rose");
     fclk_rst_n = 0;
-    repeat (2)
-      @(posedge scan_clk);
-    #(SCAN_NS / 4);
-    if (axil_phase !== 1'b1)
-      fail("scan mode: axil_phase low with fclk_rst_n asserted");
+    scan_divider(1'b1, "fell");
     fclk_rst_n = 1;
-    @(posedge scan_clk);
-    #0.1;
-    if (axil_phase !== 1'b0)
-      fail("scan mode: the divider did not start at the first scan_clk edge after fclk_rst_n rose");
-    #(SCAN_NS / 4);
+    scan_divider(1'b0, "rose");
 
     // register accesses timed by scan_clk
     scan_access(1, 12'h004, 32'h0000_0006, 4'hf, rdata, resp);
@@ -1740,15 +2081,16 @@ module tb_honiara_pwo;
       feed[p] = 120;
     drain(12000.0, "mixed");
 
-    // same line from one port and from two
+    // Same line from one port and from two. Ports that write shared lines in opposite orders hold each
+    // other's lines until both yield, so each such cycle takes YIELD_CYCLES.
     set_traffic(mixed());
     for (int p = 0; p < 4; p++) begin
       traffic[p].shared_pct = 40;
       traffic[p].same_line_pct = 40;
       traffic[p].len_max = 16;
-      feed[p] = 40;
+      feed[p] = 20;
     end
-    drain(8000.0, "same line");
+    drain(12000.0, "same line");
 
     // long unaligned TLPs
     set_traffic(mixed());
@@ -1776,7 +2118,37 @@ module tb_honiara_pwo;
     latency_probe();
   endtask
 
+  // CASE 2
+  // fab_wr_ready held low until the release queue, the write channel and every queue are full of
+  // early-released lines, then raised for a cycle now and then, so that every pop frees an entry that a
+  // waiting short TLP takes at once and sends its request for.
+  task automatic release_queue_fill();
+    traffic_t k;
+    $display("CASE 2: release queue full of early-released lines, entries recycled by short TLPs");
+    k = full_rate();
+    k.aligned = 0;
+    k.len_min = 1;
+    k.len_max = 16;
+    k.ro_pct = 100;
+    k.hold_last = 8;
+    set_traffic(k);
+    set_latency(2 * fclk_ns, 2 * fclk_ns);
+    wr_ready_mode = 3;
+    req_ready_mode = 0;
+    for (int p = 0; p < 4; p++)
+      feed[p] = 70;
+    repeat (400)
+      @(posedge fclk);
+    ready_pct = 12;
+    wr_ready_mode = 2;
+    repeat (1200)
+      @(posedge fclk);
+    wr_ready_mode = 0;
+    drain(4000.0, "case 2");
+  endtask
+
   task automatic test_backpressure();
+    release_queue_fill();
     set_latency(2 * fclk_ns, 60 * fclk_ns);
     wr_ready_mode = 1;
     req_ready_mode = 1;
@@ -1804,9 +2176,12 @@ module tb_honiara_pwo;
       reg_write(12'h010 + 12'(4 * p), 400);
     set_latency(60 * fclk_ns, 60 * fclk_ns);
 
-    // repeated grants on ports 0 to 2, stray ones on idle port 3
+    // Repeated grants on ports 0 to 2, stray ones on idle port 3. No line is shared between ports, so no
+    // port waits for another's line past its timeout.
+    $display("CASE 4: stray and repeated grants, dropped and counted");
     k = mixed();
     k.ro_pct = 0;
+    k.shared_pct = 0;
     set_traffic(k);
     repeat_pct = 30;
     for (int p = 0; p < 3; p++) begin
@@ -1830,33 +2205,38 @@ module tb_honiara_pwo;
       fabric.drops[p] = 0;
     end
 
-    // a lost grant on port 1: the timeout reissues the request with the other generation
+    // CASE 4 in traffic: port 1 waits past its timeout for one grant, the others run on
+    $display("CASE 4: a grant on port 1 later than its timeout, in traffic");
     set_traffic(k);
     for (int p = 0; p < 4; p++)
       feed[p] = 30;
     repeat (60)
       @(posedge fclk);
-    fabric.lose[1] = 1;
-    drain(10000.0, "lost grant");
-    if (reissues != 1)
-      fail($sformatf("%0d reissued requests after one lost grant", reissues));
-    if (fabric.drops[1] != 1)
-      fail($sformatf("the stale grant %02x was not sent", stale_tag));
+    fabric.delay_cycles[1] = 600;
+    fabric.delay_next[1] = 1;
+    drain(10000.0, "late grant in traffic");
+    if (fabric.delay_next[1] != 0)
+      fail("port 1 sent no request after the delay was set");
     for (int p = 0; p < 4; p++)
-      status_check(p, p == 1, 0, fabric.drops[p]);
+      status_check(p, p == 1, 0, 0);
     reg_write(12'h024, 32'h5);
     status_check(1, 0, 0, 0);
-    fabric.drops[1] = 0;
 
     // traffic resumes
-    set_traffic(mixed());
     for (int p = 0; p < 4; p++)
       feed[p] = 30;
-    drain(8000.0, "after lost grant");
+    drain(8000.0, "after the late grant");
     for (int p = 0; p < 4; p++)
       status_check(p, 0, 0, 0);
-    timeout_reissue();
-    reissue_reuse();
+
+    // one late grant on each port, each with its own timeout
+    $display("CASE 4: a late grant on each port with its own timeout, and a grant of the other generation");
+    for (int p = 0; p < 4; p++)
+      late_grant(p, 16'h0c5 + 16'(29 * p));
+    reused_entry_timeout();
+    same_line_holds();
+    crossed_lines();
+    agent_cycle();
     latency_probe();
   endtask
 
@@ -1951,6 +2331,7 @@ module tb_honiara_pwo;
 
   // Resets at random phases in mixed traffic, with grants held past the reset
   task automatic test_resets_port();
+    $display("CASE 5: port resets alone at random phases in traffic, the ready fall and the first access after");
     set_traffic(mixed());
     set_latency(2 * fclk_ns, 200 * fclk_ns);
     for (int p = 0; p < 4; p++)
@@ -2002,6 +2383,7 @@ module tb_honiara_pwo;
   endtask
 
   task automatic test_resets_fclk();
+    $display("CASE 5: fabric resets alone at random phases in traffic, the ready and valid falls and the first access after");
     set_traffic(mixed());
     set_latency(2 * fclk_ns, 120 * fclk_ns);
     for (int i = 0; i < 5; i++) begin
@@ -2040,6 +2422,7 @@ module tb_honiara_pwo;
     logic [1:0] resp;
     bit aborted;
     realtime length;
+    $display("CASE 5: configuration resets alone at random phases in traffic, the ready fall and the first access after");
     set_traffic(mixed());
     set_latency(2 * fclk_ns, 100 * fclk_ns);
     for (int i = 0; i < 5; i++) begin
@@ -2095,6 +2478,7 @@ module tb_honiara_pwo;
   // Every reset at its minimum length at once, from random traffic and across a crossing
   task automatic test_resets_together();
     realtime at [6];
+    $display("CASE 5: every reset together at random phases in traffic, the ready falls and the first access after");
     set_traffic(mixed());
     set_latency(2 * fclk_ns, 120 * fclk_ns);
     for (int i = 0; i < 12; i++) begin
@@ -2267,6 +2651,11 @@ module tb_honiara_pwo;
       presenting[p] = 0;
       abort[p] = 0;
       beats_accepted[p] = 0;
+      reset_edges[p] = -1;
+      reset_kind[p] = 0;
+      first_beat_by[p] = 0;
+      release_time[p] = 0;
+      presented_at[p] = 0;
       repeat_left[p] = 0;
       request_count[p] = 0;
       ctrl_shadow[p] = 3'b001;
@@ -2284,11 +2673,10 @@ module tb_honiara_pwo;
     ready_pct = 50;
     repeat_pct = 0;
     ready_low = 0;
-    reissues = 0;
     low_run = 0;
-    axil_awvalid = 0;
-    axil_wvalid = 0;
-    axil_arvalid = 0;
+    awvalid_drive = 0;
+    wvalid_drive = 0;
+    arvalid_drive = 0;
     axil_awaddr = '0;
     axil_araddr = '0;
     axil_wdata = '0;
@@ -2300,6 +2688,11 @@ module tb_honiara_pwo;
     axi_busy = 0;
     axi_frozen = 1;
     axi_cfg_reset_seen = 0;
+    axi_ar_cycle = 0;
+    axi_r_cycle = 0;
+    cfg_reset_edges = -1;
+    cfg_release_edges = -1;
+    fclk_reset_edges = -1;
     cfg_edges = 0;
     fabric = new;
     sb = new(fabric, fclk_ns, 1.002);
@@ -2352,6 +2745,7 @@ module tb_honiara_pwo;
     $display("FIGURE lines_written %0d", sb.written_lines);
     $display("FIGURE lines_dropped %0d", sb.dropped_lines);
     $display("FIGURE lines_lost_in_reset %0d", sb.vanished_lines);
+    $display("FIGURE yields %0d", yield_port.size());
     if (errors > 0)
       $display("BENCH FAIL");
     else
