@@ -7,21 +7,38 @@ them interleave freely. The tracker model runs the commit tracker and the top's 
 every table they keep. Both are checked with Rumur (Debian package ``rumur``, v2025.02.02) by ``make model``,
 which generates the C verifier, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs it on four threads. The
 run is outside CI. A verifier stops with a trace at the first failed check and then exits non-zero, so a failed
-model fails ``make model``.
+model fails ``make model``. A cover that is never hit also counts as an error.
 
-Both models use the same size. Port 0 has two entries and port 1 has one, three entries in all. This is the
-smallest size at which requests collide: two entries of one port are needed for a dependency and for the two
-release paths to meet, a second port for the arbiters, the request channel and the release queue, and a reused
-entry for the generation bit. Each port sends two lines per run, so port 1 reuses its entry and port 0 has two
-lines in flight at once. The first line of a port always has strict ordering, because with no older line its
-attributes change nothing. Bytes are modelled as the line's number. The data macro holds that number, the
-address macro holds it too, and the write channel carries both.
+Both models follow the fabric's ownership contract (*Ports and registers*, section Fabric transfers). The
+fabric grants a line to one tag at a time, every tag of the block being a holder of its own, and gets the line
+back only when the block writes it, with or without bytes. It never loses a grant and never sends one that it
+was not asked for, so a grant that no entry expects is an error in both models. The RFO timeout only sets a
+status bit and is not modelled.
+
+Size
+----
+
+The messages model has two ports with two entries each, and every port sends two lines per run. This is the
+smallest size at which the crossed case exists: port 0 writes line X and then line Y, port 1 writes Y and then
+X, all strictly ordered. Two lines of one port are also the smallest case of a dependency, of the RFO hold and
+of the yield. The second port stands in for any other agent. An agent that only holds a line for a while and
+then returns it cannot close a cycle, while another port or instance with its own ordering can. An entry is
+reused whenever a port's first line is freed before its second is allocated. Bytes are modelled as the line's
+number. The data macro holds that number, the address macro holds it too, and the write channel carries both.
+
+The first line of port 0 is strict and goes to X. Its second line goes to X or Y with strict, RO or IDO
+attributes, and to either requester ID when IDO is set. Port 1 sends strict lines to X or Y.
 
 Idle fields (a free entry, an empty register or queue slot, a written line's attributes) are undefined, so
 they add no states. When every line has been written, a combined fclk and fabric reset returns the model to
-its start state. Deadlock detection is Rumur's stuttering mode, so a state whose every successor is itself is
-an error. Every step other than that restart moves a line forward, spends one of the bounded faults or is a
-self-loop, so a state graph without deadlocks has every line written on every path.
+its start state, after checking that the fabric holds no line and no request of the block. Deadlock detection
+is Rumur's stuttering mode, so a state whose every successor is itself is an error.
+
+Every step other than the restart and the yield moves a line forward. The yield moves an entry back from owned.
+A yielded entry asks again only when it has no uncommitted dependency, and a row gains no bit after it is
+written, so an entry that asks again is never blocked again. Each line therefore yields at most once, which
+both models check. The state graph has no cycle other than through the restart, so a graph without deadlocks
+has every line written on every path.
 
 Messages model
 --------------
@@ -30,29 +47,31 @@ Messages model
 
 - A line is allocated into the lowest free entry (first beat), completes later, or is dropped by a port reset
   while incomplete. A dropped line completes at once with every byte enable clear and keeps its entry.
+- At allocation the dependency row is written. If an older, uncommitted entry of the port holds the same line,
+  the new entry is held behind the youngest such entry, and its RFO becomes pending when that entry commits.
 - The oldest pending entry offers its RFO. The top's accept sends the request with tag
   ``{generation, port, entry}`` to the fabric, writes the address macro, and the entry waits for its grant.
-- The fabric grants any outstanding request at any time and in any order. A grant is taken only by a waiting
-  entry whose generation matches, and every other grant is dropped.
-- The oldest complete, unwritten line is offered with the release flag (owned and free of dependencies). The
-  top's accept writes the data macro, and a flagged line enters the release queue and is committed.
-- The oldest owned, written, uncommitted and unblocked entry requests release. The top's grant pushes it into the
-  release queue and commits it. A commit clears the entry's column of the dependency matrix.
-- The release queue pops in order. The pop reads both macros into the write channel and frees the entry. The
-  fabric takes the write.
+- The fabric grants any outstanding request whose line it does not hold, at any time and in any order.
+- The oldest complete, unwritten line is offered with the release flag if it is owned and unblocked. The top's
+  accept writes the data macro, and a flagged line enters the release queue and is committed.
+- The oldest owned, written, uncommitted and unblocked entry requests release. The top's grant pushes it into
+  the release queue and commits it. A commit clears the entry's column of the dependency matrix and makes an
+  entry held behind it pending.
+- While the port's oldest uncommitted entry has no grant and an owned entry of the port is blocked, the yield
+  count may reach its limit at any time. Every blocked, owned entry is then marked. A mark is dropped when its
+  entry stops being blocked or owned.
+- When no normal request is ready, the marked entry with the lowest number whose line is written requests
+  release with the yield flag. At the yield's grant the entry stops being owned, its generation toggles, and the
+  yield enters the release queue.
+- The release queue pops in order. A normal pop reads both macros into the write channel and frees the entry. A
+  yield pop reads the address macro, sends the line's address with every byte enable clear, and makes the entry
+  deferred with its data and row kept. A deferred entry with no uncommitted dependency sends its RFO again.
+- The fabric takes the write and gets the line back.
 
-The environment adds these actions:
-
-- An RFO timeout on port 1 at any time while an entry waits. The oldest waiting entry, if not yet reissued,
-  toggles its generation and sends its RFO again. The original grant may then arrive at any later time.
-- One lost grant per run, on port 1, for a request that was not itself a reissue.
-- Stray grants at any time, without a limit, for any tag that the protocol must drop, that is, an entry that is
-  not waiting or a generation that does not match, and no request is outstanding for that tag.
-- One port reset per run, on port 0.
-
-A message that its receiver does not expect stops the check with an error, for example an accept for an entry
-that is not offered, a release grant for an entry that is not ready, a free of an uncommitted entry or a pop of a
-line that was never written.
+One port reset per run on port 0 is the only fault. A message that its receiver does not expect stops the check
+with an error, for example a grant for an entry that is not waiting, an accept for an entry that is not offered,
+a release or yield grant for an entry that is not ready, or a free of an entry that is neither committed nor
+yielded.
 
 Tracker model
 -------------
@@ -60,29 +79,36 @@ Tracker model
 ``model/pwo_tracker.m`` steps the whole block by one fclk cycle per rule. Every register is updated from the
 state at the start of the cycle, as the RTL does. The model holds the following:
 
-- per entry, the state (free, pending, waiting, owned), complete, written, committed, generation, reissued and the
-  dependency row
-- the partition's output registers ``rfo_*``, ``line_*`` with the release flag and ``rel_*``, each held until its
-  registered accept
+- per entry, the state (free, new, held, pending, waiting, owned, yielded, deferred), complete, written,
+  committed, generation, the entry it is held behind, the yield mark and the dependency row
+- the new-entry stage one cycle after allocation, which writes the row and decides the hold. A new entry may be
+  chosen for ``rfo_*`` in that cycle unless the stage holds it.
+- the yield count's condition, registered once before the count, so the count can expire in the cycle after
+  the condition ends
+- the partition's output registers ``rfo_*``, ``line_*`` with the release flag and ``rel_*`` with
+  ``rel_yield``, each held until its registered accept
 - the top's registered ``rfo_ready``, ``line_accept``, ``rel_grant`` and ``rel_free``, seen by the partition one
   cycle late
 - the three round-robin arbiters, which skip a port whose registered grant is still high
 - the request channel with its output register and one skid entry, and ``fab_req_ready`` as an input
 - the grant path with the east-edge register and the per-port route register
-- the release queue, with the release arbiter's push ahead of the early release in one cycle
+- the release queue with its yield bit, and the release arbiter's push ahead of the early release in one cycle
 - the pop when the skid count plus the read in flight is below two, the one-cycle macro read, the write channel
   with its output register and two skid entries, and ``fab_wr_ready`` as an input
 
-The tracker never selects for release the entry whose ``rel_grant`` arrives in that cycle, and a grant taken in
-the cycle of a timeout expiry restarts the counter instead of reissuing. The model has no other stalls or
-bypasses than these and the one found below. The fabric answers a request no earlier than the cycle after it took
-it. The grant then reaches the partition two cycles after the entry became waiting, so the RFO accept and the
-move to waiting can be one step in the messages model.
+The tracker never selects for release the entry whose ``rel_grant`` arrives in that cycle, for a normal request
+or a yield. Commits of the current cycle are masked into the unblocked vector, which feeds the release flag, the
+release request, the yield mark and the deferred entry's RFO. The new-entry stage leaves out entries that commit
+in its cycle from the row. The hold counts them, but a hold on an entry that commits in the stage's cycle ends at
+once, so that RFO loses only the stage cycle. A deferred entry's RFO is pending from the cycle after its free
+report. The model has no other stalls or bypasses.
 
-Each cycle takes at most one environment event (a new line, a line completing, a grant, a timeout expiry, or an
-expiry together with a grant on port 1), with both ready inputs chosen freely. Internal events of the same
-cycle all happen together. The second line of port 0 takes one of five attribute sets: strict, RO on another
-line, RO on the same line, IDO from another requester, IDO from the same requester.
+Each cycle takes at most one environment event: a new line, a line completing, a grant, the yield count of port
+0 expiring, or that expiry together with a grant. Both ready inputs are chosen freely. Port 0 has two entries
+and port 1 has one, so only port 0 can yield. The second line of port 0 takes one of five attribute sets:
+strict on the same line, RO on another line, RO on the same line, IDO from another requester on another line,
+IDO from the same requester on another line. Port 1 sends strict lines to the first line of port 0, so the
+fabric can hold back a grant of port 0 while port 1 owns the line.
 
 Checks
 ------
@@ -94,96 +120,130 @@ Checks
      - how it is checked
      - models
    * - ownership
-     - A grant is taken only for the entry's own line and current generation, a stray grant is never taken, no
-       tag is sent while a grant for it is outstanding, and a line is written only after its grant was taken.
-       Every taken grant is returned by exactly one write.
+     - An owned entry holds the fabric's grant for its own line and tag, so no line is owned twice. Every line
+       that the fabric granted to the block is owned, yielded, or on its way to or from the fabric. A line is
+       written only while the block holds it, and no line or request is left with the fabric at the end.
      - both
    * - data
-     - Each line is written once, its data and address macros name the same line, and a pop never reads a macro
-       that was not written since the last read. In the messages model a dropped line has every byte enable
-       clear.
+     - Each line is written once by a normal write, its data and address macros name the same line, and a pop never
+       reads a macro that was not written since the last read. A dropped line has every byte enable clear.
      - both
    * - order
-     - At a write, no older unwritten line of the port is one that the line must follow (same 64-byte line, or
-       neither RO nor IDO with another requester). A dependency bit names only an older, uncommitted entry.
+     - At a normal write, no older unwritten line of the port is one that the line must follow (same 64-byte
+       line, or neither RO nor IDO with another requester). A dependency bit names only an older, uncommitted
+       entry. A held entry waits for an older, uncommitted entry of its own line.
      - both
    * - release
-     - No entry is granted release twice, and an entry is freed only after its line was read from the macros.
-     - tracker
+     - No entry is queued twice, no line yields twice, and a marked entry is owned, uncommitted and blocked. An
+       entry is freed only after its line was read from the macros.
+     - both, the read in the tracker
    * - deadlock
      - Stuttering deadlock detection with the restart after the last write, as above.
+     - both
+   * - reach
+     - Covers: an RFO held behind its line, a yield write on the write channel, a deferred entry, a line written
+       after its yield, and (messages model) both ports waiting for a line that the other port holds.
      - both
 
 Findings
 --------
 
-Two counterexamples were found against the protocol as first specified. Both models now carry the fixes
-below, and each trace is a bench case.
+We ran the messages model with each protocol choice set back to the earlier design. The choices are the
+constants ``YIELD``, ``HOLD`` and ``REISSUE`` at the top of ``model/pwo_messages.m``. Counterexamples and broken
+copies were run on one thread, which searches breadth first, so every trace below is a shortest one.
 
-**Generation bit wraps after a reissue.** The generation bit toggles at allocation and at a reissue. If an RFO
-times out while its grant is only late, the entry is reissued with the other generation, the new grant is taken,
-and the line is written and freed. The next allocation of the entry toggles the bit back, so its RFO carries the
-original tag while the original grant is still outstanding. The fabric then holds two requests under one tag,
-and the late grant makes the new line owned before its own grant. The messages model found this in 10 steps on
-port 1 (the tag invariant, or "tag reused while its grant is outstanding" without it), the tracker model in 17
-cycles. The fix adds one bit per
-entry, ``stale``. It is set at a reissue and cleared when a grant with the other generation arrives for that
-entry, which is dropped and counted as before. While ``stale`` is set, an allocation keeps the generation instead
-of toggling it, and the entry is not reissued again. A stale grant that never comes leaves the bit set, and that
-entry then loses its timeout recovery and its protection against repeated grants. One spare bit in the tag would
-not remove the hazard, only move it to a later reuse.
+**Without the yield, crossed lines hang** (``YIELD`` false). Port 0 writes X and then Y, and port 1 writes Y and
+then X, all strict. All four RFOs are sent, and the fabric grants port 0's Y and port 1's X first. Both second
+lines are written into the macros and wait for their ports' first lines, and each first line waits for a line
+that the other port holds. Nothing can move. The trace has 18 steps.
 
-**A new row misses a commit of the same cycle.** The dependency row of a new entry is written from the committed
-state at the start of the cycle, while the commit of that cycle clears the column only in the existing rows.
-A line allocated in the cycle in which an older line it must follow is committed keeps a bit that no later commit
-clears, and the port hangs. The tracker model found this in 10 cycles (first as the dependency invariant, and as
-a deadlock when that invariant is taken out). The fix treats an entry committed in the current cycle (by
-``line_accept`` with the release flag or by ``rel_grant``) as committed when the new row is written.
+**The RFO reissue leaks a line** (``REISSUE`` true, with the stale flag of the earlier design). A line's RFO is
+sent with generation 1, its timeout reissues it with generation 0, and the fabric grants the first request. The
+entry drops that grant because it now waits for generation 0, so the fabric has given the line to the block and
+no write will return it. The ownership check fails after 4 steps. With that check taken out, the model shows
+the hang in 19 steps. Both ports write X twice, both reissue their first RFO, and the fabric grants port 0's
+first request, which port 0 drops. X stays with the block, so no request for X is ever granted.
+
+**Without the hold and the yield, one port hangs on itself** (``HOLD`` and ``YIELD`` false). Port 0 writes X
+twice and the fabric grants the younger entry first. It waits for the older entry, which waits for the line that
+the younger one holds. The trace has 17 steps. With the yield and without the hold, the model finds no error
+(610,817 states in 17 s on four threads), so the yield also breaks this cycle. The hold stays because it avoids
+the 1,024-cycle wait and the extra write.
+
+**A marked entry must not yield before its line is written.** The tracker model found this in 14 cycles with the
+yield allowed as soon as an entry is marked. Port 0 sends line A to X, and then line B to Y with IDO and the same
+requester, so B depends on A.
+
+- A is allocated in cycle 1 and completes in cycle 2. B is allocated in cycle 3, when A's line is offered
+  without the release flag, and the top accepts A's line in cycle 4.
+- The fabric grants B in cycle 7 and A in cycle 8. B is owned from cycle 9 and A from cycle 10.
+- The count's registered condition still holds from cycle 10, when A had no grant, so the count expires in
+  cycle 11 and marks B. A's normal release is loaded on ``rel_*`` in the same cycle.
+- B's line completes in cycle 12, and the top grants A's release.
+- In cycle 13 A commits and B becomes unblocked. B's line is offered with the release flag, and B's yield is
+  loaded on ``rel_*`` from the mark of the cycle before.
+- In cycle 14 the top grants the yield and accepts the line, and B is queued twice.
+
+With the specification's rule that an entry yields only once its line is written, a marked entry's line is never
+offered again, so the two paths cannot meet. The messages model cannot show this, because there the line offer
+and the release register load at once.
+
+**A new row or hold misses a commit of the same cycle.** A line whose new-entry stage falls in the cycle in which
+an older line it must follow commits keeps a bit that no later commit clears. In the tracker model, A is
+allocated in cycle 1, the top takes its RFO in cycle 3, the fabric grants it in cycle 5, A is owned and complete
+in cycle 7 and offered with the release flag in cycle 8. The top accepts A in cycle 9, the cycle in which B is
+allocated, and B's stage in cycle 10 is A's commit. The row leaves out entries that commit in the stage's cycle,
+and a hold on such an entry ends at once. Without either, the model fails in 10 cycles.
+
+With the hold, the same-line clause of the dependency row no longer decides the order. A younger line of the same
+line sends its RFO only after the older one commits, and the fabric grants it only after the older one's write.
+Taking the clause out gives no error with the hold, and a line overtaking an older one in 11 steps without it.
 
 Decisions
 ---------
 
-These points were not fixed by the protocol as written and were decided for the models:
+The models follow specification sections Requests for one line and Yields, and *Ports and registers*, section
+Yields. These points were decided for the models where the text leaves a choice:
 
-- A dropped grant (stray, or old generation after a reissue) is not returned by a write. The fabric gets one
-  write per line, so the ownership carried by a late old-generation grant is left to the fabric to retire.
-- Only a first-generation grant may be lost. A lost reissued grant hangs the port, because the entry is reissued
-  once, and the models leave that out.
-- A stray grant that carries the tag of a waiting entry's current request cannot be told from the real grant, so
-  it is left out. So is a stray grant with the generation that a ``stale`` entry still expects.
+- The yield count's length is a free choice. An expiry marks the entries that are blocked and owned in its
+  cycle, with that cycle's commits masked in.
+- A marked entry loaded on ``rel_*`` keeps its yield request until the grant, even if the mark is dropped
+  meanwhile. The yield grant then ends ownership of an owned, written, uncommitted entry. It needs no mark.
+- The partition tells a yield's free report from a normal one by the entry's state (yielded and uncommitted).
+- A yield pop reads only the address macro. The data macro keeps the line, and the address macro is written
+  again by the deferred entry's RFO before the line's own pop.
+- Yield writes carry no bytes and are not checked for order.
 - The release flag is fixed when the line is offered and held until the accept, with the rest of the request.
-- A grant taken in the cycle of a timeout expiry wins, and no request is reissued.
 - A line with both RO and IDO set is ordered as RO.
-- An entry is allocated at the lowest free number. The protocol does not depend on the choice.
+- An entry is allocated at the lowest free number. With two entries per port, holding behind the youngest older
+  entry of the line and holding behind any of them are the same.
 
 Cuts
 ----
 
-The first messages model sent four, then three lines on port 0, with timeouts, resets and lost grants on both
-ports and a Rumur liveness property. It ran past five minutes (over ten million states with three lines on port
-0, and the liveness pass did not finish), so we cut it as follows:
+Both models run in well under five minutes, so neither was cut for time. These parts are left out:
 
-- Two lines per port, so one reuse of each entry.
-- Timeouts and lost grants only on port 1, port resets only on port 0, one lost grant and one port reset per run.
-- The top's accepts and grants are atomic with the partition's update. The one-cycle registered accept, the skip
-  after a grant and the exact order of ``rel_free`` behind an accept are therefore checked only in the tracker
-  model.
-- The liveness property is replaced by stuttering deadlock detection with the restart, as argued above.
+- The enable and strict-ordering settings. Strict ordering is the same as a line allocated with the attribute
+  clear, which both models generate.
+- The RFO timeout, the dropping of unexpected grants and ``sts_drop_count``, because the fabric contract rules
+  out lost and stray grants.
+- An fclk reset in traffic. The restart after the last write is the only one.
+- More than two entries or two lines per port, and more than two ports.
 
-The tracker model was cut in the same way, and further:
+The messages model leaves out every registered accept. The one-cycle accept, the skip after a grant, the exact
+order of ``rel_free`` behind an accept and the meeting of the release flag with a yield are checked only in the
+tracker model. The tracker model leaves out the following:
 
-- At most one environment event per cycle. Two lines completing together, or a grant arriving in the cycle of an
-  allocation, are not combined.
-- No port reset and no lost grant. A dropped line behaves like any other line in the tracker apart from its byte
-  enables.
+- Two environment events in one cycle, apart from an expiry with a grant. Two lines completing together, or a
+  grant arriving in the cycle of an allocation, are not combined.
+- Port resets. A dropped line behaves like any other line in the tracker apart from its byte enables.
+- A second entry on port 1, so port 1 never yields and the crossed case is not in the tracker model.
 - The release queue never holds more than three entries, so its room-for-two-pushes stall never applies.
-- The enable and strict-ordering settings are left out of both models. Strict ordering is the same as a line
-  allocated with the attribute clear, which both models generate.
 
 Results
 -------
 
-Runs of ``make model`` on four threads:
+Runs of ``make model`` on four threads. Generating and compiling the two verifiers takes about a minute more.
 
 .. list-table::
    :header-rows: 1
@@ -194,17 +254,18 @@ Runs of ``make model`` on four threads:
      - time
      - result
    * - ``pwo_messages``
-     - 912,466
-     - 8,295,831
-     - 30 to 31 s
-     - no error
+     - 431,629
+     - 1,610,933
+     - 11 to 13 s
+     - no error, every cover hit
    * - ``pwo_tracker``
-     - 3,891,639
-     - 25,427,697
-     - 180 to 199 s
-     - no error
+     - 163,366
+     - 572,622
+     - 6 to 7 s
+     - no error, every cover hit
 
-Each check was shown to fail on a broken copy of a model:
+Each check was shown to fail on a broken copy of a model. The trace length is in steps for the messages model
+and in cycles for the tracker model.
 
 .. list-table::
    :header-rows: 1
@@ -212,57 +273,86 @@ Each check was shown to fail on a broken copy of a model:
    * - model
      - change
      - first error
-     - states
+     - trace
    * - messages
-     - grant taken with any generation
-     - stray grant taken as ownership
-     - 48
+     - fabric grants a line that it holds
+     - owned entry holds the fabric's grant of its own line
+     - 6
    * - messages
-     - same-line clause left out of the dependency row
+     - same-line clause left out of the row, without the hold
      - line overtook an older line it depends on
-     - 20,097
+     - 11
    * - messages
-     - release flag set on ownership alone
+     - release flag on ownership alone
      - line overtook an older line it depends on
-     - 4,833
+     - 11
    * - messages
-     - generation toggled at every allocation (first rule)
-     - tag invariant, or tag reused without it
-     - 12,105 or 8,203
+     - deferred entry asks again while blocked
+     - line yielded twice
+     - 17
+   * - tracker
+     - yield before the line is written, with the grant check relaxed to match
+     - entry queued twice
+     - 14
+   * - tracker
+     - new row without the commits of its cycle
+     - dependency only on an older uncommitted entry
+     - 10
+   * - tracker
+     - hold kept on an entry that commits in the stage's cycle
+     - held entry waits for an older uncommitted entry of its line
+     - 10
+   * - tracker
+     - new entry chosen for ``rfo_*`` although the stage holds it
+     - rfo ready not expected
+     - 6
    * - tracker
      - release arbiter without the skip after a grant
      - entry granted release twice
-     - 20,878
+     - 10
    * - tracker
      - tracker selects the entry whose release grant arrives
      - entry granted release twice
-     - 37,091
+     - 11
+   * - tracker
+     - tracker selects the marked entry whose yield grant arrives
+     - line yielded twice
+     - 15
    * - tracker
      - line-write arbiter without the skip after a grant
      - line accept without a line
-     - 595
+     - 6
    * - tracker
-     - new row from the start-of-cycle committed state (first rule)
-     - dependency invariant, or deadlock without it
-     - 4,056 or 1,433,795
+     - deferred entry asks again while blocked
+     - line yielded twice
+     - 26
    * - tracker
-     - generation toggled at every allocation (first rule)
-     - outstanding request with the current tag belongs to the entry's line
-     - 434,504
+     - fabric grants a line that it holds
+     - owned entry holds the fabric's grant of its own line
+     - 7
+   * - tracker
+     - yield count never expires
+     - three yield covers not hit
+     - none
 
 Bench cases
 -----------
 
-The testbench replays both counterexamples:
+The testbench replays each counterexample against the design, where it must pass:
 
-- **Reissue and reuse.** On one port, hold the grant of an entry's first RFO until its timeout reissues it, grant
-  the reissued tag at once, and keep the first grant back while the line is written and the entry freed. When the
-  same ``{port, entry}`` appears again on ``fab_req_tag``, its generation must differ from the held grant's.
-  Deliver the held grant before the new request's own grant. The held grant must be dropped and counted
-  (``sts_drop_count`` + 1), and the new line is written only after its own grant.
-- **Allocation in the commit cycle.** On one port, send a line A and then a strictly ordered line B, with B's
-  first beat reaching line assembly in the fclk cycle in which the partition sees A's ``line_accept`` with the
-  release flag. In the tracker trace, A is allocated in cycle 1, its request is taken in cycle 4 and granted in
-  cycle 5, it completes in cycle 7, the top accepts it in cycle 9, and B is allocated in cycle 10. Repeat with
-  the commit by ``rel_grant`` (A completed before its grant). B must be written after A and the port must not
+- **Crossed lines.** Port 0 writes X and then Y, port 1 writes Y and then X, all strict, and the fabric model
+  grants port 0's Y and port 1's X first. After the yield limit each port writes the line it holds with every
+  byte enable clear and requests it again, and all four lines are written with their data in each port's order.
+- **Timeout without reissue.** One grant is held past the port's timeout. ``sts_timeout`` is set, no second
+  request for the line appears on ``fab_req_*``, the grant is taken when it arrives, ``sts_drop_count`` does not
+  change, and the line is written.
+- **Same line from one port.** A port writes X twice, strict and then RO, with the first grant held. The second
+  request for X appears only after the first line's grant, and no write without bytes appears.
+- **Yield against the release flag.** Port 0 writes A to X and then B to Y with IDO and the same requester. The
+  fabric model grants B and holds A's grant until about the cycle in which the yield count expires, and B's last
+  beat is held back until about A's release. A's grant delay and B's last beat are stepped one cycle at a time
+  around that point. B must be written once, after A, with at most one write without bytes for Y.
+- **Allocation in the commit cycle.** A port sends A and then a strictly ordered B, once on the same line and
+  once on another line, with B's new-entry stage in the fclk cycle in which the partition sees A's commit, by
+  ``line_accept`` with the release flag and by ``rel_grant``. B must be written after A and the port must not
   hang. At the top level the cycle is hit by stepping the gap between A and B one pclk at a time.

@@ -14,7 +14,8 @@ run: $(addprefix $(BUILD)/,$(MODELS))
 	@for model in $(MODELS); do \
 	  echo "== $$model"; \
 	  $(BUILD)/$$model > $(BUILD)/$$model.log 2>&1 || { tail -60 $(BUILD)/$$model.log; exit 1; }; \
-	  tail -3 $(BUILD)/$$model.log; \
+	  grep '^	cover' $(BUILD)/$$model.log; \
+	  tail -1 $(BUILD)/$$model.log; \
 	done
 
 $(BUILD)/%.c: %.m | $(BUILD)

@@ -1,22 +1,27 @@
 -- SIZES
 const
   PORT_COUNT : 2;
-  ENTRY_MAX : 2;             -- entries of port 0, port 1 has one
-  TIMEOUT_PORT : 1;          -- reissue and lost grants only here
-  RESET_PORT : 0;            -- dropped line only here
+  ENTRY_MAX : 2;             -- entries of each port
   LINE_MAX : 2;              -- lines of each port in one run
-  QUEUE_DEPTH : 3;           -- every entry of both ports
+  QUEUE_DEPTH : 4;           -- every entry of both ports
+  RESET_PORT : 0;            -- dropped line only here
+
+-- PROTOCOL CHOICES
+-- Each of these set the other way gives back a part of the earlier protocol, which hangs.
+const
+  YIELD : true;              -- bounded wait, then ownership returned by a write without bytes
+  HOLD : true;               -- RFO held behind an older uncommitted entry of the same line
+  REISSUE : false;           -- RFO sent again at a timeout
 
 type
   port_id : 0..PORT_COUNT-1;
   entry_id : 0..ENTRY_MAX-1;
-  entry_total : 1..ENTRY_MAX;
   line_id : 0..LINE_MAX-1;
   line_count : 0..LINE_MAX;
   bit : 0..1;
   queue_count : 0..QUEUE_DEPTH;
 
-  entry_state : enum { FREE, PENDING, WAITING, OWNED };
+  entry_state : enum { FREE, HELD, PENDING, WAITING, OWNED, YIELDED, DEFERRED };
 
   entry_record : record
     state : entry_state;
@@ -28,10 +33,11 @@ type
     written : boolean;
     committed : boolean;
     gen : bit;
+    hold : entry_id;                        -- entry whose commit releases the RFO
+    yielding : boolean;
     reissued : boolean;
     stale : boolean;                        -- old-generation grant may still arrive
     dep : array [entry_id] of boolean;
-    owner : line_id;                        -- ghost, line of the grant taken
   end;
 
   port_record : record
@@ -44,6 +50,7 @@ type
     line_release : boolean;
     rel_valid : boolean;
     rel_entry : entry_id;
+    rel_yield : boolean;
   end;
 
   line_record : record
@@ -53,34 +60,43 @@ type
     ido : boolean;
     dropped : boolean;
     granted : boolean;
+    yielded : boolean;                      -- ghost
     written : boolean;
   end;
 
   request_record : record
     valid : boolean;
     line : line_id;
+    addr : bit;
     reissue : boolean;
   end;
 
-  data_record : record
+  -- ghost, the tag that the fabric granted a line to
+  holder_record : record
+    held : boolean;
+    port : port_id;
+    entry : entry_id;
+    gen : bit;
+    line : line_id;
+  end;
+
+  macro_record : record
     valid : boolean;
     line : line_id;
     be_zero : boolean;
   end;
 
-  meta_record : record
-    valid : boolean;
-    line : line_id;
-  end;
-
   queue_record : record
     port : port_id;
     entry : entry_id;
+    yield : boolean;
   end;
 
   write_record : record
     port : port_id;
     line : line_id;
+    addr : bit;
+    yield : boolean;
     be_zero : boolean;
     meta_line : line_id;
   end;
@@ -89,25 +105,14 @@ var
   port : array [port_id] of port_record;
   lines : array [port_id] of array [line_id] of line_record;
   fabric : array [port_id] of array [entry_id] of array [bit] of request_record;
-  data_macro : array [port_id] of array [entry_id] of data_record;
-  meta_macro : array [port_id] of array [entry_id] of meta_record;
+  holder : array [bit] of holder_record;
+  data_macro : array [port_id] of array [entry_id] of macro_record;
+  meta_macro : array [port_id] of array [entry_id] of macro_record;
   release_queue : array [0..QUEUE_DEPTH-1] of queue_record;
   release_count : queue_count;
-  write_channel : array [0..0] of write_record;      -- output register, in order
-  write_fill : 0..1;
-  lost_budget : 0..1;
+  write_channel : write_record;             -- output register
+  write_full : boolean;
   reset_budget : 0..1;
-
--- PORT SHAPE
-function entry_count(p : port_id) : entry_total;
-begin
-  if p = 0 then return 2; else return 1; end;
-end;
-
-function line_limit(p : port_id) : line_count;
-begin
-  if p = 0 then return LINE_MAX; else return 2; end;
-end;
 
 -- ORDERING RULE
 function must_order(p : port_id; young : line_id; old : line_id) : boolean;
@@ -119,28 +124,22 @@ end;
 -- ENTRY QUERIES
 function in_use(p : port_id; e : entry_id) : boolean;
 begin
-  return e < entry_count(p) & port[p].entry[e].state != FREE;
+  return port[p].entry[e].state != FREE;
 end;
 
 function assembling(p : port_id) : boolean;
 begin
-  for e : entry_id do
-    if in_use(p, e) & !port[p].entry[e].complete then return true; end;
-  end;
-  return false;
+  return exists e : entry_id do in_use(p, e) & !port[p].entry[e].complete end;
 end;
 
 function unblocked(p : port_id; e : entry_id) : boolean;
 begin
-  for j : entry_id do
-    if port[p].entry[e].dep[j] then return false; end;
-  end;
-  return true;
+  return forall j : entry_id do !port[p].entry[e].dep[j] end;
 end;
 
-function has_pending(p : port_id) : boolean;
+function blocked_owned(p : port_id; e : entry_id) : boolean;
 begin
-  return exists e : entry_id do in_use(p, e) & port[p].entry[e].state = PENDING end;
+  return in_use(p, e) & port[p].entry[e].state = OWNED & !port[p].entry[e].committed & !unblocked(p, e);
 end;
 
 function offer_ready(p : port_id; e : entry_id) : boolean;
@@ -154,26 +153,55 @@ begin
        & !port[p].entry[e].committed & unblocked(p, e);
 end;
 
-function oldest_waiting(p : port_id) : entry_id;
-var best : entry_id; found : boolean;
+function yield_ready(p : port_id; e : entry_id) : boolean;
+begin
+  return in_use(p, e) & port[p].entry[e].state = OWNED & port[p].entry[e].yielding & port[p].entry[e].written;
+end;
+
+-- kinds: 0 pending, 1 offer, 2 release, 3 waiting, 4 uncommitted
+function oldest_where(p : port_id; kind : 0..4) : entry_id;
+var best : entry_id; found : boolean; hit : boolean;
 begin
   found := false;
   best := 0;
   for e : entry_id do
-    if in_use(p, e) & port[p].entry[e].state = WAITING then
+    switch kind
+    case 0: hit := in_use(p, e) & port[p].entry[e].state = PENDING;
+    case 1: hit := offer_ready(p, e);
+    case 2: hit := release_ready(p, e);
+    case 3: hit := in_use(p, e) & port[p].entry[e].state = WAITING;
+    else hit := in_use(p, e) & !port[p].entry[e].committed;
+    end;
+    if hit then
       if !found | port[p].entry[e].line < port[p].entry[best].line then best := e; found := true; end;
     end;
   end;
   return best;
 end;
 
--- A timeout whose oldest waiting entry was already reissued only sets the sticky status.
+-- The yield count runs while the oldest uncommitted entry has no grant and some owned entry is blocked.
+function yield_due(p : port_id) : boolean;
+var o : entry_id;
+begin
+  if !exists e : entry_id do in_use(p, e) & !port[p].entry[e].committed end then return false; end;
+  o := oldest_where(p, 4);
+  return port[p].entry[o].state != OWNED
+       & exists e : entry_id do blocked_owned(p, e) & !port[p].entry[e].yielding end;
+end;
+
+function lowest_yield(p : port_id) : entry_id;
+begin
+  for e : entry_id do
+    if yield_ready(p, e) then return e; end;
+  end;
+  return 0;
+end;
+
 function reissue_due(p : port_id) : boolean;
 var o : entry_id;
 begin
-  if p != TIMEOUT_PORT then return false; end;
   if !exists e : entry_id do in_use(p, e) & port[p].entry[e].state = WAITING end then return false; end;
-  o := oldest_waiting(p);
+  o := oldest_where(p, 3);
   return !port[p].entry[o].reissued & !port[p].entry[o].stale;
 end;
 
@@ -188,9 +216,10 @@ begin
   undefine port[p].entry[e].dropped;
   undefine port[p].entry[e].written;
   undefine port[p].entry[e].committed;
+  undefine port[p].entry[e].hold;
+  undefine port[p].entry[e].yielding;
   undefine port[p].entry[e].reissued;
   undefine port[p].entry[e].dep;
-  undefine port[p].entry[e].owner;
 end;
 
 procedure commit(p : port_id; e : entry_id);
@@ -200,32 +229,30 @@ begin
   end;
   port[p].entry[e].committed := true;
   for i : entry_id do
-    if in_use(p, i) then port[p].entry[i].dep[e] := false; end;
+    if in_use(p, i) then
+      port[p].entry[i].dep[e] := false;
+      if port[p].entry[i].state = HELD & port[p].entry[i].hold = e then
+        port[p].entry[i].state := PENDING;
+        undefine port[p].entry[i].hold;
+      end;
+    end;
   end;
 end;
 
-function oldest_where(p : port_id; kind : 0..2) : entry_id;
-var best : entry_id; found : boolean; hit : boolean;
-begin
-  found := false;
-  best := 0;
-  for e : entry_id do
-    if kind = 0 then hit := in_use(p, e) & port[p].entry[e].state = PENDING;
-    elsif kind = 1 then hit := offer_ready(p, e);
-    else hit := release_ready(p, e);
-    end;
-    if hit then
-      if !found | port[p].entry[e].line < port[p].entry[best].line then best := e; found := true; end;
-    end;
-  end;
-  return best;
-end;
-
--- Output registers load whenever they are empty, as the port does at every edge.
+-- Marks last only while their entry is blocked and owned.
 procedure refresh(p : port_id);
 var e : entry_id;
 begin
-  if !port[p].rfo_valid & has_pending(p) then
+  for i : entry_id do
+    if in_use(p, i) & port[p].entry[i].yielding & !blocked_owned(p, i) then
+      port[p].entry[i].yielding := false;
+    end;
+    if in_use(p, i) & port[p].entry[i].state = DEFERRED & unblocked(p, i) then
+      port[p].entry[i].state := PENDING;
+    end;
+  end;
+
+  if !port[p].rfo_valid & (exists i : entry_id do in_use(p, i) & port[p].entry[i].state = PENDING end) then
     port[p].rfo_valid := true;
     port[p].rfo_entry := oldest_where(p, 0);
   end;
@@ -237,37 +264,59 @@ begin
     port[p].line_release := port[p].entry[e].state = OWNED & unblocked(p, e);
   end;
 
-  if !port[p].rel_valid & (exists i : entry_id do release_ready(p, i) end) then
-    port[p].rel_valid := true;
-    port[p].rel_entry := oldest_where(p, 2);
+  if !port[p].rel_valid then
+    if exists i : entry_id do release_ready(p, i) end then
+      port[p].rel_valid := true;
+      port[p].rel_entry := oldest_where(p, 2);
+      port[p].rel_yield := false;
+    elsif exists i : entry_id do yield_ready(p, i) end then
+      port[p].rel_valid := true;
+      port[p].rel_entry := lowest_yield(p);
+      port[p].rel_yield := true;
+    end;
   end;
 end;
 
-procedure take_grant(p : port_id; e : entry_id; g : bit; requested : boolean; s : line_id);
+procedure take_grant(p : port_id; e : entry_id; g : bit; s : line_id);
 begin
-  if e >= entry_count(p) then error "grant for an entry that does not exist"; end;
   if in_use(p, e) & port[p].entry[e].state = WAITING & port[p].entry[e].gen = g then
-    if !requested then error "stray grant taken as ownership"; end;
     if s != port[p].entry[e].line then error "grant of another line taken as ownership"; end;
-    if lines[p][s].granted then error "line granted twice"; end;
     port[p].entry[e].state := OWNED;
-    port[p].entry[e].owner := s;
+    port[p].entry[e].yielding := false;
     lines[p][s].granted := true;
     refresh(p);
+  elsif !REISSUE then
+    error "grant that no entry expects";
   elsif port[p].entry[e].stale & g != port[p].entry[e].gen then
     port[p].entry[e].stale := false;
   end;
 end;
 
+procedure push_release(p : port_id; e : entry_id; y : boolean);
+begin
+  if release_count = QUEUE_DEPTH then error "release queue overflow"; end;
+  for i : 0..QUEUE_DEPTH-1 do
+    if i < release_count then
+      if release_queue[i].port = p & release_queue[i].entry = e then error "entry queued twice"; end;
+    end;
+  end;
+  release_queue[release_count].port := p;
+  release_queue[release_count].entry := e;
+  release_queue[release_count].yield := y;
+  release_count := release_count + 1;
+end;
+
 -- LINE ASSEMBLY
+-- The first line of a port has no older line, so its attributes are fixed. Port 1 sends strict lines only.
 ruleset p : port_id; a : bit; r : bit; ro : boolean; ido : boolean do
   rule "allocate line"
-    port[p].allocated < line_limit(p) & !assembling(p)
-    & (exists e : entry_id do e < entry_count(p) & port[p].entry[e].state = FREE end)
-    & ((p = 0 & port[p].allocated > 0) | (a = 0 & r = 0 & !ro & !ido))
-    & !(ro & ido)
+    port[p].allocated < LINE_MAX & !assembling(p)
+    & (exists e : entry_id do port[p].entry[e].state = FREE end)
+    & (r = 0 | ido) & !(ro & ido)
+    & (p = 1 | port[p].allocated > 0 | a = 0)
+    & ((p = 0 & port[p].allocated > 0) | (r = 0 & !ro & !ido))
   ==>
-  var e : entry_id; s : line_id;
+  var e : entry_id; h : entry_id; s : line_id; found : boolean;
   begin
     e := 0;
     while port[p].entry[e].state != FREE do e := e + 1; end;
@@ -279,13 +328,35 @@ ruleset p : port_id; a : bit; r : bit; ro : boolean; ido : boolean do
     lines[p][s].ido := ido;
     lines[p][s].dropped := false;
     lines[p][s].granted := false;
+    lines[p][s].yielded := false;
     lines[p][s].written := false;
 
     for j : entry_id do
       port[p].entry[e].dep[j] := in_use(p, j) & !port[p].entry[j].committed
                                  & (port[p].entry[j].addr = a | (!ro & (!ido | port[p].entry[j].rid = r)));
     end;
-    port[p].entry[e].state := PENDING;
+
+    -- hold behind the youngest older uncommitted entry of the same line
+    found := false;
+    h := 0;
+    for j : entry_id do
+      if HOLD & in_use(p, j) & !port[p].entry[j].committed & port[p].entry[j].addr = a then
+        if !found then
+          h := j;
+          found := true;
+        elsif port[p].entry[j].line > port[p].entry[h].line then
+          h := j;
+        end;
+      end;
+    end;
+    if found then
+      port[p].entry[e].state := HELD;
+      port[p].entry[e].hold := h;
+    else
+      port[p].entry[e].state := PENDING;
+      undefine port[p].entry[e].hold;
+    end;
+
     port[p].entry[e].line := s;
     port[p].entry[e].addr := a;
     port[p].entry[e].rid := r;
@@ -293,8 +364,8 @@ ruleset p : port_id; a : bit; r : bit; ro : boolean; ido : boolean do
     port[p].entry[e].dropped := false;
     port[p].entry[e].written := false;
     port[p].entry[e].committed := false;
+    port[p].entry[e].yielding := false;
     port[p].entry[e].reissued := false;
-    -- Keep the generation while an old grant may still arrive, so the new tag can't match it.
     if !port[p].entry[e].stale then
       port[p].entry[e].gen := 1 - port[p].entry[e].gen;
     end;
@@ -319,7 +390,7 @@ ruleset p : port_id; e : entry_id do
     port[p].entry[e].complete := true;
     port[p].entry[e].dropped := true;
     lines[p][port[p].entry[e].line].dropped := true;
-    reset_budget := reset_budget - 1;
+    reset_budget := 0;
     refresh(p);
   end;
 end;
@@ -337,6 +408,7 @@ ruleset p : port_id do
     if fabric[p][e][g].valid then error "tag reused while its grant is outstanding"; end;
     fabric[p][e][g].valid := true;
     fabric[p][e][g].line := port[p].entry[e].line;
+    fabric[p][e][g].addr := port[p].entry[e].addr;
     fabric[p][e][g].reissue := port[p].entry[e].reissued;
     meta_macro[p][e].valid := true;
     meta_macro[p][e].line := port[p].entry[e].line;
@@ -346,12 +418,23 @@ ruleset p : port_id do
     refresh(p);
   end;
 
-  rule "rfo timeout"
-    reissue_due(p)
+  -- A yield count at its limit marks every blocked, owned entry of the port at once.
+  rule "yield limit reached"
+    YIELD & yield_due(p)
+  ==>
+  begin
+    for e : entry_id do
+      if blocked_owned(p, e) then port[p].entry[e].yielding := true; end;
+    end;
+    refresh(p);
+  end;
+
+  rule "rfo timeout reissues"
+    REISSUE & reissue_due(p)
   ==>
   var o : entry_id;
   begin
-    o := oldest_waiting(p);
+    o := oldest_where(p, 3);
     port[p].entry[o].gen := 1 - port[p].entry[o].gen;
     port[p].entry[o].reissued := true;
     port[p].entry[o].stale := true;
@@ -360,38 +443,23 @@ ruleset p : port_id do
   end;
 end;
 
+-- The fabric grants a line to one tag at a time and takes it back only by a write.
 ruleset p : port_id; e : entry_id; g : bit do
   rule "fabric grants"
-    fabric[p][e][g].valid
+    fabric[p][e][g].valid & !holder[fabric[p][e][g].addr].held
   ==>
-  var s : line_id;
+  var s : line_id; a : bit;
   begin
     s := fabric[p][e][g].line;
+    a := fabric[p][e][g].addr;
+    holder[a].held := true;
+    holder[a].port := p;
+    holder[a].entry := e;
+    holder[a].gen := g;
+    holder[a].line := s;
+    undefine fabric[p][e][g];
     fabric[p][e][g].valid := false;
-    undefine fabric[p][e][g].line;
-    undefine fabric[p][e][g].reissue;
-    take_grant(p, e, g, true, s);
-  end;
-
-  -- Only a first-generation grant may be lost, because the port reissues once.
-  rule "fabric loses grant"
-    p = TIMEOUT_PORT & lost_budget > 0 & fabric[p][e][g].valid & !fabric[p][e][g].reissue
-  ==>
-  begin
-    fabric[p][e][g].valid := false;
-    undefine fabric[p][e][g].line;
-    undefine fabric[p][e][g].reissue;
-    lost_budget := 0;
-  end;
-
-  -- A stray grant leaves no trace when it is dropped, so it needs no budget.
-  rule "stray grant"
-    e < entry_count(p) & !fabric[p][e][g].valid
-    & !(in_use(p, e) & port[p].entry[e].state = WAITING & port[p].entry[e].gen = g)
-    & !(port[p].entry[e].stale & g != port[p].entry[e].gen)
-  ==>
-  begin
-    take_grant(p, e, g, false, 0);
+    take_grant(p, e, g, s);
   end;
 end;
 
@@ -410,10 +478,7 @@ ruleset p : port_id do
     data_macro[p][e].be_zero := port[p].entry[e].dropped;
     port[p].entry[e].written := true;
     if port[p].line_release then
-      if release_count = QUEUE_DEPTH then error "release queue overflow"; end;
-      release_queue[release_count].port := p;
-      release_queue[release_count].entry := e;
-      release_count := release_count + 1;
+      push_release(p, e, false);
       commit(p, e);
     end;
     port[p].line_valid := false;
@@ -425,86 +490,114 @@ ruleset p : port_id do
   rule "top grants release"
     port[p].rel_valid
   ==>
+  var e : entry_id;
   begin
-    if !release_ready(p, port[p].rel_entry) then error "release grant for an entry that is not ready"; end;
-    if release_count = QUEUE_DEPTH then error "release queue overflow"; end;
-    release_queue[release_count].port := p;
-    release_queue[release_count].entry := port[p].rel_entry;
-    release_count := release_count + 1;
-    commit(p, port[p].rel_entry);
+    e := port[p].rel_entry;
+    if port[p].rel_yield then
+      if port[p].entry[e].state != OWNED | !port[p].entry[e].written | port[p].entry[e].committed then
+        error "yield grant for an entry that is not owned, written and uncommitted";
+      end;
+      if lines[p][port[p].entry[e].line].yielded then error "line yielded twice"; end;
+      push_release(p, e, true);
+      port[p].entry[e].state := YIELDED;
+      port[p].entry[e].yielding := false;
+      if !port[p].entry[e].stale then
+        port[p].entry[e].gen := 1 - port[p].entry[e].gen;
+      end;
+      lines[p][port[p].entry[e].line].yielded := true;
+    else
+      if !release_ready(p, e) then error "release grant for an entry that is not ready"; end;
+      push_release(p, e, false);
+      commit(p, e);
+    end;
     port[p].rel_valid := false;
     undefine port[p].rel_entry;
+    undefine port[p].rel_yield;
     refresh(p);
   end;
 end;
 
 -- RELEASE QUEUE AND WRITE CHANNEL
 rule "release queue pop"
-  release_count > 0 & write_fill = 0
+  release_count > 0 & !write_full
 ==>
-var p : port_id; e : entry_id;
+var p : port_id; e : entry_id; y : boolean;
 begin
   p := release_queue[0].port;
   e := release_queue[0].entry;
-  if !data_macro[p][e].valid then error "line read before it was written"; end;
+  y := release_queue[0].yield;
   if !meta_macro[p][e].valid then error "address read before it was written"; end;
+  if !y & !data_macro[p][e].valid then error "line read before it was written"; end;
 
-  write_channel[0].port := p;
-  write_channel[0].line := data_macro[p][e].line;
-  write_channel[0].be_zero := data_macro[p][e].be_zero;
-  write_channel[0].meta_line := meta_macro[p][e].line;
-  write_fill := 1;
-  data_macro[p][e].valid := false;
-  undefine data_macro[p][e].line;
-  undefine data_macro[p][e].be_zero;
+  write_channel.port := p;
+  write_channel.line := port[p].entry[e].line;
+  write_channel.addr := port[p].entry[e].addr;
+  write_channel.yield := y;
+  write_channel.meta_line := meta_macro[p][e].line;
+  if y then
+    write_channel.be_zero := true;
+  else
+    write_channel.line := data_macro[p][e].line;
+    write_channel.be_zero := data_macro[p][e].be_zero;
+    undefine data_macro[p][e];
+    data_macro[p][e].valid := false;
+  end;
+  write_full := true;
+  undefine meta_macro[p][e];
   meta_macro[p][e].valid := false;
-  undefine meta_macro[p][e].line;
 
   for i := 0 to QUEUE_DEPTH - 2 do release_queue[i] := release_queue[i + 1]; end;
   undefine release_queue[QUEUE_DEPTH - 1];
   release_count := release_count - 1;
 
-  if !in_use(p, e) | !port[p].entry[e].committed then error "free of an entry that is not committed"; end;
-  clear_entry(p, e);
+  -- The free report of a yield leaves the entry with its data and dependencies.
+  if y then
+    if !in_use(p, e) | port[p].entry[e].state != YIELDED then error "yield free of an entry that did not yield"; end;
+    port[p].entry[e].state := DEFERRED;
+  else
+    if !in_use(p, e) | !port[p].entry[e].committed then error "free of an entry that is not committed"; end;
+    clear_entry(p, e);
+  end;
   refresh(p);
 end;
 
 rule "fabric takes write"
-  write_fill > 0
+  write_full
 ==>
-var p : port_id; s : line_id;
+var p : port_id; s : line_id; a : bit;
 begin
-  p := write_channel[0].port;
-  s := write_channel[0].line;
+  p := write_channel.port;
+  s := write_channel.line;
+  a := write_channel.addr;
   if lines[p][s].written then error "line written twice"; end;
-  if write_channel[0].meta_line != s then error "address and data from different lines"; end;
-  if write_channel[0].be_zero != lines[p][s].dropped then error "wrong byte enables"; end;
-  if !lines[p][s].granted then error "line written without ownership"; end;
-  for old : line_id do
-    if old < s & !lines[p][old].written then
-      if must_order(p, s, old) then error "line overtook an older line it depends on"; end;
-    end;
-  end;
-  lines[p][s].written := true;
-  undefine lines[p][s].addr;
-  undefine lines[p][s].rid;
-  undefine lines[p][s].ro;
-  undefine lines[p][s].ido;
+  if write_channel.meta_line != s then error "address and data from different lines"; end;
+  if !holder[a].held | holder[a].port != p | holder[a].line != s then error "line written without ownership"; end;
+  undefine holder[a];
+  holder[a].held := false;
 
-  undefine write_channel[0];
-  write_fill := 0;
+  if !write_channel.yield then
+    if write_channel.be_zero != lines[p][s].dropped then error "wrong byte enables"; end;
+    for old : line_id do
+      if old < s & !lines[p][old].written then
+        if must_order(p, s, old) then error "line overtook an older line it depends on"; end;
+      end;
+    end;
+    lines[p][s].written := true;
+    undefine lines[p][s].addr;
+    undefine lines[p][s].rid;
+    undefine lines[p][s].ro;
+    undefine lines[p][s].ido;
+  end;
+
+  undefine write_channel;
+  write_full := false;
 end;
 
 -- END OF RUN
 function all_written() : boolean;
 begin
-  for p : port_id do
-    if port[p].allocated != line_limit(p) then return false; end;
-    for s : line_id do
-      if s < line_limit(p) & !lines[p][s].written then return false; end;
-    end;
-  end;
-  return true;
+  return forall p : port_id do port[p].allocated = LINE_MAX
+           & forall s : line_id do lines[p][s].written end end;
 end;
 
 procedure restart();
@@ -515,15 +608,13 @@ begin
       port[p].entry[e].gen := 0;
       port[p].entry[e].stale := false;
       for g : bit do
+        undefine fabric[p][e][g];
         fabric[p][e][g].valid := false;
-        undefine fabric[p][e][g].line;
-        undefine fabric[p][e][g].reissue;
       end;
+      undefine data_macro[p][e];
       data_macro[p][e].valid := false;
-      undefine data_macro[p][e].line;
-      undefine data_macro[p][e].be_zero;
+      undefine meta_macro[p][e];
       meta_macro[p][e].valid := false;
-      undefine meta_macro[p][e].line;
     end;
     port[p].allocated := 0;
     port[p].rfo_valid := false;
@@ -533,15 +624,17 @@ begin
     undefine port[p].line_release;
     port[p].rel_valid := false;
     undefine port[p].rel_entry;
-    for s : line_id do
-      undefine lines[p][s];
-    end;
+    undefine port[p].rel_yield;
+    undefine lines[p];
+  end;
+  for a : bit do
+    undefine holder[a];
+    holder[a].held := false;
   end;
   undefine release_queue;
   release_count := 0;
   undefine write_channel;
-  write_fill := 0;
-  lost_budget := 1;
+  write_full := false;
   reset_budget := 1;
 end;
 
@@ -555,18 +648,52 @@ rule "restart after last write"
   all_written()
 ==>
 begin
+  for a : bit do
+    if holder[a].held then error "ownership still held after the last write"; end;
+  end;
+  for p : port_id do for e : entry_id do for g : bit do
+    if fabric[p][e][g].valid then error "request still outstanding after the last write"; end;
+  end end end;
   restart();
 end;
 
 -- PROPERTIES
-invariant "owned entry holds the grant of its own line"
+invariant "owned entry holds the fabric's grant of its own line"
   forall p : port_id do forall e : entry_id do
-    in_use(p, e) & port[p].entry[e].state = OWNED -> port[p].entry[e].owner = port[p].entry[e].line
+    in_use(p, e) & port[p].entry[e].state = OWNED
+    -> holder[port[p].entry[e].addr].held
+       & holder[port[p].entry[e].addr].port = p
+       & holder[port[p].entry[e].addr].entry = e
+       & holder[port[p].entry[e].addr].gen = port[p].entry[e].gen
+       & holder[port[p].entry[e].addr].line = port[p].entry[e].line
   end end;
+
+invariant "a line is owned by one entry at most"
+  forall p : port_id do forall e : entry_id do forall q : port_id do forall f : entry_id do
+    in_use(p, e) & in_use(q, f) & port[p].entry[e].state = OWNED & port[q].entry[f].state = OWNED
+    & (p != q | e != f)
+    -> port[p].entry[e].addr != port[q].entry[f].addr
+  end end end end;
+
+invariant "every line granted to the block is owned or on its way back"
+  forall a : bit do
+    holder[a].held
+    -> (write_full & write_channel.addr = a & write_channel.port = holder[a].port
+        & write_channel.line = holder[a].line)
+       | (in_use(holder[a].port, holder[a].entry)
+          & port[holder[a].port].entry[holder[a].entry].line = holder[a].line
+          & (port[holder[a].port].entry[holder[a].entry].state = OWNED
+             | port[holder[a].port].entry[holder[a].entry].state = YIELDED))
+  end;
 
 invariant "committed entry is owned and written"
   forall p : port_id do forall e : entry_id do
     in_use(p, e) & port[p].entry[e].committed -> port[p].entry[e].state = OWNED & port[p].entry[e].written
+  end end;
+
+invariant "marked entry is blocked and owned"
+  forall p : port_id do forall e : entry_id do
+    in_use(p, e) & port[p].entry[e].yielding -> blocked_owned(p, e)
   end end;
 
 invariant "dependency only on an older uncommitted entry"
@@ -575,8 +702,43 @@ invariant "dependency only on an older uncommitted entry"
     -> in_use(p, j) & !port[p].entry[j].committed & port[p].entry[j].line < port[p].entry[e].line
   end end end;
 
+invariant "held entry waits for an older uncommitted entry of its line"
+  forall p : port_id do forall e : entry_id do
+    in_use(p, e) & port[p].entry[e].state = HELD
+    -> in_use(p, port[p].entry[e].hold) & !port[p].entry[port[p].entry[e].hold].committed
+       & port[p].entry[port[p].entry[e].hold].addr = port[p].entry[e].addr
+       & port[p].entry[port[p].entry[e].hold].line < port[p].entry[e].line
+  end end;
+
 invariant "outstanding request with the current tag belongs to the entry's line"
   forall p : port_id do forall e : entry_id do
     in_use(p, e) & fabric[p][e][port[p].entry[e].gen].valid
     -> fabric[p][e][port[p].entry[e].gen].line = port[p].entry[e].line
+  end end;
+
+-- COVERS
+cover "both ports wait for a line that the other port holds"
+  forall p : port_id do
+    exists e : entry_id do in_use(p, e) & port[p].entry[e].state = WAITING end
+    & exists e : entry_id do blocked_owned(p, e) end
+    & forall e : entry_id do forall f : entry_id do
+      in_use(p, e) & port[p].entry[e].state = WAITING & blocked_owned(1 - p, f)
+      -> port[p].entry[e].addr = port[1 - p].entry[f].addr
+    end end
+  end;
+
+cover "rfo held behind the same line"
+  exists p : port_id do exists e : entry_id do in_use(p, e) & port[p].entry[e].state = HELD end end;
+
+cover "yield write on the write channel"
+  write_full & write_channel.yield;
+
+cover "deferred entry waits for its dependencies"
+  exists p : port_id do exists e : entry_id do
+    in_use(p, e) & port[p].entry[e].state = DEFERRED
+  end end;
+
+cover "line written after its yield"
+  exists p : port_id do exists s : line_id do
+    s < port[p].allocated & lines[p][s].written & lines[p][s].yielded
   end end;

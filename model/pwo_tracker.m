@@ -3,7 +3,7 @@ const
   PORT_COUNT : 2;
   ENTRY_MAX : 2;             -- entries of port 0, port 1 has one
   LINE_MAX : 2;              -- lines of each port in one run
-  TIMEOUT_PORT : 1;
+  YIELD_PORT : 0;            -- the only port with two entries
   QUEUE_DEPTH : 3;           -- every entry of both ports
   REQUEST_DEPTH : 2;         -- request output register and one skid entry
   WRITE_DEPTH : 3;           -- write output register and two skid entries
@@ -18,21 +18,23 @@ type
   bit : 0..1;
   kind_id : 0..KIND_COUNT;   -- 0 allocates nothing
   grant_id : 0..PORT_COUNT*ENTRY_MAX*2;
-  event_id : 0..19;          -- see event_kind and event_grant
+  event_id : 0..25;          -- see event_kind, event_grant and event_yield
 
-  entry_state : enum { FREE, PENDING, WAITING, OWNED };
+  entry_state : enum { FREE, NEW, HELD, PENDING, WAITING, OWNED, YIELDED, DEFERRED };
 
   entry_record : record
     state : entry_state;
     line : line_id;
     addr : bit;
     rid : bit;
+    ro : boolean;
+    ido : boolean;
     complete : boolean;
     written : boolean;
     committed : boolean;
     gen : bit;
-    reissued : boolean;
-    stale : boolean;
+    hold : entry_id;                        -- entry whose commit releases the RFO
+    yielding : boolean;
     dep : array [entry_id] of boolean;
     read : boolean;                         -- ghost, line read from the macros
   end;
@@ -48,6 +50,7 @@ type
     line_release : boolean;
     rel_valid : boolean;
     rel_entry : entry_id;
+    rel_yield : boolean;
   end;
 
   -- top registers that drive one partition
@@ -69,7 +72,9 @@ type
     ro : boolean;
     ido : boolean;
     granted : boolean;
+    queued : boolean;
     released : boolean;
+    yielded : boolean;
     written : boolean;
   end;
 
@@ -78,10 +83,21 @@ type
     entry : entry_id;
     gen : bit;
     line : line_id;                         -- ghost
+    addr : bit;
   end;
 
   outstanding_record : record
     valid : boolean;
+    line : line_id;
+    addr : bit;
+  end;
+
+  -- ghost, the tag that the fabric granted a line to
+  holder_record : record
+    held : boolean;
+    port : port_id;
+    entry : entry_id;
+    gen : bit;
     line : line_id;
   end;
 
@@ -96,6 +112,7 @@ type
   slot_record : record
     port : port_id;
     entry : entry_id;
+    yield : boolean;
   end;
 
   macro_record : record
@@ -106,6 +123,8 @@ type
   write_record : record
     port : port_id;
     line : line_id;
+    addr : bit;
+    yield : boolean;
     meta_line : line_id;
   end;
 
@@ -113,6 +132,8 @@ type
     valid : boolean;
     port : port_id;
     line : line_id;
+    addr : bit;
+    yield : boolean;
     meta_line : line_id;
   end;
 
@@ -126,12 +147,14 @@ var
   request_channel : array [0..REQUEST_DEPTH-1] of request_record;
   request_count : 0..REQUEST_DEPTH;
   fabric : array [port_id] of array [entry_id] of array [bit] of outstanding_record;
+  holder : array [bit] of holder_record;
   grant_east : east_record;
   data_macro : array [port_id] of array [entry_id] of macro_record;
   meta_macro : array [port_id] of array [entry_id] of macro_record;
   release_queue : array [0..QUEUE_DEPTH-1] of slot_record;
   release_count : 0..QUEUE_DEPTH;
   read_stage : read_record;
+  yield_condition : boolean;                -- count condition of port 0, registered once more
   write_channel : array [0..WRITE_DEPTH-1] of write_record;
   write_count : 0..WRITE_DEPTH;
   -- Start-of-cycle copies, undefined again at the end of every cycle so they add no states.
@@ -159,15 +182,48 @@ begin
   return exists e : entry_id do in_use(p, e) & !port[p].entry[e].complete end;
 end;
 
-function was_unblocked(p : port_id; e : entry_id) : boolean;
-begin
-  return forall j : entry_id do !before[p].entry[e].dep[j] end;
-end;
-
 function must_order(p : port_id; young : line_id; old : line_id) : boolean;
 begin
   return lines[p][young].addr = lines[p][old].addr
        | (!lines[p][young].ro & (!lines[p][young].ido | lines[p][young].rid = lines[p][old].rid));
+end;
+
+-- START OF CYCLE VIEW
+-- An entry commits at this edge when the registered line accept with the flag or a normal release grant names it.
+function commits_now(p : port_id; j : entry_id) : boolean;
+begin
+  return (seen[p].line_accept & before[p].line_release & before[p].line_entry = j)
+       | (seen[p].rel_grant & !before[p].rel_yield & before[p].rel_entry = j);
+end;
+
+-- Commits of this cycle are masked in, as the tracker's unblocked vector does.
+function was_unblocked(p : port_id; e : entry_id) : boolean;
+begin
+  return forall j : entry_id do !before[p].entry[e].dep[j] | commits_now(p, j) end;
+end;
+
+function was_blocked_owned(p : port_id; e : entry_id) : boolean;
+begin
+  return was_in_use(p, e) & before[p].entry[e].state = OWNED & !before[p].entry[e].committed
+       & !was_unblocked(p, e);
+end;
+
+-- The yield count runs while the oldest uncommitted entry has no grant and some owned entry is blocked.
+function yield_due(p : port_id) : boolean;
+var o : entry_id; found : boolean;
+begin
+  found := false;
+  o := 0;
+  for e : entry_id do
+    if was_in_use(p, e) & !before[p].entry[e].committed then
+      if !found | before[p].entry[e].line < before[p].entry[o].line then o := e; found := true; end;
+    end;
+  end;
+  return found & before[p].entry[o].state != OWNED
+       & exists e : entry_id do
+           was_in_use(p, e) & before[p].entry[e].state = OWNED & !before[p].entry[e].committed
+           & exists j : entry_id do before[p].entry[e].dep[j] end
+         end;
 end;
 
 -- ENTRY UPDATES
@@ -177,19 +233,29 @@ begin
   undefine port[p].entry[e].line;
   undefine port[p].entry[e].addr;
   undefine port[p].entry[e].rid;
+  undefine port[p].entry[e].ro;
+  undefine port[p].entry[e].ido;
   undefine port[p].entry[e].complete;
   undefine port[p].entry[e].written;
   undefine port[p].entry[e].committed;
-  undefine port[p].entry[e].reissued;
+  undefine port[p].entry[e].hold;
+  undefine port[p].entry[e].yielding;
   undefine port[p].entry[e].dep;
   undefine port[p].entry[e].read;
 end;
 
+-- A new entry's row is still to be written, so its column bits are left alone.
 procedure commit(p : port_id; e : entry_id);
 begin
   port[p].entry[e].committed := true;
   for i : entry_id do
-    if in_use(p, i) then port[p].entry[i].dep[e] := false; end;
+    if in_use(p, i) & port[p].entry[i].state != NEW then
+      port[p].entry[i].dep[e] := false;
+      if port[p].entry[i].state = HELD & port[p].entry[i].hold = e then
+        port[p].entry[i].state := PENDING;
+        undefine port[p].entry[i].hold;
+      end;
+    end;
   end;
 end;
 
@@ -203,15 +269,19 @@ begin
   return 2;
 end;
 
-procedure push_release(p : port_id; e : entry_id);
+procedure push_release(p : port_id; e : entry_id; y : boolean);
 var s : line_id;
 begin
   s := port[p].entry[e].line;
+  if lines[p][s].queued then error "entry queued twice"; end;
   if lines[p][s].released then error "entry granted release twice"; end;
+  if y & lines[p][s].yielded then error "line yielded twice"; end;
   if release_count = QUEUE_DEPTH then error "release queue overflow"; end;
-  lines[p][s].released := true;
+  lines[p][s].queued := true;
+  if y then lines[p][s].yielded := true; else lines[p][s].released := true; end;
   release_queue[release_count].port := p;
   release_queue[release_count].entry := e;
+  release_queue[release_count].yield := y;
   release_count := release_count + 1;
 end;
 
@@ -228,10 +298,11 @@ var east : east_record;
     e : entry_id;
     g : bit;
     s : line_id;
-    found : boolean;
-    granted : boolean;
-    allocate : boolean;
     a : bit;
+    h : entry_id;
+    found : boolean;
+    cancel : boolean;                       -- new entry taken back from rfo_* in its stage cycle
+    allocate : boolean;
     r : bit;
     ro : boolean;
     ido : boolean;
@@ -242,24 +313,30 @@ begin
   stage := read_stage;
   writes := write_count;
   requests := request_count;
+  yield_condition := yield_due(YIELD_PORT);
 
   -- FABRIC WRITE
   if writes > 0 & write_ready then
     p := write_channel[0].port;
     s := write_channel[0].line;
+    a := write_channel[0].addr;
     if lines[p][s].written then error "line written twice"; end;
     if write_channel[0].meta_line != s then error "address and data from different lines"; end;
-    if !lines[p][s].granted then error "line written without ownership"; end;
-    for old : line_id do
-      if old < s & !lines[p][old].written then
-        if must_order(p, s, old) then error "line overtook an older line it depends on"; end;
+    if !holder[a].held | holder[a].port != p | holder[a].line != s then error "line written without ownership"; end;
+    undefine holder[a];
+    holder[a].held := false;
+    if !write_channel[0].yield then
+      for old : line_id do
+        if old < s & !lines[p][old].written then
+          if must_order(p, s, old) then error "line overtook an older line it depends on"; end;
+        end;
       end;
+      lines[p][s].written := true;
+      undefine lines[p][s].addr;
+      undefine lines[p][s].rid;
+      undefine lines[p][s].ro;
+      undefine lines[p][s].ido;
     end;
-    lines[p][s].written := true;
-    undefine lines[p][s].addr;
-    undefine lines[p][s].rid;
-    undefine lines[p][s].ro;
-    undefine lines[p][s].ido;
     for i := 0 to WRITE_DEPTH - 2 do write_channel[i] := write_channel[i + 1]; end;
     undefine write_channel[WRITE_DEPTH - 1];
     write_count := write_count - 1;
@@ -269,35 +346,43 @@ begin
     if write_count = WRITE_DEPTH then error "write channel overflow"; end;
     write_channel[write_count].port := stage.port;
     write_channel[write_count].line := stage.line;
+    write_channel[write_count].addr := stage.addr;
+    write_channel[write_count].yield := stage.yield;
     write_channel[write_count].meta_line := stage.meta_line;
     write_count := write_count + 1;
   end;
 
   -- RELEASE QUEUE POP
+  -- A yield reads only the address macro and writes the line with every byte enable clear.
   for i : port_id do
     link[i].free_valid := false;
     undefine link[i].free_entry;
   end;
   if writes > 0 then skid := writes - 1; else skid := 0; end;
   if stage.valid then skid := skid + 1; end;
+  undefine read_stage;
   read_stage.valid := false;
-  undefine read_stage.port;
-  undefine read_stage.line;
-  undefine read_stage.meta_line;
   if release_count > 0 & skid < 2 then
     p := release_queue[0].port;
     e := release_queue[0].entry;
-    if !data_macro[p][e].valid then error "line read before it was written"; end;
     if !meta_macro[p][e].valid then error "address read before it was written"; end;
     read_stage.valid := true;
     read_stage.port := p;
-    read_stage.line := data_macro[p][e].line;
+    read_stage.addr := port[p].entry[e].addr;
+    read_stage.yield := release_queue[0].yield;
     read_stage.meta_line := meta_macro[p][e].line;
-    data_macro[p][e].valid := false;
-    undefine data_macro[p][e].line;
+    if release_queue[0].yield then
+      read_stage.line := port[p].entry[e].line;
+    else
+      if !data_macro[p][e].valid then error "line read before it was written"; end;
+      read_stage.line := data_macro[p][e].line;
+      undefine data_macro[p][e];
+      data_macro[p][e].valid := false;
+      port[p].entry[e].read := true;
+    end;
+    undefine meta_macro[p][e];
     meta_macro[p][e].valid := false;
-    undefine meta_macro[p][e].line;
-    port[p].entry[e].read := true;
+    lines[p][port[p].entry[e].line].queued := false;
     for i := 0 to QUEUE_DEPTH - 2 do release_queue[i] := release_queue[i + 1]; end;
     undefine release_queue[QUEUE_DEPTH - 1];
     release_count := release_count - 1;
@@ -310,7 +395,7 @@ begin
   for i : port_id do link[i].rel_grant := false; end;
   if winner != 2 then
     p := winner;
-    push_release(p, before[p].rel_entry);
+    push_release(p, before[p].rel_entry, before[p].rel_yield);
     link[p].rel_grant := true;
     rr_rel := 1 - p;
   end;
@@ -323,7 +408,7 @@ begin
     e := before[p].line_entry;
     data_macro[p][e].valid := true;
     data_macro[p][e].line := before[p].entry[e].line;
-    if before[p].line_release then push_release(p, e); end;
+    if before[p].line_release then push_release(p, e, false); end;
     link[p].line_accept := true;
     rr_line := 1 - p;
   end;
@@ -336,6 +421,7 @@ begin
     if fabric[p][e][g].valid then error "tag reused while its grant is outstanding"; end;
     fabric[p][e][g].valid := true;
     fabric[p][e][g].line := request_channel[0].line;
+    fabric[p][e][g].addr := request_channel[0].addr;
     for i := 0 to REQUEST_DEPTH - 2 do request_channel[i] := request_channel[i + 1]; end;
     undefine request_channel[REQUEST_DEPTH - 1];
     request_count := request_count - 1;
@@ -351,6 +437,7 @@ begin
     request_channel[request_count].entry := e;
     request_channel[request_count].gen := before[p].rfo_gen;
     request_channel[request_count].line := before[p].entry[e].line;
+    request_channel[request_count].addr := before[p].entry[e].addr;
     request_count := request_count + 1;
     meta_macro[p][e].valid := true;
     meta_macro[p][e].line := before[p].entry[e].line;
@@ -360,22 +447,25 @@ begin
 
   -- GRANT PATH
   -- The fabric answers a request no earlier than the cycle after it took it.
+  undefine grant_east;
   grant_east.valid := false;
-  undefine grant_east.port;
-  undefine grant_east.entry;
-  undefine grant_east.gen;
-  undefine grant_east.line;
   if grant != 0 then
     p := (grant - 1) / (ENTRY_MAX * 2);
     e := ((grant - 1) / 2) % ENTRY_MAX;
     g := (grant - 1) % 2;
+    a := fabric[p][e][g].addr;
+    holder[a].held := true;
+    holder[a].port := p;
+    holder[a].entry := e;
+    holder[a].gen := g;
+    holder[a].line := fabric[p][e][g].line;
     grant_east.valid := true;
     grant_east.port := p;
     grant_east.entry := e;
     grant_east.gen := g;
     grant_east.line := fabric[p][e][g].line;
+    undefine fabric[p][e][g];
     fabric[p][e][g].valid := false;
-    undefine fabric[p][e][g].line;
   end;
 
   for i : port_id do
@@ -393,7 +483,6 @@ begin
 
   -- PARTITIONS
   for q : port_id do
-    granted := false;
 
     -- registered rfo ready
     if seen[q].rfo_ready then
@@ -407,15 +496,12 @@ begin
     if seen[q].gnt_valid then
       e := seen[q].gnt_entry;
       g := seen[q].gnt_gen;
-      if was_in_use(q, e) & before[q].entry[e].state = WAITING & before[q].entry[e].gen = g then
-        if seen[q].gnt_line != before[q].entry[e].line then error "grant of another line taken as ownership"; end;
-        if lines[q][seen[q].gnt_line].granted then error "line granted twice"; end;
-        lines[q][seen[q].gnt_line].granted := true;
-        port[q].entry[e].state := OWNED;
-        granted := true;
-      elsif before[q].entry[e].stale & g != before[q].entry[e].gen then
-        port[q].entry[e].stale := false;
+      if !was_in_use(q, e) | before[q].entry[e].state != WAITING | before[q].entry[e].gen != g then
+        error "grant that no entry expects";
       end;
+      if seen[q].gnt_line != before[q].entry[e].line then error "grant of another line taken as ownership"; end;
+      lines[q][seen[q].gnt_line].granted := true;
+      port[q].entry[e].state := OWNED;
     end;
 
     -- registered line accept
@@ -436,35 +522,82 @@ begin
     if seen[q].rel_grant then
       if !before[q].rel_valid then error "release grant without a request"; end;
       e := before[q].rel_entry;
-      if before[q].entry[e].state != OWNED | !before[q].entry[e].written
-         | before[q].entry[e].committed then
-        error "release grant not expected";
+      if before[q].rel_yield then
+        if before[q].entry[e].state != OWNED | !before[q].entry[e].written | before[q].entry[e].committed then
+          error "yield grant not expected";
+        end;
+        port[q].entry[e].state := YIELDED;
+        port[q].entry[e].yielding := false;
+        port[q].entry[e].gen := 1 - before[q].entry[e].gen;
+      else
+        if before[q].entry[e].state != OWNED | !before[q].entry[e].written
+           | before[q].entry[e].committed then
+          error "release grant not expected";
+        end;
+        commit(q, e);
       end;
-      commit(q, e);
     end;
 
-    -- registered free
+    -- registered free, which only defers an entry that yielded
     if seen[q].free_valid then
       e := seen[q].free_entry;
-      if !was_in_use(q, e) | !before[q].entry[e].committed then error "free of an entry that is not committed"; end;
-      if !port[q].entry[e].read then error "entry freed before its line is read"; end;
-      clear_entry(q, e);
+      if was_in_use(q, e) & before[q].entry[e].state = YIELDED then
+        port[q].entry[e].state := DEFERRED;
+      else
+        if !was_in_use(q, e) | !before[q].entry[e].committed then error "free of an entry that is not committed"; end;
+        if !port[q].entry[e].read then error "entry freed before its line is read"; end;
+        clear_entry(q, e);
+      end;
     end;
 
-    -- timeout, a grant taken in the same cycle restarts the counter instead
-    if q = TIMEOUT_PORT & expire & !granted then
-      found := false;
-      e := 0;
-      for i : entry_id do
-        if was_in_use(q, i) & before[q].entry[i].state = WAITING then
-          if !found | before[q].entry[i].line < before[q].entry[e].line then e := i; found := true; end;
-        end;
+    -- yield marks, set at the count's limit and kept only while blocked and owned
+    for i : entry_id do
+      if was_in_use(q, i) & port[q].entry[i].state != FREE then
+        port[q].entry[i].yielding := (before[q].entry[i].yielding | (q = YIELD_PORT & expire))
+                                     & was_blocked_owned(q, i) & port[q].entry[i].state = OWNED;
       end;
-      if found & !before[q].entry[e].reissued & !before[q].entry[e].stale then
-        port[q].entry[e].gen := 1 - before[q].entry[e].gen;
-        port[q].entry[e].reissued := true;
-        port[q].entry[e].stale := true;
-        port[q].entry[e].state := PENDING;
+    end;
+
+    -- deferred entry free of dependencies asks again
+    for i : entry_id do
+      if was_in_use(q, i) & before[q].entry[i].state = DEFERRED & was_unblocked(q, i) then
+        port[q].entry[i].state := PENDING;
+      end;
+    end;
+
+    -- new entry stage, dependency row and RFO hold
+    -- The row leaves out entries that commit at this edge. The hold does not, and a hold on such an entry ends
+    -- at once, so the RFO only loses the stage cycle.
+    cancel := false;
+    for i : entry_id do
+      if was_in_use(q, i) & before[q].entry[i].state = NEW then
+        a := before[q].entry[i].addr;
+        r := before[q].entry[i].rid;
+        ro := before[q].entry[i].ro;
+        ido := before[q].entry[i].ido;
+        found := false;
+        h := 0;
+        for j : entry_id do
+          port[q].entry[i].dep[j] := j != i & was_in_use(q, j) & !before[q].entry[j].committed
+                                     & !commits_now(q, j)
+                                     & (before[q].entry[j].addr = a
+                                        | (!ro & (!ido | before[q].entry[j].rid = r)));
+          if j != i & was_in_use(q, j) & !before[q].entry[j].committed & before[q].entry[j].addr = a then
+            if !found then
+              h := j;
+              found := true;
+            elsif before[q].entry[j].line > before[q].entry[h].line then
+              h := j;
+            end;
+          end;
+        end;
+        cancel := found;
+        if found & !commits_now(q, h) then
+          port[q].entry[i].state := HELD;
+          port[q].entry[i].hold := h;
+        else
+          port[q].entry[i].state := PENDING;
+        end;
       end;
     end;
 
@@ -478,7 +611,7 @@ begin
     -- allocation
     if q = 0 then allocate := kind != 0; else allocate := allocate1; end;
     if allocate then
-      -- kinds: strict, RO other line, RO same line, IDO other requester, IDO same requester
+      -- kinds: strict same line, RO other line, RO same line, IDO other requester, IDO same requester
       if q = 0 & before[q].allocated > 0 then
         a := (kind = 2 | kind = 4 | kind = 5) ? 1 : 0;
         r := kind = 4 ? 1 : 0;
@@ -498,23 +631,22 @@ begin
       lines[q][s].ro := ro;
       lines[q][s].ido := ido;
       lines[q][s].granted := false;
+      lines[q][s].queued := false;
       lines[q][s].released := false;
+      lines[q][s].yielded := false;
       lines[q][s].written := false;
-      -- The new row must see the commits of this same cycle, or it keeps a bit that no later commit clears.
-      for j : entry_id do
-        port[q].entry[e].dep[j] := in_use(q, j) & !port[q].entry[j].committed
-                                   & (port[q].entry[j].addr = a | (!ro & (!ido | port[q].entry[j].rid = r)));
-      end;
-      port[q].entry[e].state := PENDING;
+      port[q].entry[e].state := NEW;
       port[q].entry[e].line := s;
       port[q].entry[e].addr := a;
       port[q].entry[e].rid := r;
+      port[q].entry[e].ro := ro;
+      port[q].entry[e].ido := ido;
       port[q].entry[e].complete := false;
       port[q].entry[e].written := false;
       port[q].entry[e].committed := false;
-      port[q].entry[e].reissued := false;
+      port[q].entry[e].yielding := false;
       port[q].entry[e].read := false;
-      if !before[q].entry[e].stale then port[q].entry[e].gen := 1 - before[q].entry[e].gen; end;
+      port[q].entry[e].gen := 1 - before[q].entry[e].gen;
       port[q].allocated := s + 1;
     end;
 
@@ -523,7 +655,9 @@ begin
       found := false;
       e := 0;
       for i : entry_id do
-        if was_in_use(q, i) & before[q].entry[i].state = PENDING
+        if was_in_use(q, i)
+           & (before[q].entry[i].state = PENDING
+              | (before[q].entry[i].state = NEW & !cancel))
            & !(seen[q].rfo_ready & i = before[q].rfo_entry) then
           if !found | before[q].entry[i].line < before[q].entry[e].line then e := i; found := true; end;
         end;
@@ -551,14 +685,15 @@ begin
       port[q].line_valid := found;
       if found then
         port[q].line_entry := e;
-        port[q].line_release := before[q].entry[e].state = OWNED & was_unblocked(q, e);
+        port[q].line_release := before[q].entry[e].state = OWNED & !before[q].entry[e].committed
+                                & was_unblocked(q, e);
       else
         undefine port[q].line_entry;
         undefine port[q].line_release;
       end;
     end;
 
-    -- release output register, never the entry whose grant arrives now
+    -- release output register, the oldest normal request first, else the lowest marked entry
     if !before[q].rel_valid | seen[q].rel_grant then
       found := false;
       e := 0;
@@ -570,10 +705,23 @@ begin
         end;
       end;
       port[q].rel_valid := found;
+      port[q].rel_yield := false;
+      if !found then
+        for i : entry_id do
+          if !found & was_in_use(q, i) & before[q].entry[i].state = OWNED & before[q].entry[i].yielding
+             & before[q].entry[i].written & !(seen[q].rel_grant & i = before[q].rel_entry) then
+            e := i;
+            found := true;
+          end;
+        end;
+        port[q].rel_valid := found;
+        port[q].rel_yield := found;
+      end;
       if found then
         port[q].rel_entry := e;
       else
         undefine port[q].rel_entry;
+        undefine port[q].rel_yield;
       end;
     end;
   end;
@@ -590,7 +738,7 @@ begin
   p := (grant - 1) / (ENTRY_MAX * 2);
   e := ((grant - 1) / 2) % ENTRY_MAX;
   g := (grant - 1) % 2;
-  return e < entry_count(p) & fabric[p][e][g].valid;
+  return e < entry_count(p) & fabric[p][e][g].valid & !holder[fabric[p][e][g].addr].held;
 end;
 
 function can_allocate(p : port_id) : boolean;
@@ -605,7 +753,7 @@ begin
            & forall s : line_id do lines[p][s].written end end;
 end;
 
--- At most one of these per cycle: a new line, a line completing, a grant, a timeout expiry.
+-- At most one of these per cycle: a new line, a line completing, a grant, a yield expiry, or an expiry with a grant.
 function event_kind(event : event_id) : kind_id;
 begin
   if event >= 1 & event <= KIND_COUNT then return event; end;
@@ -615,8 +763,13 @@ end;
 function event_grant(event : event_id) : grant_id;
 begin
   if event >= 9 & event <= 16 then return event - 8; end;
-  if event >= 18 then return event - 13; end;
+  if event >= 18 then return event - 17; end;
   return 0;
+end;
+
+function event_yield(event : event_id) : boolean;
+begin
+  return event >= 17;
 end;
 
 ruleset event : event_id; request_ready : boolean; write_ready : boolean do
@@ -628,12 +781,12 @@ ruleset event : event_id; request_ready : boolean; write_ready : boolean do
     & (event != 6 | can_allocate(1))
     & (event != 7 | assembling(0))
     & (event != 8 | assembling(1))
-    & (event < 17 | exists e : entry_id do in_use(TIMEOUT_PORT, e) & port[TIMEOUT_PORT].entry[e].state = WAITING end)
+    & (!event_yield(event) | yield_condition)
     & !all_written()
   ==>
   begin
     cycle(event_kind(event), event = 6, event = 7, event = 8, request_ready, write_ready,
-          event_grant(event), event >= 17);
+          event_grant(event), event_yield(event));
   end;
 end;
 
@@ -643,15 +796,14 @@ begin
     for e : entry_id do
       clear_entry(p, e);
       port[p].entry[e].gen := 0;
-      port[p].entry[e].stale := false;
       for g : bit do
+        undefine fabric[p][e][g];
         fabric[p][e][g].valid := false;
-        undefine fabric[p][e][g].line;
       end;
+      undefine data_macro[p][e];
       data_macro[p][e].valid := false;
-      undefine data_macro[p][e].line;
+      undefine meta_macro[p][e];
       meta_macro[p][e].valid := false;
-      undefine meta_macro[p][e].line;
     end;
     port[p].allocated := 0;
     port[p].rfo_valid := false;
@@ -662,6 +814,7 @@ begin
     undefine port[p].line_release;
     port[p].rel_valid := false;
     undefine port[p].rel_entry;
+    undefine port[p].rel_yield;
     link[p].rfo_ready := false;
     link[p].line_accept := false;
     link[p].rel_grant := false;
@@ -673,22 +826,22 @@ begin
     undefine link[p].free_entry;
     undefine lines[p];
   end;
+  for a : bit do
+    undefine holder[a];
+    holder[a].held := false;
+  end;
   rr_line := 0;
   rr_rfo := 0;
   rr_rel := 0;
   undefine request_channel;
   request_count := 0;
+  undefine grant_east;
   grant_east.valid := false;
-  undefine grant_east.port;
-  undefine grant_east.entry;
-  undefine grant_east.gen;
-  undefine grant_east.line;
   undefine release_queue;
   release_count := 0;
+  undefine read_stage;
   read_stage.valid := false;
-  undefine read_stage.port;
-  undefine read_stage.line;
-  undefine read_stage.meta_line;
+  yield_condition := false;
   undefine write_channel;
   write_count := 0;
 end;
@@ -705,20 +858,66 @@ rule "restart after last write"
   all_written()
 ==>
 begin
+  for a : bit do
+    if holder[a].held then error "ownership still held after the last write"; end;
+  end;
+  for p : port_id do for e : entry_id do for g : bit do
+    if fabric[p][e][g].valid then error "request still outstanding after the last write"; end;
+  end end end;
   restart();
 end;
 
 -- PROPERTIES
+invariant "owned entry holds the fabric's grant of its own line"
+  forall p : port_id do forall e : entry_id do
+    in_use(p, e) & port[p].entry[e].state = OWNED
+    -> holder[port[p].entry[e].addr].held
+       & holder[port[p].entry[e].addr].port = p
+       & holder[port[p].entry[e].addr].entry = e
+       & holder[port[p].entry[e].addr].gen = port[p].entry[e].gen
+       & holder[port[p].entry[e].addr].line = port[p].entry[e].line
+  end end;
+
+invariant "every line granted to the block is owned or on its way back"
+  forall a : bit do
+    holder[a].held
+    -> (grant_east.valid & grant_east.port = holder[a].port & grant_east.line = holder[a].line)
+       | (link[holder[a].port].gnt_valid & link[holder[a].port].gnt_line = holder[a].line)
+       | (in_use(holder[a].port, holder[a].entry)
+        & port[holder[a].port].entry[holder[a].entry].line = holder[a].line
+        & (port[holder[a].port].entry[holder[a].entry].state = OWNED
+           | port[holder[a].port].entry[holder[a].entry].state = YIELDED))
+       | (read_stage.valid & read_stage.port = holder[a].port & read_stage.line = holder[a].line)
+       | exists i : 0..WRITE_DEPTH-1 do
+           i < write_count & write_channel[i].port = holder[a].port & write_channel[i].line = holder[a].line
+         end
+  end;
+
 invariant "committed entry is owned and written"
   forall p : port_id do forall e : entry_id do
     in_use(p, e) & port[p].entry[e].committed -> port[p].entry[e].state = OWNED & port[p].entry[e].written
   end end;
 
+invariant "marked entry is blocked and owned"
+  forall p : port_id do forall e : entry_id do
+    in_use(p, e) & port[p].entry[e].yielding
+    -> port[p].entry[e].state = OWNED & !port[p].entry[e].committed
+       & exists j : entry_id do port[p].entry[e].dep[j] end
+  end end;
+
 invariant "dependency only on an older uncommitted entry"
   forall p : port_id do forall e : entry_id do forall j : entry_id do
-    in_use(p, e) & port[p].entry[e].dep[j]
+    in_use(p, e) & port[p].entry[e].state != NEW & port[p].entry[e].dep[j]
     -> in_use(p, j) & !port[p].entry[j].committed & port[p].entry[j].line < port[p].entry[e].line
   end end end;
+
+invariant "held entry waits for an older uncommitted entry of its line"
+  forall p : port_id do forall e : entry_id do
+    in_use(p, e) & port[p].entry[e].state = HELD
+    -> in_use(p, port[p].entry[e].hold) & !port[p].entry[port[p].entry[e].hold].committed
+       & port[p].entry[port[p].entry[e].hold].addr = port[p].entry[e].addr
+       & port[p].entry[port[p].entry[e].hold].line < port[p].entry[e].line
+  end end;
 
 invariant "outstanding request with the current tag belongs to the entry's line"
   forall p : port_id do forall e : entry_id do
@@ -726,7 +925,15 @@ invariant "outstanding request with the current tag belongs to the entry's line"
     -> fabric[p][e][port[p].entry[e].gen].line = port[p].entry[e].line
   end end;
 
-invariant "owned entry was granted"
-  forall p : port_id do forall e : entry_id do
-    in_use(p, e) & port[p].entry[e].state = OWNED -> lines[p][port[p].entry[e].line].granted
-  end end;
+-- COVERS
+cover "rfo held behind the same line"
+  exists e : entry_id do in_use(0, e) & port[0].entry[e].state = HELD end;
+
+cover "yield write on the write channel"
+  exists i : 0..WRITE_DEPTH-1 do i < write_count & write_channel[i].yield end;
+
+cover "deferred entry waits for its dependencies"
+  exists e : entry_id do in_use(0, e) & port[0].entry[e].state = DEFERRED end;
+
+cover "line written after its yield"
+  exists s : line_id do s < port[0].allocated & lines[0][s].written & lines[0][s].yielded end;
