@@ -14,8 +14,12 @@ package pwo_ref_pkg;
 
   localparam realtime NEVER = 1.0e12;
 
-  // A port yields its blocked owned lines after its oldest line has waited this long for a grant.
+  // A port yields its blocked owned lines once its yield condition has held this long. With the release
+  // path idle the yield write leaves YIELD_WRITE_FCLK after the grant edge that started the condition. At
+  // the pins the condition can be seen up to YIELD_LAG fclk before the partition sees it.
   localparam int YIELD_CYCLES = 1024;
+  localparam int YIELD_WRITE_FCLK = 1032;
+  localparam int YIELD_LAG = 8;
 
   // Holders of a line beside the block's 256 tags
   localparam int AGENTS = 2;
@@ -120,6 +124,9 @@ package pwo_ref_pkg;
     bit            latency_candidate;
     bit            latency_done;
     int            zero_writes;       // writes with no byte enabled, for a cut line that may also yield
+    bit            passing_known;
+    bit            surely_ro;         // attributes that let it pass for certain, fixed at allocation
+    bit            surely_ido;
   endclass
 
   // SETTING HISTORY
@@ -541,7 +548,8 @@ package pwo_ref_pkg;
     int           latency_lines;
     int           yields[PORTS];
     realtime      yield_times[$];
-    realtime      long_wait[PORTS];       // last time a line of the port had waited long enough to yield
+    longint       condition_since[PORTS]; // fclk edge from which the yield condition may have held, -1 for none
+    longint       cycle;                  // current fclk edge
     realtime      max_latency;
     realtime      fclk_ns;
     realtime      pclk_ns;
@@ -560,7 +568,7 @@ package pwo_ref_pkg;
         strict_ido[p] = new(0);
         enable[p] = new(1);
         yields[p] = 0;
-        long_wait[p] = -NEVER;
+        condition_since[p] = -1;
       end
       max_latency = 0;
     endfunction
@@ -725,28 +733,74 @@ package pwo_ref_pkg;
     endfunction
 
     // YIELDS
-    // A port can yield only after its oldest uncommitted line has waited YIELD_CYCLES for a grant. At the
-    // pins that line is older still, so a yield needs a line of the port waiting that long not long before.
-    function void track_waits(realtime now);
-      realtime limit;
-      limit = now - YIELD_CYCLES * fclk_ns;
+    // The specification's condition: the port's oldest uncommitted line has no grant and an owned line of the
+    // port still waits for an older uncommitted line. Commits are not seen at the pins, so the bench tracks a
+    // wider condition that the real one implies: some started, unwritten line has no grant, and some held line
+    // has an older unwritten line that it may have to wait for.
+    function bit sure_to_pass(pwo_line young, pwo_line old);
+      if (!young.passing_known) begin
+        young.surely_ro = young.ro && strict_ro[young.port].always_clear(young.first_time, young.first_time + SETTLE_NS);
+        young.surely_ido = young.ido && strict_ido[young.port].always_clear(young.first_time,
+                                                                           young.first_time + SETTLE_NS);
+        young.passing_known = 1;
+      end
+      if (young.addr == old.addr)
+        return 0;
+      return young.surely_ro || (young.surely_ido && young.rid != old.rid);
+    endfunction
+
+    function bit yield_condition(int port);
+      bit ungranted;
+      bit blocked;
+      ungranted = 0;
+      blocked = 0;
+      foreach (lines[port][i]) begin
+        pwo_line line;
+        int tag;
+        bit held;
+        line = lines[port][i];
+        if (line.state != LINE_WAITING || !line.started)
+          continue;
+        tag = fabric.block_holder(line.addr);
+        held = tag >= 0 && tag[6:5] == port;
+        for (int j = 0; j < i && held; j++)
+          if (lines[port][j].state == LINE_WAITING && lines[port][j].addr == line.addr)
+            held = 0;
+        if (!held)
+          ungranted = 1;
+        else if (!blocked)
+          for (int j = 0; j < i; j++)
+            if (lines[port][j].state == LINE_WAITING && !sure_to_pass(line, lines[port][j])) begin
+              blocked = 1;
+              break;
+            end
+        if (ungranted && blocked)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Called at every fclk edge after the grants of that edge are taken
+    function void track_yields(realtime now, longint edge_count);
+      cycle = edge_count;
       foreach (lines[p])
-        foreach (lines[p][i]) begin
-          pwo_line line;
-          line = lines[p][i];
-          if (!line.started || line.first_time > limit)
-            break;
-          if (line.state == LINE_WAITING && (line.cut == null || now - line.cut.time_ns < 2000.0)) begin
-            long_wait[p] = now;
-            break;
-          end
-        end
+        if (!yield_condition(p))
+          condition_since[p] = -1;
+        else if (condition_since[p] < 0)
+          condition_since[p] = edge_count;
       while (yield_times.size() > 0 && yield_times[0] < now - 2000.0)
         void'(yield_times.pop_front());
     endfunction
 
-    function bit yield_possible(int port, realtime t);
-      return long_wait[port] >= t - 3000.0;
+    // Edges for which the condition has held at the pins before the yield write seen now
+    function longint yield_wait(int port);
+      if (condition_since[port] < 0)
+        return 0;
+      return cycle + 1 - condition_since[port];
+    endfunction
+
+    function bit yield_possible(int port);
+      return yield_wait(port) >= YIELD_WRITE_FCLK - YIELD_LAG;
     endfunction
 
     // WRITE
@@ -795,7 +849,7 @@ package pwo_ref_pkg;
         if (any_line == null)
           return $sformatf("unexpected zero-byte write by port %0d: addr %h rid %h ro %b ido %b", port, addr, rid,
                            ro, ido);
-        if (cut_line != null && !yield_possible(port, t)) begin
+        if (cut_line != null && !yield_possible(port)) begin
           found = cut_line;
           found_index = cut_index;
         end else begin
@@ -811,9 +865,9 @@ package pwo_ref_pkg;
             return "";
           end
           fabric.note_yield(tag, addr);
-          if (!yield_possible(port, t))
-            return $sformatf("port %0d yielded line %h although none of its lines had waited %0d fclk", port, addr,
-                             YIELD_CYCLES);
+          if (!yield_possible(port))
+            return $sformatf("port %0d yielded line %h after its yield condition had held for %0d fclk, at least %0d expected",
+                             port, addr, yield_wait(port), YIELD_WRITE_FCLK - YIELD_LAG);
           return "";
         end
       end else

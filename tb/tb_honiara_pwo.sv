@@ -24,9 +24,13 @@ module tb_honiara_pwo;
   localparam int TIMEOUT_EARLY = 6;
   localparam int TIMEOUT_LATE = 6;
 
-  // Yield write after the grant that left a line blocked and owned, with the release path idle
-  localparam int YIELD_WRITE_FCLK = 1032;
+  // Yield write after the grant that left a line blocked and owned, with the release path idle, and after
+  // the grant of an oldest line whose commit restarts the count
   localparam int YIELD_SLACK = 2;
+  localparam int RESTART_SLACK = 8;
+
+  // A line commits before its write by at most the lines ahead of it in the release queue and write channel
+  localparam int QUEUE_AHEAD = 12;
 
   string       test;
   int          seed;
@@ -682,7 +686,7 @@ module tb_honiara_pwo;
     end
     if (!fab_wr_ready)
       ready_low = now;
-    sb.track_waits(now);
+    sb.track_yields(now, fclk_count);
     message = sb.latency_check(now, ready_low);
     if (message != "")
       fail(message);
@@ -730,6 +734,9 @@ module tb_honiara_pwo;
   bit           aw_done;
   bit           w_done;
   bit           ar_done;
+  bit           aw_held;               // taken by the slave, response not yet taken
+  bit           w_held;
+  bit           ar_held;
   int           axi_wait;
   longint       axi_ar_cycle;
   longint       axi_r_cycle;
@@ -784,18 +791,28 @@ module tb_honiara_pwo;
       end
     end
 
+    // readies stay low from their handshake until the response is taken
+    if ((aw_held && axil_awready !== 1'b0) || (w_held && axil_wready !== 1'b0) || (ar_held && axil_arready !== 1'b0))
+      fail($sformatf("AXI4-Lite readies %b with held channels %b", {axil_awready, axil_wready, axil_arready},
+                     {aw_held, w_held, ar_held}));
+
     // handshakes
     aw_handshake = axil_awvalid && axil_awready === 1'b1;
     w_handshake = axil_wvalid && axil_wready === 1'b1;
     ar_handshake = axil_arvalid && axil_arready === 1'b1;
     b_handshake = axil_bvalid === 1'b1 && axil_bready;
     r_handshake = axil_rvalid === 1'b1 && axil_rready;
-    if (aw_handshake)
+    if (aw_handshake) begin
       aw_done = 1;
-    if (w_handshake)
+      aw_held = 1;
+    end
+    if (w_handshake) begin
       w_done = 1;
+      w_held = 1;
+    end
     if (ar_handshake) begin
       ar_done = 1;
+      ar_held = 1;
       axi_ar_cycle = fclk_count;
     end
     if (b_handshake) begin
@@ -803,6 +820,8 @@ module tb_honiara_pwo;
         fail("AXI4-Lite write response without a whole write");
       axi_resp = axil_bresp;
       axi_busy = 0;
+      aw_held = 0;
+      w_held = 0;
     end
     if (r_handshake) begin
       if (!axi_busy || axi_op.write || !ar_done)
@@ -811,11 +830,15 @@ module tb_honiara_pwo;
       axi_data = axil_rdata;
       axi_r_cycle = fclk_count;
       axi_busy = 0;
+      ar_held = 0;
     end
 
     // an access half done is lost with the registers
     if (axi_cfg_reset_seen) begin
       axi_cfg_reset_seen = 0;
+      aw_held = 0;
+      w_held = 0;
+      ar_held = 0;
       if (axi_busy && (aw_done || w_done || ar_done)) begin
         axi_busy = 0;
         axi_aborted = 1;
@@ -1451,7 +1474,7 @@ module tb_honiara_pwo;
   endtask
 
   // A yield of the given port and line, the bounded wait after the grant that left the line blocked
-  task automatic check_yield(int i, int p, logic [51:6] line, longint granted, string phase);
+  task automatic check_yield(int i, int p, logic [51:6] line, longint granted, string phase, int slack = YIELD_SLACK);
     longint wait_cycles;
     if (i >= yield_port.size())
       return;
@@ -1459,9 +1482,402 @@ module tb_honiara_pwo;
     if (yield_port[i] != p || yield_line[i] != line)
       fail($sformatf("%s: port %0d yielded line %h, expected port %0d line %h", phase, yield_port[i], yield_line[i],
                      p, line));
-    else if (wait_cycles < YIELD_WRITE_FCLK || wait_cycles > YIELD_WRITE_FCLK + YIELD_SLACK)
+    else if (wait_cycles < YIELD_WRITE_FCLK || wait_cycles > YIELD_WRITE_FCLK + slack)
       fail($sformatf("%s: port %0d yielded line %h %0d fclk after its grant, expected %0d to %0d", phase, p, line,
-                     wait_cycles, YIELD_WRITE_FCLK, YIELD_WRITE_FCLK + YIELD_SLACK));
+                     wait_cycles, YIELD_WRITE_FCLK, YIELD_WRITE_FCLK + slack));
+  endtask
+
+  // YIELD CONDITION
+  // Grants a request held at the fabric at the next edge and waits until the block takes it.
+  task automatic grant_now(int tag, string phase);
+    realtime start;
+    fabric.due[tag] = fclk_count + 1;
+    start = $realtime;
+    while (fabric.outstanding[tag] && $realtime - start < 100.0)
+      @(posedge fclk);
+    if (fabric.outstanding[tag])
+      fail($sformatf("%s: tag %02x not granted", phase, tag));
+  endtask
+
+  // Lets every request of a port go, including the requests still to come
+  task automatic grant_port(int p);
+    set_latency(2 * fclk_ns, 2 * fclk_ns);
+    for (int t = 0; t < 256; t++)
+      if (fabric.outstanding[t] && t[6:5] == p)
+        fabric.due[t] = fclk_count + 1;
+  endtask
+
+  // Sends single-line TLPs on one port with every request held, and returns their tags
+  task automatic held_lines(int p, pwo_tlp lines [$], output int tags [$]);
+    fabric.latency_low = 1000000;
+    fabric.latency_high = 1000000;
+    foreach (lines[k])
+      queue[p].push_back(lines[k]);
+    tags.delete();
+    foreach (lines[k]) begin
+      int tag;
+      wait_request(p, lines[k], tag);
+      tags.push_back(tag);
+    end
+  endtask
+
+  // Fills the write channel and the release queue with lines of the other ports while fab_wr_ready is low.
+  // Early-released lines stop the line writes, which need room for four more pushes. Lines granted after
+  // their line write also fill the last two places through release requests, which then stops every commit.
+  task automatic fill_release_queue(int p, int per_port, bit early, realtime quiet = 60.0);
+    traffic_t k;
+    realtime start;
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    k.ro_pct = 100;
+    k.hold_last = early ? 10 : 0;
+    wr_ready_mode = 3;
+    set_latency((early ? 3 : 40) * fclk_ns, (early ? 3 : 40) * fclk_ns);
+    for (int q = 0; q < 4; q++)
+      if (q != p) begin
+        traffic[q] = k;
+        feed[q] = per_port;
+      end
+    start = $realtime;
+    while ($realtime - start < quiet) begin
+      @(posedge fclk);
+      for (int q = 0; q < 4; q++)
+        if (q != p && (feed[q] > 0 || queue[q].size() > 0 || last_accept[q] > $realtime - 25.0))
+          start = $realtime;
+    end
+    repeat (early ? 0 : 60)
+      @(posedge fclk);
+  endtask
+
+  // The port's oldest open line is in entry `first`, behind lines in the lower entries that pass everything
+  // and are written first. The youngest of three strict lines is granted and must yield exactly the bounded
+  // wait later. With restart set, the oldest is granted half way, its commit restarts the count, and the
+  // yield comes a full count after that grant.
+  task automatic yield_behind_entry(int p, int first, bit restart);
+    pwo_tlp lines [$];
+    int tags [$];
+    int yields;
+    int mark;
+    int young;
+    longint start_cycle;
+    logic [15:0] rid;
+    string phase;
+    phase = $sformatf("port %0d yield behind entry %0d", p, first);
+    if (restart)
+      phase = {phase, ", oldest granted half way"};
+    $display("CASE 1: %s", phase);
+    rid = 16'((p + 1) << 12) + 16'h0200;
+    young = first + 2;
+    mark = write_port.size();
+    yields = yield_port.size();
+    for (int k = 0; k <= young; k++)
+      lines.push_back(single_line(p, k < first, 0, rid));
+    held_lines(p, lines, tags);
+    if (tags[young] < 0 || tags[first][4:0] != first) begin
+      fail($sformatf("%s: the oldest strict line is not in entry %0d", phase, first));
+      return;
+    end
+
+    // the passing lines, then the youngest line owned behind two open ones
+    for (int k = 0; k < first; k++)
+      fabric.due[tags[k]] = fclk_count + 1;
+    wait_writes(mark, first, 1000.0, phase);
+    grant_now(tags[young], phase);
+    start_cycle = fabric.grant_cycle[tags[young]];
+    if (restart) begin
+      repeat (YIELD_CYCLES / 2)
+        @(posedge fclk);
+      grant_now(tags[first], phase);
+      start_cycle = fabric.grant_cycle[tags[first]];
+    end
+    wait_yields(yields, 1, (YIELD_CYCLES + 200) * fclk_ns, phase);
+    check_yield(yields, p, lines[young].addr[51:6], start_cycle, phase, restart ? RESTART_SLACK : YIELD_SLACK);
+
+    grant_port(p);
+    wait_writes(mark, young + 1, 1000.0, phase);
+    if (yield_port.size() != yields + 1)
+      fail($sformatf("%s: %0d yields, expected 1", phase, yield_port.size() - yields));
+    drain(2000.0, phase);
+  endtask
+
+  // The oldest open line is owned but cannot commit, because the release queue is full, while an open line in
+  // entry 16 and an owned strict line behind both wait. Nothing may yield: the count starts only when the
+  // oldest commits after fab_wr_ready rises, and the yield follows a full count after that.
+  task automatic yield_owned_oldest(int p);
+    pwo_tlp lines [$];
+    int tags [$];
+    int yields;
+    int mark;
+    int oldest_write;
+    logic [15:0] rid;
+    string phase;
+    phase = $sformatf("port %0d owned oldest line held in a full release queue", p);
+    $display("CASE 1: %s", phase);
+    rid = 16'((p + 1) << 12) + 16'h0300;
+    mark = write_port.size();
+    yields = yield_port.size();
+    lines.push_back(single_line(p, 0, 0, rid));
+    for (int k = 1; k <= 16; k++)
+      lines.push_back(single_line(p, 1, 0, rid + 16'd1));
+    lines.push_back(single_line(p, 0, 0, rid));
+    held_lines(p, lines, tags);
+    if (tags[17] < 0 || tags[0][4:0] != 0 || tags[16][4:0] != 16 || tags[17][4:0] != 17) begin
+      fail($sformatf("%s: lines not in entries 0 to 17", phase));
+      return;
+    end
+    for (int k = 1; k < 16; k++)
+      fabric.due[tags[k]] = fclk_count + 1;
+    wait_writes(mark, 15, 1000.0, phase);
+
+    fill_release_queue(p, 5, 0);
+    grant_now(tags[0], phase);
+    grant_now(tags[17], phase);
+    repeat (YIELD_CYCLES + 100)
+      @(posedge fclk);
+
+    // the oldest leaves first, and the count starts at its commit
+    wr_ready_mode = 0;
+    oldest_write = -1;
+    repeat (200) begin
+      @(posedge fclk);
+      if (oldest_write < 0 && fabric.block_holder(lines[0].addr[51:6]) < 0)
+        oldest_write = int'(fclk_count);
+    end
+    if (oldest_write < 0) begin
+      fail($sformatf("%s: the oldest line was not written", phase));
+      return;
+    end
+    wait_yields(yields, 1, (YIELD_CYCLES + 200) * fclk_ns, phase);
+    if (yield_port.size() > yields) begin
+      longint after;
+      after = yield_cycle[yields] - oldest_write;
+      if (yield_line[yields] != lines[17].addr[51:6])
+        fail($sformatf("%s: line %h yielded, expected %h", phase, yield_line[yields], lines[17].addr[51:6]));
+      else if (after < YIELD_WRITE_FCLK - QUEUE_AHEAD || after > YIELD_WRITE_FCLK + RESTART_SLACK)
+        fail($sformatf("%s: the yield came %0d fclk after the oldest line's write, expected %0d to %0d", phase,
+                       after, YIELD_WRITE_FCLK - QUEUE_AHEAD, YIELD_WRITE_FCLK + RESTART_SLACK));
+    end
+    grant_port(p);
+    wait_writes(mark, 18, 2000.0, phase);
+    drain(3000.0, phase);
+  endtask
+
+  // The line in entry 0 is committed but waits in a release queue that cannot drain, while the oldest open
+  // line has no grant and a strict line behind it is owned. The count runs from that grant as usual.
+  task automatic yield_committed_oldest(int p);
+    pwo_tlp lines [$];
+    int tags [$];
+    int yields;
+    int mark;
+    logic [15:0] rid;
+    string phase;
+    phase = $sformatf("port %0d yield while its committed entry 0 waits in a full release queue", p);
+    $display("CASE 1: %s", phase);
+    rid = 16'((p + 1) << 12) + 16'h0400;
+    mark = write_port.size();
+    yields = yield_port.size();
+    fill_release_queue(p, 2, 1);
+    lines.push_back(single_line(p, 1, 0, rid));
+    lines.push_back(single_line(p, 0, 0, rid));
+    lines.push_back(single_line(p, 0, 0, rid));
+    held_lines(p, lines, tags);
+    if (tags[2] < 0 || tags[0][4:0] != 0) begin
+      fail($sformatf("%s: the committed line is not in entry 0", phase));
+      return;
+    end
+    grant_now(tags[0], phase);
+    repeat (30)
+      @(posedge fclk);
+    grant_now(tags[2], phase);
+    repeat (YIELD_CYCLES / 2)
+      @(posedge fclk);
+    wr_ready_mode = 0;
+    wait_yields(yields, 1, (YIELD_CYCLES + 200) * fclk_ns, phase);
+    check_yield(yields, p, lines[2].addr[51:6], fabric.grant_cycle[tags[2]], phase);
+    grant_port(p);
+    wait_writes(mark, 3, 1000.0, phase);
+    drain(3000.0, phase);
+  endtask
+
+  // Port p writes A to X, then B to Y with IDO and the same requester, so B waits for A. B is granted first
+  // and its last beat is held. A is granted near the expiry of the yield count, and B's last beat arrives
+  // near A's release grant. B must be written once, after A, with at most one zero-byte write of Y.
+  task automatic yield_against_release(int p, int grant_step, int beat_step);
+    pwo_tlp lines [$];
+    int tags [$];
+    int yields;
+    int mark;
+    int zero_writes;
+    longint granted;
+    logic [15:0] rid;
+    string phase;
+    phase = $sformatf("port %0d yield against the release flag, steps %0d %0d", p, grant_step, beat_step);
+    rid = 16'((p + 1) << 12) + 16'h0500;
+    mark = write_port.size();
+    yields = yield_port.size();
+    lines.push_back(single_line(p, 0, 0, rid));
+    lines.push_back(line_tlp(p, next_line[p], 0, 8, 0, 1, rid));
+    next_line[p] = next_line[p] + 46'd1;
+    lines[1].gap[1] = 1000000;
+    held_lines(p, lines, tags);
+    if (tags[1] < 0)
+      return;
+    grant_now(tags[1], phase);
+    granted = fabric.grant_cycle[tags[1]];
+
+    // A's grant around the expiry, B's last beat around A's release grant
+    while (fclk_count < granted + YIELD_CYCLES + 2 + grant_step)
+      @(posedge fclk);
+    fabric.due[tags[0]] = fclk_count + 1;
+    repeat (4 + beat_step)
+      @(posedge fclk);
+    gap_left[p] = 0;
+
+    grant_port(p);
+    wait_writes(mark, 2, 1000.0, phase);
+    drain(2000.0, phase);
+    zero_writes = 0;
+    for (int i = yields; i < yield_port.size(); i++)
+      if (yield_line[i] == lines[1].addr[51:6])
+        zero_writes++;
+    if (zero_writes > 1)
+      fail($sformatf("%s: %0d zero-byte writes of line %h", phase, zero_writes, lines[1].addr[51:6]));
+  endtask
+
+  // CASE 3 AND COMMITS
+  // A, then B strict, on the same line or another, behind `ahead` older lines of the port that are written
+  // but not granted, so that B takes entry ahead + 1. A passes the older lines. B's new-entry stage is
+  // swept across A's commit, which comes either at A's line write with the release flag, held back by a full
+  // release queue until fab_wr_ready rises at the given step after A's last beat, or at A's release grant,
+  // which follows A's request by the given step while B's beat follows A's after the given gap. B must be
+  // written after A and the port must not hang.
+  task automatic commit_at_allocation(int p, bit same_line, bit by_flag, int step, int gap, int ahead);
+    pwo_tlp a;
+    pwo_tlp b;
+    logic [15:0] rid;
+    logic [51:6] line;
+    longint base;
+    longint start;
+    string phase;
+    start = fclk_count;
+    phase = $sformatf("port %0d commit at the allocation of entry %0d, step %0d, by the ", p, ahead + 1, step);
+    if (by_flag)
+      phase = {phase, "release flag"};
+    else
+      phase = {phase, "release grant"};
+    rid = 16'((p + 1) << 12) + 16'h0600;
+
+    // older lines with their requests held
+    fabric.delay_next[p] = ahead;
+    fabric.delay_cycles[p] = 1000000;
+    base = beats_accepted[p];
+    for (int k = 0; k < ahead; k++) begin
+      queue[p].push_back(line_tlp(p, next_line[p], 0, 4, 1, 0, rid + 16'd1));
+      next_line[p] = next_line[p] + 46'd1;
+    end
+    while (beats_accepted[p] < base + ahead)
+      @(posedge fclk);
+    repeat (ahead > 0 ? 12 : 0)
+      @(posedge fclk);
+
+    line = next_line[p];
+    next_line[p] = next_line[p] + 46'd2;
+    a = line_tlp(p, line, 0, 8, 1, 0, rid);
+    b = line_tlp(p, same_line ? line : line + 46'd1, 8, 4, 0, 0, rid);
+    if (by_flag) begin
+      fill_release_queue(p, 4, 1, 20.0);
+      a.gap[1] = 12;
+      set_latency(3 * fclk_ns, 3 * fclk_ns);
+      base = beats_accepted[p];
+      queue[p].push_back(a);
+      queue[p].push_back(b);
+      while (beats_accepted[p] < base + 2)
+        @(posedge fclk);
+      repeat (step)
+        @(posedge fclk);
+      wr_ready_mode = 0;
+    end else begin
+      b.gap[0] = gap;
+      fabric.latency_low = step;
+      fabric.latency_high = step;
+      queue[p].push_back(a);
+      queue[p].push_back(b);
+    end
+    repeat (30)
+      @(posedge fclk);
+    grant_port(p);
+    while (!ports_idle() || sb.waiting() > 0 || fabric.pending() > 0 || fabric.held_ownership() > 0) begin
+      @(posedge fclk);
+      if (fclk_count > start + 3000) begin
+        fail($sformatf("%s: not drained, %0d lines waiting (first %s)%s", phase, sb.waiting(), sb.first_waiting(),
+                       fabric.describe()));
+        return;
+      end
+    end
+  endtask
+
+  // The release flag is fixed when a line is first offered. While fab_wr_ready is low, port f fills the
+  // release queue through release requests, so no line of it waits on the line bus and its last line write
+  // leaves port f + 1 first in the rotation. Line L of port f + 1 completes without ownership and is granted
+  // while it waits, line M of port f + 2 is owned when it completes. When fab_wr_ready rises, L is written to
+  // the macros first and M one cycle later, but only M carries the flag, so M is pushed at its line write and
+  // L after its release request and grant.
+  task automatic flag_at_first_offer(int f);
+    traffic_t k;
+    pwo_tlp lines [2];
+    int ports [2];
+    longint written [2];
+    realtime start;
+    string phase;
+    phase = $sformatf("release flag fixed at the first offer, port %0d filling", f);
+    k = full_rate();
+    k.len_min = 16;
+    k.len_max = 16;
+    k.ro_pct = 100;
+    wr_ready_mode = 3;
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+    traffic[f] = k;
+    feed[f] = 12;
+    fabric.delay_cycles[f] = 40;
+    fabric.delay_next[f] = 12;
+    start = $realtime;
+    while ($realtime - start < 100.0) begin
+      @(posedge fclk);
+      if (feed[f] > 0 || queue[f].size() > 0 || last_accept[f] > $realtime - 25.0)
+        start = $realtime;
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      ports[i] = (f + 1 + i) % 4;
+      lines[i] = single_line(ports[i], 1, 0, 16'((ports[i] + 1) << 12));
+      written[i] = -1;
+    end
+    lines[1].gap[3] = 10;
+    fabric.delay_cycles[ports[0]] = 40;
+    fabric.delay_next[ports[0]] = 1;
+    queue[ports[0]].push_back(lines[0]);
+    queue[ports[1]].push_back(lines[1]);
+    repeat (80)
+      @(posedge fclk);
+    if (fabric.block_holder(lines[0].addr[51:6]) < 0 || fabric.block_holder(lines[1].addr[51:6]) < 0) begin
+      fail({phase, ": the two lines are not owned before fab_wr_ready rises"});
+      return;
+    end
+
+    wr_ready_mode = 0;
+    repeat (100) begin
+      @(posedge fclk);
+      for (int i = 0; i < 2; i++)
+        if (written[i] < 0 && fabric.block_holder(lines[i].addr[51:6]) < 0)
+          written[i] = fclk_count;
+    end
+    if (written[0] < 0 || written[1] < 0)
+      fail({phase, ": the two lines were not written"});
+    else if (written[0] < written[1])
+      fail($sformatf("%s: port %0d's line, owned only after it was offered, was written %0d fclk before port %0d's flagged line",
+                     phase, ports[0], written[1] - written[0], ports[1]));
+    drain(3000.0, phase);
   endtask
 
   // CASE 1
@@ -2237,6 +2653,13 @@ module tb_honiara_pwo;
     same_line_holds();
     crossed_lines();
     agent_cycle();
+    yield_behind_entry(0, 0, 1);
+    yield_behind_entry(1, 13, 0);
+    yield_owned_oldest(2);
+    yield_committed_oldest(3);
+    $display("CASE 1: yield against the release flag, A's grant and B's last beat stepped around the expiry");
+    for (int step = -3; step <= 2; step++)
+      yield_against_release((step + 4) % 4, step, (step % 2 == 0) ? -3 : 2);
     latency_probe();
   endtask
 
@@ -2596,6 +3019,22 @@ module tb_honiara_pwo;
     fairness_burst();
 
     // the ownership latency that the queue depth is stated to cover
+    $display("CASE 3: an allocation in the cycle of the commit that it waits for");
+    for (int step = 0; step <= 10; step++)
+      commit_at_allocation(step % 4, step % 2 == 1, 1, step, 0, 0);
+    for (int step = 0; step <= 8; step++)
+      for (int gap = 0; gap <= 2; gap += 2)
+        commit_at_allocation((step + gap / 2) % 4, (step + gap / 2) % 2 == 0, 0, step, gap, 0);
+
+    // the same-line hold ending at the flagged line write, for a held entry at every place on every port
+    for (int p = 0; p < 4; p++)
+      for (int ahead = 1; ahead < 23; ahead++)
+        commit_at_allocation(p, 1, 1, 4, 0, ahead);
+    drain(3000.0, "commits at allocation");
+    for (int f = 0; f < 4; f++)
+      flag_at_first_offer(f);
+    set_latency(3 * fclk_ns, 3 * fclk_ns);
+
     full_rate_window(4.0 * depth - 12.0, 90, rate);
     $display("FIGURE edge_pclk_per_line %0.3f", rate);
     if (rate > 4.0)
@@ -2615,7 +3054,7 @@ module tb_honiara_pwo;
       fclk_ns = 0.889;
     void'($urandom(seed));
     drive_ns = 0.1;
-    limit_ns = 25000.0;
+    limit_ns = (test == "grants" || test == "latency") ? 60000.0 : 25000.0;
 
     // clocks: pclks a little apart in period and phase, except in the workload
     for (int p = 0; p < 4; p++) begin
@@ -2686,6 +3125,9 @@ module tb_honiara_pwo;
     axi_start = 0;
     axi_lock = 0;
     axi_busy = 0;
+    aw_held = 0;
+    w_held = 0;
+    ar_held = 0;
     axi_frozen = 1;
     axi_cfg_reset_seen = 0;
     axi_ar_cycle = 0;
