@@ -23,11 +23,12 @@ TOP_RTL  = $(call rtl_files,design.json)
 COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 
 .PHONY: all synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
-        views-port synth-top scan-top floorplan-top macros-top pins-top pdn-top global-place-top \
-        place-top check-floorplan test-check-floorplan early early-port early-top model bench mutants ci \
+        cts-port global-route-port route-port final-port views-port synth-top scan-top floorplan-top \
+        macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
+        final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert power-sources mutants ci \
         clean FORCE
 
-all: place-top
+all: final-top views-port
 
 # A stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -59,15 +60,19 @@ $(eval $(call synth_rule,pwo_port,$(PORT_RTL)))
 $(eval $(call synth_rule,honiara_pwo,$(TOP_RTL)))
 
 # OPENROAD STAGES
-# $(1) level, $(2) stage script, $(3) input, $(4) output database, $(5) more inputs
+# $(1) level, $(2) stage script, $(3) input, $(4) output database, $(5) more inputs,
+# $(6) "shift" where hold in scan shift is repaired after the stage
 define stage_rule
 build/$(1)/hash/$(2): build/$(1)/$(3) flow/scripts/$(2).tcl flow/$(1)/config.mk $(COMMON_TCL) \
-                      constraints/$(1)_func.sdc $(5) FORCE
+                      constraints/$(1)_func.sdc $(5) $(if $(6),$(SHIFT_HOLD)) FORCE
 	$$(hash)
 
 build/$(1)/$(4): build/$(1)/hash/$(2)
 	$$(STAGE_MAKE) LEVEL=$(1) STAGE=$(2)
+	$(if $(6),$$(STAGE_MAKE) LEVEL=$(1) STAGE=shift_hold LOG=$(2)_shift_hold DATABASE=$(4))
 endef
+
+SHIFT_HOLD = flow/scripts/shift_hold.tcl constraints/$(1)_shift.sdc
 
 TIMING_TCL = flow/scripts/timing.tcl
 
@@ -77,13 +82,27 @@ $(eval $(call stage_rule,pwo_port,pins,floorplan.odb,pins.odb,flow/scripts/pins_
 $(eval $(call stage_rule,pwo_port,pdn,pins.odb,pdn.odb,flow/scripts/pdn_pwo_port.tcl))
 $(eval $(call stage_rule,pwo_port,global_place,pdn.odb,global_place.odb,$(TIMING_TCL)))
 $(eval $(call stage_rule,pwo_port,detail_place,global_place.odb,placed.odb,$(TIMING_TCL)))
+$(eval $(call stage_rule,pwo_port,cts,placed.odb,cts.odb,$(TIMING_TCL) flow/scripts/cts_pwo_port.tcl,shift))
+$(eval $(call stage_rule,pwo_port,global_route,cts.odb,global_route.odb,$(TIMING_TCL) flow/scripts/route_pwo_port.tcl,shift))
+$(eval $(call stage_rule,pwo_port,detail_route,global_route.odb,route.odb,$(TIMING_TCL)))
+$(eval $(call stage_rule,pwo_port,final,route.odb,final.odb,$(TIMING_TCL)))
 
+# GDS
+# $(1) level, $(2) GDS of the hardened blocks inside it
+define gds_rule
+build/$(1)/final.gds: build/$(1)/final.odb $(2)
+	$$(STAGE_MAKE) LEVEL=$(1) gds BLOCK_GDS='$$(addprefix $$(CURDIR)/,$(2))'
+endef
+
+$(eval $(call gds_rule,pwo_port))
+
+# HAND-OFF VIEWS
 PORT_VIEWS = $(PORT)/views/pwo_port.lef $(PORT)/views/pwo_port_slow.lib $(PORT)/views/pwo_port_typical.lib \
              $(PORT)/views/pwo_port_fast.lib
 
 # One corner per session, because with both loaded the fast view takes the
 # slow clock-to-output.
-$(PORT)/hash/views: $(PORT)/placed.odb flow/scripts/views.tcl flow/pwo_port/config.mk $(COMMON_TCL) \
+$(PORT)/hash/views: $(PORT)/final.odb flow/scripts/views.tcl flow/pwo_port/config.mk $(COMMON_TCL) \
                     constraints/pwo_port_func.sdc FORCE
 	$(hash)
 
@@ -91,6 +110,22 @@ $(PORT_VIEWS) &: $(PORT)/hash/views
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_slow CORNER=WC VIEW=slow
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_typical CORNER=TC VIEW=typical
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_fast CORNER=BC VIEW=fast
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+PORT_HANDOFF = $(PORT)/views/pwo_port.gds $(PORT)/views/pwo_port.v $(PORT)/views/pwo_port.spef \
+               $(PORT)/views/pwo_port_func.sdc $(PORT)/views/pwo_port_shift.sdc
+
+$(PORT)/views/pwo_port.gds: $(PORT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT)/views/pwo_port.v $(PORT)/views/pwo_port.spef: $(PORT)/views/pwo_port.%: $(PORT)/final.odb
+	@mkdir -p $(@D)
+	cp $(PORT)/final.$* $@
+
+$(PORT)/views/pwo_port_%.sdc: constraints/pwo_port_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 TOP_VIEWS = $(PORT_VIEWS)
 
@@ -101,6 +136,11 @@ $(eval $(call stage_rule,honiara_pwo,pins,macros.odb,pins.odb,flow/scripts/pins_
 $(eval $(call stage_rule,honiara_pwo,pdn,pins.odb,pdn.odb,flow/scripts/pdn_honiara_pwo.tcl))
 $(eval $(call stage_rule,honiara_pwo,global_place,pdn.odb,global_place.odb,$(TIMING_TCL)))
 $(eval $(call stage_rule,honiara_pwo,detail_place,global_place.odb,placed.odb,$(TIMING_TCL)))
+$(eval $(call stage_rule,honiara_pwo,cts,placed.odb,cts.odb,$(TIMING_TCL) flow/scripts/cts_honiara_pwo.tcl,shift))
+$(eval $(call stage_rule,honiara_pwo,global_route,cts.odb,global_route.odb,$(TIMING_TCL) flow/scripts/route_honiara_pwo.tcl,shift))
+$(eval $(call stage_rule,honiara_pwo,detail_route,global_route.odb,route.odb,$(TIMING_TCL)))
+$(eval $(call stage_rule,honiara_pwo,final,route.odb,final.odb,$(TIMING_TCL)))
+$(eval $(call gds_rule,honiara_pwo,$(PORT)/final.gds))
 
 synth-port:        $(PORT)/synth.v
 scan-port:         $(PORT)/scan.odb
@@ -109,7 +149,11 @@ pins-port:         $(PORT)/pins.odb
 pdn-port:          $(PORT)/pdn.odb
 global-place-port: $(PORT)/global_place.odb
 place-port:        $(PORT)/placed.odb
-views-port:        $(PORT_VIEWS)
+cts-port:          $(PORT)/cts.odb
+global-route-port: $(PORT)/global_route.odb
+route-port:        $(PORT)/route.odb
+final-port:        $(PORT)/final.gds
+views-port:        $(PORT_VIEWS) $(PORT_HANDOFF)
 
 synth-top:         $(TOP)/synth.v
 scan-top:          $(TOP)/scan.odb
@@ -119,6 +163,10 @@ pins-top:          $(TOP)/pins.odb
 pdn-top:           $(TOP)/pdn.odb
 global-place-top:  $(TOP)/global_place.odb
 place-top:         $(TOP)/placed.odb
+cts-top:           $(TOP)/cts.odb
+global-route-top:  $(TOP)/global_route.odb
+route-top:         $(TOP)/route.odb
+final-top:         $(TOP)/final.gds
 
 # PICTURES
 # The placement picture and congestion map committed under runs/.
@@ -151,9 +199,39 @@ early-port: $(PORT)/global_place.odb
 early-top: $(TOP)/synth.v
 	signoff run signoff/honiara_pwo.toml -j $(THREADS) --early $(EARLY_TOP) --out build/signoff-honiara_pwo-early
 
+# Every level is built to GDS and judged, and the project's own checks run,
+# even after a failure. The top's check of its levels reads the partition's
+# run under build/signoff.
+SIGNOFF_LEVELS = pwo_port honiara_pwo
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory final-top views-port || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || failed=1; \
+	done; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory checks || failed=1;) \
+	[ $$failed -eq 0 ]
+
 bench:
-	signoff run signoff/pwo_port.toml -j $(THREADS) --only lock,design,bench --out build/signoff-pwo_port-bench
-	signoff run signoff/honiara_pwo.toml -j $(THREADS) --only lock,design,bench --out build/signoff-honiara_pwo-bench
+	signoff run signoff/pwo_port.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff-pwo_port-bench
+	signoff run signoff/honiara_pwo.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff-honiara_pwo-bench
+
+# Sign-off builds the bench without Verilator's --assert, so the RTL's own
+# assertions are run here.
+bench-assert:
+	python3 scripts/bench_assert.py design.json --out build/bench-assert --threads $(THREADS)
+
+test-bench-assert:
+	tests/cases/bench_assert/run.sh
+
+# The top's bump array follows its M9 straps.
+power-sources: $(TOP)/pdn.odb
+	DATABASE=$(CURDIR)/$(TOP)/pdn.odb OUTPUT=$(CURDIR)/$(TOP)/power_sources.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	python3 -c 'import re,sys; t=open(sys.argv[1]).read(); b=open(sys.argv[2]).read().rstrip(); \
+	  open(sys.argv[1],"w").write(re.sub(r"\[power\]\n.*?\n\]\n(?=\n)", lambda m: b+"\n", t, count=1, flags=re.S))' \
+	  signoff/honiara_pwo.toml $(TOP)/power_sources.toml
 
 # Mutant runs are independent simulations, so they take every core; the flow
 # stages keep THREADS so that their results repeat.
@@ -166,8 +244,10 @@ mutants:
 model:
 	$(MAKE) -C model
 
+-include scripts/checks.mk
+
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = bench mutants global-place-port early check-floorplan test-check-floorplan
+CI_STEPS = bench bench-assert check-reset-x mutants global-place-port early check-floorplan test-check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -81,13 +81,15 @@ foreach port {0 1 2 3} {
     }
 }
 
-set outside [at_mean_arrival fclk]
-set inputs [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-set outputs [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-set_input_delay {*}$outside -max $scan_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $scan_budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+foreach {clock chains} {fclk {32 33 34} cfg_clk {35}} {
+    set outside [at_mean_arrival $clock]
+    foreach chain $chains {
+        set_input_delay {*}$outside -max $scan_budget [get_ports scan_in[$chain]]
+        set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
+        set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[$chain]]
+        set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+    }
+}
 
 # RESETS
 set resets [get_ports {fclk_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_n cfg_rst_n}]
@@ -101,9 +103,11 @@ set_false_path -hold -from $resets
 
 # PARTITION CROSSINGS
 # Each partition takes cfg_enable and the fabric reset on pclk_fifo_rst_n into its own pclk synchronisers.
-# Bound both to one fclk period and leave hold to the synchronisers.
+# Bound both to one fclk period and leave hold to the synchronisers. The pins are named with -through and
+# the capture clock, because they are a macro's pins at this level and module pins in flat timing, where
+# the paths end at the synchronisers inside.
 foreach port {0 1 2 3} {
     set into_pclk [get_pins [list u_port$port/cfg_enable u_port$port/pclk_fifo_rst_n]]
-    set_max_delay -ignore_clock_latency 889 -to $into_pclk
-    set_false_path -hold -to $into_pclk
+    set_max_delay -ignore_clock_latency 889 -through $into_pclk -to [get_clocks pclk$port]
+    set_false_path -hold -through $into_pclk -to [get_clocks pclk$port]
 }

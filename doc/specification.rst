@@ -763,8 +763,8 @@ Partition
 
 The partition is a 2:1 rectangle, about 120 um east to west by 60 um north to south. We estimate 4,000 um2 of
 synthesized cells, two thirds of it in about 6,500 scan flops, and at the starting utilization of 56% that needs
-4,000 / 0.56 = 7,140 um2. A 2:1 outline of that area is 119.5 by 59.8 um. The outline is fixed at RTL freeze from
-the synthesized area.
+4,000 / 0.56 = 7,140 um2. A 2:1 outline of that area is 119.5 by 59.8 um. The frozen outline, 123.984 by 63.180 um,
+is derived in section RTL freeze and outlines.
 
 * The pclk ingress and the FIFO storage take the west third.
 * FIFO read and line assembly take the middle, with the queue and tracker beside them.
@@ -834,9 +834,58 @@ The utilization of this outline is above the starting figure of 52%, counted wit
      - 33,609 um2
      - 58.4%
 
-At 52% the same content needs 64,600 um2, about 201 by 322 um. The outline is fixed at RTL freeze from the
-synthesized areas. Until then we work with 190 by 303 um, because the height is set by the partition column and
-the standard cells of the top alone fill under 10% of the area left between the hard blocks.
+At 52% the same content needs 64,600 um2, about 201 by 322 um. The frozen outline, 209.196 by 333.720 um, comes
+from the synthesized areas and is derived in section RTL freeze and outlines.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL was frozen at commit 65a702e, after the second review's changes (``QUEUE_DEPTH`` 24). From then on an RTL
+change needs a reason from a report, a review or a failing test. The outlines below follow from the starting
+utilizations and the cell areas of that RTL, and the floorplan stage computes them the same way
+(``flow/scripts/floorplan.tcl``). Cell areas are taken after scan insertion, because those are the cells that are
+placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``pwo_port``
+     - ``honiara_pwo``
+   * - synthesized cells, own
+     - 25,979
+     - 9,430
+   * - synthesized cell area, own
+     - 3,698.6 um2
+     - 1,280.8 um2
+   * - cell area after scan insertion, own
+     - 4,153.3 um2
+     - 1,509.4 um2
+   * - hard blocks counted as macros
+     - none
+     - 4 x 7,833.3 + 10 x 280.9 = 34,142.2 um2
+   * - core area at the starting utilization
+     - 4,153.3 / 0.56 = 7,416.6 um2
+     - 35,651.6 / 0.52 = 68,560.8 um2
+   * - aspect
+     - 2:1, wide
+     - 1.6:1, tall
+   * - exact outline, width x height
+     - 121.79 x 60.90 um
+     - 207.00 x 331.21 um
+   * - core, snapped to sites and row pairs
+     - 121.824 x 61.020 um (7,433.7 um2, 55.9%)
+     - 207.036 x 331.560 um (68,644.9 um2, 51.9%)
+   * - die, with a 1.08 um margin
+     - 123.984 x 63.180 um, 7,833.3 um2
+     - 209.196 x 333.720 um, 69,812.0 um2
+
+The width snaps up to the 0.054 um site and the height to an even number of 0.27 um rows, so the rails of the
+first and last rows match. At the top the four partitions stand in a column of 4 x 63.18 + 3 x 12 = 288.7 um,
+which leaves 42.8 um of the core's height for the south edge's AXI4-Lite and scan logic. The channels between
+partitions are 12 um, snapped down to the 48 nm pin grid (11.976 um) so that every partition's pins fall on
+tracks.
 
 Power
 =====

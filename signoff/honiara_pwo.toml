@@ -25,12 +25,12 @@ gds = "build/pwo_port/final.gds"
 lib = { slow = "build/pwo_port/views/pwo_port_slow.lib", typical = "build/pwo_port/views/pwo_port_typical.lib", fast = "build/pwo_port/views/pwo_port_fast.lib" }
 
 # POWER SOURCES
-# A regular micro-bump array at 43.2 um for each rail, twice the M9 strap
-# pitch, so every bump stands on an M9 strap of its own net. The other rail's
-# bumps sit in the middle of each square, so no cell lies more than 31 um from
-# a bump of either rail. A bump is given as three points 6 um apart along its
-# strap, under a 16 um pad, because a single point reads about twice the drop
-# of the pad.
+# Written by scripts/power_sources.tcl from the top's grid (make power-sources).
+# A regular micro-bump array for each rail at twice the M9 strap pitch, so
+# every bump stands on an M9 strap of its own net. The other rail's bumps sit
+# in the middle of each square. A bump is given as three points 6 um apart
+# along its strap, under a 16 um pad, because a single point reads about twice
+# the drop of the pad.
 [power]
 sources.VDD = [
   ["M9", 27.08, 6.60], ["M9", 27.08, 12.60], ["M9", 27.08, 18.60], ["M9", 70.28, 6.60], ["M9", 70.28, 12.60],

@@ -4,13 +4,21 @@ open_stage global_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# SCAN CHAINS
+source $::env(SCRIPT_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
 
 # REPAIR
+# repair_design leaves a net under case analysis alone, which would leave
+# scan_en driving every scan flop unbuffered, so the case is lifted for it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # OpenSTA's required-time search aborts in repair_timing where a clock is also
 # data (the divider register that drives cfg_clk and axil_phase), so those
 # ports are cut for the repair alone and timed again in the report below.
-repair_design
 if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
   set_false_path -to [get_ports $::env(REPAIR_SKIP_PORTS)]
 }

@@ -20,6 +20,7 @@ if { ![info exists ::env(PLACE_ROUTABILITY_DRIVEN)] || $::env(PLACE_ROUTABILITY_
 }
 global_placement {*}$placement_options -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+source $::env(SCRIPT_DIR)/place_$::env(DESIGN_NAME).tcl
 estimate_parasitics -placement
 
 source $::env(SCRIPT_DIR)/timing.tcl

@@ -8,11 +8,19 @@ set core_right [expr { [$core xMax] / double($dbu) }]
 
 # Positions are worked in database units on a 0.048 um grid, where the M4 and
 # M5 tracks of both levels coincide, so the partitions' pins stay on track.
-# Partition height, macro height and the channel are whole multiples of it.
+# The partition's height is a whole number of 0.27 um rows and no multiple of
+# the grid, so each partition's origin is snapped up on its own. Off the grid,
+# every second partition's west and east pins lay between tracks and had no
+# access point (DRT-0073).
 set grid 48
 proc snap { value } {
   global grid
   return [expr { int(floor($value / double($grid))) * $grid }]
+}
+
+proc snap_up { value } {
+  global grid
+  return [expr { int(ceil($value / double($grid))) * $grid }]
 }
 
 proc place_fixed { inst x y } {
@@ -44,7 +52,7 @@ set column [expr { 4 * $partition_height + 3 * $channel }]
 set y [snap [expr { ([$core yMin] + [$core yMax] + $column) / 2 }]]
 set x [snap [expr { $::env(PARTITION_WEST_GAP) * $dbu }]]
 for { set port 0 } { $port < 4 } { incr port } {
-  set y [expr { $y - $partition_height }]
+  set y [snap_up [expr { $y - $partition_height }]]
   place_fixed [find_macro u_port$port] $x $y
   set y [expr { $y - $channel }]
 }

@@ -1,6 +1,8 @@
 # CORE GRID
 # M1-M2 rails and M5 straps as in the partitions, M6-M7 straps that meet the
-# partitions' M5 pins, and an M8-M9 mesh that sign-off feeds.
+# partitions' M5 pins, and an M8-M9 mesh that the bumps feed. The M9 pitch of
+# 21.6 um puts a strap of each net under every bump of the 43.2 um array that
+# sign-off is given as the sources.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -23,3 +23,42 @@ run:
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(SCRIPT) 2>&1 | tee $(LEVEL_DIR)/logs/$(LOG).log >/dev/null \
 	  || { tail -20 $(LEVEL_DIR)/logs/$(LOG).log; exit 1; }
 	@cat $(LEVEL_DIR)/logs/$(LOG).time
+
+# GDS
+# The layer file names its LEFs relative to the DEF's folder, so it is written
+# there. Cells without a GDS stop the merge unless GDS_ALLOW_EMPTY names them.
+.PHONY: gds
+gds:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $(LEVEL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(BLOCK_LEFS) \
+	  --reference-dir $(LEVEL_DIR)
+	@set -o pipefail; /usr/bin/time -f "gds %e s %M kB" -o $(LEVEL_DIR)/logs/gds.time \
+	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(LEVEL_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES) $(BLOCK_GDS)" -rd seal_file= -rd out_file=$(LEVEL_DIR)/final.gds \
+	  -rd tech_file=$(LEVEL_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(LEVEL_DIR)/logs/gds.log >/dev/null || { tail -20 $(LEVEL_DIR)/logs/gds.log; exit 1; }
+	@cat $(LEVEL_DIR)/logs/gds.time
+
+# CLOCK TREE
+export CTS_ROOT_BUFFER      ?= BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS          ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     ?= 20
+export CTS_CLUSTER_DIAMETER ?= 30
+
+# REPAIR AFTER THE TREE
+# Sign-off reads hold inside a block 4 to 6 ps worse in flat timing than alone.
+# The delay cells stay out of SLVT, whose share of cells is capped.
+export SETUP_SLACK_MARGIN ?= 10
+export HOLD_SLACK_MARGIN  ?= 8
+export HOLD_CELLS         ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+
+ifneq ($(filter $(STAGE),cts shift_hold global_route detail_route final),)
+export TIMING_CORNERS = slow fast
+endif
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT  ?= 0.25
+export DETAILED_ROUTE_ITERATIONS ?= 64
+
+# SHIFT MODE
+export SHIFT_SDC_FILE ?= $(SDC_FILE:_func.sdc=_shift.sdc)

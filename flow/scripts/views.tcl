@@ -19,8 +19,12 @@ proc set_driving_cell { args } {
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
 
-open_stage placed.odb
-estimate_parasitics -placement
+read_db $::env(LEVEL_DIR)/final.odb
+source $::env(SET_RC_TCL)
+read_spef $::env(LEVEL_DIR)/final.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(LEVEL_DIR)/views

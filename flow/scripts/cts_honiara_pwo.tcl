@@ -1,0 +1,517 @@
+# MACRO CLOCK OFFSET
+# The memories are clocked this far ahead of the flops that feed them, which
+# covers their 50 ps hold, the 10% derate, the hold uncertainty and the OCV on
+# the unshared branches. The lead shrinks to under half from SS to FF, so it
+# is also held to the macro hold, its derate and the hold uncertainty at FF.
+set ::macro_clock_lead 110
+set ::macro_clock_lead_fast 65
+
+# Branch buffers and delay stages are LVT like the partitions' trees.
+set ::branch_buffer BUFx12f_ASAP7_75t_L
+set ::root_buffer BUFx16f_ASAP7_75t_L
+set ::delay_buffer BUFx2_ASAP7_75t_L
+set ::divider_output_buffer BUFx4_ASAP7_75t_L
+
+# A BUFx2_L chain slows by 1.97 from FF to SS and the partition's pclk tree by
+# 1.76, so the port branches are delayed with SLVT stages, whose ratio is near
+# 1.6, and the two meet at both corners.
+set ::port_delay_buffer BUFx4_ASAP7_75t_SL
+
+# axil_phase must change after the cfg_clk registers' mean arrival plus the
+# hold uncertainty and settle 139 ps later. Delay cells go ahead of its port
+# buffer until the early arrival clears the hold edge by this margin.
+set ::phase_hold_margin 15
+set ::phase_delay_cell HB1xp67_ASAP7_75t_L
+
+set ::held_pins {}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc hold_off_tree { iterm } {
+  lappend ::held_pins $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+proc clock_iterms { inst } {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [get_property [sta_pin $iterm] is_clock] } {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# PINS HELD OFF THE TREE
+# The tree builder puts memories and partitions on one macro tree and balances
+# them by insertion delay, which gives the memories no lead and the partitions'
+# flops no common mean with the top's. Their clock pins, the top's pclk
+# registers and the cfg_clk divider come off their nets, and finish_level_tree
+# hangs them back on branches of their own.
+set block [ord::get_db_block]
+set memory_masters {}
+foreach lib_cell [get_lib_cells -filter is_memory */*] {
+  lappend memory_masters [get_name $lib_cell]
+}
+set ::memories {}
+set ::partitions {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [[$inst getMaster] getName] in $memory_masters } {
+    lappend ::memories $inst
+  } else {
+    lappend ::partitions $inst
+  }
+}
+
+foreach inst $::memories {
+  foreach iterm [clock_iterms $inst] {
+    hold_off_tree $iterm
+  }
+}
+
+# Each partition's fclk pin comes off the tree. Its pclk pin stays as the
+# only sink of its root, and the top's registers on that clock come off.
+foreach inst $::partitions {
+  hold_off_tree [$inst findITerm fclk]
+  set clock [get_property [sta_pin [$inst findITerm pclk]] clocks]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      hold_off_tree $iterm
+    }
+  }
+}
+
+# FCLK MUX BESIDE ITS PIN
+# The placer left the scan clock mux between the fclk and scan_clk pins, and
+# the fclk port then drove a long wire into it. The mux goes beside the fclk
+# pin, and the root buffer that finish_level_tree puts on its output drives
+# that wire instead of the mux's weak AO22.
+set fclk_port [[ord::get_db_block] findBTerm fclk]
+set ::fclk_mux NULL
+foreach iterm [[$fclk_port getNet] getITerms] {
+  set ::fclk_mux [$iterm getInst]
+}
+if { $::fclk_mux == "NULL" } {
+  utl::error FLW 63 "the fclk port drives no cell"
+}
+set pin_box [$fclk_port getBBox]
+set core [[ord::get_db_block] getCoreArea]
+$::fclk_mux setLocation [expr { [$core xMax] - 4 * [[$::fclk_mux getMaster] getWidth] }] [$pin_box yMin]
+$::fclk_mux setPlacementStatus PLACED
+
+# CFG_CLK DIVIDER
+# The cells from the cfg_clk source back to the register that drives it,
+# through the clock mux, the inverter and any repair buffers. The register is
+# the first cell with a clock at its input.
+proc divider_chain { inst depth } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set cell [$driver getInst]
+      if { [llength [clock_iterms $cell]] > 0 } {
+        return [list $inst $cell]
+      }
+      if { $depth > 0 } {
+        set found [divider_chain $cell [expr { $depth - 1 }]]
+        if { [llength $found] > 0 } {
+          return [concat [list $inst] $found]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set source [lindex [get_property [get_clocks cfg_clk] sources] 0]
+set chain [divider_chain [[sta::sta_to_db_pin $source] getInst] 4]
+if { [llength $chain] == 0 } {
+  utl::error FLW 60 "no register drives the cfg_clk source [get_full_name $source]"
+}
+set ::divider [lindex $chain end]
+set ::divider_cells {}
+hold_off_tree [$::divider findITerm CLK]
+
+# The placer leaves the divider where axil_phase pulls it and the cfg_clk mux
+# by the scan pins, so the divided clock crossed the die twice through repair
+# buffers. The chain is moved to the middle of the cfg_clk registers, where the
+# tree starts, its buffers are taken out, and the divider gets its fclk on a
+# branch of its own.
+proc bypass_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set x 0
+set y 0
+set registers [all_registers -clock cfg_clk -cells]
+foreach register $registers {
+  lassign [[sta::sta_to_db_inst $register] getLocation] register_x register_y
+  incr x $register_x
+  incr y $register_y
+}
+set x [expr { $x / [llength $registers] }]
+set y [expr { $y / [llength $registers] }]
+foreach inst $chain {
+  if { [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer] } {
+    bypass_buffer $inst
+  } else {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::divider_cells $inst
+  }
+}
+
+# The divider's clock-to-output and its inverter sit ahead of every cfg_clk
+# register, so both take their strongest LVT size.
+set db [ord::get_db]
+$::divider swapMaster [$db findMaster [regsub {x\d+_ASAP7_75t_\w+$} [[$::divider getMaster] getName] x4_ASAP7_75t_L]]
+foreach inst $::divider_cells {
+  if { [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_inverter] } {
+    $inst swapMaster [$db findMaster INVx3_ASAP7_75t_L]
+  }
+}
+
+# MEASUREMENT
+# Mean of the early and late rise arrival at one corner, over a set of pins.
+proc clock_arrival { pins corner } {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> path_corner]
+             && $path_corner == $corner } {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    set sum [expr { $sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
+  }
+  return [sta::time_sta_ui [expr { $sum / [llength $pins] }]]
+}
+
+# A partition's internal tree, the mean of its Liberty view's earliest and
+# latest rise at the clock pin. The fast view is named as the slow one.
+proc view_latency { pin_name corner } {
+  set lib [string map [list _slow.lib _$corner.lib] [lindex $::env(BLOCK_LIBS) 0]]
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin_name\")" $text]
+  set end [string first "pin(" $text [expr { $start + 1 }]]
+  set times {}
+  foreach kind {min max} {
+    regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+      [string range $text $start $end] -> time
+    lappend times $time
+  }
+  return [expr { ([lindex $times 0] + [lindex $times 1]) / 2 }]
+}
+
+# The memories' arrival past their latest allowed time, the larger at either
+# corner, so that one delay branch serves both limits.
+proc memory_overshoot { pins slow_limit fast_limit } {
+  return [expr { max([clock_arrival $pins slow] - $slow_limit, [clock_arrival $pins fast] - $fast_limit) }]
+}
+
+# With both corners loaded, OpenSTA gives a divided clock the fast corner's
+# early and the slow corner's late source latency at either corner. Only the
+# slow late and the fast early arrival are right, so the mean at the cfg_clk
+# registers is taken from those and the 5% derates.
+proc cfg_clock_mean { corner } {
+  sta::worst_slack_cmd max
+  set side [dict get {slow max fast min} $corner]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock cfg_clk -clock_pins] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ cfg_clk \^ \(clock prop} [$path tag] -> path_corner]
+           && $path_corner == $corner } {
+        set sum [expr { $sum + [$path arrival] }]
+        incr count
+      }
+    }
+    $paths finish
+  }
+  set scale [dict get {slow 0.952 fast 1.053} $corner]
+  return [sta::time_sta_ui [expr { $scale * $sum / $count }]]
+}
+
+# Earliest or latest data arrival at a pin at one corner, either edge.
+proc data_arrival { pin corner side } {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set times {}
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner == $corner
+           && ![string match "*(clock*" [$path tag]] } {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
+}
+
+proc sta_pins { iterms } {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta_pin $iterm]
+  }
+  return $pins
+}
+
+proc location { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $iterms]
+  return [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]]
+}
+
+# BRANCHES
+# A branch takes its loads, sorted north to south, in groups of at most
+# fanout, puts a buffer at the middle of each group, and repeats on those
+# buffers until one is left. It returns that buffer's input.
+proc build_branch { name iterms fanout } {
+  set level 0
+  while { $level == 0 || [llength $iterms] > 1 } {
+    set sorted [lsort -command compare_north $iterms]
+    set groups [expr { int(ceil([llength $sorted] / double($fanout))) }]
+    set size [expr { int(ceil([llength $sorted] / double($groups))) }]
+    set inputs {}
+    for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
+      set group [lrange $sorted $first [expr { $first + $size - 1 }]]
+      set buffer [insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins $group] \
+        -location [location $group] -buffer_name ${name}_${level} -net_name ${name}_${level}]
+      lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+    }
+    set iterms $inputs
+    incr level
+  }
+  return [lindex $iterms 0]
+}
+
+proc compare_north { a b } {
+  set ay [lindex [$a getAvgXY] 2]
+  set by [lindex [$b getAvgXY] 2]
+  return [expr { $ay < $by ? 1 : ($ay > $by ? -1 : 0) }]
+}
+
+# Delay stages go in front of a branch until the measured arrival is within
+# half a stage of the target.
+proc delay_branch { name heads target measure { cell "" } } {
+  if { $cell == "" } {
+    set cell $::delay_buffer
+  }
+  set stages 0
+  set step 15.0
+  set arrival [{*}$measure]
+  while { $arrival < $target - $step / 2 } {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pins $heads] \
+      -location [location $heads] -buffer_name ${name}_delay -net_name ${name}_delay]
+    set heads [list [[sta::sta_to_db_inst $buffer] findITerm A]]
+    set later [{*}$measure]
+    set step [expr { $later - $arrival }]
+    set arrival $later
+    incr stages
+    if { $stages > 40 } {
+      utl::error FLW 61 "$name needs more than 40 delay stages to reach $target ps"
+    }
+  }
+  utl::info FLW 62 [format "%s: %d delay stages, %.1f ps for %.1f ps" $name $stages $arrival $target]
+}
+
+proc restore { iterms } {
+  foreach {iterm net} $::held_pins {
+    if { $iterm in $iterms } {
+      $iterm connect $net
+    }
+  }
+}
+
+proc finish_level_tree { } {
+  set_propagated_clock [all_clocks]
+
+  # The builder's tree starts at these pins on the fclk root.
+  set root [dict get $::held_pins [[lindex $::partitions 0] findITerm fclk]]
+  set tree_heads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend tree_heads $iterm
+    }
+  }
+
+  # BRANCHES
+  # Each group goes back on its root and gets its branch at once, so the root
+  # never drives the bare pins.
+  set port_branches {}
+  foreach inst $::partitions {
+    set pin [$inst findITerm pclk]
+    set registers {}
+    foreach {iterm net} $::held_pins {
+      if { $net == [$pin getNet] } {
+        lappend registers $iterm
+      }
+    }
+    restore $registers
+    set clock [get_name [get_property [sta_pin $pin] clocks]]
+    lappend port_branches $pin $registers [build_branch clock_$clock $registers 4]
+  }
+
+  set partition_pins {}
+  foreach inst $::partitions {
+    lappend partition_pins [$inst findITerm fclk]
+  }
+  restore $partition_pins
+  set partition_head [build_branch clock_partition $partition_pins 2]
+
+  set memory_pins {}
+  foreach inst $::memories {
+    lappend memory_pins {*}[clock_iterms $inst]
+  }
+  restore $memory_pins
+  set memory_head [build_branch clock_memory $memory_pins 4]
+
+  # The divider's branch is two buffers, one at the root and one halfway, so
+  # neither the root nor the first buffer drives the whole wire.
+  set divider_pin [$::divider findITerm CLK]
+  restore [list $divider_pin]
+  lassign [location [list $divider_pin]] divider_x divider_y
+  lassign [location [list [$root getFirstOutput]]] root_x root_y
+  set buffer [insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins [list $divider_pin]] \
+    -location [list [expr { ($divider_x + $root_x) / 2 }] [expr { ($divider_y + $root_y) / 2 }]] \
+    -buffer_name clock_divider -net_name clock_divider]
+  insert_buffer -buffer_cell $::branch_buffer \
+    -load_pins [sta_pins [list [[sta::sta_to_db_inst $buffer] findITerm A]]] \
+    -location [list $root_x $root_y] -buffer_name clock_divider -net_name clock_divider
+
+  # The divider's output also drives axil_phase and its own feedback. A
+  # buffer beside it takes those loads, so the register's weak output drives
+  # only the clock.
+  set output [[lindex $::divider_cells end-1] findITerm A]
+  set others {}
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] && $iterm != $output } {
+      lappend others $iterm
+    }
+  }
+  insert_buffer -buffer_cell $::divider_output_buffer -load_pins [sta_pins $others] \
+    -location [location [list $divider_pin]] -buffer_name divider_output -net_name divider_output
+
+  # ROOT BUFFER
+  # Every fclk branch now hangs on the mux output, which one strong buffer
+  # beside the mux drives in its place.
+  set mux_output [$::fclk_mux getFirstOutput]
+  set branch_heads {}
+  foreach iterm [[$mux_output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend branch_heads $iterm
+    }
+  }
+  insert_buffer -buffer_cell $::root_buffer -load_pins [sta_pins $branch_heads] \
+    -location [location [list $mux_output]] -buffer_name clock_root -net_name clock_root
+  estimate_parasitics -placement
+
+  # PORT CLOCKS
+  # Each partition's pclk pin sits alone on its root beside the port pins, and
+  # the top's registers on that clock (the port's reset synchronisers) are
+  # delayed to the partition's port registers. A chain of BUFx2 speeds up more
+  # from SS to FF than the partition's tree, so it is balanced at FF, where
+  # every port input's hold is decided. At SS it then ends about 30 ps late,
+  # which only the port inputs' setup sees.
+  set pclk_latency [view_latency pclk fast]
+  foreach {pin registers head} $port_branches {
+    set clock [get_name [get_property [sta_pin $pin] clocks]]
+    set target [expr { [clock_arrival [list [sta_pin $pin]] fast] + $pclk_latency }]
+    delay_branch clock_$clock [list $head] $target [list clock_arrival [sta_pins $registers] fast] \
+      $::port_delay_buffer
+  }
+
+  # FABRIC CLOCK
+  # The top's fclk flops and the partitions' flops meet at one mean: whichever
+  # branch comes early is delayed. The memories then lead that mean.
+  set fclk_latency [view_latency fclk slow]
+  set partition_flops [expr { [clock_arrival [sta_pins $partition_pins] slow] + $fclk_latency }]
+  set top_flops [mean_clock_arrival fclk slow]
+  if { $top_flops < $partition_flops } {
+    delay_branch clock_fabric $tree_heads $partition_flops [list mean_clock_arrival fclk slow]
+  } else {
+    delay_branch clock_partition [list $partition_head] [expr { $top_flops - $fclk_latency }] \
+      [list clock_arrival [sta_pins $partition_pins] slow]
+  }
+
+  set slow_limit [expr { [mean_clock_arrival fclk slow] - $::macro_clock_lead }]
+  set fast_limit [expr { [mean_clock_arrival fclk fast] - $::macro_clock_lead_fast }]
+  delay_branch clock_memory [list $memory_head] 0.0 \
+    [list memory_overshoot [sta_pins $memory_pins] $slow_limit $fast_limit]
+  foreach corner {slow fast} {
+    utl::info FLW 64 [format "memory lead at %s: %.1f ps" $corner \
+      [expr { [mean_clock_arrival fclk $corner] - [clock_arrival [sta_pins $memory_pins] $corner] }]]
+  }
+
+  # AXIL_PHASE
+  set port_net [[[ord::get_db_block] findBTerm axil_phase] getNet]
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  # The launch and the cfg_clk tree share the path up to the divider's output,
+  # whose 10% early-late spread the hold check gives back.
+  set phase_pin [sta::get_port_pin [get_ports axil_phase]]
+  set divider_output [sta_pin [$::divider getFirstOutput]]
+  set stages 0
+  while { 1 } {
+    foreach corner {slow fast} {
+      set shared [expr { 0.1 * [data_arrival $divider_output $corner min] / 0.95 }]
+      set slack_$corner [expr { [data_arrival $phase_pin $corner min] - [cfg_clock_mean $corner] - 10 + $shared }]
+    }
+    if { min($slack_slow, $slack_fast) >= $::phase_hold_margin } {
+      break
+    }
+    set head [$port_buffer findITerm A]
+    insert_buffer -buffer_cell $::phase_delay_cell -load_pins [sta_pins [list $head]] \
+      -location [location [list $head]] -buffer_name axil_phase_delay -net_name axil_phase_delay
+    incr stages
+    if { $stages > 20 } {
+      utl::error FLW 65 "axil_phase needs more than 20 delay cells for its hold"
+    }
+  }
+  set setup_slow [expr { 139 + [cfg_clock_mean slow] - [data_arrival $phase_pin slow max] }]
+  utl::info FLW 66 [format "axil_phase: %d delay cells, hold %.1f ps at SS and %.1f ps at FF, setup %.1f ps at SS" \
+    $stages $slack_slow $slack_fast $setup_slow]
+}

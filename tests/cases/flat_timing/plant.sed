@@ -1,0 +1,1 @@
+s/-period 889 /-period 300 /

@@ -9,60 +9,72 @@ and ten 128x64 two-port macros.
 
 ![Placed top](runs/honiara_pwo_placed.png)
 
-The placed top (203.3 x 325.6 um core): the four partitions in a column on the west edge, the eight data
-macros in one column and the two entry macros east of them, from `make pictures-honiara_pwo`.
+The placed top of commit 93fe9a3 (203.3 x 325.6 um core, before the RTL freeze): the four partitions in a
+column on the west edge, the eight data macros in one column and the two entry macros east of them, from
+`make pictures-honiara_pwo`.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models, constraints and the flow through
-detailed placement exist for both levels. Clock tree, scan stitching, routing, GDS, the hand-off views beyond
-the placed abstract, and a whole `signoff run` at either level have not been run yet.
+The design is **not signed off**. The RTL is frozen at commit 65a702e (see the specification, section RTL freeze
+and outlines). Both levels have a tested RTL, a testbench with a reference model, Murphi models, constraints by
+mode, and flow stages through clock tree, routing, GDS and hand-off views. The partition on the frozen RTL has
+been taken through its clock tree, but no level has been routed to the end, so no whole `signoff run` has passed
+at either level and the layout, timing and power items stand in `signoff/pending`.
 
-Figures below come from commit 93fe9a3 unless a row names another, and from the run records in `runs/`.
+Figures below come from the run or commit that each row names, and the runs from `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`) |
-| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`) |
-| latency of an owned, unblocked line | 2 pclk + 15 fclk (15.34 ns) | 9.82 ns largest over the runs, 7.21 ns unloaded | all bench runs |
-| bench runs on the RTL | all pass | 12 of 12 | `make bench` |
-| mutants, top draw | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (commit 34d29fb) | `make mutants` |
-| mutants, partition draw | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (commit 34d29fb) | `make mutants` |
-| Murphi models | no error, under 5 minutes | pass, 32 s and 198 s on 4 threads | `make model` |
-| partition cells | about 24,500 planned | 24,629 (`QUEUE_DEPTH` 24; 31,366 at 32) | `make synth-port` |
-| top's own cells | about 12,500 planned | 9,313 | `make synth-top` |
-| partition outline | 56% at 2:1 | 118.9 x 59.9 um core, 55.5% | `make floorplan-port` |
-| top outline | 52% at 1.6:1, partitions as macros | 203.3 x 325.6 um core, 51.9% | `make floorplan-top` |
-| partition setup after placement, SS | fclk WNS no worse than -45 ps, pclk -50 ps | fclk 0 ps, pclk 0 ps | `make place-port` |
-| top setup after placement, SS | fclk WNS no worse than -45 ps, pclk -50 ps | fclk 0 ps, pclk0-3 0 ps; cfg_clk -139 ps at `axil_phase` | `make place-top` |
-| SLVT share | at most 28% | 25.3% partition, 24.4% top, at synthesis | synthesis reports |
-| early sign-off, both levels | SIGNOFF PARTIAL, no failure | pass | `make early` |
-| floorplan and scan targets | every item | pass at both levels | `make check-floorplan` |
-| clock tree, skew, insertion, hold, IR drop, DRC, LVS | see the specification | not run | |
+| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), 65a702e |
+| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), 65a702e |
+| latency of an owned, unblocked line | 2 pclk + 15 fclk (15.34 ns) | 9.66 ns largest, 7.22 ns unloaded | all bench runs, 65a702e |
+| bench runs on the RTL | all pass | 12 of 12 at both levels | `make bench`, 1562a3c |
+| bench runs with the RTL's assertions compiled in | all pass | 12 of 12 | `make bench-assert`, 1562a3c |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top) | `make bench`, 65a702e |
+| mutants, top draw | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants`, 1562a3c |
+| mutants, partition draw | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make mutants`, 1562a3c |
+| Murphi models | no error, under 5 minutes | pass, 431,629 states in 13 s and 163,366 in 7 s | `make model`, 0557452 |
+| four-state reset | no control output unknown | pass, with the power-up sequence of the integration notes | `make check-reset-x`, 1562a3c |
+| partition cells | about 24,500 planned | 25,979 (`QUEUE_DEPTH` 24) | `make synth-port`, 65a702e |
+| top's own cells | about 12,500 planned | 9,430 | `make synth-top`, 65a702e |
+| partition outline | 56% at 2:1 | 121.824 x 61.020 um core, 55.9% | `make floorplan-port`, 65a702e |
+| top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
+| partition setup after the tree, SS | no negative slack at sign-off | fclk -25.3 ps (8 endpoints), pclk 0 | `make cts-port`, 65a702e |
+| partition skew after the tree, SS | 80 ps per domain | fclk 37.8 ps, pclk 23.2 ps | `make cts-port`, 65a702e |
+| partition tree insertion, SS | 250 ps | fclk 250 ps mean, pclk 253 ps mean | `make cts-port`, 65a702e |
+| partition hold-fix cells | under 8% of cell area | 6.94% after the tree | `make cts-port`, 65a702e |
+| SLVT share | at most 28% | 17.9% partition after the tree | `make check-slvt`, 65a702e |
+| top after its tree (estimate) | see the specification | fclk -76 ps, cfg_clk 415 ps, hold-fix 8.7% | `runs/honiara_pwo_clock_tree.rst` |
+| routing, DRC, LVS, IR drop, power, sign-off timing | see the specification | not measured | |
 
 ## Open
 
-- No clock tree, scan stitching, routing or GDS yet, so no whole `signoff run`, no hold, skew, IR drop, DRC or
-  LVS figure, and no hold-fix area report.
-- `axil_phase` misses its 700 ps AXI4-Lite budget by about 150 ps at placement with ideal clocks. The fix in the
-  plan (the divider clocked about 200 ps ahead of cfg_clk's leaves) needs the clock tree.
-- Timing repair at the top aborts inside OpenSTA's required-time search while `axil_phase` (driven by the cfg_clk
-  divider register, a clock that is also data) is timed. The flow cuts that port from the repair session only and
-  times it again in the report. Timing-driven global placement of the top aborts the same way, so the top is placed
-  for wire length.
-- Routability-driven placement of the top diverged (GPL-0305) after inflating the top's cells by 324%, so the top
-  is placed without it. A bounded global route for the congestion map shows no overflow at either level (one
-  gcell at the partition), but neither level has been routed.
-- The latency bound has no spare stage left for the O2 burst (2 pclk + 15 fclk exactly), since the line-write
-  grant is registered ahead of the macro write.
-- During an fclk reset alone the cfg_clk divider stops and `axil_phase` stays high, so the AXI4-Lite master must
-  be idle across it (stated in the integration notes). The readies are not gated by the fclk reset.
-- Two mutant survivors have no test: in the partition draw, the line buffer's offer register reloading while a
-  line waits (it only re-evaluates the early-release flag, so lines of different ports leave sooner, in an order
-  that is free), and in the top draw, the tracker's new-row enable stuck at 1 (believed equivalent, since it
-  rewrites the newest row with the same bits; the proof did not finish).
-- The partition's `rel_grant` and `line_accept` inputs reach the release selection in one cycle behind a 200 ps
-  budget; the top meets it with 3.9 ps to spare after placement, before any clock tree.
+- No level has been routed to the end. The partition's global route overflows on its horizontal layers in the
+  middle, where the queue's age matrix and entry addresses meet the tracker. Layer adjustments brought an
+  intermediate RTL to no overflow after 30 passes (40 minutes), but the frozen RTL has no global route yet
+  (`runs/pwo_port_global_route.rst`). Cell padding over that region has not been tried.
+- So no whole `signoff run` exists at either level, and no hold, IR drop, power, DRC or LVS figure comes from
+  sign-off. Everything it has not passed stands in `signoff/pending`.
+- The partition misses setup by 25 ps after its tree on the `rel_grant` and `line_accept` inputs into the
+  release selection, inside their 200 ps budget from the top.
+- Hold-fix cells sit mostly on scan chain hops (3,944 of 4,464 in one run). A chain order that follows the
+  tree's leaves has not been tried.
+- The top's tree was built only on a scratch partition view. cfg_clk was 5 ps over its 420 ps limit after the
+  tree, `axil_phase` had 5 ps of hold margin at FF, hold-fix cells were 8.7% after global route against 8%, and
+  shift-mode hold repair stopped at its buffer limit (`RSZ-0060`).
+- Timing repair at the top cuts `axil_phase` from the setup repair because OpenSTA aborts in its required-time
+  search where the divider register is both clock and data; the port is timed again in the report.
+- One mutant survives in the top draw (the reset value of the flush synchroniser's first flop in `pwo_sync`).
+  No input reaches it: after the pclk logic reset ends, `ready` is held low by the enable synchroniser for the
+  one cycle in which the two designs differ. The proof did not finish.
+- `+test=grants` with seed 14 (not one of the twelve runs) fails: the bench expects `sts_timeout` in one phase
+  where other grants on the port restart the count. The design follows the specification there; the bench's
+  expectation is wrong and has not been fixed.
+- At power-up cfg_clk only starts when the fabric reset ends, so `cfg_rst_n` and the port resets must be released
+  at least 24 fclk after `fclk_rst_n` (integration notes). The four-state simulation fails with 12 fclk.
+- The bench on the kit's Verilog cell models (UDP clock gates) gives different cycle counts from Liberty-derived
+  models, so `make bench-assert` uses the latter, as sign-off's bench does.
+- O2's latency bound still has no spare stage (2 pclk + 15 fclk exactly).
 
 ## Layout of the repository
 
@@ -82,15 +94,21 @@ Figures below come from commit 93fe9a3 unless a row names another, and from the 
 
 Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
-and Debian's `rumur` for `make model`. `build/` is created by the Makefile and holds every result.
+Icarus Verilog for the four-state and scan shift simulations, and Debian's `rumur` for `make model`. `build/`
+is created by the Makefile and holds every result.
 
 The test command is
 
     make ci
 
-which runs `make bench` (lock, design and the twelve bench runs at both levels), `make mutants`,
-the partition's flow through global placement, `make early` on both levels, `make check-floorplan`
-and the check's own bad-input test, and ends with a line `ci: N passed, N failed`.
+which runs `make bench` (lock, design, the twelve bench runs and coverage at both levels), `make bench-assert`
+(the same runs with the RTL's assertions compiled in), `make check-reset-x` (the four-state reset simulation),
+`make mutants`, the partition's flow through global placement, `make early` on both levels,
+`make check-floorplan` and the check's own bad-input test, and ends with a line `ci: N passed, N failed`.
 
-Other targets: `make place-port`, `make place-top` (every stage in between has its own target),
-`make views-port`, `make pictures-pwo_port`, `make model`.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then `make checks` (scan shift,
+four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share and flat timing).
+`make test-checks` and `make test-bench-assert` plant a bad input for each of the project's own checks. Stage
+targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top` to `final-top`;
+`make power-sources` rewrites the top's bump array in `signoff/honiara_pwo.toml` from its grid, and
+`make model` runs the Murphi models.
