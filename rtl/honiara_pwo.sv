@@ -618,7 +618,16 @@ module honiara_pwo (
   );
 
   // INVARIANTS
-  assert property (@(posedge fclk_root)
+  // Checks wait for an edge that has seen fclk_rst_sync_n low, so a random power-up state is never judged.
+  logic fclk_reset_seen = 1'b0;
+
+  always_ff @(posedge fclk_root) begin
+    if (!fclk_rst_sync_n) begin
+      fclk_reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge fclk_root) disable iff (!fclk_reset_seen)
     fclk_rst_sync_n || !(port0_ready || port1_ready || port2_ready || port3_ready));
 
   // SCAN

@@ -201,6 +201,16 @@ module pwo_cfg (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) logic_rst_n || !(axil_awready || axil_wready || axil_arready));
+  // Checks wait for an edge that has seen rst_n low, so a random power-up state is never judged.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    logic_rst_n || !(axil_awready || axil_wready || axil_arready));
 
 endmodule

@@ -271,7 +271,15 @@ module pwo_release (
   assign fab_wr_be = output_q.be;
 
   // INVARIANTS
+  // Checks wait for an edge that has seen rst_n low, so a random power-up state is never judged.
+  logic       reset_seen = 1'b0;
   logic [7:0] queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -280,25 +288,25 @@ module pwo_release (
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_check
-    no_double_release : assert property (@(posedge clk) disable iff (!rst_n)
+    no_double_release : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(queued[slot] && ((arbiter_push && queue_address[slot] == arbiter_address) || (line_push && queue_address[slot] == line_address))));
   end
 
   // A queued entry's words must be read before they are written again. The early release pushes in its own
   // write cycle, which is not yet counted as queued.
   for (genvar slot = 0; slot < 8; slot++) begin : g_read_first
-    write_after_read : assert property (@(posedge clk) disable iff (!rst_n)
+    write_after_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(queued[slot] && ((write_enable && write_address == queue_address[slot])
                          || (meta_write_enable && meta_write_address == queue_address[slot]))));
   end
 
-  no_same_line_twice : assert property (@(posedge clk) disable iff (!rst_n)
+  no_same_line_twice : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(second_push && arbiter_address == line_address));
 
-  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     count_q + 4'(first_push) + 4'(second_push) <= 4'd8);
 
-  skid_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_bounded : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(to_skid && skid_count_q == 2'd2));
 
 endmodule

@@ -52,3 +52,29 @@ The pclk tree's mean insertion (253 ps at SS) is 3 ps over the 250 ps that the
 specification gives the partition's own tree. Cell area grew from 4,153 um2 at
 the floorplan to 4,908 um2 (66 % of the core), most of it hold cells and clock
 buffers.
+
+Earlier runs on the intermediate RTL decided three settings.
+
+* Once the chains were stitched, the first repair after the tree with a 15 ps
+  hold margin stopped at the buffer limit (``RSZ-0060``, 5,985 hold cells,
+  +9.5 % area, 5,807 endpoints). The margin is now 8 ps, which still covers
+  the 4 to 6 ps by which flat timing reads a block's hold worse, and hold
+  repair alone may use the HB1 and HB2 delay cells in LVT and RVT, which the
+  platform's ``*xp*`` pattern bars. The next run needed 4,409 hold cells
+  (6.5 %).
+* ``scan_en`` reached placement with 6,354 pins and no buffer, because
+  ``repair_design`` leaves a net under case analysis alone, and global routing
+  overflowed around it. Detailed placement now lifts the case for
+  ``repair_design``, which adds about 260 buffers (2 % of the area).
+* The platform's clock wire estimate (51 ohm/um) is nearly three times that of
+  M5 (19 ohm/um), which the trunks use. With the M5 value the mean insertion
+  at SS is about 250 ps.
+
+==========================  ==============  ==============
+intermediate RTL            15 ps margin    8 ps, HB cells
+==========================  ==============  ==============
+hold endpoints repaired     5,807           4,241
+hold cells                  5,985, stopped  4,409
+hold cell area              +9.5 %          6.5 %
+shift-mode hold cells       .               58
+==========================  ==============  ==============

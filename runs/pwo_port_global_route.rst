@@ -24,22 +24,63 @@ west, so the horizontal layers carry most of its wiring. M4 has no cell pins
 inside the core, so it was given its whole capacity, and M2 keeps a fifth back
 for pin access.
 
-=====================================  ===========  ===========  ===========
-run                                    M2 overflow  M4 overflow  total
-=====================================  ===========  ===========  ===========
-every layer 0.25                       7,652        4,428        12,096
-M2 0.20, M4 0.0, one pass              313          328          645
-M2 0.20, M4 0.0, 30 passes (40 min)    0            0            0
-frozen RTL, M2 0.20, M4 0.0, one pass  347          370          720
-=====================================  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========
+run                                         M2 overflow  M4 overflow  total
+==========================================  ===========  ===========  ===========
+every layer 0.25, one pass                  7,652        4,428        12,096
+M2 0.20, M4 0.0, one pass                   313          328          645
+M2 0.20, M4 0.0, 30 passes a round          4            18           28
+M2 0.20, M4 0.0, 10 passes a round          0            0            0
+frozen RTL, M2 0.20, M4 0.0, one pass       347          370          720
+frozen RTL, M2 0.20, M4 0.0, 10 a round     3            16           30
+frozen RTL, M2 0.15, M4 0.0, 10 a round     0            4            5 (M5 1)
+==========================================  ===========  ===========  ===========
 
-The run with 30 passes reached no overflow after about 40 minutes on 8 threads,
-with setup at SS of -99.6 ps on fclk (44 endpoints, TNS -1,775.8 ps) and no hold
-miss after its repair. Its detailed route was still running at the end of this
-work, at 24,046 violations after the first 80 % of the first iteration, so no DRC
-figure exists yet. On the frozen RTL the same settings were tried with one pass and
-congestion allowed, and the incremental route after repair then stopped with
-``GRT-0116``, so the frozen RTL has no global route yet.
+Between rounds the router drops the non-default spacing of the clock nets that
+cross the hot spots. With 30 passes a round it ended its fourth round at 28
+overflows and stopped on ``GRT-0116`` after about 35 minutes. With 10 passes a
+round the same database reached no overflow in the second round, so the stage
+now runs 10 a round. That run gave setup at SS of -99.6 ps on fclk (44
+endpoints, TNS -1,775.8 ps) on global-route parasitics and no hold miss after
+its repair in either mode.
+
+On the frozen RTL the stage stopped on ``GRT-0116`` with 30 overflows (M2 3,
+M4 16, M5 11). All nine overflowed gcells lie in one column at x = 71.25 um,
+from y = 30 to 62 um, each over by one track::
+
+    (71.2500, 46.7400) - (71.8200, 47.3100)   capacity:19 usage:20 overflow:1
+    (71.2500, 52.4400) - (71.8200, 53.0100)   capacity:20 usage:21 overflow:1
+
+The router then suggested a lower M2 adjustment::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 20% to 0%
+
+With M2 at 0.15 the first route ended with 5 overflows (M4 4, M5 1), one of
+them in the same column. The incremental routes after repair leave nets that
+they don't touch as they were, so those overflows stay, and an incremental
+route that allows no congestion stops on them::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage now lets the first route end with overflow and allows none in the
+incremental routes after repair, so it still stops before detailed routing
+while any overflow is left. On the frozen RTL it stops there. To have a routed
+partition for sign-off and for the top's views, the database was taken on by
+hand with ``-allow_congestion`` on the incremental routes too (here and in the
+shift-mode pass), the rest of the stage unchanged.
+
+``repair_antennas`` was dropped from the stage. The kit has no antenna rules
+and no diode cell, and after it the next parasitic estimate found no global
+routes::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+A lower placement density made no difference, because the placer already
+spreads the cells uniformly at this fill::
+
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    Automatically adjusting to uniform density 0.6900.
 
 Not tried: cell padding over the queue and tracker, which would spread the
 matrix logic over the core's free 34 %, and a chain order that follows the tree's

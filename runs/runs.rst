@@ -20,6 +20,7 @@ pwo_port       1e1948a     placed        0.0 / 0.0                    0 / 0     
 honiara_pwo    fda7d8b     global        -9,102 (no repair)           0 / 0      .          .         .      9,313 own     1,491 scan
 honiara_pwo    fda7d8b     placed        aborted in repair_timing     .          .          .         .      9,313 own     1,491 scan
 honiara_pwo    93fe9a3     placed        0.0 / 0.0 (cfg_clk -139.2)   0 / 0      .          .         .      9,313 own     1,491 scan
+pwo_port       (interim)   clock tree    stopped, RSZ-0060            0 / 0      .          .         .      hold 5,985    +9.5 % hold
 pwo_port       (interim)   clock tree    -57.6 / -944.8 (42 ends)     0 / 0      0          .         .      hold 4,409    4,975
 pwo_port       (interim)   global        -99.6 / -1775.8 (44 ends)    0 / 0      0          0         .      .             .
 pwo_port       65a702e     synthesis     (frozen RTL)                 .          .          .         .      25,979        3,699
@@ -28,6 +29,7 @@ pwo_port       65a702e     clock tree    -25.3 / -90.3 (8 ends)       0 / 0     
 pwo_port       65a702e     global        stopped, GRT-0116            .          .          720       .      .             .
 honiara_pwo    65a702e     synthesis     (frozen RTL)                 .          .          .         .      9,430 own     1,281
 honiara_pwo    (scratch)   global        -76 (43 ends)                met        met        0         .      hold 8.7 %    .
+pwo_port       65a702e     global        -26.0 / -134.0 (10 ends)     0 / 0      0          5         .      hold 4,767    4,926
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,

@@ -35,6 +35,10 @@ export BLOCK_LIBS = $(PROJECT_DIR)/build/pwo_port/views/pwo_port_slow.lib
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.6
 export CORE_MARGIN      = 1.08
+
+# Outline fixed at RTL freeze (65a702e) from the utilization above.
+export CORE_WIDTH       = 207.036
+export CORE_HEIGHT      = 331.560
 export TAP_DISTANCE     = 25
 export MACRO_HALO       = 2
 

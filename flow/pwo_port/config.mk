@@ -23,6 +23,10 @@ export SYNTH_ARGS     = -noabc
 export CORE_UTILIZATION = 56
 export CORE_ASPECT      = 0.5
 export CORE_MARGIN      = 1.08
+
+# Outline fixed at RTL freeze (65a702e) from the utilization above.
+export CORE_WIDTH       = 121.824
+export CORE_HEIGHT      = 61.020
 export TAP_DISTANCE     = 25
 export MACRO_HALO       = 2
 

@@ -37,6 +37,13 @@ set height [expr { $core_area / $width }]
 set width [expr { ceil($width / $site_width) * $site_width }]
 set height [expr { ceil($height / $row_pair) * $row_pair }]
 
+# The outline was fixed at RTL freeze, so a later netlist keeps it even where
+# its area would give another.
+if { [info exists ::env(CORE_WIDTH)] } {
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+}
+
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [expr { $width + 2 * $margin }] [expr { $height + 2 * $margin }]] \
@@ -46,7 +53,8 @@ source $::env(MAKE_TRACKS)
 # REPORT
 set report [open $::env(REPORT_DIR)/floorplan.rpt w]
 puts $report [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts $report [format "core %.3f x %.3f um, %.1f um2" $width $height [expr { $width * $height }]]
+puts $report [format "core %.3f x %.3f um, %.1f um2, %.1f %% used" $width $height [expr { $width * $height }] \
+  [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]]
 puts $report [format "die %.3f x %.3f um" [expr { $width + 2 * $margin }] [expr { $height + 2 * $margin }]]
 puts $report [format "utilization %.1f %%" [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]]
 close $report

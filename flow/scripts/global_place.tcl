@@ -18,8 +18,21 @@ if { $::env(PLACE_TIMING_DRIVEN) } {
 if { ![info exists ::env(PLACE_ROUTABILITY_DRIVEN)] || $::env(PLACE_ROUTABILITY_DRIVEN) } {
   lappend placement_options -routability_driven
 }
+set guides $::env(SCRIPT_DIR)/guides_$::env(DESIGN_NAME).tcl
+if { [file exists $guides] } {
+  source $guides
+}
 global_placement {*}$placement_options -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+
+# The guides bind global placement alone. Buffers and hold cells added later
+# join no group, so they could not go beside the cells that they serve.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 source $::env(SCRIPT_DIR)/place_$::env(DESIGN_NAME).tcl
 estimate_parasitics -placement
 

@@ -13,8 +13,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_LAYER_ADJUSTMENT)
 source $::env(SCRIPT_DIR)/route_$::env(DESIGN_NAME).tcl
 pin_access
-global_route -congestion_iterations 10 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt \
-  -verbose
+
+# The first route may end a few tracks over, which the incremental routes
+# after repair must clear. Those allow no overflow, so any that is left stops
+# the stage before detailed routing.
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 source $::env(SCRIPT_DIR)/timing.tcl
@@ -45,7 +49,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_timing.rpt
 
 # ANTENNAS
-repair_antennas -iterations 5
+# The kit has no antenna rules and no diode cell (GRT-0246), and after
+# repair_antennas the global routes were gone for the next parasitic estimate
+# (EST-0005), so only the check runs.
 set violations [check_placement -verbose -report_file_name $::env(REPORT_DIR)/global_route_placement.rpt]
 if { $violations > 0 } {
   utl::error FLW 32 "$violations placement violations after global route repair"
