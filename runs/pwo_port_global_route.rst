@@ -82,7 +82,46 @@ spreads the cells uniformly at this fill::
     [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
     Automatically adjusting to uniform density 0.6900.
 
-Not tried: cell padding over the queue and tracker, which would spread the
-matrix logic over the core's free 34 %, and a chain order that follows the tree's
-leaves, which would remove most of the 4,675 hold cells on scan hops (see the
-clock tree record).
+Detailed routing and the queue and tracker bands
+------------------------------------------------
+
+The frozen RTL's database, taken on by hand with five overflows, went into
+detailed routing on 8 threads. It did not converge::
+
+    [INFO DRT-0199]   Number of violations = 33223.     (iteration 0, 36 min)
+    [INFO DRT-0199]   Number of violations = 22455.     (iteration 1, 54 min)
+
+Global routing had met only because M2 kept 85 % and M4 all of its tracks,
+which the detailed router cannot use. We counted the nets whose pins lie on
+both sides of a vertical cut through the placed core: about 1,750 crossed the
+midline, against about 1,000 for any horizontal cut, so the two horizontal
+layers (M2, M4) carried the load while M5 stayed under 10 % used. The queue and
+the tracker were spread over x = 0 to 100 um, the tracker in two thin bands along
+the north and south edges and the queue between them, so the tracker's reads of
+every entry's address, age row and state ran east to west.
+
+Trial placements from the same power grid were judged by one global route with
+M2 0.30, M3 0.25, M4 0.20 and M5 0.25 (5 congestion passes, 2 threads):
+
+===================================================  ==========  ===============================
+trial                                                overflow    nets over the cut at x = 70 um
+===================================================  ==========  ===============================
+no bands, no padding                                 1,589       1,744
+2-site padding on the queue and tracker only         1,908       1,762
+queue north, tracker south, x = 34 to 100 um         89          858
+the same bands, x = 30 to 104 um                     126         1,151
+===================================================  ==========  ===============================
+
+Padding only spread the same structure, and wider bands let both units stretch
+east to west again. Bands between x = 34 and 100 um, split at half height, halve
+the midline crossing and move the queue-tracker nets onto M3 and M5. Without
+timing-driven mode the placer diverged with the bands in place
+(``GPL-0307``), so they are used only with it, as the flow places. The bands are
+removed after global placement, so the clock tree, repair and hold cells go
+beside the cells that they serve (``flow/scripts/guides_pwo_port.tcl``).
+
+The layer adjustments are now M2 0.30 and M3 0.25, which give way to pin access,
+and M4 and M5 0.15, which have no cell pins inside the core.
+
+The chain order still follows placement, not the tree's leaves; the 4,675 hold
+cells on scan hops (see the clock tree record) stay under the 8 % budget.

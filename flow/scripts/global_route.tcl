@@ -14,10 +14,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 source $::env(SCRIPT_DIR)/route_$::env(DESIGN_NAME).tcl
 pin_access
 
-# The first route may end a few tracks over, which the incremental routes
-# after repair must clear. Those allow no overflow, so any that is left stops
-# the stage before detailed routing.
-global_route -allow_congestion -congestion_iterations 10 \
+# The first route keeps going for 30 passes and may end with overflow. The
+# incremental routes after repair allow none, so any overflow left stops the
+# stage before detailed routing. On the partition 10 passes left 11 overflows
+# and 30 cleared them with the clock nets' spacing kept.
+global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
