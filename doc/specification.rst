@@ -769,6 +769,10 @@ is derived in section RTL freeze and outlines.
 * The pclk ingress and the FIFO storage take the west third.
 * FIFO read and line assembly take the middle, with the queue and tracker beside them.
 * The line buffers stand against the east edge, behind their pins.
+* During global placement the write queue is held in the north half and the tracker in the south half of the
+  columns from x = 34 to 100 um. The tracker reads every entry's address, age row and state, and left free the
+  two units spread east to west, so about 1,750 nets crossed the core's 61 um midline on the two horizontal
+  layers. In the bands those nets run north to south on M3 and M5.
 
 The east edge carries 676 signal pins: 584 on the line bus, 72 on the RFO channel, 7 on the grant and 13 on the
 release interface. On M4 (48 nm pitch) the 60 um edge has 1,250 tracks, one pin every 1.85 tracks. The pin plan is
@@ -842,9 +846,9 @@ RTL freeze and outlines
 
 The RTL was frozen at commit 65a702e, after the second review's changes (``QUEUE_DEPTH`` 24). From then on an RTL
 change needs a reason from a report, a review or a failing test. The outlines below follow from the starting
-utilizations and the cell areas of that RTL, and the floorplan stage computes them the same way
-(``flow/scripts/floorplan.tcl``). Cell areas are taken after scan insertion, because those are the cells that are
-placed.
+utilizations and the cell areas of that RTL. Each level's configuration gives them to the floorplan stage
+(``CORE_WIDTH``, ``CORE_HEIGHT``), so they stay fixed when a later netlist maps to another area. Cell areas are
+taken after scan insertion, because those are the cells that are placed.
 
 .. list-table::
    :header-rows: 1
@@ -886,6 +890,23 @@ first and last rows match. At the top the four partitions stand in a column of 4
 which leaves 42.8 um of the core's height for the south edge's AXI4-Lite and scan logic. The channels between
 partitions are 12 um, snapped down to the 48 nm pin grid (11.976 um) so that every partition's pins fall on
 tracks.
+
+Changes after the freeze
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - report that asked for it
+   * - 6a78a9c
+     - Every module's assertions wait for a clock edge that has seen the module's reset low. No logic changes.
+     - Gate-level simulation of the partition's netlist, every run from every random start:
+       ``Assertion failed in tb_honiara_pwo.dut.u_release.queue_bounded`` at time 0, before reset had acted.
+
+The guard drives no cell, but Yosys numbers the netlist differently and ABC then maps the partition to 26,308 cells
+(3,735.8 um2) against 25,979 (3,698.6 um2). The outlines above stay as they are.
 
 Power
 =====
