@@ -901,12 +901,15 @@ Changes after the freeze
      - change
      - report that asked for it
    * - 6a78a9c
-     - Every module's assertions wait for a clock edge that has seen the module's reset low. No logic changes.
-     - Gate-level simulation of the partition's netlist, every run from every random start:
+     - The assertions of the top's modules (``honiara_pwo``, ``pwo_release``, ``pwo_cfg``) wait for a clock edge
+       that has seen the module's reset low. No logic changes.
+     - Gate-level simulation of the partition's netlist inside the top's RTL, every run from every random start:
        ``Assertion failed in tb_honiara_pwo.dut.u_release.queue_bounded`` at time 0, before reset had acted.
 
-The guard drives no cell, but Yosys numbers the netlist differently and ABC then maps the partition to 26,308 cells
-(3,735.8 um2) against 25,979 (3,698.6 um2). The outlines above stay as they are.
+The same guard in the partition's modules drove no cell either, but Yosys then numbered the netlist differently and
+ABC mapped it to 26,308 cells against 25,979, whose global route overflowed 300 times where the frozen netlist's
+cleared. The partition's modules were therefore returned to the frozen text, and their assertions, which are not
+in its netlist, still judge from the first edge.
 
 Power
 =====

@@ -142,25 +142,8 @@ module pwo_async_fifo #(
   assign read_data = slot[read_ptr[2:0]];
 
   // INVARIANTS
-  // Each side's checks wait for an edge that has seen its reset low, so a random power-up state is never judged.
-  logic write_reset_seen = 1'b0;
-  logic read_reset_seen = 1'b0;
-
-  always_ff @(posedge write_clk) begin
-    if (!write_rst_n) begin
-      write_reset_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
-      read_reset_seen <= 1'b1;
-    end
-  end
-
-  assert property (@(posedge write_clk) disable iff (!write_rst_n || !write_reset_seen)
-    !write_enable || write_used < 4'd8);
-  assert property (@(posedge write_clk) disable iff (!write_reset_seen) write_rst_n || !write_enable);
-  assert property (@(posedge read_clk) disable iff (!read_rst_n || !read_reset_seen) !read_enable || read_valid);
+  assert property (@(posedge write_clk) disable iff (!write_rst_n) !write_enable || write_used < 4'd8);
+  assert property (@(posedge write_clk) write_rst_n || !write_enable);
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) !read_enable || read_valid);
 
 endmodule

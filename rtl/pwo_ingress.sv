@@ -285,16 +285,7 @@ module pwo_ingress (
   end
 
   // INVARIANTS
-  // Checks wait for an edge that has seen pclk_logic_rst_n low, so a random power-up state is never judged.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge pclk) begin
-    if (!pclk_logic_rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  assert property (@(posedge pclk) disable iff (!reset_seen) pclk_logic_rst_n || !ready);
-  assert property (@(posedge pclk) disable iff (!reset_seen) pclk_pointer_rst_n || !pclk_logic_rst_n);
+  assert property (@(posedge pclk) pclk_logic_rst_n || !ready);
+  assert property (@(posedge pclk) pclk_pointer_rst_n || !pclk_logic_rst_n);
 
 endmodule
