@@ -125,3 +125,15 @@ and M4 and M5 0.15, which have no cell pins inside the core.
 
 The chain order still follows placement, not the tree's leaves; the 4,675 hold
 cells on scan hops (see the clock tree record) stay under the 8 % budget.
+
+A netlist of 26,308 cells, mapped from the same logic after an assertion-only
+edit, was placed with the same bands. Its first global route still overflowed
+after three rounds of 30 passes, and between rounds the router dropped the
+double spacing of one clock net at a time (``GRT-0273`` on three row clocks of
+the queue band, then on ``fclk`` and ``delaynet_12_fclk``). The tree gives
+the rule to 252 nets, every clock gate's output and subtree root, so the
+partition's routing hook now keeps it only on the trunks from the clock ports.
+Even with no rule at all that netlist ended 30 passes at 300 overflows, with
+M2 74.9 % and M3 71.6 % used, where the frozen netlist reached none in one round
+(48.1 % in all). The partition's modules were returned to the frozen text, and
+the routed partition comes from the frozen netlist.

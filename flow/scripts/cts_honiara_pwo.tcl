@@ -1,10 +1,13 @@
 # MACRO CLOCK OFFSET
-# The memories are clocked this far ahead of the flops that feed them, which
-# covers their 50 ps hold, the 10% derate, the hold uncertainty and the OCV on
-# the unshared branches. The lead shrinks to under half from SS to FF, so it
-# is also held to the macro hold, its derate and the hold uncertainty at FF.
-set ::macro_clock_lead 110
-set ::macro_clock_lead_fast 65
+# The memories are clocked ahead of the flops around them. The lead gives the
+# flops that feed them their 50 ps hold and its 10% derate, and the read data
+# loses as much hold at the flops that take it. Each value is the largest lead
+# at its corner, and the memory branch is delayed until one of them is met. The
+# lead shrinks to under half from SS to FF. With 110 and 65 ps the memory
+# inputs kept over 40 ps of hold slack at both corners, while the read data
+# drew 640 hold cells at SS after global route.
+set ::macro_clock_lead 90
+set ::macro_clock_lead_fast 45
 
 # Branch buffers and delay stages are LVT like the partitions' trees.
 set ::branch_buffer BUFx12f_ASAP7_75t_L
@@ -22,6 +25,11 @@ set ::port_delay_buffer BUFx4_ASAP7_75t_SL
 # buffer until the early arrival clears the hold edge by this margin.
 set ::phase_hold_margin 15
 set ::phase_delay_cell HB1xp67_ASAP7_75t_L
+
+# In shift, the port registers lead the fclk registers' mean by this much at
+# FF, which covers the port inputs' hold and the early half of the fclk
+# registers' spread around that mean.
+set ::scan_port_lead_fast 35
 
 set ::held_pins {}
 
@@ -190,6 +198,13 @@ foreach inst $::divider_cells {
   }
 }
 
+# The fclk and cfg_clk muxes come as RVT from their wrapper and took 60 and
+# 40 ps at SS, ahead of every cfg_clk register. Both are swapped to SLVT,
+# which brings the cfg_clk insertion under its limit.
+foreach inst [list $::fclk_mux [lindex $chain 0]] {
+  $inst swapMaster [$db findMaster [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+}
+
 # MEASUREMENT
 # Mean of the early and late rise arrival at one corner, over a set of pins.
 proc clock_arrival { pins corner } {
@@ -242,11 +257,15 @@ proc memory_overshoot { pins slow_limit fast_limit } {
 # slow late and the fast early arrival are right, so the mean at the cfg_clk
 # registers is taken from those and the 5% derates.
 proc cfg_clock_mean { corner } {
+  return [divided_arrival [all_registers -clock cfg_clk -clock_pins] $corner]
+}
+
+proc divided_arrival { pins corner } {
   sta::worst_slack_cmd max
   set side [dict get {slow max fast min} $corner]
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock cfg_clk -clock_pins] {
+  foreach pin $pins {
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
     while { [$paths has_next] } {
       set path [$paths next]
@@ -361,6 +380,150 @@ proc restore { iterms } {
       $iterm connect $net
     }
   }
+}
+
+# SCAN CLOCK
+# Mean of the early and late rise arrival of one clock at one corner, over a
+# set of pins.
+proc clock_mean { clock pins corner } {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]
+             && $path_corner == $corner && $path_clock == $clock } {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if { [llength $times] > 0 } {
+      set sum [expr { $sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 68 "$clock reaches none of [llength $pins] pins at $corner"
+  }
+  return [sta::time_sta_ui [expr { $sum / $count }]]
+}
+
+# In shift, the registers behind one root at one corner. The cfg_clk mux
+# output carries the generated clock, which stops scan_clk there, so that root
+# is its scan input, the fclk mux's own delay and the cfg_clk tree below it.
+proc scan_root_arrival { root corner } {
+  lassign $root mux registers tree_latency
+  if { $tree_latency == "" } {
+    return [clock_mean scan_probe $registers $corner]
+  }
+  set fclk_input [sta_pins [list [$::fclk_mux findITerm B1]]]
+  set fclk_output [sta_pins [list [$::fclk_mux findITerm Y]]]
+  set mux_delay [expr { [clock_mean scan_probe $fclk_output $corner] - [clock_mean scan_probe $fclk_input $corner] }]
+  set input [sta_pins [list [$mux findITerm B1]]]
+  return [expr { [clock_mean scan_probe $input $corner] + $mux_delay + [dict get $tree_latency $corner] }]
+}
+
+# scan_clk drove the six muxes on one bare net from the south edge, so in
+# shift the pclk roots got it about 300 ps after the fclk root and every port
+# input missed hold by as much. The muxes get a tree of their own, and each
+# scan input is delayed until its registers meet the latest root at SS, so
+# that shift sees one balanced clock. It is timed with a clock on the port
+# and the muxes switched to it for the measurement alone.
+proc build_scan_tree { port_branches } {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_clk]
+  set scan_inputs {}
+  foreach iterm [[$port getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend scan_inputs $iterm
+    }
+  }
+
+  # The registers behind each root, and the cfg_clk tree's own latency.
+  set roots {}
+  foreach iterm $scan_inputs {
+    set mux [$iterm getInst]
+    set clock [get_name [lindex [get_property [sta_pin [$mux findITerm Y]] clocks] 0]]
+    if { $clock == "cfg_clk" } {
+      set output [sta_pins [list [$mux findITerm Y]]]
+      set tree_latency {}
+      foreach corner {slow fast} {
+        dict set tree_latency $corner [expr { [cfg_clock_mean $corner] - [divided_arrival $output $corner] }]
+      }
+      lappend roots [list $mux {} $tree_latency]
+    } elseif { $clock == "fclk" } {
+      set registers {}
+      foreach pin [all_registers -clock fclk -clock_pins] {
+        if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+          lappend registers $pin
+        }
+      }
+      lappend roots [list $mux $registers {}]
+    } else {
+      foreach {pin registers head} $port_branches {
+        if { [get_name [get_property [sta_pin $pin] clocks]] == $clock } {
+          lappend roots [list $mux [sta_pins $registers] {}]
+        }
+      }
+    }
+  }
+
+  # TREE
+  set head [build_branch scan_clock $scan_inputs 2]
+  set pin_box [$port getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins [list $head]] \
+    -location [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }] [expr { [$core yMin] / double($dbu) }]] \
+    -buffer_name scan_clock_input -net_name scan_clock_input
+
+  # SHIFT FOR THE MEASUREMENT
+  set_case_analysis 1 [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_clk]
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  estimate_parasitics -placement
+
+  # The fclk and cfg_clk roots meet at SS. The port roots lead the fclk root
+  # at FF, where the port inputs' hold is decided, because their inputs count
+  # from the mean of every register in shift.
+  set target 0.0
+  foreach root $roots {
+    set target [expr { max($target, [scan_root_arrival $root slow]) }]
+  }
+  set port_roots {}
+  foreach root $roots {
+    set mux [lindex $root 0]
+    if { [lindex $root 1] != {} && $mux != $::fclk_mux } {
+      lappend port_roots $root
+      continue
+    }
+    if { $mux == $::fclk_mux } {
+      set fclk_root $root
+    }
+    set name scan_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
+    delay_branch $name [list [$mux findITerm B1]] $target [list scan_root_arrival $root slow]
+  }
+  set port_target [expr { [scan_root_arrival $fclk_root fast] - $::scan_port_lead_fast }]
+  foreach root $port_roots {
+    set mux [lindex $root 0]
+    set name scan_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
+    delay_branch $name [list [$mux findITerm B1]] $port_target [list scan_root_arrival $root fast]
+  }
+  foreach root $roots {
+    utl::info FLW 67 [format "scan clock behind %s: %.1f ps at SS and %.1f ps at FF" \
+      [[lindex $root 0] getName] [scan_root_arrival $root slow] [scan_root_arrival $root fast]]
+  }
+
+  delete_clock [get_clocks scan_probe]
+  set_case_analysis 0 [get_ports scan_clk]
+  set_case_analysis 0 [get_ports scan_mode]
+  estimate_parasitics -placement
 }
 
 proc finish_level_tree { } {
@@ -514,4 +677,6 @@ proc finish_level_tree { } {
   set setup_slow [expr { 139 + [cfg_clock_mean slow] - [data_arrival $phase_pin slow max] }]
   utl::info FLW 66 [format "axil_phase: %d delay cells, hold %.1f ps at SS and %.1f ps at FF, setup %.1f ps at SS" \
     $stages $slack_slow $slack_fast $setup_slow]
+
+  build_scan_tree $port_branches
 }

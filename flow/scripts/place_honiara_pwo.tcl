@@ -75,3 +75,87 @@ foreach partition [get_cells -filter "ref_name == pwo_port" *] {
   }
   utl::info FLW 82 "[$inst getName]/line_accept: moved [join $moved {, }]"
 }
+
+# LINE MUX SELECT TREES
+# Each select_q bit drives the 576 AND-OR gates of its port along the data
+# macros' column. Repair buffered each net as a serial chain of BUFx24, which
+# took about 350 ps at SS, so each gets a balanced tree here: the loads are
+# taken north to south in groups, with a buffer at the middle of each group,
+# and so on up to the register.
+set select_fanouts {16 6 8}
+set select_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc compare_north { a b } {
+  set ay [lindex [$a getAvgXY] 2]
+  set by [lindex [$b getAvgXY] 2]
+  return [expr { $ay < $by ? 1 : ($ay > $by ? -1 : 0) }]
+}
+
+proc middle { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $iterms]
+  return [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]]
+}
+
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc sta_pins { iterms } {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta_pin $iterm]
+  }
+  return $pins
+}
+
+proc passes_through { iterm } {
+  set cell [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]]
+  return [expr { [get_property $cell is_buffer] || [get_property $cell is_inverter] }]
+}
+
+set select_registers {}
+foreach inst [$block getInsts] {
+  if { [string match u_line_mux/select_q* [$inst getName]] && [[$inst getMaster] isSequential] } {
+    lappend select_registers $inst
+  }
+}
+foreach inst $select_registers {
+  set loads [net_loads [[$inst getFirstOutput] getNet]]
+  while { [llength $loads] == 1 && [passes_through [lindex $loads 0]] } {
+    set loads [net_loads [[[[lindex $loads 0] getInst] getFirstOutput] getNet]]
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set level 0
+  foreach fanout $select_fanouts cell $select_cells {
+    if { [llength $loads] <= 1 } {
+      break
+    }
+    set sorted [lsort -command compare_north $loads]
+    set groups [expr { int(ceil([llength $sorted] / double($fanout))) }]
+    set size [expr { int(ceil([llength $sorted] / double($groups))) }]
+    set inputs {}
+    for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
+      set group [lrange $sorted $first [expr { $first + $size - 1 }]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pins $group] -location [middle $group] \
+        -buffer_name ${name}_tree_${level} -net_name ${name}_tree_${level}]
+      lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+    }
+    set loads $inputs
+    incr level
+  }
+  utl::info FLW 83 "[$inst getName]: select tree of $level levels"
+}
