@@ -48,5 +48,5 @@ view written for the purpose. Their figures are kept because they decided the se
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the
 partition to the frozen netlist, with the queue and tracker bands of 6a78a9c. The detailed route's DRC
 figure is the router's count after its second iteration. The (estimate) rows of the top come from
-the hooks of commit after 80bdb51 on a partition view written from the partition's clock-tree database
+the hooks of commit 9392ce2 on a partition view written from the partition's clock-tree database
 (``honiara_pwo_shift_clock.rst``).
