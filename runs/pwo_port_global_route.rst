@@ -137,3 +137,36 @@ Even with no rule at all that netlist ended 30 passes at 300 overflows, with
 M2 74.9 % and M3 71.6 % used, where the frozen netlist reached none in one round
 (48.1 % in all). The partition's modules were returned to the frozen text, and
 the routed partition comes from the frozen netlist.
+
+Detailed route of the frozen netlist with the bands
+---------------------------------------------------
+
+The frozen netlist with the bands reached no overflow in the first round of 30
+passes (M2 61.0 %, M3 54.6 %, M4 48.5 %, M5 27.6 % used) and cleared the
+incremental routes after repair. Setup at SS after repair is -77.9 ps on fclk
+(52 endpoints, TNS -893.0 ps), mostly from ``rel_grant`` into the tracker's
+release selection and into the queue's RFO selection, and hold -9.3 ps on two
+endpoints. Detailed routing on 8 threads counted, pass by pass::
+
+    19003  8691  8774  4469  3804  3405
+
+with 14 to 25 minutes a pass and a peak of 13.6 GB. It was still running, in
+its seventh pass, at the end of this work, so no routed database exists yet.
+A second run of the first two passes wrote the router's report, by type and
+place:
+
+=====================  =====  ====================================  =====
+type                   count  place (die x, half)                   count
+=====================  =====  ====================================  =====
+Lef58EolKeepOut        4,057  x = 80 to 100 um, south (tracker)     5,042
+Short                  1,755  x = 80 to 100 um, north (queue)       1,648
+Metal Spacing          1,175  x = 40 to 60 um, both halves          860
+Lef58SpacingEndOfLine  948    x = 60 to 80 um, both halves          558
+other                  756    elsewhere                             583
+=====================  =====  ====================================  =====
+
+By layer: M2 3,441, M3 2,524, M4 1,964, M5 226, M1 30. Over three quarters
+lie between x = 80 and 100 um, at the east end of the two bands, most of them
+in the tracker's band, where its release selection meets the fabric-side
+inputs and the line buffers. Not tried: a band that ends short of the line
+buffers, and cell padding at the band's east end.

@@ -31,10 +31,10 @@ honiara_pwo    65a702e     synthesis     (frozen RTL)                 .         
 honiara_pwo    (scratch)   global        -76 (43 ends)                met        met        0         .      hold 8.7 %    .
 pwo_port       65a702e     global        -26.0 / -134.0 (10 ends)     0 / 0      0          5         .      hold 4,767    4,926
 pwo_port       6a78a9c     clock tree    -70.9 / -2353.8 (66 ends)    0 / 0      -2.2       .         .      26,308 synth  5,005
-pwo_port       6a78a9c     global        stopped, 300 after 30 passes .          .          300       .      .             .
+pwo_port       6a78a9c     global        stopped, overflow            .          .          300       .      .             .
 pwo_port       80bdb51     clock tree    0.0 / 0.0                    0 / 0      0          .         .      hold 4,592    4,919
 pwo_port       80bdb51     global        -77.9 / -893.0 (52 ends)     0 / 0      -9.3       0         .      hold 4,948    4,961
-pwo_port       80bdb51     detailed      route running                .          .          .         8,691  .             .
+pwo_port       80bdb51     detailed      running, pass 7              .          .          .         3,405  .             .
 honiara_pwo    (estimate)  clock tree    cfg_clk 386 ps at SS         met        met        .         .      hold 6.39 %   .
 honiara_pwo    (estimate)  global        -85.7 (11 ends)              met        met        0         .      hold 7.72 %   2,007 cells
 honiara_pwo    (estimate)  detailed      stopped in pass 3            .          .          .         910    .             .
@@ -47,6 +47,6 @@ Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
 view written for the purpose. Their figures are kept because they decided the settings. The rows of
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the
 partition to the frozen netlist, with the queue and tracker bands of 6a78a9c. The detailed route's DRC
-figure is the router's count after its second iteration. The (estimate) rows of the top come from
+figure is the router's count after its sixth pass, with the route still running. The (estimate) rows of the top come from
 the hooks of commit 9392ce2 on a partition view written from the partition's clock-tree database
 (``honiara_pwo_shift_clock.rst``).
