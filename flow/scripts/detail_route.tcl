@@ -11,7 +11,7 @@ if { ![grt::have_routes] } {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS

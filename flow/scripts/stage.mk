@@ -58,7 +58,10 @@ endif
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT  ?= 0.25
-export DETAILED_ROUTE_ITERATIONS ?= 64
+# The partition's router took 14 to 43 minutes a pass on 8 threads and left
+# 1,796 violations after 12 passes, so each level stops after 5 passes and
+# lists what is left.
+export DETAILED_ROUTE_ITERATIONS ?= 5
 
 # SHIFT MODE
 export SHIFT_SDC_FILE ?= $(SDC_FILE:_func.sdc=_shift.sdc)
