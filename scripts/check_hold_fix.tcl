@@ -1,3 +1,7 @@
+# BLOCK_LIBS names a block's slow view, so the fast corner reads its fast one.
+if { [info exists ::env(BLOCK_LIBS)] && $::env(CORNER) == "BC" } {
+  set ::env(BLOCK_LIBS) [string map {_slow.lib _fast.lib} $::env(BLOCK_LIBS)]
+}
 source $::env(SCRIPT_DIR)/open.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]

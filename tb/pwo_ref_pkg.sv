@@ -21,6 +21,9 @@ package pwo_ref_pkg;
   localparam int YIELD_WRITE_FCLK = 1032;
   localparam int YIELD_LAG = 8;
 
+  // A grant reaches its entry through the east edge and routed grant registers, two fclk after the pins.
+  localparam int GRANT_EDGES = 2;
+
   // Holders of a line beside the block's 256 tags
   localparam int AGENTS = 2;
   localparam int AGENT_BASE = 256;
@@ -225,6 +228,14 @@ package pwo_ref_pkg;
     bit [7:0]      extra_tag[$];
     int            written_tag;                  // holder returned by the last write
 
+    // grant timeout
+    int            waiting[PORTS];               // requests taken whose grant has not reached its entry
+    bit            waited[PORTS];                // waiting after the previous edge
+    longint        take_due[PORTS][$];           // edges at which a grant reaches its entry
+    int            timeout_count[PORTS];
+    int            longest_count[PORTS];
+    bit            timed_out[PORTS];             // expected sts_timeout
+
     // other agents
     logic [51:6]   agent_wants[AGENTS][$];
     logic [51:6]   agent_holds[AGENTS][$];
@@ -251,6 +262,12 @@ package pwo_ref_pkg;
       extra_tag.delete();
       youngest_first = 0;
       foreach (hold[p]) begin
+        waiting[p] = 0;
+        waited[p] = 0;
+        take_due[p].delete();
+        timeout_count[p] = 0;
+        longest_count[p] = 0;
+        timed_out[p] = 0;
         hold[p] = 0;
         delay_next[p] = 0;
         delay_entry[p] = -1;
@@ -301,6 +318,7 @@ package pwo_ref_pkg;
       yielded[port][entry] = 0;
       last_generation[port][entry] = tag[7];
       outstanding[tag] = 1;
+      waiting[port]++;
       request_addr[tag] = addr;
       request_cycle[tag] = cycle;
       due[tag] = cycle + latency_low;
@@ -358,7 +376,37 @@ package pwo_ref_pkg;
       held_since[a] = t;
       grant_cycle[tag] = cycle;
       grants++;
+      take_due[tag[6:5]].push_back(cycle + GRANT_EDGES);
       return "";
+    endfunction
+
+    // GRANT TIMEOUT
+    // Stepped once per fclk edge, after that edge's requests and grants. A port counts while any of its
+    // requests waits at the fabric, from the edge that takes it until its grant reaches the entry. The
+    // count restarts when a grant is taken or when it reaches the timeout, and a grant taken in the
+    // expiry cycle wins, so for a lone request the bit is set T + 1 edges after the request.
+    function void timeout_step(longint cycle, logic [15:0] timeout [PORTS]);
+      foreach (waiting[p]) begin
+        bit take;
+        bit expire;
+        take = 0;
+        while (take_due[p].size() > 0 && take_due[p][0] <= cycle) begin
+          void'(take_due[p].pop_front());
+          waiting[p]--;
+          take = 1;
+        end
+
+        expire = timeout[p] != 0 && waited[p] && !take && timeout_count[p] >= int'(timeout[p]);
+        if (expire)
+          timed_out[p] = 1;
+        if (!waited[p] || take || expire)
+          timeout_count[p] = 0;
+        else
+          timeout_count[p]++;
+        if (timeout_count[p] > longest_count[p])
+          longest_count[p] = timeout_count[p];
+        waited[p] = waiting[p] > 0;
+      end
     endfunction
 
     function void add_extra(bit [7:0] tag, longint cycle);

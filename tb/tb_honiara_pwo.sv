@@ -675,6 +675,7 @@ module tb_honiara_pwo;
         if (message != "")
           fail(message);
       end
+      fabric.timeout_step(fclk_count, timeout_shadow);
 
       // other agents
       message = fabric.agent_step(fclk_count);
@@ -939,6 +940,8 @@ module tb_honiara_pwo;
       if (strb[1])
         timeout_shadow[p][15:8] = data[15:8];
     end
+    if (mapped(addr) && addr[5:4] == 2'd2 && strb[0] && data[0])
+      fabric.timed_out[p] = 0;
   endtask
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata);
@@ -2613,19 +2616,22 @@ module tb_honiara_pwo;
     repeat_pct = 0;
     for (int p = 0; p < 4; p++) begin
       expected_drops[p] = fabric.drops[p];
-      status_check(p, 0, 0, expected_drops[p]);
+      status_check(p, fabric.timed_out[p], 0, expected_drops[p]);
     end
     for (int p = 0; p < 4; p++) begin
-      reg_write(12'h020 + 12'(4 * p), 32'h4);
+      reg_write(12'h020 + 12'(4 * p), 32'h5);
       status_check(p, 0, 0, 0);
       fabric.drops[p] = 0;
     end
 
-    // CASE 4 in traffic: port 1 waits past its timeout for one grant, the others run on
+    // CASE 4 in traffic: port 1 waits 600 fclk for one grant while the others run on. Its other grants
+    // restart the count, so the bit is expected only where the model's count reached the timeout.
     $display("CASE 4: a grant on port 1 later than its timeout, in traffic");
     set_traffic(k);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       feed[p] = 30;
+      fabric.longest_count[p] = 0;
+    end
     repeat (60)
       @(posedge fclk);
     fabric.delay_cycles[1] = 600;
@@ -2633,17 +2639,20 @@ module tb_honiara_pwo;
     drain(10000.0, "late grant in traffic");
     if (fabric.delay_next[1] != 0)
       fail("port 1 sent no request after the delay was set");
-    for (int p = 0; p < 4; p++)
-      status_check(p, p == 1, 0, 0);
-    reg_write(12'h024, 32'h5);
-    status_check(1, 0, 0, 0);
+    $display("port 1: longest count %0d fclk against a timeout of %0d, sts_timeout expected %b",
+             fabric.longest_count[1], timeout_shadow[1], fabric.timed_out[1]);
+    for (int p = 0; p < 4; p++) begin
+      status_check(p, fabric.timed_out[p], 0, 0);
+      reg_write(12'h020 + 12'(4 * p), 32'h5);
+      status_check(p, 0, 0, 0);
+    end
 
     // traffic resumes
     for (int p = 0; p < 4; p++)
       feed[p] = 30;
     drain(8000.0, "after the late grant");
     for (int p = 0; p < 4; p++)
-      status_check(p, 0, 0, 0);
+      status_check(p, fabric.timed_out[p], 0, 0);
 
     // one late grant on each port, each with its own timeout
     $display("CASE 4: a late grant on each port with its own timeout, and a grant of the other generation");

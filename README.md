@@ -77,9 +77,6 @@ Figures below come from the run or commit that each row names, and the runs from
 - One mutant survives in the top draw (the reset value of the flush synchroniser's first flop in `pwo_sync`).
   No input reaches it: after the pclk logic reset ends, `ready` is held low by the enable synchroniser for the
   one cycle in which the two designs differ. The proof did not finish.
-- `+test=grants` with seed 14 (not one of the twelve runs) fails: the bench expects `sts_timeout` in one phase
-  where other grants on the port restart the count. The design follows the specification there; the bench's
-  expectation is wrong and has not been fixed.
 - At power-up cfg_clk only starts when the fabric reset ends, so `cfg_rst_n` and the port resets must be released
   at least 24 fclk after `fclk_rst_n` (integration notes). The four-state simulation fails with 12 fclk.
 - The bench on the kit's Verilog cell models (UDP clock gates) gives different cycle counts from Liberty-derived
