@@ -335,7 +335,7 @@ proc build_branch { name iterms fanout } {
     for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
       set group [lrange $sorted $first [expr { $first + $size - 1 }]]
       set buffer [insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins $group] \
-        -location [location $group] -buffer_name ${name}_${level} -net_name ${name}_${level}]
+        -location [location $group] -buffer_name ${name}_${level} -net_name ${name}_${level}_net]
       lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
     }
     set iterms $inputs
@@ -361,7 +361,7 @@ proc delay_branch { name heads target measure { cell "" } } {
   set arrival [{*}$measure]
   while { $arrival < $target - $step / 2 } {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pins $heads] \
-      -location [location $heads] -buffer_name ${name}_delay -net_name ${name}_delay]
+      -location [location $heads] -buffer_name ${name}_delay -net_name ${name}_delay_net]
     set heads [list [[sta::sta_to_db_inst $buffer] findITerm A]]
     set later [{*}$measure]
     set step [expr { $later - $arrival }]
@@ -480,7 +480,7 @@ proc build_scan_tree { port_branches } {
   set core [$block getCoreArea]
   insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins [list $head]] \
     -location [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }] [expr { [$core yMin] / double($dbu) }]] \
-    -buffer_name scan_clock_input -net_name scan_clock_input
+    -buffer_name scan_clock_input -net_name scan_clock_input_net
 
   # SHIFT FOR THE MEASUREMENT
   set_case_analysis 1 [get_ports scan_mode]
@@ -577,10 +577,10 @@ proc finish_level_tree { } {
   lassign [location [list [$root getFirstOutput]]] root_x root_y
   set buffer [insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins [list $divider_pin]] \
     -location [list [expr { ($divider_x + $root_x) / 2 }] [expr { ($divider_y + $root_y) / 2 }]] \
-    -buffer_name clock_divider -net_name clock_divider]
+    -buffer_name clock_divider -net_name clock_divider_net]
   insert_buffer -buffer_cell $::branch_buffer \
     -load_pins [sta_pins [list [[sta::sta_to_db_inst $buffer] findITerm A]]] \
-    -location [list $root_x $root_y] -buffer_name clock_divider -net_name clock_divider
+    -location [list $root_x $root_y] -buffer_name clock_divider -net_name clock_divider_net
 
   # The divider's output also drives axil_phase and its own feedback. A
   # buffer beside it takes those loads, so the register's weak output drives
@@ -593,7 +593,7 @@ proc finish_level_tree { } {
     }
   }
   insert_buffer -buffer_cell $::divider_output_buffer -load_pins [sta_pins $others] \
-    -location [location [list $divider_pin]] -buffer_name divider_output -net_name divider_output
+    -location [location [list $divider_pin]] -buffer_name divider_output -net_name divider_output_net
 
   # ROOT BUFFER
   # Every fclk branch now hangs on the mux output, which one strong buffer
@@ -606,7 +606,7 @@ proc finish_level_tree { } {
     }
   }
   insert_buffer -buffer_cell $::root_buffer -load_pins [sta_pins $branch_heads] \
-    -location [location [list $mux_output]] -buffer_name clock_root -net_name clock_root
+    -location [location [list $mux_output]] -buffer_name clock_root -net_name clock_root_net
   estimate_parasitics -placement
 
   # PORT CLOCKS
@@ -668,7 +668,7 @@ proc finish_level_tree { } {
     }
     set head [$port_buffer findITerm A]
     insert_buffer -buffer_cell $::phase_delay_cell -load_pins [sta_pins [list $head]] \
-      -location [location [list $head]] -buffer_name axil_phase_delay -net_name axil_phase_delay
+      -location [location [list $head]] -buffer_name axil_phase_delay -net_name axil_phase_delay_net
     incr stages
     if { $stages > 20 } {
       utl::error FLW 65 "axil_phase needs more than 20 delay cells for its hold"

@@ -151,7 +151,7 @@ foreach inst $select_registers {
     for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
       set group [lrange $sorted $first [expr { $first + $size - 1 }]]
       set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pins $group] -location [middle $group] \
-        -buffer_name ${name}_tree_${level} -net_name ${name}_tree_${level}]
+        -buffer_name ${name}_tree_${level} -net_name ${name}_tree_${level}_net]
       lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
     }
     set loads $inputs

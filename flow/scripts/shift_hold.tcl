@@ -28,9 +28,18 @@ report_stage_timing [file rootname $::env(DATABASE)]_shift_before_repair
 if { $routed } {
   global_route -start_incremental
 }
+# The top's axil_phase delay cells are set by its tree script inside the
+# port's functional window. A shift-mode hold buffer there cost 452 ps of
+# functional setup, so shift repair leaves the port alone.
+if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
+  set_false_path -hold -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
+  unset_path_exceptions -hold -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
 detailed_placement
 if { $routed } {
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_shift_hold.rpt
