@@ -618,11 +618,15 @@ module honiara_pwo (
   );
 
   // INVARIANTS
-  // Checks wait for an edge that has seen fclk_rst_sync_n low, so a random power-up state is never judged.
+  // Checks start when the first fclk reset ends. From a random power-up state a partition's ready register
+  // clears only when its own reset pipeline reaches it, a few edges after fclk_rst_sync_n falls.
+  logic fclk_reset_low = 1'b0;
   logic fclk_reset_seen = 1'b0;
 
   always_ff @(posedge fclk_root) begin
     if (!fclk_rst_sync_n) begin
+      fclk_reset_low <= 1'b1;
+    end else if (fclk_reset_low) begin
       fclk_reset_seen <= 1'b1;
     end
   end

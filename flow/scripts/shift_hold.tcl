@@ -29,8 +29,8 @@ if { $routed } {
   global_route -start_incremental
 }
 # The top's axil_phase delay cells are set by its tree script inside the
-# port's functional window. A shift-mode hold buffer there cost 452 ps of
-# functional setup, so shift repair leaves the port alone.
+# port's functional window, so shift repair leaves the port alone, as setup
+# repair does.
 if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
   set_false_path -hold -to [get_ports $::env(REPAIR_SKIP_PORTS)]
 }
