@@ -618,16 +618,21 @@ module honiara_pwo (
   );
 
   // INVARIANTS
-  // Checks start when the first fclk reset ends. From a random power-up state a partition's ready register
-  // clears only when its own reset pipeline reaches it, a few edges after fclk_rst_sync_n falls.
-  logic fclk_reset_low = 1'b0;
-  logic fclk_reset_seen = 1'b0;
+  // Checks start when the first fclk reset of at least 8 edges ends. The reset delay register has no reset
+  // of its own, so from a random power-up state fclk_rst_sync_n can pulse low for up to three edges before
+  // the pin's reset reaches the partitions' ready registers.
+  logic [3:0] fclk_reset_edges = '0;
+  logic       fclk_reset_seen = 1'b0;
 
   always_ff @(posedge fclk_root) begin
     if (!fclk_rst_sync_n) begin
-      fclk_reset_low <= 1'b1;
-    end else if (fclk_reset_low) begin
+      if (fclk_reset_edges != 4'd8) begin
+        fclk_reset_edges <= fclk_reset_edges + 4'd1;
+      end
+    end else if (fclk_reset_edges == 4'd8) begin
       fclk_reset_seen <= 1'b1;
+    end else begin
+      fclk_reset_edges <= '0;
     end
   end
 

@@ -38,11 +38,15 @@ pwo_port       80bdb51     detailed      running, pass 7              .         
 honiara_pwo    (estimate)  clock tree    cfg_clk 386 ps at SS         met        met        .         .      hold 6.39 %   .
 honiara_pwo    (estimate)  global        -85.7 (11 ends)              met        met        0         .      hold 7.72 %   2,007 cells
 honiara_pwo    (estimate)  detailed      stopped in pass 3            .          .          .         910    .             .
+pwo_port       c1c5c3f     detailed      6 passes, stopped            .          .          .         3,405  .             .
+pwo_port       c1c5c3f     final         -104.0 / -3812.5 (197 ends)  0 / 0      -1.1       .         3,405  hold 4,942    4,934.5
+pwo_port       c1c5c3f     sign-off      -104.0 (199 ends)            0          -2.4       .         80     61 shorts     4,934.5
+pwo_port       (scratch)   clock tree    -13.2 / -52.7 (10 ends)      0 / 0      0          .         .      hold 601      4,626.7
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
 ``honiara_pwo_placement.rst``, ``pwo_port_clock_tree.rst``, ``pwo_port_global_route.rst``,
-``honiara_pwo_clock_tree.rst``, ``honiara_pwo_shift_clock.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
+``honiara_pwo_clock_tree.rst``, ``honiara_pwo_shift_clock.rst``, ``pwo_port_detailed_route.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
 65a702e that was changed again before the freeze, and (scratch) from a top built on a partition
 view written for the purpose. Their figures are kept because they decided the settings. The rows of
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the
@@ -50,3 +54,9 @@ partition to the frozen netlist, with the queue and tracker bands of 6a78a9c. Th
 figure is the router's count after its sixth pass, with the route still running. The (estimate) rows of the top come from
 the hooks of commit 9392ce2 on a partition view written from the partition's clock-tree database
 (``honiara_pwo_shift_clock.rst``).
+
+The c1c5c3f rows are the 80bdb51 database routed with six passes. Its sign-off row is the whole ``signoff run``:
+setup and hold are the worst of both modes (hold -2.4 ps is shift at FF), DRC counts the deck's markers in
+the 36 of 91 windows that it ran on, and the shorts are LVS's. The (scratch) clock-tree row of the
+partition has the scan chains stitched by clock gate and the age matrix in its own strip
+(``pwo_port_detailed_route.rst``, What follows).
