@@ -10,6 +10,19 @@ if { $violations > 0 } {
   utl::error FLW 33 "$violations placement violations after fill"
 }
 
+# NET NAMES
+# insert_buffer numbers a buffer and its net alike, and a Verilog module can't
+# declare a wire and a cell of one name, so such a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 91 "$renamed nets renamed apart from cells of their name"
+
 # DATABASE AND NETLIST
 # Both are written ahead of extraction, which drops the router's patches.
 write_stage final.odb

@@ -49,7 +49,7 @@ foreach partition [get_cells -filter "ref_name == pwo_port" *] {
     if { [llength $others] > 0 } {
       insert_buffer -buffer_cell $load_buffer -load_pins $others \
         -location [list [expr { ($x + $step / 2) / double($dbu) }] [expr { $y / double($dbu) }]] \
-        -buffer_name [$inst getName]_accept_load -net_name [$inst getName]_accept_load
+        -buffer_name [$inst getName]_accept_load -net_name [$inst getName]_accept_load_net
     }
 
     if { [[$cell getMaster] isSequential] } {

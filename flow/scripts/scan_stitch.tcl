@@ -121,9 +121,12 @@ if { [llength $free_bits] < $needed } {
 }
 
 # PLACEMENT ORDER
-# Serpentine over horizontal bands about one flop pitch high, so that each hop
-# is short in both directions. A synchroniser's second stage follows its first
-# stage, which keeps the first stage off a chain's end.
+# Flops behind one clock gate are stitched one after another, because a hop
+# between two gated subtrees sees their skew and needs a hold cell at the fast
+# corner. Each group runs a serpentine over horizontal bands about one flop
+# pitch high, so that each hop is short in both directions, and the groups
+# follow a serpentine of their centroids. A synchroniser's second stage follows
+# its first stage, which keeps the first stage off a chain's end.
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -131,6 +134,50 @@ proc center { inst } {
 
 proc first_stage { name } {
   return [regexp {/meta(\\?\[\d+\\?\])?\$[^/]*$} $name]
+}
+
+# The gated clock net behind a flop, or the root clock net for an ungated one.
+# Clock buffers and inverters are passed.
+proc clock_source { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" && [driver_of $net] != "NULL" } {
+    set inputs {}
+    foreach iterm [[[driver_of $net] getInst] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $net
+}
+
+# Items given as {x y item}, in bands as high as the mean pitch of the points.
+proc serpentine { points } {
+  set x_values {}
+  set y_values {}
+  foreach point $points {
+    lappend x_values [lindex $point 0]
+    lappend y_values [lindex $point 1]
+  }
+  set width [expr { max(1, [tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]) }]
+  set height [expr { max(1, [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]) }]
+  set band [expr { max(1.0, sqrt(double($width) * $height / [llength $points])) }]
+  set y_base [tcl::mathfunc::min {*}$y_values]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y item
+    set row [expr { int(($y - $y_base) / $band) }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $item]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
 }
 
 set chains {}
@@ -146,27 +193,39 @@ foreach clock $domains {
   if { $count < $chain_total } {
     utl::error FLW 75 "$clock has $count scan flops for $chain_total chains"
   }
-  set x_values {}
-  set y_values {}
+
+  # Groups by clock gate
+  set groups [dict create]
   foreach inst $flops {
-    lassign [center $inst] x y
-    lappend x_values $x
-    lappend y_values $y
+    dict lappend groups [clock_source $inst] [concat [center $inst] $inst]
   }
-  set width [expr { max(1, [tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]) }]
-  set height [expr { max(1, [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]) }]
-  set band [expr { max(1.0, sqrt(double($width) * $height / $count)) }]
-  set y_base [tcl::mathfunc::min {*}$y_values]
-  set keyed {}
-  foreach inst $flops x $x_values y $y_values {
-    set row [expr { int(($y - $y_base) / $band) }]
-    set key [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $key $inst]
+  set centroids {}
+  dict for {source points} $groups {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach point $points {
+      set x_sum [expr { $x_sum + [lindex $point 0] }]
+      set y_sum [expr { $y_sum + [lindex $point 1] }]
+    }
+    lappend centroids [list [expr { $x_sum / [llength $points] }] [expr { $y_sum / [llength $points] }] $source]
   }
+
+  # Each group starts from whichever of its two ends lies nearer the end of
+  # the group before it.
   set order_by_row {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order_by_row [lindex $item 2]
+  foreach source [serpentine $centroids] {
+    set members [serpentine [dict get $groups $source]]
+    if { [llength $order_by_row] > 0 } {
+      lassign [center [lindex $order_by_row end]] x y
+      lassign [center [lindex $members 0]] first_x first_y
+      lassign [center [lindex $members end]] last_x last_y
+      if { abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y) } {
+        set members [lreverse $members]
+      }
+    }
+    lappend order_by_row {*}$members
   }
+  utl::info FLW 84 "$clock: $count scan flops behind [dict size $groups] clock gates and roots"
 
   set second_stages {}
   foreach inst $order_by_row {
