@@ -66,15 +66,36 @@ What follows
 ------------
 
 Two changes go into the partition's next run, both judged on a scratch build
-before any detailed route:
+before any detailed route. The second is committed, the first was dropped:
 
 - The age matrix gets its own strip along the queue band's south edge, so that
   it and its loads spread over the bands' full width. A strip 4 um high made
   global placement diverge (``GPL-0307``, the strip's overflow stuck near 0.8
   while the rest converged); at 6 um, with every band widened 4 um to the west
   to keep the queue band below 65 % density, placement converged.
-- Scan chains follow the clock gates (``flow/scripts/scan_stitch_groups.tcl``).
-  Hops between gated subtrees fell from 4,552 to 117 and hold cells after the
-  tree from 4,717 to 601 (0.95 % of cell area), for 2.6 times the scan wire.
+- Scan chains follow the clock gates, in ``flow/scripts/scan_stitch.tcl`` from
+  commit 6f15a29. On the 80bdb51 placement, hops between gated subtrees fell
+  from 4,552 to 117 and hold cells after the tree from 4,717 to 539, for 2.6
+  times the scan wire, and all 8 chains shifted in the scan simulation. With
+  the age strip as well, the scratch build had 601 hold cells after the tree
+  (0.95 % of cell area), 4,627 um2 of cells against 4,890, and fclk setup of
+  -13.2 ps on 10 endpoints.
+
+The scratch build with both changes was taken on to global route (4 threads).
+Its first route still overflowed after 30 passes, with far more demand than
+the routed database's::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              163096        120583           73.93%             2 /  0 / 47
+    M3              267336        193607           72.42%             0 /  1 / 33
+    M4              230807        143806           62.31%             3 /  1 / 269
+    M5              220200         83160           37.77%             1 /  2 / 48
+    Total           881439        541156           61.39%             6 /  4 / 397
+
+against 61.0 %, 54.6 %, 48.5 % and 27.6 % and no overflow for 80bdb51. The
+new chain order adds about 7 % of wire after placement (175,016 to 187,747 um),
+so we take most of the growth to come from the strip and the wider bands,
+which therefore stay out of the flow. The run was stopped there, and the chain order
+alone has not been routed.
 
 Not done here: no ECO for the setup misses, and no pass beyond the sixth.

@@ -42,6 +42,11 @@ pwo_port       c1c5c3f     detailed      6 passes, stopped            .         
 pwo_port       c1c5c3f     final         -104.0 / -3812.5 (197 ends)  0 / 0      -1.1       .         3,405  hold 4,942    4,934.5
 pwo_port       c1c5c3f     sign-off      -104.0 (199 ends)            0          -2.4       .         80     61 shorts     4,934.5
 pwo_port       (scratch)   clock tree    -13.2 / -52.7 (10 ends)      0 / 0      0          .         .      hold 601      4,626.7
+pwo_port       (scratch)   global        stopped, overflow            .          .          .         397    .             .
+honiara_pwo    c4bec4e     global        -173.2 / -604.3 (15 ends)    -41.4      0          0         .      hold 7.66 %   1,990.2
+honiara_pwo    c4bec4e     detailed      6 passes                     .          .          .         0      .             .
+honiara_pwo    c4bec4e     final         -159.2 / -1035.1 (50 ends)   0 / 0      -8.6       .         0      hold 2,115    1,992.1
+honiara_pwo    c4bec4e     sign-off      -243.1 (axil_phase)          0          -7.6       .         n/r    1 short       1,992.1
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -59,4 +64,6 @@ The c1c5c3f rows are the 80bdb51 database routed with six passes. Its sign-off r
 setup and hold are the worst of both modes (hold -2.4 ps is shift at FF), DRC counts the deck's markers in
 the 36 of 91 windows that it ran on, and the shorts are LVS's. The (scratch) clock-tree row of the
 partition has the scan chains stitched by clock gate and the age matrix in its own strip
-(``pwo_port_detailed_route.rst``, What follows).
+(``pwo_port_detailed_route.rst``, What follows). The c4bec4e rows of the top are built on the routed
+partition's views (``honiara_pwo_route.rst``); its sign-off row left drc out (n/r), and its final stage is that
+of 6f15a29, which renames nets that share a cell's name.

@@ -98,7 +98,7 @@ output_ns = [0.0, 3.0]
 
 # AXIL_PHASE
 [[timing.offset]]
-name = ["u_clocks/divide_q"]
+name = ["u_clocks/divide_q$_SDFF_PN0_"]
 reason = "axil_phase leaves from the divider's own fclk register, which is clocked about 200 ps ahead of the cfg_clk leaves, and is held to the AXI4-Lite budget against cfg_clk"
 
 # RESETS
@@ -111,21 +111,14 @@ reason = "raw reset pins, asserted asynchronously and released through the reset
 # PARTITION CROSSINGS
 [[crossing]]
 scheme = "other"
-from = ["u_clocks/g_port_rst[*]/u_pclk_rst_sync/u_second"]
-to = ["u_port*/pclk_rst_n"]
-modes = ["func"]
-reason = "the port reset synchroniser's output falls with its pin and enters only the partition's own pclk synchroniser, which the partition's sign-off verifies"
-
-[[crossing]]
-scheme = "other"
-from = ["u_clocks/fclk_rst_sync_n"]
+from = ["u_clocks/fclk_rst_delay_n[2]"]
 to = ["u_port*/pclk_fifo_rst_n"]
 modes = ["func"]
 reason = "the fabric reset register on fclk enters the partition's own pclk synchroniser, which the partition's sign-off verifies"
 
 [[crossing]]
 scheme = "other"
-from = ["cfg_enable"]
+from = ["u_cfg/cfg_enable"]
 to = ["u_port*/cfg_enable"]
 modes = ["func"]
 reason = "the port enable enters the partition's own pclk synchroniser, which the partition's sign-off verifies"
@@ -136,3 +129,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_out is tied low in the RTL"
+
+# REGISTER PORT WIDTHS
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rdata[16]", "axil_rdata[17]", "axil_rdata[18]", "axil_rdata[19]",
+         "axil_rdata[20]", "axil_rdata[21]", "axil_rdata[22]", "axil_rdata[23]", "axil_rdata[24]", "axil_rdata[25]",
+         "axil_rdata[26]", "axil_rdata[27]", "axil_rdata[28]", "axil_rdata[29]", "axil_rdata[30]", "axil_rdata[31]"]
+reason = "the registers are 16 bits wide and the port answers only OKAY or SLVERR, so the upper read data and the low response bit are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb[2]", "axil_wstrb[3]",
+         "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]",
+         "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+         "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are 32-bit aligned and 16 bits wide, so the low address bits, the upper write data and its strobes are not read"

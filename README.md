@@ -7,20 +7,30 @@ ID-based ordering included). It is built in ASAP7 at a 1.125 GHz fabric clock as
 `pwo_port`, hardened once and placed four times, and a top `honiara_pwo` with the arbiters, the configuration port
 and ten 128x64 two-port macros.
 
-![Placed partition](runs/pwo_port_placed.png)
+![Routed partition](runs/pwo_port_routed.png)
 
-The placed partition of commit 80bdb51 (121.824 x 61.020 um core): ingress and FIFO in the west, the write queue
-in the north and the tracker in the south of the middle columns, the line buffers against the east edge, from
-`make pictures-pwo_port`.
+The routed partition of commit c1c5c3f (121.824 x 61.020 um core), from `make routed-pictures-pwo_port`. Ingress
+and FIFO lie in the west, the write queue in the north and the tracker in the south of the middle columns, and
+the line buffers against the east edge. M5 (red) carries the queue-to-tracker nets north to south.
 
 ## Status
 
-The design is **not signed off**, and no level has been routed to the end. The RTL is frozen at commit 65a702e
-(see the specification, section RTL freeze and outlines), with one later change to the top's assertions. The
-partition is placed, has its clock tree and a global route with no overflow, and was in detailed routing at
-3,405 violations after six passes. The top has been taken through global routing on a partition view written
-from the partition's clock-tree database, so its figures are estimates. No whole `signoff run` exists at either
-level, and the layout, timing and power items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 65a702e (see the specification, section RTL
+freeze and outlines), with later changes to the top's assertions only. Both levels have been taken to GDS and
+through a whole `signoff run` once, however dirty, to see every class of miss:
+
+- The partition (frozen netlist, placement of 80bdb51) was routed with six detailed-routing passes at commit
+  c1c5c3f and stopped at 3,405 router markers, nearly all in one 20 um square over the queue's age matrix.
+  Its sign-off run failed on routing, DRC, LVS (61 shorts in that square), setup (-104.0 ps) and slew.
+- The top was rebuilt on the routed partition's views at commit c4bec4e and routed clean (0 markers). Its run
+  (drc left out for time) failed on setup (-159.2 ps, and -243.1 ps at `axil_phase`), slew, static IR drop,
+  one VDD-VSS short, gate-level runs and three configuration items fixed after it.
+- Flat timing across the hierarchy misses badly (fclk -501 ps setup and -353 ps hold at SS), and the fclk skew
+  across the hierarchy is 387 ps.
+
+Every miss stands in `signoff/pending` with its figure. The flow of the latest commit differs from the routed
+databases' in the scan chain order and in net names at the final stage (see `runs/`), so the next build
+starts again from detailed placement.
 
 Figures below come from the run or commit that each row names, and the runs from `runs/`.
 
@@ -31,7 +41,7 @@ Figures below come from the run or commit that each row names, and the runs from
 | latency of an owned, unblocked line | 2 pclk + 15 fclk (15.34 ns) | 9.66 ns largest, 7.22 ns unloaded | all bench runs, 65a702e |
 | bench runs on the RTL | all pass | 12 of 12 at both levels | `make ci`, 80bdb51 |
 | bench runs with the RTL's assertions compiled in | all pass | 12 of 12 | `make ci`, 80bdb51 |
-| gate-level runs, partition's synthesized netlist | all pass from every start | 12 of 12 from three random starts and all ones | `signoff run --only gatesim`, 6a78a9c |
+| gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the routed netlist | `signoff run --only gatesim`, c9e3ffb on the c1c5c3f route |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top) | `make bench`, 65a702e |
 | mutants, top draw | 26 of 30, 14 of 20 control | pass, one survivor (below) | `make ci`, 80bdb51 |
 | mutants, partition draw | 26 of 30, 14 of 20 control | pass | `make ci`, 80bdb51 |
@@ -41,39 +51,59 @@ Figures below come from the run or commit that each row names, and the runs from
 | top's own cells | about 12,500 planned | 9,430 | `make synth-top`, 65a702e |
 | partition outline | 56% at 2:1 | 121.824 x 61.020 um core, 55.9% | `make floorplan-port`, 65a702e |
 | top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
-| partition setup after the tree, SS | no negative slack at sign-off | 0.0 ps fclk and pclk | `make cts-port`, 80bdb51 |
-| partition setup at global route, SS | no negative slack at sign-off | fclk -77.9 ps (52 endpoints), pclk 0 | `make global-route-port`, 80bdb51 |
-| partition global route overflow | none | 0 (M2 61.0%, M4 48.5% used) | `make global-route-port`, 80bdb51 |
-| partition hold-fix cells | under 8% of cell area | 4,948 cells after global route, mostly on scan hops (6.94% after the tree on 65a702e) | `make global-route-port`, 80bdb51 |
-| partition skew after the tree, SS | 80 ps per domain | fclk 37.8 ps, pclk 23.2 ps | `make cts-port`, 65a702e |
-| partition tree insertion, SS | 250 ps | fclk 250 ps mean, pclk 253 ps mean | `make cts-port`, 65a702e |
-| SLVT share | at most 28% | 17.9% partition after the tree | `make check-slvt`, 65a702e |
-| cfg_clk insertion at top flops (estimate) | 420 ps | 386 ps after the tree, 403 ps at global route | `runs/honiara_pwo_shift_clock.rst`, 9392ce2 |
-| top hold-fix cells (estimate) | under 8% | 7.72% after global route | `runs/honiara_pwo_shift_clock.rst`, 9392ce2 |
-| top setup at global route (estimate) | no negative slack at sign-off | fclk -85.7 ps (11 endpoints) | `runs/honiara_pwo_shift_clock.rst`, 9392ce2 |
-| routing, DRC, LVS, IR drop, power, sign-off timing | see the specification | not measured | |
+| partition detailed route | no violation | 3,405 router markers after 6 passes, 3,141 in one 20 um square | `make route-port`, c1c5c3f |
+| partition setup, sign-off, SS | no negative slack | -104.0 ps, 199 endpoints (fclk), pclk met | `signoff run`, c1c5c3f |
+| partition hold, sign-off, FF | no negative slack | -1.1 ps func, -2.4 ps shift | `signoff run`, c1c5c3f |
+| partition DRC and LVS | clean | 80 deck markers in 36 of 91 windows, 61 shorts, all in the square above | `signoff run`, c1c5c3f |
+| partition static IR drop and power | within its share | pass, 8.43 mW | `signoff run`, c1c5c3f |
+| partition hold-fix cells | under 8% of cell area | 7.30% (needed 2.99% func FF, 2.81% shift FF) | `make checks`, c1c5c3f |
+| partition skew, routed, SS | 80 ps per domain | fclk 93.3 ps (miss), pclk 17.4 ps | `make checks`, c1c5c3f |
+| top detailed route | no violation | 0 after 6 passes | `make route-top`, c4bec4e |
+| top setup, sign-off, SS | no negative slack | fclk -159.2 ps (44 endpoints), `axil_phase` -243.1 ps | `signoff run`, c4bec4e route with the final stage of 6f15a29 |
+| top hold, sign-off, FF | no negative slack | -5.6 ps func, -7.6 ps shift | `signoff run`, same |
+| top static IR drop | within the top's 2% share | VDD 3.21%, VSS 7.20% (miss) | `signoff run`, same |
+| top LVS | clean | one VDD-VSS short | `signoff run`, same |
+| top DRC | clean | not run | |
+| top hold-fix cells | under 8% | 7.74% (needed 4.53% func FF, 4.69% shift FF) | `make checks`, same |
+| cfg_clk insertion at top flops, SS | 420 ps | 403.7 ps, skew 15.8 ps | `make checks`, same |
+| top fclk skew, SS | 80 ps | 321.7 ps over the top's registers and partition pins (miss) | `make checks`, same |
+| insertion at partition flops from the top pins | 600 ps | fclk 578.5 ps, pclk 292 to 295 ps | `make check-flat-timing`, same |
+| skew across the hierarchy | 100 ps | fclk 386.8 ps (miss), pclk 25 ps, cfg_clk 15.8 ps | `make check-flat-timing`, same |
+| flat timing, func, SS | no negative slack | fclk setup -501.2 ps, hold -352.6 ps; pclk hold -170 ps (miss) | `make check-flat-timing`, same |
+| SLVT share | at most 28% | 18.3% partition, 18.7% top | `make check-slvt`, same |
+| utilization | 56% and 52% at the floorplan | 55.9% and 51.9% at the floorplan, 66.4% and 52.6% routed | `make check-utilization`, same |
+| channels | at most 12 um | 11.99 um | `make check-channels`, same |
+| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, same |
 
 ## Open
 
-- No level has been routed to the end. The partition's detailed route went from 19,003 violations after its
-  first pass to 3,405 after its sixth (14 to 25 minutes a pass on 8 threads) and had not converged
-  (`runs/pwo_port_global_route.rst`). Over three quarters of them lie at the east end of the queue and
-  tracker bands, mostly end-of-line rules on M2 and M3.
-- The top's detailed route on the clock-tree view of the partition stopped in its fourth pass at 910 violations
-  (2 h 11 min on 4 threads). Its tree must be set again on the routed partition's views.
-- So no whole `signoff run` exists at either level, and no hold, IR drop, power, DRC or LVS figure comes from
-  sign-off. Everything it has not passed stands in `signoff/pending`.
-- The partition misses setup by 78 ps at global route on the `rel_grant` input and the queue's RFO selection;
-  the top by 86 ps on `fab_wr_ready` into the output clock gate and on `fab_req_ready`. Neither has had an ECO.
-- Hold-fix cells sit mostly on scan chain hops, at both levels (1,965 of the top's 2,125). The chains are
-  stitched by location across clock-gate groups; a chain order that follows the gated clocks has not been tried.
-- The partition is placed with its queue in the north and its tracker in the south half of the middle columns.
-  A netlist of the same logic that ABC mapped to 26,308 cells overflowed 300 times with the same bands, so the
-  result depends on the mapping more than we would like.
-- The assertions inside the partition's modules still judge from the first clock edge, because a guard there
-  changes the partition's mapping. They are not in its netlist, so no gate-level run sees them.
-- Timing repair at the top cuts `axil_phase` from the setup repair because OpenSTA aborts in its required-time
-  search where the divider register is both clock and data; the port is timed again in the report.
+- The partition's route stops after six passes with 3,405 markers over the age matrix (`u_queue/g_age*`),
+  whose 553 `older` nets feed 904 tracker pins packed in one 20 um square (`runs/pwo_port_detailed_route.rst`).
+  A strip that spread the matrix along the band edge made global routing overflow 397 times, so the
+  placement of the matrix and its readers is still open.
+- Scan chains now follow the clock gates, which cut the partition's hold cells after the tree from 4,717 to
+  539 on the 80bdb51 placement. This order has not been routed yet, and the routed databases above use the
+  old one.
+- Setup: the partition misses by 104 ps (queue address into the RFO selection, `rel_grant` into the release),
+  the top by 159 ps on the reset register into every partition's `fclk_rst_n` and by 243 ps at
+  `axil_phase`, where functional hold repair put five cells after the tree script's three. No ECO has run.
+- The fclk tree: 93 ps of skew inside the partition, 322 ps over the top's registers and partition pins, and
+  387 ps across the hierarchy; flat timing misses setup by 501 ps and hold by 353 ps (fclk) and 170 ps (pclk).
+  The top's tree is balanced to the partition view's latency, which flat timing does not bear out, and the
+  flat figures (shift hold -572 ps too) lie so far from each level's own that the flat script itself is
+  suspect until they are explained.
+- The top's static drop is 3.21% (VDD) and 7.20% (VSS) against its 2% share, with the worst points at the
+  metadata macro and the memory clock buffers. There is one VDD-VSS short at the top, and slew reaches 749 ps
+  on the port reset synchronisers and pclk muxes.
+- The top's DRC has not been run. Its crossings, structure and clock-offset entries were corrected after its
+  whole run; crossings and structure then passed in a run of those checks alone.
+- The top's gate-level runs fail from every start: the partitions are simulated as RTL there, and the
+  assertions inside their modules judge from the first clock edge, because a guard there changes the
+  partition's mapping.
+- The design counts the grant timeout from the top's RFO arbiter taking the request, which equals the fabric
+  taking it only while `fab_req_ready` is high; no run checks the count under request backpressure.
+- Timing repair at the top cuts `axil_phase` from setup and shift hold repair, because OpenSTA aborts in its
+  required-time search where the divider register is both clock and data.
 - One mutant survives in the top draw (the reset value of the flush synchroniser's first flop in `pwo_sync`).
   No input reaches it: after the pclk logic reset ends, `ready` is held low by the enable synchroniser for the
   one cycle in which the two designs differ. The proof did not finish.
@@ -81,7 +111,6 @@ Figures below come from the run or commit that each row names, and the runs from
   at least 24 fclk after `fclk_rst_n` (integration notes). The four-state simulation fails with 12 fclk.
 - The bench on the kit's Verilog cell models (UDP clock gates) gives different cycle counts from Liberty-derived
   models, so `make bench-assert` uses the latter, as sign-off's bench does.
-- The project's hold-fix check loads the partition's slow view at the fast corner too.
 - O2's latency bound still has no spare stage (2 pclk + 15 fclk exactly).
 
 ## Layout of the repository
