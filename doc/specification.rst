@@ -905,6 +905,12 @@ Changes after the freeze
        that has seen the module's reset low. No logic changes.
      - Gate-level simulation of the partition's netlist inside the top's RTL, every run from every random start:
        ``Assertion failed in tb_honiara_pwo.dut.u_release.queue_bounded`` at time 0, before reset had acted.
+   * - c9e3ffb
+     - The top's ready invariant (no port ready while the fclk logic is in reset) starts when the first fclk
+       reset of at least 8 edges ends. The reset delay register has no reset, so from a random start
+       ``fclk_rst_sync_n`` can pulse low for up to three edges. The top's netlist is unchanged.
+     - Gate-level simulation of the routed partition's netlist, 8 of 24 runs from the second random start:
+       ``honiara_pwo.sv:630: Assertion failed`` 3 ns after power-up.
 
 The same guard in the partition's modules drove no cell either, but Yosys then numbered the netlist differently and
 ABC mapped it to 26,308 cells against 25,979, whose global route overflowed 300 times where the frozen netlist's
