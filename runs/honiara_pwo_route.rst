@@ -71,4 +71,7 @@ items passed, and the top's routing has no violation. It missed on:
   structure and crossings, and clocks missed port skew by 7 ps at one register
   and clock slew by 10 ps at 14 pins.
 
-Not run: drc at the top, and any ECO.
+drc then ran alone (45 min on 4 jobs): 106 markers in 5 rules in the 143 of
+714 windows that the deck sampled (M4.S.2 68, V4.S.1-2-3 18, M5.S.2 8,
+M4.AUX.3 6, M4.S.1 6), the same rules as the partition's square. Not run: any
+ECO.

@@ -23,7 +23,7 @@ through a whole `signoff run` once, however dirty, to see every class of miss:
   c1c5c3f and stopped at 3,405 router markers, nearly all in one 20 um square over the queue's age matrix.
   Its sign-off run failed on routing, DRC, LVS (61 shorts in that square), setup (-104.0 ps) and slew.
 - The top was rebuilt on the routed partition's views at commit c4bec4e and routed clean (0 markers). Its run
-  (drc left out for time) failed on setup (-159.2 ps, and -243.1 ps at `axil_phase`), slew, static IR drop,
+  (drc left out for time, then run alone: 106 markers in u_port0's square) failed on setup (-159.2 ps, and -243.1 ps at `axil_phase`), slew, static IR drop,
   one VDD-VSS short, gate-level runs and three configuration items fixed after it.
 - Flat timing across the hierarchy misses badly (fclk -501 ps setup and -353 ps hold at SS), and the fclk skew
   across the hierarchy is 387 ps.
@@ -63,7 +63,7 @@ Figures below come from the run or commit that each row names, and the runs from
 | top hold, sign-off, FF | no negative slack | -5.6 ps func, -7.6 ps shift | `signoff run`, same |
 | top static IR drop | within the top's 2% share | VDD 3.21%, VSS 7.20% (miss) | `signoff run`, same |
 | top LVS | clean | one VDD-VSS short | `signoff run`, same |
-| top DRC | clean | not run | |
+| top DRC | clean | 106 deck markers in 143 of 714 windows, in the same 5 rules as the partition's | `signoff run --only drc`, same |
 | top hold-fix cells | under 8% | 7.74% (needed 4.53% func FF, 4.69% shift FF) | `make checks`, same |
 | cfg_clk insertion at top flops, SS | 420 ps | 403.7 ps, skew 15.8 ps | `make checks`, same |
 | top fclk skew, SS | 80 ps | 321.7 ps over the top's registers and partition pins (miss) | `make checks`, same |
@@ -95,8 +95,9 @@ Figures below come from the run or commit that each row names, and the runs from
 - The top's static drop is 3.21% (VDD) and 7.20% (VSS) against its 2% share, with the worst points at the
   metadata macro and the memory clock buffers. There is one VDD-VSS short at the top, and slew reaches 749 ps
   on the port reset synchronisers and pclk muxes.
-- The top's DRC has not been run. Its crossings, structure and clock-offset entries were corrected after its
-  whole run; crossings and structure then passed in a run of those checks alone.
+- The top's DRC ran alone after its whole run and found 106 markers in the partition's five rules. Its
+  crossings, structure and clock-offset entries were corrected after the whole run; crossings and structure
+  then passed in a run of those checks alone.
 - The top's gate-level runs fail from every start: the partitions are simulated as RTL there, and the
   assertions inside their modules judge from the first clock edge, because a guard there changes the
   partition's mapping.
