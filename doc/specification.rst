@@ -110,6 +110,84 @@ partition sees the grant one cycle late through a register. For the same reason 
 entry for release in the cycle in which its grant arrives. A port needs a grant at most once every 4.5 fclk
 (section Rate), so the skip costs no rate.
 
+Age order
+---------
+
+Three choices of a port go to the oldest entry of a set, where age is allocation order:
+
+* the RFO loaded into ``rfo_*``, the oldest pending entry that is not the one already on ``rfo_*``,
+* the release request, the oldest entry that is owned, written, uncommitted, unblocked and not on ``rel_*``,
+* the yield count's condition, which asks whether the oldest uncommitted entry has no grant.
+
+The tracker keeps the order as one full row per entry (``g_age``), 24 rows of 23 bits. Bit *j* of row *i* is set
+when entry *j* was allocated before entry *i*. When entry *k* is allocated, row *k* is set to all ones and bit *k*
+is cleared in every other row, at the allocation edge itself. The rows are therefore written at every allocation,
+each through its own clock gate enabled by ``alloc_valid``, and a new entry's row is valid from the first cycle
+in which it is pending. The tracker decodes the allocated entry from ``alloc_valid`` and ``alloc_entry``.
+
+Entry *i* is the oldest of a set *S* when it is in *S* and no set bit of row *i* names an entry of *S*. Each entry
+evaluates this for the three sets from its own row and three 24-bit vectors that go to every row: the queue's
+``rfo_candidates``, the tracker's ``ready`` and ``uncommitted``. The result for the RFO returns to the queue as
+the one-hot ``rfo_select``, which drives its entry multiplexer as before. At most one entry of a set is the
+oldest, because for two entries of a set exactly one row names the other.
+
+The rows have no reset. Each allocation of an entry rewrites its relation to every other entry in both rows, so
+any two entries that have both been allocated since the fclk reset are ordered correctly. Every searched set holds
+only allocated entries, so a bit left over from before the reset is never read.
+
+Age rows and comparators
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The frozen RTL held only the lower triangle of the order in the queue (276 flops), and the bit for a pair was
+read by the searches of both entries, two of the three searches in the tracker. Its 552 ``older`` nets crossed from the queue
+to the tracker and had about 2,500 loads, which the placer packed into a 20 um square against the boundary of the
+two units' bands. The partition's detailed route left 3,141 of its 3,405 markers in that square. With full rows
+every bit is read only by its own entry's searches, and a row with its searches can be placed anywhere.
+
+The rows add 276 flops to the tracker. To keep the bands' areas as they were, the new-entry stage's address and
+requester-ID comparators move to the queue, beside the entry fields that they read. The queue keeps the new
+entry's address and requester ID for the stage cycle (``stage_addr``, ``stage_rid``, loaded on ``alloc_valid``
+as the tracker's stage is) and returns ``same_addr`` and ``same_rid``, one bit per entry. The tracker builds
+the dependency row and the hold decision from them as before. ``entry_addr`` still reaches the tracker, but only
+its invariants read it.
+
+Neither change alters any choice or any cycle at the partition's ports. The order that the rows hold is the one
+that the triangle held for every pair of allocated entries, and the comparators compare the same registers in
+the same cycle. The release and oldest searches read only tracker registers and the tracker's own vectors. The
+RFO search now lies between two crossings of the unit boundary, from the queue's registers through
+``rfo_candidates`` and a row's search back to the RFO registers. At global route it is the partition's worst
+path, -10.8 ps at SS (run record Partition age rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (``pwo_port``)
+     - triangle in the queue
+     - rows in the tracker
+   * - cells, synthesis
+     - 26,308
+     - 26,783
+   * - cell area, synthesis
+     - 3,735.8 um2
+     - 3,782.0 um2
+   * - age flops
+     - 276
+     - 552
+   * - all flops
+     - 6,237
+     - 6,513
+   * - clock gates
+     - 117
+     - 119
+   * - nets with pins on both units' cells, placed
+     - 2,297
+     - 284
+
+The outline stays as frozen. The cell area after scan insertion rises by 1.6 %, from 4,190 to 4,258 um2 (56.4 % to
+57.3 % of the core). Every allocation now clocks all 552 age flops, against at most 276 before. The added flops
+join the five fclk chains, which hold 899 or 900 flops each.
+
 Requests for one line
 ---------------------
 
@@ -118,8 +196,8 @@ older. If both requests were out, the fabric could grant the line to the younger
 for the older entry while the older waits for the line. The younger entry's RFO is therefore held until the
 older entry commits.
 
-* The tracker decides at its new-entry stage, one cycle after allocation, with the address comparators that
-  also build the dependency row. No comparator is added.
+* The tracker decides at its new-entry stage, one cycle after allocation, from the queue's address matches
+  that also build the dependency row. No comparator is added.
 * Same-line entries commit in allocation order, so only the youngest open one matters. Each entry keeps a flag
   that marks the youngest allocated entry of its line, and a held entry keeps the number of the entry that it
   waits for.
@@ -781,9 +859,9 @@ is derived in section RTL freeze and outlines.
 * FIFO read and line assembly take the middle, with the queue and tracker beside them.
 * The line buffers stand against the east edge, behind their pins.
 * During global placement the write queue is held in the north half and the tracker in the south half of the
-  columns from x = 34 to 100 um. The tracker reads every entry's address, age row and state, and left free the
-  two units spread east to west, so about 1,750 nets crossed the core's 61 um midline on the two horizontal
-  layers. In the bands those nets run north to south on M3 and M5.
+  columns from x = 34 to 100 um. When the tracker still read every entry's address and age row, the two units
+  left free spread east to west, so about 1,750 nets crossed the core's 61 um midline on the two horizontal
+  layers. In the bands the nets between them, now about 300, run north to south on M3 and M5.
 
 The east edge carries 676 signal pins: 584 on the line bus, 72 on the RFO channel, 7 on the grant and 13 on the
 release interface. On M4 (48 nm pitch) the 60 um edge has 1,250 tracks, one pin every 1.85 tracks. The pin plan is
@@ -940,6 +1018,12 @@ Changes after the freeze
        unchanged.
      - The bench's grants case did not hold ``fab_req_ready`` low across a count, so the difference between the
        fabric's take and the top's arbiter's take was never run.
+   * - 7ef1026
+     - The age order is held as one full row per entry in the tracker, and the new-entry stage's address and
+       requester-ID comparators move to the queue (section Age order). The partition's ports behave the same,
+       cycle for cycle. The netlist maps to 26,783 cells.
+     - Detailed route of the partition at c1c5c3f: 3,141 of 3,405 markers in one 20 um square that held the loads
+       of the age matrix's 552 nets.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned

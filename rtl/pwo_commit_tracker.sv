@@ -1,4 +1,4 @@
-// Dependency matrix, commit state, RFO hold, yields, early release flag and release requests.
+// Age rows, dependency matrix, commit state, RFO order and hold, yields, early release flag and release requests.
 module pwo_commit_tracker #(
   parameter int QUEUE_DEPTH  = 32,
   parameter int YIELD_CYCLES = 1024
@@ -10,8 +10,6 @@ module pwo_commit_tracker #(
   // ALLOCATION
   input  logic                                    alloc_valid,
   input  logic [4:0]                              alloc_entry,
-  input  logic [51:6]                             alloc_addr,
-  input  logic [15:0]                             alloc_rid,
   input  logic                                    alloc_ro,
   input  logic                                    alloc_ido,
   input  logic                                    cfg_strict_ro,
@@ -20,9 +18,11 @@ module pwo_commit_tracker #(
   // QUEUE STATE
   input  logic [QUEUE_DEPTH-1:0]                  allocated,
   input  logic [QUEUE_DEPTH-1:0]                  owned,
-  input  logic [QUEUE_DEPTH-1:0][51:6]            entry_addr,
-  input  logic [QUEUE_DEPTH-1:0][15:0]            entry_rid,
-  input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older,
+  input  logic [QUEUE_DEPTH-1:0][51:6]            entry_addr,  // read by the invariants only
+  input  logic [QUEUE_DEPTH-1:0]                  same_addr,   // new entry's line, one cycle after allocation
+  input  logic [QUEUE_DEPTH-1:0]                  same_rid,    // new entry's requester ID, the same cycle
+  input  logic [QUEUE_DEPTH-1:0]                  rfo_candidates,
+  output logic [QUEUE_DEPTH-1:0]                  rfo_select,
   output logic [QUEUE_DEPTH-1:0]                  rfo_cancel,
   output logic [QUEUE_DEPTH-1:0]                  rfo_start,
   output logic [QUEUE_DEPTH-1:0]                  yield_taken,
@@ -48,11 +48,12 @@ module pwo_commit_tracker #(
 
   logic                   new_valid;
   logic [4:0]             new_entry;
-  logic [51:6]            new_addr;
-  logic [15:0]            new_rid;
   logic                   new_ro;
   logic                   new_ido;
   logic                   new_clock;
+
+  logic [QUEUE_DEPTH-1:0] alloc_onehot;
+  logic [QUEUE_DEPTH-1:0] older [QUEUE_DEPTH]; // [i][j]: entry j was allocated before entry i
 
   logic [QUEUE_DEPTH-1:0] written;
   logic [QUEUE_DEPTH-1:0] committed;
@@ -105,8 +106,8 @@ module pwo_commit_tracker #(
   logic                   rel_clock;
 
   // NEW ENTRY STAGE
-  // The dependency row of an entry is written one cycle after its allocation, from registered fields.
-  // The entry cannot be owned before then, so the stale row is never used.
+  // The dependency row of an entry is written one cycle after its allocation, from registered fields and the
+  // queue's comparison of them. The entry cannot be owned before then, so the stale row is never used.
   pwo_clock_gate u_new_gate (
     .clk         (clk),
     .enable      (alloc_valid),
@@ -116,8 +117,6 @@ module pwo_commit_tracker #(
 
   always_ff @(posedge new_clock) begin
     new_entry <= alloc_entry;
-    new_addr <= alloc_addr;
-    new_rid <= alloc_rid;
     new_ro <= alloc_ro && !cfg_strict_ro;
     new_ido <= alloc_ido && !cfg_strict_ido;
   end
@@ -127,6 +126,40 @@ module pwo_commit_tracker #(
       new_valid <= 1'b0;
     end else begin
       new_valid <= alloc_valid;
+    end
+  end
+
+  // AGE ROWS
+  // Each entry keeps a full row of the entries allocated before it, so every age search reads only its own row
+  // and the broadcast vectors. An allocation sets its own row and clears its column in every other row.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      alloc_onehot[i] = alloc_valid && alloc_entry == 5'(i);
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_age
+    logic                   row_clock;
+    logic [QUEUE_DEPTH-1:0] earlier;
+
+    pwo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_valid),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      earlier <= (alloc_onehot[i] ? '1 : earlier & ~alloc_onehot) & ~(QUEUE_DEPTH'(1) << i);
+    end
+
+    assign older[i] = earlier;
+  end
+
+  // RFO ORDER
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      rfo_select[i] = rfo_candidates[i] & ((rfo_candidates & older[i]) == '0);
     end
   end
 
@@ -152,9 +185,9 @@ module pwo_commit_tracker #(
   // DEPENDENCY MATRIX
   always_comb begin
     for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      same_line[j] = allocated[j] && !committed[j] && entry_addr[j] == new_addr;
+      same_line[j] = allocated[j] && !committed[j] && same_addr[j];
       new_row[j] = allocated[j] && !committed[j] && !commit_onehot[j]
-                   && (entry_addr[j] == new_addr || (!new_ro && (!new_ido || entry_rid[j] == new_rid)));
+                   && (same_addr[j] || (!new_ro && (!new_ido || same_rid[j])));
     end
   end
 

@@ -103,8 +103,10 @@ module pwo_port #(
   logic [QUEUE_DEPTH-1:0]                  allocated;
   logic [QUEUE_DEPTH-1:0]                  owned;
   logic [QUEUE_DEPTH-1:0][51:6]            entry_addr;
-  logic [QUEUE_DEPTH-1:0][15:0]            entry_rid;
-  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
+  logic [QUEUE_DEPTH-1:0]                  same_addr;
+  logic [QUEUE_DEPTH-1:0]                  same_rid;
+  logic [QUEUE_DEPTH-1:0]                  rfo_candidates;
+  logic [QUEUE_DEPTH-1:0]                  rfo_select;
   logic [QUEUE_DEPTH-1:0]                  rfo_cancel;
   logic [QUEUE_DEPTH-1:0]                  rfo_start;
   logic [QUEUE_DEPTH-1:0]                  yield_taken;
@@ -222,6 +224,8 @@ module pwo_port #(
     .rfo_rid           (rfo_rid),
     .rfo_ro            (rfo_ro),
     .rfo_ido           (rfo_ido),
+    .rfo_candidates    (rfo_candidates),
+    .rfo_select        (rfo_select),
     .gnt_valid         (gnt_valid),
     .gnt_entry         (gnt_entry),
     .gnt_gen           (gnt_gen),
@@ -237,8 +241,8 @@ module pwo_port #(
     .allocated         (allocated),
     .owned             (owned),
     .entry_addr        (entry_addr),
-    .entry_rid         (entry_rid),
-    .older             (older)
+    .same_addr         (same_addr),
+    .same_rid          (same_rid)
   );
 
   // COMMIT TRACKER
@@ -251,8 +255,6 @@ module pwo_port #(
     .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
-    .alloc_addr     (alloc_addr),
-    .alloc_rid      (alloc_rid),
     .alloc_ro       (alloc_ro),
     .alloc_ido      (alloc_ido),
     .cfg_strict_ro  (cfg_strict_ro),
@@ -260,8 +262,10 @@ module pwo_port #(
     .allocated      (allocated),
     .owned          (owned),
     .entry_addr     (entry_addr),
-    .entry_rid      (entry_rid),
-    .older          (older),
+    .same_addr      (same_addr),
+    .same_rid       (same_rid),
+    .rfo_candidates (rfo_candidates),
+    .rfo_select     (rfo_select),
     .rfo_cancel     (rfo_cancel),
     .rfo_start      (rfo_start),
     .yield_taken    (yield_taken),

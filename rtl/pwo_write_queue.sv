@@ -25,6 +25,10 @@ module pwo_write_queue #(
   output logic                                    rfo_ro,
   output logic                                    rfo_ido,
 
+  // RFO ORDER
+  output logic [QUEUE_DEPTH-1:0]                  rfo_candidates,
+  input  logic [QUEUE_DEPTH-1:0]                  rfo_select,  // oldest candidate, from the tracker's age rows
+
   // GRANT, YIELD AND FREE
   input  logic                                    gnt_valid,
   input  logic [4:0]                              gnt_entry,
@@ -45,15 +49,22 @@ module pwo_write_queue #(
   output logic [QUEUE_DEPTH-1:0]                  allocated,
   output logic [QUEUE_DEPTH-1:0]                  owned,
   output logic [QUEUE_DEPTH-1:0][51:6]            entry_addr,
-  output logic [QUEUE_DEPTH-1:0][15:0]            entry_rid,
-  output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older      // [i][j]: entry j was allocated before entry i
+
+  // NEW ENTRY COMPARE
+  output logic [QUEUE_DEPTH-1:0]                  same_addr,
+  output logic [QUEUE_DEPTH-1:0]                  same_rid
 );
 
   logic [QUEUE_DEPTH-1:0] pending;
   logic [QUEUE_DEPTH-1:0] waiting;
   logic [QUEUE_DEPTH-1:0] generation;
+  logic [QUEUE_DEPTH-1:0][15:0] entry_rid;
   logic [QUEUE_DEPTH-1:0] entry_ro;
   logic [QUEUE_DEPTH-1:0] entry_ido;
+
+  logic                   stage_clock;
+  logic [51:6]            stage_addr;
+  logic [15:0]            stage_rid;
 
   logic [QUEUE_DEPTH-1:0] alloc_onehot;
   logic [QUEUE_DEPTH-1:0] candidate_onehot;
@@ -63,8 +74,6 @@ module pwo_write_queue #(
 
   logic [QUEUE_DEPTH-1:0] rfo_onehot;
   logic [QUEUE_DEPTH-1:0] sent_onehot;
-  logic [QUEUE_DEPTH-1:0] rfo_candidates;
-  logic [QUEUE_DEPTH-1:0] rfo_select;
   logic                   rfo_load;
   logic                   rfo_clock;
   logic [4:0]             rfo_select_entry;
@@ -144,34 +153,25 @@ module pwo_write_queue #(
     assign entry_ido[i] = ido;
   end
 
-  // AGE MATRIX
-  // Only the lower triangle is stored. Bit j of row i is set when entry j was allocated before entry i,
-  // and both bits of a pair are rewritten whenever either entry is allocated.
-  for (genvar i = 1; i < QUEUE_DEPTH; i++) begin : g_age
-    logic [i-1:0] earlier;
-    logic         row_clock;
+  // NEW ENTRY COMPARE
+  // The tracker writes a new entry's dependency row one cycle after its allocation. Its address and requester ID
+  // are kept here for that cycle, so the comparators sit beside the entry fields that they read.
+  pwo_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
 
-    pwo_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (alloc_onehot[i:0] != '0),
-      .test_enable (scan_en),
-      .gated_clk   (row_clock)
-    );
-
-    always_ff @(posedge row_clock) begin
-      earlier <= alloc_onehot[i] ? '1 : earlier & ~alloc_onehot[i-1:0];
-    end
+  always_ff @(posedge stage_clock) begin
+    stage_addr <= alloc_addr;
+    stage_rid <= alloc_rid;
   end
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_older
-    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_pair
-      if (j < i) begin : g_lower
-        assign older[i][j] = g_age[i].earlier[j];
-      end else if (j > i) begin : g_upper
-        assign older[i][j] = ~g_age[j].earlier[i];
-      end else begin : g_self
-        assign older[i][j] = 1'b0;
-      end
+  always_comb begin
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      same_addr[j] = entry_addr[j] == stage_addr;
+      same_rid[j] = entry_rid[j] == stage_rid;
     end
   end
 
@@ -179,12 +179,6 @@ module pwo_write_queue #(
   // The entry on rfo_* is left out, so the entry accepted in this cycle is never offered again.
   assign sent_onehot = rfo_ready ? rfo_onehot : '0;
   assign rfo_candidates = pending & ~(rfo_valid ? rfo_onehot : '0);
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      rfo_select[i] = rfo_candidates[i] & ((rfo_candidates & older[i]) == '0);
-    end
-  end
 
   always_comb begin
     rfo_select_entry = '0;

@@ -42,6 +42,11 @@ export STRAP_PITCH = 5.4
 # PLACEMENT
 export PLACE_DENSITY    = 0.68
 export PLACE_TIMING_DRIVEN = 1
+
+# With the default 1.04 the region outside the queue and tracker bands
+# converged long before the bands and then diverged (GPL-0307) in five of six
+# trials of the age-row RTL, so its density penalty grows more slowly.
+export PLACE_MAX_PHI_COEF = 1.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLOCK_LAYER   = M4

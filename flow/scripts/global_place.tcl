@@ -18,6 +18,9 @@ if { $::env(PLACE_TIMING_DRIVEN) } {
 if { ![info exists ::env(PLACE_ROUTABILITY_DRIVEN)] || $::env(PLACE_ROUTABILITY_DRIVEN) } {
   lappend placement_options -routability_driven
 }
+if { [info exists ::env(PLACE_MAX_PHI_COEF)] } {
+  lappend placement_options -max_phi_coef $::env(PLACE_MAX_PHI_COEF)
+}
 set guides $::env(SCRIPT_DIR)/guides_$::env(DESIGN_NAME).tcl
 if { [file exists $guides] } {
   source $guides

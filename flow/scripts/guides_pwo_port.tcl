@@ -1,9 +1,9 @@
 # QUEUE AND TRACKER BANDS
-# The tracker reads every queue entry's address, age row and state, about
-# 2,000 nets, and its own matrices are as dense. Placed freely, both units
-# spread across the middle of the core, and about 1,750 nets crossed its 61 um
-# midline on the two horizontal layers (M2, M4), more than detailed routing can
-# use. With the queue held in the north half and the tracker in the south half
+# The queue and the tracker share about 300 nets (entry state, address
+# matches and the RFO order), and both are dense. When the tracker still read
+# every entry's address and age row, both units placed freely spread across the
+# middle of the core, and about 1,750 nets crossed its 61 um midline on the two
+# horizontal layers (M2, M4), more than detailed routing can use. With the queue held in the north half and the tracker in the south half
 # of the middle columns, the nets between them run north-south on M3 and M5.
 # The bands leave the west 34 um to the ingress and FIFO and the east 22 um to
 # the line buffers, and hold about 60 % of their own cells' area.
