@@ -10,8 +10,10 @@ if { ![grt::have_routes] } {
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+# A route that is still converging goes on to ten passes. One that has not
+# fallen well below a thousand markers by the fourth pass is stopped and read.
 set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1]
+  -droute_end_iter 10 -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
