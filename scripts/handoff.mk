@@ -74,10 +74,10 @@ $(HANDOFF)/$(1)/gds_check.txt: $(HANDOFF)/$(1)/$(1).gds scripts/handoff_gds.py
 $(HANDOFF_WORK)/$(1)/timing/own_slow.tsv: CORNER_NAME = WC
 $(HANDOFF_WORK)/$(1)/timing/own_fast.tsv: CORNER_NAME = BC
 
-$(HANDOFF_WORK)/$(1)/timing/own_%.tsv: build/$(1)/final.odb flow/scripts/handoff_timing.tcl \
+$(HANDOFF_WORK)/$(1)/timing/own_%.tsv: build/$(1)/final.odb flow/scripts/handoff_timing.tcl flow/scripts/level_timing.tcl \
                                        flow/scripts/handoff_boundary.tcl $(COMMON_TCL) constraints/$(1)_func.sdc $(3)
 	$$(STAGE_MAKE) LEVEL=$(1) STAGE=handoff_timing LOG=handoff_timing_$$* CORNER=$$(CORNER_NAME) VIEW=$$* \
-	  HANDOFF_TIMING=$$(CURDIR)/$$(@D) BOUNDARY_PINS='$$(BOUNDARY_PINS_$(1))'
+	  HANDOFF_TIMING=$$(CURDIR)/$$(@D)
 
 $(HANDOFF_WORK)/$(1)/timing/view_%.tsv: $(HANDOFF_WORK)/$(1)/timing/own_%.tsv build/$(1)/views/$(1)_%.lib \
                                         flow/scripts/handoff_view_timing.tcl
@@ -102,9 +102,6 @@ $(HANDOFF_WORK)/$(1)/reports/hold_fix_%.rpt: build/$(1)/final.odb scripts/check_
 	  SDC_FILE=$$(CURDIR)/constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc \
 	  MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) REPORT_DIR=$$(CURDIR)/$$(@D)
 endef
-
-BOUNDARY_PINS_pwo_port    = port_valid rel_grant port_ready line_valid
-BOUNDARY_PINS_honiara_pwo = port0_valid fab_wr_ready axil_awvalid port0_ready fab_wr_valid axil_bvalid
 
 $(eval $(call handoff_level,pwo_port))
 $(eval $(call handoff_level,honiara_pwo,--block pwo_port --block-gds $(PORT)/final.gds --def $(TOP)/final.def,$(PORT_VIEWS)))

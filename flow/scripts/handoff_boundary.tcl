@@ -15,10 +15,11 @@ proc boundary_times { name } {
       while { [$paths has_next] } {
         set path [$paths next]
         set time [expr { $input ? [$path required] : [$path arrival] }]
-        if { abs($time) > 1e-6 } {
+        set tag_clock [lindex [$path tag] 3]
+        if { abs($time) > 1e-6 || $tag_clock == "unclocked" } {
           continue
         }
-        set clock [lindex [$path tag] 3]
+        set clock $tag_clock
         set time [sta::time_sta_ui $time]
         # The tightest bound for an input, the extreme arrival for an output.
         set later [expr { $input == ($side == "min") }]
@@ -27,7 +28,7 @@ proc boundary_times { name } {
         }
       }
       $paths finish
-      lappend row [expr { $worst == "" ? "-" : [format %.1f $worst] }]
+      lappend row [expr { $worst == "" ? "-" : [format %.3f $worst] }]
     }
   }
   return [linsert $row 2 [expr { $clock == "" ? "-" : $clock }]]

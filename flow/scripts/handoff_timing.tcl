@@ -1,43 +1,29 @@
-# The level is timed as views.tcl writes its view, so the top reads each
-# partition's view of this corner and the clock ports get no driving cell.
-if { [info exists ::env(BLOCK_LIBS)] } {
-  set ::env(BLOCK_LIBS) [string map [list _slow.lib _$::env(VIEW).lib] $::env(BLOCK_LIBS)]
-}
-source $::env(SCRIPT_DIR)/open.tcl
-
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell { args } {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_name $source]
-    }
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if { [lsearch -exact $clock_ports [get_name $port]] < 0 } {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
-
-read_db $::env(LEVEL_DIR)/final.odb
-source $::env(SET_RC_TCL)
-read_spef $::env(LEVEL_DIR)/final.spef
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+source $::env(SCRIPT_DIR)/level_timing.tcl
 
 # OWN TIMING
+# Every signal port but the clocks' own is compared.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+set pins {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if { $name ni $clock_ports && [get_property $port direction] in {input output} } {
+    lappend pins $name
+  }
+}
 source $::env(SCRIPT_DIR)/handoff_boundary.tcl
 set out $::env(HANDOFF_TIMING)
 file mkdir $out
-write_boundary_times $out/own_$::env(VIEW).tsv $::env(BOUNDARY_PINS)
+write_boundary_times $out/own_$::env(VIEW).tsv [lsort -dictionary $pins]
 
 # CLOCKS FOR THE VIEW
-# Only clocks defined on the level's own ports reach the view's pins.
+# Only clocks defined on the level's own ports reach the view's pins. The
+# derates go with them, because the level above derates the view's delay
+# arcs as it does its own cells.
 write_sdc -no_timestamp $out/level_$::env(VIEW).sdc
 set clocks {}
 set lines {}
@@ -48,6 +34,8 @@ foreach line [split [read [set file [open $out/level_$::env(VIEW).sdc]]] \n] {
   } elseif { [regexp {^set_clock_uncertainty .* (\S+)$} $line -> clock] && $clock in $clocks } {
     lappend lines $line
   } elseif { [regexp {^set_load .*\[get_ports } $line] } {
+    lappend lines $line
+  } elseif { [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line] } {
     lappend lines $line
   }
 }

@@ -1,8 +1,8 @@
 set out $::env(HANDOFF_TIMING)
 set view $::env(VIEW)
 
-# The view's arcs already carry the level's derates and tree latency, so
-# neither is set again here.
+# The view's arcs carry the level's tree latency. Its delay arcs are derated
+# here as the level above derates them, and its checks are not.
 read_liberty $::env(VIEW_LIB)
 read_verilog $out/$::env(DESIGN_NAME)_boundary.v
 link_design $::env(DESIGN_NAME)_boundary
