@@ -101,14 +101,20 @@ PORT_VIEWS = $(PORT)/views/pwo_port.lef $(PORT)/views/pwo_port_slow.lib $(PORT)/
              $(PORT)/views/pwo_port_fast.lib
 
 # One corner per session, because with both loaded the fast view takes the
-# slow clock-to-output.
-$(PORT)/hash/views: $(PORT)/final.odb flow/scripts/views.tcl flow/pwo_port/config.mk $(COMMON_TCL) \
+# slow clock-to-output. Each corner's delays are written first, in a session
+# of their own.
+VIEW_TCL = flow/scripts/views.tcl flow/scripts/view_delays.tcl flow/scripts/level_timing.tcl
+
+$(PORT)/hash/views: $(PORT)/final.odb $(VIEW_TCL) flow/pwo_port/config.mk $(COMMON_TCL) \
                     constraints/pwo_port_func.sdc FORCE
 	$(hash)
 
 $(PORT_VIEWS) &: $(PORT)/hash/views
+	$(STAGE_MAKE) LEVEL=pwo_port STAGE=view_delays LOG=view_delays_slow CORNER=WC VIEW=slow
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_slow CORNER=WC VIEW=slow
+	$(STAGE_MAKE) LEVEL=pwo_port STAGE=view_delays LOG=view_delays_typical CORNER=TC VIEW=typical
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_typical CORNER=TC VIEW=typical
+	$(STAGE_MAKE) LEVEL=pwo_port STAGE=view_delays LOG=view_delays_fast CORNER=BC VIEW=fast
 	$(STAGE_MAKE) LEVEL=pwo_port STAGE=views LOG=views_fast CORNER=BC VIEW=fast
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.

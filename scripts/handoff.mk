@@ -18,15 +18,18 @@ handoff: $(HANDOFF)/MANIFEST.txt
 TOP_VIEWS_HANDOFF = $(TOP)/views/honiara_pwo.lef $(TOP)/views/honiara_pwo_slow.lib \
                     $(TOP)/views/honiara_pwo_typical.lib $(TOP)/views/honiara_pwo_fast.lib
 
-$(TOP)/hash/views: $(TOP)/final.odb flow/scripts/views.tcl flow/scripts/handoff_views.tcl \
+$(TOP)/hash/views: $(TOP)/final.odb $(VIEW_TCL) flow/scripts/handoff_views.tcl \
                    flow/honiara_pwo/config.mk $(COMMON_TCL) constraints/honiara_pwo_func.sdc $(PORT_VIEWS) FORCE
 	$(hash)
 
 $(TOP_VIEWS_HANDOFF) &: $(TOP)/hash/views
+	$(STAGE_MAKE) LEVEL=honiara_pwo STAGE=view_delays LOG=view_delays_slow CORNER=WC VIEW=slow
 	$(STAGE_MAKE) LEVEL=honiara_pwo STAGE=views SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
 	  LOG=views_slow CORNER=WC VIEW=slow
+	$(STAGE_MAKE) LEVEL=honiara_pwo STAGE=view_delays LOG=view_delays_typical CORNER=TC VIEW=typical
 	$(STAGE_MAKE) LEVEL=honiara_pwo STAGE=views SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
 	  LOG=views_typical CORNER=TC VIEW=typical
+	$(STAGE_MAKE) LEVEL=honiara_pwo STAGE=view_delays LOG=view_delays_fast CORNER=BC VIEW=fast
 	$(STAGE_MAKE) LEVEL=honiara_pwo STAGE=views SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
 	  LOG=views_fast CORNER=BC VIEW=fast
 

@@ -1,23 +1,11 @@
 source $::env(SCRIPT_DIR)/open.tcl
 
-# The abstract's timing arcs must not count the clock ports' driving cell,
-# which the top adds again, so set_driving_cell skips clock sources here.
+# write_timing_model counts a driving cell's delay into every arc from its
+# port, which the level above times again in its own cells, so no port gets
+# one here. view_delays.tcl keeps the SDC's driving cells on the data ports
+# and writes the slews and delays that they give, which are read below.
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell { args } {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_name $source]
-    }
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if { [lsearch -exact $clock_ports [get_name $port]] < 0 } {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc set_driving_cell { args } {}
 
 read_db $::env(LEVEL_DIR)/final.odb
 source $::env(SET_RC_TCL)
@@ -26,10 +14,56 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+set out $::env(LEVEL_DIR)/views
+source $out/view_slews_$::env(VIEW).sdc
 
-file mkdir $::env(LEVEL_DIR)/views
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW) \
-  $::env(LEVEL_DIR)/views/$::env(DESIGN_NAME)_$::env(VIEW).lib
+# TWO MODELS
+# The level above derates the view's delay arcs as its own cells, but not
+# its checks. The delay arcs are therefore taken from the calculated delays,
+# and the setup and hold arcs from the derated ones.
+set view $::env(DESIGN_NAME)_$::env(VIEW)
+foreach {delays model} [list view_delays ${view}_delays view_delays_derated ${view}_checks] {
+  read_sdf -unescaped_dividers $out/${delays}_$::env(VIEW).sdf
+  utl::teeStringBegin
+  report_annotated_delay
+  set annotation [utl::teeStringEnd]
+  if { ![regexp {\n-+\n\s+(\d+)\s+(\d+)\s+(\d+)\s*$} $annotation -> total annotated missing] || $missing > 0 } {
+    utl::error FLW 23 "$delays leaves delay arcs of $view unannotated."
+  }
+  write_timing_model -library_name $view $out/$model.lib
+}
+
+# MERGE
+# Both models have the same groups in the same order and differ only in
+# their values.
+set delays [split [read [set file [open $out/${view}_delays.lib]]] \n]
+close $file
+set checks [split [read [set file [open $out/${view}_checks.lib]]] \n]
+close $file
+if { [llength $delays] != [llength $checks] } {
+  utl::error FLW 21 "The two models of $view differ in length."
+}
+set merged {}
+set timing_type ""
+foreach delay_line $delays check_line $checks {
+  if { [regsub -all {[-0-9.e]+} $delay_line #] ne [regsub -all {[-0-9.e]+} $check_line #] } {
+    utl::error FLW 22 "The two models of $view differ at \"$delay_line\"."
+  }
+  if { [regexp {^\s*(timing|pin|bus)\s*\(} $delay_line] } {
+    set timing_type ""
+  }
+  regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $delay_line -> timing_type
+  if { [regexp {^(setup|hold|recovery|removal)_} $timing_type] } {
+    lappend merged $check_line
+  } else {
+    lappend merged $delay_line
+  }
+}
+set file [open $out/$view.lib w]
+puts -nonewline $file [join $merged \n]
+close $file
+file delete $out/${view}_delays.lib $out/${view}_checks.lib
+
 if { $::env(VIEW) == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
