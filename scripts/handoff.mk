@@ -4,7 +4,7 @@
 # changed since a level was routed, the stage hashes ask for a new route, so
 # existing databases are kept with make's -o:
 #   make -o build/pwo_port/final.odb -o build/honiara_pwo/final.odb handoff
-.PHONY: handoff views-top test-handoff
+.PHONY: handoff views-top test-handoff test-boundary check-boundary
 
 HANDOFF      = build/handoff
 HANDOFF_WORK = build/handoff_work
@@ -90,10 +90,12 @@ $(HANDOFF_WORK)/$(1)/timing/view_%.tsv: $(HANDOFF_WORK)/$(1)/timing/own_%.tsv bu
 	  || { tail -20 build/$(1)/logs/handoff_view_timing_$$*.log; exit 1; }
 	@cat build/$(1)/logs/handoff_view_timing_$$*.time
 
+# An optimistic view is reported and fails check-boundary, so that the
+# hand-off is still built; a comparison that could not run stops it.
 $(HANDOFF)/$(1)/boundary_timing.rpt: $(addprefix $(HANDOFF_WORK)/$(1)/timing/,own_slow.tsv own_fast.tsv \
                                        view_slow.tsv view_fast.tsv) scripts/handoff_boundary.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_boundary.py --level $(1) --work $(HANDOFF_WORK)/$(1)/timing --out $$@
+	python3 scripts/handoff_boundary.py --level $(1) --work $(HANDOFF_WORK)/$(1)/timing --out $$@ --fail-on missing
 
 # HOLD-FIX ROWS
 # One session for each mode and corner, as check-hold-fix runs them, on the
@@ -108,6 +110,17 @@ endef
 
 $(eval $(call handoff_level,pwo_port))
 $(eval $(call handoff_level,honiara_pwo,--block pwo_port --block-gds $(PORT)/final.gds --def $(TOP)/final.def,$(PORT_VIEWS)))
+
+# VIEWS AGAINST THEIR LEVELS
+CHECKS += check-boundary
+
+check-boundary: $(HANDOFF)/pwo_port/boundary_timing.rpt $(HANDOFF)/honiara_pwo/boundary_timing.rpt
+	@mkdir -p build/checks/boundary; failed=0; \
+	for level in pwo_port honiara_pwo; do \
+	  python3 scripts/handoff_boundary.py --level $$level --work $(HANDOFF_WORK)/$$level/timing \
+	    --out build/checks/boundary/$$level.rpt > build/checks/boundary/$$level.log || failed=1; \
+	  grep -E '^(PASS|FAIL)' build/checks/boundary/$$level.log; \
+	done; [ $$failed -eq 0 ]
 
 # HOLD-FIX AREA
 # A share over the limit is reported; a missing figure stops the hand-off.
@@ -128,9 +141,11 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_pwo_port) $(HANDOFF_honiara_pwo) $(HANDOFF)/h
 	  --out $@
 
 # BAD INPUTS
-# The GDS check must fail on a top with a partition reference removed, and the
-# hold-fix table on a missing row. Both start from a finished hand-off, which
-# is not named as a prerequisite, so that this never starts a rebuild.
+# The GDS check must fail on a top with a partition reference removed, the
+# hold-fix table on a missing row, and the boundary comparison on a partition
+# view whose hold arcs at rel_grant are 40 ps too small at FF. All start from a
+# finished hand-off, which is not named as a prerequisite, so that this never
+# starts a rebuild.
 HANDOFF_CHECKS = build/checks/handoff
 
 test-handoff:
@@ -145,3 +160,19 @@ test-handoff:
 	python3 scripts/hold_fix_report.py --build $(HANDOFF_CHECKS)/rows --levels pwo_port honiara_pwo \
 	  --out $(HANDOFF_CHECKS)/hold_fix.rpt --fail-on missing > $(HANDOFF_CHECKS)/hold_fix.log; test $$? -ne 0
 	grep '^FAIL hold_fix:honiara_pwo:shift:BC no readable row' $(HANDOFF_CHECKS)/hold_fix.log
+	$(MAKE) --no-print-directory test-boundary
+
+BOUNDARY_CHECKS = build/checks/boundary_bad
+
+test-boundary:
+	rm -rf $(BOUNDARY_CHECKS)
+	mkdir -p $(BOUNDARY_CHECKS)
+	! grep '^FAIL boundary:pwo_port:FF earliest input at rel_grant' $(HANDOFF)/pwo_port/boundary_timing.rpt
+	cp -r $(HANDOFF_WORK)/pwo_port/timing $(BOUNDARY_CHECKS)/work
+	$(PYTHON_EXE) tests/cases/handoff/loosen_hold.py $(PORT)/views/pwo_port_fast.lib $(BOUNDARY_CHECKS)/pwo_port_fast.lib \
+	  rel_grant 40
+	DESIGN_NAME=pwo_port VIEW=fast VIEW_LIB=$(BOUNDARY_CHECKS)/pwo_port_fast.lib HANDOFF_TIMING=$(BOUNDARY_CHECKS)/work \
+	  sta -no_splash -exit flow/scripts/handoff_view_timing.tcl > $(BOUNDARY_CHECKS)/view.log 2>&1
+	python3 scripts/handoff_boundary.py --level pwo_port --work $(BOUNDARY_CHECKS)/work \
+	  --out $(BOUNDARY_CHECKS)/boundary.rpt > $(BOUNDARY_CHECKS)/boundary.log; test $$? -ne 0
+	grep '^FAIL boundary:pwo_port:FF earliest input at rel_grant' $(BOUNDARY_CHECKS)/boundary.log
