@@ -61,7 +61,7 @@ Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
 ``honiara_pwo_placement.rst``, ``pwo_port_clock_tree.rst``, ``pwo_port_global_route.rst``,
 ``honiara_pwo_clock_tree.rst``, ``honiara_pwo_shift_clock.rst``, ``pwo_port_detailed_route.rst``,
 ``honiara_pwo_route.rst``, ``honiara_pwo_global_route.rst``, ``honiara_pwo_ir.rst``, ``sta_abort.rst``,
-``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
+``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``, ``pwo_port_views.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
 65a702e that was changed again before the freeze, and (scratch) from a top built on a partition
 view written for the purpose. Their figures are kept because they decided the settings. The rows of
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the

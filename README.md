@@ -111,10 +111,14 @@ Figures below come from the run or commit that each row names, and the runs from
   against 100, from a 40 to 57 ps offset between the top's flops and the partitions'. Flat timing in shift
   misses hold by 75 ps at FF, because the top's scan tree brings scan_clk to each partition's pclk pin 31 to 56
   ps ahead of its fclk pin (`runs/flat_timing.rst`).
-- The partition views hold one clock-to-output arc per output, so the earliest output equals the latest, which
-  is 25 to 90 ps optimistic for hold in the top. The view's input holds are 10 to 33 ps optimistic at the pins
-  compared, for a cause not yet found, and the top's own view has no arcs at the AXI4-Lite pins, which are on
-  the generated cfg_clk. Hand-off: `make handoff` (`scripts/handoff.mk`).
+- Views. `write_timing_model` set the SDC's derates aside, so every setup and hold arc of the partition's view
+  was up to 41 ps optimistic. The views now take their checks from derated delays and match both levels' own
+  timing at every timed input at SS and FF (`runs/pwo_port_views.rst`). The writer still gives each output one
+  clock-to-output arc from its latest arrival, so the earliest outputs are up to 49.9 ps (partition) and 61.8 ps
+  (top) optimistic for hold, and flat timing stands in for hold across the boundary. The top's view has no arcs
+  at the AXI4-Lite pins, because cfg_clk is generated inside it. Both are the tool's, with the smallest case in
+  `tests/cases/timing_model`. The views have not yet been used for a top build. Hand-off: `make handoff`
+  (`scripts/handoff.mk`).
 - O2's one-beat ninth line is never checked by the bench against the latency bound, because its request is sent
   at its only beat and it is never owned when it completes. A probe measured 14.1 to 16.4 ns for it.
 - One mutant survives in the top draw (the reset value of the flush synchroniser's first flop in `pwo_sync`).
@@ -159,10 +163,11 @@ which runs `make bench` (lock, design, the twelve bench runs and coverage at bot
 `make check-floorplan` and the check's own bad-input test, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then `make checks` (scan shift,
-four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share and flat timing).
+four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share, flat timing and
+each level's view against its own timing).
 `make test-checks` and `make test-bench-assert` plant a bad input for each of the project's own checks. Stage
 targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top` to `final-top`;
 `make -o build/pwo_port/final.odb -o build/honiara_pwo/final.odb handoff` builds the hand-off folder
 (GDS, LEF, Liberty by corner, netlists, SPEF, SDC, the hold-fix table and a manifest) from the final databases
-without rebuilding them; `make test-handoff` plants its bad inputs. `make power-sources` rewrites the top's bump array in `signoff/honiara_pwo.toml` from its grid, and
+without rebuilding them; `make test-handoff` plants its bad inputs (`make test-boundary` alone plants the view comparison's). `make power-sources` rewrites the top's bump array in `signoff/honiara_pwo.toml` from its grid, and
 `make model` runs the Murphi models.
