@@ -145,8 +145,7 @@ Hand-off views
    * - LEF
      - abstract of the block, pins and blockages on M1 to M7, power on M8 and M9
    * - Liberty
-     - timing models at the slow and the fast corner, written one corner per session from an SDC without the
-       clock port's driving cell
+     - timing models at the slow, typical and fast corner, written one corner per session without driving cells
    * - netlist
      - the final Verilog netlist of the top and of the partition
    * - SPEF
@@ -156,6 +155,15 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools and writes them below
 ``build/honiara_pwo/`` and ``build/pwo_port/``. No view is committed.
+
+The Liberty view's setup and hold arcs already contain the block's 5% on-chip derates, and its delay arcs
+expect the chip's own cell derates. Its input checks match the block's own timing at every timed pin. Three
+things are not in the view and must be timed from the netlist, SPEF and SDC:
+
+* Each output has one clock-to-output arc, from its latest arrival, so hold at the chip must not be read from
+  the view. The earliest output is up to 62 ps (SS) and 30 ps (FF) before the arc.
+* The AXI4-Lite pins and scan chain 35 are on cfg_clk, which is generated inside the block, and have no arcs.
+* The raw resets are bounded by a one-period max-delay exception only.
 
 What is an estimate
 ===================

@@ -73,7 +73,7 @@ $(HANDOFF)/$(1)/gds_check.txt: $(HANDOFF)/$(1)/$(1).gds scripts/handoff_gds.py
 	cat $$@
 
 # BOUNDARY TIMING
-# The level's own timing at the named pins against its view's, at SS and FF.
+# The level's own timing at every signal port against its view's, at SS and FF.
 $(HANDOFF_WORK)/$(1)/timing/own_slow.tsv: CORNER_NAME = WC
 $(HANDOFF_WORK)/$(1)/timing/own_fast.tsv: CORNER_NAME = BC
 
