@@ -13,7 +13,8 @@ ports, at SS and FF, on the routed databases of c1c5c3f (partition) and
 c4bec4e (top). The level is timed with its SPEF and functional SDC, the view
 alone in a wrapper under the same clocks, uncertainty, loads and derates
 (``make handoff``, ``scripts/handoff_boundary.py``). Before this work the
-comparison named six pins and left the derates off the view.
+comparison named four pins of the partition and six of the top, and left the
+derates off the view.
 
 Causes
 ------
@@ -114,6 +115,10 @@ bounded by a max-delay exception at their own level and by a pclk setup arc
 in the view, which is 636 ps tighter. The top's six raw resets are bounded by
 a max-delay exception alone, so its view has no arc for them. Both
 exceptions go to the integrator in the hand-off SDC.
+
+The figures above were taken again with ``make check-boundary`` on views
+built by the Makefile's own rules for all three corners, and were the same.
+The check fails, as it must, on the rows below.
 
 What is left
 ------------
