@@ -71,33 +71,34 @@ Results
 -------
 
 Least margin by which the view bounds the level, in ps, negative where it is
-optimistic, with the number of optimistic pins out of those timed:
+optimistic, with the number of optimistic pins out of those timed. The top's
+pins on which its view has no arc at all are counted apart below.
 
-=====================  ======  ================  ================
-partition check        corner  before            after
-=====================  ======  ================  ================
-latest input (setup)   SS      -40.8, 263 of 265  0.0, 0 of 265
-latest input (setup)   FF      -25.5, 263 of 265  0.0, 0 of 265
-earliest input (hold)  SS      -23.1, 263 of 263  0.0, 0 of 263
-earliest input (hold)  FF      -13.0, 263 of 263  0.0, 0 of 263
-latest output          SS      +9.9, 0 of 680    +9.9, 0 of 680
-latest output          FF      +5.1, 0 of 680    +5.1, 0 of 680
-earliest output        SS      -49.9, 680 of 680  -49.9, 680 of 680
-earliest output        FF      -23.7, 680 of 680  -23.7, 680 of 680
-=====================  ======  ================  ================
+=====================  ======  ===================  ===================
+partition check        corner  before               after
+=====================  ======  ===================  ===================
+latest input (setup)   SS      -40.8, 263 of 265    0.0, 0 of 265
+latest input (setup)   FF      -25.5, 263 of 265    0.0, 0 of 265
+earliest input (hold)  SS      -23.1, 263 of 263    0.0, 0 of 263
+earliest input (hold)  FF      -13.0, 263 of 263    0.0, 0 of 263
+latest output          SS      +9.9, 0 of 680       +9.9, 0 of 680
+latest output          FF      +5.1, 0 of 680       +5.1, 0 of 680
+earliest output        SS      -49.9, 680 of 680    -49.9, 680 of 680
+earliest output        FF      -23.7, 680 of 680    -23.7, 680 of 680
+=====================  ======  ===================  ===================
 
-=====================  ======  ================  ================
-top check              corner  before            after
-=====================  ======  ================  ================
-latest input (setup)   SS      -38.8, 910 of 910  +1.0, 0 of 910
-latest input (setup)   FF      -22.0, 910 of 910  +0.7, 0 of 910
-earliest input (hold)  SS      -36.8, 910 of 910  0.0, 0 of 910
-earliest input (hold)  FF      -21.2, 910 of 910  0.0, 0 of 910
-latest output          SS      +4.5, 0 of 736    +4.5, 0 of 736
-latest output          FF      +2.5, 0 of 736    +2.5, 0 of 736
-earliest output        SS      -61.8, 736 of 736  -61.8, 736 of 736
-earliest output        FF      -29.5, 736 of 736  -29.5, 736 of 736
-=====================  ======  ================  ================
+=====================  ======  ===================  ===================
+top check              corner  before               after
+=====================  ======  ===================  ===================
+latest input (setup)   SS      -38.8, 910 of 910    +1.0, 0 of 910
+latest input (setup)   FF      -22.0, 910 of 910    +0.7, 0 of 910
+earliest input (hold)  SS      -36.8, 910 of 910    0.0, 0 of 910
+earliest input (hold)  FF      -21.2, 910 of 910    0.0, 0 of 910
+latest output          SS      +4.5, 0 of 736       +4.5, 0 of 736
+latest output          FF      +2.5, 0 of 736       +2.5, 0 of 736
+earliest output        SS      -61.8, 736 of 736    -61.8, 736 of 736
+earliest output        FF      -29.5, 736 of 736    -29.5, 736 of 736
+=====================  ======  ===================  ===================
 
 The top's "before" views were written with the committed ``views.tcl`` of
 8778153 on the partition's old views, and its own timing used the same
