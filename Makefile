@@ -23,9 +23,9 @@ TOP_RTL  = $(call rtl_files,design.json)
 COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 
 .PHONY: all synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
-        cts-port global-route-port route-port final-port views-port synth-top scan-top floorplan-top \
+        cts-port global-route-port route-port eco-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
-        final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert power-sources mutants ci \
+        eco-top final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert power-sources mutants ci \
         clean FORCE
 
 all: final-top views-port
@@ -74,6 +74,26 @@ endef
 
 SHIFT_HOLD = flow/scripts/shift_hold.tcl constraints/$(1)_shift.sdc
 
+# ECO
+# A session holds the constraints of one mode only, so each mode is repaired
+# in its own session and timed again in the other's. A session that writes a
+# database reads the SPEF of the one before it.
+ECO_MAKE = $(STAGE_MAKE) STAGE=eco
+
+define eco_rule
+build/$(1)/hash/eco: build/$(1)/route.odb flow/scripts/eco.tcl flow/$(1)/config.mk $(COMMON_TCL) $(TIMING_TCL) \
+                     flow/scripts/route_$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc FORCE
+	$$(hash)
+
+build/$(1)/eco.odb: build/$(1)/hash/eco
+	rm -f build/$(1)/route.spef build/$(1)/eco_func.spef build/$(1)/eco.spef build/$(1)/reports/eco.rpt
+	$$(ECO_MAKE) LEVEL=$(1) LOG=eco_shift_on_route ECO_MODE=shift ECO_INPUT=route.odb
+	$$(ECO_MAKE) LEVEL=$(1) LOG=eco_func ECO_MODE=func ECO_INPUT=route.odb ECO_OUTPUT=eco_func.odb
+	$$(ECO_MAKE) LEVEL=$(1) LOG=eco_shift ECO_MODE=shift ECO_INPUT=eco_func.odb ECO_OUTPUT=eco.odb
+	$$(ECO_MAKE) LEVEL=$(1) LOG=eco_func_on_eco ECO_MODE=func ECO_INPUT=eco.odb
+	cat build/$(1)/reports/eco.rpt
+endef
+
 TIMING_TCL = flow/scripts/timing.tcl
 
 $(eval $(call stage_rule,pwo_port,scan,synth.v,scan.odb))
@@ -85,7 +105,8 @@ $(eval $(call stage_rule,pwo_port,detail_place,global_place.odb,placed.odb,$(TIM
 $(eval $(call stage_rule,pwo_port,cts,placed.odb,cts.odb,$(TIMING_TCL) flow/scripts/cts_pwo_port.tcl,shift))
 $(eval $(call stage_rule,pwo_port,global_route,cts.odb,global_route.odb,$(TIMING_TCL) flow/scripts/route_pwo_port.tcl,shift))
 $(eval $(call stage_rule,pwo_port,detail_route,global_route.odb,route.odb,$(TIMING_TCL)))
-$(eval $(call stage_rule,pwo_port,final,route.odb,final.odb,$(TIMING_TCL)))
+$(eval $(call eco_rule,pwo_port))
+$(eval $(call stage_rule,pwo_port,final,eco.odb,final.odb,$(TIMING_TCL)))
 
 # GDS
 # $(1) level, $(2) GDS of the hardened blocks inside it
@@ -139,7 +160,8 @@ $(eval $(call stage_rule,honiara_pwo,detail_place,global_place.odb,placed.odb,$(
 $(eval $(call stage_rule,honiara_pwo,cts,placed.odb,cts.odb,$(TIMING_TCL) flow/scripts/cts_honiara_pwo.tcl,shift))
 $(eval $(call stage_rule,honiara_pwo,global_route,cts.odb,global_route.odb,$(TIMING_TCL) flow/scripts/route_honiara_pwo.tcl,shift))
 $(eval $(call stage_rule,honiara_pwo,detail_route,global_route.odb,route.odb,$(TIMING_TCL)))
-$(eval $(call stage_rule,honiara_pwo,final,route.odb,final.odb,$(TIMING_TCL)))
+$(eval $(call eco_rule,honiara_pwo))
+$(eval $(call stage_rule,honiara_pwo,final,eco.odb,final.odb,$(TIMING_TCL)))
 $(eval $(call gds_rule,honiara_pwo,$(PORT)/final.gds))
 
 synth-port:        $(PORT)/synth.v
@@ -152,6 +174,7 @@ place-port:        $(PORT)/placed.odb
 cts-port:          $(PORT)/cts.odb
 global-route-port: $(PORT)/global_route.odb
 route-port:        $(PORT)/route.odb
+eco-port:          $(PORT)/eco.odb
 final-port:        $(PORT)/final.gds
 views-port:        $(PORT_VIEWS) $(PORT_HANDOFF)
 
@@ -166,6 +189,7 @@ place-top:         $(TOP)/placed.odb
 cts-top:           $(TOP)/cts.odb
 global-route-top:  $(TOP)/global_route.odb
 route-top:         $(TOP)/route.odb
+eco-top:           $(TOP)/eco.odb
 final-top:         $(TOP)/final.gds
 
 # PICTURES

@@ -1,5 +1,5 @@
 source $::env(SCRIPT_DIR)/open.tcl
-read_db $::env(LEVEL_DIR)/route.odb
+read_db $::env(LEVEL_DIR)/eco.odb
 source $::env(SET_RC_TCL)
 
 # FILL

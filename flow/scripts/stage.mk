@@ -52,7 +52,7 @@ export SETUP_SLACK_MARGIN ?= 10
 export HOLD_SLACK_MARGIN  ?= 8
 export HOLD_CELLS         ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
-ifneq ($(filter $(STAGE),cts shift_hold global_route detail_route final),)
+ifneq ($(filter $(STAGE),cts shift_hold global_route detail_route eco final),)
 export TIMING_CORNERS = slow fast
 endif
 

@@ -1,0 +1,312 @@
+source $::env(SCRIPT_DIR)/open.tcl
+source $::env(SCRIPT_DIR)/timing.tcl
+
+set input $::env(ECO_INPUT)
+set mode $::env(ECO_MODE)
+set sdc_file [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+set repair [info exists ::env(ECO_OUTPUT)]
+read_db $::env(LEVEL_DIR)/$input
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+
+# NET NAMES
+# A net that shares its name with a cell, as insert_buffer leaves them, is
+# renamed here as in final.tcl, because the SPEF reader takes its nodes for
+# the cell's pins.
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    $net rename [$net getName]_net
+  }
+}
+
+# Worst slack, total slack and failing endpoints per corner, and the slew and
+# capacitance misses, one line per corner in eco.rpt. The constraints set no
+# fanout limit, and OpenSTA's fanout count crashes without one.
+proc report_corners { tag } {
+  set file_name $::env(REPORT_DIR)/eco.rpt
+  if { ![file exists $file_name] } {
+    set report [open $file_name w]
+    puts $report [format "%-26s %-5s %-6s %9s %10s %6s %9s %10s %6s %6s %6s" database mode corner \
+      "setup" "TNS" ends "hold" "TNS" ends slew cap]
+  } else {
+    set report [open $file_name a]
+  }
+  foreach corner $::env(TIMING_CORNERS) {
+    set figures {}
+    foreach delay {max min} {
+      set worst 0.0
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 200000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        if { [get_property $path endpoint_clock] == "NULL" } {
+          continue
+        }
+        set slack [get_property $path slack]
+        set worst [expr { min($worst, $slack) }]
+        set total [expr { $total + $slack }]
+        incr failing
+      }
+      lappend figures $worst $total $failing
+    }
+    puts $report [format "%-26s %-5s %-6s %9.1f %10.1f %6d %9.1f %10.1f %6d %6d %6d" $tag $::env(ECO_MODE) \
+      $corner {*}$figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
+  close $report
+}
+
+proc report_timing_at { database } {
+  set tag eco_$::env(ECO_MODE)_on_[file rootname $database]
+  report_stage_timing $tag
+  report_clock_tree $tag
+  report_corners [file rootname $database]
+}
+
+# Cells by name with master and location, and nets by name with their pins,
+# to find what the repair touched.
+proc snapshot { } {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] } {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc destroy_wire { net } {
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+# PARASITICS
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# so a session that writes a database reads the SPEF that an earlier session
+# extracted from it.
+set spef $::env(LEVEL_DIR)/[file rootname $input].spef
+if { ![file exists $spef] } {
+  if { $repair } {
+    utl::error FLW 110 "[file tail $spef] is missing, so $input has not been extracted"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+foreach corner $::env(TIMING_CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+report_timing_at $input
+if { !$repair } {
+  exit
+}
+
+# FAILURES
+# The skipped ports are cut as in the other stages (see detail_place.tcl),
+# for the count and the repair alike.
+if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
+  set_false_path -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
+set failures [expr { [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
+  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+utl::info FLW 111 "$failures failing endpoints and pins in $mode before the repair"
+
+set output $::env(ECO_OUTPUT)
+set changes [open $::env(REPORT_DIR)/eco_$mode.changes.rpt w]
+if { $failures == 0 } {
+  puts $changes "no failing endpoint or pin in $mode, database unchanged"
+  close $changes
+  write_stage $output
+  file copy -force $spef $::env(LEVEL_DIR)/[file rootname $output].spef
+  exit
+}
+
+# REPAIR
+# Unchanged nets keep their extracted parasitics, and the nets that the
+# repair creates or changes are estimated from their global routes.
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+source $::env(SCRIPT_DIR)/route_$::env(DESIGN_NAME).tcl
+if { ![grt::have_routes] } {
+  utl::error FLW 112 "$input holds no global routes"
+}
+est::set_parasitics_src detailed_routing
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
+  -sequence "unbuffer,sizeup,swap,buffer"
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
+  unset_path_exceptions -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
+
+# LEGALIZATION
+# Every cell that the repair left as it was is locked, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+                                               [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco_$mode.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose -report_file_name $::env(REPORT_DIR)/eco_${mode}_placement.rpt]
+if { $violations > 0 } {
+  utl::error FLW 113 "$violations placement violations after the $mode repair"
+}
+
+# CHANGES
+lassign [snapshot] cells_after nets_after
+set added {}
+set resized {}
+set moved {}
+dict for {name cell} $cells_after {
+  if { ![dict exists $cells_before $name] } {
+    lappend added $name
+  } elseif { [lindex $cell 0] != [lindex [dict get $cells_before $name] 0] } {
+    lappend resized $name
+  } elseif { $cell != [dict get $cells_before $name] } {
+    lappend moved $name
+  }
+}
+set removed {}
+dict for {name cell} $cells_before {
+  if { ![dict exists $cells_after $name] } {
+    lappend removed $name
+  }
+}
+set touched [dict create]
+dict for {name pins} $nets_after {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] != $pins } {
+    dict set touched $name 1
+  }
+}
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [dict exists $nets_after [$net getName]] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# ROUTING
+# The router keeps every net that still has its wires, so each net whose pins
+# changed or moved loses them first. DRT-1231 (a pin without an access point)
+# can stop it on a net that the repair did not touch. That net is unrouted as
+# well and the route run again.
+set unrouted 0
+foreach name [dict keys $touched] {
+  incr unrouted [destroy_wire [$block findNet $name]]
+}
+set route_options [list -output_drc $::env(REPORT_DIR)/eco_${mode}_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+set blocked_pins {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_options } message]
+  set messages [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  if { $attempt == 3 || [llength $pins] == 0 } {
+    utl::error FLW 114 "detailed route stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    set iterm [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
+    lappend blocked_pins $pin
+    incr unrouted [destroy_wire [$iterm getNet]]
+  }
+}
+set drc_count [detailed_route_num_drvs]
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+set violations [check_placement -verbose -report_file_name $::env(REPORT_DIR)/eco_${mode}_fill.rpt]
+if { $violations > 0 } {
+  utl::error FLW 115 "$violations placement violations after fill"
+}
+
+set hold_cells [llength [lsearch -all -glob $added hold*]]
+puts $changes "cells added     [llength $added] ($hold_cells hold cells)"
+puts $changes "cells resized   [llength $resized]"
+puts $changes "cells removed   [llength $removed]"
+puts $changes "cells moved     [llength $moved]"
+puts $changes "nets rerouted   $unrouted"
+puts $changes "route attempts  $attempt (pins without access: [llength $blocked_pins])"
+puts $changes "router violations $drc_count"
+puts $changes ""
+foreach name $added {
+  puts $changes "added    $name [lindex [dict get $cells_after $name] 0]"
+}
+foreach name $resized {
+  puts $changes "resized  $name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
+}
+foreach name $removed {
+  puts $changes "removed  $name [lindex [dict get $cells_before $name] 0]"
+}
+foreach pin $blocked_pins {
+  puts $changes "no access $pin"
+}
+close $changes
+
+if { $drc_count > 0 } {
+  write_db $::env(LEVEL_DIR)/[file rootname $output]_unclean.odb
+  utl::error FLW 116 "$drc_count router violations after the $mode repair"
+}
+write_stage $output
+
+# TIMING AFTER THE REPAIR
+# The database is written, so its wires may now be extracted here.
+set spef $::env(LEVEL_DIR)/[file rootname $output].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(TIMING_CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_timing_at $output
