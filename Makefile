@@ -231,6 +231,7 @@ bench-assert:
 
 test-bench-assert:
 	tests/cases/bench_assert/run.sh
+	THREADS=$(THREADS) tests/cases/age_order/run.sh
 
 # The top's bump array follows its M9 straps.
 power-sources: $(TOP)/pdn.odb

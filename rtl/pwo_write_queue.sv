@@ -307,4 +307,7 @@ module pwo_write_queue #(
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !rfo_ready || rfo_valid);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !alloc_valid || alloc_ready);
 
+  offered_rfo_pending : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !rfo_valid || (rfo_onehot != '0 && (rfo_onehot & ~pending) == '0));
+
 endmodule
