@@ -258,3 +258,151 @@ through the design as it then stood. Four needed a change, and one was already h
      - passes on 1cce4ea. The four reset runs check the ready edge counts, the ready assertions hold in
        ``make bench-assert``, and ``make check-reset-x`` finds all 13 control outputs known in 3,382 samples.
 
+
+Review of the age-order change
+==============================
+
+The change of 77994dc, which keeps the age order as one full row per entry in the tracker and moves the new entry's
+compares into the queue, was reviewed with only the requirements and the specification (section Age order and its
+subsection Age rows and comparators). The review graded every finding minor or a note. Most are gaps in the text
+that an implementation could read the wrong way, with a hang or an unowned write as the result. We worked each case
+through the RTL of 77994dc (``pwo_write_queue``, ``pwo_commit_tracker`` and ``pwo_port``). The RTL handles every
+case of logic, so no logic changed. The specification now states the rule that the RTL implements, and four
+assertions in the INVARIANTS sections cover the cases whose consequence would be serious. Cycle *A* is the
+new-entry stage, the cycle after the allocation edge.
+
+The state column gives what we saw on 5e9a68b, whose logic is that of 77994dc: ``make bench-assert THREADS=2`` (12
+of 12 runs), the bad inputs of ``tests/cases/age_order/run.sh``, which ``make test-bench-assert`` runs (each fires
+its assertion), ``make check-reset-x`` (13 of 13 outputs known) and eight bench runs with the assertions from
+random initial state (``+verilator+rand+reset+2``, seeds 17 and 23, of ``resets_fclk``, ``resets_together``,
+``mixed`` seed 2 and ``grants``). For each bad input we also ran the same bench run on 77994dc, which lacks the new
+assertions, to see what caught the fault before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 22 20 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - A1
+     - Entry o's RFO for line L has been taken and is not granted, and ``rfo_*`` is empty. Entry f is allocated
+       for L. In cycle *A* f is the only candidate, so the row search selects it while the tracker holds it. If
+       ``rfo_*`` loaded f at the end of *A*, two requests for L would be out, and a withdrawal that lost to the
+       top's take would leave a request that f no longer waits for.
+     - minor (gap, serious if misread)
+     - None in the RTL. In cycle *A* the tracker asserts ``rfo_cancel`` for f. At the edge that ends *A*,
+       ``rfo_valid`` is loaded from ``(rfo_candidates & ~rfo_cancel) != 0``, which is 0, and ``pending`` drops
+       f. f was not pending in the cycle before *A*, so it is never on ``rfo_*`` when cancelled and no cancel
+       meets a take. With other candidates an older one wins, since f is the youngest. The specification
+       (Requests for one line) now states the edge and that a held entry is never offered.
+     - ``offered_rfo_pending`` (new, queue), the queue's check that no cancelled entry is selected while another
+       candidate exists, the request-order check of every bench run, and the same-line pairs of
+       ``+test=grants``
+     - passes on 5e9a68b. With ``rfo_valid`` loaded without the cancel, ``offered_rfo_pending`` fires at
+       100 ns of ``+test=grants``. On 77994dc the same fault fails the request-order check at 100.457 ns
+       ("port 0 requested line 2e43886c4003 (tag 84) before its older request 82 for that line was granted").
+   * - A2
+     - The RFO loop misses by 10.8 ps at SS with no plan to close it. The hold decision is a second loop
+       (``stage_addr`` through 24 46-bit compares, ``same_addr``, the hold and ``rfo_cancel`` to
+       ``rfo_valid``) that crosses the boundary twice and is not in that figure.
+     - minor
+     - The loop exists as described. It crossed twice before the change as well, through ``entry_addr`` into
+       the tracker's compares and ``rfo_cancel`` back. The run record *Partition age rows* gives -10.8 ps on one
+       endpoint after repair at global route (``rfo_addr[30]`` on the RFO loop), so the hold loop met timing
+       there. The specification (Age rows and comparators) now names both loops. No closure plan is written,
+       because neither loop has been timed after detailed route. A tracker copy of ``pending`` would take the
+       RFO loop off the boundary, but it is an architecture change and is not made.
+     - The partition's global route (run record *Partition age rows*) and, later, its sign-off timing
+     - open. Not run here. The figure is the run record's, on 77994dc.
+   * - A3
+     - Entry k's RFO is taken and ``rfo_valid`` falls, while the entry field of ``rfo_*`` still names k. If the
+       search left out the entry named by ``rfo_*`` without regard to ``rfo_valid``, k reused as Z would never be
+       selected, and the port would hang with no timeout counting.
+     - minor (hang under one reading)
+     - None in the RTL. ``rfo_candidates`` is ``pending & ~(rfo_valid ? rfo_onehot : 0)``. ``rfo_*`` loads
+       whenever ``rfo_valid`` is low or ``rfo_ready`` is high, so at the edge after the take ``rfo_onehot`` is
+       rewritten from ``rfo_select`` (0 with no candidate) and is rewritten in every cycle while
+       ``rfo_valid`` is low. Z is a candidate in *A* and, when it is not held and is the oldest, is loaded at
+       the end of *A*. The specification (Age order) now defines the excluded entry as the one that ``rfo_*`` offers
+       while ``rfo_valid`` is high.
+     - The drain check of every bench run, in which a request that never leaves hangs its line, and
+       ``offered_rfo_pending``
+     - passes on 5e9a68b, 12 of 12 runs with assertions.
+   * - A4
+     - Strict entry n is in cycle *A* and older entry o is uncommitted. o's release grant arrives in *A*, so o's
+       column is cleared at the edge that writes n's row. If the row kept o, n would wait for an entry that has
+       committed. Once o's entry is reused by a younger Z that depends on n, each waits for the other.
+     - minor (gap, hang if misread)
+     - None in the RTL. ``new_row`` leaves out ``commit_onehot`` of the stage cycle, so n's row is written
+       without o. No bit is ever set for a committed entry, and an entry commits before it is freed, so no row
+       names an entry's earlier occupant. n's row is stale in *A* and is not read, because n cannot be owned.
+       The specification (Commit and entry life) now states the stage write and what it leaves out.
+     - ``dependency_on_older_open`` (new, tracker): every dependency bit of an allocated entry past its stage
+       names an older, allocated and uncommitted entry. ``+test=mixed`` commits in stage cycles.
+     - passes on 5e9a68b. With ``commit_onehot`` left out of ``new_row``, the assertion fires at 116 ns of
+       ``+test=mixed`` seed 2. On 77994dc the same fault hangs the ports: "mixed: not drained after 12000 ns:
+       115 lines waiting" at 12,043 ns, in both ``mixed`` runs.
+   * - A5
+     - (a) Entry k's last occupant was the youngest of line L. k is reused for Z with L, ``same_addr[k]`` is set
+       in Z's stage and the old flag is still set, so Z waits for itself. (b) A committed entry of L still in
+       the release queue holds a new entry if the flag marks the youngest allocated entry. (c) An entry freed in
+       n's stage is reused at the next edge, and the two wait for each other.
+     - minor (gap, hang if misread)
+     - None in the RTL. ``same_line`` is ``allocated & ~committed & same_addr`` and the hold takes
+       ``same_line & youngest & ~new_onehot``. (a) The stage entry never holds itself, whatever flag is left.
+       (b) A committed entry never holds. (c) The freed entry is committed in n's stage, so n cannot wait for
+       it, and it can be allocated again two cycles after its free at the earliest (A6). The specification
+       (Requests for one line) now states when the flag is set and cleared, how the hold reads it, and when the
+       entry fields and the flag are written.
+     - ``hold_on_older_open_line`` (new, tracker): a held entry waits for an older, allocated and uncommitted
+       entry of its line. ``rfo_behind_open_line``, the same-line pairs and chains of ``+test=grants`` and
+       ``+test=mixed``
+     - passes on 5e9a68b. With ``~new_onehot`` left out of the hold, the assertion fires at 94 ns of
+       ``+test=mixed`` seed 2. On 77994dc the same fault hangs seed 2 ("not drained after 12000 ns: 118 lines
+       waiting", 0 requests open) and fails ``rfo_behind_open_line`` at 206 ns of seed 13.
+   * - A6
+     - A one-beat line completes at its allocation edge. If its early-release flag read entry k's state from the
+       last occupant (owned, empty row), the line would be committed and written without ownership, and its own
+       grant would come after k was reused, be dropped as stray and leave the line held by the block's tag.
+     - minor (gap, serious if misread)
+     - None in the RTL. For a one-beat line ``offer_load`` falls in the allocation cycle and ``line_release``
+       takes ``early[k]`` (owned, uncommitted, unblocked) of that cycle. ``owned``, ``written`` and
+       ``committed`` clear at ``entry_free``, and an entry is owned only by the take of its own grant, so the flag
+       is clear. An entry freed by ``rel_free`` in cycle *t* leaves ``allocated`` at the end of *t*, is the
+       registered candidate from the end of *t* + 1 and can be allocated by ``alloc_valid`` in *t* + 2 at the
+       earliest, so a free and an allocation of one entry never meet. The specification (Normal operation,
+       Commit and entry life) now states both.
+     - ``free_entry_clear`` (new, tracker): no free entry is owned, written, committed or an RFO candidate. The
+       queue's checks that an allocation names a free entry and that no entry is freed while its RFO is pending
+       or waiting, and the bench's check that no line is written without ownership
+     - passes on 5e9a68b. With ``entry_free`` left out of ``owned``, the assertion fires at 135 ns of
+       ``+test=workload``. On 77994dc the same fault fails at 147 ns the queue's check that no entry is freed
+       while its RFO is pending or waiting.
+   * - A7
+     - The Resets table says that ``fclk_rst_sync_n`` resets every fclk flop, while the age rows have none, and
+       the searched sets are not defined. If ``uncommitted`` were only ``~committed``, the oldest search after a
+       reset would read the random rows of free entries and give none, several or X.
+     - note
+     - None in the RTL. ``uncommitted`` is ``allocated & ~committed``, ``ready`` lies within ``owned`` and
+       ``rfo_candidates`` within ``pending``, and no entry is owned or pending while free. The specification
+       (Age order) now defines the sets, and section Resets lists the flops without reset, the age rows and
+       the fabric reset delay flops among them.
+     - ``free_entry_clear``, bench runs from random initial state, and ``make check-reset-x``, which sends no
+       traffic and so does not read the rows
+     - passes on 5e9a68b. The eight bench runs from random initial state pass with every assertion, and
+       ``make check-reset-x`` finds 13 of 13 outputs known in 3,382 samples.
+   * - A8
+     - The specification says that the rows add 276 flops to the tracker. The tracker holds 552 age flops and
+       the queue loses the triangle's 276.
+     - note
+     - Fixed in the specification (Age rows and comparators). The tracker gains 552 age flops and loses the
+       stage's 62 address and requester-ID flops (+490). The queue loses 276 and gains those 62 (-214). The
+       partition gains 276, as its flop count shows.
+     - A Yosys count of each unit's flops after ``proc`` and ``techmap``, with ``QUEUE_DEPTH`` 24 and a
+       behavioural clock gate
+     - checked on 77994dc and its parent. The queue falls from 2,082 to 1,868 flops and the tracker rises from
+       953 to 1,443. The count is not part of any make target.

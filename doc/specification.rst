@@ -78,32 +78,39 @@ with any byte enables. Each tag of the block counts as a holder of its own, so t
 line are never granted together. The fabric never loses a grant and never recalls a line, but it may hold a grant
 back while another agent holds the line. *Ports and registers*, section Fabric transfers, states this contract.
 
-At allocation the tracker writes the new entry's row of the dependency matrix. Entry *i* depends on every
-older, allocated and uncommitted entry *j* that holds the same 64-byte line, and on every other such *j* unless
-*i* has RO set, or *i* has IDO set and the requester IDs differ. The settings ``strict_ro`` and ``strict_ido``
-clear the attribute for this purpose only, for lines allocated while they are set. The fabric still sees the
-TLP's attributes as received.
+One cycle after allocation, at its new-entry stage, the tracker writes the new entry's row of the dependency
+matrix. Entry *i* depends on every older, allocated and uncommitted entry *j* that holds the same 64-byte line, and
+on every other such *j* unless *i* has RO set, or *i* has IDO set and the requester IDs differ. The settings
+``strict_ro`` and ``strict_ido`` clear the attribute for this purpose only, for lines allocated while they are set.
+The fabric still sees the TLP's attributes as received.
 
 When a line completes, it is offered to the top on the line bus. If its entry was already owned and free of
-uncommitted dependencies in the cycle before, the line carries the release flag (early release). The top writes
-the line into the macros at the line-write grant and, if flagged, pushes it into the release queue in the same
-cycle. Otherwise the tracker later asks for release of the oldest entry that is owned, written, uncommitted and
-free of dependencies, and the release arbiter's grant pushes it.
+uncommitted dependencies in the cycle before, the line carries the release flag (early release). A line whose first
+beat is also its last is offered in the cycle of its allocation, so its flag is taken from the entry's state before
+the allocation. A free entry is never owned, because the owned, written and committed flags all clear when the
+entry is freed, so such a line is never flagged. The top writes the line into the macros at the line-write grant
+and, if flagged, pushes it into the release queue in the same cycle. Otherwise the tracker later asks for release
+of the oldest entry that is owned, written, uncommitted and free of dependencies, and the release arbiter's grant
+pushes it.
 
 Commit and entry life
 ---------------------
 
 A line is committed when it enters the release queue. The queue holds only ``{port, entry}`` and is in order for
-all four ports, so every later line of the port leaves the write channel after it. On the commit the tracker
-clears the committed entry's column, and a younger entry that waited only for it may ask for release in the next
-cycle. Commit evaluation across all entries takes one fclk cycle.
+all four ports, so every later line of the port leaves the write channel after it. On the commit the tracker clears
+the committed entry's column, and a younger entry that waited only for it may ask for release in the next cycle.
+Commit evaluation across all entries takes one fclk cycle. A new row leaves out every entry that commits in its
+stage cycle, because its write and that column clear fall at the same edge. The row is not read before then, since
+the entry cannot be owned in its stage cycle.
 
 The head of the release queue is read from all ten macros, and the top reports the read to the partition
 (``rel_free``). The entry becomes free at that report, which is the only event that frees an entry, for an early
-release as for a requested one. The macro latches the read address at the pop edge. The first write of a
-reallocated entry is its RFO's write of ``u_meta_addr`` at the RFO grant, no earlier than two edges later, so old
-data is never overwritten before it is read. ``pwo_release`` asserts that no write of a data, byte-enable or entry
-macro reaches an address that waits in the release queue.
+release as for a requested one. An entry freed by ``rel_free`` in cycle *t* leaves the allocated set at the end of
+*t* and is registered as the allocation candidate at the end of *t* + 1, so it can be allocated again by
+``alloc_valid`` in cycle *t* + 2 at the earliest. The macro latches the read address at the pop edge. The first
+write of a reallocated entry is its RFO's write of ``u_meta_addr`` at the RFO grant, no earlier than two edges
+later, so old data is never overwritten before it is read. ``pwo_release`` asserts that no write of a data,
+byte-enable or entry macro reaches an address that waits in the release queue.
 
 Every top arbiter (line write, RFO and release) skips a port in the cycle after granting it, because the
 partition sees the grant one cycle late through a register. For the same reason the tracker never selects an
@@ -115,7 +122,8 @@ Age order
 
 Three choices of a port go to the oldest entry of a set, where age is allocation order:
 
-* the RFO loaded into ``rfo_*``, the oldest pending entry that is not the one already on ``rfo_*``,
+* the RFO loaded into ``rfo_*``, the oldest pending entry other than the one that ``rfo_*`` offers while
+  ``rfo_valid`` is high,
 * the release request, the oldest entry that is owned, written, uncommitted, unblocked and not on ``rel_*``,
 * the yield count's condition, which asks whether the oldest uncommitted entry has no grant.
 
@@ -131,9 +139,20 @@ evaluates this for the three sets from its own row and three 24-bit vectors that
 the one-hot ``rfo_select``, which drives its entry multiplexer as before. At most one entry of a set is the
 oldest, because for two entries of a set exactly one row names the other.
 
+``rfo_*`` is loaded whenever it is empty or taken, so while ``rfo_valid`` is low its fields are rewritten in
+every cycle, and an entry number left in them excludes nothing from the search.
+
 The rows have no reset. Each allocation of an entry rewrites its relation to every other entry in both rows, so
 any two entries that have both been allocated since the fclk reset are ordered correctly. Every searched set holds
-only allocated entries, so a bit left over from before the reset is never read.
+only allocated entries, so a bit left over from before the reset is never read:
+
+* ``uncommitted`` is formed as allocated and not committed,
+* ``ready`` holds only owned entries, and ``rfo_candidates`` only pending ones,
+* an entry is owned or pending only between its allocation and its free.
+
+Assertions in the tracker and the queue check that a free entry is not owned, written, committed or a candidate,
+that every dependency bit names an older entry that is allocated and uncommitted, that a held entry waits for an
+older open entry of its line, and that ``rfo_*`` offers only a pending entry.
 
 Age rows and comparators
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -144,19 +163,23 @@ to the tracker and had about 2,500 loads, which the placer packed into a 20 um s
 two units' bands. The partition's detailed route left 3,141 of its 3,405 markers in that square. With full rows
 every bit is read only by its own entry's searches, and a row with its searches can be placed anywhere.
 
-The rows add 276 flops to the tracker. To keep the bands' areas as they were, the new-entry stage's address and
-requester-ID comparators move to the queue, beside the entry fields that they read. The queue keeps the new
-entry's address and requester ID for the stage cycle (``stage_addr``, ``stage_rid``, loaded on ``alloc_valid``
-as the tracker's stage is) and returns ``same_addr`` and ``same_rid``, one bit per entry. The tracker builds
-the dependency row and the hold decision from them as before. ``entry_addr`` still reaches the tracker, but only
-its invariants read it.
+The rows add 552 flops to the tracker and remove the triangle's 276 from the queue. To keep the bands' areas as
+they were, the new-entry stage's address and requester-ID comparators move to the queue, beside the entry fields
+that they read, and with them the stage's 62 address and requester-ID flops. The tracker therefore gains 490 flops
+and the queue loses 214, which leaves the partition 276 flops up. The queue keeps the new entry's address and
+requester ID for the stage cycle (``stage_addr``, ``stage_rid``, loaded on ``alloc_valid`` as the tracker's stage
+is) and returns ``same_addr`` and ``same_rid``, one bit per entry. The tracker builds the dependency row and the
+hold decision from them as before. ``entry_addr`` still reaches the tracker, but only its invariants read it.
 
 Neither change alters any choice or any cycle at the partition's ports. The order that the rows hold is the one
-that the triangle held for every pair of allocated entries, and the comparators compare the same registers in
-the same cycle. The release and oldest searches read only tracker registers and the tracker's own vectors. The
-RFO search now lies between two crossings of the unit boundary, from the queue's registers through
-``rfo_candidates`` and a row's search back to the RFO registers. At global route it is the partition's worst
-path, -10.8 ps at SS (run record Partition age rows).
+that the triangle held for every pair of allocated entries, and the comparators compare the same registers in the
+same cycle. The release and oldest searches read only tracker registers and the tracker's own vectors. The RFO
+search now lies between two crossings of the unit boundary, from the queue's registers through ``rfo_candidates``
+and a row's search back to the RFO registers. At global route it is the partition's worst path, -10.8 ps at SS on
+one endpoint (run record Partition age rows). The hold decision also crosses twice, from ``stage_addr`` and the
+entry fields through the queue's comparators, ``same_addr`` and the hold back to ``rfo_valid`` and ``pending``
+through ``rfo_cancel``, as it did before the change through ``entry_addr`` and the tracker's comparators. It met
+timing at that stage. Neither path has been timed after detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +222,25 @@ older entry commits.
 * The tracker decides at its new-entry stage, one cycle after allocation, from the queue's address matches
   that also build the dependency row. No comparator is added.
 * Same-line entries commit in allocation order, so only the youngest open one matters. Each entry keeps a flag
-  that marks the youngest allocated entry of its line, and a held entry keeps the number of the entry that it
-  waits for.
+  that is set at the end of its stage and cleared at the end of the stage of a younger entry of its line. A
+  commit or a free leaves the flag as it is, so the hold takes the flag only from an entry that is allocated,
+  uncommitted and of the new line (``same_addr``), and never from the stage entry itself, whose field always
+  matches and whose flag can remain from its previous occupant. A held entry keeps the number of the entry that
+  it waits for.
+* An entry that has committed but still waits in the release queue holds no new RFO, because the fabric grants
+  its line to the new request only after that write.
+* Entry fields are written at the allocation edge and the flag at the end of the stage, so the stage of an
+  entry allocated in the next cycle sees both.
 * The commit of that entry, at a release grant or at an early release, makes the held RFO pending in the next
   cycle. The hold decision does not see the commits of its own cycle, which keeps ``rel_grant`` off the path to
   ``rfo_valid``. A commit of the awaited entry in that cycle makes the RFO pending again at once, one cycle late.
 * A new entry is pending from its allocation, and the stage takes it back when it is held. It is then the
   youngest pending request, so taking it back changes no other choice. An entry that is not held sends its RFO
   as early as without the hold.
+* The take-back (``rfo_cancel``) acts at the edge that ends the stage. ``pending`` drops the entry at that edge,
+  and ``rfo_valid`` is loaded only from candidates that are not taken back, so a held entry is never offered on
+  ``rfo_*``, even as the only candidate. A new entry is not pending in the cycle before its stage, so it is
+  never on ``rfo_*`` when it is taken back, and a take-back never meets the top's take.
 
 Lines of different ports need no hold, because the fabric orders them.
 
@@ -723,7 +757,7 @@ stops low while the fabric reset holds the divider.
      - fclk
      - ``fclk_rst_sync_n``, after two capture flops and three delay flops in ``pwo_clocks``, and each
        partition's copy of the third delay flop on its ``fclk_rst_n``
-     - every fclk flop of the top and the partitions, and the divider. Each partition also takes
+     - the fclk control flops of the top and the partitions, and the divider. Each partition also takes
        ``fclk_rst_sync_n`` on ``pclk_fifo_rst_n`` into its own pclk capture flops.
    * - ``pclkN_rst_n`` and ``fclk_rst_n``, combined before the synchroniser
      - pclkN
@@ -737,6 +771,18 @@ stops low while the fabric reset holds the divider.
      - cfg_clk
      - ``cfg_rst_sync_n``, after two capture flops in ``pwo_clocks``
      - the AXI4-Lite readies, then the rest of ``pwo_cfg``
+
+Flops that hold data or order have no reset. Each is read only while a flop that the reset clears marks it as
+written:
+
+* in the partition, the FIFO slots, the line buffers, the queue's entry fields and stage registers, the fields of
+  ``rfo_*`` and ``rel_*``, the tracker's new-entry stage, held entry numbers and dependency rows, and the age rows
+  (section Age order),
+* in the top, the data of the release queue, its skid entries and output register, of the RFO skid and
+  output register, and of the grant routing, each behind its valid or count register.
+
+The fabric reset delay flops in ``pwo_clocks`` and their copies carry the reset and have none of their own, so
+after power-up ``fclk_rst_sync_n`` can pulse low for up to three edges before the pin's reset arrives.
 
 Every ready output is a register of its own (``portN_ready``, ``axil_awready``, ``axil_wready`` and
 ``axil_arready``). It is cleared at the first edge at which the synchronous reset is seen, and the logic behind
@@ -1114,13 +1160,13 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
    * - ``+test=workload``
      - all four ports at full rate with an ownership latency of 80 ns, inside the covered 116 ns, and
        ``FIGURE pclk_per_line``. Its activity gives the power figure.
-     - O1, L5
+     - O1, L5, A6
    * - ``+test=mixed``
      - RO, IDO and requester mixes, the same line from one port and from two, long unaligned TLPs, ownership
        latencies of 2 to 150 fclk, then ordered streams and same-line chains with latencies up to 300 fclk, and on
        every port a younger line that reuses a lower entry and waits only for an older line in a higher entry
        (2 fclk between the two writes, and no release at another commit)
-     -
+     - A4, A5
    * - ``+test=backpressure``
      - ``fab_wr_ready`` and ``fab_req_ready`` toggling every cycle at full rate, then random, then
        ``fab_wr_ready`` held low for 400 fclk and high in 12% of cycles while every port sends short relaxed
@@ -1134,7 +1180,7 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        three granted youngest first, and ``fab_req_ready`` held low across two timeout counts on each port in
        turn and on all four at once (the port whose request is on the pins times out, ports whose requests are
        still in a partition do not, and every line is then written in order)
-     - L1, L4, R1, R3, R4
+     - L1, L4, R1, R3, R4, A1, A5
    * - ``+test=settings``
      - the register map and reset values, every byte strobe alone and together on every register, unused bits,
        an unmapped address, malformed TLPs on every port, settings changed under traffic, ``enable`` cleared in
