@@ -409,8 +409,6 @@ module pwo_commit_tracker #(
   logic                   reset_seen = 1'b0;
   logic [QUEUE_DEPTH-1:0] request_allowed;
   logic [QUEUE_DEPTH-1:0] line_open_before;    // an older open entry holds the same line
-  logic [QUEUE_DEPTH-1:0] dep_outside_order;   // a dependency bit names a younger, free or committed entry
-  logic [QUEUE_DEPTH-1:0] hold_outside_line;   // the awaited entry is not older, open and of the same line
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -428,19 +426,6 @@ module pwo_commit_tracker #(
           if (allocated[j] && !committed[j] && !commit_onehot[j] && older[i][j] && entry_addr[j] == entry_addr[i]) begin
             line_open_before[i] = 1'b1;
           end
-        end
-      end
-    end
-  end
-
-  // A new entry's row is written at the end of its stage cycle, so that cycle is left out.
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      dep_outside_order[i] = allocated[i] && !new_onehot[i] && (dep[i] & ~(older[i] & allocated & ~committed)) != '0;
-      hold_outside_line[i] = held[i];
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (hold_entry[i] == 5'(j) && allocated[j] && !committed[j] && older[i][j] && entry_addr[j] == entry_addr[i]) begin
-          hold_outside_line[i] = 1'b0;
         end
       end
     end
@@ -466,11 +451,16 @@ module pwo_commit_tracker #(
   release_of_owned_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !rel_valid || (rel_onehot & ~(owned & written & ~committed)) == '0);
 
-  dependency_on_older_open : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    dep_outside_order == '0);
+  // The checks are written per entry inside the assertions, so that synthesis, which drops assertions, sees no
+  // logic of theirs. A new entry's row is written at the end of its stage cycle, so that cycle is left out.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order_check
+    dependency_on_older_open : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !allocated[i] || new_onehot[i] || (dep[i] & ~(older[i] & allocated & ~committed)) == '0);
 
-  hold_on_older_open_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    hold_outside_line == '0);
+    hold_on_older_open_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !held[i] || (hold_entry[i] < 5'(QUEUE_DEPTH) && allocated[hold_entry[i]] && !committed[hold_entry[i]]
+                   && older[i][hold_entry[i]] && entry_addr[hold_entry[i]] == entry_addr[i]));
+  end
 
   free_entry_clear : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ((owned | written | committed | rfo_candidates) & ~allocated) == '0);
