@@ -211,10 +211,6 @@ The outline stays as frozen. The cell area after scan insertion rises by 1.6 %, 
 57.3 % of the core). Every allocation now clocks all 552 age flops, against at most 276 before. The added flops
 join the five fclk chains, which hold 899 or 900 flops each.
 
-The tracker's assertions for the age order (section Age order) drive no cell, but with them ABC maps the tracker to
-8,764 cells instead of 8,679, and ``make synth-port`` gives 26,868 cells for the partition against 26,783. The
-flops and the queue's 7,666 cells are unchanged.
-
 Requests for one line
 ---------------------
 
