@@ -268,7 +268,9 @@ subsection Age rows and comparators). The review graded every finding minor or a
 that an implementation could read the wrong way, with a hang or an unowned write as the result. We worked each case
 through the RTL of 77994dc (``pwo_write_queue``, ``pwo_commit_tracker`` and ``pwo_port``). The RTL handles every
 case of logic, so no logic changed. The specification now states the rule that the RTL implements, and four
-assertions in the INVARIANTS sections cover the cases whose consequence would be serious. Cycle *A* is the
+assertions in the INVARIANTS sections cover the cases whose consequence would be serious. The assertions are
+written per entry inside the assertion statements, so synthesis sees no logic of theirs, and ``make synth-port``
+gives a netlist identical to that of 77994dc. Cycle *A* is the
 new-entry stage, the cycle after the allocation edge.
 
 The state column gives what we saw on 5e9a68b, whose logic is that of 77994dc: ``make bench-assert THREADS=2`` (12
