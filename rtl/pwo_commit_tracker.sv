@@ -451,4 +451,18 @@ module pwo_commit_tracker #(
   release_of_owned_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !rel_valid || (rel_onehot & ~(owned & written & ~committed)) == '0);
 
+  // The checks are written per entry inside the assertions, so that synthesis, which drops assertions, sees no
+  // logic of theirs. A new entry's row is written at the end of its stage cycle, so that cycle is left out.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order_check
+    dependency_on_older_open : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !allocated[i] || new_onehot[i] || (dep[i] & ~(older[i] & allocated & ~committed)) == '0);
+
+    hold_on_older_open_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !held[i] || (hold_entry[i] < 5'(QUEUE_DEPTH) && allocated[hold_entry[i]] && !committed[hold_entry[i]]
+                   && older[i][hold_entry[i]] && entry_addr[hold_entry[i]] == entry_addr[i]));
+  end
+
+  free_entry_clear : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ((owned | written | committed | rfo_candidates) & ~allocated) == '0);
+
 endmodule
