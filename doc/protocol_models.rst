@@ -229,6 +229,16 @@ Both models run in well under five minutes, so neither was cut for time. These p
   out lost and stray grants.
 - An fclk reset in traffic. The restart after the last write is the only one.
 - More than two entries or two lines per port, and more than two ports.
+- The age order as the RTL stores it. Both models find the oldest entry of a set by its line number and keep no
+  age matrix or rows. A port allocates its lines one at a time in the order in which they arrive, so the line
+  number is the allocation order.
+
+The RTL's age rows (specification, section Age order) hold the same order for every pair of entries allocated
+since the fclk reset, and each set that they search holds only allocated entries, so the RTL chooses the entry
+that the models choose. The models do not check how the rows are kept: the row set and the column cleared at
+each allocation, the bits left unreset, and the RFO search's path from the queue to the tracker and back. The
+bench covers these, and ``tests/cases/age_rows/compare.sh`` compares the partition's outputs with those of the
+earlier RTL, which held a triangle of the order in the queue.
 
 The messages model leaves out every registered accept. The one-cycle accept, the skip after a grant, the exact
 order of ``rel_free`` behind an accept and the meeting of the release flag with a yield are checked only in the
@@ -263,6 +273,9 @@ Runs of ``make model`` on four threads. Generating and compiling the two verifie
      - 572,622
      - 6 to 7 s
      - no error, every cover hit
+
+The age rows of 77994dc left both models as they were. ``make model`` on three threads then gave the same
+states and rules fired, in 17 s and 9 s.
 
 Each check was shown to fail on a broken copy of a model. The trace length is in steps for the messages model
 and in cycles for the tracker model.
