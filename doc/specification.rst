@@ -170,7 +170,7 @@ path, -10.8 ps at SS (run record Partition age rows).
      - 26,783
    * - cell area, synthesis
      - 3,735.8 um2
-     - 3,782.0 um2
+     - 3,783.7 um2
    * - age flops
      - 276
      - 552
@@ -1018,7 +1018,7 @@ Changes after the freeze
        unchanged.
      - The bench's grants case did not hold ``fab_req_ready`` low across a count, so the difference between the
        fabric's take and the top's arbiter's take was never run.
-   * - 7ef1026
+   * - 77994dc
      - The age order is held as one full row per entry in the tracker, and the new-entry stage's address and
        requester-ID comparators move to the queue (section Age order). The partition's ports behave the same,
        cycle for cycle. The netlist maps to 26,783 cells.
