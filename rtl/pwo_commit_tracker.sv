@@ -451,4 +451,8 @@ module pwo_commit_tracker #(
   release_of_owned_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !rel_valid || (rel_onehot & ~(owned & written & ~committed)) == '0);
 
+  // The rows give at most one oldest entry of a set only while every allocated pair is ordered one way round.
+  one_oldest : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $onehot0(rfo_select) && $onehot0(rel_select) && $onehot0(oldest));
+
 endmodule
