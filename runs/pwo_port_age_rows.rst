@@ -8,7 +8,7 @@ both entries of its pair, so its 552 ``older`` nets ran from the queue band into
 the tracker band and had about 2,500 loads there. Padding and strips only moved
 those cells to the square's edges (``pwo_port_detailed_route.rst``).
 
-We changed the RTL at 7ef1026 (specification, section Age order):
+We changed the RTL at 77994dc (specification, section Age order):
 
 - every entry keeps a full 23-bit age row in the tracker, beside its RFO, release
   and oldest searches, so a bit is read only by its own entry,
@@ -20,28 +20,80 @@ We changed the RTL at 7ef1026 (specification, section Age order):
 Behaviour
 ---------
 
-A scratch copy of both RTL versions printed every output of each ``pwo_port``
-instance whenever it changed at an fclk edge. Over the twelve bench runs, from
-zeros and from two random starts (``+verilator+rand+reset+2``, seeds 17 and 23),
-the old and new logs were identical line for line, 5,499 to 18,174 changes per
-run. The copy with the column clear left out of the rows differed in 11 of the 12
-runs, so the comparison can fail. The copies are not kept in the repository.
+``tests/cases/age_rows/compare.sh`` builds the top-level bench twice, with the
+RTL of 8778153 (the triangle in the queue) and with the checkout's, and binds a
+printer to every ``pwo_port`` instance. The printer prints all the partition's
+outputs, with the time, whenever they change at an fclk edge. The twelve bench
+runs are made from zeros and from two random starts (``+verilator+rand+reset+2``,
+seeds 17 and 23), and the logs are compared line for line. Verilator derives each
+variable's random start from its name, so the rest of the design starts alike in
+both builds, while the age flops, which moved, start differently. With
+``--mutant`` the script leaves the column clear out of the new rows and expects a
+difference. It is not run in CI.
 
-With the RTL of 7ef1026, ``signoff run --only bench,coverage`` passed at both
-levels (16 and 20 items, lines 99.5 % and 99.7 %, branches 99.3 % and 99.6 %), and
-``make bench-assert`` passed 12 of 12 runs. The two lines that coverage misses are
-the body of the tracker's ``rfo_behind_open_line`` check, which runs only when the
-invariant fails. The mutant draws (``--only mutants``, 4 jobs) caught 29 of 30
-and 20 of 20 control mutants at each level. The partition's survivor is bit
-``rfo_ido`` of the RFO multiplexer stuck at 0, which the change leaves as it
-was, and the top's is the reset value of a ``pwo_sync`` flop. The Murphi models order entries by their line number and keep no
-matrix, so they were not changed or rerun.
+We ran the following on the RTL of 77994dc. The comparison, both benches and the
+partition's mutants were run again with the assertion below added, and gave the
+same figures.
+
+=============================  ==================================  ==================================================
+check                          command                             result
+=============================  ==================================  ==================================================
+outputs against 8778153        ``compare.sh``                      36 of 36 runs identical, 5,773 to 19,233 changes
+                                                                   per run from zeros, 4 more from a random start
+comparison on a bad input      ``compare.sh --mutant``             33 of 36 runs differ, all but the workload run
+                                                                   from each start, and the bench fails those 33
+bench and coverage             ``make bench THREADS=3``            16 of 16 and 20 of 20 items, lines 99.5 % and
+                                                                   99.7 %, branches 99.3 % and 99.6 %
+bench with assertions          ``make bench-assert THREADS=3``     12 of 12 runs
+four-state reset               ``make check-reset-x``              13 of 13 outputs known in 3,382 samples
+mutants, partition             ``make mutants SIGNOFF_JOBS=4``     29 of 30 (one more proved equivalent), 20 of 20
+                                                                   control
+mutants, top                   same                                29 of 30, 20 of 20 control
+gate level, partition          ``signoff run --only gatesim``      48 of 48 on the synthesized netlist (12 runs, three
+                                                                   random starts and all ones), final netlist failed
+Murphi models                  ``make model``, three threads       no error, 431,629 and 163,366 states as before
+=============================  ==================================  ==================================================
+
+Coverage misses two lines and one branch at both levels, the body of the
+tracker's ``rfo_behind_open_line`` search, which runs only when that invariant
+fails. The gate-level check fails as a whole, because there is no
+``final.odb`` yet and its final netlist half cannot run. Its synthesized netlist
+is that of ``make synth-port`` (26,783 cells), and it stays byte for byte the
+same with the assertion added.
+
+The four-state testbench sends no traffic, so it never writes a row. It shows
+that the unreset rows reach no control output while idle and through every
+reset. A scratch copy that first sent 80 lines on port 0 (RO, IDO and repeated
+lines among them) and granted every request kept the 13 outputs known in 13,670
+samples, with 80 requests, grants and writes. An allocation sets the whole row,
+so only the rows of entries never allocated keep unknown bits, and every search
+masks them. With the RFO search also reading those bits, through a term that is
+0 in two-state logic, the same copy left ``port0_ready``, ``fab_req_valid`` and
+``fab_wr_valid`` unknown, so the run can fail. The copy is not kept.
+
+The partition's survivor is at the RFO multiplexer in the queue, which the change
+did not edit. In the OR that builds ``rfo_ido`` at entry 17, the value gathered
+from entries 0 to 16 is stuck at 0. It can change an output only when two bits of
+``rfo_select`` are set. With the triangle, one oldest entry per set followed
+from the matrix's structure for any register values. With full rows it holds
+only while every allocated pair is ordered one way round, which is a property of
+the reachable states, and the mutant proof did not settle it in its minute. No
+bench run can reach the mutant, so we added ``one_oldest`` to the tracker's
+invariants (``$onehot0`` of ``rfo_select``, ``rel_select`` and ``oldest``). A copy
+whose rows are not set to ones at allocation fails it in both mixed runs of
+``scripts/bench_assert.py``::
+
+    FAIL test=mixed,seed=2: [52000] %Error: pwo_commit_tracker.sv:455: Assertion failed in tb_honiara_pwo.dut.u_port0.u_tracker.one_oldest: 'assert' failed.
+
+Sign-off builds its mutant runs without assertions, so the survivor stays in its
+count. The top's survivor is the reset value of the first flop of
+``pwo_sync`` in the FIFO's flush synchroniser, as before the change.
 
 Placement
 ---------
 
 Both versions were placed by ``make place-port THREADS=4`` with the settings of
-159057e, which lowers the placer's maximum density coefficient to 1.0. At the
+77994dc, which lowers the placer's maximum density coefficient to 1.0. At the
 default 1.04 the age-row RTL, with the comparators in either unit, diverged
 (``GPL-0307``) in five of six trials, with the bands' boundary at 30, 31, 36, 37
 and 38 um, while the old RTL converged. In the four failures whose logs were
@@ -60,7 +112,7 @@ y = 12 to 32 um) come from the scripts ``pins.tcl`` and ``mix.tcl``, shared nets
 from a count of nets with pins on both units' cells:
 
 =======================================  ==================  ==================
-figure, detailed placement               before (a972b6c)    after (7ef1026)
+figure, detailed placement               before (a972b6c)    after (77994dc)
 =======================================  ==================  ==================
 top bins (pins per 25 um2)               668, 628, 612       589, 583, 554
 median bin, 90th percentile              327, 430            336, 449
@@ -91,7 +143,7 @@ overflowed at the end, but the new one needed fewer of the 30 extra passes and
 far less wire on M3 and M5, where the older nets had run between the bands:
 
 =================================  ==================  ==================
-figure, global route               before (a972b6c)    after (7ef1026)
+figure, global route               before (a972b6c)    after (77994dc)
 =================================  ==================  ==================
 extra passes to clear overflow     16                  10
 M2 / M3 / M4 / M5 usage            64.0 / 56.5 /       63.9 / 49.4 /
@@ -131,4 +183,4 @@ Not done
 - No detailed route, so the change is not yet shown to clear the router's
   markers. Global route saw no overflow on the old netlist either, and its
   tiles average the demand of a 20 um square with its neighbours.
-- No gate-level simulation, equivalence check or sign-off of the new netlist.
+- No equivalence check, and no gate-level run or sign-off of a routed netlist.
