@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: compare.sh [--mutant] [OLD_COMMIT]
 set -u
 cd "$(dirname "$0")/../../.."
 
