@@ -465,4 +465,8 @@ module pwo_commit_tracker #(
   free_entry_clear : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ((owned | written | committed | rfo_candidates) & ~allocated) == '0);
 
+  // The rows give at most one oldest entry of a set only while every allocated pair is ordered one way round.
+  one_oldest : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    $onehot0(rfo_select) && $onehot0(rel_select) && $onehot0(oldest));
+
 endmodule
