@@ -311,8 +311,22 @@ The bound
 ---------
 
 The block promises a latency of at most 2 pclk + 15 fclk (15.34 ns) for a line that is owned and has no
-uncommitted dependency when it completes, while ``fab_wr_ready`` stays high. This holds whenever
-W5 + W6 is at most 7.
+uncommitted dependency, while ``fab_wr_ready`` stays high. The count starts at the later of two edges at the pins:
+the pclk edge that accepts the line's last beat, and the fclk edge at which ``fab_gnt_valid`` carries the line's
+grant. The line must have no uncommitted dependency at that edge. A line that is still blocked then is not bounded
+by this rule.
+
+We start the count at the grant for a line that is not owned at its last beat, because the requirements bound the
+latency of an owned line, and until its grant arrives such a line waits for the fabric. That wait is the ownership
+latency, which the queue depth covers (section Queue depth and covered ownership latency) and which no stage of
+the block can shorten. From the grant edge on, the grant's own registers are counted inside the bound, as the
+port's crossing is for a line owned at its last beat. A line whose request leaves at its last beat, such as a
+one-beat line, is never owned at that beat, so its count always starts at its grant.
+
+Owned at the last beat
+^^^^^^^^^^^^^^^^^^^^^^
+
+Such a line carries the release flag and takes the stages above. The bound holds whenever W5 + W6 is at most 7.
 
 * Sustained traffic. Every port completes at most one line per 4 pclk on average, and each of its line buffers
   is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3)
@@ -323,20 +337,79 @@ W5 + W6 is at most 7.
   earlier releases, the latency is 2 pclk + 18 fclk (18.0 ns), which is outside the bound.
 * The burst of the review's finding O2. Each port finishes a 512-byte TLP that starts 16 bytes into a line, so
   its eighth line and its one-beat ninth line complete about one pclk apart and both buffers of every port are
-  full. Port 0's ninth line is written behind seven lines (W5 = 7). Every line of the burst is early-released,
-  and the queue drains one line per cycle as fast as the line writes fill it, so W6 = 0. The latency is
-  2 pclk + 15 fclk (15.34 ns), which reaches the bound exactly. One further line ahead in the release queue
-  would take it outside.
+  full. Port 0's ninth line is written behind seven lines (W5 = 7). An owned line in that place, with the queue
+  draining one line per cycle as fast as the line writes fill it (W6 = 0), would reach 2 pclk + 15 fclk
+  (15.34 ns), the bound exactly, and one further line ahead in the release queue would take it outside. The
+  ninth line itself is one beat long and is owned only after its last beat, so it is counted from its grant
+  (below).
 
 Without early release the same burst would reach 2 pclk + 19 fclk, because a blocked line needs its accept to be
 seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
-every line that is owned and unblocked at completion. A line that was blocked at completion is not bounded by
-this rule.
+every line that is owned and unblocked at completion.
 
-The testbench checks the bound in every run for the lines whose traffic meets the first or the third case, prints
-the largest latency of every run, and drives the O2 burst in its latency run. Over the twelve runs the largest
-latency judged is 9.82 ns (``FIGURE max_latency_ns``) and the unloaded latency 7.21 ns
-(``FIGURE unloaded_latency_ns``, latency run).
+Owned after the last beat
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An entry that is not owned in the cycle before its line is first offered gives the line no release flag. The line
+is written into the macros as any other, and the tracker asks for its release once the entry is owned and the
+line written. Counted from the grant edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - clock
+     - action
+   * - G1
+     - fclk
+     - grant registered at the east edge (the grant edge)
+   * - G2
+     - fclk
+     - grant routed to its port, registered
+   * - G3
+     - fclk
+     - entry owned
+   * - G4
+     - fclk
+     - release request registered, once the line is also in the macros (wait WP)
+   * - G5
+     - fclk
+     - release grant, line pushed into the release queue (wait WR)
+   * - G6
+     - fclk
+     - release queue head read from the macros (wait W6)
+   * - G7
+     - fclk
+     - write-channel register drives ``fab_wr_*``
+
+WP is the wait of the release request behind older lines of the port, WR the wait at the release arbiter, and W6
+the lines ahead in the release queue as before. A line that is already in the macros at G3 leaves
+
+  latency = (6 + WP + WR + W6) fclk
+
+after its grant, 6 fclk (5.33 ns) without waits. A grant that reaches the entry after the flag is fixed but before
+the line is written moves G4 behind the macro write (F6). The grant edge is then no earlier than 2 fclk before the
+first offer, so the count from the grant is at most (8 + W5 + WP + WR + W6) fclk. In sustained traffic W5, WR and
+W6 are each at most 3, which with WP = 0 gives at most 17 fclk (15.11 ns), inside the bound.
+
+WP has no bound in the RTL, which is a fault against the requirements. The tracker holds one release request per
+port and always offers the oldest ready entry, and a port releases at most one line every 2 fclk (section Rate).
+A line owned after its last beat therefore waits for every older line of its port that becomes ready before it
+leaves, even one that it does not depend on, such as the members of a strictly ordered chain that a late grant
+unblocks. Six such lines with no other wait give 18 fclk (16.0 ns) after the grant, and fewer are enough when
+other ports share the release arbiter. A line owned at its last beat never waits for them, because early release
+pushes it at its line write. The fault stays open under finding O2 of *Honiara-PWO design review*.
+
+Checks
+^^^^^^
+
+The testbench checks the bound in every run, counted from the later edge, for the lines whose traffic meets the
+sustained case or the O2 burst. A miss is counted without stopping the run, and the run fails at its end. Every
+run prints the largest latency of the lines owned at their last beat (``FIGURE max_latency_ns``), of the lines
+counted from their grant (``FIGURE max_grant_latency_ns``) and the number of misses (``FIGURE latency_misses``).
+The latency run drives the O2 burst three times and fails unless every port's ninth line was judged from its
+grant. The unloaded latency is 7.22 ns (``FIGURE unloaded_latency_ns``, latency run).
 
 Sizes
 =====
