@@ -135,8 +135,10 @@ package pwo_ref_pkg;
     pwo_cut        cut;
     line_state_e   state;
     realtime       write_time;
+    realtime       latency_start;     // later of the last beat and the grant
     bit            latency_candidate;
     bit            latency_done;
+    bit            latency_overdue;   // judged, and not yet written at its deadline
     int            zero_writes;       // writes with no byte enabled, for a cut line that may also yield
     bit            passing_known;
     bit            surely_ro;         // attributes that let it pass for certain, fixed at allocation
@@ -726,6 +728,9 @@ package pwo_ref_pkg;
     pwo_setting   enable[PORTS];
     pwo_cut       cuts[$];
     pwo_line      candidates[$];          // lines under the latency assertion
+    pwo_line      ungranted[$];           // complete lines that wait for their grant
+    pwo_line      granted_record[$];      // lines judged from their grant, kept while recording
+    bit           recording;
     pwo_line      latest;                 // last line written
     realtime      recent[PORTS][$];       // times of recent line completions
     realtime      reset_times[$];
@@ -735,11 +740,14 @@ package pwo_ref_pkg;
     int           dropped_lines;
     int           vanished_lines;
     int           latency_lines;
+    int           grant_lines;
+    int           latency_misses;
     int           yields[PORTS];
     realtime      yield_times[$];
     longint       condition_since[PORTS]; // fclk edge from which the yield condition may have held, -1 for none
     longint       cycle;                  // current fclk edge
     realtime      max_latency;
+    realtime      max_grant_latency;
     realtime      fclk_ns;
     realtime      pclk_ns;
     realtime      bound_ns;
@@ -760,6 +768,7 @@ package pwo_ref_pkg;
         condition_since[p] = -1;
       end
       max_latency = 0;
+      max_grant_latency = 0;
     endfunction
 
     // LINES OF A TLP
@@ -896,6 +905,7 @@ package pwo_ref_pkg;
       end
       cuts.delete();
       candidates.delete();
+      ungranted.delete();
       reset_times.push_back(t);
     endfunction
 
@@ -908,6 +918,9 @@ package pwo_ref_pkg;
       for (int i = candidates.size() - 1; i >= 0; i--)
         if (candidates[i].port == port)
           candidates.delete(i);
+      for (int i = ungranted.size() - 1; i >= 0; i--)
+        if (ungranted[i].port == port)
+          ungranted.delete(i);
     endfunction
 
     function void note_reset(realtime t);
@@ -977,8 +990,6 @@ package pwo_ref_pkg;
           condition_since[p] = -1;
         else if (condition_since[p] < 0)
           condition_since[p] = edge_count;
-      while (yield_times.size() > 0 && yield_times[0] < now - 2000.0)
-        void'(yield_times.pop_front());
     endfunction
 
     // Edges for which the condition has held at the pins before the yield write seen now
@@ -1120,6 +1131,8 @@ package pwo_ref_pkg;
       end
       found.write_time = t;
       written_lines++;
+      if (found.latency_overdue)
+        measured(found);
 
       while (lines[found.port].size() > 0 && lines[found.port][0].state != LINE_WAITING)
         void'(lines[found.port].pop_front());
@@ -1127,61 +1140,115 @@ package pwo_ref_pkg;
     endfunction
 
     // LATENCY
-    // A line falls under the latency assertion only when the pins show all of this at the pclk
-    // edge of its last beat: its line address was owned by the block (a grant taken at least two
-    // fclk before) and no other line of that address is waiting on any port; every older line of
-    // the port that it could depend on has been written; no port completed more than 8 lines in
-    // the last 32 pclk. At the deadline it must further hold that fab_wr_ready stayed high from
-    // 16 fclk before the last beat to the deadline and that no reset was asserted from 300 ns
-    // before to the deadline.
-    function void consider_latency(pwo_line line, realtime t);
+    // A line falls under the latency assertion when the pins show all of this at the later of its last
+    // beat and the grant edge of its line: the block holds its line address and no other line of that
+    // address is waiting on any port; every older line of the port that it could depend on has been
+    // written; no port completed more than 8 lines in the last 32 pclk, at that time and at the last beat.
+    // At the deadline it must further hold that fab_wr_ready stayed high from 16 fclk before the last beat
+    // to the deadline and that no reset was asserted and no line yielded from 300 ns before the last beat
+    // to the deadline.
+    function bit crowded(realtime t);
       foreach (recent[p]) begin
         while (recent[p].size() > 0 && recent[p][0] <= t - 32 * pclk_ns)
           void'(recent[p].pop_front());
         if (recent[p].size() > 8)
-          return;
+          return 1;
       end
-      if (!fabric.owns(line.addr, t - 2 * fclk_ns))
-        return;
+      return 0;
+    endfunction
+
+    function bit unblocked(pwo_line line, realtime t);
       foreach (lines[p])
         foreach (lines[p][i])
           if (lines[p][i] != line && lines[p][i].state == LINE_WAITING && lines[p][i].addr == line.addr)
-            return;
+            return 0;
       foreach (lines[line.port][i]) begin
         pwo_line old;
         old = lines[line.port][i];
         if (old == line)
           break;
         if (old.state == LINE_WAITING && !surely_passes(line, old, t + bound_ns))
-          return;
+          return 0;
       end
+      return 1;
+    endfunction
+
+    function void consider_latency(pwo_line line, realtime t);
+      if (crowded(t))
+        return;
+      if (!fabric.owns(line.addr, t)) begin
+        ungranted.push_back(line);
+        return;
+      end
+      if (!unblocked(line, t))
+        return;
+      line.latency_start = t;
       line.latency_candidate = 1;
       candidates.push_back(line);
+    endfunction
+
+    // A grant taken at the pins at time t, for a line of the port that was complete before it
+    function void grant_seen(int port, logic [51:6] addr, realtime t);
+      foreach (ungranted[i]) begin
+        pwo_line line;
+        line = ungranted[i];
+        if (line.port != port || line.addr != addr)
+          continue;
+        ungranted.delete(i);
+        if (line.state != LINE_WAITING || line.cut != null || crowded(t) || !unblocked(line, t))
+          return;
+        line.latency_start = t;
+        line.latency_candidate = 1;
+        candidates.push_back(line);
+        return;
+      end
+    endfunction
+
+    // A judged line's latency, counted when it is written
+    function void measured(pwo_line line);
+      realtime latency;
+      latency = line.write_time - fclk_ns - line.latency_start;
+      if (line.latency_start > line.last_time) begin
+        if (latency > max_grant_latency)
+          max_grant_latency = latency;
+        if (recording)
+          granted_record.push_back(line);
+      end else if (latency > max_latency)
+        max_latency = latency;
     endfunction
 
     function string latency_check(realtime now, realtime ready_low);
       string message;
       message = "";
-      while (candidates.size() > 0 && candidates[0].last_time + bound_ns + fclk_ns < now) begin
+      while (candidates.size() > 0 && candidates[0].latency_start + bound_ns + fclk_ns < now) begin
         pwo_line line;
         bit counts;
         line = candidates.pop_front();
         line.latency_done = 1;
         counts = ready_low < line.last_time - 16 * fclk_ns;
         foreach (reset_times[i])
-          if (reset_times[i] > line.last_time - 300.0 && reset_times[i] <= line.last_time + bound_ns)
+          if (reset_times[i] > line.last_time - 300.0 && reset_times[i] <= line.latency_start + bound_ns)
             counts = 0;
         foreach (yield_times[i])
-          if (yield_times[i] > line.last_time - 300.0 && yield_times[i] <= line.last_time + bound_ns)
+          if (yield_times[i] > line.last_time - 300.0 && yield_times[i] <= line.latency_start + bound_ns)
             counts = 0;
         if (!counts)
           continue;
-        latency_lines++;
-        if (line.state != LINE_WAITING && line.write_time - fclk_ns - line.last_time > max_latency)
-          max_latency = line.write_time - fclk_ns - line.last_time;
-        if (line.state == LINE_WAITING || line.write_time - fclk_ns > line.last_time + bound_ns + 0.001)
-          message = $sformatf("port %0d line %0d (addr %h): last beat at %0.3f ns, not on fab_wr by %0.3f ns",
-                              line.port, line.number, line.addr, line.last_time, line.last_time + bound_ns);
+        if (line.latency_start > line.last_time)
+          grant_lines++;
+        else
+          latency_lines++;
+        if (line.state != LINE_WAITING) begin
+          measured(line);
+          if (line.write_time - fclk_ns <= line.latency_start + bound_ns + 0.001)
+            continue;
+        end else
+          line.latency_overdue = 1;
+        latency_misses++;
+        message = $sformatf("port %0d line %0d (addr %h): last beat at %0.3f ns, %s at %0.3f ns, not on fab_wr by %0.3f ns",
+                            line.port, line.number, line.addr, line.last_time,
+                            line.latency_start > line.last_time ? "granted" : "owned", line.latency_start,
+                            line.latency_start + bound_ns);
       end
       return message;
     endfunction
@@ -1231,6 +1298,7 @@ package pwo_ref_pkg;
         lines[p].delete();
       end
       candidates.delete();
+      ungranted.delete();
       cuts.delete();
       return message;
     endfunction

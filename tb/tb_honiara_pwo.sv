@@ -662,6 +662,8 @@ module tb_honiara_pwo;
         message = fabric.granted(gnt_tag_driven, gnt_real, now, fclk_count);
         if (message != "")
           fail(message);
+        if (gnt_real)
+          sb.grant_seen(gnt_tag_driven[6:5], fabric.request_addr[gnt_tag_driven], now);
         if (gnt_real && repeat_left[gnt_tag_driven[6:5]] > 0 && $urandom_range(99) < repeat_pct) begin
           repeat_left[gnt_tag_driven[6:5]]--;
           fabric.add_extra(gnt_tag_driven, fclk_count + $urandom_range(3));
@@ -689,9 +691,10 @@ module tb_honiara_pwo;
     if (!fab_wr_ready)
       ready_low = now;
     sb.track_yields(now, fclk_count);
+    // A latency miss is counted and the run goes on, so that its other checks still run.
     message = sb.latency_check(now, ready_low);
-    if (message != "")
-      fail(message);
+    if (message != "" && sb.latency_misses <= 10)
+      $display("ERROR %0.3f ns: %s", now, message);
 
     // next cycle
     tag = fabric.next_grant(fclk_count, gnt_real);
@@ -1303,7 +1306,7 @@ module tb_honiara_pwo;
       bound = pclk_ns[p] + 7 * fclk_ns;
       if (latency > worst)
         worst = latency;
-      if (!sb.latest.latency_candidate)
+      if (!sb.latest.latency_candidate || sb.latest.latency_start > sb.latest.last_time)
         fail($sformatf("port %0d unloaded line was not owned when it completed", p));
       else if (latency > bound + 0.001)
         fail($sformatf("port %0d unloaded line reached fab_wr %0.3f ns after its last beat, bound %0.3f ns", p,
@@ -3086,7 +3089,10 @@ module tb_honiara_pwo;
     drain(4000.0, "queue depth");
 
     // four ports each finishing a 512-byte TLP at line offset 4, owned lines held before their last beat
+    sb.recording = 1;
     for (int round = 0; round < 3; round++) begin
+      logic [51:6] ninth [4];
+      sb.granted_record.delete();
       k = full_rate();
       k.aligned = 0;
       k.ro_pct = 0;
@@ -3104,11 +3110,27 @@ module tb_honiara_pwo;
         t.fill();
         for (int b = 1; b < t.beats(); b++)
           t.gap[b] = ((b - 2) % 4 == 0 && b < t.beats() - 1) ? k.hold_last : 0;
+        ninth[p] = next_line[p] + 46'd8;
         next_line[p] = next_line[p] + 46'd10;
         queue[p].push_back(t);
       end
       drain(4000.0, "latency burst");
+
+      // The one-beat ninth line sends its request at its only beat, so it is judged from its grant.
+      for (int p = 0; p < 4; p++) begin
+        pwo_line found;
+        found = null;
+        foreach (sb.granted_record[i])
+          if (sb.granted_record[i].port == p && sb.granted_record[i].addr == ninth[p])
+            found = sb.granted_record[i];
+        if (found == null)
+          fail($sformatf("latency burst %0d: port %0d's ninth line was not judged from its grant", round, p));
+        else
+          $display("burst %0d port %0d ninth line: %0.3f ns after its last beat, %0.3f ns after its grant", round, p,
+                   found.write_time - fclk_ns - found.last_time, found.write_time - fclk_ns - found.latency_start);
+      end
     end
+    sb.recording = 0;
 
     // one port, every line ordered, grants out of order
     k = full_rate();
@@ -3300,8 +3322,13 @@ module tb_honiara_pwo;
     // every run ends with the latency assertion having had lines to judge
     if (sb.latency_lines == 0)
       fail("no line fell under the latency assertion");
+    if (sb.latency_misses > 0)
+      fail($sformatf("%0d lines missed the latency bound", sb.latency_misses));
     $display("FIGURE max_latency_ns %0.3f", sb.max_latency);
     $display("FIGURE latency_lines %0d", sb.latency_lines);
+    $display("FIGURE max_grant_latency_ns %0.3f", sb.max_grant_latency);
+    $display("FIGURE grant_latency_lines %0d", sb.grant_lines);
+    $display("FIGURE latency_misses %0d", sb.latency_misses);
     $display("FIGURE lines_written %0d", sb.written_lines);
     $display("FIGURE lines_dropped %0d", sb.dropped_lines);
     $display("FIGURE lines_lost_in_reset %0d", sb.vanished_lines);
