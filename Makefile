@@ -25,7 +25,7 @@ COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 .PHONY: all synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         cts-port global-route-port route-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
-        final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert power-sources mutants ci \
+        final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert test-bench-latency power-sources mutants ci \
         clean FORCE
 
 all: final-top views-port
@@ -231,6 +231,9 @@ bench-assert:
 
 test-bench-assert:
 	tests/cases/bench_assert/run.sh
+
+test-bench-latency:
+	tests/cases/latency_grant/run.sh
 
 # The top's bump array follows its M9 straps.
 power-sources: $(TOP)/pdn.odb
