@@ -46,13 +46,21 @@ Findings
      - Early release queues an owned, unblocked line at its write, which takes two stages out. The bound of
        2 pclk + 15 fclk holds when W5 + W6 is at most 8, which covers sustained traffic (2 pclk + 13 fclk) and this
        burst (2 pclk + 14 fclk). The specification derives the case with both line buffers of every port full.
-     - The latency check and the printed largest latency in every run, and the O2 burst in ``+test=latency``.
-     - partly covered on 1cce4ea. Every run passes its latency check and prints its largest latency, at most
-       9.811 ns against 15.34 ns. In ``+test=latency`` the O2 burst runs, but only its eighth lines are judged
-       (7.1 to 9.4 ns). The one-beat ninth lines send their request at their only beat, so they are never owned
-       when they complete and the bound does not apply to them. A copy of the bench with prints measured them at
-       14.1 to 16.4 ns (seed 10). The burst therefore never builds the owned line behind seven line writes
-       that the bound is derived for.
+     - The latency check in every run, counted from the later of the last beat and the grant edge, with every
+       miss counted and the largest latency of each kind printed. In ``+test=latency`` the O2 burst runs three
+       times and fails unless every port's one-beat ninth line is judged from its grant. The check's bad input
+       (``make test-bench-latency``).
+     - fails on b6143d3, a fault of the RTL. In ``+test=latency`` (seed 10) all twelve ninth lines are judged
+       from their grant and leave 5.33 ns (6 fclk) after it, 13.6 to 16.4 ns after their last beat, and the run
+       passes. Over the twelve runs 2,225 lines are judged from their grant. Five runs (``+test=mixed`` seeds 2
+       and 13, ``+test=settings``, ``+test=resets_fclk``, ``+test=resets_cfg``) miss the bound on 71 of them, up
+       to 43.56 ns after the grant. Each waits in its port's release request while older lines of the port,
+       unblocked one by one, are released first at one per 2 fclk (wait WP of the specification's section
+       Latency). The RTL is unchanged. Until the release path is fixed the five runs fail at both levels, stand
+       as open items of sign-off's bench check, and stop coverage from being measured, and ``make bench-assert``
+       fails on them. With every grant delayed by 12 fclk in a copy of the RTL, the latency run fails on all 220
+       lines judged from their grant, each 16.0 ns after it. With the burst's TLP cut to 124 DW in a copy of the
+       bench, so that no ninth line exists, the latency run fails on every port's ninth-line check.
    * - O3
      - The release request for entry A is still in its register in the cycle after its grant. With no other port
        requesting, A is granted again, goes to the fabric twice, and the second grant commits and frees a newly

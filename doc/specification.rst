@@ -409,7 +409,9 @@ sustained case or the O2 burst. A miss is counted without stopping the run, and 
 run prints the largest latency of the lines owned at their last beat (``FIGURE max_latency_ns``), of the lines
 counted from their grant (``FIGURE max_grant_latency_ns``) and the number of misses (``FIGURE latency_misses``).
 The latency run drives the O2 burst three times and fails unless every port's ninth line was judged from its
-grant. The unloaded latency is 7.22 ns (``FIGURE unloaded_latency_ns``, latency run).
+grant. The unloaded latency is 7.22 ns (``FIGURE unloaded_latency_ns``, latency run). Over the twelve runs the
+largest latency of a line owned at its last beat is 12.38 ns, and five runs miss the bound from the grant on 71
+lines (*Honiara-PWO design review*, finding O2).
 
 Sizes
 =====

@@ -46,9 +46,10 @@ Figures below come from the run or commit that each row names, and the runs from
 |---|---|---|---|
 | sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), 65a702e |
 | rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), 65a702e |
-| latency of an owned, unblocked line | 2 pclk + 15 fclk (15.34 ns) | 9.66 ns largest, 7.22 ns unloaded | all bench runs, 65a702e |
-| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make bench`, 1cce4ea |
-| bench runs with the RTL's assertions compiled in | all pass | 12 of 12 | `make bench-assert`, b861eff |
+| latency of a line owned at its last beat | 2 pclk + 15 fclk (15.34 ns) | 12.38 ns largest, 7.22 ns unloaded | all bench runs, b6143d3 |
+| latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: 71 of 2,225 lines in 5 runs, 43.56 ns largest; O2's ninth lines 5.33 ns | all bench runs, b6143d3 |
+| bench runs on the RTL | all pass | 7 of 12 at both levels (15 of 20 items top, 11 of 16 partition), five open on the latency bound | `make bench`, b6143d3 |
+| bench runs with the RTL's assertions compiled in | all pass | 7 of 12, the same five; no assertion fails | `make bench-assert`, b6143d3 |
 | gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the routed netlist | `signoff run --only gatesim`, c9e3ffb on the c1c5c3f route |
 | gate-level runs, top | all pass from every start | 24 of 24 on the synthesized and the routed netlist | `signoff run --only gatesim`, b861eff on the c4bec4e route |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top) | `make bench`, 65a702e |
@@ -115,8 +116,13 @@ Figures below come from the run or commit that each row names, and the runs from
   is 25 to 90 ps optimistic for hold in the top. The view's input holds are 10 to 33 ps optimistic at the pins
   compared, for a cause not yet found, and the top's own view has no arcs at the AXI4-Lite pins, which are on
   the generated cfg_clk. Hand-off: `make handoff` (`scripts/handoff.mk`).
-- O2's one-beat ninth line is never checked by the bench against the latency bound, because its request is sent
-  at its only beat and it is never owned when it completes. A probe measured 14.1 to 16.4 ns for it.
+- A line owned only after its last beat carries no release flag and leaves through its port's release request,
+  which always offers the oldest ready entry and releases one line per 2 fclk. It waits for every older line of
+  the port that becomes ready first, even one that it does not depend on, and from six such lines on it misses
+  the latency bound counted from its grant. Five bench runs miss it on 71 lines, up to 43.56 ns after the grant,
+  and stay open until the release path is changed. While they fail, coverage is not measured, and the mutant
+  and gate-level checks, which need every run to pass, cannot pass. O2's one-beat ninth lines are judged from
+  their grant and leave 5.33 ns after it.
 - One mutant survives in the top draw (the reset value of the flush synchroniser's first flop in `pwo_sync`).
   No input within the specified minimum reset lengths reaches it. A logic reset of one pclk cycle would, which
   the specification does not allow. The proof did not finish.
@@ -160,8 +166,9 @@ which runs `make bench` (lock, design, the twelve bench runs and coverage at bot
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then `make checks` (scan shift,
 four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share and flat timing).
-`make test-checks` and `make test-bench-assert` plant a bad input for each of the project's own checks. Stage
-targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top` to `final-top`;
+`make test-checks`, `make test-bench-assert` and `make test-bench-latency` plant a bad input for each of the
+project's own checks. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
+to `final-top`;
 `make -o build/pwo_port/final.odb -o build/honiara_pwo/final.odb handoff` builds the hand-off folder
 (GDS, LEF, Liberty by corner, netlists, SPEF, SDC, the hold-fix table and a manifest) from the final databases
 without rebuilding them; `make test-handoff` plants its bad inputs. `make power-sources` rewrites the top's bump array in `signoff/honiara_pwo.toml` from its grid, and
