@@ -120,9 +120,9 @@ Figures below come from the run or commit that each row names, and the runs from
   which always offers the oldest ready entry and releases one line per 2 fclk. It waits for every older line of
   the port that becomes ready first, even one that it does not depend on, and from six such lines on it misses
   the latency bound counted from its grant. Five bench runs miss it on 71 lines, up to 43.56 ns after the grant,
-  and stay open until the release path is changed. While they fail, coverage is not measured, and the mutant
-  and gate-level checks, which need every run to pass, cannot pass. O2's one-beat ninth lines are judged from
-  their grant and leave 5.33 ns after it.
+  and stay open until the release path is changed. While they fail, coverage is not measured, the mutant check
+  stops at its run with no mutant on (seen on the partition), and the gate-level runs, which need every run to
+  pass, cannot pass. O2's one-beat ninth lines are judged from their grant and leave 5.33 ns after it.
 - One mutant survives in the top draw (the reset value of the flush synchroniser's first flop in `pwo_sync`).
   No input within the specified minimum reset lengths reaches it. A logic reset of one pclk cycle would, which
   the specification does not allow. The proof did not finish.
