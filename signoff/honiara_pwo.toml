@@ -145,3 +145,10 @@ names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]",
          "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
          "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "registers are 32-bit aligned and 16 bits wide, so the low address bits, the upper write data and its strobes are not read"
+
+# LATENCY OF LINES OWNED AFTER THEIR LAST BEAT
+# The bench counts these lines from their grant and prints its misses instead of failing the run, so that the
+# runs' other checks, coverage and the mutant draws stay in force while the release path's fault is open.
+[[goal]]
+figure = "bench_max_grant_latency_misses"
+max = 0

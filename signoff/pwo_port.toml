@@ -98,3 +98,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_out is tied low in the RTL"
+
+# LATENCY OF LINES OWNED AFTER THEIR LAST BEAT
+# Judged here as at the top, since the partition is tested through the top's bench.
+[[goal]]
+figure = "bench_max_grant_latency_misses"
+max = 0

@@ -742,6 +742,7 @@ package pwo_ref_pkg;
     int           latency_lines;
     int           grant_lines;
     int           latency_misses;
+    int           grant_misses;
     int           yields[PORTS];
     realtime      yield_times[$];
     longint       condition_since[PORTS]; // fclk edge from which the yield condition may have held, -1 for none
@@ -1244,7 +1245,10 @@ package pwo_ref_pkg;
             continue;
         end else
           line.latency_overdue = 1;
-        latency_misses++;
+        if (line.latency_start > line.last_time)
+          grant_misses++;
+        else
+          latency_misses++;
         message = $sformatf("port %0d line %0d (addr %h): last beat at %0.3f ns, %s at %0.3f ns, not on fab_wr by %0.3f ns",
                             line.port, line.number, line.addr, line.last_time,
                             line.latency_start > line.last_time ? "granted" : "owned", line.latency_start,

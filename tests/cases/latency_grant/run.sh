@@ -17,10 +17,12 @@ fi
 python3 scripts/bench_assert.py design.json --root $work/copy --out $work/run --threads ${THREADS:-2} --only latency \
   > $work/log 2>&1
 status=$?
-miss="^ERROR .* granted at .* not on fab_wr by"
-if [ $status -ne 0 ] && grep -Eq "$miss" $work/run/*.log; then
-  echo "PASS the latency check fails on its bad input: $(grep -Ehm1 "$miss" $work/run/*.log)"
+miss="^LATENCY MISS .* granted at .* not on fab_wr by"
+count="^FIGURE grant_latency_misses [1-9]"
+if grep -Eq "$miss" $work/run/*.log && grep -Eq "$count" $work/run/*.log; then
+  echo "PASS the bad input gives grant latency misses: $(grep -Ehm1 "$count" $work/run/*.log)"
+  echo "  $(grep -Ehm1 "$miss" $work/run/*.log)"
 else
-  echo "FAIL the latency check did not fail as expected (exit $status, see $work/log)"
+  echo "FAIL the latency check gave no miss on its bad input (exit $status, see $work/log)"
   exit 1
 fi
