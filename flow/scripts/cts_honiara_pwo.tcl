@@ -1,3 +1,11 @@
+# SLEW AT PARTITION PINS
+# The partition's views carry no slew limit at their pins, so repair saw none
+# on the wires into them and left 665 ps on scan_in[7] at u_port0 and up to
+# 507 ps on gnt_entry. The kit's 320 ps is set for the whole design in the
+# top's repair sessions. The SDC leaves it out, because there it would also
+# hold the tied-off AXI4-Lite read data outputs, which no repair can buffer.
+set_max_transition 320 [current_design]
+
 # MACRO CLOCK OFFSET
 # The memories are clocked ahead of the flops around them. The lead gives the
 # flops that feed them their 50 ps hold and its 10% derate, and the read data

@@ -4,3 +4,7 @@
 # rules' sheet resistances per micron of a minimum-width wire.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# SLEW AT PARTITION PINS
+# As in the clock tree stage, the views' pins get the kit's slew limit.
+set_max_transition 320 [current_design]
