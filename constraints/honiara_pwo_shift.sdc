@@ -32,6 +32,10 @@ set outside [at_mean_arrival scan_clk]
 # OpenSTA's clock at every clock gate and leaves the gated registers untimed.
 set inputs [get_ports -filter "direction == input" {scan_en scan_in* port* fab_* axil_* *_rst_n}]
 set_input_delay {*}$outside -max $scan_budget $inputs
+# The tester holds the functional inputs (fab_wr_ready among them) at their pattern values through the whole
+# shift and sets them after the last shift edge, for capture. With scan_en at 1 no shift edge takes them,
+# since every flop loads SI and every clock gate ignores its enable. Their hold checks are kept, as for
+# every clocked input, at the worst case of a change at the clock edge.
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $scan_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -125,6 +125,9 @@ Scan
      - ``scan_mode`` = 1, ``scan_en`` = 1
      - scan_clk at every clock root, every clock gate open, every reset synchroniser passing its pin
 
+In shift the tester holds every functional input (``port*``, ``fab_*`` and ``axil_*``) at its
+pattern value, and changes it only after the last shift edge, ahead of capture.
+
 The block has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 8N+7 to 8N belong to partition N,
 with its chains 0 to 2 on pclk and 3 to 7 on fclk. Bits 34 to 32 are the top's fclk chains and bit 35 its cfg_clk
 chain. No chain mixes clock domains. Each chain holds a few hundred to about a thousand flops, and the exact

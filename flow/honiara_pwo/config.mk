@@ -77,6 +77,10 @@ export PLACE_ROUTABILITY_DRIVEN = 0
 # Cut from timing repair only; see detail_place.tcl.
 export REPAIR_SKIP_PORTS = axil_phase
 
+# The fabric inputs' clock gate enables have the least func setup margin of
+# the top, so shift hold repair leaves the nets into them alone.
+export SHIFT_HOLD_KEEPS_ENABLES = 1
+
 # SCAN
 export SCAN_CHAINS      = fclk:3 cfg_clk:1
 export SCAN_CHAIN_LIMIT = 1000

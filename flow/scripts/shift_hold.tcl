@@ -34,11 +34,66 @@ if { $routed } {
 if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
   set_false_path -hold -to [get_ports $::env(REPAIR_SKIP_PORTS)]
 }
+
+# In shift every clock gate is held open by scan_en, but in the functional
+# mode a gate is clocked at the head of its own branch, so an enable from an
+# input port has the least setup margin of its domain. This session sees no
+# functional setup, and its repair put a delay cell on fab_wr_ready ahead of
+# the release output gate, which cost that enable about 100 ps. The nets from
+# the input ports to the gates' enables are held for this repair, so its
+# delay cells go onto the branches past them.
+proc port_cone { net depth } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return [list $net]
+    }
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $depth == 0 || $driver == "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock] } {
+    return {}
+  }
+  set found {}
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend found {*}[port_cone [$iterm getNet] [expr { $depth - 1 }]]
+    }
+  }
+  if { [llength $found] > 0 } {
+    lappend found $net
+  }
+  return $found
+}
+
+set held_nets {}
+if { [info exists ::env(SHIFT_HOLD_KEEPS_ENABLES)] } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set enable [$inst findITerm ENA]
+    if { ![string match ICG* [[$inst getMaster] getName]] || $enable == "NULL" || [$enable getNet] == "NULL" } {
+      continue
+    }
+    foreach net [port_cone [$enable getNet] 8] {
+      if { ![$net isDoNotTouch] && $net ni $held_nets } {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+  }
+  utl::info FLW 94 "[llength $held_nets] nets from input ports to clock gate enables held from shift repair"
+}
+
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 if { [info exists ::env(REPAIR_SKIP_PORTS)] } {
   unset_path_exceptions -hold -to [get_ports $::env(REPAIR_SKIP_PORTS)]
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 detailed_placement
 if { $routed } {
