@@ -306,6 +306,8 @@ foreach group $::local_groups {
 # longer than the distance given, measured from the pin backwards.
 set ::repeater_distance 80
 
+set ::partition_repeater_distance 40
+
 # Percent of the slew limit kept free by the repair after the tree.
 set ::slew_margin 20
 
@@ -776,28 +778,60 @@ proc balance_ungated { } {
   }
 
   set removed 0
-  set offset [expr { [clock_arrival $pins slow] - [mean_clock_arrival fclk slow] }]
+  set offset [ungated_offset $pins]
   while { 1 } {
     set delay [driver_inst [[$root findITerm A] getNet]]
     if { $delay == "NULL" || ![string match delaybuf_* [$delay getName]] } {
       break
     }
-    set step [expr { [clock_arrival [list [sta_pin [$delay findITerm Y]]] slow] \
-      - [clock_arrival [list [sta_pin [$delay findITerm A]]] slow] }]
+    set step 0.0
+    foreach corner {slow fast} {
+      set step [expr { $step + ([clock_arrival [list [sta_pin [$delay findITerm Y]]] $corner] \
+        - [clock_arrival [list [sta_pin [$delay findITerm A]]] $corner]) / 2 }]
+    }
     if { $offset < $step / 2 } {
       break
     }
     bypass_buffer $delay
     estimate_parasitics -placement
-    set offset [expr { [clock_arrival $pins slow] - [mean_clock_arrival fclk slow] }]
+    set offset [ungated_offset $pins]
     incr removed
   }
   if { $offset < 0 } {
-    delay_branch clock_ungated [list [$root findITerm A]] [mean_clock_arrival fclk slow] \
-      [list clock_arrival $pins slow]
+    delay_branch clock_ungated [list [$root findITerm A]] 0.0 [list ungated_offset $pins]
   }
-  utl::info FLW 88 [format "ungated flops: %d of the builder's delay buffers out, %.1f ps from the fclk mean at SS" \
-    $removed [expr { [clock_arrival $pins slow] - [mean_clock_arrival fclk slow] }]]
+  utl::info FLW 88 [format "ungated flops: %d of the builder's delay buffers out, %.1f ps from the fclk mean at SS\
+    and %.1f ps at FF" $removed [expr { [clock_arrival $pins slow] - [mean_clock_arrival fclk slow] }] \
+    [expr { [clock_arrival $pins fast] - [mean_clock_arrival fclk fast] }]]
+}
+
+# The group's offset from the fclk mean over both corners. Balanced at SS
+# alone it came 15 ps late at SS and 21 ps at FF after global route, and the
+# fabric inputs into it then drew shift hold cells that cost their func setup.
+proc ungated_offset { pins } {
+  set sum 0.0
+  foreach corner {slow fast} {
+    set sum [expr { $sum + [clock_arrival $pins $corner] - [mean_clock_arrival fclk $corner] }]
+  }
+  return [expr { $sum / 2 }]
+}
+
+# The partitions' flops at one corner, their fclk pins' mean arrival plus
+# the view's latency, and the top's fclk flops against them over both corners.
+proc partition_flops { pins corner } {
+  return [expr { [clock_arrival [sta_pins $pins] $corner] + [view_latency fclk $corner] }]
+}
+
+proc fabric_offset { pins } {
+  set sum 0.0
+  foreach corner {slow fast} {
+    set sum [expr { $sum + [mean_clock_arrival fclk $corner] - [partition_flops $pins $corner] }]
+  }
+  return [expr { $sum / 2 }]
+}
+
+proc fabric_lag { pins } {
+  return [expr { -[fabric_offset $pins] }]
 }
 
 proc finish_level_tree { } {
@@ -830,12 +864,37 @@ proc finish_level_tree { } {
     lappend port_branches $pin $registers [build_branch clock_$clock $registers 4]
   }
 
+  # Each partition's fclk pin gets a buffer of its own beside it. Two pins on
+  # one buffer 75 um apart read 75 ps of slew at the pins after placement and
+  # 112 to 180 ps after global route, which moved the partitions' flops 16 to
+  # 47 ps later than the tree had balanced them.
   set partition_pins {}
   foreach inst $::partitions {
     lappend partition_pins [$inst findITerm fclk]
   }
   restore $partition_pins
-  set partition_head [build_branch clock_partition $partition_pins 2]
+  set partition_leaves {}
+  foreach iterm $partition_pins {
+    set buffer [insert_buffer -buffer_cell $::branch_buffer -load_pins [sta_pins [list $iterm]] \
+      -location [location [list $iterm]] -buffer_name clock_partition_leaf -net_name clock_partition_leaf_net]
+    lappend partition_leaves [[sta::sta_to_db_inst $buffer] findITerm A]
+  }
+  set partition_head [build_branch clock_partition $partition_leaves 2]
+
+  # The branch runs 230 um along the partitions' east edges through the line
+  # bus channel. Global route took its trunk 70 % longer than placed, and the
+  # pins 65 to 83 ps later than the tree had balanced them, against 10 ps for
+  # the top's own tree. Repeaters keep its delay in cells.
+  set group_inputs {}
+  foreach leaf $partition_leaves {
+    set input [[driver_inst [$leaf getNet]] findITerm A]
+    if { $input ni $group_inputs } {
+      lappend group_inputs $input
+    }
+  }
+  foreach iterm [concat $group_inputs $partition_leaves] {
+    repeat_wire $iterm $::partition_repeater_distance clock_partition_repeater
+  }
 
   # The local branches share one buffer at the root, so that their long
   # wires do not load the root buffer and slow every other branch.
@@ -931,17 +990,34 @@ proc finish_level_tree { } {
       $::port_delay_buffer
   }
 
+  # PARTITION PINS
+  # The four pins meet the latest of them at SS, with delay stages beside each
+  # pin, so that the copies' flops share one insertion.
+  set latest 0.0
+  foreach iterm $partition_pins {
+    set latest [expr { max($latest, [clock_arrival [sta_pins [list $iterm]] slow]) }]
+  }
+  foreach iterm $partition_pins leaf $partition_leaves {
+    delay_branch clock_partition_pin [list $leaf] $latest [list clock_arrival [sta_pins [list $iterm]] slow] \
+      $::port_delay_buffer
+  }
+
   # FABRIC CLOCK
-  # The top's fclk flops and the partitions' flops meet at one mean: whichever
-  # branch comes early is delayed. The memories then lead that mean.
-  set fclk_latency [view_latency fclk slow]
-  set partition_flops [expr { [clock_arrival [sta_pins $partition_pins] slow] + $fclk_latency }]
-  set top_flops [mean_clock_arrival fclk slow]
-  if { $top_flops < $partition_flops } {
-    delay_branch clock_fabric $tree_heads $partition_flops [list mean_clock_arrival fclk slow]
+  # The top's fclk flops and the partitions' flops, at their pins plus the
+  # view's latency, meet at one mean: whichever branch comes early is delayed.
+  # The top's tree slows more from FF to SS than the partitions' pins and
+  # trees, so balanced at SS alone the top's flops came 26 to 58 ps early at
+  # FF. The offset is taken as the mean of both corners, which splits it
+  # between them, and the delay stages are SLVT, whose ratio between the
+  # corners is the lowest. The memories then lead the top's mean.
+  if { [fabric_offset $partition_pins] < 0 } {
+    delay_branch clock_fabric $tree_heads 0.0 [list fabric_offset $partition_pins] $::port_delay_buffer
   } else {
-    delay_branch clock_partition [list $partition_head] [expr { $top_flops - $fclk_latency }] \
-      [list clock_arrival [sta_pins $partition_pins] slow]
+    delay_branch clock_partition [list $partition_head] 0.0 [list fabric_lag $partition_pins] $::port_delay_buffer
+  }
+  foreach corner {slow fast} {
+    utl::info FLW 89 [format "top fclk flops at %s: %.1f ps, partition flops %.1f ps" $corner \
+      [mean_clock_arrival fclk $corner] [partition_flops $partition_pins $corner]]
   }
 
   balance_ungated
