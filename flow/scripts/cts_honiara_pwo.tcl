@@ -38,11 +38,6 @@ set ::port_delay_buffer BUFx4_ASAP7_75t_SL
 set ::phase_hold_margin 0
 set ::phase_delay_cell HB1xp67_ASAP7_75t_L
 
-# In shift, the port registers lead the fclk registers' mean by this much at
-# FF, which covers the port inputs' hold and the early half of the fclk
-# registers' spread around that mean.
-set ::scan_port_lead_fast 35
-
 set ::held_pins {}
 
 proc sta_pin { iterm } {
@@ -597,7 +592,7 @@ proc build_scan_tree { port_branches } {
     } else {
       foreach {pin registers head} $port_branches {
         if { [get_name [get_property [sta_pin $pin] clocks]] == $clock } {
-          lappend roots [list $mux [sta_pins $registers] {}]
+          lappend roots [list $mux [sta_pins $registers] {} [[$pin getInst] findITerm fclk]]
         }
       }
     }
@@ -623,9 +618,11 @@ proc build_scan_tree { port_branches } {
   set_propagated_clock [get_clocks scan_probe]
   estimate_parasitics -placement
 
-  # The fclk and cfg_clk roots meet at SS. The port roots lead the fclk root
-  # at FF, where the port inputs' hold is decided, because their inputs count
-  # from the mean of every register in shift.
+  # The fclk and cfg_clk roots meet at SS. Each port root then brings its
+  # partition's pclk pin to that partition's fclk pin at FF, because the
+  # partition's own shift timing clocks both pins together and its crossings
+  # from pclk to fclk flops have no margin for a lead. The top's pclk
+  # registers sit the view's pclk latency after the pin.
   set target 0.0
   foreach root $roots {
     set target [expr { max($target, [scan_root_arrival $root slow]) }]
@@ -637,15 +634,13 @@ proc build_scan_tree { port_branches } {
       lappend port_roots $root
       continue
     }
-    if { $mux == $::fclk_mux } {
-      set fclk_root $root
-    }
     set name scan_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
     delay_branch $name [list [$mux findITerm B1]] $target [list scan_root_arrival $root slow]
   }
-  set port_target [expr { [scan_root_arrival $fclk_root fast] - $::scan_port_lead_fast }]
+  set pclk_latency [view_latency pclk fast]
   foreach root $port_roots {
-    set mux [lindex $root 0]
+    lassign $root mux registers tree_latency fclk_pin
+    set port_target [expr { [clock_mean scan_probe [sta_pins [list $fclk_pin]] fast] + $pclk_latency }]
     set name scan_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
     delay_branch $name [list [$mux findITerm B1]] $port_target [list scan_root_arrival $root fast]
   }
