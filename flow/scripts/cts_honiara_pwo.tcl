@@ -878,7 +878,7 @@ proc finish_level_tree { } {
 
   # The branch runs 230 um along the partitions' east edges through the line
   # bus channel. Global route took its trunk 70 % longer than placed, and the
-  # pins 65 to 83 ps later than the tree had balanced them, against 10 ps for
+  # pins 65 to 83 ps later than the tree had balanced them, against 6 ps for
   # the top's own tree. Repeaters keep its delay in cells.
   set group_inputs {}
   foreach leaf $partition_leaves {
