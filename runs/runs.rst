@@ -55,13 +55,17 @@ pwo_port       b861eff     placed        -79.9 / -2259.9 (63 ends)    0 / 0     
 pwo_port       b861eff     clock tree    -69.3 / -2139.6 (68 ends)    0 / 0      0          .         .      hold 113      4,704
 pwo_port       b861eff     global        stopped, first route         .          .          629       .      .             .
 honiara_pwo    bffeac2     global        -147.4 / -254.5 (8 ends)     -0.1       0          0         .      hold 637      .
+honiara_pwo    (run 1)     global        -39.8 / -186.1 (12 ends)     0 / 0      0          0         .      hold 753      2,000.6
+honiara_pwo    (run 2)     global        -41.2 / -76.1 (6 ends)       0 / 0      0          0         .      hold 918      2,005.0
+honiara_pwo    93c1f6a     global        -18.8 / -43.9 (5 ends)       0 / 0      0          0         .      hold 965      2,009.8
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
 ``honiara_pwo_placement.rst``, ``pwo_port_clock_tree.rst``, ``pwo_port_global_route.rst``,
 ``honiara_pwo_clock_tree.rst``, ``honiara_pwo_shift_clock.rst``, ``pwo_port_detailed_route.rst``,
 ``honiara_pwo_route.rst``, ``honiara_pwo_global_route.rst``, ``honiara_pwo_ir.rst``, ``sta_abort.rst``,
-``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
+``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``,
+``honiara_pwo_global_route_timing.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
 65a702e that was changed again before the freeze, and (scratch) from a top built on a partition
 view written for the purpose. Their figures are kept because they decided the settings. The rows of
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the
@@ -82,3 +86,8 @@ partition has the scan chains stitched by clock gate and the age matrix in its o
 (``pwo_port_detailed_route.rst``, What follows). The c4bec4e rows of the top are built on the routed
 partition's views (``honiara_pwo_route.rst``); its sign-off row left drc out (n/r), and its final stage is that
 of 6f15a29, which renames nets that share a cell's name.
+
+The last three rows of the top start from the placed database of bffeac2. The rows (run 1) and (run 2) are runs of
+``honiara_pwo_global_route_timing.rst`` with part of the changes that the 93c1f6a row has. Their figures are the
+stage's own report with both corners loaded; one corner a session, the 93c1f6a row reads -37.5 ps at SS, and the
+stage's cfg_clk misses are the tool's (``generated_clock_corners`` in ``signoff/pending``).

@@ -97,20 +97,30 @@ Figures below come from the run or commit that each row names, and the runs from
   into the tracker, and a launch clock 97 ps later than the capture), and the guarded netlist by 69.3 ps after
   its clock tree. No ECO stage exists yet. The top's reset copies (629bd3f) remove the 159 ps miss into the
   partitions' `fclk_rst_n` in the top's own placement, but have not been routed.
-- The top's tree of bffeac2 gives `axil_phase` its own delay chain, kept from later repair, and at global
-  route it meets setup and hold at every corner when each corner is timed alone (+12.9 ps setup at SS); the
-  stage's own two-corner report still reads -96.3 ps there, because OpenSTA mixes the corners' latencies for the
-  generated clock (`runs/honiara_pwo_global_route.rst`). Timing repair at the top cuts `axil_phase`, because
+- The top's tree gives `axil_phase` its own delay chain, kept from later repair, and at global route of
+  93c1f6a it meets setup and hold at every corner when each corner is timed alone (+11.4 ps setup at SS,
+  +34.9 ps hold at FF); the stage's own two-corner report still reads -96.5 ps there, because OpenSTA mixes the
+  corners' latencies for the generated clock, which an eight-cell case in `tests/cases/generated_latency/`
+  shows (`generated_clock_corners` in `signoff/pending`). Timing repair at the top cuts `axil_phase`, because
   OpenSTA aborts in its required-time search where the divider register is both clock and data; the smallest
-  case is in `tests/cases/sta_abort/` (`runs/sta_abort.rst`). At that global route, func setup misses by
-  147.4 ps on `scan_in[7]` into `u_port0` and by about 100 ps on `fab_wr_ready` into its clock gate, where shift
-  hold repair put a delay cell, and two `gnt_entry` nets keep slew over 320 ps. None of it is routed.
+  case is in `tests/cases/sta_abort/` (`runs/sta_abort.rst`).
+- At global route of 93c1f6a, timed one corner a session, func setup misses by 37.5 ps at SS and both modes
+  meet hold (`runs/honiara_pwo_global_route_timing.rst`). The partitions' pins now have the kit's 320 ps slew
+  limit in the top's repair, which took `scan_in[7]` into `u_port0` from -149.0 to +6.6 ps and every
+  `gnt_entry` net under the limit, and shift hold repair keeps off the nets to clock gate enables. What is left
+  is shift hold cells on `fab_wr_ready`'s branch to the skid registers (-37.5 ps of func setup), the release
+  output gate's enable itself (-7.1 ps), `rel_grant` into `u_port0`, and `scan_in[3]` into `u_port1`, whose
+  274 ps of slew at the pin the view's arcs do not model (-111.5 ps in flat timing). None of it is routed.
 - The top's new grid (1.53% and 1.56% estimated) has not been routed, and its denser M8 and M9 and extra M5
   straps are not yet checked by DRC. The top's one VDD-VSS short lies in the partition's unfinished square.
 - Clocks. The partition's fclk skew is 93.3 ps against 80. Across the hierarchy the fclk skew is 144.5 ps
-  against 100, from a 40 to 57 ps offset between the top's flops and the partitions'. Flat timing in shift
-  misses hold by 75 ps at FF, because the top's scan tree brings scan_clk to each partition's pclk pin 31 to 56
-  ps ahead of its fclk pin (`runs/flat_timing.rst`).
+  against 100 on the routed databases, from a 40 to 57 ps offset between the top's flops and the partitions'.
+  Flat timing in shift misses hold by 75 ps at FF, because the top's scan tree brings scan_clk to each
+  partition's pclk pin 31 to 56 ps ahead of its fclk pin (`runs/flat_timing.rst`). The tree of 93c1f6a
+  balances the levels over both corners and brings each pclk pin to its fclk pin in shift: on its global-route
+  netlist, with the router's estimated SPEF, the skew across the hierarchy reads 108.8 ps (both ends inside
+  the partitions) and shift hold -18.5 ps at FF and -39.6 ps at SS. Global route still puts the partitions'
+  flops 17 to 28 ps after the top's, against the tree's placement estimate.
 - The partition views hold one clock-to-output arc per output, so the earliest output equals the latest, which
   is 25 to 90 ps optimistic for hold in the top. The view's input holds are 10 to 33 ps optimistic at the pins
   compared, for a cause not yet found, and the top's own view has no arcs at the AXI4-Lite pins, which are on
