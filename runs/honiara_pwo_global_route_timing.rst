@@ -208,8 +208,9 @@ cells at the partitions' ``port_*`` pins, as that record foresaw.
 Flat timing was run with the project's script, ``scripts/flat_sta.tcl``, on
 the top's global-route netlist and a SPEF written by ``estimate_parasitics
 -global_routing -spef_file``, with the partition's routed netlist and SPEF.
-``make check-flat-timing`` itself cannot run before the top is routed, since
-it takes the top's final netlist.
+``make check-flat-timing`` itself cannot judge the top before it is routed,
+since it takes the top's final netlist, or else the placed one, which has no
+clock tree.
 
 =========================================  ======================  ===========
 flat figure                                c4bec4e route (before)  run 3
