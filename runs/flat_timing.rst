@@ -249,3 +249,10 @@ Not checked
   estimates.
 - The scan shift checks were timed with ``scan_en`` free, as in both levels'
   shift SDCs.
+
+What followed
+-------------
+
+The scan tree proposal was taken per partition, and the fabric branch is now
+balanced over both corners instead of with a fixed allowance (record "Top
+global route: pin slew, shift repair, cfg_clk and the clocks across levels").

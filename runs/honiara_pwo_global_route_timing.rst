@@ -107,9 +107,18 @@ SS and FF in run 3, and so is func hold. Two things are left:
   has about 60 ps, and it is not met by repair.
 - The shift cells now sit on the branch to the skid registers, which the same
   input reaches in func. ``skid_count_q[1]`` carries two HB2 (117 ps at SS)
-  and misses func setup by 37.5 ps, ``skid_count_q[0]`` by 18.4 ps. A repair that sees both modes, or shift
-  repair with the func setup slack of each net, is the fix, and neither has
-  been written.
+  and misses func setup by 37.5 ps, ``skid_count_q[0]`` by 18.4 ps.
+
+The shift need is real. At FF in shift, ``skid_count_q[1]`` is clocked 64.5
+ps after the input's reference pin (451.5 against 387.0 ps): about 14 ps of
+lag on the scan_clk mean, and the 5 % derates over a 420 ps clock path, of
+which the reference pin gets no reconvergence credit. The input's own logic
+is 9 ps short of that, or 17 ps with the 8 ps hold margin, which is about 41
+ps at SS since an HB2 slows by 2.4 from FF to SS. In func the path has 79 ps
+of setup to spare without the cells, so both modes fit. Repair put two HB2 on
+it (``hold4387`` and ``hold3930``, 117 ps at SS), because the shift session
+cannot see what the delay costs in func. A repair that sees the func setup of
+each net while it fixes shift hold would close it, and has not been written.
 
 axil_phase and cfg_clk
 ----------------------
