@@ -239,8 +239,10 @@ set unrouted 0
 foreach name [dict keys $touched] {
   incr unrouted [destroy_wire [$block findNet $name]]
 }
+# The partition's func repair rerouted about a thousand nets and still had 18
+# markers after five passes (86 after the fourth), so the ECO route gets ten.
 set route_options [list -output_drc $::env(REPORT_DIR)/eco_${mode}_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+  -droute_end_iter 10 -verbose 1]
 set blocked_pins {}
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
