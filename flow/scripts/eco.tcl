@@ -93,9 +93,7 @@ proc snapshot { } {
 proc destroy_wire { net } {
   if { $net != "NULL" && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
-    return 1
   }
-  return 0
 }
 
 # PARASITICS
@@ -232,12 +230,12 @@ foreach name [concat $added $resized $moved] {
 
 # ROUTING
 # The router keeps every net that still has its wires, so each net whose pins
-# changed or moved loses them first. DRT-1231 (a pin without an access point)
-# can stop it on a net that the repair did not touch. That net is unrouted as
-# well and the route run again.
-set unrouted 0
+# changed or moved loses them first. The incremental global route has already
+# removed them from the nets that it routed again. DRT-1231 (a pin without an
+# access point) can stop the router on a net that the repair did not touch.
+# That net is unrouted as well and the route run again.
 foreach name [dict keys $touched] {
-  incr unrouted [destroy_wire [$block findNet $name]]
+  destroy_wire [$block findNet $name]
 }
 set route_options [list -output_drc $::env(REPORT_DIR)/eco_${mode}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
@@ -258,7 +256,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
     set iterm [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
     lappend blocked_pins $pin
-    incr unrouted [destroy_wire [$iterm getNet]]
+    destroy_wire [$iterm getNet]
   }
 }
 set drc_count [detailed_route_num_drvs]
@@ -276,7 +274,7 @@ puts $changes "cells added     [llength $added] ($hold_cells hold cells)"
 puts $changes "cells resized   [llength $resized]"
 puts $changes "cells removed   [llength $removed]"
 puts $changes "cells moved     [llength $moved]"
-puts $changes "nets rerouted   $unrouted"
+puts $changes "nets rerouted   [expr { [dict size $touched] + [llength $blocked_pins] }]"
 puts $changes "route attempts  $attempt (pins without access: [llength $blocked_pins])"
 puts $changes "router violations $drc_count"
 puts $changes ""
