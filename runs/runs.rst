@@ -55,13 +55,15 @@ pwo_port       b861eff     placed        -79.9 / -2259.9 (63 ends)    0 / 0     
 pwo_port       b861eff     clock tree    -69.3 / -2139.6 (68 ends)    0 / 0      0          .         .      hold 113      4,704
 pwo_port       b861eff     global        stopped, first route         .          .          629       .      .             .
 honiara_pwo    bffeac2     global        -147.4 / -254.5 (8 ends)     -0.1       0          0         .      hold 637      .
+honiara_pwo    c4bec4e     ECO           -102.6 est. (14 ends)        .          .          .         n/r    +127 -6       .
+pwo_port       c1c5c3f     ECO           -13.5 est. (21 ends)         .          .          .         13557  +108 -2       .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
 ``honiara_pwo_placement.rst``, ``pwo_port_clock_tree.rst``, ``pwo_port_global_route.rst``,
 ``honiara_pwo_clock_tree.rst``, ``honiara_pwo_shift_clock.rst``, ``pwo_port_detailed_route.rst``,
 ``honiara_pwo_route.rst``, ``honiara_pwo_global_route.rst``, ``honiara_pwo_ir.rst``, ``sta_abort.rst``,
-``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
+``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``, ``eco.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
 65a702e that was changed again before the freeze, and (scratch) from a top built on a partition
 view written for the purpose. Their figures are kept because they decided the settings. The rows of
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the
@@ -82,3 +84,8 @@ partition has the scan chains stitched by clock gate and the age matrix in its o
 (``pwo_port_detailed_route.rst``, What follows). The c4bec4e rows of the top are built on the routed
 partition's views (``honiara_pwo_route.rst``); its sign-off row left drc out (n/r), and its final stage is that
 of 6f15a29, which renames nets that share a cell's name.
+
+The ECO rows are the func repair of each route (``eco.rst``), with setup estimated on the repair's own
+parasitics before routing. The top's incremental route was stopped at 14 GB in its first pass (n/r), and the
+partition's DRC column is the router's count after its first ECO pass, on a route that already held 3,405
+markers. The cells column counts the cells that the repair added and removed.

@@ -1,0 +1,185 @@
+ECO stage on the routed databases
+=================================
+
+The ECO stage takes a level's ``route.odb`` to ``eco.odb``, which final now
+reads. It repairs slew and capacitance, setup and hold (with the HB delay
+cells) on the routed database, locks every cell that the repair left alone
+around legalization, routes only the nets whose pins changed or moved, fills
+and writes the database. Setup and hold are read with extracted parasitics at
+both corners before and after each repair.
+
+Each mode is repaired in a session of its own, because the sign-off's SDC
+procedures keep one set of input delays for the whole session. Reading both
+modes' SDC into OpenSTA modes at once stopped at the shift constraints::
+
+    Error: honiara_pwo_shift.sdc, 34 scan_in[35] already has an input delay with a reference pin,
+    which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+So ``make eco-port`` and ``make eco-top`` run four sessions of ``eco.tcl``:
+
+=======  =====  ================  ================  =========================================
+session  mode   reads             writes            purpose
+=======  =====  ================  ================  =========================================
+1        shift  ``route.odb``     ``route.spef``    extract, shift timing before
+2        func   ``route.odb``     ``eco_func.odb``  func timing before, repair, route, after
+3        shift  ``eco_func.odb``  ``eco.odb``       shift after the func repair, repair, after
+4        func   ``eco.odb``       .                 func after the shift repair
+=======  =====  ================  ================  =========================================
+
+A session that writes a database never extracts it first, because extraction
+rewrites the wires that it reads. On the top's ``route.odb`` their entries fell
+from 751,535 to 144,069, and final already writes its database ahead of
+extraction to keep the router's patches. The repair sessions
+therefore read the SPEF that the session before extracted, and estimate only
+the nets that the repair changes from their global routes. Each writes its
+database first and then extracts it for its own after-repair figures.
+
+The stage writes ``reports/eco.rpt`` (one line per database, mode and corner),
+``eco_MODE_on_DATABASE.timing.rpt`` and ``.clock.rpt`` (the usual stage
+reports, hold cells included), and ``eco_MODE.changes.rpt`` (cells added,
+resized, removed and moved, nets rerouted and the router's violations). It
+stops with FLW-116 if the router ends with violations, after writing the
+database as ``eco_func_unclean.odb`` or ``eco_unclean.odb`` for inspection. A mode without a failing
+endpoint or pin is passed through unchanged.
+
+Two workarounds are in the script:
+
+- Nets that share a name with a cell (left by ``insert_buffer``) are renamed
+  before extraction, as final does, because the SPEF reader otherwise takes
+  their nodes for the cell's pins (1,000 STA-1652 warnings on the top before
+  the message limit).
+- OpenSTA's fanout count crashed with signal 11 in ``CheckFanouts::check``,
+  since the constraints set no fanout limit, so ``eco.rpt`` counts slew and
+  capacitance misses only.
+
+Top, c4bec4e route
+------------------
+
+The routed top of c4bec4e (0 router violations) and the partition's views
+were copied into a fresh build folder. Their hash stamps do not match this
+branch (the top's from synthesis on, since its ``global_route.odb`` is newer
+than its route), so make would have rebuilt the top. The sessions were called
+through ``flow/scripts/stage.mk`` on the copy of ``route.odb`` instead, on 3
+threads.
+
+Before the repair, from ``eco.rpt``:
+
+=====  ======  ================================  ===========================
+mode   corner  setup (ps, TNS, endpoints)        hold (ps, TNS, endpoints)
+=====  ======  ================================  ===========================
+func   SS      -365.7, -1,400.9, 51              -8.6, -26.0, 4
+func   FF      -42.2, -42.2, 1                   -5.6, -20.5, 7
+shift  SS      met                               -4.5, -4.5, 1
+shift  FF      met                               -9.5, -86.4, 22
+=====  ======  ================================  ===========================
+
+The SS setup figure is ``axil_phase`` (cfg_clk, the two-corner reading of
+``runs/honiara_pwo_global_route.rst``). fclk alone is -159.2 ps on 50
+endpoints, as in that route's final report. 189 pins miss the Liberty slew
+limit.
+
+The func session repaired, with its own estimates for the changed nets:
+
+- slew: 111 violations, 115 buffers in 109 nets, 6 cells resized
+- setup: 56 endpoints, 6 buffers removed, 10 inserted, 31 resized (22 up,
+  9 Vt), 6 pin swaps. fclk went from -159.2 to -102.6 ps with 14 endpoints
+  left, all into the partitions' ``fclk_rst_n``::
+
+      final |       6 |      31 |       10 |      0 |     6 |    +0.0% | -102.551 |   -24243.3 |     -364.8 |     14 | u_port0/fclk_rst_n
+
+- hold: 72 endpoints under the 8 ps margin, fixed by 2 hold buffers
+
+Legalization ran with every untouched cell locked. The incremental detailed
+route then ran out of the memory allowed for it:
+
+=======================================  ========  =================  =====================
+run (first router pass)                  at start  10 % of the tiles  stopped
+=======================================  ========  =================  =====================
+full route of c4bec4e, 8 threads         2.1 GB    5.8 GB, 1:19       (19.4 GB peak)
+ECO route, 3 threads                     2.5 GB    5.9 GB, 4:01       14.1 GB at about 25 %
+same, ``MALLOC_ARENA_MAX=1``             2.5 GB    5.9 GB, 4:48       by hand at 10 %
+scratch: unchanged nets' guides cleared  1.0 GB    4.3 GB, 4:41       by hand at 10 %
+scratch: half the nets held as special   1.4 GB    4.8 GB, 4:06       by hand at 10 %
+=======================================  ========  =================  =====================
+
+The router keeps every net that still has wires (its incremental mode for the
+first three passes), but it still visits every tile of the die in its first
+pass, and its memory grows by about 3.4 GB a tenth of the tiles whatever it
+has to route. The scratch rows were one-off scripts, not part of the flow. An
+ECO route of the top therefore needs about as much memory as the first pass of
+a full route, more than the 14 GB that a run may take here, and the top's ECO
+has not been completed. There are no after-repair figures for the top, and
+its shift repair (session 3) was not run.
+
+Partition, c1c5c3f route
+------------------------
+
+The partition's route of c1c5c3f ends with 3,405 router markers, 3,305 of them
+in one 20 um square of the tracker's selection logic. Its stamps do not match
+this branch either (from its clock tree on), so it too was run through
+``stage.mk`` on a copy. The ECO was run to see the stage through a route and
+its failure, with the router stopped after two passes
+(``DETAILED_ROUTE_ITERATIONS=1`` on the command line) to keep within the time.
+Before the repair, from ``eco.rpt``:
+
+=====  ======  ================================  ===========================
+mode   corner  setup (ps, TNS, endpoints)        hold (ps, TNS, endpoints)
+=====  ======  ================================  ===========================
+func   SS      -104.0, -3,812.5, 197             met
+func   FF      met                               -1.1, -1.1, 1
+shift  SS      met                               met
+shift  FF      met                               -2.4, -4.1, 3
+=====  ======  ================================  ===========================
+
+The slacks equal the sign-off run's for the same route, which counted 199
+setup endpoints. The func session repaired:
+
+- slew and capacitance: 6 and 1 violations, 12 buffers in 7 nets
+- setup: 258 endpoints (with the 10 ps margin), 2 buffers removed, 40
+  inserted, 282 resizes (105 up, 177 Vt), 59 pin swaps. Estimated fclk setup
+  went from -104.0 to -13.5 ps, with 21 endpoints left
+- hold: 57 endpoints under the margin, 56 hold cells (HB2xp67), worst hold
+  +7.0 ps (RSZ-0064 for the rest of the margin)
+
+``eco_func.changes.rpt`` lists 108 cells added (56 hold cells), 236 resized, 2
+removed and none of the locked cells moved. The router stayed under 12.8 GB
+and the stage then stopped as it should::
+
+    [INFO DRT-0199]   Number of violations = 13557.
+    [INFO DRT-0199]   Number of violations = 6720.
+    [ERROR FLW-0116] 6720 router violations after the func repair
+
+5,787 of the 6,720 markers lie in one 20 um square at (79.5, 14.9) um, the
+square of the original route. The first three passes of an ECO route leave
+every routed net in place, so the markers that the old route had are only
+worked on from the fourth pass, which this run did not reach.
+
+Run time and memory
+-------------------
+
+From the stage's time files, and the wall clock for the stopped run, on 3
+threads:
+
+==========================================  =========  ==========
+session                                     time       memory
+==========================================  =========  ==========
+top, shift timing of ``route.odb``          68 s       1.1 GB
+top, func repair                            20.5 min   14.1 GB when stopped
+partition, shift timing of ``route.odb``    125 s      1.5 GB
+partition, func repair, two router passes   66.2 min   12.8 GB
+==========================================  =========  ==========
+
+The partition's repair took about 15 minutes, the router's pin access 9 and
+its two passes 22 and 26.
+
+Not run or not checked
+----------------------
+
+- The top's ECO route, its shift repair and its figures after the repair.
+- The partition's route beyond two passes, its shift repair and its figures
+  after the repair.
+- ``final`` on an ``eco.odb``. Its fill step was checked on a filled database
+  (0 fillers added), since the ECO fills before final does.
+- The pass-through of a mode with nothing failing, and the retry after
+  DRT-1231, which no run met.
+- ``signoff run`` on anything that the stage wrote.

@@ -95,8 +95,13 @@ Figures below come from the run or commit that each row names, and the runs from
   architecture change that needs review, the protocol models and both mutant draws, and none is made yet.
 - Setup. The partition misses by 104 ps on the frozen netlist (a queue address inverter driving 20 fF across
   into the tracker, and a launch clock 97 ps later than the capture), and the guarded netlist by 69.3 ps after
-  its clock tree. No ECO stage exists yet. The top's reset copies (629bd3f) remove the 159 ps miss into the
-  partitions' `fclk_rst_n` in the top's own placement, but have not been routed.
+  its clock tree. The top's reset copies (629bd3f) remove the 159 ps miss into the partitions' `fclk_rst_n`
+  in the top's own placement, but have not been routed.
+- ECO. On the routed databases the ECO stage's func repair reaches -102.6 ps at the top and -13.5 ps in the
+  partition, both estimated before routing. Its incremental route of the top grew past 14 GB a quarter of the
+  way through the router's first pass, as the full route does (19.9 GB), so it was stopped and no ECO of the
+  top has been completed. The partition's stopped as it should on the router's violations, 6,720 after two passes,
+  5,787 of them in its unfinished square (`runs/eco.rst`).
 - The top's tree of bffeac2 gives `axil_phase` its own delay chain, kept from later repair, and at global
   route it meets setup and hold at every corner when each corner is timed alone (+12.9 ps setup at SS); the
   stage's own two-corner report still reads -96.3 ps there, because OpenSTA mixes the corners' latencies for the
@@ -161,7 +166,10 @@ which runs `make bench` (lock, design, the twelve bench runs and coverage at bot
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then `make checks` (scan shift,
 four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share and flat timing).
 `make test-checks` and `make test-bench-assert` plant a bad input for each of the project's own checks. Stage
-targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top` to `final-top`;
+targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top` to `final-top`.
+`make eco-port` and `make eco-top` repair a level's routed database in both modes, route the changed nets
+again and write the `eco.odb` that final reads, with the slack per mode and corner before and after each
+repair in `build/LEVEL/reports/eco.rpt`;
 `make -o build/pwo_port/final.odb -o build/honiara_pwo/final.odb handoff` builds the hand-off folder
 (GDS, LEF, Liberty by corner, netlists, SPEF, SDC, the hold-fix table and a manifest) from the final databases
 without rebuilding them; `make test-handoff` plants its bad inputs. `make power-sources` rewrites the top's bump array in `signoff/honiara_pwo.toml` from its grid, and
