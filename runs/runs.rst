@@ -59,6 +59,8 @@ honiara_pwo    (run 1)     global        -39.8 / -186.1 (12 ends)     0 / 0     
 honiara_pwo    (run 2)     global        -41.2 / -76.1 (6 ends)       0 / 0      0          0         .      hold 918      2,005.0
 honiara_pwo    93c1f6a     global        -18.8 / -43.9 (5 ends)       0 / 0      0          0         .      hold 965      2,009.8
 pwo_port       77994dc     synthesis     (age rows)                   .          .          .         .      26,783        3,784
+honiara_pwo    c4bec4e     ECO           -102.6 est. (14 ends)        .          .          .         n/r    +127 -6       .
+pwo_port       c1c5c3f     ECO           -13.5 est. (21 ends)         .          .          .         13557  +108 -2       .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -66,7 +68,7 @@ Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
 ``honiara_pwo_clock_tree.rst``, ``honiara_pwo_shift_clock.rst``, ``pwo_port_detailed_route.rst``,
 ``honiara_pwo_route.rst``, ``honiara_pwo_global_route.rst``, ``honiara_pwo_ir.rst``, ``sta_abort.rst``,
 ``pwo_port_routability.rst``, ``flat_timing.rst``, ``kit_cell_models.rst``, ``pwo_port_views.rst``, ``pwo_port_age_rows.rst``,
-``honiara_pwo_global_route_timing.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
+``honiara_pwo_global_route_timing.rst``, ``eco.rst``. Rows marked (interim) come from an RTL between 65a702e's parent and
 65a702e that was changed again before the freeze, and (scratch) from a top built on a partition
 view written for the purpose. Their figures are kept because they decided the settings. The rows of
 6a78a9c come from a netlist of the same logic that ABC mapped to 26,308 cells; 80bdb51 returned the
@@ -94,3 +96,8 @@ The last three rows of the top start from the placed database of bffeac2. The ro
 ``honiara_pwo_global_route_timing.rst`` with part of the changes that the 93c1f6a row has. Their figures are the
 stage's own report with both corners loaded; one corner a session, the 93c1f6a row reads -37.5 ps at SS, and the
 stage's cfg_clk misses are the tool's (``generated_clock_corners`` in ``signoff/pending``).
+
+The ECO rows are the func repair of each route (``eco.rst``), with setup estimated on the repair's own
+parasitics before routing. The top's incremental route was stopped at 14 GB in its first pass (n/r), and the
+partition's DRC column is the router's count after its first ECO pass, on a route that already held 3,405
+markers. The cells column counts the cells that the repair added and removed.

@@ -103,6 +103,11 @@ Figures below come from the run or commit that each row names, and the runs from
   +34.9 ps hold at FF); the stage's own two-corner report still reads -96.5 ps there, because OpenSTA mixes the
   corners' latencies for the generated clock, which an eight-cell case in `tests/cases/generated_latency/`
   shows (`generated_clock_corners` in `signoff/pending`). Timing repair at the top cuts `axil_phase`, because
+- ECO. On the routed databases the ECO stage's func repair reaches -102.6 ps at the top and -13.5 ps in the
+  partition, both estimated before routing. Its incremental route of the top grew past 14 GB a quarter of the
+  way through the router's first pass, as the full route does (19.9 GB), so it was stopped and no ECO of the
+  top has been completed. The partition's stopped as it should on the router's violations, 6,720 after two passes,
+  5,787 of them in its unfinished square (`runs/eco.rst`).
   OpenSTA aborts in its required-time search where the divider register is both clock and data; the smallest
   case is in `tests/cases/sta_abort/` (`runs/sta_abort.rst`).
 - At global route of 93c1f6a, timed one corner a session, func setup misses by 37.5 ps at SS and both modes
@@ -185,6 +190,9 @@ each level's view against its own timing).
 `make test-checks`, `make test-bench-assert` and `make test-bench-latency` plant a bad input for each of the
 project's own checks. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
 to `final-top`;
+`make eco-port` and `make eco-top` repair a level's routed database in both modes, route the changed nets
+again and write the `eco.odb` that final reads, with the slack per mode and corner before and after each
+repair in `build/LEVEL/reports/eco.rpt`;
 `make -o build/pwo_port/final.odb -o build/honiara_pwo/final.odb handoff` builds the hand-off folder
 (GDS, LEF, Liberty by corner, netlists, SPEF, SDC, the hold-fix table and a manifest) from the final databases
 without rebuilding them; `make test-handoff` plants its bad inputs (`make test-boundary` alone plants the view comparison's). `make power-sources` rewrites the top's bump array in `signoff/honiara_pwo.toml` from its grid, and
