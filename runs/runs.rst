@@ -61,6 +61,11 @@ honiara_pwo    93c1f6a     global        -18.8 / -43.9 (5 ends)       0 / 0     
 pwo_port       77994dc     synthesis     (age rows)                   .          .          .         .      26,783        3,784
 honiara_pwo    c4bec4e     ECO           -102.6 est. (14 ends)        .          .          .         n/r    +127 -6       .
 pwo_port       c1c5c3f     ECO           -13.5 est. (21 ends)         .          .          .         13557  +108 -2       .
+pwo_port       77994dc     placed        0.0 / 0.0                    0 / 0      .          .         .      26,783 synth  4,258 scan
+pwo_port       77994dc     clock tree    0.0 / 0.0                    0 / 0      0          .         .      .             .
+pwo_port       77994dc     global        -10.8 / -10.8 (1 end)        0 / 0      -9.7       0         .      hold 598      4,745
+pwo_port       77994dc     detailed      10 passes                    .          .          .         0      .             .
+pwo_port       77994dc     final         -34.6 / -822.7 (62 ends)     0 / 0      0          .         0      .             .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -89,8 +94,10 @@ partition has the scan chains stitched by clock gate and the age matrix in its o
 (``pwo_port_detailed_route.rst``, What follows). The c4bec4e rows of the top are built on the routed
 partition's views (``honiara_pwo_route.rst``); its sign-off row left drc out (n/r), and its final stage is that
 of 6f15a29, which renames nets that share a cell's name.
-The 77994dc row is the partition with a full age row per entry in the tracker, from ``make synth-port``
-(``pwo_port_age_rows.rst``).
+The 77994dc rows are the partition with a full age row per entry in the tracker (``pwo_port_age_rows.rst``).
+Its placement, clock tree and global route were built with the settings of that record, its detailed route with
+ten passes and its final stage at the merge of the closure work (``pwo_port_route.rst``). Its global-route hold
+figure is one scan input timed in func at FF, and its final row is the routed database before the ECO stage.
 
 The last three rows of the top start from the placed database of bffeac2. The rows (run 1) and (run 2) are runs of
 ``honiara_pwo_global_route_timing.rst`` with part of the changes that the 93c1f6a row has. Their figures are the
