@@ -8,10 +8,30 @@ set dbu [$block getDbUnitsPerMicron]
 set level $::env(DESIGN_NAME)
 set failures 0
 
+# LISTED MISSES
+# A miss whose key (the name with _ for :) stands in signoff/pending is
+# printed as LISTED and does not stop the check, and a listed key that passes
+# is a failure, so that the row is removed.
+set listed {}
+set pending_file [file join [file dirname $::env(SCRIPT_DIR)] .. signoff pending]
+if { [file exists $pending_file] } {
+  set pending [open $pending_file]
+  foreach line [split [read $pending] "\n"] {
+    lappend listed [lindex [split [string trim $line]] 0]
+  }
+  close $pending
+}
+
 proc result { name ok detail } {
-  global failures
-  if { $ok } {
+  global failures listed level
+  set key ${level}_[string map {: _} $name]
+  if { $ok && $key in $listed } {
+    puts [format "FAIL %-22s %s, but listed as %s in signoff/pending" $name $detail $key]
+    incr failures
+  } elseif { $ok } {
     puts [format "PASS %-22s %s" $name $detail]
+  } elseif { $key in $listed } {
+    puts [format "LISTED %-20s %s (%s in signoff/pending)" $name $detail $key]
   } else {
     puts [format "FAIL %-22s %s" $name $detail]
     incr failures
