@@ -154,6 +154,48 @@ square of the original route. The first three passes of an ECO route leave
 every routed net in place, so the markers that the old route had are only
 worked on from the fourth pass, which this run did not reach.
 
+Partition, age rows
+-------------------
+
+The partition with the age rows (77994dc), routed clean in ten passes
+(``pwo_port_route.rst``), was taken through ``make -o build/pwo_port/route.odb
+eco-port`` on 8 threads at the merge of the closure work, with the ECO route
+allowed ten passes. The first try, with five, stopped as it should::
+
+    [INFO DRT-0199]   Number of violations = 86.
+    [INFO DRT-0199]   Number of violations = 18.
+    [ERROR FLW-0116] 18 router violations after the func repair
+
+With ten passes the route ended at 0 after the tenth (6,763, 1,383, 1,094, 244,
+86, 18, 16, 16, 16, 0), and the func session took 62.5 min and 16.9 GB. It
+inserted 56 buffers and 27 hold cells, resized 175 cells and swapped pins on
+92, and its estimate from global routes was fclk setup +10.1 ps. The extracted
+figures of ``eco.rpt`` tell otherwise:
+
+==========  =====  ======  ==========================  ==========================
+database    mode   corner  setup (ps, TNS, endpoints)  hold (ps, TNS, endpoints)
+==========  =====  ======  ==========================  ==========================
+route       func   SS      -34.6, -822.7, 62           met
+route       shift  FF      met                         met
+eco_func    func   SS      -64.3, -1,171.0, 70         met
+eco_func    func   FF      met                         -2.5, -2.5, 1
+eco_func    shift  FF      met                         -7.0, -9.7, 2
+==========  =====  ======  ==========================  ==========================
+
+The worst path is still the RFO loop, but the repair rebuilt the return of
+``rfo_select`` onto one BUFx8 with 38 loads on 50.3 fF, whose farthest load
+now sees 170 ps of wire against 124 ps before. The estimate from the net's
+global route did not show that. The shift session then stopped in its repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tracker/place2862/Y'
+    and net 'u_tracker/net2862' at grid (80085, 23655): found route to 14 pins, expected 16
+
+So no ``eco.odb`` was written, and the partition's sign-off of this merge runs
+on the final stage of ``route.odb``, written before the ECO stage was added.
+Two faults of the stage are left: the repair judges rerouted nets by their
+global routes, which here made setup 30 ps worse, and the shift session's
+global routes of the func session's changed nets are incomplete.
+
 Run time and memory
 -------------------
 

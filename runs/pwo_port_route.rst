@@ -81,17 +81,30 @@ RFO loop: combinational or registered
 -------------------------------------
 
 The loop misses by 34.6 ps, less than the 61 ps of clock skew against it, and
-its two broadcasts are wire-limited, which sizing and buffering reach. A
-register on ``rfo_select`` would add one fclk to every RFO issue and end the
-cycle identity with the frozen RTL. We keep the selection combinational and
-close the loop in the ECO stage (below).
+its two broadcasts are wire-limited. A register on ``rfo_select`` would add one
+fclk to every RFO issue and end the cycle identity with the frozen RTL. We kept
+the selection combinational for this route and tried to close the loop in the
+ECO stage, which made it worse (below). The decision is therefore still open
+between two fixes: clocking the RFO output registers later (their outputs have
+the fabric-side budget of the partition's ports to give), or a register on
+``rfo_select``, whose cost the rate and latency runs would show. Neither is
+made yet.
 
 ECO
 ---
 
-ECO_RESULT
+The ECO stage of this merge (``eco.rst``, Partition, age rows) routed its
+changes clean after ten passes, but the extracted func setup fell to -64.3 ps
+on 70 endpoints, because the repair put the return of ``rfo_select`` onto one
+buffer with 38 loads, and its shift session stopped in RSZ-0074. No
+``eco.odb`` was written, so the final stage and the sign-off run of this merge
+use ``route.odb`` as routed.
 
 Not done
 --------
 
-ECO_NOT_DONE
+- The RFO loop's fix (above) and an ECO that judges its changed nets by their
+  routed parasitics.
+- No per-tile congestion figure for the gate to detailed routing.
+- The routed partition's own views were written from this final database;
+  the top was built on them.
