@@ -44,8 +44,9 @@ Findings
        reaches ``fab_wr_`` at 2 pclk + 18 fclk.
      - serious
      - Early release queues an owned, unblocked line at its write, which takes two stages out. The bound of
-       2 pclk + 15 fclk holds when W5 + W6 is at most 8, which covers sustained traffic (2 pclk + 13 fclk) and this
-       burst (2 pclk + 14 fclk). The specification derives the case with both line buffers of every port full.
+       2 pclk + 15 fclk holds for a line owned at its last beat when W5 + W6 is at most 7, which covers
+       sustained traffic (2 pclk + 14 fclk) and an owned line in the ninth line's place of this burst
+       (2 pclk + 15 fclk). The specification derives the case with both line buffers of every port full.
      - The latency check in every run, counted from the later of the last beat and the grant edge, with every
        miss counted and the largest latency of each kind printed. In ``+test=latency`` the O2 burst runs three
        times and fails unless every port's one-beat ninth line is judged from its grant. The check's bad input
@@ -56,9 +57,10 @@ Findings
        and 13, ``+test=settings``, ``+test=resets_fclk``, ``+test=resets_cfg``) miss the bound on 71 of them, up
        to 43.56 ns after the grant. Each waits in its port's release request while older lines of the port,
        unblocked one by one, are released first at one per 2 fclk (wait WP of the specification's section
-       Latency). The RTL is unchanged. Until the release path is fixed the five runs fail at both levels, stand
-       as open items of sign-off's bench check, and stop coverage from being measured, and ``make bench-assert``
-       fails on them. With every grant delayed by 12 fclk in a copy of the RTL, the latency run fails on all 220
+       Latency). The RTL is unchanged. The runs count these misses and print them (``FIGURE
+       grant_latency_misses``) instead of failing, and sign-off's goal ``bench_max_grant_latency_misses`` (at
+       most 0) fails on them and stands in ``signoff/pending``, so that coverage and the mutant draws stay
+       measured (525af73). A line owned at its last beat still fails its run on a miss. With every grant delayed by 12 fclk in a copy of the RTL, the latency run fails on all 220
        lines judged from their grant, each 16.0 ns after it. With the burst's TLP cut to 124 DW in a copy of the
        bench, so that no ninth line exists, the latency run fails on every port's ninth-line check.
    * - O3

@@ -517,9 +517,13 @@ Checks
 ^^^^^^
 
 The testbench checks the bound in every run, counted from the later edge, for the lines whose traffic meets the
-sustained case or the O2 burst. A miss is counted without stopping the run, and the run fails at its end. Every
-run prints the largest latency of the lines owned at their last beat (``FIGURE max_latency_ns``), of the lines
-counted from their grant (``FIGURE max_grant_latency_ns``) and the number of misses (``FIGURE latency_misses``).
+sustained case or the O2 burst. A miss is counted without stopping the run. A miss of a line owned at its last
+beat fails the run at its end. The misses of lines counted from their grant are printed
+(``FIGURE grant_latency_misses``) and judged by sign-off's goal on their largest count, which must be 0, so that
+the release path's open fault leaves the runs' other checks, coverage and the mutant draws in force. Every run
+prints the largest latency of the lines owned at their last beat (``FIGURE max_latency_ns``), of the lines
+counted from their grant (``FIGURE max_grant_latency_ns``) and the number of misses of the first kind
+(``FIGURE latency_misses``).
 The latency run drives the O2 burst three times and fails unless every port's ninth line was judged from its
 grant. The unloaded latency is 7.22 ns (``FIGURE unloaded_latency_ns``, latency run). Over the twelve runs the
 largest latency of a line owned at its last beat is 12.38 ns, and five runs miss the bound from the grant on 71

@@ -100,6 +100,33 @@ buffer with 38 loads, and its shift session stopped in RSZ-0074. No
 ``eco.odb`` was written, so the final stage and the sign-off run of this merge
 use ``route.odb`` as routed.
 
+Sign-off
+--------
+
+``signoff run signoff/pwo_port.toml -j 4 --record`` on that final database
+(commit ce47ee4, 41 min) ended in FAIL only because three rows of
+``signoff/pending`` named misses of c1c5c3f that no longer fail, and those rows
+are now removed::
+
+    FAIL  routing      6 of 7 items passed   nothing fails under the pending row pwo_port:routing
+    FAIL  drc          3 of 4 items passed   nothing fails under the pending row pwo_port:drc
+    FAIL  lvs          7 of 8 items passed   nothing fails under the pending row pwo_port:lvs
+    OPEN  slack        29 of 30 items passed
+    OPEN  electrical   11 of 13 items passed
+    OPEN  goals        2 of 3 items passed
+
+So routing, DRC (on the 36 of 91 windows that the deck ran on) and LVS are
+clean. Bench, coverage, mutants, equivalence, crossings, gate-level runs (24 of
+24), power (8.52 mW), IR and every timing check but setup pass. What is open:
+
+- func setup at SS -34.6 ps on 63 of 13,145 endpoints, the RFO loop above,
+- slew of 328.1 ps against 320 on 28 pins of ``u_line_asm`` at FF,
+- the bench's grant-latency goal (34 misses in one run), which is the release
+  path's fault of the latency record, not the layout's.
+
+The run was made from a checkout without the locked limits beside it, so its
+lock check reads N/A; ``make ci`` compares them (PASS on ce47ee4).
+
 Not done
 --------
 
