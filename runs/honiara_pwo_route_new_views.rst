@@ -39,7 +39,23 @@ project's clock check reports apart.
 Detailed route
 --------------
 
-TOP_DR_TEXT
+``make route-top`` ended at 0 violations after its sixth pass (passes 0 to 5),
+in 1 h 57 min and 23.0 GB, against 82 min for the route of c4bec4e on an idle
+machine. The antenna check found nothing.
+
+=====  ==========  ==========
+pass   violations  time (min)
+=====  ==========  ==========
+0      7,772       40.2
+1      1,567       48.2
+2      1,273       13.2
+3      127         7.9
+4      13          4.0
+5      0           1.2
+=====  ==========  ==========
+
+The router's peak of 22.4 GB is also what the ECO stage's incremental route of
+the top needs (``eco.rst``).
 
 Not done
 --------

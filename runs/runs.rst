@@ -68,6 +68,7 @@ pwo_port       77994dc     detailed      10 passes                    .         
 pwo_port       77994dc     final         -34.6 / -822.7 (62 ends)     0 / 0      0          .         0      .             .
 pwo_port       77994dc     sign-off      -34.6 (63 ends)              0          0          .         0      .             4,745.3
 honiara_pwo    97c745a     global        -53.8 / -201.3 (10 ends)     0 / 0      0          0         .      .             .
+honiara_pwo    97c745a     detailed      6 passes                     .          .          .         0      .             .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,

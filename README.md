@@ -37,8 +37,9 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   (`runs/pwo_port_route.rst`, Sign-off).
 - The top was rebuilt on the routed partition's views with the tree, slew limits and shift-hold changes of
   93c1f6a (`runs/honiara_pwo_global_route_timing.rst`). Its global route has no overflow and misses func setup by 53.8 ps on three
-  `scan_out` outputs, whose partition arcs now carry the partition's derates. Its detailed route, ECO, final
-  stage and sign-off on these views are not done (`runs/honiara_pwo_route_new_views.rst`).
+  `scan_out` outputs, whose partition arcs now carry the partition's derates. Its detailed route ends at 0
+  violations after six passes. Its ECO, final stage and sign-off on these views are not done
+  (`runs/honiara_pwo_route_new_views.rst`).
 - The partition's views now take their checks from derated delays and bound the partition's own timing at every
   timed input at SS and FF. The earliest outputs and the top view's AXI4-Lite pins are beyond the view writer
   (`runs/pwo_port_views.rst`).
@@ -79,7 +80,7 @@ runs from `runs/`.
 | partition static IR drop and power | within its 1% share | pass, 8.52 mW | `signoff run`, ce47ee4 on the route of 9f65773 |
 | partition skew, SS | 80 ps per domain | fclk 51.7 ps, pclk 19.8 ps | final stage of `make final-port` on `route.odb`, 5c9d954 |
 | top global route | no overflow | 0 | `make global-route-top`, 97c745a on the routed partition's views |
-| top detailed route | no violation | not done on the routed partition's views; 0 after 6 passes on c1c5c3f's views (c4bec4e) | `make route-top`, 97c745a |
+| top detailed route | no violation | 0 after 6 passes on the routed partition's views | `make route-top`, 97c745a |
 | top setup and hold | no negative slack | func setup -53.8 ps at global route (stage report, both corners); sign-off at c4bec4e: fclk -159.2 ps, hold -5.6 and -7.6 ps | `make global-route-top`, 97c745a; `signoff run`, c4bec4e |
 | top static IR drop | within the top's 2% share | VDD 3.21%, VSS 7.20% on the grid of c4bec4e (miss); 1.53% and 1.56% estimated for the present grid | `signoff run`, c4bec4e; estimate in `runs/honiara_pwo_ir.rst` |
 | top hold-fix cells | under 8% | 3.50% at global route (needed 2.30% shift FF) | `make check-hold-fix`, 93c1f6a at global route |
@@ -116,8 +117,7 @@ runs from `runs/`.
   the views' arcs do not model, -111.5 ps in flat timing) miss too (`runs/honiara_pwo_global_route_timing.rst`).
   Across the hierarchy the fclk skew reads 108.8 ps against 100, and global route puts the partitions' flops 17
   to 28 ps after the top's. The top's grid (1.53% and 1.56% estimated) has not been through a routed sign-off.
-  The top's detailed route, ECO, final stage, sign-off run and flat timing on the new partition are the next
-  work.
+  The top's ECO, final stage, sign-off run and flat timing on the new partition are the next work.
 - Views. `write_timing_model` gives each output one clock-to-output arc from its latest arrival, so the views'
   earliest outputs are up to 49.9 ps (partition) and 61.8 ps (top) optimistic for hold, and flat timing stands in
   for hold across the boundary. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated
