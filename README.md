@@ -34,7 +34,8 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
 - The partition's whole sign-off run on its routed database is clean in routing, DRC, LVS, IR, power,
   gate-level runs, equivalence, crossings and every timing check but setup. What stays open is func setup
   (-34.6 ps on 63 endpoints), slew on 28 pins 8 ps over the limit, and the bench's grant-latency goal
-  (`runs/pwo_port_route.rst`, Sign-off).
+  (`runs/pwo_port_route.rst`, Sign-off). Its verdict was FAIL only on three pending rows of the old route,
+  which nothing failed under and which are now removed.
 - The top was rebuilt on the routed partition's views with the tree, slew limits and shift-hold changes of
   93c1f6a (`runs/honiara_pwo_global_route_timing.rst`). Its global route has no overflow and misses func setup by 53.8 ps on three
   `scan_out` outputs, whose partition arcs now carry the partition's derates. Its detailed route ends at 0
