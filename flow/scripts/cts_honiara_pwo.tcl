@@ -662,6 +662,15 @@ proc build_scan_tree { port_branches } {
 # data macros gave 93 ps at TT after global route.
 set ::straggler_distance 40
 
+# A sparse branch of the ungated flops is one wire from sink to sink, not a
+# cluster around its buffer: clknet_3_5__leaf_fclk_root_regs, one BUFx16f at
+# (136, 189) um with eight flops from y = 152 to 199 um and none over 40 um
+# away, gave its four southern flops 76.8 ps of clock slew at TT at sign-off
+# (60 allowed, runs/rebuild_new_machine.rst). On a leaf of this many sinks or
+# fewer the distance is shorter.
+set ::sparse_leaf_sinks 8
+set ::sparse_straggler_distance 30
+
 proc crosses_block { x1 y1 x2 y2 } {
   foreach inst [concat $::partitions $::memories] {
     set box [$inst getBBox]
@@ -675,7 +684,7 @@ proc crosses_block { x1 y1 x2 y2 } {
 
 proc split_stragglers { } {
   set block [ord::get_db_block]
-  set limit [expr { $::straggler_distance * [$block getDbUnitsPerMicron] }]
+  set dbu [$block getDbUnitsPerMicron]
 
   set leaves {}
   foreach net [$block getNets] {
@@ -692,6 +701,11 @@ proc split_stragglers { } {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+    if { [llength $sinks] <= $::sparse_leaf_sinks } {
+      set limit [expr { $::sparse_straggler_distance * $dbu }]
+    } else {
+      set limit [expr { $::straggler_distance * $dbu }]
+    }
     set far {}
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] found x y
@@ -700,13 +714,13 @@ proc split_stragglers { } {
       }
     }
     if { [llength $far] > 0 } {
-      lappend leaves $driver $far
+      lappend leaves $driver $far $limit
     }
   }
 
   set buffers 0
   set moved 0
-  foreach {driver far} $leaves {
+  foreach {driver far limit} $leaves {
     set cell [[[$driver getInst] getMaster] getName]
     set input_net [[[$driver getInst] findITerm A] getNet]
     while { [llength $far] > 0 } {
