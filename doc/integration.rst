@@ -333,8 +333,9 @@ In shift the tester holds every functional input (``port*``, ``fab_*`` and ``axi
 pattern value, and changes it only after the last shift edge, ahead of capture.
 
 The block has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 8N+7 to 8N belong to partition N,
-with its chains 0 to 2 on pclk and 3 to 7 on fclk. Bits 34 to 32 are the top's fclk chains and bit 35 its cfg_clk
-chain. No chain mixes clock domains. The reset synchronisers are the only flops outside the chains. The lengths
+with its chains 0 to 2 on pclk and 3 to 7 on fclk. The pins of partitions 0 to 2 are on the west edge in the
+channel below the partition, those of partition 3 on the south edge under it. Bits 34 to 32 are the top's fclk
+chains and bit 35 its cfg_clk chain, on the south edge. No chain mixes clock domains. The reset synchronisers are the only flops outside the chains. The lengths
 below are those of the scan reports of the 755e922 build, and ``make check-scan-shift`` shifts 64 bits through
 every chain of the final netlists.
 

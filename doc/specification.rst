@@ -1064,11 +1064,14 @@ Top
    |  +--------------+                 line-write, RFO, release arbiters       |
    |  | u_port3   R0 |==>              release queue      pwo_cfg, pwo_clocks   |
    |  +--------------+                                                         |
-   |                    axil_*, scan_*, scan_clk (south)                       |
+   |                    axil_*, resets, scan_en, scan_clk, u_port3's scan_*, |
+   |                    the top's own scan_* (south)                           |
    +---------------------------------------------------------------------------+
 
 The top is 1.6:1, taller than wide. The four partitions stand in a column on the west edge in port order, north
-to south, each behind its own port pins and its pclk pin, with 12 um channels. The column needs
+to south, each behind its own port pins and its pclk pin, with 12 um channels. A partition's scan pins lie along
+its south edge, so the top's ``scan_in`` and ``scan_out`` bits of u_port0 to u_port2 stand on the west edge in the
+channel below their partition, and those of u_port3 on the south edge under its own pins. The column needs
 4 x 60 + 3 x 12 = 276 um of height. The 576-bit line buses (2,304 wires) run east into a write mux that is split by
 byte slice, each slice placed beside its data macro. The eight data macros (8.36 by 33.6 um each) stand in one
 column in bit order, 8 x 33.6 = 269 um of height, with their pins facing west. The two entry macros stand in a
@@ -1200,6 +1203,11 @@ Changes after the freeze
        cycle for cycle. The netlist maps to 26,783 cells.
      - Detailed route of the partition at c1c5c3f: 3,141 of 3,405 markers in one 20 um square that held the loads
        of the age matrix's 552 nets.
+   * - 640e758
+     - The top's ``scan_in`` and ``scan_out`` bits of each partition stand beside it (see Top) instead of on the
+       south edge east of the column. No logic changes.
+     - Sign-off timing of the routed top at 755e922, func at SS: output setup -61.4 ps at ``scan_out[7]``, a
+       431 ps partition arc and 190 ps of the top's buffers and wire from ``u_port0`` to the south edge.
    * - 0942ff3
      - The section Latency states why the bound from the grant can be met at the block's pins and not by the
        present release path in any order, and describes release at the grant, which is not made. The testbench

@@ -79,12 +79,14 @@ result floorplan:aspect [expr { abs($aspect - [dict get $target aspect]) <= 0.02
   [format "height / width %.3f" $aspect]
 
 # PIN SIDES
-# Each port's edge follows from its name.
+# Each port's edge follows from its name. The chains of u_port0 to u_port2
+# (bits 0 to 23) leave on the west edge beside their partition.
 set die [$block getDieArea]
 set sides [dict create \
   pwo_port    {{port_* west} {pclk* west} {line_* east} {rfo_* east} {gnt_* east} {rel_* east}
                {fclk east} {cfg_* north} {sts_* north} {fclk_rst_n north} {scan_* south}} \
   honiara_pwo {{port* west} {pclk* west} {fab_* east} {fclk east} {axil_* south}
+               {{scan_*\[[0-9]\]} west} {{scan_*\[1[0-9]\]} west} {{scan_*\[2[0-3]\]} west}
                {scan_* south} {*_rst_n south}}]
 set wrong {}
 set layer_index [[[$block getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
