@@ -37,10 +37,13 @@ all: final-top views-port
 
 # A stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a stage reruns on new content and never on a new date alone.
+# Two makes in one tree can hash the same stage at once, so each writes a
+# file of its own: with a shared one, one make read the other's half-written
+# file and ran a stage again.
 define hash
 @mkdir -p $(dir $@)
-@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$; { echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
