@@ -121,17 +121,53 @@ The figures above were taken again with ``make check-boundary`` on views
 built by the Makefile's own rules for all three corners, and were the same.
 The check fails, as it must, on the rows below.
 
+Earliest outputs
+----------------
+
+The writer keeps one clock-to-output arc per output, from the latest arrival
+(the case in ``tests/cases/timing_model``: output ``q`` arrives between 132.2
+and 213.8 ps at SS and the model holds a single ``rising_edge`` arc). Since
+5ae8dfc ``views.tcl`` adds an early twin to each such arc in the merged
+model. The twin is the arc's own table, moved down until it gives the
+earliest arrival that the level's session calculates at the output's load,
+for each clock and edge. The level above takes the lesser arc for hold and
+the greater for setup. Three details decided the figures:
+
+- OpenSTA keeps only one of two timing groups alike in pins, type and
+  conditions. A plain copy was dropped without a message and the view's
+  earliest outputs did not move, so the twin carries ``sdf_cond :
+  "early_output"``, which names no pin and disables nothing.
+- The arc itself lies 10 to 26 ps above the latest arrival at SS at the same
+  load (``sts_drop_count[6]``: 402.1 ps in the table, 380.3 ps calculated).
+  A twin taken as the arc less the spread of the arrivals therefore kept
+  that offset, and the comparison still failed on 20 output buses by up to
+  26.7 ps at SS and 12.1 ps at FF.
+- OpenSTA adds the view pin's own capacitance (1.76 fF at
+  ``sts_drop_count[6]``) to the load at which it reads the table, so the
+  twin is set at the output's load plus that capacitance. Without it the
+  twin still missed by up to 15.7 ps at SS.
+
+Comparison on the partition's final database of 5ae8dfc (``make
+build/handoff/pwo_port/boundary_timing.rpt``), least margin in ps and
+optimistic pins:
+
+=====================  ======  =====================  =====================
+partition check        corner  one arc (755e922)      with the twin
+=====================  ======  =====================  =====================
+earliest output        SS      -49.9, 680 of 680      0.0, 0 of 680
+earliest output        FF      -23.7, 680 of 680      0.0, 0 of 680
+latest output          SS      +9.9, 0 of 680         +9.1, 0 of 680
+latest output          FF      +5.1, 0 of 680         +4.7, 0 of 680
+inputs, both checks    both    0.0, 0 of 265          0.0, 0 of 265
+=====================  ======  =====================  =====================
+
+The views of the global route carry no pin capacitance, so the second
+correction leaves them as they were. With the first twin the top's hold
+repair at its clock tree stage found 264 endpoints against 262 with one arc.
+
 What is left
 ------------
 
-- Earliest outputs. No view that ``write_timing_model`` writes can bound
-  them, because the writer keeps one arc from the latest arrival. The case in
-  ``tests/cases/timing_model`` shows it on ten cells (``sta -no_splash -exit
-  tests/cases/timing_model/run.tcl``). Its output ``q`` arrives between 132.2
-  and 213.8 ps at SS, and the model holds a single ``rising_edge`` arc. Flat
-  timing (``make check-flat-timing``) stands in for the top's hold across the
-  partition boundary, and it already reads the partition's netlist and SPEF.
-  Both rows are in ``signoff/pending`` with the reason marked as the tool's.
 - The AXI4-Lite pins and scan chain 35 of the top's view (65 inputs, 23
   outputs and the chain's two pins). In the same case, ``half_d`` and
   ``half_q`` on a divided clock generated inside the block get no arcs. The

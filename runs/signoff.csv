@@ -44,16 +44,16 @@ pwo_port,bench_pclk_per_line,4
 pwo_port,bench_queue_depth,24
 pwo_port,bench_unloaded_latency_ns,7.123
 pwo_port,bench_yields,0
-pwo_port,cell_area_um2,4753.52
+pwo_port,cell_area_um2,4753.66
 pwo_port,core_area_um2,7433.7
 pwo_port,die_area_um2,7833.31
 pwo_port,excepted_endpoints,5552
 pwo_port,exceptions,7
-pwo_port,hold_slack_ns,-0.014597
+pwo_port,hold_slack_ns,0.006144
 pwo_port,max_delays_ns,0.889
 pwo_port,period_ns,0.889
-pwo_port,power_mw,8.53583
-pwo_port,setup_slack_ns,-0.034415
+pwo_port,power_mw,8.53746
+pwo_port,setup_slack_ns,-0.025289
 pwo_port,synth_cells,26783
 pwo_port,timed_endpoints,34282
-pwo_port,wire_length_um,223330
+pwo_port,wire_length_um,223356
