@@ -606,6 +606,107 @@ grant only while it holds 8 or fewer. Nothing has been built or run, so the tabl
      - State W6 from the queue's size and room rule after the fixes of Q1 and Q4.
      - ``+test=latency`` (``FIGURE max_grant_latency_ns``)
 
+Reworked proposal
+-----------------
+
+We reworked the proposal after these findings (*Honiara-PWO specification*, section Latency, subsection Release at
+the grant). It keeps no set of waiting entries. The release flag is loaded at every edge while a line waits on the
+line bus, from the entry's state after that edge. A grant that finds its line written, or accepted in the same
+cycle without the flag, releases the entry on one registered output (``late_release``) in the next cycle, if the
+grant came with room (``gnt_room``). Without room the entry takes the release request. The queue has 10 entries
+and three write ports, the release arbiter grants only while it holds at most one line, and line writes and late
+releases are admitted up to six. We worked each case of the table through the rework by hand, edge by edge, with
+the conventions above, except that a late release is loaded at *g* + 2 and pushed at *g* + 3. Nothing has been
+built or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - how the reworked text addresses it
+     - covered by
+   * - Q1
+     - The top gives room with each grant, and a late release is made only with it, so no push meets a full
+       queue (6 + 2 + 2 = 10 entries at most). In the case the queue holds 9, so ``gnt_room`` is low when the four
+       grants are routed at edges 2 to 5. Entries 3 to 6 are owned at edges 3 to 6 without a late release, become
+       ready, and leave in order through the release request once the queue has drained to one line. Nothing
+       commits before its push, so nothing is lost.
+     - ``+test=backpressure`` with grants of written lines while ``fab_wr_ready`` is low, ``queue_bounded`` at
+       10 entries, and the tracker assertion that ``late_release`` follows a take with ``gnt_room``
+   * - Q2
+     - A late release comes only from a take, at most one in a cycle for the block, and a line written while its
+       entry is owned and unblocked carries the flag. In the case A's take at edge 10 loads ``late_release``, so B's
+       take came at 9 or earlier, B's line is flagged at its accept edge 9 and it is pushed at 10. C's take at 11
+       likewise leaves D flagged and pushed at 11. The queue receives B at 10, D and A at 11 and C at 12, at most
+       three pushes in a cycle with a release grant, which is its number of write ports. No port carries a late
+       release over to a later cycle. Had B or D still been blocked at its accept edge, it would take the release
+       request, and its count would not be bounded.
+     - ``+test=latency`` with takes of written lines of two ports on consecutive edges while lines of two other
+       ports are written, and the ``pwo_release`` assertion of at most one late release per cycle from the port in
+       ``late_address``
+   * - Q3
+     - Nothing waits at a port, so late releases cannot leave out of order. In the case F is taken at edge 2 while
+       its line is offered, the line-write grant registered at 3 shows the flag, F is pushed at 4 and reaches
+       ``fab_wr`` at 6, 6 fclk after its grant against 27 in the first form. E19 to E0 are taken and released at 3
+       to 22 and pushed at 4 to 23, each 6 fclk after its grant, one more than without F ahead of E19.
+     - The grant burst of ``+test=latency`` with a twenty-first line granted before the burst and written during
+       it, stepped one cycle at a time (``FIGURE grant_burst_misses`` at 0)
+   * - Q4
+     - The release arbiter comes last in the room rule, and the release queue and write channel subsection gives
+       the queue's size, pushes and room. In the case the chains hold the queue at one line. At edge 4 a release
+       push and E19 land, and from edge 5 the release arbiter stops, so the queue holds two lines while the burst
+       lands. L is granted at its first chance, written and pushed at 14 behind one line, and reaches ``fab_wr`` at
+       2 pclk + 9 fclk after its last beat, against at least 2 pclk + 21 in the first form. W5 and W6 are derived
+       again in the specification. In sustained traffic with chained and late releases sharing the queue W5 is at
+       most 3 and W6 at most 4, which reaches the bound and does not pass it.
+     - ``+test=latency`` with the O5 burst on port 2, chains on the other ports and a paced RO line owned before
+       its last beat, whose miss fails the run
+   * - Q5
+     - Both parts are stated on the state after the edge. A grant taken at or before the line's accept edge sets
+       the flag, and a grant taken in the accept cycle finds the line accepted without it and releases it. In the
+       case X is taken and written at edge 4, so ``late_release`` is loaded at 4, X is pushed at 5 and reaches
+       ``fab_wr`` at 7, 5 fclk after its grant at 2. With the take stepped from edge 2 to 6, X leaves by the flag
+       (takes up to 3) or by a late release (4 on), and not by the release request.
+     - ``+test=latency`` with X's grant stepped one cycle at a time across its line write, behind six ready older
+       lines
+   * - Q6
+     - The release request and the yield selection leave out the entry on ``late_release``, as they leave out the
+       entry on ``rel_*``, and it commits at the end of that cycle. A late release is loaded only at a take and an
+       owned entry takes no grant, so no search can load it again. In the case X is loaded at 11, is not chosen for
+       ``rel_*`` at 12, commits at 12 and is pushed once.
+     - ``no_double_release`` over the three pushes, the tracker assertion that ``late_release`` names an entry not
+       on ``rel_*``, and a single late release on an otherwise idle port in ``+test=latency``
+   * - Q7
+     - Sections Commit and entry life and Requests for one line name the late release as a third commit, which
+       ends a hold as the other two do. In the case A's late release commits it, and B's RFO is pending in the
+       next cycle.
+     - ``+test=grants`` with same-line pairs whose older line is granted after its write,
+       ``rfo_behind_open_line``, ``hold_on_older_open_line`` and the drain check of every run
+   * - Q8
+     - The rework keeps no set, so the marks of section Yields keep their one meaning. A late entry is unblocked
+       so it is not blocked-owned, and the yield selection leaves out the entry on ``late_release``. Section Yields
+       states that a deferred entry granted again leaves by a late release when its grant brings room, and by a
+       normal release request otherwise.
+     - ``+test=grants`` with crossed strict lines (yields at 1,032 to 1,034 fclk as before) and with a deferred
+       entry granted again
+   * - Q9
+     - W6 is stated from the queue's size and room rule. A late release is admitted at six lines or fewer, and at
+       most two admitted pushes and one early release land ahead of it, so at most nine lines are ahead, seven
+       while the write channel takes a line per cycle. It leaves at most 14 fclk (12.4 ns) after its grant, and no
+       cycle at its port is added as in Q3.
+     - ``+test=latency`` (``FIGURE max_grant_latency_ns``)
+
+The cases without a fault below were worked on the first form. They hold for the rework with the late release in
+place of the mark, and the pins become 678. The rework drops the fourth search, which leaves about 300 cells of
+decode and gating and 6 flops in the partition. It keeps the new paths that end at the partition's registers, so
+the estimate below still asks for timing at the partition's global route.
+
+The rework does not bound all lines counted from their grant. A grant that finds more than six lines in the queue
+is refused and its line takes the release request. That happens after a stall of ``fab_wr_ready``, and when
+several ports hold granted lines in both line buffers during a burst of late releases, where lines owned at their
+last beat already miss the bound.
+
 Cases without a fault
 ---------------------
 

@@ -103,6 +103,10 @@ Commit evaluation across all entries takes one fclk cycle. A new row leaves out 
 stage cycle, because its write and that column clear fall at the same edge. The row is not read before then, since
 the entry cannot be owned in its stage cycle.
 
+Under release at the grant (section Latency), which is not made, a line is also committed in the cycle in which
+``late_release`` is high for its entry, and the top pushes it at the end of that cycle. The commit vector takes this
+third event as it takes a release grant or an early release.
+
 The head of the release queue is read from all ten macros, and the top reports the read to the partition
 (``rel_free``). The entry becomes free at that report, which is the only event that frees an entry, for an early
 release as for a requested one. An entry freed by ``rel_free`` in cycle *t* leaves the allocated set at the end of
@@ -126,6 +130,9 @@ Three choices of a port go to the oldest entry of a set, where age is allocation
   ``rfo_valid`` is high,
 * the release request, the oldest entry that is owned, written, uncommitted, unblocked and not on ``rel_*``,
 * the yield count's condition, which asks whether the oldest uncommitted entry has no grant.
+
+Release at the grant (section Latency), which is not made, adds no fourth search. A late release names the entry
+that takes the grant, so it chooses nothing among entries.
 
 The tracker keeps the order as one full row per entry (``g_age``), 24 rows of 23 bits. Bit *j* of row *i* is set
 when entry *j* was allocated before entry *i*. When entry *k* is allocated, row *k* is set to all ones and bit *k*
@@ -234,6 +241,8 @@ older entry commits.
 * The commit of that entry, at a release grant or at an early release, makes the held RFO pending in the next
   cycle. The hold decision does not see the commits of its own cycle, which keeps ``rel_grant`` off the path to
   ``rfo_valid``. A commit of the awaited entry in that cycle makes the RFO pending again at once, one cycle late.
+  Under release at the grant (section Latency), which is not made, a late release is a third such commit and ends
+  the hold in the same way, from ``late_entry``.
 * A new entry is pending from its allocation, and the stage takes it back when it is held. It is then the
   youngest pending request, so taking it back changes no other choice. An entry that is not held sends its RFO
   as early as without the hold.
@@ -267,6 +276,11 @@ requests those lines again later. The count, its limit ``YIELD_CYCLES`` and what
   dependency row and becomes deferred.
 * A deferred entry makes its RFO pending again when its dependency row is empty. After that grant it is released
   by a normal release request, since its line is already written.
+
+Under release at the grant (section Latency), which is not made, a deferred entry that is granted again leaves by a
+late release when its grant brings room, and by a normal release request otherwise. That change keeps no set of
+entries, so the marks of this section stay the only marks, and the yield selection leaves out the entry shown on
+``late_release``.
 
 Assertions in the tracker check that a yield never commits, that a deferred entry is not owned until its new
 grant, that every release request names an owned, written and uncommitted entry, and that no RFO is started
@@ -534,29 +548,183 @@ is not counted, such as a chain member that a commit unblocks, has no bound unde
 Release at the grant
 ^^^^^^^^^^^^^^^^^^^^
 
-The smallest change that we see is the counterpart of early release for a line owned after its last beat. It is
-not made, because it adds to the partition's interface and needs the same review as any architecture change.
+This change is not made, and the RTL stays as the sections above describe it. It adds two pins to the partition,
+which would then have to be hardened again. Its first form was reviewed before any RTL (*Honiara-PWO design
+review*, section Review of release at the grant), and the form below answers findings Q1 to Q9 of that review.
 
-* The tracker marks an entry when its grant makes it owned while its line is written and it has no uncommitted
-  dependency, and when its line is written while it is owned and unblocked but was not flagged. The release
-  request leaves marked entries out.
-* The partition offers one marked entry per cycle on a new registered output (``late_valid``, ``late_entry``)
-  and commits it in that cycle, as an early release commits at its line accept. The top takes it without
-  arbitration and pushes it into the release queue.
-* Every mark follows one grant, and grants reach the ports at most one per fclk through the same two registers.
-  Marks made at a line write also come at most one per cycle, because the macros take one line per cycle. At most
-  two late releases therefore fall in one cycle, and the release queue takes up to four pushes in a cycle
-  (release arbiter, early release and two late releases). Both arbiters then grant only with room for four.
-* The late output takes the place of G4 and the push that of G5, so a line marked at its grant leaves (6 + W6)
-  fclk after it, at most 14 fclk (12.4 ns) with the queue's 8 entries ahead. A line marked at its line write
-  leaves at most (8 + W5 + W6) fclk after its grant, 14 fclk in sustained traffic. Neither waits at its port or
-  at the release arbiter.
+A line owned after its last beat becomes owned either while it still waits on the line bus or after its line has
+been written. The change deals with both at the cycle in which the entry takes its grant, so no entry waits at its
+port for a later release and the partition keeps no set of such entries.
 
-The review of the change must derive W6 again for lines owned at their last beat, because the late releases share
-the queue with them. We estimate the cost, without a synthesis, at six output pins and about 30 flops per
-partition (the 24-bit mark set and the output register) with one more 24-entry oldest search of the kind that the
-tracker already has three of, and in the top at two more write ports on the release queue and four more entries
-to keep the arbiters' room (about 40 flops). The partition would have to be hardened again.
+* The release flag follows ownership. While a line is offered and not accepted, the flag is loaded at every edge
+  from the entry's state after that edge, so a grant taken in the same cycle counts. The top still pushes the line
+  with the flag shown in the accept cycle, and the partition commits with that value. The flag can only rise while
+  the line waits, because ownership ends only at a yield grant, a yield needs a written line, and a dependency
+  row only loses bits. A line owned while it waits is thus pushed at its line write as an early release.
+* A grant releases a written line. In the cycle in which an entry takes its grant, the partition loads
+  ``late_release`` if the entry's line is written, or is accepted in that cycle without the flag, the entry has no
+  uncommitted dependency, and ``gnt_room`` is high. The dependency test reads ``unblocked``, the vector that the
+  flag reads, with the commits of that cycle masked in. In the next cycle the entry commits and the top pushes
+  ``{port, entry}`` into the release queue, as an early release commits at its line accept.
+* A grant that comes without room leaves its entry to the release request, which releases it as the present RTL
+  does. The top sets ``gnt_room`` from the queue's count, so a refusal needs more than six lines in the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - port of ``pwo_port``
+     - direction
+     - function
+   * - ``gnt_room``
+     - in
+     - Loaded with ``gnt_valid`` in the grant router's port register, high when the release queue holds at most six
+       entries after that edge. It is read only in the cycle in which the grant is taken.
+   * - ``late_release``
+     - out
+     - Register, high in the cycle after an entry took its grant under the conditions above. That entry commits in
+       this cycle.
+
+The top keeps the port and entry of each routed grant for one more cycle (``late_address``, 7 bits) and pushes
+that address when the port shows ``late_release``. The partition keeps the entry number (``late_entry``) for its
+commit. The following rules hold:
+
+* At most one late release falls in a cycle in the whole block. ``fab_gnt_valid`` carries at most one grant per
+  fclk and all grants pass the same two registers, so at most one entry takes a grant in a cycle. A line written
+  while its entry is owned and unblocked carries the flag and is pushed at its line write. The late release and the
+  line write of one entry meet only when the grant is taken in the accept cycle.
+* A grant gives at most one late release. While ``late_release`` is high, the release request and the yield
+  selection leave its entry out, as they leave out the entry on ``rel_*``. The entry commits at the end of that
+  cycle, and an owned entry takes no further grant.
+* A late entry has no uncommitted dependency when it is chosen. A release grant, an early release and a late
+  release of one port in one cycle do not depend on each other, because each was chosen from a state in which the
+  others were still uncommitted. A younger line that waits for the late entry is unblocked in the cycle of its
+  commit and is pushed at a later edge, so the queue keeps the order rule.
+* The late release is a third commit event (sections Commit and entry life and Requests for one line), and it ends
+  a hold on its entry as the other two do. A deferred entry that is granted again leaves by a late release when it
+  has room (section Yields).
+* The release queue grows to 10 entries and takes up to three pushes in a cycle, in the order release grant, early
+  release, late release. The release arbiter comes last in the room rule (section Release queue and write channel).
+  A line reaches it only when it had an uncommitted dependency at the start of its count, is a yield or was
+  refused room, and none of these is bounded.
+
+A late release takes these stages, counted from the grant edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - clock
+     - action
+   * - G1
+     - fclk
+     - grant registered at the east edge (the grant edge)
+   * - G2
+     - fclk
+     - grant routed to its port with ``gnt_room``, registered
+   * - G3
+     - fclk
+     - entry owned, ``late_release`` loaded
+   * - G4
+     - fclk
+     - entry committed, pushed into the release queue
+   * - G5
+     - fclk
+     - release queue head read from the macros (wait W6)
+   * - G6
+     - fclk
+     - write-channel register drives ``fab_wr_*``
+
+The stages take one cycle each, one stage less than the release request's path without its waits, so a late
+release leaves
+
+  latency = (5 + W6) fclk
+
+after its grant.
+
+A late release is admitted while the queue holds at most six lines. Up to two pushes admitted at the edge before
+land first, and one early release can land ahead of it at the same edge, so at most nine lines are ahead of it, and
+seven when the write channel takes a line in each of those cycles. A late release therefore leaves at most 14 fclk
+(12.4 ns) after its grant, inside the 17 whole fclk (15.11 ns) that the bound allows from a grant. The line X of
+finding O4 leaves 5 fclk after its grant, and the lines of the O5 burst 5 or 6 fclk after theirs.
+
+A line whose grant is taken while it waits on the line bus after its first offer carries the flag from that edge.
+Its first offer gave no flag, so its grant edge is at most 1 fclk before the first offer, and it leaves at most
+(5 + W5 + W6) fclk after its grant. A line that is owned at its first offer but granted after its last beat stays
+within the figures for lines owned at their last beat, because its count from the grant is the shorter one.
+
+Late releases share the queue with lines owned at their last beat, so W5 and W6 are derived again for those lines.
+
+* Sustained traffic. Each port holds at most one unwritten line. Over any n edges the early and late releases
+  number at most n + 4, one for each grant edge in the window and one for each port's line that was granted before
+  the window, and at most n + 3 of them lie ahead of a given early release. The release arbiter adds one push, the
+  one that it made when the queue last held at most one line. The queue pops one line per cycle, so it holds at
+  most six lines and does not refuse a line write or a late release. W5 stays at most 3 and W6 is at most 4, which
+  gives at most 2 pclk + 15 fclk (15.34 ns), the bound itself. Without release-arbiter pushes W6 stays at most 3
+  and the latency at most 2 pclk + 14 fclk, as with the present RTL.
+* A line flagged after its first offer leaves at most 12 fclk (10.7 ns) after its grant in the same traffic.
+* The grant burst of finding Q4, with chained releases on the other ports, holds the queue at two lines while it
+  lands. A line owned at its last beat is written at its first chance and has one line ahead (W5 = 0, W6 = 1),
+  2 pclk + 9 fclk.
+* The O2 burst is unchanged. Its ninth line is granted after its allocation and leaves by the flag or by a late
+  release, at most 12 fclk after its grant with W5 = 7 and W6 = 0.
+
+As for lines owned at their last beat, these figures assume that the queue holds only what the traffic of the
+count puts into it.
+
+A grant that finds more than six lines in the queue is refused, and its line takes the release request and is not
+bounded. This happens while the queue still holds what a stall of ``fab_wr_ready`` left in it, and when several
+ports hold granted lines in both line buffers during a burst of late releases. Up to eight such lines can then
+enter the queue while the late releases take all the pops, and the later lines of the burst are refused. Lines
+owned at their last beat already miss the bound in that state (section Owned at the last beat, 2 pclk + 18 fclk).
+Meeting the bound there would need late releases that wait at their port behind older counts and commit in the
+order of their grants, with a queue of entry numbers in each port. We do not propose that.
+
+Before the RTL changes, the following must be done:
+
+* The tracker model (section Protocol models) gains ``late_release``, ``gnt_room``, the flag that follows
+  ownership in place of the fixed one, and a release queue that can fill. Its present cut keeps the queue at three
+  entries, which leaves the room rule unchecked.
+* The partition is timed at global route. New paths run from ``gnt_*`` through the take to ``late_release`` and
+  ``line_release``, and from ``rel_grant`` through ``unblocked`` to ``late_release``, which is shorter than the
+  release loop by its age search. The release loop itself gains masks from the ``late_entry`` register. The loop
+  already misses setup at SS in the partition's sign-off, so the change is taken only if that miss does not grow.
+* Assertions are added. In ``pwo_release``, ``queue_bounded`` holds the queue at 10 entries, at most one late
+  release comes in a cycle and only from the port in ``late_address``, and ``no_double_release`` covers all three
+  pushes. In the tracker, ``late_release`` names an owned, written and uncommitted entry that is not on ``rel_*``,
+  it follows a take with ``gnt_room``, and the flag does not fall while its line is offered. The bench cases are
+  listed with the findings in the design review.
+
+We estimate the cost without a synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - first form
+     - this form
+   * - partition east-edge pins
+     - 6 more (682)
+     - 2 more (678)
+   * - partition flops
+     - about 30 (a 24-bit mark set and the output register)
+     - 6 (``late_release``, ``late_entry``)
+   * - partition searches
+     - a fourth 24-entry oldest search, about 600 cells
+     - none, about 300 cells of decode and gating instead
+   * - release queue entries
+     - 12
+     - 10
+   * - release queue write ports
+     - 4
+     - 3
+   * - top flops
+     - about 40
+     - about 30 (two queue entries of 8 bits, ``late_address``, four ``gnt_room``, pointer bits)
+
+With scan, the partition's cell area rises from 4,258 to about 4,310 um2, 58.0 % of the frozen core.
 
 Checks
 ^^^^^^
@@ -658,6 +826,21 @@ The release queue holds 8 entries of ``{port, entry}`` (7 bits). Two pushes can 
 arbiter's first and then the early release. Both arbiters grant only when the queue, counted from registered
 state, has room for two pushes, so the queue holds at most 6 entries before a granting cycle and at most 8 after
 it. The head is popped when the skid count plus the read in flight is below two.
+
+Release at the grant (section Latency), which is not made, changes the queue and its room rule:
+
+* The queue holds 10 entries and takes up to three pushes in a cycle, in the order release grant, early release,
+  late release. At most one of each falls in a cycle.
+* The release arbiter grants only while the queue, counted from registered state, holds at most one entry.
+* The line-write arbiter grants, and the grant router sets ``gnt_room``, only while the queue holds at most six
+  entries. Both pushes land two edges after the count that admits them.
+* At a count of six, the line write and the late release admitted at that edge and the two admitted at the edge
+  before are still to land, so the queue holds at most 6 + 2 + 2 = 10 entries. A release grant lands one edge
+  after a count of at most one and stays below that.
+
+The pop rule is unchanged. Lines that waited for a commit thus give way to lines whose latency is bounded. While
+the queue drains one line per cycle, a release arbiter that grants in each cycle holds it at one line, so chained
+releases keep their rate.
 
 Clocks
 ======
