@@ -748,3 +748,161 @@ Changes the specification needs
 * The tracker model in section Protocol models keeps the release queue at three entries or fewer, so its room
   stall never applies, and Q1, Q2 and Q4 lie in that cut. The model must gain the late output and a queue that
   can fill before the tracker's RTL changes.
+
+Review of the reworked release at the grant
+===========================================
+
+We reviewed the reworked release at the grant against the requirements and the specification alone. That is
+subsection Release at the grant of section Latency, with the passages that it changes in sections Commit and
+entry life, Requests for one line, Yields and Release queue and write channel. Nothing was built, and no RTL,
+testbench or model was run. The cases were worked cycle by cycle from the text. For R1 and R2 we also stepped
+the queue count over long runs with a short script of the stated rules, which is not kept. Where a case starts
+with a grant, edges are numbered from that grant at the pins (E0). The grant is routed with ``gnt_room`` at E1
+and taken in the cycle that ends at E2, and a late release is pushed at E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Ports 1 to 3 send 32-byte writes back to back (one two-beat line per 2 pclk each) with every ownership
+       latency at 40 fclk and ``fab_wr_ready`` high. The line-write port takes one line per fclk, each line is
+       written before its grant, and its late release lands three edges after the grant. One push and one pop
+       then fall at each edge. Port 0 holds a strictly ordered pair A, B, and B is written and granted first.
+       A's late release lands at the same edge as one of port 1 and lifts the count to two. The count stays at
+       two from then on and the release arbiter does not grant again. B waits for as long as ports 1 to 3 keep
+       sending.
+
+       With full-size lines on ports 1 to 3 and ``fab_wr_ready`` high at two edges in three, the count stays
+       between two and three over 4,000 fclk, with the same result. A yield request of port 0 waits in the same
+       way. A blocked-owned line is then not returned after a bounded wait (section Yields), and crossed lines
+       with another agent stay hung while the other ports are busy. The statement that chained releases keep
+       their rate holds only while nothing else pushes.
+     - serious
+     - Give the release arbiter a wait limit. Once its request has waited a set time (for example 64 fclk), it
+       grants at a count of up to six as the present RTL does, and the line-write arbiter grants nothing in that
+       cycle. The queue then holds at most 10 entries (six, the two pushes admitted before, this push and the
+       late release admitted at this count). That push can stand ahead of a line owned at its last beat, whose
+       bound has no stage to spare (R4). The specification must find that stage or state the bound with the
+       push. The count-of-one rule can stay for the normal case.
+     - ``+test=mixed`` and ``+test=backpressure`` gain both traffic patterns with port 0's strict pair, and a
+       run with port 0's crossed lines against another agent. B and the yield write must reach ``fab_wr``
+       within the limit. An assertion in ``pwo_release`` holds each release request to the limit. The tracker
+       model's deadlock check cannot show this, because the other ports keep moving.
+   * - R2
+     - Port 2 holds 20 written RO lines, and the fabric grants them at E0 to E19. ``fab_wr_ready`` is low up to
+       E12 and high from E13. Three pops fill the write channel and the late releases fill the queue. Grants
+       11 to 13 find more than six lines after their router edge and are refused. Grants 14 to 19 are admitted
+       and reach ``fab_wr`` 9 fclk after their grants. Lines 11 to 13 wait for release requests, which need a
+       count of at most one, and the count falls that low only when the burst has landed. Line 13 has no
+       dependency and sees ``fab_wr_ready`` high from its grant on, yet it reaches ``fab_wr`` 20 fclk after its
+       grant against the 17 allowed. With 60 grants it takes 60 fclk. The wait grows with the later grants of
+       its own port, not with what the stall left in the queue.
+
+       The text says that the release request releases a refused line as the present RTL does. The present
+       release arbiter competes at a count of up to six, and this one does not. Section The bound still
+       promises the bound for every owned, unblocked line while ``fab_wr_ready`` is high.
+     - serious
+     - Correct the sentence. State in section The bound that a line whose grant is refused is outside the
+       promise, and that its wait is bounded only by the wait limit of R1. The testbench then needs a rule to
+       find refused lines.
+     - ``+test=latency`` gains the burst of 20 and of 60 grants with ``fab_wr_ready`` low up to E12. The
+       testbench reads ``gnt_room`` at each take, prints the refused lines (``FIGURE refused_grants``) and
+       judges the other lines from their grants.
+   * - R3
+     - Section Release queue and write channel says that the router sets ``gnt_room`` while the queue holds at
+       most six entries, counted from registered state as for the release arbiter. Read that way, the router of
+       the cycle that ends at E1 uses the count register of that cycle, and its push lands at E3, three edges
+       later. With ``fab_wr_ready`` low and the queue at six in the cycles that end at E1, E2 and E3, grants at
+       E0, E1 and E2 are all routed with room. The line-write arbiter grants a flagged line of another port in
+       the cycles that end at E2 and E3. Two pushes land at E3, two at E4 and one at E5, and the queue needs
+       11 entries. The port table's "after that edge" gives 10, and the sentence that both pushes land two
+       edges after the count that admits them is true only for that reading.
+     - minor
+     - State that ``gnt_room`` is taken from the count after the router's edge, that is the count register less
+       that edge's pop plus the line write and late release that land at it. The release grant of that edge can
+       be left out, because it lands only on a count of at most one. ``late_release`` and the line-write accept
+       are then on the path to the four ``gnt_room`` flops.
+     - ``queue_bounded`` at 10 in ``pwo_release``. A bench case with ``fab_wr_ready`` low, the queue at six,
+       grants on three consecutive edges and two line writes of another port.
+   * - R4
+     - The sustained case rests on "each port holds at most one unwritten line" and counts the grants of the
+       same n edges. At full rate a port holds its complete line while the next one is assembled, and the
+       premise fails for the traffic that it is meant to cover. Late releases land three edges after their
+       grants, and the grants of the three edges before the window land in it. The figure W6 = 4 still holds when
+       the grants are counted from three edges before the window, because a port's next line is allocated only
+       after its line completes and is granted inside that window.
+
+       The bound is then met with no stage to spare. Ports 1 to 3 complete A, B and C no later than port 0's
+       line L, and the line-write rotation puts L fourth (W5 = 3). A release grant, A and a late release land
+       at one edge, B and C land at the next two edges each with a late release, and L lands at the fourth
+       behind four lines (W6 = 4). L reaches ``fab_wr`` 2 pclk + 15 fclk (15.34 ns) after its last beat.
+     - minor
+     - Restate the premise as at most one line per port that was granted more than three edges before the
+       window and is unwritten at its start, and count grants from three edges before the window. Say that any
+       further push in the window takes the line to 2 pclk + 16 fclk.
+     - ``+test=latency`` gains the case above (four completions within one fclk and three late releases timed
+       to land with A, B and C), with ``FIGURE max_latency_ns`` at most 15.34.
+   * - R5
+     - The flag is loaded at each edge "while a line is offered", and section Line life still takes the flag of
+       a first offer from the cycle before. If the old rule holds at the edge that first shows the line, a grant
+       two edges before that edge gives no flag at the first offer. The line then leaves (6 + W5 + W6) fclk after
+       its grant and not (5 + W5 + W6), which is 13 fclk in sustained traffic against the stated 12. The bound
+       of 17 fclk is kept. The first offer's flag itself is not pushed, because the earliest accept is one cycle
+       later.
+     - note
+     - Say which rule loads the flag at the edge that first shows a line, and give the figure for that rule.
+     - Assertion in the tracker that the flag shown in the accept cycle equals owned and unblocked after the
+       edge before.
+
+Cases without a fault
+---------------------
+
+* A grant and the line write in one cycle. If the entry takes its grant in the cycle in which the line-write
+  arbiter grants its line (ending at E2), the flag is loaded high at E2, the accept cycle shows it and the line
+  is pushed at E3 as an early release. If the take falls in the accept cycle itself, the flag shown is low, the
+  macros are written at E2, ``late_release`` is high in the next cycle and the line is pushed at E3 after its
+  data. A line written earlier is pushed at E3 by the late release alone. Neither case takes both paths, and
+  the release request cannot name the entry, which is not owned before E2 and is left out while
+  ``late_release`` is high. Both leave (5 + W6) fclk after the grant.
+* A dependency that commits in the take cycle. A release grant pushed it at E1 or before, and an early release
+  or the late release of the previous grant pushes it at E2. The late entry follows at E3.
+* Four ports with late releases on consecutive edges while release grants and early releases push. At most one
+  push of each kind lands at an edge. Pushes of one port at one edge were chosen from states in which the others
+  were uncommitted. None depends on another, and the order rule and the same-line hold are kept.
+* The queue at its thresholds. At a count of six after the router's edge (the reading of R3) the queue reaches
+  10 and no more. A release grant on a count of one leaves at most four. A late release admitted at six has at
+  most nine lines ahead and leaves within 14 fclk of its grant.
+* A grant burst on one port with ``fab_wr_ready`` high. Twenty written RO lines of port 2 granted on
+  consecutive edges each reach ``fab_wr`` 5 fclk after their grants, with the count at one.
+* The O2 burst with late releases of other lines landing during it. W6 of port 0's ninth line rises to at most
+  4, but a one-beat line's grant comes at least three edges after its first offer, and the line still leaves
+  within 12 fclk of its grant.
+* Resets with a late release in flight. A fabric reset clears ``late_release``, the router's registers and the
+  queue at one edge, and the mesh stop holds no grant across it. ``late_address``, ``late_entry`` and
+  ``gnt_room`` are data behind those registers. A port reset leaves the fclk side running, so the late release
+  completes and a dropped line takes the normal path. A configuration reset changes nothing that the proposal
+  reads, since the strict settings act only at allocation.
+* A deferred entry granted again. Its yield has left the queue before its RFO is sent, and ``u_meta_addr`` is
+  written again at that RFO, before the late push. With room it leaves by a late release, and without room by a
+  release request (R1 then applies). A late entry cannot be marked, because it is unblocked.
+
+We did not work the new timing paths, the area estimate, the scan chains, the four-state reset check of the new
+flops or the changes to the tracker model. Traffic in which several ports hold owned lines in both line buffers
+was taken only as far as the O2 burst.
+
+Changes the specification needs
+-------------------------------
+
+* Section Release queue and write channel takes ``gnt_room`` from the count after the router's edge (R3) and
+  gives the release arbiter a wait limit (R1).
+* Subsection Release at the grant corrects the refused line's release and the sentence on chained releases (R1,
+  R2), restates the premise and grant window of the sustained case (R4), and names the rule that loads the flag
+  at the first offer (R5).
+* Section The bound and subsection Checks put refused lines outside the promise and say how the testbench finds
+  them (R2).
