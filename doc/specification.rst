@@ -1386,6 +1386,12 @@ Changes after the freeze
        cycle for cycle. The netlist maps to 26,783 cells.
      - Detailed route of the partition at c1c5c3f: 3,141 of 3,405 markers in one 20 um square that held the loads
        of the age matrix's 552 nets.
+   * - b6e70f4
+     - Subsection Release at the grant is reworked: a late release at the cycle in which an entry takes its grant,
+       room sent with each grant (``gnt_room``), and a release queue of 10 entries with three pushes per cycle.
+       It is still not made, and the RTL is unchanged.
+     - The review of the first form (design review, findings Q1 to Q9, four of them serious). The reworked form's
+       own review found two serious faults, R1 and R2.
    * - 640e758
      - The top's ``scan_in`` and ``scan_out`` bits of each partition stand beside it (see Top) instead of on the
        south edge east of the column. No logic changes.

@@ -102,6 +102,10 @@ honiara_pwo    755e922     global        -76.2 / -2954.4 (115 ends)   0 / 0     
 honiara_pwo    755e922     detailed      10 passes                    .          .          .         17     .             .
 honiara_pwo    755e922     ECO           -61.7 / -239.7 (14 ends)     0 / 0      0          .         0      +157 (73 sz)  .
 honiara_pwo    755e922     sign-off      -61.4 (6 out), -21.7 (7)     0          0          .         0      hold 2,189    2,110.6
+pwo_port       5ae8dfc     ECO           -25.3 / -369.9 (34 ends)     0 / 0      0          .         0      +29 (219 sz)  .
+pwo_port       5ae8dfc     sign-off      -25.3 (34 ends)              0          +6.1       .         0      .             4,753.7
+honiara_pwo    5ae8dfc     clock tree    -0.6 / -0.6 (1 end)          0 / 0      0          .         .      hold 2,094    2,028.0
+honiara_pwo    5ae8dfc     global        -25.0 / -41.9 (4 ends)       0 / 0      0          0         .      hold 2,145    .
 honiara_pwo    (probe)     global        -90.8 / -4395.7 (120 ends)   0 / 0      -5.9       0         .      .             .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
