@@ -1386,23 +1386,23 @@ Changes after the freeze
        cycle for cycle. The netlist maps to 26,783 cells.
      - Detailed route of the partition at c1c5c3f: 3,141 of 3,405 markers in one 20 um square that held the loads
        of the age matrix's 552 nets.
-   * - b6e70f4
-     - Subsection Release at the grant is reworked: a late release at the cycle in which an entry takes its grant,
-       room sent with each grant (``gnt_room``), and a release queue of 10 entries with three pushes per cycle.
-       It is still not made, and the RTL is unchanged.
-     - The review of the first form (design review, findings Q1 to Q9, four of them serious). The reworked form's
-       own review found two serious faults, R1 and R2.
-   * - 640e758
-     - The top's ``scan_in`` and ``scan_out`` bits of each partition stand beside it (see Top) instead of on the
-       south edge east of the column. No logic changes.
-     - Sign-off timing of the routed top at 755e922, func at SS: output setup -61.4 ps at ``scan_out[7]``, a
-       431 ps partition arc and 190 ps of the top's buffers and wire from ``u_port0`` to the south edge.
    * - 0942ff3
      - The section Latency states why the bound from the grant can be met at the block's pins and not by the
        present release path in any order, and describes release at the grant, which is not made. The testbench
        gains the grant burst and prints what each late line waited for. The RTL is unchanged.
      - The testbench's misses of the bound from the grant, 71 lines in five runs of b6143d3 up to 43.56 ns after
        the grant, each behind older lines of its port in its release request (design review, finding O2).
+   * - 640e758
+     - The top's ``scan_in`` and ``scan_out`` bits of each partition stand beside it (see Top) instead of on the
+       south edge east of the column. No logic changes.
+     - Sign-off timing of the routed top at 755e922, func at SS: output setup -61.4 ps at ``scan_out[7]``, a
+       431 ps partition arc and 190 ps of the top's buffers and wire from ``u_port0`` to the south edge.
+   * - b6e70f4
+     - Subsection Release at the grant is reworked: a late release at the cycle in which an entry takes its grant,
+       room sent with each grant (``gnt_room``), and a release queue of 10 entries with three pushes per cycle.
+       It is still not made, and the RTL is unchanged.
+     - The review of the first form (design review, findings Q1 to Q9, four of them serious). The reworked form's
+       own review found two serious faults, R1 and R2.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
