@@ -51,3 +51,83 @@ hold, worst mode at FF      -14.6 ps (2 SI pins)  +6.1 ps
 cell area                   4,753.5 um2           4,753.7 um2
 verdict                     OPEN, 25 passed       OPEN, 25 passed
 ==========================  ====================  ====================
+
+Top
+---
+
+The first global route on the new pins, still on the old views, read fclk
+-5.9 ps at SS after repair, against -76.2 ps on the 755e922 rebuild, with
+``scan_out[15]`` at +0.2 ps. The build itself, on the views with early arcs,
+read at SS (each stage's own report, both corners loaded):
+
+====================  =========================  =========================
+stage                 755e922 rebuild            5ae8dfc
+====================  =========================  =========================
+clock tree            -52.0 ps, 16 ends          -0.6 ps, 1 end
+global route, before  -137.1 ps                  -153.1 ps, 179 ends
+global route, after   -76.2 ps, 115 ends         -25.0 ps, 4 ends
+detailed route        17 markers after 10        0 after 9 passes, 67 min
+====================  =========================  =========================
+
+The stage reports also show cfg_clk misses of about -60 ps in setup and
+-100 to -127 ps in hold at ``axil_phase``, which are the tool's with both
+corners loaded (``generated_clock_corners`` in ``signoff/pending``).
+
+The worst path after global route is ``fab_req_ready`` into
+``u_rfo_arb/fab_req_valid`` through an HB2xp67 that the tree stage's func hold
+repair left driving 6.8 fF (161 ps at SS). The route's worst was
+``scan_in[30]`` into ``u_port3`` at -90.9 ps, through four HB2xp67 cells that
+the shift hold repair of the tree and global route stages placed against the
+views of the partition's global route. The partition's ECO later put its own
+delay cells at those SI pins, so the final views ask less hold there.
+
+ECO
+---
+
+The ECO did not finish. Its first session timed the route::
+
+    route      shift slow    0.0     0.0    0  -15.2   -22.3   2   47  0
+    route      shift fast    0.0     0.0    0  -11.0   -97.5  20   47  0
+    route      func  slow  -90.9  -535.3   32  -16.2   -33.8   6   47  0
+    route      func  fast    0.0     0.0    0 -109.9  -111.3   2   47  0
+
+The func miss of -109.9 ps in hold at FF is ``axil_phase`` with both corners
+loaded, the tool's. The func session added 120 cells (102 slew buffers, among
+them the ``scan_en`` branches that its func repair now reaches, and 18 hold
+cells) and resized 63, and met func setup by its own estimate (+0.3 ps). The
+shift session added 24 cells, 22 of them hold cells and two delay cells at pins
+that hold repair left. Its route then stopped in its third pass::
+
+    [ERROR DRT-1231] Pin u_release/g_skid\[1\].entry_q\[196\]$_DFF_P_/SE does not have access point
+
+The script unrouted that pin's net and routed again in the same session, as
+it does for DRT-1231. The second route came down to 661 markers by its seventh
+pass, the count that the first attempt had reached before it stopped, and
+stayed there for its remaining passes. The stage ended with ``FLW-0116 661
+router violations after the shift repair`` and wrote ``eco_unclean.odb``. Of
+the markers 515 are metal spacing and 53 shorts, and 252 name a supply net,
+mostly against the clock nets of the top's own branches (``clock_local_*``,
+``clock_local_delay_*``) on M1 and M2 beside flop clock pins. The route itself
+had ended clean, so these wires are the first attempt's, which the second
+attempt kept. The shift session took 78 minutes, 33 of them in the stopped
+attempt's first two passes.
+
+The top therefore has no final database of this build and no sign-off run.
+Its last sign-off run is that of the 755e922 rebuild.
+
+Probes not taken
+----------------
+
+- Repeaters in the input wire of each straggler buffer (40 um). The latest top
+  fclk flop, ``u_release/rel_free[3]``, hangs on ``clock_straggler2468``,
+  115 um from ``clkbuf_1_0_0_fclk_root_regs``, a BUFx12f with 61.1 fF and
+  72 ps of slew, and the straggler's stage took 120 ps at SS. With the
+  repeaters the tree stage's own skew of the top's fclk flops read 110.1 ps
+  against 96.7 ps without, and cfg_clk 92.5 ps against 69.2 ps (estimates from
+  placement), and ``rel_free[3]`` stayed the latest flop.
+- The top's ECO with ``unbuffer`` among its setup moves, on a copy of the
+  route, so that the func repair could take out the shift hold cells on the
+  scan inputs. Its func session met setup by its estimate (+0.3 ps, 11 buffers
+  removed), as the sizing-only session did, and its shift session then stopped
+  with signal 11 in ``sta::Path::vertex`` under ``get_property`` of a path end,
+  in the step that puts delay cells at the pins that hold repair leaves.

@@ -106,6 +106,8 @@ pwo_port       5ae8dfc     ECO           -25.3 / -369.9 (34 ends)     0 / 0     
 pwo_port       5ae8dfc     sign-off      -25.3 (34 ends)              0          +6.1       .         0      .             4,753.7
 honiara_pwo    5ae8dfc     clock tree    -0.6 / -0.6 (1 end)          0 / 0      0          .         .      hold 2,094    2,028.0
 honiara_pwo    5ae8dfc     global        -25.0 / -41.9 (4 ends)       0 / 0      0          0         .      hold 2,145    .
+honiara_pwo    5ae8dfc     detailed      9 passes, 67 min             .          .          .         0      .             .
+honiara_pwo    5ae8dfc     ECO           stopped, FLW-0116            .          .          .         661    +144 (63 sz)  .
 honiara_pwo    (probe)     global        -90.8 / -4395.7 (120 ends)   0 / 0      -5.9       0         .      .             .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
@@ -168,3 +170,9 @@ The ad5a72b rows of the top are built on the views of the partition's final data
 partition's mean flop latency and a port buffer on ``scan_en`` (``honiara_pwo_post_eco_views.rst``); their figures are
 the stage's own report with both corners loaded. Its second global row is the (scratch) probe with a buffer beside each
 far-driven partition input, built from the same power grid with the shift hold limit of 204335b, and was not taken.
+
+The 5ae8dfc rows are the build of ``build_5ae8dfc.rst``: the partition's ECO, final stage and sign-off on the
+755e922 route, and the top from its global placement with the partitions' scan pins beside them, on the
+partition's global-route views with early output arcs. The top's figures are the stage's own report with both
+corners loaded. Its ECO's route stopped at 661 markers after a DRT-1231 retry, so the top has no final
+database of this build; its cells column counts the two sessions' added cells and, in parentheses, resized.

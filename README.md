@@ -26,39 +26,35 @@ frozen RTL's in all twelve bench runs from three starts (`tests/cases/age_rows/c
 only the requirements and the specification found eight gaps in the specification's text and no fault in the
 RTL (`doc/design_review.rst`, section Review of the age-order change).
 
-- Both levels were built again from synthesis with the scripts of 755e922 on a machine that held no earlier
-  results (`runs/rebuild_new_machine.rst`). Every layout figure below comes from that build unless its row
-  names another run. The top is now placed, clocked and routed on views of the partition's global route, and
-  repaired and signed off on the views of its final database, so the two chains run side by side. Each level's
-  ECO now routes once. The stages of that build took about 1 h 35 min for the partition to its final views and
-  3 h 25 min from the start to the top's GDS (`runs/signoff_time.rst`).
-- Partition. Global route has no overflow. The detailed route left one short in a cluster of age-row cells
-  after its ten passes, and the ECO's route cleared it in fifteen. The whole sign-off run on the final database
-  ends SIGNOFF OPEN with 25 checks passed, among them routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
-  electrical, gate-level runs, equivalence and crossings. Open are func setup at SS (-34.4 ps on 36
-  endpoints, the release and RFO loops), hold at two SI pins fed from `scan_in[6]` and `scan_in[7]`
-  (-10.4 ps func and -14.6 ps shift at FF), and the bench's grant-latency goal. The ECO step of eb7975f,
-  run after the build on a copy of the route, closes those two pins (see Open).
-- Top. Its ECO took func setup at SS from -80.3 to -61.7 ps and shift hold to met, and routed clean after
-  fourteen passes. The whole sign-off run ends SIGNOFF FAIL with 24 checks passed, among them DRC, LVS, static
-  IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence, crossings and the macros.
-  It fails the clock slew limit (76.8 ps against 60 at TT on four clock pins of `u_line_write`, listed in
-  `signoff/pending` only after the run), and leaves
-  open func setup (-21.7 ps, `scan_in[31]` into `u_port3`), output setup (-61.4 ps, the partitions'
+- The layout figures come from two builds. The 755e922 rebuild (`runs/rebuild_new_machine.rst`) built both
+  levels from synthesis on a machine that held no earlier results, and is the top's last build with a final
+  database and a whole sign-off run. The build of 5ae8dfc (`runs/build_5ae8dfc.rst`) took the partition from that
+  route through its ECO and sign-off, and built the top again from its global placement with the partitions'
+  scan pins beside them, a shorter straggler limit on sparse clock leaves, `scan_en` repaired for slew in func,
+  and views with early output arcs. Each row below names its build.
+- Partition (5ae8dfc). The ECO added a delay cell at each flop pin that hold repair leaves, and its route
+  ended clean after 19 passes. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks
+  passed, among them hold in both modes at every corner, routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
+  electrical, gate-level runs, equivalence and crossings. Open are func setup at SS (-25.3 ps on 34 endpoints,
+  the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` ends FAIL on the same
+  two items, with 26 passed.
+- Top (5ae8dfc). Global route read fclk -25.0 ps at SS after repair (-76.2 ps on the rebuild) and the detailed
+  route ended clean after nine passes. The ECO did not finish: its shift session's route stopped on a pin
+  without access point (DRT-1231), and the script's second route in the same session kept the first attempt's
+  wires and ended at 661 markers (FLW-0116). The top has no final database of this build, so none of its
+  changes has been signed off.
+- Top (755e922 rebuild, its last sign-off run). SIGNOFF FAIL with 24 checks passed, among them DRC, LVS,
+  static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence, crossings and the
+  macros. It fails the clock slew limit (76.8 ps against 60 at TT on four clock pins of `u_line_write`), and
+  leaves open func setup (-21.7 ps, `scan_in[31]` into `u_port3`), output setup (-61.4 ps, the partitions'
   `scan_out` in func), data slew (up to 335 ps on 12 pins at FF), the levels item and the grant-latency goal.
-  Its hold cells are 7.56 % of its cell area, while `make check-hold-fix` finds at most 1.30 % needed in any
-  mode and corner. Most were added by the clock-tree stage's shift hold repair, whose figures the global
-  route does not keep (timing moves by about 85 ps from the tree to the route).
-- `make checks` on the final databases passes 5 of 10 checks (scan shift, four-state reset, channels, SLVT,
-  hold-fix area). It fails utilization (the partition's 57.3 % at its floorplan), clocks (the top's own fclk
-  skew, 91.8 ps against 80), flat timing, the view comparison (the tool rows below), and IR, which ran beside
-  the top's sign-off run before its report existed and passes when run again alone (`make check-ir`).
-- `make handoff` ran on the rebuild's final databases with no `-o` override, and its manifest names 20bb418 with
-  a clean tree. Its hold-fix table gives 625 cells (0.96 %) in the partition and 2,189 (7.56 %) in the top, of
-  which at most 0.06 % and 1.30 % are needed in any mode and corner.
-- The partition's views bound the partition's own timing at every timed input at SS and FF, and carry each
-  clock's mean flop latency for the top's tree. The earliest outputs and the top view's AXI4-Lite pins are
-  beyond the view writer (`runs/pwo_port_views.rst`).
+  Its hold cells are 7.56 % of its cell area, against at most 1.30 % needed in any mode and corner. On the
+  5ae8dfc build 2,094 of them are already in place after the clock tree stage.
+- `make checks` and `make handoff` last ran on the rebuild's final databases (5 of 10 checks passed; hand-off
+  manifest 20bb418). They were not run on this build, because the top has no final database of it.
+- The partition's views bound the partition's own timing at every timed input and output at SS and FF. Each
+  clock-to-output arc of `write_timing_model` now has an early twin set to the earliest arrival
+  (`runs/pwo_port_views.rst`). The top view's AXI4-Lite pins are beyond the view writer.
 - The latency bound is applied to lines owned after their last beat, counted from their grant. O2's one-beat
   ninth lines meet it (5.33 ns after the grant), but 78 lines in six runs miss it, up to 43.56 ns. The bound can
   be met at the block's pins, but not by a port that releases one line per 2 fclk, in any order. That is a
@@ -88,16 +84,16 @@ row names, and the runs from `runs/`.
 | partition outline | 56% at 2:1 | 121.824 x 61.020 um core, fixed at freeze; 57.3% at the floorplan with the age rows (listed) | `make check-floorplan`, 528526d |
 | top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
 | partition global route | no overflow | 0 (M2 63.9%, M3 49.4%) | `make global-route-port`, 77994dc |
-| partition detailed route | no violation | 1 short after 10 passes, cleared by the ECO's route (0 after 15 passes) | `make route-port`, `make eco-port`, 755e922 |
-| partition setup, SS | no negative slack | -34.4 ps on 36 of 13,145 endpoints (the release and RFO loops), pclk met; -46.1 ps before the ECO | `signoff run`, 755e922 |
-| partition hold, FF | no negative slack | -10.4 ps func and -14.6 ps shift on 2 SI pins fed from `scan_in[6]` and `scan_in[7]` (miss) | `signoff run`, 755e922 |
-| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run`, 755e922 |
-| partition hold-fix cells | under 8% | 0.96% (625 cells, 45.6 um2); at most 0.06% needed per mode and corner | `make check-hold-fix`, 755e922 |
-| partition DRC and LVS | clean | clean (DRC on 36 of 91 windows), no open, no short | `signoff run`, 755e922 |
-| partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run`, 755e922 |
-| partition skew, SS | 80 ps per domain | fclk 51.4 ps, pclk 21.2 ps | `make check-clocks`, 755e922 |
-| top global route | no overflow | 0 (fclk -76.2 ps at SS after repair) | `make global-route-top`, 755e922 on the partition's global-route views |
-| top detailed route | no violation | 17 markers after 10 passes, cleared by the ECO's route (0 after 14 passes) | `make route-top`, `make eco-top`, 755e922 |
+| partition detailed route | no violation | 1 short after 10 passes (755e922), cleared by the ECO's route (0 after 19 passes) | `make route-port`, 755e922; `make eco-port`, 5ae8dfc |
+| partition setup, SS | no negative slack | -25.3 ps on 34 of 13,145 endpoints (the RFO and release loops), pclk met; -46.1 ps before the ECO (miss) | `signoff run --record`, 5ae8dfc |
+| partition hold, FF | no negative slack | met in both modes, +6.1 ps (shift) | `signoff run --record`, 5ae8dfc |
+| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, 5ae8dfc |
+| partition hold-fix cells | under 8% | 0.96% (45.6 um2); at most 0.06% needed per mode and corner | `make check-hold-fix CHECK_LEVELS=pwo_port`, 5ae8dfc |
+| partition DRC and LVS | clean | clean (DRC on 36 of 91 windows), no open, no short | `signoff run --record`, 5ae8dfc |
+| partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run --record`, 5ae8dfc |
+| partition skew, SS | 80 ps per domain | fclk 51.8 ps, pclk 21.2 ps | `make check-clocks CHECK_LEVELS=pwo_port`, 5ae8dfc |
+| top global route | no overflow | 0 (fclk -25.0 ps at SS after repair; -76.2 ps on 755e922) | `make global-route-top`, 5ae8dfc on the partition's global-route views |
+| top detailed route | no violation | 0 after 9 passes (5ae8dfc); the ECO's route stopped at 661 markers (miss) | `make route-top`, `make eco-top`, 5ae8dfc |
 | top setup and hold | no negative slack | func setup -21.7 ps (7 endpoints, `scan_in[31]`), output setup -61.4 ps (6, `scan_out` in func); hold met in both modes | `signoff run`, 755e922 |
 | top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | data slew up to 335.2 ps on 12 pins at FF; clock slew 76.8 ps on 4 pins of `u_line_write` at TT (miss) | `signoff run`, 755e922 |
 | top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run`, 755e922 |
@@ -106,38 +102,30 @@ row names, and the runs from `runs/`.
 | cfg_clk insertion at top flops, SS | 420 ps | 395.9 ps, skew 41.2 ps | `make check-clocks`, 755e922 |
 | skew across the hierarchy | 100 ps | fclk 98.9 ps at SS (top flops from 394.3 ps, partition flops to 493.2 ps); the top's own fclk flops 91.8 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, 755e922 |
 | flat timing | no negative slack | func fclk setup -50.0 ps at SS (TNS -1,341.1 ps), shift hold -51.2 ps at SS and -17.4 ps at FF (miss); func hold met (+1.6 ps at FF) | `make check-flat-timing`, 755e922 |
-| partition views against the partition | every compared pin bounded | all timed inputs and the latest outputs bound; earliest outputs 40.2 to 49.0 ps optimistic at SS and 20.0 to 23.1 ps at FF (tool) | `make check-boundary`, 755e922 |
-| SLVT share | at most 28% | 15.9% partition, 17.9% top | `make check-slvt`, 755e922 |
+| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make build/handoff/pwo_port/boundary_timing.rpt`, 5ae8dfc |
+| SLVT share | at most 28% | 15.9% partition (5ae8dfc), 17.9% top (755e922) | `make check-slvt` |
 | channels | at most 12 um | 11.99 um | `make check-channels`, 755e922 |
 | scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, 755e922 on the final netlists |
 
 ## Open
 
-- Partition setup. After the ECO the partition misses func setup at SS by 34.4 ps on 36 endpoints. The worst
-  paths run from the `line_release` register through the age-row release search into `offered_entry` and
-  `rel_onehot`, and from `rfo_valid` into `rfo_addr` (-29.8 ps). The 77994dc route of the same RTL and
-  scripts missed by 24.0 ps on the same loops, so about 10 ps is the spread between two routes. Moving the
-  gated branches later does not help, because the same registers start the loops (a probe on the routed
-  database), and a register on the RFO candidate vector met the RFO loop at global route but left the release
-  loop 42 to 62 ps short (`runs/pwo_port_rfo_retime.rst`, taken back). A split of the commit decode kept every
-  output cycle-identical, but took 1,260 more cells, overflowed at global route and gave the release loop no
-  more than its new limit (`runs/pwo_port_commit_split.rst`, taken back). Four attempts have now missed this
-  figure (the ECO with buffers, the candidate register, the commit split, the ECO by sizing), so it stays
-  listed with its best figure and cause. What is left is a change of the budget split or of the interface (a
-  registered `rel_grant` and `line_accept`), which needs a review.
-- Partition hold at two SI pins. `scan_in[6]` and `scan_in[7]` reach the SI pins of two `u_queue` flops that
-  clock 40 ps after the partition's mean, through 9.4 fF of wire. `repair_timing -hold` inserts nothing there
-  in either ECO session (RSZ-0066). The ECO script now puts a delay cell at the pin of each flop that hold repair
-  leaves with a miss. Run on a copy of the same route, that ECO met hold in both modes and func setup came out
-  at -25.3 ps, but its database was not carried on to a sign-off run (`runs/rebuild_new_machine.rst`). In flat
-  timing these pins meet hold, because the top's chains deliver the inputs later than the budget's zero.
+- Partition setup. After the ECO the partition misses func setup at SS by 25.3 ps on 34 endpoints: the RFO loop
+  from `rfo_valid` into `rfo_addr` (-25.3 ps), `rel_grant` into the tracker's `offered_entry` (-24.4 ps) and the
+  release loop from `line_release` through the age-row release search (-22.4 ps). Moving the gated branches
+  later does not help, because the same registers start the loops, and a register on the RFO candidate vector met
+  the RFO loop at global route but left the release loop 42 to 62 ps short (`runs/pwo_port_rfo_retime.rst`,
+  taken back). A split of the commit decode took 1,260 more cells and overflowed at global route
+  (`runs/pwo_port_commit_split.rst`, taken back). Four attempts have missed this figure (the ECO with buffers,
+  the candidate register, the commit split, the ECO by sizing), so it stays listed with its best figure and
+  cause. What is left is a change of the budget split or of the interface (a registered `rel_grant` and
+  `line_accept`), which needs a review.
 - ECO stage. The func repair's estimate missed the routed result by 35 ps on the partition of 77994dc, because
   the router reroutes the resized cells' nets (`runs/eco.rst`). Each routed session's first two router passes
-  still visit the whole die, and a hot spot that the route stage leaves adds late passes (fifteen on the
-  partition, fourteen of 4 to 8 minutes on the top).
-- Run time. With the two chains side by side the rebuild's stages add up to about 3 h 25 min to the top's GDS,
-  and with both sign-off runs and `make checks` to an estimated 4 h 40 min, against the six hours set for a
-  full `make signoff`. No full run from a fresh clone has been timed yet (`runs/signoff_time.rst`).
+  still visit the whole die, and a hot spot adds late passes (19 passes in 44 minutes on the partition of
+  5ae8dfc).
+- Run time. The stages of the 755e922 rebuild add up to about 3 h 25 min to the top's GDS, and with both
+  sign-off runs and `make checks` to an estimated 4 h 40 min, against the six hours set for a full
+  `make signoff`. No full run from a fresh clone has been timed yet (`runs/signoff_time.rst`).
 - Latency of lines owned after their last beat. Such a line carries no release flag and leaves through its
   port's release request, which always offers the oldest ready entry and releases one line per 2 fclk. It waits
   for every older line of the port that is ready first, even one that it does not depend on (six are enough to
@@ -145,33 +133,41 @@ row names, and the runs from `runs/`.
   are enough). The bound can be met at the pins, because each grant starts at most one count and the write
   channel takes one line per fclk. The runs print each miss with what it waited for and count them
   (`FIGURE grant_latency_misses`), and sign-off's goal on that figure fails, so the runs' other checks, coverage
-  and the mutant draws stay in force. The fix that the specification describes, release at the grant, adds a
-  late-release output to the partition and two write ports to the release queue. It is not made. Its review
-  (`doc/design_review.rst`, section Review of release at the grant) found four serious faults in it as written:
-  late pushes have no room check and can overflow the release queue (Q1), more than two can arrive in one cycle
-  (Q2), a marked line can still wait at its port in a grant burst (Q3), and late pushes can hold the queue above
-  the arbiters' limit long enough for a line owned at its last beat to miss (Q4). The proposal must be reworked
-  before it is built (`runs/grant_latency.rst`, review findings O4 and O5).
+  and the mutant draws stay in force. The fix that the specification describes, release at the grant, is not
+  made. Its first form drew four serious findings (Q1 to Q4 in `doc/design_review.rst`). The reworked form
+  (b6e70f4) releases a written line in the cycle in which its entry takes its grant, with room sent by the top
+  with each grant (`gnt_room`) and a release queue of 10 entries. A second review from the requirements and the
+  specification alone (section Review of the reworked release at the grant) found two serious faults in it: the
+  release arbiter, which may grant only with at most one line queued, can be starved by sustained traffic (R1),
+  and a grant refused for lack of room has nothing that bounds it (R2). It also found that the bound for lines
+  owned at their last beat is met with no spare stage (R4). The proposal must be reworked again before any RTL
+  (`runs/grant_latency.rst`).
 - Partition utilization at the floorplan is 57.3% against the starting 56%, because the age rows added 276
   flops after the outline was frozen. The outline stays as frozen and the floorplan check lists the item.
-- Top. Its sign-off run misses output setup by 61.4 ps on the partitions' `scan_out` outputs in func:
-  `scan_out[7]` leaves `u_port0` 431 ps after its clock pin (the partition meets its own 650 ps budget for it)
-  and then takes 190 ps of the top's buffers and wire to the south edge, where the budget split gave 150 ps.
-  `scan_in[31]` into `u_port3` misses func setup by 21.7 ps for the same reason. Moving the scan pins beside
-  each partition on the west edge would shorten both, and changes the pin plan. Four clock pins of
-  `u_line_write` see 76.8 ps of slew at TT against 60, because the tree hangs eight sparse flops of the mux
-  channel, spread over 47 um, straight on a third-level buffer with 18.4 fF of wire, and 12 data pins are over the 320 ps slew limit by up
-  to 15 ps. Timing moves by about 85 ps from the clock tree to the global route, so the tree stage's repairs
-  work on figures that the route does not keep. Its shift hold repair adds about 1,800 delay cells, which take
-  the hold cells to 7.56 % of the cell area against 1.30 % needed in the final database. A probe that kept
-  nets of more than 8 loads from hold repair made the global route 14.6 ps worse (`runs/rebuild_new_machine.rst`).
-  Across the hierarchy the fclk skew is 98.9 ps against 100, and flat timing misses func setup by 50.0 ps (the
-  same `scan_out` and `scan_in` paths) and shift hold by 51.2 ps at SS (on the earlier build these paths came from
-  scan_clk reaching each partition's pclk pin ahead of its fclk pin; not read on this one).
-- Views. `write_timing_model` gives each output one clock-to-output arc from its latest arrival, so the views'
-  earliest outputs are up to 49.9 ps (partition) and 61.8 ps (top) optimistic for hold, and flat timing stands in
-  for hold across the boundary. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated
-  inside it. Both are the tool's, with the smallest case in `tests/cases/timing_model`.
+- Top ECO. On the 5ae8dfc build the shift session's route stopped on a pin without access point (DRT-1231), and
+  the script routes again in the same session after unrouting that pin's net. That second route kept the wires
+  that the first attempt left after its second pass and ended at the same 661 markers, mostly spacing between
+  the top's own clock branches and the supply rails on M1 and M2. The retry must start from wires that are
+  clean, for example the route of a new session, before the top can reach a final database again.
+- Top timing. The 755e922 sign-off run misses output setup by 61.4 ps on the partitions' `scan_out` in func and
+  func setup by 21.7 ps on `scan_in[31]`, because those pins stood on the south edge east of the partitions.
+  640e758 puts them beside each partition. The 5ae8dfc route then read -90.9 ps in func on `scan_in[30]` into
+  `u_port3`, through four shift hold cells that the clock tree and global route stages placed against the
+  partition's views of its global route. The partition's ECO later added its own delay cells at those SI pins,
+  so the final views ask less hold there, and the ECO's func repair met setup by its estimate by sizing.
+- Top clocks. Four clock pins of `u_line_write` see 76.8 ps of slew at TT against 60 on the rebuild, on a sparse
+  leaf that 640e758 now splits. The top's own fclk flops spread 91.8 ps against 80, from `u_release/rel_free[3]`,
+  whose straggler buffer sits 115 um from its feeding buffer (120 ps at SS). Repeaters in that wire made the
+  tree stage's estimate worse (`runs/build_5ae8dfc.rst`). Data pins were up to 15 ps over the 320 ps slew limit
+  on the rebuild, among them the `scan_en` branches that the func repair never saw; 640e758 repairs them.
+- Top hold cells. 2,094 delay cells are in place after the clock tree stage of 5ae8dfc, 7.5 % of the top's
+  cell area, against at most 1.30 % needed in the final database of the rebuild. Timing moves by about 85 ps
+  from the tree to the global route on the rebuild, so the tree stage repairs figures that the route does not
+  keep. Across the hierarchy the rebuild's fclk skew is 98.9 ps against 100, and flat timing misses func setup
+  by 50.0 ps (the same scan paths) and shift hold by 51.2 ps at SS.
+- Views. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated inside it, the tool's
+  limit with the smallest case in `tests/cases/timing_model`. Its early output arcs were not yet compared with
+  the top's own timing, since this build's top has no final database.
 - `axil_phase`: with the slow and fast corners loaded in one session, as in the flow's stages, OpenSTA mixes
   their latencies for the generated clock (`generated_clock_corners`, case in `tests/cases/generated_latency`).
   Timed one corner a session at global route it meets (+11.4 ps setup at SS). Timing repair at the top cuts
