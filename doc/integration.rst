@@ -137,7 +137,7 @@ the mean clock arrival at the port registers. In the sign-off run at SS the top'
 44.45 ps) and the pclk port registers within 11.3 ps (limit 50 ps).
 
 At the top the worst setup misses in ``func`` are on the scan pins (see Scan). The top meets hold in both modes.
-The partition misses hold at two of its ``scan_in`` inputs (see Scan).
+The partition of the 5ae8dfc build meets hold in both modes at every corner.
 
 Clocks
 ======
@@ -371,10 +371,10 @@ misses setup at SS on paths through them:
   ``u_port0/scan_out[7]`` to ``scan_out[7]``.
 * Setup misses by 21.7 ps on 7 of 6,597 endpoints, worst from ``scan_in[31]`` into ``u_port3``.
 
-In shift the top's own sign-off run meets hold at both corners. The partition's run misses hold at the SI pins of
-two ``u_queue`` flops fed from its ``scan_in[6]`` and ``scan_in[7]``, by 10.4 ps in ``func`` and 14.6 ps in
-``shift`` at FF. Timed flat, the whole block misses shift hold by 51.2 ps at SS and 17.4 ps at FF
-(``make check-flat-timing``).
+In shift the top's own sign-off run meets hold at both corners. The partition's run of the 5ae8dfc build meets
+it too, with a delay cell at the SI pins of the two ``u_queue`` flops fed from ``scan_in[6]`` and ``scan_in[7]``,
+which missed by 14.6 ps at FF on the 755e922 build. Timed flat, the 755e922 block misses shift hold by 51.2 ps
+at SS and 17.4 ps at FF (``make check-flat-timing``).
 
 Hand-off views
 ==============
@@ -435,8 +435,10 @@ The Liberty view's setup and hold arcs already contain the block's 5% on-chip de
 expect the chip's own cell derates. Its input checks match the block's own timing at every timed pin. Three
 things are not in the view and must be timed from the netlist, SPEF and SDC:
 
-* Each output has one clock-to-output arc, from its latest arrival, so hold at the chip must not be read from
-  the view. The earliest output is up to 56.5 ps (SS) and 26.7 ps (FF) before the arc (``make check-boundary``).
+* Each output's clock-to-output arc has an early twin, set to the earliest arrival at the output's load, and the
+  chip's timing takes the lesser for hold. On the partition's view of 5ae8dfc every output is bounded at SS and
+  FF. The top's view of the 755e922 build had one arc per output, up to 56.5 ps (SS) and 26.7 ps (FF) after the
+  earliest output, and has not been written again since (``make check-boundary``).
 * The AXI4-Lite pins and scan chain 35 are on cfg_clk, which is generated inside the block, and have no arcs.
 * The raw resets are bounded by a one-period max-delay exception only.
 
