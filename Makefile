@@ -91,18 +91,23 @@ SHIFT_HOLD = flow/scripts/shift_hold.tcl constraints/$(1)_shift.sdc
 ECO_MAKE = $(STAGE_MAKE) STAGE=eco
 
 define eco_rule
-build/$(1)/hash/eco: build/$(1)/route.odb flow/scripts/eco.tcl flow/$(1)/config.mk $(COMMON_TCL) $(TIMING_TCL) \
-                     flow/scripts/route_$(1).tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2) FORCE
+build/$(1)/hash/eco: build/$(1)/route.odb flow/scripts/eco.tcl flow/scripts/eco_reroute.tcl flow/$(1)/config.mk \
+                     $(COMMON_TCL) $(TIMING_TCL) flow/scripts/route_$(1).tcl constraints/$(1)_func.sdc \
+                     constraints/$(1)_shift.sdc $(2) FORCE
 	$$(hash)
 
+# A shift session whose route ends with markers leaves eco_unclean.odb, which
+# a session of its own routes again (eco_reroute.tcl).
 build/$(1)/eco.odb: build/$(1)/hash/eco
 	rm -f build/$(1)/route.spef build/$(1)/eco_func.spef build/$(1)/eco.spef build/$(1)/reports/eco.rpt \
-	  build/$(1)/eco_func_slacks.txt
+	  build/$(1)/eco_func_slacks.txt build/$(1)/eco_unclean.odb
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_shift_on_route ECO_MODE=shift ECO_INPUT=route.odb
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_func ECO_MODE=func ECO_INPUT=route.odb ECO_OUTPUT=eco_func.odb ECO_ROUTE=0 \
 	  ECO_FUNC_SLACKS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_shift ECO_MODE=shift ECO_INPUT=eco_func.odb ECO_OUTPUT=eco.odb \
-	  ECO_HELD_ENDPOINTS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt
+	  ECO_HELD_ENDPOINTS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt \
+	  || { [ -e build/$(1)/eco_unclean.odb ] && $$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_reroute \
+	       SCRIPT=$$(CURDIR)/flow/scripts/eco_reroute.tcl; }
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_func_on_eco ECO_MODE=func ECO_INPUT=eco.odb
 	cat build/$(1)/reports/eco.rpt
 endef

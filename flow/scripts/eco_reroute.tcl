@@ -1,0 +1,86 @@
+source $::env(SCRIPT_DIR)/open.tcl
+source $::env(SCRIPT_DIR)/timing.tcl
+
+# A shift session whose route ends with markers writes eco_unclean.odb. When
+# its route had stopped on a pin without access point (DRT-1231) and been run
+# again in the same session, the second run kept the first one's wires: the
+# top of 5ae8dfc stayed at 661 markers for fourteen passes. From the written
+# database, with the wires of every net in a marker removed, a new session's
+# router took them to 148 in two passes.
+read_db $::env(LEVEL_DIR)/eco_unclean.odb
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# NETS IN MARKERS
+set names {}
+set file [open $::env(REPORT_DIR)/eco_shift_drc.rpt]
+foreach line [split [read $file] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if { $name ni $names } {
+      lappend names $name
+    }
+  }
+}
+close $file
+set unrouted 0
+foreach name $names {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 131 "net $name of the route's markers is not in eco_unclean.odb"
+  }
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+utl::info FLW 132 "$unrouted nets of the route's markers unrouted"
+
+# ROUTING
+remove_fillers
+detailed_route -output_drc $::env(REPORT_DIR)/eco_reroute_drc.rpt -droute_end_iter 20 -verbose 1
+set drc_count [detailed_route_num_drvs]
+set open_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] == "NULL" } {
+    lappend open_nets [$net getName]
+  }
+}
+if { [llength $open_nets] > 0 } {
+  utl::error FLW 133 "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"
+}
+if { $drc_count > 0 } {
+  utl::error FLW 134 "$drc_count router violations after the second route"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+set violations [check_placement -verbose -report_file_name $::env(REPORT_DIR)/eco_reroute_fill.rpt]
+if { $violations > 0 } {
+  utl::error FLW 135 "$violations placement violations after fill"
+}
+write_stage eco.odb
+
+# TIMING IN SHIFT
+set spef $::env(LEVEL_DIR)/eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(TIMING_CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage_timing eco_shift_on_eco
