@@ -84,7 +84,7 @@ delay cells at those SI pins, so the final views ask less hold there.
 ECO
 ---
 
-The ECO did not finish. Its first session timed the route::
+The ECO's first session timed the route::
 
     route      shift slow    0.0     0.0    0  -15.2   -22.3   2   47  0
     route      shift fast    0.0     0.0    0  -11.0   -97.5  20   47  0
@@ -112,8 +112,53 @@ had ended clean, so these wires are the first attempt's, which the second
 attempt kept. The shift session took 78 minutes, 33 of them in the stopped
 attempt's first two passes.
 
-The top therefore has no final database of this build and no sign-off run.
-Its last sign-off run is that of the 755e922 rebuild.
+A probe read ``eco_unclean.odb`` in a new session, removed the wires of the
+271 signal nets named in the markers and routed again on 14 threads: 2,244
+markers after the first pass and 148 after the second. That session became a
+stage of the ECO (ce5c056, ``flow/scripts/eco_reroute.tcl``), which the
+Makefile runs when the shift session leaves ``eco_unclean.odb``. Run on the
+top's 7 threads it went 2,244, 148, 73, 5, 5, 5, 0 in seven passes and
+50 minutes. The ECO's last session then timed func on the result::
+
+    eco      func  slow  -44.9  -171.4  12    0.0     0.0  0
+    eco      func  fast    0.0     0.0   0 -111.0  -111.0  1
+
+The ECO's own stamp of this build predates ``eco_reroute.tcl``, so the final
+stage and the hand-off of this build were made with ``-o`` on both levels'
+``eco.odb``. A ``make`` from the commit runs the partition's ECO again, which
+does not reach the new session.
+
+Top sign-off
+------------
+
+``signoff run --record`` on the top's final database ended SIGNOFF FAIL with
+24 checks passed, its only failure the electrical item's pending row, under
+which nothing failed any more. Data slew passed everywhere, with ``scan_en``
+repaired in func. The row was removed and the run repeated without
+``--record`` (below in the README). Against the rebuild's run:
+
+=============================  ============================  ============================
+top, sign-off                  755e922 rebuild               5ae8dfc with ce5c056
+=============================  ============================  ============================
+func setup at SS               -21.7 ps, 7 ends              -28.1 ps, 11 ends
+output setup at SS             -61.4 ps, 6 ends (scan_out)   met
+hold, worst mode at FF         met                           -7.7 ps, 6 ends (shift)
+data slew                      335.2 ps on 12 pins at FF     met
+clock slew at TT               76.8 ps on 4 pins             66.3 ps on 1 pin (divide_q)
+static IR                      1.56 %                        1.56 %
+DRC, LVS, routing              pass                          pass
+hold cells                     2,189, 7.56 %                 2,183, 7.70 %
+verdict                        FAIL, 24 passed               FAIL, 24 passed (stale row)
+=============================  ============================  ============================
+
+The func setup misses are each partition's fclk scan inputs, ``scan_in[19]``
+into ``u_port2`` the worst, through two to four HB2xp67 from the shift hold
+repair of the tree and global route stages (about 160 ps), which those stages
+placed against the views of the partition's global route. The shift hold
+misses are ``fab_req_ready`` into ``u_rfo_arb/fab_req_valid`` and two scan
+inputs, up to 7.7 ps. ``make handoff`` found every timed pin of the top's view
+bounded at SS and FF, the earliest outputs by at least 0.7 ps, apart from the
+pins on cfg_clk, which have no arc (88 failing rows of the comparison).
 
 Probes not taken
 ----------------

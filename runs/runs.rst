@@ -108,6 +108,8 @@ honiara_pwo    5ae8dfc     clock tree    -0.6 / -0.6 (1 end)          0 / 0     
 honiara_pwo    5ae8dfc     global        -25.0 / -41.9 (4 ends)       0 / 0      0          0         .      hold 2,145    .
 honiara_pwo    5ae8dfc     detailed      9 passes, 67 min             .          .          .         0      .             .
 honiara_pwo    5ae8dfc     ECO           stopped, FLW-0116            .          .          .         661    +144 (63 sz)  .
+honiara_pwo    ce5c056     ECO reroute   -44.9 / -171.4 (12 ends)     0 / 0      .          .         0      .             .
+honiara_pwo    ce5c056     sign-off      -28.1 (11 ends)              0          -7.7       .         0      hold 2,183    2,068.1
 honiara_pwo    (probe)     global        -90.8 / -4395.7 (120 ends)   0 / 0      -5.9       0         .      .             .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
@@ -174,5 +176,6 @@ far-driven partition input, built from the same power grid with the shift hold l
 The 5ae8dfc rows are the build of ``build_5ae8dfc.rst``: the partition's ECO, final stage and sign-off on the
 755e922 route, and the top from its global placement with the partitions' scan pins beside them, on the
 partition's global-route views with early output arcs. The top's figures are the stage's own report with both
-corners loaded. Its ECO's route stopped at 661 markers after a DRT-1231 retry, so the top has no final
-database of this build; its cells column counts the two sessions' added cells and, in parentheses, resized.
+corners loaded. Its ECO's route stopped at 661 markers after a DRT-1231 retry; its cells column counts the two
+sessions' added cells and, in parentheses, resized. The ce5c056 rows are the same ECO finished by the new session
+that routes the marked nets again (``eco_reroute.tcl``), and the whole sign-off run on its final database.

@@ -15,19 +15,19 @@ honiara_pwo,bench_pclk_per_line,4
 honiara_pwo,bench_queue_depth,24
 honiara_pwo,bench_unloaded_latency_ns,7.123
 honiara_pwo,bench_yields,0
-honiara_pwo,cell_area_um2,2110.57
+honiara_pwo,cell_area_um2,2068.07
 honiara_pwo,core_area_um2,68644.9
 honiara_pwo,die_area_um2,69812.9
 honiara_pwo,excepted_endpoints,52
 honiara_pwo,exceptions,9
-honiara_pwo,hold_slack_ns,0.003329
+honiara_pwo,hold_slack_ns,-0.007723
 honiara_pwo,max_delays_ns,0.889
 honiara_pwo,period_ns,0.889
-honiara_pwo,power_mw,137.987
-honiara_pwo,setup_slack_ns,-0.061387
+honiara_pwo,power_mw,138.038
+honiara_pwo,setup_slack_ns,-0.028121
 honiara_pwo,synth_cells,9424
 honiara_pwo,timed_endpoints,17101
-honiara_pwo,wire_length_um,413008
+honiara_pwo,wire_length_um,404453
 pwo_port,bench_chain_fclk_per_line,2
 pwo_port,bench_edge_pclk_per_line,4
 pwo_port,bench_grant_burst_misses,7
