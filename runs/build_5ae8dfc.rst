@@ -135,7 +135,8 @@ Top sign-off
 24 checks passed, its only failure the electrical item's pending row, under
 which nothing failed any more. Data slew passed everywhere, with ``scan_en``
 repaired in func. The row was removed and the run repeated without
-``--record`` (below in the README). Against the rebuild's run:
+``--record``, which ended SIGNOFF OPEN with 26 checks passed (record
+included). Against the rebuild's run:
 
 =============================  ============================  ============================
 top, sign-off                  755e922 rebuild               5ae8dfc with ce5c056
@@ -148,7 +149,7 @@ clock slew at TT               76.8 ps on 4 pins             66.3 ps on 1 pin (d
 static IR                      1.56 %                        1.56 %
 DRC, LVS, routing              pass                          pass
 hold cells                     2,189, 7.56 %                 2,183, 7.70 %
-verdict                        FAIL, 24 passed               FAIL, 24 passed (stale row)
+verdict                        FAIL, 24 passed               OPEN, 26 passed (run again)
 =============================  ============================  ============================
 
 The func setup misses are each partition's fclk scan inputs, ``scan_in[19]``
@@ -176,3 +177,17 @@ Probes not taken
   removed), as the sizing-only session did, and its shift session then stopped
   with signal 11 in ``sta::Path::vertex`` under ``get_property`` of a path end,
   in the step that puts delay cells at the pins that hold repair leaves.
+
+Checks
+------
+
+``make checks`` was run check by check on the final databases, with ``-o`` on
+both ``eco.odb`` as for the hand-off, and ``make check-ir`` after the sign-off
+run. Scan shift, four-state reset, channels, SLVT share (15.9 % and 17.6 %),
+hold-fix area and IR pass. Utilization fails on the partition's 57.3 % at its
+floorplan, clocks on the top's own fclk skew (87.2 ps against 80) and on
+cfg_clk insertion (423.6 ps against 420 at ``u_clocks/u_cfg_rst_sync/u_first``),
+flat timing on func setup (-78.6 ps at SS), shift hold (-31.9 ps at SS,
+-17.4 ps at FF) and fclk skew across the hierarchy (110.3 ps against 100), and
+the view comparison on the top's pins on cfg_clk, which have no arc. The flat
+paths were not read.

@@ -10,7 +10,7 @@ and ten 128x64 two-port macros.
 ![Routed top](runs/honiara_pwo_routed_cells.png)
 
 The routed top after its ECO (207.036 x 331.560 um core), from `make routed-pictures-honiara_pwo` on the
-rebuild with the scripts of 755e922, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
+build of 5ae8dfc with the ECO of ce5c056, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
 against the west edge, the write multiplexer in the channel east of them, the data and metadata macros east of
 that, and the release logic and fabric interface against the east edge. The routed partition on its own is in
 `runs/pwo_port_routed.png` and `runs/pwo_port_routed_cells.png`, and the top with its full grid in
@@ -27,11 +27,11 @@ only the requirements and the specification found eight gaps in the specificatio
 RTL (`doc/design_review.rst`, section Review of the age-order change).
 
 - The layout figures come from two builds. The 755e922 rebuild (`runs/rebuild_new_machine.rst`) built both
-  levels from synthesis on a machine that held no earlier results, and is the top's last build with a final
-  database and a whole sign-off run. The build of 5ae8dfc (`runs/build_5ae8dfc.rst`) took the partition from that
-  route through its ECO and sign-off, and built the top again from its global placement with the partitions'
-  scan pins beside them, a shorter straggler limit on sparse clock leaves, `scan_en` repaired for slew in func,
-  and views with early output arcs. Each row below names its build.
+  levels from synthesis on a machine that held no earlier results. The build of 5ae8dfc
+  (`runs/build_5ae8dfc.rst`) took the partition from that route through its ECO and sign-off, and built the top
+  again from its global placement with the partitions' scan pins beside them, a shorter straggler limit on
+  sparse clock leaves, `scan_en` repaired for slew in func, and views with early output arcs. Its top ECO was
+  finished by the second-route session of ce5c056. Each row below names its build.
 - Partition (5ae8dfc). The ECO added a delay cell at each flop pin that hold repair leaves, and its route
   ended clean after 19 passes. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks
   passed, among them hold in both modes at every corner, routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
@@ -39,19 +39,27 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` ends FAIL on the same
   two items, with 26 passed.
 - Top (5ae8dfc). Global route read fclk -25.0 ps at SS after repair (-76.2 ps on the rebuild) and the detailed
-  route ended clean after nine passes. The ECO did not finish: its shift session's route stopped on a pin
-  without access point (DRT-1231), and the script's second route in the same session kept the first attempt's
-  wires and ended at 661 markers (FLW-0116). The top has no final database of this build, so none of its
-  changes has been signed off.
-- Top (755e922 rebuild, its last sign-off run). SIGNOFF FAIL with 24 checks passed, among them DRC, LVS,
-  static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence, crossings and the
-  macros. It fails the clock slew limit (76.8 ps against 60 at TT on four clock pins of `u_line_write`), and
-  leaves open func setup (-21.7 ps, `scan_in[31]` into `u_port3`), output setup (-61.4 ps, the partitions'
-  `scan_out` in func), data slew (up to 335 ps on 12 pins at FF), the levels item and the grant-latency goal.
-  Its hold cells are 7.56 % of its cell area, against at most 1.30 % needed in any mode and corner. On the
-  5ae8dfc build 2,094 of them are already in place after the clock tree stage.
-- `make checks` and `make handoff` last ran on the rebuild's final databases (5 of 10 checks passed; hand-off
-  manifest 20bb418). They were not run on this build, because the top has no final database of it.
+  route ended clean after nine passes. The ECO's shift session stopped on a pin without access point (DRT-1231),
+  and its second route in the same session kept the first attempt's wires and ended at 661 markers. A new
+  session of the ECO (ce5c056, `eco_reroute.tcl`) unrouted the 271 nets in the markers and routed them clean in
+  seven passes. `signoff run --record` on the final database passes 24 checks, among them electrical (data slew
+  now met), DRC, LVS, static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence,
+  crossings and the macros. Open are func setup at SS (-28.1 ps on 11 endpoints, the partitions' fclk scan
+  inputs through shift hold cells placed against the partition's early views), shift hold at FF (-7.7 ps on 6),
+  clock slew (66.3 ps against 60 at TT on the divider register's clock pin), the levels item and the
+  grant-latency goal. Output setup, -61.4 ps on the rebuild, is met with the scan pins beside the partitions.
+  That run ended FAIL only on the electrical item's pending row, under which nothing failed any more; the row
+  was removed, and the run repeated without it ends SIGNOFF OPEN with 26 checks passed, the top's first run
+  that fails nothing outside the pending list.
+- `make handoff` ran on these final databases with `-o` on both levels' `eco.odb` (their stamps predate
+  `eco_reroute.tcl`), and its manifest names ce5c056 with the build record and pictures not yet committed. Its
+  hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at most 0.06 %
+  and 0.50 % are needed in any mode and corner. `make checks` was run check by check on the same databases (with
+  the same `-o`): scan shift, four-state reset, channels, SLVT share and hold-fix area pass; utilization (the
+  partition's 57.3 % at its floorplan), clocks (the top's own fclk skew 87.2 ps against 80 and cfg_clk insertion
+  423.6 ps against 420 at a reset synchroniser), flat timing (func setup -78.6 ps at SS, shift hold -31.9 ps at
+  SS and -17.4 ps at FF, skew across the hierarchy 110.3 ps against 100) and the view comparison (the top's
+  cfg_clk pins, the tool's) fail. IR passes when run after the sign-off run (0.20 % and 1.56 % of the supply).
 - The partition's views bound the partition's own timing at every timed input and output at SS and FF. Each
   clock-to-output arc of `write_timing_model` now has an early twin set to the earliest arrival
   (`runs/pwo_port_views.rst`). The top view's AXI4-Lite pins are beyond the view writer.
@@ -93,19 +101,20 @@ row names, and the runs from `runs/`.
 | partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run --record`, 5ae8dfc |
 | partition skew, SS | 80 ps per domain | fclk 51.8 ps, pclk 21.2 ps | `make check-clocks CHECK_LEVELS=pwo_port`, 5ae8dfc |
 | top global route | no overflow | 0 (fclk -25.0 ps at SS after repair; -76.2 ps on 755e922) | `make global-route-top`, 5ae8dfc on the partition's global-route views |
-| top detailed route | no violation | 0 after 9 passes (5ae8dfc); the ECO's route stopped at 661 markers (miss) | `make route-top`, `make eco-top`, 5ae8dfc |
-| top setup and hold | no negative slack | func setup -21.7 ps (7 endpoints, `scan_in[31]`), output setup -61.4 ps (6, `scan_out` in func); hold met in both modes | `signoff run`, 755e922 |
-| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | data slew up to 335.2 ps on 12 pins at FF; clock slew 76.8 ps on 4 pins of `u_line_write` at TT (miss) | `signoff run`, 755e922 |
-| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run`, 755e922 |
-| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run`, 755e922; `make check-ir` |
-| top hold-fix cells | under 8% | 7.56% (2,189 cells, 159.6 um2); at most 1.30% needed per mode and corner | `make check-hold-fix`, 755e922 |
-| cfg_clk insertion at top flops, SS | 420 ps | 395.9 ps, skew 41.2 ps | `make check-clocks`, 755e922 |
-| skew across the hierarchy | 100 ps | fclk 98.9 ps at SS (top flops from 394.3 ps, partition flops to 493.2 ps); the top's own fclk flops 91.8 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, 755e922 |
-| flat timing | no negative slack | func fclk setup -50.0 ps at SS (TNS -1,341.1 ps), shift hold -51.2 ps at SS and -17.4 ps at FF (miss); func hold met (+1.6 ps at FF) | `make check-flat-timing`, 755e922 |
+| top detailed route | no violation | 0 after 9 passes; the ECO's route 0 after its second-route session (661 markers before it) | `make route-top`, 5ae8dfc; `make eco-top`, ce5c056 |
+| top setup and hold | no negative slack | func setup -28.1 ps (11 endpoints, the partitions' fclk scan inputs), output setup met; shift hold -7.7 ps at FF (6) (miss) | `signoff run --record`, ce5c056 |
+| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | data slew, capacitance met; clock slew 66.3 ps at TT on `u_clocks/divide_q` (miss) | `signoff run --record`, ce5c056 |
+| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, ce5c056 |
+| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, ce5c056 |
+| top hold-fix cells | under 8% | 7.70% (2,183 cells, 159.2 um2); at most 0.50% needed per mode and corner | `make handoff` hold-fix table, ce5c056 |
+| cfg_clk insertion at top flops, SS | 420 ps | 423.6 ps at `u_clocks/u_cfg_rst_sync/u_first` (miss) | `make check-clocks`, ce5c056 |
+| skew across the hierarchy | 100 ps | fclk 110.3 ps at SS (top flops from 400.2 ps, partition flops to 510.5 ps), 94.9 ps at FF; the top's own fclk flops 87.2 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, ce5c056 |
+| flat timing | no negative slack | func fclk setup -78.6 ps at SS (TNS -1,591.8 ps), shift hold -31.9 ps at SS and -17.4 ps at FF (miss); func hold met (+5.1 ps at FF) | `make check-flat-timing`, ce5c056 |
 | partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make build/handoff/pwo_port/boundary_timing.rpt`, 5ae8dfc |
-| SLVT share | at most 28% | 15.9% partition (5ae8dfc), 17.9% top (755e922) | `make check-slvt` |
-| channels | at most 12 um | 11.99 um | `make check-channels`, 755e922 |
-| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, 755e922 on the final netlists |
+| top view against the top | every compared pin bounded | all 910 timed inputs and 736 outputs bounded at SS and FF; the AXI4-Lite pins and scan chain 35, on cfg_clk, have no arc (tool) | `make handoff`, ce5c056 |
+| SLVT share | at most 28% | 15.9% partition, 17.6% top | `make check-slvt`, ce5c056 |
+| channels | at most 12 um | 11.99 um | `make check-channels`, ce5c056 |
+| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, ce5c056 on the final netlists |
 
 ## Open
 
@@ -145,29 +154,27 @@ row names, and the runs from `runs/`.
 - Partition utilization at the floorplan is 57.3% against the starting 56%, because the age rows added 276
   flops after the outline was frozen. The outline stays as frozen and the floorplan check lists the item.
 - Top ECO. On the 5ae8dfc build the shift session's route stopped on a pin without access point (DRT-1231), and
-  the script routes again in the same session after unrouting that pin's net. That second route kept the wires
-  that the first attempt left after its second pass and ended at the same 661 markers, mostly spacing between
-  the top's own clock branches and the supply rails on M1 and M2. The retry must start from wires that are
-  clean, for example the route of a new session, before the top can reach a final database again.
-- Top timing. The 755e922 sign-off run misses output setup by 61.4 ps on the partitions' `scan_out` in func and
-  func setup by 21.7 ps on `scan_in[31]`, because those pins stood on the south edge east of the partitions.
-  640e758 puts them beside each partition. The 5ae8dfc route then read -90.9 ps in func on `scan_in[30]` into
-  `u_port3`, through four shift hold cells that the clock tree and global route stages placed against the
-  partition's views of its global route. The partition's ECO later added its own delay cells at those SI pins,
-  so the final views ask less hold there, and the ECO's func repair met setup by its estimate by sizing.
-- Top clocks. Four clock pins of `u_line_write` see 76.8 ps of slew at TT against 60 on the rebuild, on a sparse
-  leaf that 640e758 now splits. The top's own fclk flops spread 91.8 ps against 80, from `u_release/rel_free[3]`,
-  whose straggler buffer sits 115 um from its feeding buffer (120 ps at SS). Repeaters in that wire made the
-  tree stage's estimate worse (`runs/build_5ae8dfc.rst`). Data pins were up to 15 ps over the 320 ps slew limit
-  on the rebuild, among them the `scan_en` branches that the func repair never saw; 640e758 repairs them.
-- Top hold cells. 2,094 delay cells are in place after the clock tree stage of 5ae8dfc, 7.5 % of the top's
-  cell area, against at most 1.30 % needed in the final database of the rebuild. Timing moves by about 85 ps
-  from the tree to the global route on the rebuild, so the tree stage repairs figures that the route does not
-  keep. Across the hierarchy the rebuild's fclk skew is 98.9 ps against 100, and flat timing misses func setup
-  by 50.0 ps (the same scan paths) and shift hold by 51.2 ps at SS.
+  its second route in the same session kept the first attempt's wires and stayed at 661 markers. The ECO now
+  routes the marked nets again in a session of its own (ce5c056), which cleared them in seven passes and
+  50 minutes. The in-session retry itself is unchanged and still costs its first attempt's two passes
+  (33 minutes on the top).
+- Top timing. The sign-off run of ce5c056 misses func setup at SS by 28.1 ps on 11 endpoints, the partitions'
+  fclk scan inputs (`scan_in[19]` into `u_port2` the worst). Each passes two to four HB2xp67 (about 160 ps)
+  that the clock tree and global route stages' shift hold repair placed against the partition's views of its
+  global route, whose SI pins ask more hold than the final views, where the partition's ECO has its own delay
+  cells. Shift hold misses by 7.7 ps at FF on 6 endpoints (`fab_req_ready` into `u_rfo_arb/fab_req_valid`
+  through a hold cell that drives 6.8 fF, and two scan inputs).
+- Top clocks. The divider register `u_clocks/divide_q` sees 66.3 ps of clock slew at TT against 60. The top's own
+  fclk flops spread 91.8 ps against 80 on the rebuild, from `u_release/rel_free[3]`, whose straggler buffer sits
+  115 um from its feeding buffer (120 ps at SS). Repeaters in that wire made the tree stage's estimate worse
+  (`runs/build_5ae8dfc.rst`).
+- Top hold cells. 2,183 delay cells are 7.70 % of the top's cell area, under the 8 % limit with little margin,
+  against at most 0.50 % needed in any mode and corner of the final database. 2,094 are in place after the
+  clock tree stage. Timing moves by about 85 ps from the tree to the global route on the rebuild, so the tree
+  stage repairs figures that the route does not keep.
 - Views. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated inside it, the tool's
-  limit with the smallest case in `tests/cases/timing_model`. Its early output arcs were not yet compared with
-  the top's own timing, since this build's top has no final database.
+  limit with the smallest case in `tests/cases/timing_model`. Every other timed pin of both levels' views is
+  bounded at SS and FF.
 - `axil_phase`: with the slow and fast corners loaded in one session, as in the flow's stages, OpenSTA mixes
   their latencies for the generated clock (`generated_clock_corners`, case in `tests/cases/generated_latency`).
   Timed one corner a session at global route it meets (+11.4 ps setup at SS). Timing repair at the top cuts
