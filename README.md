@@ -50,7 +50,7 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   grant-latency goal. Output setup, -61.4 ps on the rebuild, is met with the scan pins beside the partitions.
   That run ended FAIL only on the electrical item's pending row, under which nothing failed any more; the row
   was removed, and the run repeated without it ends SIGNOFF OPEN with 26 checks passed, the top's first run
-  that fails nothing outside the pending list.
+  that fails nothing outside the pending list. `signoff run --release` has not been run on the top.
 - `make handoff` ran on these final databases with `-o` on both levels' `eco.odb` (their stamps predate
   `eco_reroute.tcl`), and its manifest names ce5c056 with the build record and pictures not yet committed. Its
   hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at most 0.06 %
