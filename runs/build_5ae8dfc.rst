@@ -191,3 +191,8 @@ flat timing on func setup (-78.6 ps at SS), shift hold (-31.9 ps at SS,
 -17.4 ps at FF) and fclk skew across the hierarchy (110.3 ps against 100), and
 the view comparison on the top's pins on cfg_clk, which have no arc. The flat
 paths were not read.
+
+The drop maps ``honiara_pwo_drop_VDD.png`` and ``honiara_pwo_drop_VSS.png`` were
+drawn again by ``make drop-maps`` from the top's sign-off run repeated without
+``--record`` on ce5c056: worst 10.71 mV on VDD and 10.94 mV on VSS over 125,824
+pins, against the top's 14 mV share (1.56 %).

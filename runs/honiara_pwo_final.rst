@@ -73,7 +73,8 @@ worst points at the metadata macros for VDD (10.7 mV at ``u_meta_be/u_macro``)
 and at the data macros for VSS (10.9 mV at ``u_data3/u_macro``). The worst violating path of each kind
 per mode, from sign-off's SS reports, is in ``honiara_pwo_worst_paths.txt``,
 and the partition's in ``pwo_port_worst_paths.txt``. Both files now hold the
-paths of the rebuild's sign-off runs (``rebuild_new_machine.rst``), and this run's are in git history.
+paths of the sign-off runs of ``build_5ae8dfc.rst``, and the drop maps are those of its
+top run on ce5c056 (worst 10.71 mV on VDD and 10.94 mV on VSS); this run's are in git history.
 
 .. image:: honiara_pwo_drop_VSS.png
 
