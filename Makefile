@@ -27,7 +27,7 @@ TOP_RTL  = $(call rtl_files,design.json)
 
 COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 
-.PHONY: all synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
+.PHONY: all signoff-run-port synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         cts-port global-route-port route-port eco-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
         eco-top final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert test-bench-latency power-sources mutants ci \
@@ -288,16 +288,19 @@ early-top: $(TOP)/synth.v
 	signoff run signoff/honiara_pwo.toml -j $(THREADS) --early $(EARLY_TOP) --out build/signoff-honiara_pwo-early
 
 # Every level is built to GDS and judged, and the project's own checks run,
-# even after a failure. The top's check of its levels reads the partition's
-# run under build/signoff.
-SIGNOFF_LEVELS = pwo_port honiara_pwo
+# even after a failure (make -k). The partition's sign-off run starts once its
+# views are written, beside the top's route, which leaves it eight of the
+# machine's fifteen cores; the top's run follows, since its check of its
+# levels reads the partition's run under build/signoff.
+SIGNOFF_PORT_JOBS ?= 8
+
+signoff-run-port: views-port
+	signoff run signoff/pwo_port.toml -j $(SIGNOFF_PORT_JOBS) --out build/signoff/pwo_port
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory -j 2 final-top views-port || failed=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || failed=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 2 final-top signoff-run-port || failed=1; \
+	signoff run signoff/honiara_pwo.toml -j $(SIGNOFF_JOBS) --out build/signoff/honiara_pwo || failed=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory checks || failed=1;) \
 	[ $$failed -eq 0 ]
 
