@@ -280,7 +280,8 @@ requests those lines again later. The count, its limit ``YIELD_CYCLES`` and what
 Under release at the grant (section Latency), which is not made, a deferred entry that is granted again leaves by a
 late release when its grant brings room, and by a normal release request otherwise. That change keeps no set of
 entries, so the marks of this section stay the only marks, and the yield selection leaves out the entry shown on
-``late_release``.
+``late_release``. A yield request waits at the release arbiter as any other request does, so the arbiter's wait
+limit (section Release queue and write channel) bounds the time from the yield count's expiry to the yield write.
 
 Assertions in the tracker check that a yield never commits, that a deferred entry is not owned until its new
 grant, that every release request names an owned, written and uncommitted entry, and that no RFO is started
@@ -442,6 +443,13 @@ the pclk edge that accepts the line's last beat, and the fclk edge at which ``fa
 grant. The line must have no uncommitted dependency at that edge. A line that is still blocked then is not bounded
 by this rule.
 
+Under release at the grant (subsection Release at the grant), which is not made, a line whose grant is refused is
+also outside the promise counted from its grant. Such a line was written by the cycle in which its grant was
+taken, and the grant came with ``gnt_room`` low. Its wait is bounded only by the release arbiter's wait limit
+(section Release queue and write channel). Each release request of its port is forced once it has waited that
+limit and is then granted at a count of six or fewer, and the line leaves after the requests of the older ready
+lines of its port.
+
 We start the count at the grant for a line that is not owned at its last beat, because the requirements bound the
 latency of an owned line, and until its grant arrives such a line waits for the fabric. That wait is the ownership
 latency, which the queue depth covers (section Queue depth and covered ownership latency) and which no stage of
@@ -549,25 +557,30 @@ Release at the grant
 ^^^^^^^^^^^^^^^^^^^^
 
 This change is not made, and the RTL stays as the sections above describe it. It adds two pins to the partition,
-which would then have to be hardened again. Its first form was reviewed before any RTL (*Honiara-PWO design
-review*, section Review of release at the grant), and the form below answers findings Q1 to Q9 of that review.
+which would then have to be hardened again. Its first form and a rework of it were reviewed before any RTL
+(*Honiara-PWO design review*, sections Review of release at the grant and Review of the reworked release at the
+grant), and the form below follows both reviews.
 
 A line owned after its last beat becomes owned either while it still waits on the line bus or after its line has
 been written. The change deals with both at the cycle in which the entry takes its grant, so no entry waits at its
 port for a later release and the partition keeps no set of such entries.
 
-* The release flag follows ownership. While a line is offered and not accepted, the flag is loaded at every edge
-  from the entry's state after that edge, so a grant taken in the same cycle counts. The top still pushes the line
-  with the flag shown in the accept cycle, and the partition commits with that value. The flag can only rise while
-  the line waits, because ownership ends only at a yield grant, a yield needs a written line, and a dependency
-  row only loses bits. A line owned while it waits is thus pushed at its line write as an early release.
+* The release flag follows ownership. At the edge that first shows a line on the line bus, and at every later edge
+  until its accept, the flag is loaded from the entry's state after that edge, so a grant taken in the cycle that
+  ends at that edge counts. A one-beat line is first shown in the cycle of its allocation, while its entry is still
+  free and so not owned, and its first offer carries no flag. The top still pushes the line with the flag shown in
+  the accept cycle, and the partition commits with that value. The flag can only rise while the line waits,
+  because ownership ends only at a yield grant, a yield needs a written line, and a dependency row only loses bits.
+  A line owned while it waits is thus pushed at its line write as an early release.
 * A grant releases a written line. In the cycle in which an entry takes its grant, the partition loads
   ``late_release`` if the entry's line is written, or is accepted in that cycle without the flag, the entry has no
   uncommitted dependency, and ``gnt_room`` is high. The dependency test reads ``unblocked``, the vector that the
   flag reads, with the commits of that cycle masked in. In the next cycle the entry commits and the top pushes
   ``{port, entry}`` into the release queue, as an early release commits at its line accept.
-* A grant that comes without room leaves its entry to the release request, which releases it as the present RTL
-  does. The top sets ``gnt_room`` from the queue's count, so a refusal needs more than six lines in the queue.
+* A grant that comes with ``gnt_room`` low is refused. Its entry becomes owned as usual and leaves through the
+  release request, behind any older ready line of its port. The release arbiter grants that request once the
+  queue has drained to one line, or when the request has waited the arbiter's limit (section Release queue and
+  write channel).
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +591,9 @@ port for a later release and the partition keeps no set of such entries.
      - function
    * - ``gnt_room``
      - in
-     - Loaded with ``gnt_valid`` in the grant router's port register, high when the release queue holds at most six
-       entries after that edge. It is read only in the cycle in which the grant is taken.
+     - Loaded with ``gnt_valid`` in the grant router's port register, high when the release queue has room for a
+       late release (section Release queue and write channel). It is read only in the cycle in which the grant is
+       taken.
    * - ``late_release``
      - out
      - Register, high in the cycle after an entry took its grant under the conditions above. That entry commits in
@@ -603,10 +617,10 @@ commit. The following rules hold:
 * The late release is a third commit event (sections Commit and entry life and Requests for one line), and it ends
   a hold on its entry as the other two do. A deferred entry that is granted again leaves by a late release when it
   has room (section Yields).
-* The release queue grows to 10 entries and takes up to three pushes in a cycle, in the order release grant, early
-  release, late release. The release arbiter comes last in the room rule (section Release queue and write channel).
-  A line reaches it only when it had an uncommitted dependency at the start of its count, is a yield or was
-  refused room, and none of these is bounded.
+* The release queue grows to 10 entries with three pushes in a cycle, and the release arbiter comes last in its
+  room rules and has a wait limit (section Release queue and write channel). A line reaches the release arbiter
+  only when it had an uncommitted dependency at the start of its count, is a yield or was refused room. None of
+  these lies under the bound.
 
 A late release takes these stages, counted from the grant edge:
 
@@ -643,27 +657,42 @@ release leaves
 
 after its grant.
 
-A late release is admitted while the queue holds at most six lines. Up to two pushes admitted at the edge before
-land first, and one early release can land ahead of it at the same edge, so at most nine lines are ahead of it, and
-seven when the write channel takes a line in each of those cycles. A late release therefore leaves at most 14 fclk
-(12.4 ns) after its grant, inside the 17 whole fclk (15.11 ns) that the bound allows from a grant. The line X of
-finding O4 leaves 5 fclk after its grant, and the lines of the O5 burst 5 or 6 fclk after theirs.
+The room rules leave at most nine lines ahead of a late release when it lands, and seven when the write channel
+takes a line in each of the two cycles before (section Release queue and write channel). A late release therefore
+leaves at most 14 fclk (12.4 ns) after its grant, inside the 17 whole fclk (15.11 ns) that the bound allows from a
+grant. The line X of finding O4 leaves 5 fclk after its grant, and the lines of the O5 burst 5 or 6 fclk after
+theirs.
 
-A line whose grant is taken while it waits on the line bus after its first offer carries the flag from that edge.
-Its first offer gave no flag, so its grant edge is at most 1 fclk before the first offer, and it leaves at most
-(5 + W5 + W6) fclk after its grant. A line that is owned at its first offer but granted after its last beat stays
-within the figures for lines owned at their last beat, because its count from the grant is the shorter one.
+A line counted from its grant that is not flagged at its first offer was granted no earlier than 1 fclk before that
+offer, because a grant two edges earlier is taken in the cycle that ends at the offer and sets the flag there. If
+the grant is taken while the line waits on the line bus, the line carries the flag from that edge and leaves at
+most (5 + W5 + W6) fclk after its grant. A line that is owned at its first offer but granted after its last beat
+stays within the figures for lines owned at their last beat, because its count from the grant is the shorter one.
 
 Late releases share the queue with lines owned at their last beat, so W5 and W6 are derived again for those lines.
 
-* Sustained traffic. Each port holds at most one unwritten line. Over any n edges the early and late releases
-  number at most n + 4, one for each grant edge in the window and one for each port's line that was granted before
-  the window, and at most n + 3 of them lie ahead of a given early release. The release arbiter adds one push, the
-  one that it made when the queue last held at most one line. The queue pops one line per cycle, so it holds at
-  most six lines and does not refuse a line write or a late release. W5 stays at most 3 and W6 is at most 4, which
-  gives at most 2 pclk + 15 fclk (15.34 ns), the bound itself. Without release-arbiter pushes W6 stays at most 3
-  and the latency at most 2 pclk + 14 fclk, as with the present RTL.
-* A line flagged after its first offer leaves at most 12 fclk (10.7 ns) after its grant in the same traffic.
+* Sustained traffic. We count over a window of n edges that ends at the line's push and follows the last edge at
+  which the queue held at most one line. Every port completes at most one line per 4 pclk on average, each of its
+  line buffers is free when its next line starts, and at most one line of each port that was granted more than
+  three edges before the window is still unwritten at its start. With at most one line before the window and a
+  pop at each edge that finds a line, the line has at most 1 + A - n lines ahead of it, where A counts the pushes
+  ahead of it in the window.
+
+  An early or late release lands at least three edges after its grant, so each one in the window was granted in
+  the n edges that start three edges before the window, one per edge, or is one of the four older lines of the
+  premise. The grant of the edge three before the push lands behind the line, and the line itself holds one of
+  the places, so at most n + 2 early and late releases land ahead of it. The release arbiter adds one push, the one
+  that it made when the queue last held at most one line, so A is at most n + 3. The queue then holds at most six
+  lines and refuses no line write or late release. W5 stays at most 3 and W6 is at most 4, which gives at most
+  2 pclk + 15 fclk (15.34 ns), the bound itself. Without the release arbiter's push W6 stays at most 3 and the
+  latency at most 2 pclk + 14 fclk, as with the present RTL.
+
+  Any further push in the window puts one more line ahead and takes the line to 2 pclk + 16 fclk. A forced release
+  grant (section Release queue and write channel) would also leave one cycle without a line write, in which one
+  more late release can land ahead of the line, and take it to 2 pclk + 17 fclk. The wait limit keeps forced grants
+  out of this traffic.
+* A line counted from its grant that is not flagged at its first offer leaves at most 12 fclk (10.7 ns) after its
+  grant in the same traffic.
 * The grant burst of finding Q4, with chained releases on the other ports, holds the queue at two lines while it
   lands. A line owned at its last beat is written at its first chance and has one line ahead (W5 = 0, W6 = 1),
   2 pclk + 9 fclk.
@@ -673,28 +702,37 @@ Late releases share the queue with lines owned at their last beat, so W5 and W6 
 As for lines owned at their last beat, these figures assume that the queue holds only what the traffic of the
 count puts into it.
 
-A grant that finds more than six lines in the queue is refused, and its line takes the release request and is not
-bounded. This happens while the queue still holds what a stall of ``fab_wr_ready`` left in it, and when several
-ports hold granted lines in both line buffers during a burst of late releases. Up to eight such lines can then
-enter the queue while the late releases take all the pops, and the later lines of the burst are refused. Lines
-owned at their last beat already miss the bound in that state (section Owned at the last beat, 2 pclk + 18 fclk).
-Meeting the bound there would need late releases that wait at their port behind older counts and commit in the
-order of their grants, with a queue of entry numbers in each port. We do not propose that.
+A grant that finds more than six lines in the queue after its router's edge is refused, and its line is outside
+the bound (section The bound). This happens while the queue still holds what a stall of ``fab_wr_ready`` left in
+it, and when several ports hold granted lines in both line buffers during a burst of late releases. Lines owned at
+their last beat already miss the bound in that state (section Owned at the last beat, 2 pclk + 18 fclk).
+
+A refused line can leave well after later lines of its own burst. Take twenty written lines of one port on an
+otherwise idle block, granted on consecutive edges, with ``fab_wr_ready`` low at the first grant's edge and the
+twelve that follow. The 12th to 14th grants are refused, and the later lines leave 9 fclk after their grants. The
+14th line's release request is granted only when the burst has landed and the queue has drained to one line, so the
+line reaches ``fab_wr`` 20 fclk after its grant, and 60 fclk after it with sixty grants. Meeting the bound there
+would need late releases that wait at their port behind older counts and commit in the order of their grants, with
+a queue of entry numbers in each port. We do not propose that.
 
 Before the RTL changes, the following must be done:
 
 * The tracker model (section Protocol models) gains ``late_release``, ``gnt_room``, the flag that follows
-  ownership in place of the fixed one, and a release queue that can fill. Its present cut keeps the queue at three
-  entries, which leaves the room rule unchecked.
+  ownership in place of the fixed one, a release queue that can fill, and the count-of-one rule with its wait limit
+  cut to a few cycles. Its present cut keeps the queue at three entries, which leaves the room rules unchecked.
 * The partition is timed at global route. New paths run from ``gnt_*`` through the take to ``late_release`` and
   ``line_release``, and from ``rel_grant`` through ``unblocked`` to ``late_release``, which is shorter than the
   release loop by its age search. The release loop itself gains masks from the ``late_entry`` register. The loop
   already misses setup at SS in the partition's sign-off, so the change is taken only if that miss does not grow.
+  In the top, the line accept, ``late_release`` and the release grant reach the four ``gnt_room`` flops through
+  the queue count, as they reach ``queue_room`` now.
 * Assertions are added. In ``pwo_release``, ``queue_bounded`` holds the queue at 10 entries, at most one late
-  release comes in a cycle and only from the port in ``late_address``, and ``no_double_release`` covers all three
-  pushes. In the tracker, ``late_release`` names an owned, written and uncommitted entry that is not on ``rel_*``,
-  it follows a take with ``gnt_room``, and the flag does not fall while its line is offered. The bench cases are
-  listed with the findings in the design review.
+  release comes in a cycle and only from the port in ``late_address``, ``no_double_release`` covers all three
+  pushes, and in a cycle with a forced request and a count of at most six a forced request is granted and no line
+  write is. In the tracker, ``late_release`` names an owned, written and uncommitted entry that is not on
+  ``rel_*``, it follows a take with ``gnt_room``, the flag does not fall while its line is offered, and the flag
+  shown with an offered line equals the entry's owned and unblocked state after the edge that starts the cycle. The
+  bench cases are listed with the findings in the design review.
 
 We estimate the cost without a synthesis:
 
@@ -722,7 +760,8 @@ We estimate the cost without a synthesis:
      - 3
    * - top flops
      - about 40
-     - about 30 (two queue entries of 8 bits, ``late_address``, four ``gnt_room``, pointer bits)
+     - about 75 (two queue entries of 8 bits, ``late_address``, four ``gnt_room``, pointer bits, four 11-bit
+       wait counts)
 
 With scan, the partition's cell area rises from 4,258 to about 4,310 um2, 58.0 % of the frozen core.
 
@@ -747,6 +786,13 @@ runs of 0942ff3 the unloaded latency is 7.12 ns (``FIGURE unloaded_latency_ns``,
 latency of a line owned at its last beat is 12.38 ns. Six runs miss the bound from the grant on 78 of 2,274
 lines, up to 43.56 ns after the grant, 7 of them in the grant burst (*Honiara-PWO design review*, findings O2, O4
 and O5).
+
+With release at the grant, the testbench also reads ``gnt_room`` at each take, in the cycle in which a grant
+reaches its port and is taken. A line whose grant is taken with ``gnt_room`` low after its line was accepted, or in
+its accept cycle, is refused. It is left out of the check from the grant, and the run prints a ``LATENCY REFUSED``
+line for it (port, entry, grant edge and the time from the grant to ``fab_wr_valid``) and the number of such lines
+(``FIGURE refused_grants``). The latency run drives the twenty and the sixty grants of subsection Release at the
+grant and fails unless exactly the 12th to 14th grants are refused in each.
 
 Sizes
 =====
@@ -827,20 +873,71 @@ arbiter's first and then the early release. Both arbiters grant only when the qu
 state, has room for two pushes, so the queue holds at most 6 entries before a granting cycle and at most 8 after
 it. The head is popped when the skid count plus the read in flight is below two.
 
-Release at the grant (section Latency), which is not made, changes the queue and its room rule:
+Release at the grant (section Latency), which is not made, changes the queue and its room rules. The queue holds
+10 entries and takes up to three pushes in a cycle, in the order release grant, early release, late release, at
+most one of each. Each push is admitted by the queue count after some edge *k*, with that edge's pushes and pop:
 
-* The queue holds 10 entries and takes up to three pushes in a cycle, in the order release grant, early release,
-  late release. At most one of each falls in a cycle.
-* The release arbiter grants only while the queue, counted from registered state, holds at most one entry.
-* The line-write arbiter grants, and the grant router sets ``gnt_room``, only while the queue holds at most six
-  entries. Both pushes land two edges after the count that admits them.
-* At a count of six, the line write and the late release admitted at that edge and the two admitted at the edge
-  before are still to land, so the queue holds at most 6 + 2 + 2 = 10 entries. A release grant lands one edge
-  after a count of at most one and stays below that.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 16 18
+
+   * - push
+     - decided
+     - count after *k*
+     - lands at
+   * - release grant
+     - release arbiter, in the cycle after *k*
+     - at most one
+     - *k* + 1
+   * - forced release grant
+     - release arbiter, in the cycle after *k*, in which the line-write arbiter grants nothing
+     - at most six
+     - *k* + 1
+   * - early release
+     - line-write arbiter, in the cycle after *k*
+     - at most six
+     - *k* + 2
+   * - late release
+     - ``gnt_room``, loaded at *k* by the grant router
+     - at most six
+     - *k* + 2
+
+The arbiters read the count register itself, as they do now. ``gnt_room`` is loaded from the count register less
+the pop plus the pushes of its own edge, which is the value that the present ``queue_room`` register takes at the
+same edge.
+
+The queue holds at most 10 entries. At a count of six after edge *k*, the early and late releases admitted at
+*k* - 1 land at *k* + 1 and those admitted at *k* land at *k* + 2, 6 + 2 + 2 = 10 entries. A release grant lands on
+a count of at most one and leaves at most four. A forced grant lands on a count of at most six together with the
+two pushes admitted at the edge before, nine entries. No line write was granted in its cycle, so only the late
+release admitted at that count follows at the next edge, and no forced grant is made on a count of nine. The same
+cases leave at most nine lines ahead of a late release when it lands.
+
+The count-of-one rule alone would let other pushes hold off a release request for as long as they keep the count at
+two or more, for example late releases of other ports at one per fclk while the write channel takes one line per
+fclk. Each port's request therefore has a wait limit. The arbiter counts the cycles in which a port's request
+enters the arbitration and is not granted, and a request that has waited ``RELEASE_WAIT`` = 1,024 cycles is forced.
+Forced requests go before the others, in round-robin order, whenever the count is at most six, the count at which
+the present release arbiter grants. A request that finds a count of at most six and no other port forced is
+therefore granted in its 1,025th cycle. While the queue and the write channel move one line per cycle, its line
+then reaches ``fab_wr_valid`` within 7 fclk of the grant, because at most five lines are ahead of it. The fabric
+reset clears the wait counts with the queue.
+
+The limit lies above the longest wait that the count-of-one rule gives in sustained traffic with ``fab_wr_ready``
+high, so no forced grant lands in the windows of the sustained case (section Latency, subsection Release at the
+grant). With ``fab_wr_ready`` high the queue pops a line in every cycle in which it holds one. Apart from the at
+most four cycles at a count of one in which other ports go first or the request is granted, a request therefore
+waits only while a line is pushed in nearly every cycle. Each line is pushed once, and in sustained traffic the
+ports complete at most 8 lines in 9 fclk, so a wait of *w* cycles draws on about *w* / 9 lines that already held
+entries when it began. There are at most 4 x ``QUEUE_DEPTH`` = 96 of them. With 13 more for those four cycles, the
+other ports' three grants, two yields in the queue and one partly counted line per port, the wait stays below
+9 x 109 = 981 fclk. A request reaches the limit only after ``fab_wr_ready`` has been low or the ports have offered
+more lines than the write channel takes.
 
 The pop rule is unchanged. Lines that waited for a commit thus give way to lines whose latency is bounded. While
-the queue drains one line per cycle, a release arbiter that grants in each cycle holds it at one line, so chained
-releases keep their rate.
+nothing else pushes, a release arbiter that grants in each cycle holds the draining queue at one line, so chained
+releases keep their rate. While other pushes hold the count at two or more, a port whose lines wait for commits
+releases one line per wait limit.
 
 Clocks
 ======
@@ -1403,6 +1500,16 @@ Changes after the freeze
        It is still not made, and the RTL is unchanged.
      - The review of the first form (design review, findings Q1 to Q9, four of them serious). The reworked form's
        own review found two serious faults, R1 and R2.
+   * -
+     - Subsection Release at the grant is reworked after its second review and is still not made. The release
+       arbiter keeps its count-of-one rule but forces a request that has waited 1,024 fclk, at a count of up to six
+       and with no line write in that cycle, so that no request starves. The queue stays at 10 entries with
+       ``gnt_room`` taken from the count after the router's edge. A refused line is outside the bound from its
+       grant, and the testbench finds it from ``gnt_room`` at the take. The sustained case counts grants from three
+       edges before its window, and the flag is loaded from the state after the edge at the first offer as well.
+       The RTL is unchanged.
+     - The review of the reworked form (design review, section Review of the reworked release at the grant,
+       findings R1 to R5, two of them serious).
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
