@@ -906,3 +906,185 @@ Changes the specification needs
   at the first offer (R5).
 * Section The bound and subsection Checks put refused lines outside the promise and say how the testbench finds
   them (R2).
+
+Review of release at the grant with a wait limit
+================================================
+
+We reviewed the third form of release at the grant, which is not made in the RTL, against the requirements and the
+specification. The subject was subsection Release at the grant of section Latency, with the passages that it
+changes in sections Commit and entry life, Requests for one line, Yields, The bound, Checks, and Release queue and
+write channel. We read the requirements and the specification whole, with the included protocol models, and the
+sections of *Ports and registers* that these passages point to (Fabric transfers, Yields, Requests that meet and the
+partition's release ports). Of the earlier parts of this review we read only the headings, the table layout and the
+first lines of finding R1, which we saw while finding the layout. No RTL, testbench, model or git history was read,
+and no timing path, area figure, synthesis or simulation was checked.
+
+The cases were worked cycle by cycle from the text. Grants are numbered in the order in which ``fab_gnt_valid``
+carries them, and edge E\ *k* is the edge of the *k*-th grant of a burst. A short Python script stepped the four
+admission rules over every sequence of pushes and pops, and the pop rule, write channel and release arbiter through
+the grant bursts. It was used for this review only and was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Twenty written RO lines of one port are granted at E1 to E20 on an otherwise idle block, with ``fab_wr_ready``
+       low at E1 to E13 and high from E14 on. The counts after the router edges of the 12th to 14th grants are 7, 8
+       and 7, so those three are refused, as the text says. The 14th line has no dependency, and ``fab_wr_ready`` is
+       high for its whole count from E14. Its release request is granted only when the burst has landed and the queue
+       holds one line, so it reaches ``fab_wr_valid`` at E34, 20 fclk (17.8 ns) after its grant, while the six lines
+       granted after it leave 9 fclk after theirs. With the grants youngest first the 13th grant's line takes 21 fclk.
+       With the same stall and 24 written lines on every port granted in one stream of 96, the 12th grant's line takes
+       96 fclk (85 ns). A refused line waits for every later grant and for each older ready line of its port, not for
+       what the stall left in the queue. A queue that took every late release in grant order gives each of these lines
+       12 fclk. The text takes refused lines out of the bound, but the requirements bound every owned, unblocked line,
+       and the stall alone would leave these lines inside it.
+     - serious
+     - Never refuse a late release. An entry is in the release queue at most once, so a queue of 4 x ``QUEUE_DEPTH`` =
+       96 entries of 8 bits (about 800 flops and a 96-way read multiplexer in the top) can take every push.
+       ``gnt_room``, the room rules and the idle line-write cycle of a forced grant then go, and the count-of-one rule
+       and the wait limit stay as the release arbiter's priority. The other way is a refused mark per entry, an
+       oldest-refused search in the partition and a grant for such a request at a count of six, which brings back the
+       fourth search of the first form.
+     - latency run, the twenty-line and 96-line bursts with every line checked from its grant
+   * - G2
+     - ``fab_wr_ready`` is low for 1,000 fclk while port 0's release request, for a line that waited for a commit,
+       enters the arbitration in every cycle. After the stall the queue drains to one line at some edge, and at that
+       edge port 1's request wins the round robin. Port 0's wait count does not restart, so after about 24 more cycles
+       at two or more lines, now from sustained traffic, its request is forced. A line of port 3 whose last beat the
+       port controller held back until after its grant is owned and unblocked at its last beat and is pushed later in
+       the same window. The forced push is a second release-arbiter push in a window that starts at a count of one,
+       and its cycle takes one line write. By the text's own figures the line then reaches 2 pclk + 16 to 17 fclk
+       (16.2 to 17.1 ns), with ``fab_wr_ready`` high and the queue clean for its whole count. The text says that the
+       wait limit keeps forced grants out of these windows, but its estimate of 981 fclk holds only for a wait that
+       begins in sustained traffic. It also does not say when a wait count restarts.
+     - serious
+     - Restart a port's wait count at its grant and at every edge at which the queue holds at most one line. A forced
+       grant then needs 1,024 consecutive cycles at a count of two or more, which the text's own estimate rules out in
+       sustained traffic. A request still waits at most about four times the limit, because at a count of one at most
+       three other ports go first.
+     - latency run, a 1,000 fclk stall with a waiting request on port 0 and a paced line on port 3, and an assertion
+       in ``pwo_release`` that a forced request has seen no count of one or less in 1,024 cycles
+   * - G3
+     - The admission table admits an early release by the line-write arbiter's grant at a count of six, but the text
+       does not say that an unflagged line write needs that room as well. With the flag following ownership, a line
+       that is unflagged when the arbiter grants it can take its grant in that cycle and be pushed, flagged, two edges
+       later. If the arbiter granted unflagged lines at any count, such pushes would need no admission. Stepping the
+       rules with that reading, the count passes 10 and rises by one in every such cycle while ``fab_wr_ready`` is
+       low.
+     - minor
+     - State that every line write, flagged or not, needs a count of at most six, since the flag is only known in the
+       accept cycle.
+     - latency run, a grant taken in the line-write arbiter's cycle at a count of seven, under ``queue_bounded``
+   * - G4
+     - Port 0 holds a strictly ordered pair A, B, and the fabric grants B first. Ports 1 to 3 send 32-byte writes back
+       to back, which offers the write channel more lines than it takes. With ``fab_wr_ready`` high a push lands at
+       every edge and the count stays at two or more. A is refused too if its router edge finds seven lines or more. B
+       becomes ready at A's commit and is forced in its 1,025th cycle at the arbiter, then reaches ``fab_wr_valid``
+       within 7 fclk, about 1,032 fclk (0.92 us) after A's commit. Every further line of a strict chain on that port
+       takes as long, so the port releases one line per about 1,030 fclk, where the present RTL gives it one per 2
+       fclk and a round-robin share. Within the stated rate the text's own estimate lets a chain member wait up to 981
+       fclk. The ordering rules hold, and no requirement bounds a line that was blocked when its count began, so we
+       rate this minor. It does defeat the reason that the requirements give for one-cycle commit evaluation, that
+       each commit unblocks younger entries in the next cycle. Section Rate still says that a strict stream releases
+       one line every 2 fclk, which now holds only while the queue holds at most one line.
+     - minor
+     - The sustained case has no stage to spare for a release-arbiter push at a count of two, so no change of the rule
+       fits inside the bound. State the outcome in section Rate and in *Ports and registers*, section Requests that
+       meet, for the owner of the requirements to accept, or find one fclk of slack in the bound so that the arbiter
+       can grant at a count of two.
+     - latency run, the strict pair with three ports of 32-byte writes, B's write measured from A's commit
+   * - G5
+     - The work listed before the RTL changes leaves out *Ports and registers*, which must give every outcome at the
+       ports wherever requests meet. It lacks ``gnt_room`` and ``late_release`` in the partition's ports, the three
+       pushes of one edge and their order, a grant taken in a line's accept cycle, the forced grant against a line
+       write, and the write order of a refused line against later lines of its port. Its yield timing is given only
+       for an idle release path, and a yield can now wait up to 1,025 fclk more at the arbiter.
+     - minor
+     - Add these rows and ports to *Ports and registers* in the same change, and give the yield write's latest edge
+       under load.
+     - review of *Ports and registers* with the change
+   * - G6
+     - No case in subsection Checks drives a request to ``RELEASE_WAIT``. The twenty-line and sixty-line bursts hold a
+       refused request for less than 60 cycles. Refused lines are left out of every latency check, and the bench takes
+       the decision from the design's own ``gnt_room``. A wait count that never forces, or a refusal at the wrong
+       count outside the two bursts, would pass every run, because the queue drains once traffic stops and every line
+       is still written.
+     - minor
+     - Add a case that holds the count at two or more past 1,024 cycles (G4's traffic) and checks the forced write.
+       Check each refused line against the text's bound for it (about 1,032 fclk for itself and for each older ready
+       line of its port), and check ``gnt_room`` against a count that the bench keeps from the pushes that it can see.
+     - latency run and backpressure run
+   * - G7
+     - The text and subsection Checks drive sixty written lines of one port granted on consecutive edges, but a port
+       has only 24 entries. Spread over three ports, the 12th to 14th grants are still refused and their lines leave
+       57 to 60 fclk after their grants. With one port and the grants youngest first, as the bench grants them, the
+       last refused line is the 13th grant's, at 21 fclk, not the 14th's at 20.
+     - note
+     - Restate the sixty-line burst over three ports and give the figure for the bench's grant order.
+     - latency run
+   * - G8
+     - The estimate that keeps forced grants out of sustained traffic, 9 x (4 x ``QUEUE_DEPTH`` + 13) fclk, is 981 at
+       24 entries and 1,053 at 26. The requirements allow 24 to 32 entries.
+     - note
+     - Derive ``RELEASE_WAIT`` from ``QUEUE_DEPTH`` in the text, or state that 1,024 holds for 25 entries or fewer.
+     - none, a parameter check
+
+Cases without a fault
+---------------------
+
+* Sustained traffic on all four ports with ``fab_wr_ready`` high. Over a window that starts after the last edge
+  at which the queue held one line or less, at most n + 3 pushes land ahead of a line pushed at the window's end.
+  These are the n grants from three edges before the window, the four older unwritten lines of the premise and the
+  release arbiter's one push, less the line itself and the late release behind it. W5 is at most 3 and W6 at most
+  4, which gives 2 pclk + 15 fclk from the last beat with no stage to spare. The queue stays at six lines or fewer,
+  so nothing is refused, and lines counted from their grant leave within 9 fclk (late release) or 12 fclk (flag
+  raised on the line bus). At one beat per pclk no line is owned at its last beat, since its request leaves only
+  after its first beat has crossed the FIFO, so only paced lines reach the count from the last beat.
+* Queue size. Stepping the four admission rules over every sequence of pushes and pops gives at most 10 entries,
+  both by early and late releases at a count of six on two edges and by a forced grant on a count of six. At most
+  nine lines are ahead of a late release when it lands, and a late release leaves at most 14 fclk after its grant.
+* The twenty-line burst of the text. The 12th to 14th grants are refused and the later lines leave 9 fclk after
+  their grants, as stated. The refused lines are G1.
+* Order. The release grant, early release and late release of one edge never depend on each other, because each
+  was chosen while the others were uncommitted. A line unblocked by a late release is pushed at a later edge on
+  every path. At most one late release falls in a cycle, and no entry is pushed twice (late release against the
+  flag, against ``rel_*`` and against a yield).
+* The O2 burst's one-beat ninth line. Its count starts at its grant, which comes at least three edges after the
+  line is first offered, because its request leaves only after its allocation. It leaves by the flag or by a late
+  release, and we found no case above 17 fclk while the queue holds six lines or fewer. The text's figure of
+  12 fclk assumes that no late release lands during the burst.
+* The strict pair of G4 on its forced grant. The request is granted in its 1,025th cycle on a count of six or
+  fewer and its line reaches ``fab_wr_valid`` within 7 fclk. The forced cycle costs one line write, and late
+  releases of the other ports that land after it stay within 14 fclk of their grants.
+* Resets with a late release in flight. A fabric reset clears the queue, the wait counts and ``late_release`` at
+  the same edge, and the first grant after it finds room. ``late_address``, ``late_entry`` and ``gnt_room`` are
+  read only with their valid bits, so they need no reset. A port reset flushes only the pclk side, so a late
+  release in flight completes, and the dropped line with ``be = 0`` takes the flag or a late release like any
+  other line. A configuration reset touches none of these flops.
+* Yields. A yield request waits at the arbiter like any other request and is forced at the limit, so a cycle
+  with another port or agent is still broken. A late entry is unblocked at its take and is never marked, and a
+  marked entry is owned and takes no grant, so a late release never meets a yield. A marked entry whose yield is
+  on ``rel_*`` when its blocker commits by a late release still yields, as the models decide, and then leaves by a
+  late release at its new grant when it has room.
+
+We did not check the grant burst of finding Q4, because it is defined in an earlier part of this review that we
+did not read.
+
+Changes the specification needs
+-------------------------------
+
+* Section The bound and subsection Release at the grant keep refused lines inside the bound, or remove refusal as
+  G1 proposes, and restate the figures for the twenty-line and sixty-line bursts (G1, G7).
+* Section Release queue and write channel states when a wait count restarts (G2), that every line write needs
+  the room (G3), and how ``RELEASE_WAIT`` follows from ``QUEUE_DEPTH`` (G8).
+* Section Rate qualifies its figures for strictly ordered streams, and the outcome of G4 goes to *Ports and
+  registers* (G4).
+* The work listed before the RTL changes adds *Ports and registers* (G5) and the bench cases of G6.
+* Section Commit and entry life says that ``rel_free`` frees an entry after a late release as after the other two.
