@@ -1500,7 +1500,7 @@ Changes after the freeze
        It is still not made, and the RTL is unchanged.
      - The review of the first form (design review, findings Q1 to Q9, four of them serious). The reworked form's
        own review found two serious faults, R1 and R2.
-   * -
+   * - 681ef8b
      - Subsection Release at the grant is reworked after its second review and is still not made. The release
        arbiter keeps its count-of-one rule but forces a request that has waited 1,024 fclk, at a count of up to six
        and with no line write in that cycle, so that no request starves. The queue stays at 10 entries with
@@ -1509,7 +1509,7 @@ Changes after the freeze
        edges before its window, and the flag is loaded from the state after the edge at the first offer as well.
        The RTL is unchanged.
      - The review of the reworked form (design review, section Review of the reworked release at the grant,
-       findings R1 to R5, two of them serious).
+       findings R1 to R5, two of them serious). This form's own review found two serious faults, G1 and G2.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
