@@ -105,7 +105,8 @@ the entry cannot be owned in its stage cycle.
 
 Under release at the grant (section Latency), which is not made, a line is also committed in the cycle in which
 ``late_release`` is high for its entry, and the top pushes it at the end of that cycle. The commit vector takes this
-third event as it takes a release grant or an early release.
+third event as it takes a release grant or an early release, and ``rel_free`` frees the entry after a late release
+as it does after the other two.
 
 The head of the release queue is read from all ten macros, and the top reports the read to the partition
 (``rel_free``). The entry becomes free at that report, which is the only event that frees an entry, for an early
@@ -277,11 +278,16 @@ requests those lines again later. The count, its limit ``YIELD_CYCLES`` and what
 * A deferred entry makes its RFO pending again when its dependency row is empty. After that grant it is released
   by a normal release request, since its line is already written.
 
-Under release at the grant (section Latency), which is not made, a deferred entry that is granted again leaves by a
-late release when its grant brings room, and by a normal release request otherwise. That change keeps no set of
-entries, so the marks of this section stay the only marks, and the yield selection leaves out the entry shown on
-``late_release``. A yield request waits at the release arbiter as any other request does, so the arbiter's wait
-limit (section Release queue and write channel) bounds the time from the yield count's expiry to the yield write.
+Under release at the grant (section Latency), which is not made, a deferred entry that is granted again always
+leaves by a late release, because its line is written and it asks again only when it has no uncommitted
+dependency. That change keeps no set of entries, so the marks of this section stay the only marks, and the yield
+selection leaves out the entry shown on ``late_release``. A yield request waits at the release arbiter as any other
+request does (section Release queue and write channel). With ``fab_wr_ready`` high, the yield write then shows on
+``fab_wr_valid`` no later than the 4,637th fclk edge after the grant that made the entry blocked-owned in sustained
+traffic, and no later than the 5,226th in any traffic, against the 1,031st with the release path idle (*Ports and
+registers*, section Yields). The request is granted at its fourth chance at the latest. Chances come at most 901
+cycles apart in sustained traffic and ``RELEASE_WAIT`` + 1 cycles apart in any traffic, and the yield then has at
+most 2 lines ahead of it in the queue in sustained traffic and 95 in any traffic.
 
 Assertions in the tracker check that a yield never commits, that a deferred entry is not owned until its new
 grant, that every release request names an owned, written and uncommitted entry, and that no RFO is started
@@ -365,6 +371,19 @@ write channel each move one line (or one request) per cycle, so each runs at 89%
   is selected, so one port releases one line every 2 fclk. A younger line that waits only for a committed line
   therefore reaches ``fab_wr`` 2 fclk after it when both are owned and written. With four ports in such a loop
   the release arbiter gives each one line per 4 fclk, which is below the 4.5 fclk that the port delivers.
+* Under release at the grant (section Latency), which is not made, these figures hold while the release queue
+  holds at most one line. The release arbiter grants only then, or after the queue has held two lines or more for
+  ``RELEASE_WAIT`` edges (section Release queue and write channel). A commit still unblocks the next line in the
+  following cycle, and only its push waits. In sustained traffic the queue drains to one line at least once in
+  every 901 fclk, and a stream whose lines wait for commits uses the write-channel cycles that the other lines
+  leave.
+* When the ports offer more lines than the write channel takes, other pushes can hold the queue at two lines or
+  more. A strictly ordered stream then waits up to ``RELEASE_WAIT`` fclk for its next release, and from then on
+  releases one line per 2 fclk while the arbiter grants at any count. In the case of finding G4 (*Honiara-PWO
+  design review*), port 0 holds a chain of 24 written, strictly ordered lines whose first line is granted last, and
+  ports 1 to 3 send 32-byte writes back to back. The second line is pushed one cycle after the first, the third
+  1,025 cycles after the first, and the rest one per 2 fclk. The other ports' lines wait behind the chain and leave up to 28 fclk after
+  their grants. That is outside the bound, but their traffic is above the sustained rate.
 * ``fab_wr_ready`` and ``fab_req_ready`` drive the load enable of their output registers directly, through the
   register's clock gate. With the input budget of 490 ps this leaves 889 - 490 - 25 = 374 ps for the pin,
   the buffering and the gate's enable setup. A ready that was registered first would let a slot turn over only
@@ -443,12 +462,11 @@ the pclk edge that accepts the line's last beat, and the fclk edge at which ``fa
 grant. The line must have no uncommitted dependency at that edge. A line that is still blocked then is not bounded
 by this rule.
 
-Under release at the grant (subsection Release at the grant), which is not made, a line whose grant is refused is
-also outside the promise counted from its grant. Such a line was written by the cycle in which its grant was
-taken, and the grant came with ``gnt_room`` low. Its wait is bounded only by the release arbiter's wait limit
-(section Release queue and write channel). Each release request of its port is forced once it has waited that
-limit and is then granted at a count of six or fewer, and the line leaves after the requests of the older ready
-lines of its port.
+The figures below hold in sustained traffic, in which every port completes at most one line per 4 pclk (section
+Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
+write channel empty. A stall of ``fab_wr_ready`` leaves lines in the queue, and every later line waits behind them.
+Under release at the grant (subsection Release at the grant), which is not made, a line counted from its grant
+still meets the bound after a stall while at most 12 lines wait ahead of it in the queue when it is pushed.
 
 We start the count at the grant for a line that is not owned at its last beat, because the requirements bound the
 latency of an owned line, and until its grant arrives such a line waits for the fabric. That wait is the ownership
@@ -556,10 +574,12 @@ is not counted, such as a chain member that a commit unblocks, has no bound unde
 Release at the grant
 ^^^^^^^^^^^^^^^^^^^^
 
-This change is not made, and the RTL stays as the sections above describe it. It adds two pins to the partition,
-which would then have to be hardened again. Its first form and a rework of it were reviewed before any RTL
-(*Honiara-PWO design review*, sections Review of release at the grant and Review of the reworked release at the
-grant), and the form below follows both reviews.
+This change is not made, and the RTL stays as the sections above describe it. It adds one output pin to the
+partition, which would then have to be hardened again. Three earlier forms were reviewed before any RTL
+(*Honiara-PWO design review*, sections Review of release at the grant, Review of the reworked release at the grant
+and Review of release at the grant with a wait limit). The form below follows the last review. It never refuses a
+late release, because the release queue has a place for every entry of the block, and so it needs no room signal,
+no refused lines and no room rule for any push.
 
 A line owned after its last beat becomes owned either while it still waits on the line bus or after its line has
 been written. The change deals with both at the cycle in which the entry takes its grant, so no entry waits at its
@@ -573,14 +593,12 @@ port for a later release and the partition keeps no set of such entries.
   because ownership ends only at a yield grant, a yield needs a written line, and a dependency row only loses bits.
   A line owned while it waits is thus pushed at its line write as an early release.
 * A grant releases a written line. In the cycle in which an entry takes its grant, the partition loads
-  ``late_release`` if the entry's line is written, or is accepted in that cycle without the flag, the entry has no
-  uncommitted dependency, and ``gnt_room`` is high. The dependency test reads ``unblocked``, the vector that the
-  flag reads, with the commits of that cycle masked in. In the next cycle the entry commits and the top pushes
-  ``{port, entry}`` into the release queue, as an early release commits at its line accept.
-* A grant that comes with ``gnt_room`` low is refused. Its entry becomes owned as usual and leaves through the
-  release request, behind any older ready line of its port. The release arbiter grants that request once the
-  queue has drained to one line, or when the request has waited the arbiter's limit (section Release queue and
-  write channel).
+  ``late_release`` if the entry's line is written, or is accepted in that cycle without the flag, and the entry has
+  no uncommitted dependency. The dependency test reads ``unblocked``, the vector that the flag reads, with the
+  commits of that cycle masked in. In the next cycle the entry commits and the top pushes ``{port, entry}`` into
+  the release queue, as an early release commits at its line accept. The push is never refused.
+* An entry that still has an uncommitted dependency when it takes its grant becomes owned as usual and leaves
+  through the release request once the dependency has committed, as in the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -589,11 +607,6 @@ port for a later release and the partition keeps no set of such entries.
    * - port of ``pwo_port``
      - direction
      - function
-   * - ``gnt_room``
-     - in
-     - Loaded with ``gnt_valid`` in the grant router's port register, high when the release queue has room for a
-       late release (section Release queue and write channel). It is read only in the cycle in which the grant is
-       taken.
    * - ``late_release``
      - out
      - Register, high in the cycle after an entry took its grant under the conditions above. That entry commits in
@@ -615,12 +628,12 @@ commit. The following rules hold:
   others were still uncommitted. A younger line that waits for the late entry is unblocked in the cycle of its
   commit and is pushed at a later edge, so the queue keeps the order rule.
 * The late release is a third commit event (sections Commit and entry life and Requests for one line), and it ends
-  a hold on its entry as the other two do. A deferred entry that is granted again leaves by a late release when it
-  has room (section Yields).
-* The release queue grows to 10 entries with three pushes in a cycle, and the release arbiter comes last in its
-  room rules and has a wait limit (section Release queue and write channel). A line reaches the release arbiter
-  only when it had an uncommitted dependency at the start of its count, is a yield or was refused room. None of
-  these lies under the bound.
+  a hold on its entry as the other two do. A deferred entry that is granted again leaves by a late release
+  (section Yields).
+* Every line that is owned and has no uncommitted dependency at the start of its count leaves by an early or a late
+  release. Only lines that were still blocked at the start of their count, and yields, reach the release arbiter.
+  None of these lies under the bound, so the arbiter can give way to the others (section Release queue and write
+  channel).
 
 A late release takes these stages, counted from the grant edge:
 
@@ -636,7 +649,7 @@ A late release takes these stages, counted from the grant edge:
      - grant registered at the east edge (the grant edge)
    * - G2
      - fclk
-     - grant routed to its port with ``gnt_room``, registered
+     - grant routed to its port, registered
    * - G3
      - fclk
      - entry owned, ``late_release`` loaded
@@ -655,13 +668,8 @@ release leaves
 
   latency = (5 + W6) fclk
 
-after its grant.
-
-The room rules leave at most nine lines ahead of a late release when it lands, and seven when the write channel
-takes a line in each of the two cycles before (section Release queue and write channel). A late release therefore
-leaves at most 14 fclk (12.4 ns) after its grant, inside the 17 whole fclk (15.11 ns) that the bound allows from a
-grant. The line X of finding O4 leaves 5 fclk after its grant, and the lines of the O5 burst 5 or 6 fclk after
-theirs.
+after its grant. It meets the bound, 17 whole fclk (15.11 ns) from a grant, while W6 is at most 12. The line X of
+finding O4 leaves 5 fclk after its grant, and the lines of the O5 burst 5 or 6 fclk after theirs.
 
 A line counted from its grant that is not flagged at its first offer was granted no earlier than 1 fclk before that
 offer, because a grant two edges earlier is taken in the cycle that ends at the offer and sets the flag there. If
@@ -680,59 +688,86 @@ Late releases share the queue with lines owned at their last beat, so W5 and W6 
 
   An early or late release lands at least three edges after its grant, so each one in the window was granted in
   the n edges that start three edges before the window, one per edge, or is one of the four older lines of the
-  premise. The grant of the edge three before the push lands behind the line, and the line itself holds one of
-  the places, so at most n + 2 early and late releases land ahead of it. The release arbiter adds one push, the one
-  that it made when the queue last held at most one line, so A is at most n + 3. The queue then holds at most six
-  lines and refuses no line write or late release. W5 stays at most 3 and W6 is at most 4, which gives at most
-  2 pclk + 15 fclk (15.34 ns), the bound itself. Without the release arbiter's push W6 stays at most 3 and the
-  latency at most 2 pclk + 14 fclk, as with the present RTL.
+  premise. The grant of the edge three before the push lands behind the line, because a late release enters the
+  queue after the early release of its edge, and the line itself holds one of the places, so at most n + 2 early
+  and late releases land ahead of it. The release arbiter adds one push, the one that it made when the queue last
+  held at most one line, so A is at most n + 3. W5 stays at most 3 and W6 is at most 4, which gives at most
+  2 pclk + 15 fclk (15.34 ns), the bound itself. Counted exactly, with P1 at the acceptance edge, the line leaves
+  no later than 1 pclk + 15 fclk (14.34 ns). Without the release arbiter's push W6 stays at most 3 and the latency
+  at most 2 pclk + 14 fclk, as with the present RTL.
 
-  Any further push in the window puts one more line ahead and takes the line to 2 pclk + 16 fclk. A forced release
-  grant (section Release queue and write channel) would also leave one cycle without a line write, in which one
-  more late release can land ahead of the line, and take it to 2 pclk + 17 fclk. The wait limit keeps forced grants
-  out of this traffic.
-* A line counted from its grant that is not flagged at its first offer leaves at most 12 fclk (10.7 ns) after its
-  grant in the same traffic.
-* The grant burst of finding Q4, with chained releases on the other ports, holds the queue at two lines while it
-  lands. A line owned at its last beat is written at its first chance and has one line ahead (W5 = 0, W6 = 1),
-  2 pclk + 9 fclk.
-* The O2 burst is unchanged. Its ninth line is granted after its allocation and leaves by the flag or by a late
-  release, at most 12 fclk after its grant with W5 = 7 and W6 = 0.
+  Any further push in the window would put one more line ahead. The release arbiter makes none, because the queue
+  holds two lines or more after every edge of the window, and the window is shorter than ``RELEASE_WAIT`` (section
+  Release queue and write channel). Finding R4's case, with three completions of other ports and three late
+  releases timed to land with them, reaches W5 = 3 and W6 = 4.
+* A late release leaves at most 9 fclk (8.0 ns) after its grant in the same traffic, and a line counted from its
+  grant that is not flagged at its first offer at most 12 fclk (10.7 ns).
+* The grant burst of finding Q4, with chained releases on the other ports, holds the queue at two or three lines
+  while it lands and pauses the chains. A line owned at its last beat is written at its first chance and has one
+  line ahead (W5 = 0, W6 = 1), 2 pclk + 9 fclk. The burst's lines leave 5 to 7 fclk after their grants.
+* The O2 burst alone leaves its ninth line at most 12 fclk after its grant, by the flag or by a late release, with
+  W5 = 7 and W6 = 0. Late releases of other lines that land in every cycle of the burst raise W6 and take the line
+  to 17 fclk (15.11 ns), the bound. A release-arbiter push at the edge after the queue last held one line adds one
+  more, 18 fclk (16.0 ns). Both line buffers of every port are full in this burst, so it lies outside the premise
+  of the sustained case, as it does for lines owned at their last beat (section Owned at the last beat).
 
-As for lines owned at their last beat, these figures assume that the queue holds only what the traffic of the
-count puts into it.
+A stall of ``fab_wr_ready`` leaves lines in the release queue and the write channel, and every later line waits
+behind them. In the bursts of finding G1, ``fab_wr_ready`` is low at E1 to E13 and the fabric grants written lines
+at E1 to E20. Every line after the first then has seven lines ahead of its late release and leaves 12 fclk after
+its grant. This holds for twenty RO lines of port 2 in either grant order, for sixty lines of ports 1 to 3 granted
+youngest first within each port, and for 24 lines of every port granted in one stream of 96. The queue reaches
+8 lines. With ``fab_wr_ready`` low at E1 to E\ *s* and a grant at every edge, the lines leave (*s* - 1) fclk after
+their grants from *s* = 6 on, so they meet the bound up to *s* = 18. The queue holds 4 x ``QUEUE_DEPTH`` lines only
+when every entry of the block has committed during a stall.
 
-A grant that finds more than six lines in the queue after its router's edge is refused, and its line is outside
-the bound (section The bound). This happens while the queue still holds what a stall of ``fab_wr_ready`` left in
-it, and when several ports hold granted lines in both line buffers during a burst of late releases. Lines owned at
-their last beat already miss the bound in that state (section Owned at the last beat, 2 pclk + 18 fclk).
+We weighed two other ways to close finding G1. A release path whose rate keeps up with grants on consecutive edges
+needs two release requests per port, so that the top can grant the next line in the cycle in which it still sees the
+last, with about eight more pins per port and a second oldest search. Its lines would still have to leave ahead of
+the older lines that waited for commits, which is the fourth search of the first form, and its pushes would still
+need the count-of-one rule. A queue of 10 entries with a refused mark per entry needs the same search. The queue of
+96 references costs more flops in the top, but it removes the room signal, the room rules of all three pushes, the
+refused lines, the forced grants on a count of six and the four wait counts of the third form.
 
-A refused line can leave well after later lines of its own burst. Take twenty written lines of one port on an
-otherwise idle block, granted on consecutive edges, with ``fab_wr_ready`` low at the first grant's edge and the
-twelve that follow. The 12th to 14th grants are refused, and the later lines leave 9 fclk after their grants. The
-14th line's release request is granted only when the burst has landed and the queue has drained to one line, so the
-line reaches ``fab_wr`` 20 fclk after its grant, and 60 fclk after it with sixty grants. Meeting the bound there
-would need late releases that wait at their port behind older counts and commit in the order of their grants, with
-a queue of entry numbers in each port. We do not propose that.
+*Ports and registers* gains these rows with the RTL change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - ``late_release`` (partition output)
+     - as in the port table above
+   * - ``line_release`` (partition output)
+     - loaded at the edge that first shows a line and at every later edge until its accept, from the entry's owned
+       and unblocked state after that edge. The value shown in the accept cycle is the one pushed.
+   * - a line write with the release flag, a late release and a release grant in the same cycle
+     - All three are pushed at the edge that ends the cycle, in that order. They never name the same entry.
+   * - a grant taken in the accept cycle of its line
+     - The line is written without the flag and pushed by the late release at the next edge, after its data.
+   * - a grant of a written line while ``fab_wr_ready`` is low
+     - The line is committed and pushed. No push is refused, and the lines leave in push order when the write
+       channel moves again.
+   * - a release or yield request while other pushes keep the release queue at two lines or more
+     - Granted when the queue next holds one line, or once it has held two or more for ``RELEASE_WAIT`` edges. Each
+       request is granted within 4 x (``RELEASE_WAIT`` + 1) cycles.
+   * - yield write under load
+     - With ``fab_wr_ready`` high, ``fab_wr_valid`` shows it no later than the 4,637th fclk edge after the blocking
+       grant in sustained traffic and the 5,226th in any traffic (section Yields).
 
 Before the RTL changes, the following must be done:
 
-* The tracker model (section Protocol models) gains ``late_release``, ``gnt_room``, the flag that follows
-  ownership in place of the fixed one, a release queue that can fill, and the count-of-one rule with its wait limit
-  cut to a few cycles. Its present cut keeps the queue at three entries, which leaves the room rules unchecked.
+* The tracker model (section Protocol models) gains ``late_release``, the flag that follows ownership in place of
+  the fixed one, a release queue with a place per entry and its three pushes in order, and the count-of-one rule
+  with ``RELEASE_WAIT`` cut to a few cycles. Its present cut keeps the queue at three entries.
+* *Ports and registers* takes the rows above and the new port.
 * The partition is timed at global route. New paths run from ``gnt_*`` through the take to ``late_release`` and
   ``line_release``, and from ``rel_grant`` through ``unblocked`` to ``late_release``, which is shorter than the
   release loop by its age search. The release loop itself gains masks from the ``late_entry`` register. The loop
   already misses setup at SS in the partition's sign-off, so the change is taken only if that miss does not grow.
-  In the top, the line accept, ``late_release`` and the release grant reach the four ``gnt_room`` flops through
-  the queue count, as they reach ``queue_room`` now.
-* Assertions are added. In ``pwo_release``, ``queue_bounded`` holds the queue at 10 entries, at most one late
-  release comes in a cycle and only from the port in ``late_address``, ``no_double_release`` covers all three
-  pushes, and in a cycle with a forced request and a count of at most six a forced request is granted and no line
-  write is. In the tracker, ``late_release`` names an owned, written and uncommitted entry that is not on
-  ``rel_*``, it follows a take with ``gnt_room``, the flag does not fall while its line is offered, and the flag
-  shown with an offered line equals the entry's owned and unblocked state after the edge that starts the cycle. The
-  bench cases are listed with the findings in the design review.
+  In the top, the head's 96-way multiplexer ahead of the macros' read address and the slot decode of the three
+  pushes are timed at global route.
+* The testbench gains the cases and assertions of subsection Checks.
 
 We estimate the cost without a synthesis:
 
@@ -741,27 +776,37 @@ We estimate the cost without a synthesis:
    :widths: 30 35 35
 
    * - item
-     - first form
+     - third form
      - this form
    * - partition east-edge pins
-     - 6 more (682)
      - 2 more (678)
+     - 1 more (677)
    * - partition flops
-     - about 30 (a 24-bit mark set and the output register)
      - 6 (``late_release``, ``late_entry``)
-   * - partition searches
-     - a fourth 24-entry oldest search, about 600 cells
-     - none, about 300 cells of decode and gating instead
+     - 6 (``late_release``, ``late_entry``)
+   * - partition logic
+     - about 300 cells of decode and gating
+     - about 280 cells of decode and gating
    * - release queue entries
-     - 12
-     - 10
+     - 10 of 8 bits
+     - 4 x ``QUEUE_DEPTH`` = 96 of 8 bits
    * - release queue write ports
-     - 4
+     - 3
      - 3
    * - top flops
-     - about 40
      - about 75 (two queue entries of 8 bits, ``late_address``, four ``gnt_room``, pointer bits, four 11-bit
        wait counts)
+     - about 730 (88 more queue entries of 8 bits, 11 more pointer and count bits, ``late_address``, an 11-bit
+       busy count, less ``queue_room`` and ``line_room``)
+   * - top logic
+     - not estimated
+     - about 2,000 cells (the slot decode and data selects of 96 entries, the head multiplexer, 88 clock gates)
+   * - top cell area after scan
+     - not estimated
+     - about 1,980 um2, 52.6 % of the frozen core against 51.9 %
+   * - top fclk scan chains
+     - three of about 800 flops
+     - three of about 1,045 flops
 
 With scan, the partition's cell area rises from 4,258 to about 4,310 um2, 58.0 % of the frozen core.
 
@@ -787,12 +832,65 @@ latency of a line owned at its last beat is 12.38 ns. Six runs miss the bound fr
 lines, up to 43.56 ns after the grant, 7 of them in the grant burst (*Honiara-PWO design review*, findings O2, O4
 and O5).
 
-With release at the grant, the testbench also reads ``gnt_room`` at each take, in the cycle in which a grant
-reaches its port and is taken. A line whose grant is taken with ``gnt_room`` low after its line was accepted, or in
-its accept cycle, is refused. It is left out of the check from the grant, and the run prints a ``LATENCY REFUSED``
-line for it (port, entry, grant edge and the time from the grant to ``fab_wr_valid``) and the number of such lines
-(``FIGURE refused_grants``). The latency run drives the twenty and the sixty grants of subsection Release at the
-grant and fails unless exactly the 12th to 14th grants are refused in each.
+With release at the grant, a miss of a line counted from its grant also fails the run, and
+``FIGURE grant_latency_misses`` is dropped. A run also fails when a line that the bench judges under the bound is
+offered on ``rel_*``, because such a line must leave by the flag or by a late release. The runs gain the cases
+below. Each one fails when the rule in its last column is broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - case
+     - fails when
+   * - ``+test=latency``
+     - The bursts of finding G1. ``fab_wr_ready`` is low at E1 to E13, and the fabric grants written lines at E1 to
+       E20: twenty RO lines of port 2 youngest first, then 24 lines of every port in one stream of 96, then twenty
+       lines on each of ports 1 to 3, youngest first within each port.
+     - a line after the first of a burst leaves more than 12 fclk after its grant (queue size, late release never
+       refused)
+   * - ``+test=backpressure``
+     - ``fab_wr_ready`` held low until every entry of the block has committed, then high, three times
+     - the queue never holds 4 x ``QUEUE_DEPTH`` lines (cover), or a line is lost, written twice or out of order
+       (queue size, pointer wrap)
+   * - ``+test=latency``
+     - The case of finding R4, with written, strictly ordered lines on port 3 whose release requests stay ready
+       throughout, so that an early release, a late release and a release grant land at one edge
+     - line L takes more than 11 fclk from its first offer to ``fab_wr_valid`` (W5 = 3, W6 = 4), or the three
+       pushes never land at one edge (count-of-one rule, push order)
+   * - ``+test=mixed``
+     - The case of finding G4. Port 0 holds a strictly ordered chain of 24 written lines whose first line is granted
+       last, ports 1 to 3 send 32-byte writes back to back, and ``fab_wr_ready`` stays high.
+     - a chain line is granted on a count above one before the queue has held two lines or more for
+       ``RELEASE_WAIT`` edges, or the chain is not written within ``RELEASE_WAIT`` + 64 fclk of its first line's
+       commit (busy count, grants at any count)
+   * - ``+test=backpressure``
+     - The case of finding G2. ``fab_wr_ready`` is low for 1,000 fclk while port 0's release request waits, and a
+       paced line of port 3, owned at its last beat, is counted after the queue has drained to one line.
+     - the paced line takes more than 11 fclk from its first offer to ``fab_wr_valid``, or a release grant lands on
+       a count above one less than ``RELEASE_WAIT`` edges after the queue held one line (restart of the busy count)
+   * - ``+test=grants``
+     - crossed lines of port 0 with another agent while ports 1 to 3 send the traffic of finding G4
+     - the yield write shows later than the 5,226th edge after the blocking grant (yields under load)
+   * - ``+test=latency``
+     - line X of finding Q5, its grant stepped one cycle at a time across its line write, behind six ready older
+       lines
+     - X is offered on ``rel_*`` (flag that follows ownership, late release in the accept cycle)
+
+Assertions are added with the change. In ``pwo_release``:
+
+* ``queue_bounded`` holds the queue at 4 x ``QUEUE_DEPTH`` entries,
+* at most one late release comes in a cycle, and only from the port in ``late_address``,
+* ``no_double_release`` covers the three pushes against every queued entry,
+* the pushes of one edge enter in the order early release, late release, release grant,
+* a release grant lands on a count above one only while the busy count is at ``RELEASE_WAIT``,
+* the busy count is zero after every edge at which the queue holds at most one line.
+
+In the tracker, ``late_release`` names an entry that took its grant in the cycle before, is written or was accepted
+in that cycle without the flag, is uncommitted and is not on ``rel_*``. The flag does not fall while its line is
+offered, and the flag shown with an offered line equals the entry's owned and unblocked state after the edge that
+started the cycle.
 
 Sizes
 =====
@@ -873,71 +971,43 @@ arbiter's first and then the early release. Both arbiters grant only when the qu
 state, has room for two pushes, so the queue holds at most 6 entries before a granting cycle and at most 8 after
 it. The head is popped when the skid count plus the read in flight is below two.
 
-Release at the grant (section Latency), which is not made, changes the queue and its room rules. The queue holds
-10 entries and takes up to three pushes in a cycle, in the order release grant, early release, late release, at
-most one of each. Each push is admitted by the queue count after some edge *k*, with that edge's pushes and pop:
+Release at the grant (section Latency), which is not made, changes the queue and the release arbiter.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 46 16 18
+* The queue holds 4 x ``QUEUE_DEPTH`` = 96 entries of ``{port, entry}`` with the yield bit (8 bits). An entry
+  commits once, and a yielded entry asks again only after its yield has been read, so no entry is in the queue
+  twice and a push always finds a place. No arbiter checks room, and no push is refused. The pop rule and the write
+  channel are unchanged.
+* Up to three pushes land at one edge, at most one of each kind, in this order: the early release of the line
+  accepted in that cycle, the late release, and the release arbiter's grant. The pushes of one edge never depend on
+  each other, so any order keeps the order rule. The two kinds of line under the bound go first, the early release
+  ahead because its slack is the smaller (W5 + W6 at most 7), and the release grant goes last.
+* The release arbiter grants in a cycle only when the queue count register holds at most one line (the
+  count-of-one rule), so that its pushes do not add to the wait of lines under the bound.
+* The top counts the consecutive edges after which the queue holds two lines or more (the busy count, 11 bits).
+  The count restarts at every edge after which the queue holds at most one line, and the fabric reset clears it.
+  When it reaches ``RELEASE_WAIT``, a parameter of ``pwo_release``, the arbiter grants at any count, in round-robin
+  order, until the queue holds at most one line again.
 
-   * - push
-     - decided
-     - count after *k*
-     - lands at
-   * - release grant
-     - release arbiter, in the cycle after *k*
-     - at most one
-     - *k* + 1
-   * - forced release grant
-     - release arbiter, in the cycle after *k*, in which the line-write arbiter grants nothing
-     - at most six
-     - *k* + 1
-   * - early release
-     - line-write arbiter, in the cycle after *k*
-     - at most six
-     - *k* + 2
-   * - late release
-     - ``gnt_room``, loaded at *k* by the grant router
-     - at most six
-     - *k* + 2
+The busy count keeps requests from waiting without limit while other pushes hold the queue at two lines or more
+(*Honiara-PWO design review*, finding R1). A request is granted at the fourth chance at the latest, because at most three other ports go first in
+the round robin. A chance comes at least once in every ``RELEASE_WAIT`` + 1 cycles, so every request is granted
+within 4 x (``RELEASE_WAIT`` + 1) cycles.
 
-The arbiters read the count register itself, as they do now. ``gnt_room`` is loaded from the count register less
-the pop plus the pushes of its own edge, which is the value that the present ``queue_room`` register takes at the
-same edge.
+``RELEASE_WAIT`` must exceed the longest run of busy edges that sustained traffic gives with ``fab_wr_ready`` high,
+so that no grant at a higher count lands in the windows of the sustained case (section Latency, subsection Release
+at the grant). Take a run of n edges after an edge at which the queue held at most one line. The queue pops a line
+at each of them, so it must receive at least n + 1 lines. The release arbiter pushes only at the first edge, and
+every other push is the early or late release of a line of its own. Such a line either held an entry when the run
+began, at most 4 x ``QUEUE_DEPTH`` lines, or was allocated during it. In sustained traffic each port completes at
+most one line per 4 pclk, so the four ports allocate at most 8n/9 + 4 lines in n fclk. Then
 
-The queue holds at most 10 entries. At a count of six after edge *k*, the early and late releases admitted at
-*k* - 1 land at *k* + 1 and those admitted at *k* land at *k* + 2, 6 + 2 + 2 = 10 entries. A release grant lands on
-a count of at most one and leaves at most four. A forced grant lands on a count of at most six together with the
-two pushes admitted at the edge before, nine entries. No line write was granted in its cycle, so only the late
-release admitted at that count follows at the next edge, and no forced grant is made on a count of nine. The same
-cases leave at most nine lines ahead of a late release when it lands.
+  n + 1 <= 4 x QUEUE_DEPTH + 8n/9 + 5, so n <= 9 x (4 x QUEUE_DEPTH + 4),
 
-The count-of-one rule alone would let other pushes hold off a release request for as long as they keep the count at
-two or more, for example late releases of other ports at one per fclk while the write channel takes one line per
-fclk. Each port's request therefore has a wait limit. The arbiter counts the cycles in which a port's request
-enters the arbitration and is not granted, and a request that has waited ``RELEASE_WAIT`` = 1,024 cycles is forced.
-Forced requests go before the others, in round-robin order, whenever the count is at most six, the count at which
-the present release arbiter grants. A request that finds a count of at most six and no other port forced is
-therefore granted in its 1,025th cycle. While the queue and the write channel move one line per cycle, its line
-then reaches ``fab_wr_valid`` within 7 fclk of the grant, because at most five lines are ahead of it. The fabric
-reset clears the wait counts with the queue.
-
-The limit lies above the longest wait that the count-of-one rule gives in sustained traffic with ``fab_wr_ready``
-high, so no forced grant lands in the windows of the sustained case (section Latency, subsection Release at the
-grant). With ``fab_wr_ready`` high the queue pops a line in every cycle in which it holds one. Apart from the at
-most four cycles at a count of one in which other ports go first or the request is granted, a request therefore
-waits only while a line is pushed in nearly every cycle. Each line is pushed once, and in sustained traffic the
-ports complete at most 8 lines in 9 fclk, so a wait of *w* cycles draws on about *w* / 9 lines that already held
-entries when it began. There are at most 4 x ``QUEUE_DEPTH`` = 96 of them. With 13 more for those four cycles, the
-other ports' three grants, two yields in the queue and one partly counted line per port, the wait stays below
-9 x 109 = 981 fclk. A request reaches the limit only after ``fab_wr_ready`` has been low or the ports have offered
-more lines than the write channel takes.
-
-The pop rule is unchanged. Lines that waited for a commit thus give way to lines whose latency is bounded. While
-nothing else pushes, a release arbiter that grants in each cycle holds the draining queue at one line, so chained
-releases keep their rate. While other pushes hold the count at two or more, a port whose lines wait for commits
-releases one line per wait limit.
+which is 900 edges at 24 entries. ``RELEASE_WAIT`` = 1,024 covers ``QUEUE_DEPTH`` up to 27, and 28 to 32 entries
+need 2,048. A run of ``RELEASE_WAIT`` busy edges thus means that ``fab_wr_ready`` has been low or that the ports
+have offered more lines than the write channel takes. The lines that wait behind the arbiter's pushes in that state
+are outside the bound in any case. In sustained traffic a request is granted within 4 x 901 = 3,604 cycles, and its
+line has at most two lines ahead of it, the early and late releases of its own edge.
 
 Clocks
 ======
@@ -1510,6 +1580,18 @@ Changes after the freeze
        The RTL is unchanged.
      - The review of the reworked form (design review, section Review of the reworked release at the grant,
        findings R1 to R5, two of them serious). This form's own review found two serious faults, G1 and G2.
+   * -
+     - Subsection Release at the grant is reworked a fourth time and is still not made. A late release is never
+       refused, because the release queue holds a reference to every entry of the block (96 entries of 8 bits).
+       ``gnt_room``, refused lines, the room rules and the per-port wait counts go. The pushes of one edge enter as
+       early release, late release, release grant. The release arbiter keeps its count-of-one rule and grants at any
+       count once the queue has held two lines or more for ``RELEASE_WAIT`` edges, one busy count that restarts at
+       every edge with at most one line. ``RELEASE_WAIT`` follows from ``QUEUE_DEPTH``. Sections The bound, Rate,
+       Yields, Release queue and write channel and Checks give the premise after a stall, the rate of strictly
+       ordered streams, the yield write's latest edge under load and the bench cases of the new rules. The RTL is
+       unchanged.
+     - The review of the third form (design review, section Review of release at the grant with a wait limit,
+       findings G1 to G8, two of them serious).
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
