@@ -1088,3 +1088,190 @@ Changes the specification needs
   registers* (G4).
 * The work listed before the RTL changes adds *Ports and registers* (G5) and the bench cases of G6.
 * Section Commit and entry life says that ``rel_free`` frees an entry after a late release as after the other two.
+
+Review of release at the grant with a release queue for every entry
+===================================================================
+
+We reviewed the fourth form of release at the grant, which is not made in the RTL. It never refuses a late release,
+keeps a reference to every entry of the block in a release queue of 96 entries with up to three pushes per edge,
+and lets the release arbiter grant at any count once the queue has held two lines or more for ``RELEASE_WAIT``
+edges. We read the requirements, *Honiara-PWO specification* whole with its protocol models, and *Ports and
+registers* where the specification points to it. We read no RTL, testbench, run record or earlier part of this
+review, and we did not review timing, area or scan.
+
+We worked the cases below cycle by cycle from the text. They cover sustained traffic on all four ports, lines
+counted from their grant in sustained traffic and in grant bursts after a stall, the O2 burst alone and under load,
+strictly ordered pairs and streams against busy ports, the busy count, the full queue with three pushes at one
+edge, yields under load, the three resets, and the bench cases and assertions of subsection Checks. A short
+throwaway script stepped the release queue, the write channel with its pop rule and skid entries, and one port's
+release request loop. It was not kept. Where the text leaves a timing open we took the stage tables, so a release
+grant is pushed at the edge that registers it and the partition commits one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - Ports 1 to 3 each complete one line per 4 pclk. Their lines are RO and written before their grants, and the
+       fabric grants them in bursts. In every 18 fclk no line of theirs is pushed at 7 edges, two are pushed at the
+       next edge (an early and a late release) and one at each of the 10 edges after it, which is 12 pushes per
+       18 edges, their sustained rate. Port 0 sends a strictly ordered stream at one line per 4 pclk with grants in
+       order 20 fclk after allocation, except that its first line is granted after its second. The second line is
+       blocked at its grant and goes to the release request. Every later line is then granted while the line before
+       it still waits, so the whole stream goes through the release arbiter at one line per 2 fclk at most. The
+       queue holds two lines or more through each burst of 11 edges, so the arbiter grants only in the gaps. Port 0
+       gets 0.194 lines per fclk (one per 4.6 pclk), its 24 entries fill and ``port0_ready`` falls. Longer bursts at
+       the same average give one line per 5.2 pclk. The busy count stays far below ``RELEASE_WAIT``. With the same
+       pushes spread evenly, port 0 keeps one line per 4.0 pclk, and the present RTL, whose release arbiter grants
+       at any count, gives the stream one line per 2 fclk. The requirement that every port sustains one line per
+       4 pclk with all four ports at once is broken. Section Rate says that such a stream uses the slots that the
+       other lines leave, but a chain can use only every second one of them.
+     - serious
+     - None within this form. Lines under the bound take every slot of a burst, so a chain must catch up in the
+       gaps at one line per fclk. A second release request per port, naming the oldest entry that waits only for
+       the first, would let the arbiter grant a chain on consecutive edges at a count of one and give port 0 every
+       slot that the others leave, a third of them here. The specification weighed that path for finding G1. It
+       needs its own review before the RTL.
+     - None yet. A ``+test=mixed`` case with this grant pattern that fails when port 0 takes more than 4.0 pclk
+       per line.
+   * - H2
+     - Port 0's oldest line X waits for its grant while another agent holds the line, and two strictly ordered
+       younger lines Y and Z are granted and written, so both are blocked-owned and the yield count marks both.
+       Y yields first, and Z's yield request is loaded only after Y's grant. Ports 1 to 3 each keep a request at
+       the release arbiter, as the figure of four chances assumes, and send the traffic of finding G4. The fabric
+       pauses its grants for a few edges once in every 1,024, so the queue drops to one line just before the busy
+       count would reach ``RELEASE_WAIT``, and each request gets one chance per 1,025 cycles. Y is granted at its
+       fourth chance and Z at its eighth. Z's yield write shows after about the 9,200th edge from its blocking
+       grant, against the 5,226th in section Yields and in the yield row of *Ports and registers*. A ready normal
+       release of port 0 also goes ahead of a yield and takes a chance of its own. The sustained figure of 4,637
+       edges has the same gap, by the text's own spacing of 901 cycles.
+     - minor
+     - State the figure per request. The k-th request of a port, counting the normal releases and yields ahead of
+       it, is granted within 4k x (``RELEASE_WAIT`` + 1) cycles.
+     - ``+test=grants``, crossed lines of port 0 with two blocked-owned entries under the traffic of finding G4.
+   * - H3
+     - Two rows of *Ports and registers* contradict the change and are not on its list. The partition holds every
+       offered field until its accept, and ``line_release`` is taken when the line is first offered and held until
+       its accept, but under the change the flag can rise while the line waits. Section Requests that meet pushes
+       a release grant ahead of an early release of the same cycle, while the change pushes the early release
+       first. A bench written from the present rows fails a correct design on both, for example when line X of
+       finding Q5 is granted in the cycle before its accept.
+     - minor
+     - The change replaces the ``line_release`` row and the push-order row instead of adding rows beside them, and
+       states the flag as the one field that may change while its line is offered.
+     - The bench's interface checks, once the rows are replaced, and the tracker's assertion on the flag.
+   * - H4
+     - No listed check fails when the late release's dependency test leaves out the commits of the take cycle.
+       Lines A and B of port 1, strictly ordered and written, are granted at E and E + 1. A commits by its late
+       release in the cycle that ends at E + 3, which is B's take cycle. With the mask B leaves by a late release.
+       Without it B goes to the release request and waits for a count of one. B was blocked at its grant edge, so
+       the bench does not judge it, the order is kept and the check on ``rel_*`` does not apply. Every strictly
+       ordered stream granted in order on consecutive edges would then pass through the arbiter at one line per
+       2 fclk, and under the load of H1 below the port rate. The tracker's assertion on ``late_release`` also
+       leaves out the empty dependency row.
+     - minor
+     - Add to that assertion that the late entry's dependency row, with the commits of its take cycle masked in,
+       is empty. Add a latency run case with a strictly ordered run granted oldest first on consecutive edges that
+       fails when any of its lines is offered on ``rel_*``.
+     - ``+test=latency``, the added case.
+   * - H5
+     - In the sustained case a late release can have five lines ahead of it, not four, and leaves 10 fclk after its
+       grant, not 9. The queue holds one line after edge 0. At each of edges 1 to 4 the early release of an owned
+       line, one from each port, and a late release land, and the release arbiter pushes at edge 1. The late release
+       of the grant at edge 2 lands at edge 5 behind five lines, stepped by the script. The count in the text
+       removes both the line's own place and the place of the grant three edges before the push, which are one
+       grant here. The figures for lines owned at their last beat hold, because their grant lies more than three
+       edges before their push, and so does 12 fclk for a line not flagged at its first offer, because such a line
+       pushed three edges after its grant had no wait at the line write.
+     - note
+     - State 10 fclk and count the line's own grant once. The bound is kept.
+     - The bound check of every run.
+   * - H6
+     - The O2 burst under load stays inside the bound, but not for the reason given. With a late release at every
+       edge of the burst and the arbiter's push at its first edge, port 0's ninth line has eight lines ahead of it
+       when pushed (W6 = W5 + 1 = 8), not five or six, and the text's form 5 + W5 + W6 gives 20 fclk. The line is
+       one beat long, so it is allocated in the cycle of its first offer, and its grant cannot reach the pins before
+       the fourth edge after that offer (``rfo_*``, the top's request register, the fabric's take, the grant).
+       Counted from that grant it leaves after at most 15 fclk. The lines of the burst that are owned at their last
+       beat are eighth lines, written in the first round with W5 at most 3 and W6 at most 4.
+     - note
+     - Replace the sentences with 17 and 18 fclk by this count.
+     - ``+test=latency``, the O2 burst with a late release landing at every edge.
+   * - H7
+     - The busy count has 11 bits and counts to 2,047, but ``RELEASE_WAIT`` must be 2,048 for a ``QUEUE_DEPTH`` of
+       28 to 32. At those depths the count never reaches it, no grant is made at a count above one, and a request
+       waits for as long as other pushes keep the queue busy. The built depth of 24 is not affected.
+     - note
+     - Size the busy count from ``RELEASE_WAIT``, 12 bits from 28 entries on.
+     - ``+test=mixed``, the case of finding G4 at the built depth.
+   * - H8
+     - Two checks test less than their labels say. The bursts of finding G1 hold at most 8 lines in the queue
+       (stepped for 20 grants and for a stream of 96), so a queue of 8 entries passes the case that is marked as a
+       check of the queue size. The backpressure cover reaches 4 x ``QUEUE_DEPTH`` lines only if the ports keep
+       sending through the stall, because the three lines held in the write channel free their entries, and those
+       entries must be allocated, granted and committed again before 96 references can wait at once.
+     - note
+     - Drop the queue size from the label of the G1 case and state the traffic of the cover case.
+     - ``+test=backpressure``, the cover case.
+
+Cases without a fault
+---------------------
+
+* Sustained traffic on all four ports at one line per 4 pclk with ``fab_wr_ready`` high. A line owned at its last
+  beat has W5 at most 3 and W6 at most 4, which gives 2 pclk + 15 fclk, and finding R4's case reaches both. Every
+  line that is owned and unblocked at the start of its count leaves by the flag or by a late release, and we found
+  no path by which such a line reaches ``rel_*``.
+* Lines counted from their grant in the same traffic leave within 10 fclk by a late release (H5) and within 12 fclk
+  by the flag.
+* Grant bursts after a stall. With ``fab_wr_ready`` low at E1 to E13 and a grant of a written line at every edge
+  from E1, every line after the first leaves 12 fclk after its grant and the queue holds 8 lines, for 20 lines of
+  one port and for a stream of 96 over four ports. With the stall at E1 to E\ *s* the lines leave (*s* - 1) fclk
+  after their grants from *s* = 6 on, inside the bound up to *s* = 18.
+* The O2 burst alone. The ninth line leaves at most 12 fclk after its grant, by the flag when the grant is taken
+  while the line waits and by a late release otherwise.
+* A strictly ordered pair of one port while the other ports are busy. The younger line, granted first, is blocked
+  at its grant, is not under the bound and waits for a chance at the arbiter. The older line leaves by a late
+  release, and the younger is pushed at a later edge. No request starves, because the busy count forces grants
+  after ``RELEASE_WAIT`` busy edges.
+* Forced grants in clean sustained traffic. A busy run of n edges needs n + 1 pushes, and the ports supply at most
+  4 x ``QUEUE_DEPTH`` + 8n/9 + 5 of them, so every run ends within 900 edges and no grant at a count above one
+  lands while ``fab_wr_ready`` stays high.
+* The full queue. An entry is pushed once per commit or yield and leaves the queue before it can be pushed again,
+  so at most 96 references wait, and three pushes at one edge need three entries outside the queue. The pushes of
+  one edge never depend on each other. A line that depends on one of them is unblocked only in that line's commit
+  cycle and is pushed at a later edge, on each of the three paths.
+* The flag that follows ownership can only rise while its line waits. A grant taken in the cycle before the accept
+  sets the flag, and one taken in the accept cycle gives a late release after the data, so no entry is pushed
+  twice.
+* Yields of blocked-owned lines under load are pushed by the arbiter, and each request is bounded (H2 for the
+  figure). A deferred entry that is granted again is written and unblocked, so it leaves by a late release.
+* Resets. The fabric reset clears the queue pointers and count, the busy count and ``late_release`` at the same edge
+  as the partitions' fclk logic, and the queue's entries and ``late_address`` are read only behind those. A port
+  reset touches no release state on fclk, so a late release in flight completes, and the dropped line leaves by the
+  flag or by a late release at its grant. A configuration reset touches no release state, since ``RELEASE_WAIT`` is
+  a parameter.
+* Checks. A late release that is left out, a flag fixed at the first offer, a missing late release in the accept
+  cycle, a wrong push order, a count-of-one rule at two lines, and a busy count that never forces, forces early or
+  keeps its value through a reset each make a listed case or assertion fail. H4 and H8 are the exceptions.
+
+Changes the specification needs
+-------------------------------
+
+* Section Rate and subsection Release at the grant say that a strictly ordered stream can fall below the port rate
+  (H1). The form needs a way to release a chain on consecutive edges, and that way needs its own review before the
+  RTL.
+* Section Yields and the yield row of *Ports and registers* give the yield figure per request (H2).
+* The change's list for *Ports and registers* replaces the ``line_release`` row and the push-order row and makes
+  the flag an exception to the rule on held fields (H3).
+* Subsection Checks adds the empty dependency row to the tracker's assertion on ``late_release``, adds the cases of
+  H1, H2 and H4, and corrects the labels of H8.
+* Subsection Release at the grant gives 10 fclk for a late release in sustained traffic (H5) and counts the O2
+  burst under load as in H6.
+* Section Release queue and write channel sizes the busy count from ``RELEASE_WAIT`` (H7). It also states that a
+  release grant is pushed at the edge that registers it, as the sustained count assumes. A push one edge later
+  would let two arbiter pushes land in one window and take W6 to 5.
