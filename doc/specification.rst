@@ -1580,7 +1580,7 @@ Changes after the freeze
        The RTL is unchanged.
      - The review of the reworked form (design review, section Review of the reworked release at the grant,
        findings R1 to R5, two of them serious). This form's own review found two serious faults, G1 and G2.
-   * -
+   * - 52af974
      - Subsection Release at the grant is reworked a fourth time and is still not made. A late release is never
        refused, because the release queue holds a reference to every entry of the block (96 entries of 8 bits).
        ``gnt_room``, refused lines, the room rules and the per-port wait counts go. The pushes of one edge enter as
@@ -1591,7 +1591,8 @@ Changes after the freeze
        ordered streams, the yield write's latest edge under load and the bench cases of the new rules. The RTL is
        unchanged.
      - The review of the third form (design review, section Review of release at the grant with a wait limit,
-       findings G1 to G8, two of them serious).
+       findings G1 to G8, two of them serious). This form's own review found one serious fault, H1, a strictly
+       ordered stream that falls below the port rate.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
