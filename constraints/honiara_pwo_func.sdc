@@ -91,6 +91,11 @@ foreach {clock chains} {fclk {32 33 34} cfg_clk {35}} {
     }
 }
 
+# With scan_en at 0 no scan flop selects SI, yet the kit's SDFH cells carry an SI setup arc without a
+# condition on SE, which OpenSTA times in every mode. Setup is dropped from the scan inputs, whose every
+# endpoint is an SI pin held so (make check-scan-func). Their hold checks stay, as for every clocked input.
+set_false_path -setup -from [get_ports scan_in*]
+
 # RESETS
 set resets [get_ports {fclk_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_n cfg_rst_n}]
 set_input_delay -clock fclk 0 $resets

@@ -67,6 +67,11 @@ foreach {clock chains} {pclk {0 1 2} fclk {3 4 5 6 7}} {
     }
 }
 
+# With scan_en at 0 no scan flop selects SI, yet the kit's SDFH cells carry an SI setup arc without a
+# condition on SE, which OpenSTA times in every mode. Setup is dropped from the scan inputs, whose every
+# endpoint is an SI pin held so (make check-scan-func). Their hold checks stay, as for every clocked input.
+set_false_path -setup -from [get_ports scan_in*]
+
 # CLOCK CROSSINGS
 set crossing_bound [get_property [get_clocks fclk] period]
 set into_fclk [get_cells {u_fifo/u_write_sync/meta* u_fifo/u_port_rst_sync/meta* u_ingress/u_malformed_sync/meta*}]

@@ -1213,7 +1213,8 @@ our estimates:
 
 The partition's outputs come straight from flops, so its 299 ps holds a clock-to-output and the drive to the pin.
 Its port inputs go straight to the P1 registers. In functional timing a scan port gets half its domain's period
-plus 150 ps for the route to the top pins. These splits are what the constraints carry. They are not measured.
+plus 150 ps for the route to the top pins. Only the hold checks of the scan inputs are timed in ``func`` (section
+Scan and clock gating). These splits are what the constraints carry. They are not measured.
 
 Resets
 ======
@@ -1654,6 +1655,13 @@ stay the same inside the top. The top's pclk registers are only reset synchronis
 
 Clock gates are placed in the RTL through ``pwo_clock_gate`` on every register group with a common enable (FIFO
 entries, line buffers, queue entries, matrix rows and output registers). ``scan_en`` drives their test enable.
+
+In ``func`` the constraints hold ``scan_en`` at 0, so no scan flop selects its SI pin. The kit's scan flops still
+carry an SI setup check without a condition on SE, and OpenSTA times it whatever SE is. Both levels' ``func``
+constraints therefore drop setup from the scan inputs and keep their hold checks. The drop stands because every
+endpoint that a scan input reaches is an SI pin whose SE the mode holds at 0, which ``make check-scan-func``
+shows on the partition's netlist alone and on the top's with both netlists. The partition's view is written with
+those setup arcs, which the top times in ``shift``.
 
 With ``scan_mode`` high and ``scan_en`` low every flop runs on ``scan_clk``, and every reset reaches the logic
 through its capture flops without the reset synchroniser. cfg_clk is then ``scan_clk`` itself, while the divider

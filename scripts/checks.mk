@@ -21,10 +21,10 @@ check_libs     = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/scri
 build/pwo_port/hash/detail_place build/honiara_pwo/hash/detail_place: flow/scripts/scan_stitch.tcl
 
 .PHONY: checks test-checks check-scan-shift check-reset-x check-utilization check-channels check-clocks \
-        check-slvt check-hold-fix check-ir check-flat-timing
+        check-slvt check-hold-fix check-ir check-flat-timing check-scan-func
 
 CHECKS = check-scan-shift check-reset-x check-utilization check-channels check-clocks check-slvt \
-         check-hold-fix check-ir check-flat-timing
+         check-hold-fix check-ir check-flat-timing check-scan-func
 
 # Every check runs even after a failure, and the last line counts them.
 checks:
@@ -116,6 +116,20 @@ check-flat-timing:
 	    sta -no_splash -exit scripts/flat_sta.tcl > build/checks/flat_timing/$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|INFO)|^Error' build/checks/flat_timing/$${mode}_$$corner.log; \
 	done; done; [ $$failed -eq 0 ]
+
+# SCAN INPUTS IN FUNC
+# The functional SDC of each level drops setup from its scan inputs. The
+# partition is checked alone and the top flat, with both netlists.
+check-scan-func:
+	@mkdir -p build/checks/scan_func; failed=0; \
+	LIB_FILES="$(call check_libs,WC)" NETLISTS="$(call check_netlist,pwo_port)" DESIGN=pwo_port \
+	  SDC_FILE=constraints/pwo_port_func.sdc \
+	  sta -no_splash -exit scripts/check_scan_func.tcl > build/checks/scan_func/pwo_port.log 2>&1 || failed=1; \
+	LIB_FILES="$(call check_libs,WC)" NETLISTS="$(call check_netlist,pwo_port) $(call check_netlist,honiara_pwo)" \
+	  DESIGN=honiara_pwo SDC_FILE=constraints/honiara_pwo_func.sdc \
+	  sta -no_splash -exit scripts/check_scan_func.tcl > build/checks/scan_func/honiara_pwo.log 2>&1 || failed=1; \
+	grep -E '^(PASS|FAIL)|^Error' build/checks/scan_func/pwo_port.log build/checks/scan_func/honiara_pwo.log; \
+	[ $$failed -eq 0 ]
 
 # BAD INPUTS
 # Each check is run once on an input planted with a fault and must fail on it.

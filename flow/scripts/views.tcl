@@ -10,6 +10,9 @@ proc set_driving_cell { args } {}
 source $::env(SCRIPT_DIR)/view_database.tcl
 set ::clock_tree_built 1
 read_constraints
+# The func SDC drops setup from the scan inputs, but the top times them in
+# shift through this view too, so the view keeps their setup arcs.
+unset_path_exceptions -setup -from [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set out $::env(LEVEL_DIR)/$view_folder

@@ -108,5 +108,12 @@ status=$?
 expect_failure flat_timing_setup "^FAIL flat:func:WC:setup:pclk0 " $work/flat_timing.log $status
 expect_failure flat_timing_insertion "^FAIL flat:insertion:fclk .* at u_port[01]/" $work/flat_timing.log $status
 
+# SCAN INPUTS IN FUNC
+# The partition's functional SDC without its case analysis on scan_en.
+grep -v 'set_case_analysis 0 \[get_ports scan_en\]' constraints/pwo_port_func.sdc > $work/free_scan_en.sdc
+LIB_FILES="$libs" NETLISTS=$(latest pwo_port "final.v placed.v") DESIGN=pwo_port SDC_FILE=$work/free_scan_en.sdc \
+  sta -no_splash -exit scripts/check_scan_func.tcl > $work/scan_func.log 2>&1
+expect_failure scan_func "^FAIL scan_func:scan_in\[[0-9]+\] reaches .*, whose SE is X" $work/scan_func.log $?
+
 echo "bad inputs: $failures checks did not fail as expected"
 [ $failures -eq 0 ]
