@@ -1594,6 +1594,13 @@ Changes after the freeze
      - The review of the third form (design review, section Review of release at the grant with a wait limit,
        findings G1 to G8, two of them serious). This form's own review found one serious fault, H1, a strictly
        ordered stream that falls below the port rate.
+   * - d56f027
+     - Both levels' ``func`` constraints drop setup from the scan inputs and keep their hold (section Scan and
+       clock gating), and ``make check-scan-func`` shows that each scan input reaches only SI pins whose SE is held
+       at 0. No logic changes.
+     - Sign-off timing of the routed top at ce5c056, func at SS: -28.1 ps on 11 endpoints, each a partition's fclk
+       scan input through the shift hold cells of both levels. Flat timing of the same databases: -78.6 ps at
+       ``scan_in[19]`` into ``u_port2``.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
