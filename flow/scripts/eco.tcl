@@ -240,8 +240,14 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
   if { [get_property $pin is_port] } {
     continue
   }
-  set setup [get_property [find_timing_paths -path_delay max -to $pin -group_path_count 1 \
-    -endpoint_path_count 1] slack]
+  # A pin without a setup check has no slack to pay from and none to lose. The
+  # fresh route of d75b1f7 gave one, and get_property then stopped the stage.
+  set setup_path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if { $setup_path == "" } {
+    set setup $::env(ECO_HOLD_CELL_DELAY)
+  } else {
+    set setup [get_property $setup_path slack]
+  }
   if { $setup >= $::env(ECO_HOLD_CELL_DELAY) } {
     set cell HB2xp67_ASAP7_75t_R
   } elseif { $setup >= $::env(ECO_HOLD_CELL_DELAY) / 2 } {
