@@ -240,14 +240,20 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
   if { [get_property $pin is_port] } {
     continue
   }
-  # A pin without a setup check has no slack to pay from and none to lose. The
-  # fresh route of d75b1f7 gave one, and get_property then stopped the stage.
+
+  # Only a register's input takes a cell. On the fresh route of d75b1f7 a hold
+  # path also ended at a buffer's output (place3560/Y), which has no setup
+  # path, and a cell inserted there was left driving that net beside the
+  # buffer, with the flops' D pins on an undriven net.
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { ![$db_pin isInputSignal] || ![[[$db_pin getInst] getMaster] isSequential] } {
+    continue
+  }
   set setup_path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
   if { $setup_path == "" } {
-    set setup $::env(ECO_HOLD_CELL_DELAY)
-  } else {
-    set setup [get_property $setup_path slack]
+    continue
   }
+  set setup [get_property $setup_path slack]
   if { $setup >= $::env(ECO_HOLD_CELL_DELAY) } {
     set cell HB2xp67_ASAP7_75t_R
   } elseif { $setup >= $::env(ECO_HOLD_CELL_DELAY) / 2 } {
