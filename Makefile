@@ -69,14 +69,18 @@ $(eval $(call synth_rule,honiara_pwo,$(TOP_RTL)))
 
 # OPENROAD STAGES
 # $(1) level, $(2) stage script, $(3) input, $(4) output database, $(5) more inputs,
-# $(6) "shift" where hold in scan shift is repaired after the stage
+# $(6) "shift" where hold in scan shift is repaired after the stage, $(7) a
+# level script run on the output ahead of that repair, in the fast corner alone
 define stage_rule
 build/$(1)/hash/$(2): build/$(1)/$(3) flow/scripts/$(2).tcl flow/$(1)/config.mk $(COMMON_TCL) \
-                      constraints/$(1)_func.sdc $(5) $(if $(6),$(SHIFT_HOLD)) FORCE
+                      constraints/$(1)_func.sdc $(5) $(if $(6),$(SHIFT_HOLD)) \
+                      $(if $(7),flow/scripts/$(7).tcl constraints/$(1)_shift.sdc) FORCE
 	$$(hash)
 
 build/$(1)/$(4): build/$(1)/hash/$(2)
 	$$(STAGE_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) STAGE=$(2)
+	$(if $(7),$$(STAGE_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) STAGE=$(7) LOG=$(2)_$(7) DATABASE=$(4) \
+	  TIMING_CORNERS=fast)
 	$(if $(6),$$(STAGE_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) STAGE=shift_hold LOG=$(2)_shift_hold DATABASE=$(4))
 endef
 
@@ -205,7 +209,7 @@ $(eval $(call stage_rule,honiara_pwo,pdn,pins.odb,pdn.odb,flow/scripts/pdn_honia
 $(eval $(call stage_rule,honiara_pwo,global_place,pdn.odb,global_place.odb,$(TIMING_TCL) flow/scripts/place_honiara_pwo.tcl $(TOP_VIEWS)))
 $(eval $(call stage_rule,honiara_pwo,detail_place,global_place.odb,placed.odb,$(TIMING_TCL) $(TOP_VIEWS)))
 $(eval $(call stage_rule,honiara_pwo,cts,placed.odb,cts.odb,$(TIMING_TCL) flow/scripts/cts_honiara_pwo.tcl $(TOP_VIEWS),shift))
-$(eval $(call stage_rule,honiara_pwo,global_route,cts.odb,global_route.odb,$(TIMING_TCL) flow/scripts/route_honiara_pwo.tcl $(TOP_VIEWS),shift))
+$(eval $(call stage_rule,honiara_pwo,global_route,cts.odb,global_route.odb,$(TIMING_TCL) flow/scripts/route_honiara_pwo.tcl $(TOP_VIEWS),shift,scan_pins_honiara_pwo))
 $(eval $(call stage_rule,honiara_pwo,detail_route,global_route.odb,route.odb,$(TIMING_TCL) $(TOP_VIEWS)))
 $(eval $(call eco_rule,honiara_pwo,$(PORT_VIEWS)))
 $(eval $(call stage_rule,honiara_pwo,final,eco.odb,final.odb,$(TIMING_TCL) $(PORT_VIEWS)))

@@ -161,6 +161,13 @@ proc move_select_inverter { mux } {
 
 move_select_inverter $::fclk_mux
 
+# The root, divider and local buffers all go on the mux output's spot, and
+# the legalizer at the end of the stage then took the mux itself 46 um from
+# the pin, and 68 um in one trial, where every fclk latency came 20 ps later.
+# The mux is legalized now and held there.
+detailed_placement
+$::fclk_mux setPlacementStatus FIRM
+
 # CFG_CLK DIVIDER
 # The cells from the cfg_clk source back to the register that drives it,
 # through the clock mux, the inverter and any repair buffers. The register is
@@ -226,6 +233,17 @@ foreach register $registers {
 }
 set x [expr { $x / [llength $registers] }]
 set y [expr { $y / [llength $registers] }]
+
+# The registers' middle fell in a 12 um channel between two partitions, and
+# the repeater that the divider's branch put 80 um from the register stood
+# inside a partition, so the legalizer moved it 18 um east and left the
+# register 97 um of wire from it (66.3 ps of clock slew at TT at sign-off, 60
+# allowed). The divider stays east of the partitions' column.
+set column_east 0
+foreach inst $::partitions {
+  set column_east [expr { max($column_east, [[$inst getBBox] xMax]) }]
+}
+set x [expr { max($x, $column_east + 2 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 foreach inst $chain {
   if { [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer] } {
     bypass_buffer $inst
@@ -263,11 +281,13 @@ foreach inst [list $::fclk_mux [lindex $chain 0]] {
 # allowed), and the reset synchroniser, which takes fclk_rst_n, came 36 ps
 # after the mean at global route. Each group gets a branch of one buffer
 # beside it, delayed to the fclk mean, so that its wires stay short and its
-# delay sits in cells.
+# delay sits in cells. The rel_free register of the southern partition stood
+# 115 um from its leaf at the 5ae8dfc build and was the top's latest fclk flop
+# (87.2 ps of skew against 80), so rel_free joins the group.
 set ::local_groups {}
 foreach inst $::partitions {
   set group {}
-  foreach pin_name {line_accept fclk_rst_n} {
+  foreach pin_name {line_accept fclk_rst_n rel_free} {
     set register [pin_register [$inst findITerm $pin_name]]
     if { $register == "NULL" } {
       utl::error FLW 85 "no register drives [$inst getName]/$pin_name through single-input cells"
@@ -589,7 +609,7 @@ proc build_scan_tree { port_branches } {
     } else {
       foreach {pin registers head} $port_branches {
         if { [get_name [get_property [sta_pin $pin] clocks]] == $clock } {
-          lappend roots [list $mux [sta_pins $registers] {} [[$pin getInst] findITerm fclk]]
+          lappend roots [list $mux [sta_pins $registers] {} [[$pin getInst] findITerm fclk] $pin]
         }
       }
     }
@@ -618,8 +638,12 @@ proc build_scan_tree { port_branches } {
   # The fclk and cfg_clk roots meet at SS. Each port root then brings its
   # partition's pclk pin to that partition's fclk pin at FF, because the
   # partition's own shift timing clocks both pins together and its crossings
-  # from pclk to fclk flops have no margin for a lead. The top's pclk
-  # registers sit the view's pclk latency after the pin.
+  # from pclk to fclk flops have no margin for a lead. Both pins are measured
+  # themselves: measured at the top's pclk registers, the view's pclk latency
+  # after the pin, the pins of u_port2 came 41 ps apart after routing. The
+  # stages are SLVT, as on the port branches, so that the pins stay together
+  # at SS too: with BUFx2 stages the pclk pin of u_port3 was 3 ps ahead at FF
+  # and 42 ps behind at SS.
   set target 0.0
   foreach root $roots {
     set target [expr { max($target, [scan_root_arrival $root slow]) }]
@@ -634,12 +658,15 @@ proc build_scan_tree { port_branches } {
     set name scan_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
     delay_branch $name [list [$mux findITerm B1]] $target [list scan_root_arrival $root slow]
   }
-  set pclk_latency [view_latency pclk fast]
   foreach root $port_roots {
-    lassign $root mux registers tree_latency fclk_pin
-    set port_target [expr { [clock_mean scan_probe [sta_pins [list $fclk_pin]] fast] + $pclk_latency }]
+    lassign $root mux registers tree_latency fclk_pin pclk_pin
+    set port_target [clock_mean scan_probe [sta_pins [list $fclk_pin]] fast]
     set name scan_[regsub -all {[^A-Za-z0-9]+} [$mux getName] _]
-    delay_branch $name [list [$mux findITerm B1]] $port_target [list scan_root_arrival $root fast]
+    delay_branch $name [list [$mux findITerm B1]] $port_target \
+      [list clock_mean scan_probe [sta_pins [list $pclk_pin]] fast] $::port_delay_buffer
+    utl::info FLW 136 [format "scan clock at %s: %.1f ps at pclk and %.1f ps at fclk, FF" \
+      [[$pclk_pin getInst] getName] [clock_mean scan_probe [sta_pins [list $pclk_pin]] fast] \
+      [clock_mean scan_probe [sta_pins [list $fclk_pin]] fast]]
   }
   foreach root $roots {
     utl::info FLW 67 [format "scan clock behind %s: %.1f ps at SS and %.1f ps at FF" \
