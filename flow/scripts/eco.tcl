@@ -234,21 +234,27 @@ if { [llength $held] > 0 } {
 # flop left with a hold miss gets a delay cell at its own pin, where its setup
 # slack in this session can pay for it. In shift the limits still hold, so
 # that slack is the func slack.
+#
+# Only a register's input takes a cell. On the fresh route of d75b1f7 a hold
+# path also ended at a buffer's output (place3560/Y), which has no setup path,
+# and a cell inserted there was left driving that net beside the buffer, with
+# the flops' D pins on an undriven net. The pins are named before any cell
+# goes in, because an insertion frees the path ends that are still listed
+# (signal 11 in sta::Path::vertex on the top of that route).
 set leftover 0
+set pin_names {}
 foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if { [get_property $pin is_port] } {
     continue
   }
-
-  # Only a register's input takes a cell. On the fresh route of d75b1f7 a hold
-  # path also ended at a buffer's output (place3560/Y), which has no setup
-  # path, and a cell inserted there was left driving that net beside the
-  # buffer, with the flops' D pins on an undriven net.
   set db_pin [sta::sta_to_db_pin $pin]
-  if { ![$db_pin isInputSignal] || ![[[$db_pin getInst] getMaster] isSequential] } {
-    continue
+  if { [$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] isSequential] } {
+    lappend pin_names [get_full_name $pin]
   }
+}
+foreach name $pin_names {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   set setup_path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
   if { $setup_path == "" } {
     continue
