@@ -120,7 +120,8 @@ byte-enable or entry macro reaches an address that waits in the release queue.
 Every top arbiter (line write, RFO and release) skips a port in the cycle after granting it, because the
 partition sees the grant one cycle late through a register. For the same reason the tracker never selects an
 entry for release in the cycle in which its grant arrives. A port needs a grant at most once every 4.5 fclk
-(section Rate), so the skip costs no rate.
+(section Rate), so the skip costs no rate. Under release at the grant (section Latency), which is not made, the
+release arbiter may grant the port's second request, the chain request, in that cycle.
 
 Age order
 ---------
@@ -133,7 +134,9 @@ Three choices of a port go to the oldest entry of a set, where age is allocation
 * the yield count's condition, which asks whether the oldest uncommitted entry has no grant.
 
 Release at the grant (section Latency), which is not made, adds no fourth search. A late release names the entry
-that takes the grant, so it chooses nothing among entries.
+that takes the grant, so it chooses nothing among entries. Its chain request takes the entry with the lowest number
+in its set, because no member of that set depends on another, and the release request then also leaves out the
+entry on ``chain_*``.
 
 The tracker keeps the order as one full row per entry (``g_age``), 24 rows of 23 bits. Bit *j* of row *i* is set
 when entry *j* was allocated before entry *i*. When entry *k* is allocated, row *k* is set to all ones and bit *k*
@@ -280,14 +283,34 @@ requests those lines again later. The count, its limit ``YIELD_CYCLES`` and what
 
 Under release at the grant (section Latency), which is not made, a deferred entry that is granted again always
 leaves by a late release, because its line is written and it asks again only when it has no uncommitted
-dependency. That change keeps no set of entries, so the marks of this section stay the only marks, and the yield
-selection leaves out the entry shown on ``late_release``. A yield request waits at the release arbiter as any other
-request does (section Release queue and write channel). With ``fab_wr_ready`` high, the yield write then shows on
-``fab_wr_valid`` no later than the 4,637th fclk edge after the grant that made the entry blocked-owned in sustained
-traffic, and no later than the 5,226th in any traffic, against the 1,031st with the release path idle (*Ports and
-registers*, section Yields). The request is granted at its fourth chance at the latest. Chances come at most 901
-cycles apart in sustained traffic and ``RELEASE_WAIT`` + 1 cycles apart in any traffic, and the yield then has at
-most 2 lines ahead of it in the queue in sustained traffic and 95 in any traffic.
+dependency. That change keeps no set of entries, so the marks of this section stay the only marks. The yield
+selection leaves out the entries shown on ``late_release`` and on ``chain_*``, and ``chain_*`` never holds a yield.
+
+A yield request waits at the release arbiter as any other request does (section Release queue and write channel).
+Normal releases go first on ``rel_*``, so a yield is the k-th release grant of its port after its mark, where k - 1
+counts the port's normal releases and yields granted before it. Each of those k grants comes at the fourth chance at
+the latest, because at most three other ports go first. Chances come at most 901 cycles apart in sustained traffic
+and ``RELEASE_WAIT`` + 1 cycles apart in any traffic, and the yield then has at most 2 lines ahead of it in the
+queue in sustained traffic and 95 in any traffic. With ``fab_wr_ready`` high, the yield write therefore shows on
+``fab_wr_valid`` no later than these fclk edges after the grant that made the entry blocked-owned, against the
+1,031st with the release path idle (*Ports and registers*, section Yields):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - traffic
+     - k-th grant of the port
+     - first and second grant
+   * - sustained
+     - 1,031 + 3,604k + 2
+     - 4,637 and 8,241
+   * - any
+     - 1,031 + 4,100k + 95
+     - 5,226 and 9,326
+
+In the case of finding H2 (*Honiara-PWO design review*) two blocked-owned entries of port 0 yield while no normal
+release of the port is ready, so their yields are the port's first and second grants.
 
 Assertions in the tracker check that a yield never commits, that a deferred entry is not owned until its new
 grant, that every release request names an owned, written and uncommitted entry, and that no RFO is started
@@ -371,19 +394,36 @@ write channel each move one line (or one request) per cycle, so each runs at 89%
   is selected, so one port releases one line every 2 fclk. A younger line that waits only for a committed line
   therefore reaches ``fab_wr`` 2 fclk after it when both are owned and written. With four ports in such a loop
   the release arbiter gives each one line per 4 fclk, which is below the 4.5 fclk that the port delivers.
-* Under release at the grant (section Latency), which is not made, these figures hold while the release queue
-  holds at most one line. The release arbiter grants only then, or after the queue has held two lines or more for
-  ``RELEASE_WAIT`` edges (section Release queue and write channel). A commit still unblocks the next line in the
-  following cycle, and only its push waits. In sustained traffic the queue drains to one line at least once in
-  every 901 fclk, and a stream whose lines wait for commits uses the write-channel cycles that the other lines
-  leave.
+* Under release at the grant (section Latency), which is not made, the release arbiter grants only while the
+  queue count register holds at most one line, or after the queue has held two lines or more for ``RELEASE_WAIT``
+  edges (section Release queue and write channel). A commit still unblocks the next line in the following cycle,
+  and only its push waits. Each port offers a second request, the chain request, which the arbiter may grant in the
+  cycle after granting the port, so one port's releases can take consecutive edges. Lines under the bound leave by
+  the flag or by a late release and never wait for the arbiter.
+* A strictly ordered stream whose line is granted after the next one goes through the release arbiter until it
+  catches up, because each later line is then granted while the line before it still waits. While a port has two
+  requests or more waiting, the arbiter can grant one of them at every edge at which the count register holds at
+  most one line, the first on ``rel_*`` and each later one on ``chain_*``, so such a stream gets every write-channel
+  slot that the other lines leave. In sustained traffic the early and late releases of the other three ports take at
+  most two thirds of the slots on average, and the stream needs two ninths. A stream held back by a burst of other
+  pushes catches up in the next gap at one line per fclk, and its later lines, granted after the line before them
+  has committed, leave by late releases again. The wait adds to the life of the stream's entries in the same way as
+  a wait at the queue head (section Queue depth and covered ownership latency).
+* In the case of finding H1 (*Honiara-PWO design review*), ports 1 to 3 push 12 lines in every 18 fclk, none at 7
+  edges, an early and a late release at the next edge and one line at each of the 10 edges after it. Port 0 sends a
+  strictly ordered stream at full rate, granted in order 20 fclk after allocation, except that its first line is
+  granted after its second. Stepped cycle by cycle, the three lines that waited for commits are pushed on three
+  consecutive edges in the first gap, every later line leaves by a late release, and port 0 keeps one line per
+  4.0 pclk. With one request per port the stream stays behind the arbiter at one line per 4.6 pclk, and at one per
+  5.1 pclk with bursts four times as long at the same average.
 * When the ports offer more lines than the write channel takes, other pushes can hold the queue at two lines or
   more. A strictly ordered stream then waits up to ``RELEASE_WAIT`` fclk for its next release, and from then on
-  releases one line per 2 fclk while the arbiter grants at any count. In the case of finding G4 (*Honiara-PWO
-  design review*), port 0 holds a chain of 24 written, strictly ordered lines whose first line is granted last, and
-  ports 1 to 3 send 32-byte writes back to back. The second line is pushed one cycle after the first, the third
-  1,025 cycles after the first, and the rest one per 2 fclk. The other ports' lines wait behind the chain and leave up to 28 fclk after
-  their grants. That is outside the bound, but their traffic is above the sustained rate.
+  releases one line per fclk while the arbiter grants at any count. In the case of finding G4, port 0 holds a
+  chain of 24 written, strictly ordered lines whose first line is granted last, ports 1 to 3 send 32-byte RO writes
+  to distinct lines back to back, and the queue holds at most one line when the first line is pushed. The second
+  line is pushed one cycle after the first, the third 1,025 cycles after the first, and the rest on the 21 edges
+  that follow. The other ports' lines wait behind the chain and leave up to 28 fclk after their grants. That is
+  outside the bound, but their traffic is above the sustained rate.
 * ``fab_wr_ready`` and ``fab_req_ready`` drive the load enable of their output registers directly, through the
   register's clock gate. With the input budget of 490 ps this leaves 889 - 490 - 25 = 374 ps for the pin,
   the buffering and the gate's enable setup. A ready that was registered first would let a slot turn over only
@@ -574,12 +614,13 @@ is not counted, such as a chain member that a commit unblocks, has no bound unde
 Release at the grant
 ^^^^^^^^^^^^^^^^^^^^
 
-This change is not made, and the RTL stays as the sections above describe it. It adds one output pin to the
-partition, which would then have to be hardened again. Three earlier forms were reviewed before any RTL
-(*Honiara-PWO design review*, sections Review of release at the grant, Review of the reworked release at the grant
-and Review of release at the grant with a wait limit). The form below follows the last review. It never refuses a
-late release, because the release queue has a place for every entry of the block, and so it needs no room signal,
-no refused lines and no room rule for any push.
+This change is not made, and the RTL stays as the sections above describe it. It adds seven output pins to the
+partition, which would then have to be hardened again. Four earlier forms were reviewed before any RTL
+(*Honiara-PWO design review*, sections Review of release at the grant, Review of the reworked release at the grant,
+Review of release at the grant with a wait limit and Review of release at the grant with a release queue for every
+entry). The form below follows the last review. It keeps the fourth form's release queue, which has a place for
+every entry of the block, so no late release is ever refused. It adds a second release request per port, so that
+the lines that still go through the release arbiter can take consecutive edges.
 
 A line owned after its last beat becomes owned either while it still waits on the line bus or after its line has
 been written. The change deals with both at the cycle in which the entry takes its grant, so no entry waits at its
@@ -598,7 +639,7 @@ port for a later release and the partition keeps no set of such entries.
   commits of that cycle masked in. In the next cycle the entry commits and the top pushes ``{port, entry}`` into
   the release queue, as an early release commits at its line accept. The push is never refused.
 * An entry that still has an uncommitted dependency when it takes its grant becomes owned as usual and leaves
-  through the release request once the dependency has committed, as in the present RTL.
+  through a release request once the dependency has committed.
 
 .. list-table::
    :header-rows: 1
@@ -611,6 +652,12 @@ port for a later release and the partition keeps no set of such entries.
      - out
      - Register, high in the cycle after an entry took its grant under the conditions above. That entry commits in
        this cycle.
+   * - ``chain_valid``
+     - out
+     - Register, the chain request (below) is offered.
+   * - ``chain_entry``
+     - out
+     - Register, 5 bits, the entry of the chain request.
 
 The top keeps the port and entry of each routed grant for one more cycle (``late_address``, 7 bits) and pushes
 that address when the port shows ``late_release``. The partition keeps the entry number (``late_entry``) for its
@@ -620,9 +667,9 @@ commit. The following rules hold:
   fclk and all grants pass the same two registers, so at most one entry takes a grant in a cycle. A line written
   while its entry is owned and unblocked carries the flag and is pushed at its line write. The late release and the
   line write of one entry meet only when the grant is taken in the accept cycle.
-* A grant gives at most one late release. While ``late_release`` is high, the release request and the yield
-  selection leave its entry out, as they leave out the entry on ``rel_*``. The entry commits at the end of that
-  cycle, and an owned entry takes no further grant.
+* A grant gives at most one late release. While ``late_release`` is high, the release requests and the yield
+  selection leave its entry out, as they leave out the entries on ``rel_*`` and ``chain_*``. The entry commits at
+  the end of that cycle, and an owned entry takes no further grant.
 * A late entry has no uncommitted dependency when it is chosen. A release grant, an early release and a late
   release of one port in one cycle do not depend on each other, because each was chosen from a state in which the
   others were still uncommitted. A younger line that waits for the late entry is unblocked in the cycle of its
@@ -634,6 +681,83 @@ commit. The following rules hold:
   release. Only lines that were still blocked at the start of their count, and yields, reach the release arbiter.
   None of these lies under the bound, so the arbiter can give way to the others (section Release queue and write
   channel).
+
+The lines that reach the release arbiter are granted only while the queue holds at most one line, except after the
+busy count has run out (section Release queue and write channel). The arbiter skips a port in the cycle after
+granting it, so with one request per port a strictly ordered chain could use only every second edge at which the
+queue allows a grant, and a stream whose line was granted after the next one could fall below the port rate for good
+(finding H1). Each port therefore offers a second request, the chain request, which the arbiter may grant in exactly
+that cycle.
+
+* ``chain_*`` is loaded with the entry with the lowest number in the chain set. An entry is in the set when it is
+  owned, written and uncommitted, does not commit in the cycle, is shown on none of ``rel_*``, ``chain_*`` and
+  ``late_release``, and its uncommitted dependencies, with the commits of the cycle masked in, are at most one
+  entry, the leader. The leader is the entry that ``rel_*`` will show in the next cycle, and it must be a normal
+  release. The set thus holds the port's ready entries and the entries that wait only for the leader. No member
+  of the set depends on another, and none lies under the bound, so the lowest number serves and no age search is
+  needed. A strictly ordered chain has exactly one entry that waits only for the leader.
+* ``chain_*`` is loaded at a move (below), with the moved entry as the leader, and in every cycle in which it is
+  empty while ``rel_*`` keeps its entry, with that entry as the leader. The leader is thus always a register's
+  present value, and the search never waits for the result of another search in the same cycle. ``chain_*`` never
+  holds a yield, and it holds an entry only while ``rel_*`` does.
+* When the grant of ``rel_*`` arrives (``rel_grant``), the entry on ``chain_*`` moves to ``rel_*``, whether or not
+  the top has granted it, and ``chain_*`` is loaded again at the same edge. With ``chain_*`` empty, ``rel_*`` is
+  loaded as in the present RTL, with the oldest ready entry or else the marked entry with the lowest number, and
+  ``chain_*`` stays empty for that cycle.
+* The release arbiter lets a port that it granted in the previous cycle take part only with ``chain_*``, and every
+  other port only with ``rel_*``, in one round robin and under the same count-of-one rule. A chain grant pushes
+  ``chain_entry``. The round robin has just passed the port, so a chain request never goes ahead of another port's
+  waiting ``rel_*``.
+* A chain grant falls in the cycle in which the partition sees the port's previous grant and moves the entry, so
+  its own ``rel_grant`` arrives while the entry is shown on ``rel_*``. ``rel_grant`` therefore always names the
+  entry on ``rel_entry``, which commits at the end of that cycle, or gives up its ownership for a yield.
+
+With A on ``rel_*`` and B, C and D each waiting only for the line before it, a release grant of A at a count of one
+gives the following, while the count allows a grant at every edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 16 38
+
+   * - cycle
+     - ``rel_*``
+     - ``chain_*``
+     - ``rel_grant``
+     - release grant
+     - at the edge that ends the cycle
+   * - *t*
+     - A
+     - B
+     -
+     - A
+     - A pushed
+   * - *t* + 1
+     - A
+     - B
+     - high
+     - B, chain
+     - B pushed, A commits, B moves to ``rel_*``, C loaded on ``chain_*``
+   * - *t* + 2
+     - B
+     - C
+     - high
+     - C, chain
+     - C pushed, B commits, C moves, D loaded
+   * - *t* + 3
+     - C
+     - D
+     - high
+     - D, chain
+     - D pushed, C commits, D moves
+
+If the count holds two lines or more after the edge that ends *t*, B is not granted in *t* + 1. It still moves to
+``rel_*``, now unblocked, and is offered there from *t* + 2 with C behind it on ``chain_*``. Each line is pushed
+one edge after the line that it waits for and commits one edge after its own push, so a line that depends on it is
+pushed at a later edge on every path.
+
+The chain request changes none of the figures below. Its grants obey the count-of-one rule, so the release arbiter
+still pushes at most once in a window of the sustained case, at its first edge, whichever request it grants. Lines
+under the bound never reach either request.
 
 A late release takes these stages, counted from the grant edge:
 
@@ -672,7 +796,7 @@ after its grant. It meets the bound, 17 whole fclk (15.11 ns) from a grant, whil
 finding O4 leaves 5 fclk after its grant, and the lines of the O5 burst 5 or 6 fclk after theirs.
 
 A line counted from its grant that is not flagged at its first offer was granted no earlier than 1 fclk before that
-offer, because a grant two edges earlier is taken in the cycle that ends at the offer and sets the flag there. If
+offer, since a grant two edges earlier is taken in the cycle that ends at the offer and sets the flag there. If
 the grant is taken while the line waits on the line bus, the line carries the flag from that edge and leaves at
 most (5 + W5 + W6) fclk after its grant. A line that is owned at its first offer but granted after its last beat
 stays within the figures for lines owned at their last beat, because its count from the grant is the shorter one.
@@ -688,8 +812,8 @@ Late releases share the queue with lines owned at their last beat, so W5 and W6 
 
   An early or late release lands at least three edges after its grant, so each one in the window was granted in
   the n edges that start three edges before the window, one per edge, or is one of the four older lines of the
-  premise. The grant of the edge three before the push lands behind the line, because a late release enters the
-  queue after the early release of its edge, and the line itself holds one of the places, so at most n + 2 early
+  premise. A line owned at its last beat is one of those four. The grant of the edge three before its push lands
+  behind it, because a late release enters the queue after the early release of its edge, so at most n + 2 early
   and late releases land ahead of it. The release arbiter adds one push, the one that it made when the queue last
   held at most one line, so A is at most n + 3. W5 stays at most 3 and W6 is at most 4, which gives at most
   2 pclk + 15 fclk (15.34 ns), the bound itself. Counted exactly, with P1 at the acceptance edge, the line leaves
@@ -700,16 +824,21 @@ Late releases share the queue with lines owned at their last beat, so W5 and W6 
   holds two lines or more after every edge of the window, and the window is shorter than ``RELEASE_WAIT`` (section
   Release queue and write channel). Finding R4's case, with three completions of other ports and three late
   releases timed to land with them, reaches W5 = 3 and W6 = 4.
-* A late release leaves at most 9 fclk (8.0 ns) after its grant in the same traffic, and a line counted from its
-  grant that is not flagged at its first offer at most 12 fclk (10.7 ns).
+* A late release in the same traffic is pushed three edges after its own grant, which is the last of the n grants,
+  so the n - 1 others, the four older lines and the arbiter's push can all land ahead of it. A is then at most
+  n + 4, W6 at most 5, and the line leaves at most 10 fclk (8.9 ns) after its grant. A line counted from its grant
+  that is not flagged at its first offer leaves at most 12 fclk (10.7 ns) after its grant.
 * The grant burst of finding Q4, with chained releases on the other ports, holds the queue at two or three lines
   while it lands and pauses the chains. A line owned at its last beat is written at its first chance and has one
   line ahead (W5 = 0, W6 = 1), 2 pclk + 9 fclk. The burst's lines leave 5 to 7 fclk after their grants.
 * The O2 burst alone leaves its ninth line at most 12 fclk after its grant, by the flag or by a late release, with
-  W5 = 7 and W6 = 0. Late releases of other lines that land in every cycle of the burst raise W6 and take the line
-  to 17 fclk (15.11 ns), the bound. A release-arbiter push at the edge after the queue last held one line adds one
-  more, 18 fclk (16.0 ns). Both line buffers of every port are full in this burst, so it lies outside the premise
-  of the sustained case, as it does for lines owned at their last beat (section Owned at the last beat).
+  W5 = 7 and W6 = 0. With a late release landing at every edge of the burst and the release arbiter's push at its
+  first edge, the ninth line has eight lines ahead of it when it is pushed (W6 = W5 + 1 = 8), and it reaches
+  ``fab_wr_valid`` 19 edges after its first offer. The line is one beat long, so it is allocated in the cycle of
+  that offer, and its grant reaches the pins no earlier than the fourth edge after it (``rfo_*``, the top's request
+  register, the fabric's take, the grant). Counted from that grant, it leaves after at most 15 fclk (13.3 ns). The
+  burst's lines that are owned at their last beat are eighth lines, written in the first round with W5 at most 3 and
+  W6 at most 4.
 
 A stall of ``fab_wr_ready`` leaves lines in the release queue and the write channel, and every later line waits
 behind them. In the bursts of finding G1, ``fab_wr_ready`` is low at E1 to E13 and the fabric grants written lines
@@ -720,53 +849,102 @@ youngest first within each port, and for 24 lines of every port granted in one s
 their grants from *s* = 6 on, so they meet the bound up to *s* = 18. The queue holds 4 x ``QUEUE_DEPTH`` lines only
 when every entry of the block has committed during a stall.
 
-We weighed two other ways to close finding G1. A release path whose rate keeps up with grants on consecutive edges
-needs two release requests per port, so that the top can grant the next line in the cycle in which it still sees the
-last, with about eight more pins per port and a second oldest search. Its lines would still have to leave ahead of
-the older lines that waited for commits, which is the fourth search of the first form, and its pushes would still
-need the count-of-one rule. A queue of 10 entries with a refused mark per entry needs the same search. The queue of
-96 references costs more flops in the top, but it removes the room signal, the room rules of all three pushes, the
-refused lines, the forced grants on a count of six and the four wait counts of the third form.
+We weighed two simpler answers to finding H1 and took neither.
 
-*Ports and registers* gains these rows with the RTL change:
+* A line whose last blocker commits could be released at that commit, as a late release is made at a take. Within
+  the take cycle this is already done, because the commits of that cycle are masked into the test. In H1's case,
+  though, each line is granted while the line before it still waits at the arbiter, so that alone leaves the stream
+  behind the arbiter. Made at any commit, the release becomes a push from the partition that no grant accounts for.
+  A chain of lines would then land one line per edge on top of the other ports' releases, up to four lines per edge
+  with four such chains, and each such push in a window of the sustained case puts one more line ahead of a line
+  owned at its last beat, which has no stage to spare. It would also need an entry field per port and up to four
+  more write ports on the queue, and holding such pushes to the count-of-one rule makes them arbitrated requests
+  again.
+* The release arbiter could be given a share of grants at any count, for example one edge in every k. Each such
+  push that lands in a window of the sustained case takes a line owned at its last beat to W6 = 5, 2 pclk + 16 fclk.
+  A share that gives a stream one line per 4.5 fclk while the queue stays busy (k of 4 or less) lands in nearly
+  every window.
+
+The chain request keeps every grant under the count-of-one rule and only fills the edge that the skip leaves
+empty. The review proposed that it name the oldest entry that waits only for the first request. We take the ready
+entries into its set as well, so that two unrelated ready entries of a port also leave on consecutive edges, and we
+pick by number to avoid an age search.
+
+*Ports and registers* changes with the RTL as follows. A row that the change contradicts is replaced, not kept
+beside the new one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 22 56
 
-   * - case
-     - outcome
-   * - ``late_release`` (partition output)
+   * - section
+     - row
+     - with the change
+   * - Partition ports
+     - ``late_release``, ``chain_valid``, ``chain_entry`` (new)
      - as in the port table above
-   * - ``line_release`` (partition output)
-     - loaded at the edge that first shows a line and at every later edge until its accept, from the entry's owned
-       and unblocked state after that edge. The value shown in the accept cycle is the one pushed.
-   * - a line write with the release flag, a late release and a release grant in the same cycle
-     - All three are pushed at the edge that ends the cycle, in that order. They never name the same entry.
-   * - a grant taken in the accept cycle of its line
+   * - Partition ports
+     - ``line_release`` (replaced)
+     - Loaded at the edge that first shows a line and at every later edge until its accept, from the entry's owned
+       and unblocked state after that edge. It can rise while the line is offered and never falls. The value shown
+       in the accept cycle is the one pushed.
+   * - Partition ports
+     - ``rel_grant`` (replaced)
+     - The request offered in the previous cycle on ``rel_*``, or on ``chain_*`` after a grant of the port in the
+       cycle before, was granted. The entry shown on ``rel_entry`` in this cycle is the one granted. A release
+       commits it, and a yield gives up its ownership.
+   * - Partition ports
+     - the paragraph on held requests (replaced)
+     - ``line_release`` is the one field that may change while its line is offered. At the grant of ``rel_*`` the
+       entry on ``chain_*`` moves to ``rel_*``, granted or not. The line-write and RFO arbiters skip a port in the
+       cycle after granting it, and the release arbiter offers it only ``chain_*`` in that cycle.
+   * - Yields
+     - yield write under load (new bullet)
+     - the latest edge of the yield write for the k-th release grant of its port after its mark, in sustained and
+       in any traffic, as in section Yields
+   * - Requests that meet
+     - a line write with the release flag and a release grant in the same cycle (replaced)
+     - A line write with the release flag, a late release and a release grant in the same cycle are all pushed at
+       the edge that ends the cycle, in that order. They never name the same entry.
+   * - Requests that meet
+     - several releases, or several yields, of one port ready in the same cycle (replaced)
+     - ``rel_*`` offers the oldest ready release, and ``chain_*`` the ready entry, or the entry that waits only for
+       the one on ``rel_*``, with the lowest number. At the grant of ``rel_*`` the entry on ``chain_*`` moves to
+       ``rel_*`` ahead of older ready entries. Among yields the lowest entry number goes first.
+   * - Requests that meet
+     - a grant taken in the accept cycle of its line (new)
      - The line is written without the flag and pushed by the late release at the next edge, after its data.
-   * - a grant of a written line while ``fab_wr_ready`` is low
+   * - Requests that meet
+     - a grant of a written line while ``fab_wr_ready`` is low (new)
      - The line is committed and pushed. No push is refused, and the lines leave in push order when the write
        channel moves again.
-   * - a release or yield request while other pushes keep the release queue at two lines or more
-     - Granted when the queue next holds one line, or once it has held two or more for ``RELEASE_WAIT`` edges. Each
-       request is granted within 4 x (``RELEASE_WAIT`` + 1) cycles.
-   * - yield write under load
-     - With ``fab_wr_ready`` high, ``fab_wr_valid`` shows it no later than the 4,637th fclk edge after the blocking
-       grant in sustained traffic and the 5,226th in any traffic (section Yields).
+   * - Requests that meet
+     - a release or yield request while other pushes keep the release queue at two lines or more (new)
+     - Granted when the queue next holds one line, or once it has held two or more for ``RELEASE_WAIT`` edges,
+       within the time that section Release queue and write channel gives for a request with k - 1 requests of its
+       port ahead of it.
+   * - Requests that meet
+     - a strictly ordered stream whose line is granted after the next one (new)
+     - The lines that are blocked at their grant leave through ``rel_*`` and ``chain_*``, one per edge while the
+       queue holds at most one line, until a line is granted after the line before it has committed. The stream
+       keeps one line per 4 pclk in sustained traffic.
 
 Before the RTL changes, the following must be done:
 
 * The tracker model (section Protocol models) gains ``late_release``, the flag that follows ownership in place of
-  the fixed one, a release queue with a place per entry and its three pushes in order, and the count-of-one rule
-  with ``RELEASE_WAIT`` cut to a few cycles. Its present cut keeps the queue at three entries.
-* *Ports and registers* takes the rows above and the new port.
+  the fixed one, ``chain_*`` with its move at the grant of ``rel_*``, the release arbiter's choice between the two
+  requests, a release queue with a place per entry and its three pushes in order, and the count-of-one rule with
+  ``RELEASE_WAIT`` cut to a few cycles. Its present cut keeps the queue at three entries. With two entries on port 0
+  it reaches a chain grant in the cycle after a grant of ``rel_*``.
+* *Ports and registers* takes the rows above.
 * The partition is timed at global route. New paths run from ``gnt_*`` through the take to ``late_release`` and
-  ``line_release``, and from ``rel_grant`` through ``unblocked`` to ``late_release``, which is shorter than the
-  release loop by its age search. The release loop itself gains masks from the ``late_entry`` register. The loop
-  already misses setup at SS in the partition's sign-off, so the change is taken only if that miss does not grow.
-  In the top, the head's 96-way multiplexer ahead of the macros' read address and the slot decode of the three
-  pushes are timed at global route.
+  ``line_release``, from ``rel_grant`` through ``unblocked`` to ``late_release``, and from ``rel_grant`` through
+  the masked dependency rows, the chain set and its priority encoder to ``chain_entry``. The last is the release
+  loop with a priority encoder in place of the age search, and it adds a load to every masked row. The loop itself
+  gains masks from the ``late_entry`` and ``chain_entry`` registers and the move into ``rel_entry``. It already
+  misses setup at SS in the partition's sign-off, so the change is taken only if that miss does not grow. In the
+  top, the head's 96-way multiplexer ahead of the macros' read address, the slot decode of the three pushes and the
+  choice between ``rel_*`` and ``chain_*`` ahead of the release push are timed at global route.
 * The testbench gains the cases and assertions of subsection Checks.
 
 We estimate the cost without a synthesis:
@@ -776,39 +954,42 @@ We estimate the cost without a synthesis:
    :widths: 30 35 35
 
    * - item
-     - third form
+     - fourth form
      - this form
    * - partition east-edge pins
-     - 2 more (678)
      - 1 more (677)
+     - 7 more (683), one per 1.83 M4 tracks
    * - partition flops
      - 6 (``late_release``, ``late_entry``)
-     - 6 (``late_release``, ``late_entry``)
+     - 12 (``late_release``, ``late_entry``, ``chain_valid``, ``chain_entry``)
    * - partition logic
-     - about 300 cells of decode and gating
      - about 280 cells of decode and gating
+     - about 1,300 cells: the fourth form's 280, about 800 for the chain set (a column mask on each of the 24
+       masked dependency rows and an OR tree per row), and its priority encoder, the move into ``rel_*`` and the
+       exclusions of the ``chain_*`` entry
    * - release queue entries
-     - 10 of 8 bits
      - 4 x ``QUEUE_DEPTH`` = 96 of 8 bits
+     - 96 of 8 bits
    * - release queue write ports
      - 3
      - 3
    * - top flops
-     - about 75 (two queue entries of 8 bits, ``late_address``, four ``gnt_room``, pointer bits, four 11-bit
-       wait counts)
      - about 730 (88 more queue entries of 8 bits, 11 more pointer and count bits, ``late_address``, an 11-bit
        busy count, less ``queue_room`` and ``line_room``)
+     - about 730, the same, with the busy count at 11 bits for ``QUEUE_DEPTH`` = 24
    * - top logic
-     - not estimated
      - about 2,000 cells (the slot decode and data selects of 96 entries, the head multiplexer, 88 clock gates)
+     - about 2,040 cells, with a request choice per port and the chain entry into the push
    * - top cell area after scan
-     - not estimated
      - about 1,980 um2, 52.6 % of the frozen core against 51.9 %
+     - about 1,990 um2, 52.6 %
    * - top fclk scan chains
-     - three of about 800 flops
+     - three of about 1,045 flops
      - three of about 1,045 flops
 
-With scan, the partition's cell area rises from 4,258 to about 4,310 um2, 58.0 % of the frozen core.
+With scan, the partition's cell area rises from 4,258 to about 4,480 um2, 60.3 % of the frozen core, against about
+4,310 um2 (58.0 %) for the fourth form. Most of the rise is the chain set. The partition's placement density is
+checked with the global-route timing above.
 
 Checks
 ^^^^^^
@@ -834,8 +1015,8 @@ and O5).
 
 With release at the grant, a miss of a line counted from its grant also fails the run, and
 ``FIGURE grant_latency_misses`` is dropped. A run also fails when a line that the bench judges under the bound is
-offered on ``rel_*``, because such a line must leave by the flag or by a late release. The runs gain the cases
-below. Each one fails when the rule in its last column is broken.
+offered on ``rel_*`` or ``chain_*``, because such a line must leave by the flag or by a late release. The runs gain
+the cases below. Each one fails when the rule named in brackets in its last column is broken.
 
 .. list-table::
    :header-rows: 1
@@ -848,10 +1029,11 @@ below. Each one fails when the rule in its last column is broken.
      - The bursts of finding G1. ``fab_wr_ready`` is low at E1 to E13, and the fabric grants written lines at E1 to
        E20: twenty RO lines of port 2 youngest first, then 24 lines of every port in one stream of 96, then twenty
        lines on each of ports 1 to 3, youngest first within each port.
-     - a line after the first of a burst leaves more than 12 fclk after its grant (queue size, late release never
-       refused)
+     - a line after the first of a burst leaves more than 12 fclk after its grant (late release never refused)
    * - ``+test=backpressure``
-     - ``fab_wr_ready`` held low until every entry of the block has committed, then high, three times
+     - ``fab_wr_ready`` is held low while every port keeps sending short RO TLPs and the fabric model grants each
+       request at once, so that the entries freed by the three lines held in the write channel are allocated,
+       granted and committed again. It goes high once every entry of the block has committed, three times.
      - the queue never holds 4 x ``QUEUE_DEPTH`` lines (cover), or a line is lost, written twice or out of order
        (queue size, pointer wrap)
    * - ``+test=latency``
@@ -859,24 +1041,43 @@ below. Each one fails when the rule in its last column is broken.
        throughout, so that an early release, a late release and a release grant land at one edge
      - line L takes more than 11 fclk from its first offer to ``fab_wr_valid`` (W5 = 3, W6 = 4), or the three
        pushes never land at one edge (count-of-one rule, push order)
+   * - ``+test=latency``
+     - A strictly ordered run of 24 written lines on port 1, granted oldest first on consecutive edges
+     - any line of the run is offered on ``rel_*`` or ``chain_*`` (commits of the take cycle in the late release's
+       test)
+   * - ``+test=latency``
+     - line X of finding Q5, its grant stepped one cycle at a time across its line write, behind six ready older
+       lines
+     - X is offered on ``rel_*`` or ``chain_*`` (flag that follows ownership, late release in the accept cycle)
+   * - ``+test=mixed``
+     - The case of finding H1, with ``fab_wr_ready`` high. In every 18 fclk ports 1 to 3 push no line at 7 edges,
+       an early and a late release at the next edge and one line at each of the 10 edges after it, from RO lines
+       to distinct addresses at full rate. Port 0 sends a strictly ordered stream at full rate, granted in order
+       20 fclk after allocation, except that its first line is granted after its second.
+     - port 0 takes more than 4.0 pclk per line over the run's window (``FIGURE strict_pclk_per_line``), or a line
+       of the stream is not granted in the cycle after the release grant of the line before it, while the count
+       register shows at most one line and no other port has a request (chain request)
    * - ``+test=mixed``
      - The case of finding G4. Port 0 holds a strictly ordered chain of 24 written lines whose first line is granted
-       last, ports 1 to 3 send 32-byte writes back to back, and ``fab_wr_ready`` stays high.
+       last, ports 1 to 3 send 32-byte RO writes to distinct addresses back to back, and ``fab_wr_ready`` stays
+       high.
      - a chain line is granted on a count above one before the queue has held two lines or more for
-       ``RELEASE_WAIT`` edges, or the chain is not written within ``RELEASE_WAIT`` + 64 fclk of its first line's
-       commit (busy count, grants at any count)
+       ``RELEASE_WAIT`` edges, or the chain's last line is not pushed within ``RELEASE_WAIT`` + 48 fclk of its first
+       line's commit (busy count, grants at any count), or two chain lines that the arbiter grants at any count are
+       pushed on edges that are not consecutive (chain request)
    * - ``+test=backpressure``
      - The case of finding G2. ``fab_wr_ready`` is low for 1,000 fclk while port 0's release request waits, and a
        paced line of port 3, owned at its last beat, is counted after the queue has drained to one line.
      - the paced line takes more than 11 fclk from its first offer to ``fab_wr_valid``, or a release grant lands on
        a count above one less than ``RELEASE_WAIT`` edges after the queue held one line (restart of the busy count)
    * - ``+test=grants``
-     - crossed lines of port 0 with another agent while ports 1 to 3 send the traffic of finding G4
-     - the yield write shows later than the 5,226th edge after the blocking grant (yields under load)
-   * - ``+test=latency``
-     - line X of finding Q5, its grant stepped one cycle at a time across its line write, behind six ready older
-       lines
-     - X is offered on ``rel_*`` (flag that follows ownership, late release in the accept cycle)
+     - The case of finding H2. Port 0's oldest line crosses with another agent, two strictly ordered younger lines
+       of the port are granted and written, and ports 1 to 3 send the traffic of finding G4.
+     - the first yield write shows later than the 5,226th edge after its blocking grant, or the second later than
+       the 9,326th (yields under load, figure per request)
+
+A busy count that never forces leaves the G4 chain and both yields of the H2 case waiting for as long as the other
+ports send, so those cases fail on the time limit.
 
 Assertions are added with the change. In ``pwo_release``:
 
@@ -885,12 +1086,18 @@ Assertions are added with the change. In ``pwo_release``:
 * ``no_double_release`` covers the three pushes against every queued entry,
 * the pushes of one edge enter in the order early release, late release, release grant,
 * a release grant lands on a count above one only while the busy count is at ``RELEASE_WAIT``,
-* the busy count is zero after every edge at which the queue holds at most one line.
+* the busy count is zero after every edge at which the queue holds at most one line,
+* a chain request is granted only in the cycle after a grant of its port.
 
-In the tracker, ``late_release`` names an entry that took its grant in the cycle before, is written or was accepted
-in that cycle without the flag, is uncommitted and is not on ``rel_*``. The flag does not fall while its line is
-offered, and the flag shown with an offered line equals the entry's owned and unblocked state after the edge that
-started the cycle.
+In the tracker:
+
+* ``late_release`` names an entry that took its grant in the cycle before, is written or was accepted in that cycle
+  without the flag, is uncommitted, is on neither ``rel_*`` nor ``chain_*``, and whose dependency row, with the
+  commits of its take cycle masked in, is empty,
+* ``chain_*`` names an entry that is owned, written and uncommitted, whose uncommitted dependencies are at most
+  the entry on ``rel_*``, and that one only while ``rel_*`` holds a normal release,
+* the flag does not fall while its line is offered, and the flag shown with an offered line equals the entry's
+  owned and unblocked state after the edge that started the cycle.
 
 Sizes
 =====
@@ -981,17 +1188,25 @@ Release at the grant (section Latency), which is not made, changes the queue and
   accepted in that cycle, the late release, and the release arbiter's grant. The pushes of one edge never depend on
   each other, so any order keeps the order rule. The two kinds of line under the bound go first, the early release
   ahead because its slack is the smaller (W5 + W6 at most 7), and the release grant goes last.
-* The release arbiter grants in a cycle only when the queue count register holds at most one line (the
-  count-of-one rule), so that its pushes do not add to the wait of lines under the bound.
-* The top counts the consecutive edges after which the queue holds two lines or more (the busy count, 11 bits).
-  The count restarts at every edge after which the queue holds at most one line, and the fabric reset clears it.
-  When it reaches ``RELEASE_WAIT``, a parameter of ``pwo_release``, the arbiter grants at any count, in round-robin
-  order, until the queue holds at most one line again.
+* The release arbiter grants in a cycle only when the queue count register, which holds the count after the
+  previous edge, shows at most one line (the count-of-one rule), so that its pushes do not add to the wait of lines
+  under the bound.
+* A release grant is registered at the edge that ends its cycle, and the same edge pushes the granted entry, behind
+  that edge's early and late releases. The partition sees the grant in the next cycle and commits the entry at the
+  edge after the push. A push one edge later would let two arbiter pushes land in one window of the sustained case.
+* A port that the arbiter granted in the previous cycle takes part only with its chain request, and every other port
+  only with ``rel_*``, in one round robin over the four ports (section Latency, subsection Release at the grant).
+* The top counts the consecutive edges after which the queue holds two lines or more (the busy count). The count
+  restarts at every edge after which the queue holds at most one line, and the fabric reset clears it. When it
+  reaches ``RELEASE_WAIT``, a parameter of ``pwo_release``, it holds there, and the arbiter grants at any count, in
+  round-robin order, until the queue holds at most one line again. The count is ``$clog2(RELEASE_WAIT + 1)``
+  bits wide, 11 bits for 1,024 and 12 for 2,048, so that it can reach the parameter at every allowed depth.
 
 The busy count keeps requests from waiting without limit while other pushes hold the queue at two lines or more
-(*Honiara-PWO design review*, finding R1). A request is granted at the fourth chance at the latest, because at most three other ports go first in
-the round robin. A chance comes at least once in every ``RELEASE_WAIT`` + 1 cycles, so every request is granted
-within 4 x (``RELEASE_WAIT`` + 1) cycles.
+(*Honiara-PWO design review*, finding R1). A request is granted at the fourth chance at the latest, because at most
+three other ports go first in the round robin. A chance comes at least once in every ``RELEASE_WAIT`` + 1 cycles, so
+every request is granted within 4 x (``RELEASE_WAIT`` + 1) cycles. A request with k - 1 requests of its port ahead
+of it is granted within 4k x (``RELEASE_WAIT`` + 1) cycles.
 
 ``RELEASE_WAIT`` must exceed the longest run of busy edges that sustained traffic gives with ``fab_wr_ready`` high,
 so that no grant at a higher count lands in the windows of the sustained case (section Latency, subsection Release
@@ -1006,8 +1221,9 @@ most one line per 4 pclk, so the four ports allocate at most 8n/9 + 4 lines in n
 which is 900 edges at 24 entries. ``RELEASE_WAIT`` = 1,024 covers ``QUEUE_DEPTH`` up to 27, and 28 to 32 entries
 need 2,048. A run of ``RELEASE_WAIT`` busy edges thus means that ``fab_wr_ready`` has been low or that the ports
 have offered more lines than the write channel takes. The lines that wait behind the arbiter's pushes in that state
-are outside the bound in any case. In sustained traffic a request is granted within 4 x 901 = 3,604 cycles, and its
-line has at most two lines ahead of it, the early and late releases of its own edge.
+are outside the bound in any case. In sustained traffic a request is granted within 4 x 901 = 3,604 cycles, or
+3,604k with k - 1 requests of its port ahead of it, and its line has at most two lines ahead of it, the early and
+late releases of its own edge.
 
 Clocks
 ======
@@ -1601,6 +1817,18 @@ Changes after the freeze
      - Sign-off timing of the routed top at ce5c056, func at SS: -28.1 ps on 11 endpoints, each a partition's fclk
        scan input through the shift hold cells of both levels. Flat timing of the same databases: -78.6 ps at
        ``scan_in[19]`` into ``u_port2``.
+   * -
+     - Subsection Release at the grant is reworked a fifth time and is still not made. Each port offers a second
+       release request (``chain_valid``, ``chain_entry``) that the release arbiter may grant in the cycle after
+       granting the port, and the entry on it moves to ``rel_*`` at the grant of ``rel_*``. Lines that wait for
+       commits then take consecutive edges under the count-of-one rule, so a strictly ordered stream keeps one line
+       per 4 pclk, and the bound of 2 pclk + 15 fclk is unchanged. The text states that a release grant is pushed
+       at the edge that registers it, gives 10 fclk for a late release in sustained traffic and 15 fclk for the O2
+       burst's ninth line under load, sizes the busy count from ``RELEASE_WAIT``, gives the yield write's latest
+       edge per request, lists the rows of *Ports and registers* that the RTL change replaces or adds, and adds
+       bench cases and assertions that fail when their rule is broken. The RTL is unchanged.
+     - The review of the fourth form (design review, section Review of release at the grant with a release queue
+       for every entry, findings H1 to H8, one of them serious).
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
