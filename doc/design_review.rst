@@ -1275,3 +1275,157 @@ Changes the specification needs
 * Section Release queue and write channel sizes the busy count from ``RELEASE_WAIT`` (H7). It also states that a
   release grant is pushed at the edge that registers it, as the sustained count assumes. A push one edge later
   would let two arbiter pushes land in one window and take W6 to 5.
+
+Review of release at the grant with a chain request
+===================================================
+
+We reviewed the fifth form of release at the grant, which is not made in the RTL. It keeps the fourth form's release
+queue with a reference to every entry (96 entries, up to three pushes per edge), never refuses a late release, and
+keeps the count-of-one rule with the busy count and ``RELEASE_WAIT``. It adds a second release request per port
+(``chain_valid``, ``chain_entry``), which the release arbiter may grant only in the cycle after granting that port.
+We read the requirements, *Honiara-PWO specification* whole with its protocol models, and *Ports and registers*
+where the specification points to it. We read no RTL, testbench, run record, history or earlier part of this review.
+We checked the arithmetic of the area and pin figures and that they are called estimates, but we did not estimate
+timing, area or scan ourselves.
+
+We worked the cases below cycle by cycle from the text. They cover sustained traffic on all four ports, lines
+counted from their grant, strictly ordered streams on one port against busy ports with and without the chain
+request, the chain request's set, leader and move with RO and IDO lines, a chain request that is not granted, a
+yield on ``rel_*``, grant bursts after a stall, the O2 burst alone and under load, the full queue with three pushes
+at one edge, yields under load, the three resets, and the bench cases and assertions of subsection Checks. A short
+throwaway script stepped one port's ``rel_*``, ``chain_*`` and ``late_release`` registers, the release arbiter with
+the count-of-one rule and the busy count, the release queue and the write channel with its pop rule and skid
+entries. It was not kept. We found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J1
+     - The case of finding H1 in subsection Checks, stepped with the first line granted one edge after the second.
+       At several phases of the other ports' pattern, line *k* + 1 of port 0 takes its grant in the same cycle *t* in
+       which the arbiter grants line *k*. Line *k* is still uncommitted, so line *k* + 1 gets no late release, and
+       line *k* + 1 is not owned before the end of *t*, so the chain request loaded at that edge stays empty. In
+       *t* + 1 the port may take part only with its empty chain request, and line *k* + 1 is loaded on ``rel_*`` at
+       the end of *t* + 1 and granted in *t* + 2. The count register showed one line in *t* + 1 and no other port
+       had a request. The design does what the text says, but the case's second condition fails it. The rate is
+       kept, because only one edge is lost.
+     - minor
+     - Require the grant in the next cycle only for a line that was owned before the cycle in which the line
+       before it was granted, and say in section Rate that a line taking its grant in that cycle follows two edges
+       later. Letting the chain set take an entry in its take cycle would also close the gap, but it puts the take
+       decode on the chain path.
+     - ``+test=mixed``, the case of finding H1 at every phase of the pattern.
+   * - J2
+     - Subsection The bound says that after a stall a line counted from its grant meets the bound while at most
+       12 lines wait ahead of it in the queue. That holds for a late release (5 + W6 fclk) and for a line flagged
+       while it waits with W5 + W6 at most 12. A line whose grant reaches the pins one fclk after its last beat is
+       also counted from its grant, but it is owned at its first offer and takes the path of a line owned at its
+       last beat. After the stall of the G1 bursts with ``fab_wr_ready`` low at E1 to E18 and a grant at every
+       edge, each push has 12 lines ahead of it. Such a line, written with W5 = 0 and pushed with W6 = 12, reaches
+       ``fab_wr_valid`` no earlier than 1 pclk + 17 fclk (16.1 ns) after its grant, against 15.34 ns.
+     - minor
+     - Limit the sentence to late releases and to lines flagged after their grant, and state that a line owned at
+       its first offer needs W5 + W6 at most 7, as a line owned at its last beat does. The bound is promised only
+       in sustained traffic, so no design change is needed.
+     - Text only. The G1 bursts grant written lines and do not reach this line.
+   * - J3
+     - The rule that the leader must be a normal release has an assertion but no traffic that reaches it. Port 0
+       writes O (requester *a*, crossed with another agent and not granted), then Y (requester *b*, strict) and C
+       (requester *b*, IDO), both granted and written. Y waits for O, and C waits only for Y. At expiry both are
+       marked, and Y's yield is loaded on ``rel_*``. A chain request loaded with C behind that yield would be
+       granted in the cycle after the yield's grant, so C's data would reach the fabric before Y's own write,
+       against the order rule for one requester. The grants run and the case of finding H2 use strict lines, where
+       C also waits for O, and the mixed run's ownership latencies never run the yield count out.
+     - minor
+     - Add this case to ``+test=grants`` with ports 1 to 3 keeping the queue busy, and check that C is written only
+       after Y's write that follows its second grant.
+     - ``+test=grants``, the new case.
+   * - J4
+     - The tracker model keeps two entries on port 0 for the change. A chain grant in the cycle after a chain grant
+       needs three entries of the port at once, because the first line has committed but is not yet free when the
+       third is loaded. So do a choice in the chain set between the entry that waits for the leader and an
+       unrelated ready entry, and a chain entry that waits for the leader and for a line committing in the move
+       cycle. These are the cases in which the masks of the chain set and the rule on the port's previous grant
+       decide the order, and the planned cut cannot reach them.
+     - minor
+     - Add a cut with three entries on port 0 and none on port 1, with the second agent as the only other holder,
+       and state in section Protocol models what each cut leaves out.
+     - ``make model``, the three-entry cut.
+   * - J5
+     - The first row of subsection Checks gives grants at E1 to E20 for all three bursts and calls only the first
+       burst RO. The stream of 96 and the sixty lines need a grant at every edge up to their last line. Lines of
+       ports 1 to 3 granted youngest first leave by late releases only if they have no order between them. Built as
+       strictly ordered lines, they would be blocked at their grants, go through ``rel_*`` and ``chain_*``, and fail
+       the 12 fclk check on a correct design.
+     - note
+     - State a grant at every edge from E1 to the last line of each burst, and RO lines to distinct addresses in
+       all three.
+     - ``+test=latency``, the G1 bursts.
+
+Cases without a fault
+---------------------
+
+* Sustained traffic on all four ports at one line per 4 pclk with ``fab_wr_ready`` high. A chain grant needs the
+  count register at one line or less, as a grant of ``rel_*`` does, and it lands behind the early and late releases
+  of its edge. The release arbiter therefore still pushes at most once in a window of the sustained case, at its
+  first edge. A line owned at its last beat keeps W5 at most 3 and W6 at most 4 (2 pclk + 15 fclk), a late release
+  leaves within 10 fclk of its grant and a line flagged after its grant within 12 fclk. We found no path by which a
+  line that is owned and unblocked at the start of its count reaches ``rel_*`` or ``chain_*``.
+* Strictly ordered streams against busy ports. We stepped the case of finding H1 at all 18 phases of the other
+  ports' pattern, with the first line granted 1 to 13 edges after the second. With the chain request, up to 11
+  lines of the stream went through the arbiter, the last of them was pushed within 38 edges of the first line's
+  grant, and at most 12 of port 0's entries were in use at once, so the port keeps one line per 4 pclk. Without the
+  chain request the stream's backlog grew without limit, as finding H1 says.
+* Other ports' lines. At the edge after a grant of port 0 the round robin has passed port 0, so its chain request
+  goes after every other port's waiting ``rel_*``. Lines under the bound never reach either request, and the chain
+  grants change no figure of the bound.
+* The chain request's rules. A member of the set waits at most for the leader, with the commits of the cycle masked
+  in, and the leader is always the present or the moved value of ``rel_*``. A chain grant comes only in the cycle
+  after a grant of the port, and that grant was always the leader's, which was pushed at the edge before. RO and
+  IDO act only through the dependency rows, and a younger entry of the leader's line is not owned before the leader
+  commits, so it cannot be a member. A chain request that is not granted moves to ``rel_*`` unblocked and waits for
+  a chance there. A yield on ``rel_*`` leaves ``chain_*`` empty, so no chain grant follows a yield grant.
+  ``rel_grant`` always names the entry on ``rel_entry``, for a grant of either request.
+* Grant bursts after a stall. With ``fab_wr_ready`` low at E1 to E13 and a grant at every edge for 20, 60 or 96
+  written RO lines, each line after the first leaves 12 fclk after its grant and the queue reaches 8 lines. With
+  the stall at E1 to E\ *s* the lines leave (*s* - 1) fclk after their grants from *s* = 6 on.
+* The O2 burst. The ninth line alone leaves within 12 fclk of its grant. Under load it has 8 lines ahead and
+  reaches ``fab_wr_valid`` 19 edges after its first offer, at most 15 fclk after its grant. The text puts the
+  earliest grant at the fourth edge after the offer. Since a new entry is first pending in its stage cycle, we
+  count the fifth, so the text's figure is one edge generous.
+* The full queue. An entry is in the queue at most once, so three pushes at one edge need three entries outside
+  it. With ``fab_wr_ready`` low the three lines in the write channel free their entries, which can return as
+  commits, so the backpressure cover reaches 96 references.
+* Yields under load. Chain grants count among the port's earlier grants, and ``chain_*`` never holds a yield, so
+  the figures per request still hold (4,637 and 8,241 edges in sustained traffic, 5,226 and 9,326 in any traffic).
+  A busy run in sustained traffic ends within 900 edges at 24 entries, so ``RELEASE_WAIT`` = 1,024 covers up to
+  27 entries, and the busy count's width follows from it.
+* Resets. A fabric reset clears ``rel_*``, ``chain_*``, ``late_release``, the arbiter's record of the previous
+  grant, the queue pointers and count and the busy count at one edge in the top and the partitions. A reset that
+  falls between a chain grant's push and its commit therefore leaves nothing behind. A port reset or a
+  configuration reset touches no release state on fclk.
+* Checks. A late release that is refused, a flag fixed at the first offer, commits of the take cycle left out of the
+  late release's test, a push ahead of the early release, a release grant at two lines, a busy count that never
+  forces or never restarts, and a port with only one request each make a listed case or assertion fail. J3 is the
+  exception, and J1 and J5 are conditions that can fail a correct design. The order of a late release and a release grant at one edge is checked only by the
+  assertion. That is enough, because the other order costs a late release one fclk and stays inside the bound.
+* Estimates. The cost table is stated as an estimate without a synthesis. Its arithmetic holds for 683 east-edge
+  pins on 1,250 tracks (1.83 tracks each), 12 flops, about 4,480 um2 at 60.3 % of the frozen core, and the top at
+  52.6 %.
+
+Changes the specification needs
+-------------------------------
+
+* Subsection Checks restates the second condition of the H1 case (J1) and the G1 row (J5), and adds the case of J3
+  to ``+test=grants``.
+* Section Rate says that a line which takes its grant in the cycle of the grant of the line before it follows two
+  edges later (J1).
+* Subsection The bound limits the sentence on lines after a stall to late releases and lines flagged after their
+  grant (J2).
+* The list of work before the RTL adds a cut of the tracker model with three entries on port 0 (J4).
