@@ -1817,7 +1817,7 @@ Changes after the freeze
      - Sign-off timing of the routed top at ce5c056, func at SS: -28.1 ps on 11 endpoints, each a partition's fclk
        scan input through the shift hold cells of both levels. Flat timing of the same databases: -78.6 ps at
        ``scan_in[19]`` into ``u_port2``.
-   * -
+   * - d3add70
      - Subsection Release at the grant is reworked a fifth time and is still not made. Each port offers a second
        release request (``chain_valid``, ``chain_entry``) that the release arbiter may grant in the cycle after
        granting the port, and the entry on it moves to ``rel_*`` at the grant of ``rel_*``. Lines that wait for
@@ -1828,7 +1828,8 @@ Changes after the freeze
        edge per request, lists the rows of *Ports and registers* that the RTL change replaces or adds, and adds
        bench cases and assertions that fail when their rule is broken. The RTL is unchanged.
      - The review of the fourth form (design review, section Review of release at the grant with a release queue
-       for every entry, findings H1 to H8, one of them serious).
+       for every entry, findings H1 to H8, one of them serious). This form's own review found no serious fault
+       (J1 to J4 minor, J5 a note).
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
