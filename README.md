@@ -143,13 +143,14 @@ row names, and the runs from `runs/`.
   channel takes one line per fclk. The runs print each miss with what it waited for and count them
   (`FIGURE grant_latency_misses`), and sign-off's goal on that figure fails, so the runs' other checks, coverage
   and the mutant draws stay in force. The fix that the specification describes, release at the grant, is not
-  made. Its first form drew four serious findings (Q1 to Q4 in `doc/design_review.rst`). The reworked form
-  (b6e70f4) releases a written line in the cycle in which its entry takes its grant, with room sent by the top
-  with each grant (`gnt_room`) and a release queue of 10 entries. A second review from the requirements and the
-  specification alone (section Review of the reworked release at the grant) found two serious faults in it: the
-  release arbiter, which may grant only with at most one line queued, can be starved by sustained traffic (R1),
-  and a grant refused for lack of room has nothing that bounds it (R2). It also found that the bound for lines
-  owned at their last beat is met with no spare stage (R4). The proposal must be reworked again before any RTL
+  made. It has been worked over five forms, each reviewed from the requirements and the specification alone
+  (`doc/design_review.rst`). The first four drew serious findings (Q1 to Q4, R1 and R2, G1 and G2, H1), from
+  refusing or deferring late releases and from the release arbiter's count-of-one rule. The fifth form never
+  refuses a late release, because its release queue holds a reference to every entry of the block (96 entries),
+  and gives each port a second release request (`chain_valid`, `chain_entry`) so that lines waiting for commits
+  take consecutive edges. Its review found no serious fault (J1 to J4 minor, J5 a note), and the specification's
+  estimate of its cost is 7 partition pins, 12 flops and about 1,300 cells in the partition (60.3% of the frozen
+  core) and about 730 flops in the top. The RTL, the bench cases and the models of that form are the next work
   (`runs/grant_latency.rst`).
 - Partition utilization at the floorplan is 57.3% against the starting 56%, because the age rows added 276
   flops after the outline was frozen. The outline stays as frozen and the floorplan check lists the item.
@@ -219,12 +220,13 @@ The test command is
 
 which runs `make bench` (lock, design, the twelve bench runs and coverage at both levels), `make bench-assert`
 (the same runs with the RTL's assertions compiled in), `make check-reset-x` (the four-state reset simulation),
-`make mutants`, the partition's flow through global placement, `make early` on both levels,
+`make mutants`, the partition's flow through detailed placement (which stitches its scan chains), `make early`
+on both levels,
 `make check-floorplan` and the check's own bad-input test, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then `make checks` (scan shift,
-four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share, flat timing and
-each level's view against its own timing).
+four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share, flat timing, the
+scan inputs' endpoints in func and each level's view against its own timing).
 `make test-checks`, `make test-bench-assert` and `make test-bench-latency` plant a bad input for each of the
 project's own checks. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
 to `final-top`;
