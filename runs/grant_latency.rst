@@ -81,6 +81,26 @@ grant burst, up to 48.90 ns after the grant. In that copy the latency run also
 fails its fairness, first-offer flag and edge-rate checks, on 94c2e01 as on
 0942ff3, because those directed cases rely on the grant path's length.
 
+Release at the grant, forms three to five
+-----------------------------------------
+
+Each form was written in the specification and then reviewed by a reader who had only the requirements and the
+specification (design review, the parts after Review of the reworked release at the grant). Nothing was built.
+
+=====  ========================================================  ==================================
+form   change                                                    review findings
+=====  ========================================================  ==================================
+3      a wait limit for the release arbiter, refused grants      G1 to G8, two serious
+4      a release queue that holds every entry (96), no refusal   H1 to H8, one serious (H1)
+5      a second release request per port (chain request)         J1 to J5, none serious
+=====  ========================================================  ==================================
+
+G1 was a refused line that waited behind every later grant, and G2 a wait count that could force a grant into
+clean sustained traffic. H1 was a strictly ordered stream that fell below one line per 4 pclk, because its lines
+went through the release arbiter, which grants only with at most one line queued. The fifth form lets such a
+stream take consecutive edges through the chain request. Its review's reviewer stepped the rules with a script
+that was not kept, as did the writers of forms four and five.
+
 Not run or not checked
 ----------------------
 
