@@ -404,18 +404,25 @@ write channel each move one line (or one request) per cycle, so each runs at 89%
   catches up, because each later line is then granted while the line before it still waits. While a port has two
   requests or more waiting, the arbiter can grant one of them at every edge at which the count register holds at
   most one line, the first on ``rel_*`` and each later one on ``chain_*``, so such a stream gets every write-channel
-  slot that the other lines leave. In sustained traffic the early and late releases of the other three ports take at
-  most two thirds of the slots on average, and the stream needs two ninths. A stream held back by a burst of other
-  pushes catches up in the next gap at one line per fclk, and its later lines, granted after the line before them
-  has committed, leave by late releases again. The wait adds to the life of the stream's entries in the same way as
-  a wait at the queue head (section Queue depth and covered ownership latency).
+  slot that the other lines leave. A line that takes its own grant in the cycle in which the arbiter grants the line
+  before it is not yet owned when ``chain_*`` is loaded at the end of that cycle. It is loaded on ``rel_*`` one cycle
+  later and is pushed two edges after that line, at the edge at which a late release would push it had it taken its
+  grant one cycle later, so the stream loses one edge there. In sustained traffic the early and late releases of the
+  other three ports take at most two thirds of the slots on average, and the stream needs two ninths. A stream held
+  back by a burst of other pushes catches up in the next gap at one line per fclk, and its later lines, granted after
+  the line before them has committed, leave by late releases again. The wait adds to the life of the stream's
+  entries in the same way as a wait at the queue head (section Queue depth and covered ownership latency).
 * In the case of finding H1 (*Honiara-PWO design review*), ports 1 to 3 push 12 lines in every 18 fclk, none at 7
   edges, an early and a late release at the next edge and one line at each of the 10 edges after it. Port 0 sends a
   strictly ordered stream at full rate, granted in order 20 fclk after allocation, except that its first line is
-  granted after its second. Stepped cycle by cycle, the three lines that waited for commits are pushed on three
-  consecutive edges in the first gap, every later line leaves by a late release, and port 0 keeps one line per
-  4.0 pclk. With one request per port the stream stays behind the arbiter at one line per 4.6 pclk, and at one per
-  5.1 pclk with bursts four times as long at the same average.
+  granted after its second. Stepped cycle by cycle, the lines that waited for commits are pushed at consecutive
+  edges at which the count allows a grant, except for a line that takes its grant in the cycle of the release grant
+  of the line before it, as above. Every later line leaves by a late release, and port 0 keeps one line per
+  4.0 pclk. The review of the chain request stepped the case at all 18 phases of the pattern, with the first line
+  granted 1 to 13 edges after the second. At most 11 lines of the stream went through the arbiter, and at most 12 of
+  port 0's entries were in use at once (*Honiara-PWO design review*, section Review of release at the grant with a
+  chain request). With one request per port the stream stays behind the arbiter at one line per 4.6 pclk, and at
+  one per 5.1 pclk with bursts four times as long at the same average.
 * When the ports offer more lines than the write channel takes, other pushes can hold the queue at two lines or
   more. A strictly ordered stream then waits up to ``RELEASE_WAIT`` fclk for its next release, and from then on
   releases one line per fclk while the arbiter grants at any count. In the case of finding G4, port 0 holds a
@@ -505,8 +512,11 @@ by this rule.
 The figures below hold in sustained traffic, in which every port completes at most one line per 4 pclk (section
 Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
 write channel empty. A stall of ``fab_wr_ready`` leaves lines in the queue, and every later line waits behind them.
-Under release at the grant (subsection Release at the grant), which is not made, a line counted from its grant
-still meets the bound after a stall while at most 12 lines wait ahead of it in the queue when it is pushed.
+Under release at the grant (subsection Release at the grant), which is not made, a late release still meets the
+bound after a stall if at most 12 lines wait ahead of it in the queue when it is pushed, and a line that is flagged
+while it waits on the line bus meets it if W5 + W6 is at most 12. A line that is owned at its first offer takes the
+stages of a line owned at its last beat and needs W5 + W6 at most 7, as that line does, even when its grant came
+after its last beat and its count starts at the grant.
 
 We start the count at the grant for a line that is not owned at its last beat, because the requirements bound the
 latency of an owned line, and until its grant arrives such a line waits for the fabric. That wait is the ownership
@@ -841,13 +851,21 @@ Late releases share the queue with lines owned at their last beat, so W5 and W6 
   W6 at most 4.
 
 A stall of ``fab_wr_ready`` leaves lines in the release queue and the write channel, and every later line waits
-behind them. In the bursts of finding G1, ``fab_wr_ready`` is low at E1 to E13 and the fabric grants written lines
-at E1 to E20. Every line after the first then has seven lines ahead of its late release and leaves 12 fclk after
-its grant. This holds for twenty RO lines of port 2 in either grant order, for sixty lines of ports 1 to 3 granted
-youngest first within each port, and for 24 lines of every port granted in one stream of 96. The queue reaches
-8 lines. With ``fab_wr_ready`` low at E1 to E\ *s* and a grant at every edge, the lines leave (*s* - 1) fclk after
-their grants from *s* = 6 on, so they meet the bound up to *s* = 18. The queue holds 4 x ``QUEUE_DEPTH`` lines only
-when every entry of the block has committed during a stall.
+behind them. In the bursts of finding G1, every line is an RO write to a distinct address and is written before its
+grant, so no line of a burst depends on another. ``fab_wr_ready`` is low at E1 to E13, and the fabric grants one
+line at every edge from E1 to the burst's last line. Every line after the first then has seven lines ahead of its
+late release and leaves 12 fclk after its grant. This holds for twenty lines of port 2 in either grant order (E1 to
+E20), for sixty lines of ports 1 to 3 granted youngest first within each port (E1 to E60), and for 24 lines of
+every port granted in one stream of 96 (E1 to E96). The queue reaches 8 lines. With ``fab_wr_ready`` low at E1 to
+E\ *s* and a grant at every edge, the lines leave (*s* - 1) fclk after their grants from *s* = 6 on, so they meet
+the bound up to *s* = 18. The queue holds 4 x ``QUEUE_DEPTH`` lines only when every entry of the block has committed
+during a stall.
+
+A line whose grant reaches the pins one fclk after its last beat is counted from its grant, but it is owned at its
+first offer and leaves by the flag. With ``fab_wr_ready`` low at E1 to E18 and a grant at every edge, every push has
+12 lines ahead of it. Such a line, written with W5 = 0 and pushed with W6 = 12, reaches ``fab_wr_valid`` no earlier
+than 1 pclk + 17 fclk (16.1 ns) after its grant, which is outside the bound. That traffic is not sustained, so the
+bound does not cover it. The G1 bursts grant only written lines and do not reach such a line.
 
 We weighed two simpler answers to finding H1 and took neither.
 
@@ -926,16 +944,34 @@ beside the new one.
    * - Requests that meet
      - a strictly ordered stream whose line is granted after the next one (new)
      - The lines that are blocked at their grant leave through ``rel_*`` and ``chain_*``, one per edge while the
-       queue holds at most one line, until a line is granted after the line before it has committed. The stream
-       keeps one line per 4 pclk in sustained traffic.
+       queue holds at most one line, until a line is granted after the line before it has committed. A line that
+       takes its grant in the cycle of the release grant of the line before it follows that line two edges later.
+       The stream keeps one line per 4 pclk in sustained traffic.
 
 Before the RTL changes, the following must be done:
 
 * The tracker model (section Protocol models) gains ``late_release``, the flag that follows ownership in place of
   the fixed one, ``chain_*`` with its move at the grant of ``rel_*``, the release arbiter's choice between the two
   requests, a release queue with a place per entry and its three pushes in order, and the count-of-one rule with
-  ``RELEASE_WAIT`` cut to a few cycles. Its present cut keeps the queue at three entries. With two entries on port 0
-  it reaches a chain grant in the cycle after a grant of ``rel_*``.
+  ``RELEASE_WAIT`` cut to a few cycles. It is run in two cuts, each with three entries in the block and so three
+  places in the queue, and section Protocol models gives both with what each leaves out.
+
+  - The present cut, with two entries on port 0 and one on port 1, reaches a chain grant in the cycle after a grant
+    of ``rel_*`` and a chain request behind the other port's ``rel_*``. It leaves out every case that needs three
+    entries of one port at once.
+  - A second cut has three entries on port 0 and none on port 1. Another agent, which takes port 0's first line and
+    gives it back, is then the only other holder, so the fabric can still hold back a grant. The second and third
+    lines take the attribute sets that these cases need, among them a strict line of a second requester on another
+    line followed by an IDO line of that requester, which waits for the second line alone. The cut reaches a chain
+    grant in the cycle after a chain grant, which needs three entries because the first line has committed but is
+    not yet free when the third is loaded on ``chain_*``. It also reaches a choice in the chain set between the
+    entry that waits for the leader and an unrelated ready entry, a chain entry that waits for the leader and for a
+    line that commits in the move cycle, and a yield on ``rel_*`` ahead of an entry that waits only for it. It
+    leaves out the round robin between ports and the crossed case between two ports, which the messages model
+    keeps.
+
+  The size of neither cut with the change has been estimated. A cut that runs past five minutes is cut down further,
+  and section Protocol models says what it then leaves out.
 * *Ports and registers* takes the rows above.
 * The partition is timed at global route. New paths run from ``gnt_*`` through the take to ``late_release`` and
   ``line_release``, from ``rel_grant`` through ``unblocked`` to ``late_release``, and from ``rel_grant`` through
@@ -1026,9 +1062,11 @@ the cases below. Each one fails when the rule named in brackets in its last colu
      - case
      - fails when
    * - ``+test=latency``
-     - The bursts of finding G1. ``fab_wr_ready`` is low at E1 to E13, and the fabric grants written lines at E1 to
-       E20: twenty RO lines of port 2 youngest first, then 24 lines of every port in one stream of 96, then twenty
-       lines on each of ports 1 to 3, youngest first within each port.
+     - The bursts of finding G1, each from an idle release path and each of RO lines to distinct addresses that are
+       written before their grants. ``fab_wr_ready`` is low at E1 to E13, and the fabric grants one line at every
+       edge from E1 to the burst's last line: twenty lines of port 2 youngest first (E1 to E20), then 24 lines of
+       every port in one stream of 96 (E1 to E96), then twenty lines on each of ports 1 to 3, youngest first within
+       each port (E1 to E60).
      - a line after the first of a burst leaves more than 12 fclk after its grant (late release never refused)
    * - ``+test=backpressure``
      - ``fab_wr_ready`` is held low while every port keeps sending short RO TLPs and the fabric model grants each
@@ -1053,10 +1091,15 @@ the cases below. Each one fails when the rule named in brackets in its last colu
      - The case of finding H1, with ``fab_wr_ready`` high. In every 18 fclk ports 1 to 3 push no line at 7 edges,
        an early and a late release at the next edge and one line at each of the 10 edges after it, from RO lines
        to distinct addresses at full rate. Port 0 sends a strictly ordered stream at full rate, granted in order
-       20 fclk after allocation, except that its first line is granted after its second.
-     - port 0 takes more than 4.0 pclk per line over the run's window (``FIGURE strict_pclk_per_line``), or a line
-       of the stream is not granted in the cycle after the release grant of the line before it, while the count
-       register shows at most one line and no other port has a request (chain request)
+       20 fclk after allocation, except that its first line is granted after its second. The case is stepped over
+       the 18 phases of the pattern and over 1 to 13 edges between the second line's grant and the first's.
+     - port 0 takes more than 4.0 pclk per line over the run's window (``FIGURE strict_pclk_per_line``), or the
+       release arbiter grants line *k* + 1 of the stream later than this rule allows, where line *k* was granted
+       by the arbiter in cycle *t* (chain request, move at the grant). Line *k* + 1 must be granted in *t* + 1 if
+       it was owned and written at the start of *t* (its grant on ``fab_gnt_valid`` three edges or more before the
+       edge that ends *t*), and in *t* + 2 if it took its grant in *t* (two edges before that edge). The rule is
+       applied only while the count register shows at most one line and no other port has a request in that
+       cycle.
    * - ``+test=mixed``
      - The case of finding G4. Port 0 holds a strictly ordered chain of 24 written lines whose first line is granted
        last, ports 1 to 3 send 32-byte RO writes to distinct addresses back to back, and ``fab_wr_ready`` stays
@@ -1075,9 +1118,17 @@ the cases below. Each one fails when the rule named in brackets in its last colu
        of the port are granted and written, and ports 1 to 3 send the traffic of finding G4.
      - the first yield write shows later than the 5,226th edge after its blocking grant, or the second later than
        the 9,326th (yields under load, figure per request)
+   * - ``+test=grants``
+     - The case of finding J3. Port 0 writes O, Y and C to distinct lines. O is strict with requester *a*, and
+       another agent holds its line until it has been granted Y's line, so O has no grant. Y is strict and C is
+       IDO, both with requester *b*, and both are granted and written, so Y waits for O and C waits only for Y.
+       At the yield count's expiry both are marked, and Y's yield is loaded on ``rel_*``. Ports 1 to 3 send the
+       traffic of finding G4, so the yield waits there while the queue holds two lines or more.
+     - C is never owned, written and waiting only for Y while Y's yield is on ``rel_*`` (cover), or C's write with
+       bytes shows before Y's write with bytes, which follows Y's second grant (leader is a normal release)
 
-A busy count that never forces leaves the G4 chain and both yields of the H2 case waiting for as long as the other
-ports send, so those cases fail on the time limit.
+A busy count that never forces leaves the G4 chain and the yields of the H2 and J3 cases waiting for as long as the
+other ports send, so those cases fail on the time limit.
 
 Assertions are added with the change. In ``pwo_release``:
 
@@ -1830,6 +1881,17 @@ Changes after the freeze
      - The review of the fourth form (design review, section Review of release at the grant with a release queue
        for every entry, findings H1 to H8, one of them serious). This form's own review found no serious fault
        (J1 to J4 minor, J5 a note).
+   * -
+     - Subsection Release at the grant is corrected after the review of its fifth form and is still not made. Section
+       Rate and the H1 case state that a line taking its grant in the cycle of the release grant of the line before
+       it follows two edges later, and the case asks for a grant in the next cycle only for a line owned before
+       that cycle. Subsection The bound gives 12 lines after a stall only for late releases and lines flagged while
+       they wait, and W5 + W6 at most 7 for a line owned at its first offer. Subsection Checks adds a grants case
+       that reaches the rule that the leader is a normal release, and states the G1 bursts as RO lines to distinct
+       addresses with a grant at every edge. The planned change of the tracker model gains a second cut with three
+       entries on port 0. The design of the fifth form and the RTL are unchanged.
+     - The review of the fifth form (design review, section Review of release at the grant with a chain request,
+       findings J1 to J5, four minor and a note).
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
