@@ -1881,7 +1881,7 @@ Changes after the freeze
      - The review of the fourth form (design review, section Review of release at the grant with a release queue
        for every entry, findings H1 to H8, one of them serious). This form's own review found no serious fault
        (J1 to J4 minor, J5 a note).
-   * -
+   * - 48fe307
      - Subsection Release at the grant is corrected after the review of its fifth form and is still not made. Section
        Rate and the H1 case state that a line taking its grant in the cycle of the release grant of the line before
        it follows two edges later, and the case asks for a grant in the next cycle only for a line owned before
