@@ -4,15 +4,16 @@ Protocol models
 We model-checked the ordering protocol in Murphi before the tracker's RTL, with two models in ``model/``. The
 messages model treats every exchange between a partition, the top and the fabric as one atomic step and lets
 them interleave freely. The tracker model runs the commit tracker and the top's arbiters cycle by cycle with
-every table they keep. Both are checked with Rumur (Debian package ``rumur``, v2025.02.02) by ``make model``,
-which generates the C verifier, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs it on four threads. The
-run is outside CI. A verifier stops with a trace at the first failed check and then exits non-zero, so a failed
-model fails ``make model``. A cover that is never hit also counts as an error.
+every table they keep. A third model checks release at the grant, which is not made, before its RTL (section
+Release at the grant model). All three are checked with Rumur (Debian package ``rumur``, v2025.02.02) by
+``make model``, which generates the C verifier, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs it on four
+threads. The run is outside CI. A verifier stops with a trace at the first failed check and then exits non-zero,
+so a failed model fails ``make model``. A cover that is never hit also counts as an error.
 
-Both models follow the fabric's ownership contract (*Ports and registers*, section Fabric transfers). The
+The models follow the fabric's ownership contract (*Ports and registers*, section Fabric transfers). The
 fabric grants a line to one tag at a time, every tag of the block being a holder of its own, and gets the line
 back only when the block writes it, with or without bytes. It never loses a grant and never sends one that it
-was not asked for, so a grant that no entry expects is an error in both models. The RFO timeout only sets a
+was not asked for, so a grant that no entry expects is an error in every model. The RFO timeout only sets a
 status bit and is not modelled.
 
 Size
@@ -221,7 +222,8 @@ Yields. These points were decided for the models where the text leaves a choice:
 Cuts
 ----
 
-Both models run in well under five minutes, so neither was cut for time. These parts are left out:
+The messages and tracker models run in well under five minutes, so neither was cut for time. These parts are
+left out of both:
 
 - The enable and strict-ordering settings. Strict ordering is the same as a line allocated with the attribute
   clear, which both models generate.
@@ -253,7 +255,7 @@ tracker model. The tracker model leaves out the following:
 Results
 -------
 
-Runs of ``make model`` on four threads. Generating and compiling the two verifiers takes about a minute more.
+Runs of ``make model`` on four threads. Generating and compiling the three verifiers takes about 75 s more.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +274,11 @@ Runs of ``make model`` on four threads. Generating and compiling the two verifie
      - 163,366
      - 572,622
      - 6 to 7 s
+     - no error, every cover hit
+   * - ``pwo_tracker_grant``
+     - 881,172
+     - 3,887,073
+     - 73 to 77 s
      - no error, every cover hit
 
 The age rows of 77994dc left both models as they were. ``make model`` on three threads then gave the same
@@ -369,3 +376,170 @@ The testbench replays each counterexample against the design, where it must pass
   once on another line, with B's new-entry stage in the fclk cycle in which the partition sees A's commit, by
   ``line_accept`` with the release flag and by ``rel_grant``. B must be written after A and the port must not
   hang. At the top level the cycle is hit by stepping the gap between A and B one pclk at a time.
+
+Release at the grant model
+--------------------------
+
+``model/pwo_tracker_grant.m`` is the tracker model with release at the grant (section Latency, subsection Release
+at the grant) in place of the present release path. ``model/pwo_tracker.m`` still models the RTL. The new model
+adds these parts, each updated from the state at the start of the cycle:
+
+- The release flag is loaded at every edge while its line is offered, from the entry's owned and unblocked state
+  after that edge. The top writes the macros and pushes a flagged line in the cycle in which the partition sees
+  the accept (stage F6), with the flag shown in that cycle. The tracker model pushes one edge earlier, at the
+  line-write grant, which is the same there because its flag is fixed at the first offer.
+- ``late_release`` and ``late_entry``, loaded when an entry takes its grant with its line written or accepted in
+  that cycle and no uncommitted dependency, that cycle's commits masked in. The top keeps the routed grant for one
+  more cycle (``late_address``) and pushes it.
+- ``chain_*`` for each port, with its set, its leader, its load while ``rel_*`` keeps its entry and its move at
+  ``rel_grant``. The release request and the yield choice leave out the entries on ``chain_*`` and
+  ``late_release``.
+- The release arbiter, which lets a port that it granted in the previous cycle take part only with ``chain_*`` and
+  grants only while the count register shows at most one line or the busy count has reached ``RELEASE_WAIT``. We
+  cut ``RELEASE_WAIT`` from 1,024 to 2 edges.
+- The release queue, with a place for every entry of the cut. It takes the early release, the late release and
+  the arbiter's grant of one edge in that order and refuses no push.
+
+Cuts and what they reach
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The two cuts that subsection Release at the grant plans reach only two of the six cases that it names, so we
+added a third. A line reaches ``rel_*`` as a normal release only if it was blocked when it took its grant, because
+an unblocked line leaves by the flag or by a late release. The leader of a chain request has therefore waited for
+an older line of its port, which commits before the leader is loaded. A chain request needs three lines of one
+port (that older line, the leader and the chain entry), and a chain grant after a chain grant needs four. Reusing
+the older line's entry for the fourth line does not help, because the leader is granted as soon as the count
+register shows one line, and with port 0 as the only port that asks, the queue seldom holds two. Finding J4 of
+*Honiara-PWO design review* counted three entries because it left out that older line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 38 10 10 10
+
+   * - cut
+     - entries
+     - lines
+     - states
+     - rules fired
+     - time
+   * - two ports (planned)
+     - 2 on port 0, 1 on port 1
+     - two per port, as in the tracker model
+     - 108,748
+     - 398,479
+     - 7 s
+   * - three entries (planned)
+     - 3 on port 0
+     - the first strict to address 0, the second and third each strict of requester 1 to address 1, IDO of
+       requester 1 to address 2, strict of requester 0 to address 2 or RO to address 1
+     - 136,965
+     - 500,981
+     - 9 s
+   * - four entries (added)
+     - 4 on port 0
+     - each to its own address, the later three all strict, or a strict line of requester 1 followed by IDO lines
+       of requesters 0 and 1
+     - 635,459
+     - 2,987,613
+     - 57 s
+
+Each cut was timed alone on four threads, from a copy with its start state only. ``make model`` runs the three
+start states in one verifier (table in section Results). In the three- and four-entry cuts another agent takes
+address 0 once per run and keeps it until the fabric has also granted it address 1, as in finding J3. Only a yield
+of port 0's line at address 1 then lets either go on.
+
+- The two-port cut reaches neither of its planned cases. Port 0 never has a chain request, and port 1's one line
+  is never blocked, so port 1 never asks the release arbiter. The cut still checks the flag, late releases,
+  yields, RFO holds and the pushes of two ports.
+- The three-entry cut reaches a chain grant in the cycle after a grant of ``rel_*``, and a yield on ``rel_*``
+  ahead of an entry that waits only for it (finding J3), with ``chain_*`` left empty behind the yield.
+- The four-entry cut reaches a chain grant after a chain grant, a choice in the chain set between an entry that
+  waits for the leader and a ready entry, a chain entry that waits for the leader and for a line that commits in
+  the move cycle, a chain request that moves to ``rel_*`` without its grant, and a release grant at a count above
+  one after the busy count has run out. With any of three attribute sets on each later line it took 439 s
+  (5.1 million states, with an agent that returned its line at any time), so it keeps the two plans above.
+
+No cut reaches a chain request behind the other port's ``rel_*``. Both ports then need a line that was blocked at
+its grant, and the two lines that they wait for must commit at one edge, one by the flag and one by a late
+release, or the first request loaded is granted alone. With one environment event per cycle two lines never meet
+at the line-write arbiter, so an early and a late release never land at one edge. A cut with three entries on
+port 0 and two on port 1, all lines strict, took 513 s (4.6 million states) and did not reach the case. The case
+of finding H1 in ``+test=mixed`` is left to cover it.
+
+Checks
+^^^^^^
+
+Besides the tracker model's checks of ownership, data, order, release and deadlock, the model checks that:
+
+- the flag shown with an offered line equals the entry's owned and unblocked state after the edge that started
+  the cycle, and never falls while the line is offered,
+- ``late_release`` names an owned, written and uncommitted entry with an empty row that is on neither request, and
+  at most one comes in a cycle, from the port and entry in ``late_address``,
+- ``chain_*`` names an owned, written and uncommitted entry whose only uncommitted dependency is the normal
+  release on ``rel_*``, and every ``rel_grant`` names the entry on ``rel_entry``,
+- no entry is queued or committed twice, the queue never holds more lines than the cut has entries, the busy
+  count is above zero only while the queue holds two lines or more, and no macro is written while its entry waits
+  in the queue,
+- a line that is owned and unblocked when its latency count starts, at its completion or at a grant taken after
+  it, is never offered on ``rel_*`` or ``chain_*``, and a deferred entry that is granted again leaves by a late
+  release.
+
+Every check holds in every cut, with no deadlock. The covers are the cases above, a late release (of a line
+accepted in its take cycle, and one that ends an RFO hold), the flag rising while its line is offered, a late and
+an early release each with a release grant at one edge, and the tracker model's four. Each is hit in at least one
+cut.
+
+Each broken copy below was run on one thread, so every trace is a shortest one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 8 8
+
+   * - change
+     - first error
+     - trace
+     - cut
+   * - chain set takes an entry with one uncommitted dependency on any entry, not only on the leader
+     - chain request waits at most for a normal release on ``rel_*``
+     - 14
+     - four
+   * - the same, without that invariant
+     - marked entry is blocked and owned
+     - 16
+     - four
+   * - the same, without that invariant either
+     - line overtook an older line it depends on
+     - 18
+     - four
+   * - late release tested without the commits of the take cycle
+     - line under the bound offered on ``rel_*``
+     - 10
+     - two ports
+   * - flag fixed at the first offer, as in the present RTL
+     - release flag equals ownership without an uncommitted dependency
+     - 11
+     - two ports
+   * - a port not granted in the previous cycle may offer ``chain_*``
+     - none, the same 881,172 states
+     -
+     -
+
+In the first trace port 0 writes its four lines in the second plan. The fabric grants lines 3, 1 and 4 but not
+line 2. Line 1 leaves by a late release, and line 3, which waited only for it, is loaded on ``rel_*``. Line 4
+waits only for line 2, which has no grant, and the broken set loads it on ``chain_*``. On four threads, as
+``make model`` runs it, the copy fails after 154,101 states in 8 s.
+
+The last row shows a gap. In every cut, a leader with a ready chain entry behind it is granted in its first cycle
+on ``rel_*``, so no port holds a chain request while it was not granted in the cycle before. The rule that such a
+port takes part only with ``rel_*`` is therefore not checked.
+
+The model also leaves out the following:
+
+- everything that the tracker model leaves out (section Cuts), and the one-beat line offered in the cycle of its
+  allocation, because allocation and completion are separate events,
+- lines meeting at the line-write arbiter, so W5 is always 0, and three pushes at one edge,
+- release requests on two ports at once, so the round robin between them is not checked,
+- the latency bound, the W5 and W6 figures and a stream's rate, which are the reasons for the count-of-one rule,
+  the busy count and the chain request (the bench cases of subsection Checks cover them),
+- RFO holds in the four-entry cut, whose lines all go to their own addresses,
+- a queue deeper than the cut's three or four entries, and ``RELEASE_WAIT`` above 2.

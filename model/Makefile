@@ -1,5 +1,5 @@
 BUILD := ../build/model
-MODELS := pwo_messages pwo_tracker
+MODELS := pwo_messages pwo_tracker pwo_tracker_grant
 
 # Four threads at most, because the machine is shared.
 RUMUR_FLAGS := --threads 4 --pack-state off --deadlock-detection stuttering
