@@ -950,28 +950,22 @@ beside the new one.
 
 Before the RTL changes, the following must be done:
 
-* The tracker model (section Protocol models) gains ``late_release``, the flag that follows ownership in place of
-  the fixed one, ``chain_*`` with its move at the grant of ``rel_*``, the release arbiter's choice between the two
-  requests, a release queue with a place per entry and its three pushes in order, and the count-of-one rule with
-  ``RELEASE_WAIT`` cut to a few cycles. It is run in two cuts, each with three entries in the block and so three
-  places in the queue, and section Protocol models gives both with what each leaves out.
+* The tracker model of release at the grant (section Protocol models) holds ``late_release``, the flag that follows
+  ownership in place of the fixed one, ``chain_*`` with its move at the grant of ``rel_*``, the release arbiter's
+  choice between the two requests, a release queue with a place per entry and its three pushes in order, and the
+  count-of-one rule with ``RELEASE_WAIT`` cut to two edges. It runs in three cuts, which section Protocol models
+  gives with their states and with what each leaves out.
 
-  - The present cut, with two entries on port 0 and one on port 1, reaches a chain grant in the cycle after a grant
-    of ``rel_*`` and a chain request behind the other port's ``rel_*``. It leaves out every case that needs three
-    entries of one port at once.
-  - A second cut has three entries on port 0 and none on port 1. Another agent, which takes port 0's first line and
-    gives it back, is then the only other holder, so the fabric can still hold back a grant. The second and third
-    lines take the attribute sets that these cases need, among them a strict line of a second requester on another
-    line followed by an IDO line of that requester, which waits for the second line alone. The cut reaches a chain
-    grant in the cycle after a chain grant, which needs three entries because the first line has committed but is
-    not yet free when the third is loaded on ``chain_*``. It also reaches a choice in the chain set between the
-    entry that waits for the leader and an unrelated ready entry, a chain entry that waits for the leader and for a
-    line that commits in the move cycle, and a yield on ``rel_*`` ahead of an entry that waits only for it. It
-    leaves out the round robin between ports and the crossed case between two ports, which the messages model
-    keeps.
-
-  The size of neither cut with the change has been estimated. A cut that runs past five minutes is cut down further,
-  and section Protocol models says what it then leaves out.
+  - A line reaches ``rel_*`` as a normal release only if it was blocked at its grant, so a chain needs three lines
+    of one port and a chain grant after a chain grant needs four. The cut with two entries on port 0 and one on
+    port 1 therefore reaches neither chain case, and is kept for the cases of two ports.
+  - The cut with three entries on port 0 reaches a chain grant after a grant of ``rel_*`` and a yield on ``rel_*``
+    ahead of an entry that waits only for it.
+  - The cut with four entries on port 0 reaches a chain grant after a chain grant, the choice within the chain set,
+    the masking in the move cycle and a grant at a count above one once the busy count runs out.
+  - No cut reaches a chain request behind the other port's ``rel_*``, the round robin between ports or three pushes
+    at one edge, because the model takes one environment event per cycle. The bench cases of section Checks cover
+    them.
 * *Ports and registers* takes the rows above.
 * The partition is timed at global route. New paths run from ``gnt_*`` through the take to ``late_release`` and
   ``line_release``, from ``rel_grant`` through ``unblocked`` to ``late_release``, and from ``rel_grant`` through

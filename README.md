@@ -85,7 +85,7 @@ row names, and the runs from `runs/`.
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.3% (partition) | `make ci`, ce47ee4 |
 | mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, ce47ee4 |
 | mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, ce47ee4 |
-| Murphi models | no error, under 5 minutes | pass, 431,629 states in 17 s and 163,366 in 9 s | `make model`, 6ab9382 |
+| Murphi models | no error, under 5 minutes | pass, 431,629 states in 11 s and 163,366 in 5 s; the model of release at the grant (not made in the RTL), 881,172 states in three cuts in 73 to 77 s | `make model`, e710daf |
 | four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, ce47ee4 |
 | partition cells | about 24,500 planned | 26,783 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, 77994dc |
 | top's own cells | about 12,500 planned | 9,430 | `make synth-top`, 65a702e |
