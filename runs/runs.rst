@@ -111,6 +111,11 @@ honiara_pwo    5ae8dfc     ECO           stopped, FLW-0116            .         
 honiara_pwo    ce5c056     ECO reroute   -44.9 / -171.4 (12 ends)     0 / 0      .          .         0      .             .
 honiara_pwo    ce5c056     sign-off      -28.1 (11 ends)              0          -7.7       .         0      hold 2,183    2,068.1
 honiara_pwo    (probe)     global        -90.8 / -4395.7 (120 ends)   0 / 0      -5.9       0         .      .             .
+pwo_port       bc369a2     ECO           -25.3 / -369.9 (34 ends)     0 / 0      0          .         0      +29 (219 sz)  .
+pwo_port       bc369a2     sign-off      -25.3 (34 ends)              0          +6.1       .         0      .             4,753.7
+honiara_pwo    bc369a2     clock tree    -0.6 / -0.6 (1 end)          0 / 0      0          .         .      .             .
+honiara_pwo    bc369a2     global        -25.0 / -41.9 (4 ends)       0 / 0      0          0         .      .             .
+honiara_pwo    bc369a2     detailed      9 passes, 59 min             .          .          .         0      .             .
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -179,3 +184,7 @@ partition's global-route views with early output arcs. The top's figures are the
 corners loaded. Its ECO's route stopped at 661 markers after a DRT-1231 retry; its cells column counts the two
 sessions' added cells and, in parentheses, resized. The ce5c056 rows are the same ECO finished by the new session
 that routes the marked nets again (``eco_reroute.tcl``), and the whole sign-off run on its final database.
+
+The bc369a2 rows are the release build of ``release_1_0.rst``, a ``make signoff`` from a fresh clone of d75b1f7
+that went on from the ECO stage after each of three fixes. Its partition equals that of 5ae8dfc, and its top's
+stages up to the ECO gave the 5ae8dfc figures again.

@@ -5,10 +5,16 @@ Time of a full make signoff
 included, and then runs both sign-off configurations and ``make checks``.
 Since 755e922 the top starts on views of the partition's global route and the
 two chains run side by side (``make -j 2``, 8 threads for the partition and 7
-for the top), and each level's ECO routes once. No such run from a fresh clone
-has been made yet. The stage times below are the stages' own ``logs/*.time``
-files from the rebuild of ``runs/rebuild_new_machine.rst``, which ran the same
-stages by stage targets on a machine that held no earlier results.
+for the top), and each level's ECO routes once. The release build
+(``release_1_0.rst``) is the first such run from a fresh clone. It found three
+faults in the ECO stage and went on from that stage after each fix, so its wall
+time is not that of one run, but its stages give the chain: the partition's
+early views after 21 minutes, the top's route 73 minutes later (59 of them
+detailed routing), and the partition's ECO and final views beside it (48
+minutes after its own 39-minute route). The stage times below are the stages'
+own ``logs/*.time`` files from the rebuild of ``runs/rebuild_new_machine.rst``,
+which ran the same stages by stage targets on a machine that held no earlier
+results; ``release_1_0.rst`` has those of the release build.
 
 ==================================================  ==============  ===============
 stage                                               ``pwo_port``    ``honiara_pwo``

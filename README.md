@@ -26,15 +26,23 @@ frozen RTL's in all twelve bench runs from three starts (`tests/cases/age_rows/c
 only the requirements and the specification found eight gaps in the specification's text and no fault in the
 RTL (`doc/design_review.rst`, section Review of the age-order change).
 
-- The layout figures come from two builds. The 755e922 rebuild (`runs/rebuild_new_machine.rst`) built both
-  levels from synthesis on a machine that held no earlier results. The build of 5ae8dfc
-  (`runs/build_5ae8dfc.rst`) took the partition from that route through its ECO and sign-off, and built the top
-  again from its global placement with the partitions' scan pins beside them, a shorter straggler limit on
-  sparse clock leaves, `scan_en` repaired for slew in func, and views with early output arcs. Its top ECO was
-  finished by the second-route session of ce5c056. Each row below names its build.
-- Partition (5ae8dfc). The ECO added a delay cell at each flop pin that hold repair leaves, and its route
-  ended clean after 19 passes. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks
-  passed, among them hold in both modes at every corner, routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
+- The layout figures come from three builds. The release build (`runs/release_1_0.rst`) ran `make signoff` in a
+  fresh clone of d75b1f7, found three faults in the ECO stage, and went on from that stage after each fix; its
+  commit is bc369a2 on the branch `release-1.0`, d75b1f7 with the three ECO fixes. Its partition's route, final
+  netlist and views are byte for byte those of the build of 5ae8dfc (`runs/build_5ae8dfc.rst`), and its top gave
+  that build's figures again up to the ECO, where its shift session stopped on the same pin without access point.
+  The build of 5ae8dfc took the partition from the route of the 755e922 rebuild (`runs/rebuild_new_machine.rst`)
+  and built the top again from its global placement; its top ECO was finished by the second-route session of
+  ce5c056. Each row below names its build.
+- Main carries changes after the release commit that no build has yet taken to the routed databases: the
+  functional SDC of both levels drops setup from the scan inputs, whose every endpoint is an SI pin held by
+  `scan_en` (`runs/scan_inputs_func.rst`; on the 5ae8dfc databases the top's func setup goes from -28.1 ps on 11
+  scan inputs to -6.7 ps on 5 functional endpoints), and the top's tree balances each partition's pclk pin to its
+  fclk pin in shift, keeps the divider east of the partitions and holds the fclk mux beside its pin
+  (`runs/honiara_pwo_scan_pins.rst`, judged at global route). The ECO fixes of the release build are on main too.
+- Partition (release build, the same as 5ae8dfc). The ECO added a delay cell at each flop pin that hold repair
+  leaves, and its route ended clean after 19 passes. `signoff run` on the release build's final database ends
+  SIGNOFF OPEN with 25 checks passed, as `signoff run --record` did on 5ae8dfc, among them hold in both modes at every corner, routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
   electrical, gate-level runs, equivalence and crossings. Open are func setup at SS (-25.3 ps on 34 endpoints,
   the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` ends FAIL on the same
   two items, with 26 passed.
@@ -92,13 +100,13 @@ row names, and the runs from `runs/`.
 | partition outline | 56% at 2:1 | 121.824 x 61.020 um core, fixed at freeze; 57.3% at the floorplan with the age rows (listed) | `make check-floorplan`, 528526d |
 | top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
 | partition global route | no overflow | 0 (M2 63.9%, M3 49.4%) | `make global-route-port`, 77994dc |
-| partition detailed route | no violation | 1 short after 10 passes (755e922), cleared by the ECO's route (0 after 19 passes) | `make route-port`, 755e922; `make eco-port`, 5ae8dfc |
-| partition setup, SS | no negative slack | -25.3 ps on 34 of 13,145 endpoints (the RFO and release loops), pclk met; -46.1 ps before the ECO (miss) | `signoff run --record`, 5ae8dfc |
-| partition hold, FF | no negative slack | met in both modes, +6.1 ps (shift) | `signoff run --record`, 5ae8dfc |
-| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, 5ae8dfc |
+| partition detailed route | no violation | 1 short after 10 passes (755e922), cleared by the ECO's route (0 after 19 passes) | `make route-port`, 755e922 and release build; `make eco-port`, 5ae8dfc and release build |
+| partition setup, SS | no negative slack | -25.3 ps on 34 of 13,145 endpoints (the RFO and release loops), pclk met; -46.1 ps before the ECO (miss) | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
+| partition hold, FF | no negative slack | met in both modes, +6.1 ps (shift) | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
+| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
 | partition hold-fix cells | under 8% | 0.96% (45.6 um2); at most 0.06% needed per mode and corner | `make check-hold-fix CHECK_LEVELS=pwo_port`, 5ae8dfc |
-| partition DRC and LVS | clean | clean (DRC on 36 of 91 windows), no open, no short | `signoff run --record`, 5ae8dfc |
-| partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run --record`, 5ae8dfc |
+| partition DRC and LVS | clean | clean (DRC on 36 of 91 windows), no open, no short | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
+| partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
 | partition skew, SS | 80 ps per domain | fclk 51.8 ps, pclk 21.2 ps | `make check-clocks CHECK_LEVELS=pwo_port`, 5ae8dfc |
 | top global route | no overflow | 0 (fclk -25.0 ps at SS after repair; -76.2 ps on 755e922) | `make global-route-top`, 5ae8dfc on the partition's global-route views |
 | top detailed route | no violation | 0 after 9 passes; the ECO's route 0 after its second-route session (661 markers before it) | `make route-top`, 5ae8dfc; `make eco-top`, ce5c056 |
@@ -132,9 +140,11 @@ row names, and the runs from `runs/`.
   the router reroutes the resized cells' nets (`runs/eco.rst`). Each routed session's first two router passes
   still visit the whole die, and a hot spot adds late passes (19 passes in 44 minutes on the partition of
   5ae8dfc).
-- Run time. The stages of the 755e922 rebuild add up to about 3 h 25 min to the top's GDS, and with both
-  sign-off runs and `make checks` to an estimated 4 h 40 min, against the six hours set for a full
-  `make signoff`. No full run from a fresh clone has been timed yet (`runs/signoff_time.rst`).
+- Run time. The release build is the first `make signoff` from a fresh clone. It reached the partition's
+  early views after 21 minutes and the top's route after 1 h 34 min, with the partition's route and ECO beside
+  it, but it stopped three times in the ECO stage and went on after each fix, so no single run has yet been
+  timed from start to end (`runs/release_1_0.rst`, `runs/signoff_time.rst`). From its stages a run without
+  those stops takes about 4 h 30 min, within the six hours.
 - Latency of lines owned after their last beat. Such a line carries no release flag and leaves through its
   port's release request, which always offers the oldest ready entry and releases one line per 2 fclk. It waits
   for every older line of the port that is ready first, even one that it does not depend on (six are enough to
@@ -150,8 +160,8 @@ row names, and the runs from `runs/`.
   and gives each port a second release request (`chain_valid`, `chain_entry`) so that lines waiting for commits
   take consecutive edges. Its review found no serious fault (J1 to J4 minor, J5 a note), and the specification's
   estimate of its cost is 7 partition pins, 12 flops and about 1,300 cells in the partition (60.3% of the frozen
-  core) and about 730 flops in the top. The RTL, the bench cases and the models of that form are the next work
-  (`runs/grant_latency.rst`).
+  core) and about 730 flops in the top. Its tracker model passes in three cuts (`make model`), and the RTL and
+  the bench cases of that form are the next work (`runs/grant_latency.rst`).
 - Partition utilization at the floorplan is 57.3% against the starting 56%, because the age rows added 276
   flops after the outline was frozen. The outline stays as frozen and the floorplan check lists the item.
 - Top ECO. On the 5ae8dfc build the shift session's route stopped on a pin without access point (DRT-1231), and
