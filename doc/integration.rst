@@ -11,8 +11,8 @@ Outline and pins
 ================
 
 The block is 209.196 by 333.720 um, taller than wide, with a core of 207.036 by 331.560 um. The outline was
-fixed at RTL freeze (*Honiara-PWO specification*, section RTL freeze and outlines), and the final database of the
-755e922 build has that die.
+fixed at RTL freeze (*Honiara-PWO specification*, section RTL freeze and outlines), and the final databases of the
+release build (bc369a2) have that die.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ Floorplan
 ---------
 
 The four partitions stand in a column against the west edge in port order, and the ten macros in two columns
-east of them. Every instance is placed in R0. The corners below are those of the macro placement of the 755e922
+east of them. Every instance is placed in R0. The corners below are those of the macro placement of the release
 build (``make macros-top``).
 
 .. list-table::
@@ -136,8 +136,9 @@ the mean clock arrival at the port registers. In the sign-off run at SS the top'
 30.4 ps of their mean (limit 44.45 ps). In the partition the fclk port registers lie within 37.1 ps (limit
 44.45 ps) and the pclk port registers within 11.3 ps (limit 50 ps).
 
-At the top the worst setup misses in ``func`` are on the scan pins (see Scan). The top meets hold in both modes.
-The partition of the 5ae8dfc build meets hold in both modes at every corner.
+At the top the worst setup misses in ``func`` are on the scan inputs (see Scan), and in ``shift`` hold misses by
+7.7 ps at FF on 6 endpoints, in the top's sign-off run of ce5c056. The partition of the release build meets hold in
+both modes at every corner.
 
 Clocks
 ======
@@ -153,7 +154,7 @@ Clocks
    * - ``fclk``
      - the fabric clock, east edge
      - 1.125 GHz
-     - 493.2 ps of insertion delay at the latest partition flop at SS, against 600 ps
+     - 510.5 ps of insertion delay at the latest partition flop at SS, against 600 ps
    * - ``pclk0`` to ``pclk3``
      - each root port controller, west edge
      - 1.0 GHz
@@ -165,7 +166,7 @@ Clocks
    * - ``cfg_clk``
      - fclk divided by two inside the block
      - 562.5 MHz
-     - not a pin, 395.9 ps at its latest flop at SS, against 420 ps
+     - not a pin, 423.6 ps at its latest flop at SS, against 420 ps (a miss)
 
 The chip's clock tree should take the block's clock latency from its Liberty view. The functional clocks must be
 held low while ``scan_mode`` is high, and ``scan_clk`` low while it is low.
@@ -173,7 +174,8 @@ held low while ``scan_mode`` is high, and ``scan_clk`` low while it is low.
 Insertion delay and skew
 ------------------------
 
-The figures below are at SS with extracted parasitics, from the final databases of the 755e922 build. Each level
+The figures below are at SS with extracted parasitics, from the final databases of the 5ae8dfc build with the
+top's ECO of ce5c056. The release build's partition is the same database. Each level
 alone is measured by ``make check-clocks`` from its own pins, and the whole block by ``make check-flat-timing``
 from the top pins.
 
@@ -190,8 +192,8 @@ from the top pins.
    * - partition alone
      - fclk
      - 4,499
-     - 243.3 to 294.7
-     - 51.4
+     - 243.0 to 294.9
+     - 51.8
      - 80
    * - partition alone
      - pclk
@@ -202,40 +204,41 @@ from the top pins.
    * - top's own flops
      - fclk
      - 2,213
-     - 394.3 to 486.1
-     - 91.8 (miss)
+     - 400.2 to 487.4
+     - 87.2 (miss)
      - 80
    * - top's own flops
      - pclk0 to pclk3
      - 2 each
-     - 266.8 to 269.5
+     - 266.5 to 268.6
      - 0.0
      - 80
    * - top's own flops
      - cfg_clk
      - 146
-     - 354.8 to 395.9
-     - 41.2
+     - 376.2 to 423.6
+     - 47.4
      - 80
    * - whole block
      - fclk
      - 17,996 and 2,213
-     - 394.3 to 493.2
-     - 98.9
+     - 400.2 to 510.5
+     - 110.3 (miss)
      - 100
    * - whole block
      - pclk0 to pclk3
      - 2,014 and 2 each
-     - 266.4 to 299.0
-     - 29.6 to 30.3
+     - 266.1 to 298.2
+     - 29.9 to 30.3
      - 100
 
-The top's own fclk flops miss the specification's 80 ps. They run from 394.3 ps at
-``u_release/g_skid[1].entry_q[358]`` to 486.1 ps at ``u_release/rel_free[3]``. The divider register is left out
-of that skew (see AXI4-Lite and axil_phase). Across the hierarchy fclk is within its 100 ps at SS. At FF its latest
-partition flop is clocked at 315.1 ps, with 85.9 ps of skew. The mean fclk arrival is 422.4 ps at the partition
-flops and 391.1 ps at the top's own flops, so the top's flops miss the 20 ps of the split in
-*Honiara-PWO specification*, section Insertion delay and skew.
+The top's own fclk flops miss the specification's 80 ps. They run from 400.2 ps at ``u_release/fab_wr_data[183]``
+to 487.4 ps at ``u_release/rel_free[3]``, whose register stood 115 um from its leaf buffer. The divider register
+is left out of that skew (see AXI4-Lite and axil_phase). Across the hierarchy fclk misses its 100 ps at SS, with
+110.3 ps from the top's earliest flop to ``u_port2/u_queue/waiting[18]``. At FF the latest partition flop is
+clocked at 329.6 ps, with 94.9 ps of skew. The mean fclk arrival is 438.2 ps at the partition flops and 399.7 ps
+at the top's own flops, so the top's flops miss the 20 ps of the split in *Honiara-PWO specification*, section
+Insertion delay and skew (``make check-flat-timing``).
 
 The top's tree balances its own flops to the mean flop latency that the partition's views carry
 (``make views-port``).
@@ -249,16 +252,16 @@ The top's tree balances its own flops to the mean flop latency that the partitio
      - TT (ps)
      - FF (ps)
    * - fclk
-     - 206.98
-     - 155.88
-     - 127.52
+     - 206.90
+     - 155.77
+     - 127.38
    * - pclk
      - 194.21
      - 142.46
      - 113.81
 
-The top's sign-off run fails the 60 ps clock slew limit, with 76.8 ps at TT on four clock pins of
-``u_line_write``. The partition's worst clock slew is 39.4 ps.
+The top's sign-off run of ce5c056 fails the 60 ps clock slew limit, with 66.3 ps at TT on the divider register's
+clock pin (``u_clocks/divide_q``). The partition's worst clock slew is 39.5 ps.
 
 Resets
 ======
@@ -305,11 +308,11 @@ AXI4-Lite outputs, and launches its own AXI4-Lite signals, only at the fclk edge
 
 The budgets are 700 ps both ways, counted against cfg_clk's mean arrival inside the block. ``axil_phase`` is
 launched from the divider's own register, and it is timed as an fclk signal with the same 700 ps. In the
-755e922 build the divider register is clocked at 155.4 ps at SS, ahead of the cfg_clk flops in section
+5ae8dfc build the divider register is clocked at 153.2 ps at SS, ahead of the cfg_clk flops in section
 Insertion delay and skew (``make check-clocks``).
 
 In the sign-off run at SS the cfg_clk port registers lie within 27.7 ps of their mean, against 88.9 ps. In the
-flat timing the cfg_clk paths meet setup by 46.8 ps at SS and hold by 9.1 ps at FF
+flat timing of the 5ae8dfc build the cfg_clk paths meet setup by 66.4 ps at SS and hold by 6.2 ps at FF
 (``make check-flat-timing``).
 
 Scan
@@ -336,7 +339,7 @@ The block has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 8N+7 t
 with its chains 0 to 2 on pclk and 3 to 7 on fclk. The pins of partitions 0 to 2 are on the west edge in the
 channel below the partition, those of partition 3 on the south edge under it. Bits 34 to 32 are the top's fclk
 chains and bit 35 its cfg_clk chain, on the south edge. No chain mixes clock domains. The reset synchronisers are the only flops outside the chains. The lengths
-below are those of the scan reports of the 755e922 build, and ``make check-scan-shift`` shifts 64 bits through
+below are those of the scan reports of the release build, and ``make check-scan-shift`` shifts 64 bits through
 every chain of the final netlists.
 
 .. list-table::
@@ -364,17 +367,19 @@ every chain of the final netlists.
      - cfg_clk
      - 144
 
-Only the two modes above are signed off. The scan pins are also timed in ``func``, and the top's sign-off run
-misses setup at SS on paths through them:
+Only the two modes above are signed off. The scan inputs are also timed in ``func`` in the release, and the top's
+sign-off run of ce5c056 misses setup at SS by 28.1 ps on 11 of 6,597 endpoints, each a partition's fclk scan
+input (``scan_in[19]`` into ``u_port2`` the worst) through two to four of the top's shift hold cells. Output setup
+from the partitions' ``scan_out`` is met, because the scan pins stand beside the partitions. After the release,
+the functional constraints of both levels drop setup from the scan inputs, whose every endpoint is an SI pin that
+``scan_en`` deselects (*Honiara-PWO specification*, section Scan and clock gating). On the same databases the top
+then misses func setup by 6.7 ps on 5 functional endpoints.
 
-* Output setup from the partitions' ``scan_out`` misses by 61.4 ps on 6 of 760 output endpoints, worst from
-  ``u_port0/scan_out[7]`` to ``scan_out[7]``.
-* Setup misses by 21.7 ps on 7 of 6,597 endpoints, worst from ``scan_in[31]`` into ``u_port3``.
-
-In shift the top's own sign-off run meets hold at both corners. The partition's run of the 5ae8dfc build meets
-it too, with a delay cell at the SI pins of the two ``u_queue`` flops fed from ``scan_in[6]`` and ``scan_in[7]``,
-which missed by 14.6 ps at FF on the 755e922 build. Timed flat, the 755e922 block misses shift hold by 51.2 ps
-at SS and 17.4 ps at FF (``make check-flat-timing``).
+In shift the top's sign-off run of ce5c056 misses hold by 7.7 ps at FF on 6 endpoints (``fab_req_ready`` into
+``u_rfo_arb/fab_req_valid``, and ``scan_in[14]`` and ``scan_in[6]`` into the partitions). The partition's run
+meets it. Timed flat, the 5ae8dfc block misses shift hold by 31.9 ps at SS and 35.4 ps at FF, on the crossings
+between each partition's pclk and fclk flops, because scan_clk reached the pclk pin of ``u_port2`` 37.6 ps ahead
+of its fclk pin (``make check-flat-timing``, ``runs/honiara_pwo_scan_pins.rst``).
 
 Hand-off views
 ==============
@@ -402,8 +407,8 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools and writes them below
 ``build/honiara_pwo/`` and ``build/pwo_port/``. ``make handoff`` gathers them from the final databases, with the
-hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the 755e922
-build names commit 20bb418 with a clean tree.
+hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the 5ae8dfc
+build was made with ``-o`` on both levels' ECO databases and names ce5c056 with a tree that was not clean.
 
 .. list-table::
    :header-rows: 1
@@ -420,25 +425,26 @@ build names commit 20bb418 with a clean tree.
      - 0.96%
      - 0.06%
    * - top
-     - 2,189
-     - 159.6 um2
-     - 7.56%
-     - 1.30%
+     - 2,183
+     - 159.2 um2
+     - 7.70%
+     - 0.50%
 
 Both levels are under the specification's 8% (``make check-hold-fix``).
 
-The block is not signed off. On the final databases the top's sign-off run ends FAIL and the partition's OPEN.
-Timed flat from the netlists and parasitics, the block misses ``func`` fclk setup by 50.0 ps at SS
-(TNS -1,341.1 ps) and meets ``func`` hold (``make check-flat-timing``).
+The block is not signed off. The partition's sign-off run on the release build ends OPEN, and the top's on the
+5ae8dfc build with the ECO of ce5c056 ends OPEN too. Timed flat, that block misses ``func`` fclk setup by 78.6 ps
+at SS (TNS -1,591.8 ps), on the scan inputs first, and meets ``func`` hold by 5.1 ps at FF
+(``make check-flat-timing``).
 
 The Liberty view's setup and hold arcs already contain the block's 5% on-chip derates, and its delay arcs
 expect the chip's own cell derates. Its input checks match the block's own timing at every timed pin. Three
 things are not in the view and must be timed from the netlist, SPEF and SDC:
 
 * Each output's clock-to-output arc has an early twin, set to the earliest arrival at the output's load, and the
-  chip's timing takes the lesser for hold. On the partition's view of 5ae8dfc every output is bounded at SS and
-  FF. The top's view of the 755e922 build had one arc per output, up to 56.5 ps (SS) and 26.7 ps (FF) after the
-  earliest output, and has not been written again since (``make check-boundary``).
+  chip's timing takes the lesser for hold. On the partition's view every output is bounded at SS and FF, and on
+  the top's view of the 5ae8dfc build (ECO of ce5c056) every one of its 736 timed outputs, by 0.7 ps at least
+  (``make check-boundary``).
 * The AXI4-Lite pins and scan chain 35 are on cfg_clk, which is generated inside the block, and have no arcs.
 * The raw resets are bounded by a one-period max-delay exception only.
 

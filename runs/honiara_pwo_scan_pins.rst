@@ -59,17 +59,17 @@ Each trial ran the tree stage, its shift hold repair and global route of the top
 on the global routes, one corner a session. The clock check is ``check_clocks.tcl`` on the global-route
 database with placement parasitics, as the build's own ``check_clocks_gr`` was run.
 
-=====================================  ===========  ===========  ===========  ===========
-figure                                 5ae8dfc      trial 3      trial 4      trial 5
-=====================================  ===========  ===========  ===========  ===========
-pins, pclk less fclk at FF             -27.8..-8.4  -8.2..+0.1   -6.4..+2.7   -2.6..+7.9
-pins, pclk less fclk at SS             n/r          -12.6..+12.5 n/r          +8.9..+20.5
-fclk mux from the fclk pin             46 um        46 um        68 um        3 um
-top fclk skew (placement parasitics)   96.7 ps      96.7 ps      90.5 ps      96.0 ps
-latest top fclk flop                   rel_free[3]  rel_free[3]  fab_wr_data  fclk reset stage
-cfg_clk insertion (placement par.)     486.7 ps     447.5 ps     477.1 ps     449.9 ps
-divider clock, repeater to register    97 um        78 um        78 um        78 um
-=====================================  ===========  ===========  ===========  ===========
+====================================  ===========  ============  ===========  ================
+figure                                5ae8dfc      trial 3       trial 4      trial 5
+====================================  ===========  ============  ===========  ================
+pins, pclk less fclk at FF            -27.8..-8.4  -8.2..+0.1    -6.4..+2.7   -2.6..+7.9
+pins, pclk less fclk at SS            n/r          -12.6..+12.5  n/r          +8.9..+20.5
+fclk mux from the fclk pin            46 um        46 um         68 um        3 um
+top fclk skew (placement parasitics)  96.7 ps      96.7 ps       90.5 ps      96.0 ps
+latest top fclk flop                  rel_free[3]  rel_free[3]   fab_wr_data  fclk reset stage
+cfg_clk insertion (placement par.)    486.7 ps     447.5 ps      477.1 ps     449.9 ps
+divider clock, repeater to register   97 um        78 um         78 um        78 um
+====================================  ===========  ============  ===========  ================
 
 Trial 3 had the pin measure and the divider change with BUFx2 stages, trial 4 added the SLVT stages, the
 ``rel_free`` registers and the trim, and trial 5 the held mux. The 5ae8dfc column's pins are the global-route
