@@ -44,8 +44,8 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   leaves, and its route ended clean after 19 passes. `signoff run` on the release build's final database ends
   SIGNOFF OPEN with 25 checks passed, as `signoff run --record` did on 5ae8dfc, among them hold in both modes at every corner, routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
   electrical, gate-level runs, equivalence and crossings. Open are func setup at SS (-25.3 ps on 34 endpoints,
-  the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` ends FAIL on the same
-  two items, with 26 passed.
+  the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` on the release build
+  ends FAIL on the same two items, with 25 passed.
 - Top (5ae8dfc). Global route read fclk -25.0 ps at SS after repair (-76.2 ps on the rebuild) and the detailed
   route ended clean after nine passes. The ECO's shift session stopped on a pin without access point (DRT-1231),
   and its second route in the same session kept the first attempt's wires and ended at 661 markers. A new
