@@ -124,6 +124,21 @@ row names, and the runs from `runs/`.
 | channels | at most 12 um | 11.99 um | `make check-channels`, ce5c056 |
 | scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, ce5c056 on the final netlists |
 
+## Release 1.0
+
+Release 1.0 is commit bc369a2 on the branch `release-1.0`, which is d75b1f7 with the three ECO fixes that its
+build found (`runs/release_1_0.rst`). The release is built by `make signoff` in a fresh clone of that commit and
+gathered by `make handoff` below `build/handoff/`: the GDS with the partitions merged, the LEF abstract, Liberty
+views at SS, TT and FF, the final netlists with and without supply pins, SPEF, the SDC of both modes, the hold-fix
+table by level, mode and corner, and a manifest. No view is committed.
+
+The design is not signed off. On the release build the partition's `signoff run` ends SIGNOFF OPEN with 25 checks
+passed and its `--release` run FAIL, both on func setup (-25.3 ps on 34 endpoints) and the grant-latency goal.
+At this commit the release build's top had reached the second route of its ECO's shift session, after the same
+DRT-1231 stop as on the 5ae8dfc build, so the top's figures here are still those of that build with the ECO of
+ce5c056 (SIGNOFF OPEN, 26 passed), whose stages the release build had repeated figure for figure up to the ECO.
+Every open item stands in `signoff/pending` with its figure and in the list below.
+
 ## Open
 
 - Partition setup. After the ECO the partition misses func setup at SS by 25.3 ps on 34 endpoints: the RFO loop
