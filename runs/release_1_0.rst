@@ -86,5 +86,30 @@ ECO's shift session then stopped on the same pin without access point as in that
 
     [ERROR DRT-1231] Pin u_release/g_skid\[1\].entry_q\[196\]$_DFF_P_/SE does not have access point
 
-and went on to the second route in the same session, which the 5ae8dfc build had left at 661 markers before the
-session of ``eco_reroute.tcl`` finished it.
+The second route in the same session came down to 661 markers by its sixth pass and stayed there to its
+twentieth, as on the 5ae8dfc build (the session took 94.6 minutes, the first attempt's two passes 44 of them).
+The session of ``eco_reroute.tcl`` then unrouted the same 271 nets and routed them clean in seven passes
+(2,244, 148, 73, 5, 5, 0) in 56.5 minutes. The top's final netlist is byte for byte that of the 5ae8dfc build
+with the ECO of ce5c056.
+
+``signoff run`` on the top's final database ends SIGNOFF OPEN with 25 checks passed (the lock is not applicable in
+a clone without the locked limits beside it; ``signoff lock`` in the project's own checkout passes):
+
+====================================  ==============================
+figure                                release build, bc369a2
+====================================  ==============================
+func setup at SS                      -28.1 ps on 11 of 6,597 ends
+shift hold at FF                      -7.7 ps on 6 of 8,960 ends
+func hold at FF                       +6.2 ps
+clock slew at TT                      66.3 ps on ``u_clocks/divide_q``
+static IR drop                        1.56 % (10.94 mV)
+power                                 138.0 mW, macros 126.4 mW
+cell area                             2,068.1 um2
+ECO                                   120 + 24 cells, 63 resized
+open                                  slack, clocks, levels, goals
+====================================  ==============================
+
+These are the figures of the ce5c056 run. The func setup misses are the partitions' fclk scan inputs, which the
+functional constraints on main no longer time for setup (``scan_inputs_func.rst``), the clock slew is the
+divider's long clock wire, which the tree stage on main shortens (``honiara_pwo_scan_pins.rst``), and the levels
+item follows from the partition's open run.

@@ -116,6 +116,8 @@ pwo_port       bc369a2     sign-off      -25.3 (34 ends)              0         
 honiara_pwo    bc369a2     clock tree    -0.6 / -0.6 (1 end)          0 / 0      0          .         .      .             .
 honiara_pwo    bc369a2     global        -25.0 / -41.9 (4 ends)       0 / 0      0          0         .      .             .
 honiara_pwo    bc369a2     detailed      9 passes, 59 min             .          .          .         0      .             .
+honiara_pwo    bc369a2     ECO reroute   -44.9 / -171.4 (12 ends)     0 / 0      .          .         0      +144 (63 sz)  .
+honiara_pwo    bc369a2     sign-off      -28.1 (11 ends)              0          -7.7       .         0      .             2,068.1
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,

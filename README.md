@@ -29,8 +29,9 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
 - The layout figures come from three builds. The release build (`runs/release_1_0.rst`) ran `make signoff` in a
   fresh clone of d75b1f7, found three faults in the ECO stage, and went on from that stage after each fix; its
   commit is bc369a2 on the branch `release-1.0`, d75b1f7 with the three ECO fixes. Its partition's route, final
-  netlist and views are byte for byte those of the build of 5ae8dfc (`runs/build_5ae8dfc.rst`), and its top gave
-  that build's figures again up to the ECO, where its shift session stopped on the same pin without access point.
+  netlist and views are byte for byte those of the build of 5ae8dfc (`runs/build_5ae8dfc.rst`), and so is its
+  top's final netlist, after the same stop of the ECO's shift route on a pin without access point and the same
+  second-route session.
   The build of 5ae8dfc took the partition from the route of the 755e922 rebuild (`runs/rebuild_new_machine.rst`)
   and built the top again from its global placement; its top ECO was finished by the second-route session of
   ce5c056. Each row below names its build.
@@ -46,19 +47,16 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   electrical, gate-level runs, equivalence and crossings. Open are func setup at SS (-25.3 ps on 34 endpoints,
   the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` on the release build
   ends FAIL on the same two items, with 25 passed.
-- Top (5ae8dfc). Global route read fclk -25.0 ps at SS after repair (-76.2 ps on the rebuild) and the detailed
-  route ended clean after nine passes. The ECO's shift session stopped on a pin without access point (DRT-1231),
-  and its second route in the same session kept the first attempt's wires and ended at 661 markers. A new
-  session of the ECO (ce5c056, `eco_reroute.tcl`) unrouted the 271 nets in the markers and routed them clean in
-  seven passes. `signoff run --record` on the final database passes 24 checks, among them electrical (data slew
-  now met), DRC, LVS, static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence,
-  crossings and the macros. Open are func setup at SS (-28.1 ps on 11 endpoints, the partitions' fclk scan
-  inputs through shift hold cells placed against the partition's early views), shift hold at FF (-7.7 ps on 6),
-  clock slew (66.3 ps against 60 at TT on the divider register's clock pin), the levels item and the
-  grant-latency goal. Output setup, -61.4 ps on the rebuild, is met with the scan pins beside the partitions.
-  That run ended FAIL only on the electrical item's pending row, under which nothing failed any more; the row
-  was removed, and the run repeated without it ends SIGNOFF OPEN with 26 checks passed, the top's first run
-  that fails nothing outside the pending list. `signoff run --release` has not been run on the top.
+- Top (release build, the same as 5ae8dfc with the ECO of ce5c056). Global route read fclk -25.0 ps at SS after
+  repair (-76.2 ps on the rebuild) and the detailed route ended clean after nine passes. The ECO's shift session
+  stopped on a pin without access point (DRT-1231), its second route in the same session kept the first attempt's
+  wires and ended at 661 markers, and the ECO's second-route session (`eco_reroute.tcl`) unrouted the 271 nets in
+  the markers and routed them clean in seven passes. `signoff run` on the release build's final database ends
+  SIGNOFF OPEN with 25 checks passed (26 on ce5c056, where the lock was compared), among them electrical, DRC,
+  LVS, static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence, crossings and the
+  macros. Open are func setup at SS (-28.1 ps on 11 endpoints, the partitions' fclk scan inputs through shift
+  hold cells), shift hold at FF (-7.7 ps on 6), clock slew (66.3 ps against 60 at TT on the divider register's
+  clock pin), the levels item and the grant-latency goal.
 - `make handoff` ran on these final databases with `-o` on both levels' `eco.odb` (their stamps predate
   `eco_reroute.tcl`), and its manifest names ce5c056 with the build record and pictures not yet committed. Its
   hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at most 0.06 %
@@ -134,9 +132,8 @@ table by level, mode and corner, and a manifest. No view is committed.
 
 The design is not signed off. On the release build the partition's `signoff run` ends SIGNOFF OPEN with 25 checks
 passed and its `--release` run FAIL, both on func setup (-25.3 ps on 34 endpoints) and the grant-latency goal.
-At this commit the release build's top had reached the second route of its ECO's shift session, after the same
-DRT-1231 stop as on the 5ae8dfc build, so the top's figures here are still those of that build with the ECO of
-ce5c056 (SIGNOFF OPEN, 26 passed), whose stages the release build had repeated figure for figure up to the ECO.
+The top's `signoff run` ends SIGNOFF OPEN with 25 checks passed, on func setup (-28.1 ps on 11
+scan inputs), shift hold (-7.7 ps at FF), the divider's clock slew (66.3 ps), the levels item and the same goal.
 Every open item stands in `signoff/pending` with its figure and in the list below.
 
 ## Open
