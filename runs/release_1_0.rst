@@ -45,14 +45,17 @@ clock tree with its shift hold repair           3.9           3.5
 global route with its shift hold repair         7.4           6.4
 views of the global route, three corners        4.6           .
 detailed route                                  39.2          59.1
-ECO, four sessions                              41.1          see below
-final stage, GDS and views                      6.9           .
-sign-off run (``-j 8``)                         13.7          .
+ECO, four sessions (top: five)                  41.1          153.9
+final stage, GDS and views                      6.9           1.3 and 3.6
+sign-off run (``-j 8``, top ``-j 14``)          13.7          15.5
 ==============================================  ============  ===============
 
 From the start at 12:43 the partition had its early views at 13:04 and its route at 13:39, and the top its route
-at 14:17. Without the three faults the top's ECO would have started on the partition's final views at
-about 14:27, and the partition's sign-off run would have ended beside it.
+at 14:17. Without the three faults the top's ECO would have started on the partition's final views at about
+14:27, with the partition's sign-off run beside it, and ended about 17:01. With the top's GDS, its sign-off run
+and ``make checks`` (27 minutes here, beside the hand-off), such a run takes about 4 h 55 min, within the six
+hours. The top's ECO is half of that: its shift session spent 94.6 minutes, 45 of them in a second route that
+kept the first attempt's wires and never left 661 markers, before the second-route session cleared them in 56.5.
 
 Partition
 ---------

@@ -57,15 +57,15 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   macros. Open are func setup at SS (-28.1 ps on 11 endpoints, the partitions' fclk scan inputs through shift
   hold cells), shift hold at FF (-7.7 ps on 6), clock slew (66.3 ps against 60 at TT on the divider register's
   clock pin), the levels item and the grant-latency goal.
-- `make handoff` ran on these final databases with `-o` on both levels' `eco.odb` (their stamps predate
-  `eco_reroute.tcl`), and its manifest names ce5c056 with the build record and pictures not yet committed. Its
-  hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at most 0.06 %
-  and 0.50 % are needed in any mode and corner. `make checks` was run check by check on the same databases (with
-  the same `-o`): scan shift, four-state reset, channels, SLVT share and hold-fix area pass; utilization (the
-  partition's 57.3 % at its floorplan), clocks (the top's own fclk skew 87.2 ps against 80 and cfg_clk insertion
-  423.6 ps against 420 at a reset synchroniser), flat timing (func setup -78.6 ps at SS, shift hold -31.9 ps at
-  SS and -17.4 ps at FF, skew across the hierarchy 110.3 ps against 100) and the view comparison (the top's
-  cfg_clk pins, the tool's) fail. IR passes when run after the sign-off run (0.20 % and 1.56 % of the supply).
+- `make handoff` ran on the release build's final databases without `-o`, and its manifest names bc369a2 with a
+  clean tree. Its hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at
+  most 0.06 % and 0.50 % are needed in any mode and corner. Its comparison finds the partition's views bound the
+  partition at every timed pin, and the top's view every pin but the 88 rows of its cfg_clk pins (the tool's).
+  The `make checks` of the release build: scan shift, four-state reset, channels, SLVT share (15.9 % and
+  17.6 %), hold-fix area and IR (0.20 % and 1.56 % of the supply) pass; utilization (the partition's 57.3 % at
+  its floorplan), clocks (the top's own fclk skew 87.2 ps against 80 and cfg_clk insertion 423.6 ps against 420
+  at a reset synchroniser) and flat timing (func setup -78.6 ps at SS, skew across the hierarchy 110.3 ps against
+  100, shift hold below) fail.
 - The partition's views bound the partition's own timing at every timed input and output at SS and FF. Each
   clock-to-output arc of `write_timing_model` now has an early twin set to the earliest arrival
   (`runs/pwo_port_views.rst`). The top view's AXI4-Lite pins are beyond the view writer.
@@ -102,25 +102,25 @@ row names, and the runs from `runs/`.
 | partition setup, SS | no negative slack | -25.3 ps on 34 of 13,145 endpoints (the RFO and release loops), pclk met; -46.1 ps before the ECO (miss) | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
 | partition hold, FF | no negative slack | met in both modes, +6.1 ps (shift) | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
 | partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition hold-fix cells | under 8% | 0.96% (45.6 um2); at most 0.06% needed per mode and corner | `make check-hold-fix CHECK_LEVELS=pwo_port`, 5ae8dfc |
+| partition hold-fix cells | under 8% | 0.96% (45.6 um2); at most 0.06% needed per mode and corner | `make check-hold-fix`, release build bc369a2 |
 | partition DRC and LVS | clean | clean (DRC on 36 of 91 windows), no open, no short | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
 | partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition skew, SS | 80 ps per domain | fclk 51.8 ps, pclk 21.2 ps | `make check-clocks CHECK_LEVELS=pwo_port`, 5ae8dfc |
+| partition skew, SS | 80 ps per domain | fclk 51.8 ps, pclk 21.2 ps | `make check-clocks`, release build bc369a2 |
 | top global route | no overflow | 0 (fclk -25.0 ps at SS after repair; -76.2 ps on 755e922) | `make global-route-top`, 5ae8dfc on the partition's global-route views |
 | top detailed route | no violation | 0 after 9 passes; the ECO's route 0 after its second-route session (661 markers before it) | `make route-top`, 5ae8dfc; `make eco-top`, ce5c056 |
-| top setup and hold | no negative slack | func setup -28.1 ps (11 endpoints, the partitions' fclk scan inputs), output setup met; shift hold -7.7 ps at FF (6) (miss) | `signoff run --record`, ce5c056 |
-| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | data slew, capacitance met; clock slew 66.3 ps at TT on `u_clocks/divide_q` (miss) | `signoff run --record`, ce5c056 |
-| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, ce5c056 |
-| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, ce5c056 |
-| top hold-fix cells | under 8% | 7.70% (2,183 cells, 159.2 um2); at most 0.50% needed per mode and corner | `make handoff` hold-fix table, ce5c056 |
-| cfg_clk insertion at top flops, SS | 420 ps | 423.6 ps at `u_clocks/u_cfg_rst_sync/u_first` (miss) | `make check-clocks`, ce5c056 |
-| skew across the hierarchy | 100 ps | fclk 110.3 ps at SS (top flops from 400.2 ps, partition flops to 510.5 ps), 94.9 ps at FF; the top's own fclk flops 87.2 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, ce5c056 |
+| top setup and hold | no negative slack | func setup -28.1 ps (11 endpoints, the partitions' fclk scan inputs), output setup met; shift hold -7.7 ps at FF (6) (miss) | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
+| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | data slew, capacitance met; clock slew 66.3 ps at TT on `u_clocks/divide_q` (miss) | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
+| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
+| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
+| top hold-fix cells | under 8% | 7.70% (2,183 cells, 159.2 um2); at most 0.50% needed per mode and corner | `make handoff` hold-fix table, release build bc369a2 |
+| cfg_clk insertion at top flops, SS | 420 ps | 423.6 ps at `u_clocks/u_cfg_rst_sync/u_first` (miss) | `make check-clocks`, release build bc369a2 |
+| skew across the hierarchy | 100 ps | fclk 110.3 ps at SS (top flops from 400.2 ps, partition flops to 510.5 ps), 94.9 ps at FF; the top's own fclk flops 87.2 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, release build bc369a2 |
 | flat timing | no negative slack | func fclk setup -78.6 ps at SS (TNS -1,591.8 ps), shift hold -31.9 ps at SS and -17.4 ps at FF (miss); func hold met (+5.1 ps at FF) | `make check-flat-timing`, ce5c056 |
-| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make build/handoff/pwo_port/boundary_timing.rpt`, 5ae8dfc |
-| top view against the top | every compared pin bounded | all 910 timed inputs and 736 outputs bounded at SS and FF; the AXI4-Lite pins and scan chain 35, on cfg_clk, have no arc (tool) | `make handoff`, ce5c056 |
-| SLVT share | at most 28% | 15.9% partition, 17.6% top | `make check-slvt`, ce5c056 |
-| channels | at most 12 um | 11.99 um | `make check-channels`, ce5c056 |
-| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, ce5c056 on the final netlists |
+| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make handoff`, release build bc369a2 |
+| top view against the top | every compared pin bounded | all 910 timed inputs and 736 outputs bounded at SS and FF; the AXI4-Lite pins and scan chain 35, on cfg_clk, have no arc (tool) | `make handoff`, release build bc369a2 |
+| SLVT share | at most 28% | 15.9% partition, 17.6% top | `make check-slvt`, release build bc369a2 |
+| channels | at most 12 um | 11.99 um | `make check-channels`, release build bc369a2 |
+| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, release build bc369a2 on the final netlists |
 
 ## Release 1.0
 
@@ -156,7 +156,8 @@ Every open item stands in `signoff/pending` with its figure and in the list belo
   early views after 21 minutes and the top's route after 1 h 34 min, with the partition's route and ECO beside
   it, but it stopped three times in the ECO stage and went on after each fix, so no single run has yet been
   timed from start to end (`runs/release_1_0.rst`, `runs/signoff_time.rst`). From its stages a run without
-  those stops takes about 4 h 30 min, within the six hours.
+  those stops takes about 4 h 55 min, within the six hours, of which the top's ECO is 2 h 34 min, 45 minutes of it
+  in an in-session second route that never clears its markers.
 - Latency of lines owned after their last beat. Such a line carries no release flag and leaves through its
   port's release request, which always offers the oldest ready entry and releases one line per 2 fclk. It waits
   for every older line of the port that is ready first, even one that it does not depend on (six are enough to
