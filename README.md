@@ -64,8 +64,9 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   The `make checks` of the release build: scan shift, four-state reset, channels, SLVT share (15.9 % and
   17.6 %), hold-fix area and IR (0.20 % and 1.56 % of the supply) pass; utilization (the partition's 57.3 % at
   its floorplan), clocks (the top's own fclk skew 87.2 ps against 80 and cfg_clk insertion 423.6 ps against 420
-  at a reset synchroniser) and flat timing (func setup -78.6 ps at SS, skew across the hierarchy 110.3 ps against
-  100, shift hold below) fail.
+  at a reset synchroniser), flat timing (func setup -78.6 ps at SS, shift hold -31.9 ps at SS and -35.4 ps at
+  FF, skew across the hierarchy 110.3 ps against 100) and the view comparison (the top's cfg_clk pins) fail:
+  6 of 10 checks pass.
 - The partition's views bound the partition's own timing at every timed input and output at SS and FF. Each
   clock-to-output arc of `write_timing_model` now has an early twin set to the earliest arrival
   (`runs/pwo_port_views.rst`). The top view's AXI4-Lite pins are beyond the view writer.
@@ -115,7 +116,7 @@ row names, and the runs from `runs/`.
 | top hold-fix cells | under 8% | 7.70% (2,183 cells, 159.2 um2); at most 0.50% needed per mode and corner | `make handoff` hold-fix table, release build bc369a2 |
 | cfg_clk insertion at top flops, SS | 420 ps | 423.6 ps at `u_clocks/u_cfg_rst_sync/u_first` (miss) | `make check-clocks`, release build bc369a2 |
 | skew across the hierarchy | 100 ps | fclk 110.3 ps at SS (top flops from 400.2 ps, partition flops to 510.5 ps), 94.9 ps at FF; the top's own fclk flops 87.2 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, release build bc369a2 |
-| flat timing | no negative slack | func fclk setup -78.6 ps at SS (TNS -1,591.8 ps), shift hold -31.9 ps at SS and -17.4 ps at FF (miss); func hold met (+5.1 ps at FF) | `make check-flat-timing`, ce5c056 |
+| flat timing | no negative slack | func fclk setup -78.6 ps at SS (TNS -1,591.8 ps), shift hold -31.9 ps at SS and -35.4 ps at FF, on the partitions' pclk-to-fclk crossings (miss); func hold met (+5.1 ps at FF) | `make check-flat-timing`, release build bc369a2 |
 | partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make handoff`, release build bc369a2 |
 | top view against the top | every compared pin bounded | all 910 timed inputs and 736 outputs bounded at SS and FF; the AXI4-Lite pins and scan chain 35, on cfg_clk, have no arc (tool) | `make handoff`, release build bc369a2 |
 | SLVT share | at most 28% | 15.9% partition, 17.6% top | `make check-slvt`, release build bc369a2 |
