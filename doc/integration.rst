@@ -407,8 +407,9 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools and writes them below
 ``build/honiara_pwo/`` and ``build/pwo_port/``. ``make handoff`` gathers them from the final databases, with the
-hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the 5ae8dfc
-build was made with ``-o`` on both levels' ECO databases and names ce5c056 with a tree that was not clean.
+hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the release
+build names commit bc369a2 with a clean tree, and its final netlists are those of the 5ae8dfc build with the top's
+ECO of ce5c056, whose figures this note gives.
 
 .. list-table::
    :header-rows: 1

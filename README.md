@@ -129,7 +129,8 @@ Release 1.0 is commit bc369a2 on the branch `release-1.0`, which is d75b1f7 with
 build found (`runs/release_1_0.rst`). The release is built by `make signoff` in a fresh clone of that commit and
 gathered by `make handoff` below `build/handoff/`: the GDS with the partitions merged, the LEF abstract, Liberty
 views at SS, TT and FF, the final netlists with and without supply pins, SPEF, the SDC of both modes, the hold-fix
-table by level, mode and corner, and a manifest. No view is committed.
+table by level, mode and corner, and a manifest. No view is committed. The hand-off of the release build names
+bc369a2 with a clean tree.
 
 The design is not signed off. On the release build the partition's `signoff run` ends SIGNOFF OPEN with 25 checks
 passed and its `--release` run FAIL, both on func setup (-25.3 ps on 34 endpoints) and the grant-latency goal.
