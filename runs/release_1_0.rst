@@ -112,7 +112,8 @@ ECO                                   120 + 24 cells, 63 resized
 open                                  slack, clocks, levels, goals
 ====================================  ==============================
 
-These are the figures of the ce5c056 run. The func setup misses are the partitions' fclk scan inputs, which the
+``signoff run --release`` ends SIGNOFF FAIL on the same four items with 25 passed, and the partition's on its
+two. These are the figures of the ce5c056 run. The func setup misses are the partitions' fclk scan inputs, which the
 functional constraints on main no longer time for setup (``scan_inputs_func.rst``), the clock slew is the
 divider's long clock wire, which the tree stage on main shortens (``honiara_pwo_scan_pins.rst``), and the levels
 item follows from the partition's open run.

@@ -56,7 +56,8 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   LVS, static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence, crossings and the
   macros. Open are func setup at SS (-28.1 ps on 11 endpoints, the partitions' fclk scan inputs through shift
   hold cells), shift hold at FF (-7.7 ps on 6), clock slew (66.3 ps against 60 at TT on the divider register's
-  clock pin), the levels item and the grant-latency goal.
+  clock pin), the levels item and the grant-latency goal. `signoff run --release` ends FAIL on the same four
+  items, with 25 passed.
 - `make handoff` ran on the release build's final databases without `-o`, and its manifest names bc369a2 with a
   clean tree. Its hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at
   most 0.06 % and 0.50 % are needed in any mode and corner. Its comparison finds the partition's views bound the
@@ -135,7 +136,8 @@ bc369a2 with a clean tree.
 The design is not signed off. On the release build the partition's `signoff run` ends SIGNOFF OPEN with 25 checks
 passed and its `--release` run FAIL, both on func setup (-25.3 ps on 34 endpoints) and the grant-latency goal.
 The top's `signoff run` ends SIGNOFF OPEN with 25 checks passed, on func setup (-28.1 ps on 11
-scan inputs), shift hold (-7.7 ps at FF), the divider's clock slew (66.3 ps), the levels item and the same goal.
+scan inputs), shift hold (-7.7 ps at FF), the divider's clock slew (66.3 ps), the levels item and the same goal,
+and its `--release` run FAIL on those four items with 25 passed.
 Every open item stands in `signoff/pending` with its figure and in the list below.
 
 ## Open
