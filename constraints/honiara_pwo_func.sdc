@@ -101,8 +101,12 @@ set resets [get_ports {fclk_rst_n pclk0_rst_n pclk1_rst_n pclk2_rst_n pclk3_rst_
 set_input_delay -clock fclk 0 $resets
 
 # The raw resets are asynchronous and reach only the reset synchronisers, whose outputs fall with them and
-# feed only capture flops. Bound both steps to one fclk period, which the reset edge counts rely on, and leave
-# release timing to the synchronisers' own flops.
+# feed only capture flops. The timer leaves the synchronisers' preset and clear arcs out unless told, and then
+# a bound from the pins ends at the synchronisers. With the arcs in, one bound of one fclk period covers the
+# whole path from each pin through its synchroniser and the scan bypass to every capture flop's D pin, the
+# partitions' pclk_rst_n included, which the reset edge counts rely on. Release timing is left to the
+# synchronisers' own flops.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 889 -from $resets
 set_false_path -hold -from $resets
 

@@ -458,7 +458,7 @@ module pwo_commit_tracker #(
       !allocated[i] || new_onehot[i] || (dep[i] & ~(older[i] & allocated & ~committed)) == '0);
 
     hold_on_older_open_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !held[i] || (hold_entry[i] < 5'(QUEUE_DEPTH) && allocated[hold_entry[i]] && !committed[hold_entry[i]]
+      !held[i] || (int'(hold_entry[i]) < QUEUE_DEPTH && allocated[hold_entry[i]] && !committed[hold_entry[i]]
                    && older[i][hold_entry[i]] && entry_addr[hold_entry[i]] == entry_addr[i]));
   end
 

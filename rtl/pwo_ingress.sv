@@ -146,10 +146,10 @@ module pwo_ingress (
 
   // TLP FRAMING
   // last_dw counts DWs from the start of the first beat, so its upper bits give the beats after the first.
-  // len = 0 wraps to 1023 here, which frames the 1024-DW TLP that is then discarded.
+  // len = 0 wraps to 1023 at ten bits, which frames the 1024-DW TLP that is then discarded.
   assign first = p1_valid && !in_tlp;
   assign start = first && p1_sop;
-  assign last_dw = 11'(p1_addr[3:2]) + 11'(p1_len - 10'd1);
+  assign last_dw = 11'(p1_addr[3:2]) + 11'(10'(p1_len - 10'd1));
   assign bad_len = p1_len == 10'd0 || p1_len > 10'd128;
   assign malformed = first && (!p1_sop || bad_len);
 
