@@ -287,7 +287,8 @@ are synchronised inside the block, and logic sees them synchronously.
      - 4 cfg_clk (8 fclk)
      - The AXI4-Lite reset. The AXI4-Lite master must be reset with it.
 
-* The clocks must run during a reset. cfg_clk runs only while fclk runs and ``fclk_rst_n`` is high.
+* The clocks must run during a reset. Every pclk runs whenever fclk runs, also for a port that is idle or held in
+  reset. cfg_clk runs only while fclk runs and ``fclk_rst_n`` is high.
 * At power-up all resets are asserted together. ``fclk_rst_n`` is released first, after 16 fclk, and
   ``cfg_rst_n`` and every ``pclkN_rst_n`` at least 24 fclk later, because cfg_clk only starts when the fabric
   reset ends (*Honiara-PWO specification*, section Power-up).

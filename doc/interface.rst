@@ -36,7 +36,7 @@ Clocks, resets and scan
      - in
      - 1
      -
-     - port clocks, 1.0 ns, asynchronous to fclk and to each other
+     - port clocks, 1.0 ns within ±300 ppm, asynchronous to fclk and to each other
    * - ``scan_clk``
      - in
      - 1
@@ -668,7 +668,8 @@ Requests that meet
      - The oldest release, in allocation order, is offered first. Among yields the lowest entry number goes first.
    * - grant for a free entry, for entry 24 to 31, for an entry whose request has not been sent or taken, for an
        entry after its yield, or a second grant for an owned entry
-     - The grant is dropped and ``sts_drop_count`` increments, saturating at 255. No entry changes.
+     - The grant is dropped and ``sts_drop_count`` increments, saturating at 255. No entry changes. The count
+       changes at the edge at which the grant reaches the entry, two fclk edges after its ``fab_gnt_valid`` edge.
    * - grant for an entry of a line dropped by a port reset
      - Taken as any other. The line is written with every byte enable clear.
    * - grant whose generation bit does not match the entry's latest request
@@ -750,7 +751,9 @@ the edge given, and a transfer can still complete at that edge but at no later o
        ``axil_bvalid`` and ``axil_rvalid`` after the fourth (fifth).
      - All traffic.
      - None.
-     - An AXI4-Lite transfer without its response.
+     - An AXI4-Lite transfer whose ``axil_bvalid`` or ``axil_rvalid`` has not risen. A write whose
+       ``axil_bvalid`` has risen has taken effect, even if its B is never taken, and the reset then returns
+       ``CTRL_N`` and ``TIMEOUT_N`` to their defaults.
 
 * A port reset leaves the settings and ``STATUS_N`` unchanged, and the other ports run on.
 * A fabric reset clears ``STATUS_N`` and keeps ``CTRL_N`` and ``TIMEOUT_N``. It holds the cfg_clk divider from the
@@ -769,7 +772,8 @@ After a reset ends
 
 An access in the first cycle after a reset ends is held by its master until ready rises and is then taken
 normally. Edges are counted from the pin's rise. The counts take every synchroniser at its first edge, and each
-one that resolves one edge late adds one edge of its clock.
+one that resolves one edge late adds one edge of its clock. When resets overlap, each reset's rules hold from its
+own pin, and the first transfer is taken within the later of their bounds.
 
 .. list-table::
    :header-rows: 1

@@ -85,10 +85,9 @@ on every other such *j* unless *i* has RO set, or *i* has IDO set and the reques
 The fabric still sees the TLP's attributes as received.
 
 When a line completes, it is offered to the top on the line bus. If its entry was already owned and free of
-uncommitted dependencies in the cycle before, the line carries the release flag (early release). A line whose first
-beat is also its last is offered in the cycle of its allocation, so its flag is taken from the entry's state before
-the allocation. A free entry is never owned, because the owned, written and committed flags all clear when the
-entry is freed, so such a line is never flagged. The top writes the line into the macros at the line-write grant
+uncommitted dependencies in the cycle before, the line carries the release flag (early release). A one-beat line
+that is offered in its allocation cycle is never flagged, because its entry is still free. One that waits behind
+another line takes its flag at its first offer, as any line does. The top writes the line into the macros at the line-write grant
 and, if flagged, pushes it into the release queue in the same cycle. Otherwise the tracker later asks for release
 of the oldest entry that is owned, written, uncommitted and free of dependencies, and the release arbiter's grant
 pushes it.
@@ -380,7 +379,8 @@ Rate
 
 A port at full rate delivers one 16-byte beat per pclk, so one 64-byte line every 4 pclk (4.0 ns). In fclk
 cycles this is 4.0 / 0.889 = 4.5 fclk per line. With all four ports at full rate the top sees 4 lines every
-4.5 fclk, which is 0.89 lines per cycle. The macro write port, the macro read port, the request channel and the
+4.5 fclk, which is 0.89 lines per cycle. The rate is one line per 4 pclk for TLPs of any size, single-line and
+one-beat TLPs included. The macro write port, the macro read port, the request channel and the
 write channel each move one line (or one request) per cycle, so each runs at 89%.
 
 * Round robin gives a waiting port a grant within 4 fclk, because at most three other ports go first. A port
