@@ -1533,8 +1533,11 @@ edge that clears ready, and it is then taken by logic that is not yet in reset. 
 edge. RTL assertions check that each ready register is low at every edge at which the logic behind it is in
 reset, and that the FIFO write pointer is never written while its reset is applied.
 
-The raw pins and the ``pwo_reset_sync`` outputs reach the capture flops within one fclk period (889 ps), a bound
-set in the top's constraints. That is less than a pclk or cfg_clk period, so the first capture flop takes an
+The path from each raw reset pin through its ``pwo_reset_sync`` (the flops' preset or clear arc) and the scan
+bypass to the D pin of each first capture flop is bounded as a whole to one fclk period (889 ps) less the flop's
+setup. The top's constraints set the bound and turn on the timer's preset and clear arcs, without which it would
+end at the synchronisers. At the top the partitions' part of a pclk reset is timed through their views, and
+flat timing times the whole path. That is less than a pclk or cfg_clk period, so the first capture flop takes an
 asserted reset at the first or the second edge of its clock after the pin falls. All edge counts in *Ports and
 registers*, section Resets in traffic, follow from this.
 
