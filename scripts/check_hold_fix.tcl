@@ -34,6 +34,7 @@ if { [info exists ::env(SPEF)] && [file exists $::env(SPEF)] } {
   read_spef $::env(SPEF)
   set parasitics extracted
 } else {
+  source $::env(SET_RC_TCL)
   estimate_parasitics -placement
   set parasitics estimated
 }
