@@ -3,6 +3,7 @@ if { [info exists ::env(BLOCK_LIBS)] && $::env(CORNER) == "BC" } {
   set ::env(BLOCK_LIBS) [string map {_slow.lib _fast.lib} $::env(BLOCK_LIBS)]
 }
 source $::env(SCRIPT_DIR)/open.tcl
+source $::env(SCRIPT_DIR)/timing.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,7 +14,7 @@ proc area { master } {
 }
 
 # HOLD-FIX CELLS
-# repair_timing -hold names every cell it inserts hold<N>.
+# Counted by the rule of the stage reports.
 set cell_area 0.0
 set hold_cells {}
 foreach inst [$block getInsts] {
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr { $cell_area + [area $master] }]
-  if { [regexp {^hold\d+$} [$inst getName]] } {
+  if { [hold_fix_cell $inst] } {
     lappend hold_cells [$inst getName]
   }
 }
@@ -52,11 +53,11 @@ foreach name $hold_cells {
     if { [llength $driver] == 0 } {
       break
     }
-    set driver_cell [get_full_name [get_cells -of_objects $driver]]
-    if { ![regexp {^hold\d+$} $driver_cell] } {
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { ![hold_fix_cell $driver_inst] } {
       break
     }
-    set head $driver_cell
+    set head [$driver_inst getName]
   }
   dict lappend chains $head $name
 }

@@ -100,7 +100,7 @@ $(HANDOFF)/$(1)/boundary_timing.rpt: $(addprefix $(HANDOFF_WORK)/$(1)/timing/,ow
 # HOLD-FIX ROWS
 # One session for each mode and corner, as check-hold-fix runs them, on the
 # final database only.
-$(HANDOFF_WORK)/$(1)/reports/hold_fix_%.rpt: build/$(1)/final.odb scripts/check_hold_fix.tcl \
+$(HANDOFF_WORK)/$(1)/reports/hold_fix_%.rpt: build/$(1)/final.odb scripts/check_hold_fix.tcl $(TIMING_TCL) \
                                              constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(COMMON_TCL) $(3)
 	$$(STAGE_MAKE) LEVEL=$(1) STAGE=check SCRIPT=$$(CURDIR)/scripts/check_hold_fix.tcl LOG=handoff_hold_fix_$$* \
 	  DATABASE=$$(CURDIR)/build/$(1)/final.odb SPEF=$$(CURDIR)/build/$(1)/final.spef \

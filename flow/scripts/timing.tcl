@@ -59,8 +59,19 @@ proc report_stage_timing { stage } {
   }
 }
 
+# HOLD-FIX CELLS
+# Hold repair names its cells hold<N> and the ECO's cells at flop pins are
+# hold_pin<N>. Both count by name, because a later repair may resize them. The
+# top's tree script puts HB1xp67 cells on axil_phase under names of its own,
+# so every HB delay cell counts too. The HB cells are dont-use outside these
+# steps.
+proc hold_fix_cell { inst } {
+  return [expr { [regexp {^hold(_pin)?\d+$} [$inst getName]]
+                 || ([[$inst getMaster] getName] in $::env(HOLD_CELLS)) }]
+}
+
 # Clock arrival at every register per clock and corner, by the same measure
-# as the port budgets, and the cells that hold repair added.
+# as the port budgets, and the hold-fix cells.
 proc report_clock_tree { stage } {
   set report [open $::env(REPORT_DIR)/$stage.clock.rpt w]
   puts $report "clock      corner  registers  min (ps)  mean (ps)  max (ps)  skew (ps)"
@@ -92,7 +103,7 @@ proc report_clock_tree { stage } {
     }
     set area [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
     set cell_area [expr { $cell_area + $area }]
-    if { [string match hold* [$inst getName]] } {
+    if { [hold_fix_cell $inst] } {
       set hold_area [expr { $hold_area + $area }]
       incr hold_cells
     }
