@@ -20,7 +20,7 @@ check_libs     = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/scri
 # The stitcher is sourced by detailed placement, so it joins that stage's hash.
 build/pwo_port/hash/detail_place build/honiara_pwo/hash/detail_place: flow/scripts/scan_stitch.tcl
 
-.PHONY: checks test-checks check-scan-shift check-reset-x check-utilization check-channels check-clocks \
+.PHONY: checks test-checks test-hold-fix check-scan-shift check-reset-x check-utilization check-channels check-clocks \
         check-slvt check-hold-fix check-ir check-flat-timing check-scan-func
 
 CHECKS = check-scan-shift check-reset-x check-utilization check-channels check-clocks check-slvt \
@@ -135,3 +135,7 @@ check-scan-func:
 # Each check is run once on an input planted with a fault and must fail on it.
 test-checks:
 	tests/cases/run_bad_inputs.sh
+
+# The hold-fix check alone, on a small placed case that it builds itself.
+test-hold-fix:
+	tests/cases/hold_fix/run.sh

@@ -91,6 +91,8 @@ python3 scripts/hold_fix_report.py --build $cases/hold_fix --levels pwo_port --o
   > $work/hold_fix.log 2>&1
 expect_failure hold_fix "^FAIL hold_fix:pwo_port:func:WC" $work/hold_fix.log $?
 
+CHECK_WORK=$work/hold_fix_cells tests/cases/hold_fix/run.sh || failures=$((failures + 1))
+
 # STATIC DROP
 python3 scripts/check_ir.py --level pwo_port --report $cases/ir/report.json > $work/ir.log 2>&1
 expect_failure ir "^FAIL ir:pwo_port:ir_drop_pct" $work/ir.log $?
