@@ -30,7 +30,7 @@ COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 .PHONY: all signoff-run-port synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         cts-port global-route-port route-port eco-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
-        eco-top final-top signoff check-floorplan test-check-floorplan early early-port early-top model bench bench-assert test-bench-assert test-bench-latency power-sources mutants ci \
+        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency power-sources mutants ci \
         clean FORCE
 
 all: final-top views-port
@@ -283,6 +283,12 @@ check-floorplan: $(PORT)/global_place.odb
 
 test-check-floorplan: $(PORT)/global_place.odb
 	tests/check_floorplan/run.sh
+
+# RESET PATHS
+# The top's func SDC must bound each raw reset through its synchroniser to a
+# capture flop, and the same SDC without the preset and clear arcs must not.
+test-reset-path: $(TOP)/synth.v
+	tests/cases/reset_path/run.sh
 
 # SIGN-OFF
 EARLY_PORT = $(if $(wildcard $(PORT)/placed.odb),$(PORT)/placed.odb,$(PORT)/global_place.odb)
