@@ -287,7 +287,7 @@ test-check-floorplan: $(PORT)/global_place.odb
 # RESET PATHS
 # The top's func SDC must bound each raw reset through its synchroniser to a
 # capture flop, and the same SDC without the preset and clear arcs must not.
-test-reset-path: $(TOP)/synth.v
+test-reset-path: $(TOP)/synth.v $(PORT)/synth.v
 	tests/cases/reset_path/run.sh
 
 # SIGN-OFF

@@ -3,11 +3,14 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 
-# NETLIST
-# The partitions load as black boxes, so a port reset's path ends at the
-# partition's pclk_rst_n pin, bounded there without the setup of the flop
-# inside.
-read_verilog $::env(NETLIST)
+# NETLISTS
+# The partition's own netlist is read with the top's, so that a port reset's
+# path runs on from the partition's pclk_rst_n pin to its capture flop. Read as
+# a black box, the partition ends the path at that pin, bounded at 889 ps
+# without the flop's setup.
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
 link_design honiara_pwo
 
 # CONSTRAINTS
@@ -21,10 +24,10 @@ set failures 0
 foreach {port ends} {
   fclk_rst_n  u_clocks/u_fclk_rst_capture/*/D
   cfg_rst_n   u_clocks/u_cfg_rst_capture/*/D
-  pclk0_rst_n u_port0/pclk_rst_n
-  pclk1_rst_n u_port1/pclk_rst_n
-  pclk2_rst_n u_port2/pclk_rst_n
-  pclk3_rst_n u_port3/pclk_rst_n
+  pclk0_rst_n u_port0/u_ingress/u_port_rst_capture/*/D
+  pclk1_rst_n u_port1/u_ingress/u_port_rst_capture/*/D
+  pclk2_rst_n u_port2/u_ingress/u_port_rst_capture/*/D
+  pclk3_rst_n u_port3/u_ingress/u_port_rst_capture/*/D
 } {
   set path [find_timing_paths -from [get_ports $port] -to [get_pins $ends] -path_delay max -unconstrained \
     -group_path_count 1 -endpoint_path_count 1]

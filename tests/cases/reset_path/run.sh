@@ -5,15 +5,17 @@ work=${CHECK_WORK:-$PWD/build/checks/reset_path}
 rm -rf $work
 mkdir -p $work
 
-netlist=build/honiara_pwo/synth.v
-if [ ! -e $netlist ]; then
-  echo "FAIL reset_path: no $netlist"
-  exit 1
-fi
+netlists="build/pwo_port/synth.v build/honiara_pwo/synth.v"
+for netlist in $netlists; do
+  if [ ! -e $netlist ]; then
+    echo "FAIL reset_path: no $netlist"
+    exit 1
+  fi
+done
 libs=$(make -s -f flow/scripts/stage.mk --eval 'print: ; @echo $(LIB_FILES)' print LEVEL=honiara_pwo CORNER=WC)
 
 paths() {
-  LIB_FILES="$libs" NETLIST=$netlist SDC_FILE=$1 \
+  LIB_FILES="$libs" NETLISTS="$netlists" SDC_FILE=$1 \
     sta -no_splash -threads 2 -exit tests/cases/reset_path/reset_paths.tcl > $2 2>&1
 }
 
