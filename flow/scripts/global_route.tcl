@@ -49,6 +49,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_timing.rpt
 
+# FULL ROUTE AFTER REPAIR
+# The incremental route gives every net of a moved cell a path through a grid
+# that the first route filled, and some take long detours (a two-pin net of the
+# queue's line compare went from 10.7 to 22.6 fF). The detailed route follows
+# these guides, so the whole design is routed again.
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORT_DIR)/congestion_after_repair.rpt
+
 # ANTENNAS
 # The kit has no antenna rules and no diode cell (GRT-0246), and after
 # repair_antennas the global routes were gone for the next parasitic estimate
