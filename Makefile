@@ -325,6 +325,7 @@ bench-assert:
 test-bench-assert:
 	tests/cases/bench_assert/run.sh
 	THREADS=$(THREADS) tests/cases/age_order/run.sh
+	THREADS=$(THREADS) tests/cases/zero_length/run.sh
 
 test-bench-latency:
 	tests/cases/latency_grant/run.sh

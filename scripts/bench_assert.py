@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", help="run only the plusargs entry that contains this text")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a run in place of the design's runs")
     args = parser.parse_args()
 
     root = Path(args.root).resolve()
@@ -45,7 +46,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
     program = out / "obj" / f"V{bench['top']}"
     failed = 0
-    runs = [entry for entry in bench["plusargs"] if not args.only or args.only in entry]
+    runs = [entry for entry in args.run or bench["plusargs"] if not args.only or args.only in entry]
     if not runs:
         print(f"FAIL no run matches {args.only}")
         return 1

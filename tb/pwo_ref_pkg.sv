@@ -51,6 +51,7 @@ package pwo_ref_pkg;
     logic          ro;
     logic          ido;
     bit            no_sop;            // sent without sop, so the ingress must discard it
+    pwo_tlp        stray_sop[int];    // header sent with sop on a later beat, by beat number
     byte unsigned  payload[];
     logic [127:0]  beat[];
     int            gap[];             // idle pclk cycles before each beat

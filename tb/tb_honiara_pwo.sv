@@ -432,6 +432,45 @@ module tb_honiara_pwo;
     return t;
   endfunction
 
+  // A length-0 (1024 DW), 129-DW or 1023-DW TLP at the given addr[3:2]. With stray set, a middle beat and the last
+  // beat carry sop and the header of a one-beat TLP to a line that no other TLP writes. The ingress must take both
+  // as data, so neither line may reach the fabric, and a framing one beat short starts a TLP at the last one.
+  function automatic pwo_tlp long_malformed(int p, int len, int lane, bit stray);
+    pwo_tlp t;
+    int middle;
+    t = new;
+    t.addr = {next_line[p], 2'b00, 2'(lane)};
+    t.len = 10'(len);
+    t.first_be = 4'hf;
+    t.last_be = 4'hf;
+    t.rid = 16'((p + 1) << 12);
+    t.ro = 0;
+    t.ido = 0;
+    t.fill();
+    if (stray) begin
+      middle = $urandom_range(t.beats() - 2, 1);
+      foreach (t.beat[b]) begin
+        pwo_tlp s;
+        int offset;
+        if (b != middle && b != t.beats() - 1)
+          continue;
+        offset = $urandom_range(3);
+        s = new;
+        s.addr = {next_line[p] ^ {10'h3ff, 36'(b)}, 2'b00, 2'(offset)};
+        s.len = 10'($urandom_range(4 - offset, 1));
+        s.first_be = 4'hf;
+        s.last_be = 4'hf;
+        s.rid = t.rid;
+        s.ro = 0;
+        s.ido = 0;
+        s.fill();
+        t.stray_sop[b] = s;
+        t.beat[b] = s.beat[0];
+      end
+    end
+    return t;
+  endfunction
+
   // PORT DRIVERS
   pwo_tlp      active [4];
   int          beat_index [4];
@@ -554,6 +593,17 @@ module tb_honiara_pwo;
         port_rid[p] = t.rid;
         port_ro[p] = t.ro;
         port_ido[p] = t.ido;
+      end else if (t.stray_sop.exists(beat_index[p])) begin
+        pwo_tlp s;
+        s = t.stray_sop[beat_index[p]];
+        port_sop[p] = 1;
+        port_addr[p] = s.addr;
+        port_len[p] = s.len;
+        port_first_be[p] = s.first_be;
+        port_last_be[p] = s.last_be;
+        port_rid[p] = s.rid;
+        port_ro[p] = s.ro;
+        port_ido[p] = s.ido;
       end else begin
         port_sop[p] = $urandom_range(99) < traffic[p].sop_noise_pct;
         port_addr[p] = {$urandom, $urandom};
@@ -2826,6 +2876,38 @@ module tb_honiara_pwo;
     latency_probe();
   endtask
 
+  // Rounds of one long malformed TLP on every port, each followed at once by good TLPs that must all be written.
+  // The stray forms go first, so that a framing fault shows both a line from inside the TLP and lost lines.
+  task automatic malformed_framing();
+    traffic_t k;
+    $display("Length 0 at every addr[3:2] with and without sop inside, then lengths 129 and 1023");
+    k = mixed();
+    k.shared_pct = 0;
+    k.gap_pct = 0;
+    k.tlp_gap_pct = 0;
+    k.sop_noise_pct = 0;
+    set_traffic(k);
+    set_latency(3 * fclk_ns, 8 * fclk_ns);
+    for (int round = 0; round < 10; round++) begin
+      int len;
+      bit stray;
+      len = (round < 8) ? 0 : (round == 8) ? 129 : 1023;
+      stray = round < 4 || round >= 8;
+      for (int p = 0; p < 4; p++) begin
+        queue[p].push_back(long_malformed(p, len, (p + round) % 4, stray));
+        repeat (4)
+          queue[p].push_back(make_tlp(p));
+      end
+      drain(3000.0, $sformatf("length %0d%s", len, stray ? " with sop inside" : ""));
+      for (int p = 0; p < 4; p++) begin
+        status_check(p, 0, 1, 0);
+        reg_write(12'h020 + 12'(4 * p), 32'h2);
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      status_check(p, 0, 0, 0);
+  endtask
+
   task automatic settings_step(logic [11:0] addr, logic [2:0] value, int cycles);
     repeat ($urandom_range(2 * cycles, cycles))
       @(posedge fclk);
@@ -2884,6 +2966,7 @@ module tb_honiara_pwo;
     status_check(2, 0, 1, 0);
     reg_write(12'h028, 32'h2);
     status_check(2, 0, 0, 0);
+    malformed_framing();
 
     // settings changed under traffic
     k = mixed();
@@ -2913,6 +2996,11 @@ module tb_honiara_pwo;
       disable_mid_tlp(p);
     latency_probe();
     scan_phase();
+  endtask
+
+  task automatic test_framing();
+    malformed_framing();
+    latency_probe();
   endtask
 
   // Resets at random phases in mixed traffic, with grants held past the reset
@@ -3356,6 +3444,7 @@ module tb_honiara_pwo;
       "backpressure":    test_backpressure();
       "grants":          test_grants();
       "settings":        test_settings();
+      "framing":         test_framing();
       "resets_port":     test_resets_port();
       "resets_fclk":     test_resets_fclk();
       "resets_cfg":      test_resets_cfg();
