@@ -318,14 +318,18 @@ bench:
 	signoff run signoff/honiara_pwo.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff-honiara_pwo-bench
 
 # Sign-off builds the bench without Verilator's --assert, so the RTL's own
-# assertions are run here.
+# assertions are run here. The same-line run builds the partitions with 32
+# entries, the top of the allowed depth, which the layout does not use.
 bench-assert:
 	python3 scripts/bench_assert.py design.json --out build/bench-assert --threads $(THREADS)
+	python3 scripts/bench_assert.py design.json --out build/bench-assert-depth-32 --threads $(THREADS) \
+	  --parameter pwo_port.QUEUE_DEPTH=32 --run "+test=same_line +seed=14"
 
 test-bench-assert:
 	tests/cases/bench_assert/run.sh
 	THREADS=$(THREADS) tests/cases/age_order/run.sh
 	THREADS=$(THREADS) tests/cases/zero_length/run.sh
+	THREADS=$(THREADS) tests/cases/depth_32/run.sh
 
 test-bench-latency:
 	tests/cases/latency_grant/run.sh

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", help="run only the plusargs entry that contains this text")
     parser.add_argument("--run", action="append", default=[], help="plusargs of a run in place of the design's runs")
+    parser.add_argument("--parameter", action="append", default=[], metavar="MODULE.NAME=VALUE",
+                        help="default of a parameter below the bench's top")
     args = parser.parse_args()
 
     root = Path(args.root).resolve()
@@ -29,8 +31,32 @@ def main():
     # BUILD
     # The sign-off bench is built without --assert, so the RTL's assert property
     # statements are evaluated only here.
-    # Kit cells behind the wrappers take models from Liberty, as in sign-off's bench.
     sources = [str(root / name) for name in design["files"] + bench["files"]]
+
+    # Verilator's -G reaches only the top, so a parameter further down is set in a copy of its module's file.
+    for setting in args.parameter:
+        match = re.fullmatch(r"(\w+)\.(\w+)=(\w+)", setting)
+        if not match:
+            print(f"FAIL parameter {setting}: not MODULE.NAME=VALUE")
+            return 1
+        module, name, value = match.groups()
+        holders = [index for index, source in enumerate(sources)
+                   if re.search(rf"^\s*module\s+{module}\b", Path(source).read_text(), re.M)]
+        if len(holders) != 1:
+            print(f"FAIL parameter {setting}: module {module} found in {len(holders)} files")
+            return 1
+        source = Path(sources[holders[0]])
+        text, count = re.subn(rf"(\bparameter\s+(?:int\s+)?{name}\s*=\s*)\w+", rf"\g<1>{value}", source.read_text())
+        if count != 1:
+            print(f"FAIL parameter {setting}: {count} declarations of {name} in {source.name}")
+            return 1
+        copy = out / "parameters" / source.name
+        copy.parent.mkdir(exist_ok=True)
+        copy.write_text(text)
+        sources[holders[0]] = str(copy)
+        print(f"{module}.{name} = {value}")
+
+    # Kit cells behind the wrappers take models from Liberty, as in sign-off's bench.
     models = [str(root / "rtl" / "models" / "fakeregfile_128x64.sv"), cell_models(str(out), sources)]
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",

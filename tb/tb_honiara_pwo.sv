@@ -2144,6 +2144,28 @@ module tb_honiara_pwo;
     drain(2000.0, "case 3");
   endtask
 
+  // On every port a pair and a chain of three one-beat TLPs to one line each, back to back, with each grant
+  // 30 fclk after its request. Behind `ahead` RO lines, whose grants come 180 fclk later so that none has left
+  // the queue when the chain arrives, they take the top entries.
+  task automatic same_line_round(int ahead);
+    for (int p = 0; p < 4; p++) begin
+      logic [15:0] rid;
+      rid = 16'((p + 1) << 12);
+      fabric.delay_cycles[p] = 180;
+      fabric.delay_next[p] = ahead;
+      for (int i = 0; i < ahead; i++)
+        queue[p].push_back(single_line(p, 1, 0, rid));
+      for (int count = 2; count <= 3; count++) begin
+        logic [51:6] line;
+        line = next_line[p];
+        next_line[p] = next_line[p] + 46'd1;
+        for (int i = 0; i < count; i++)
+          queue[p].push_back(line_tlp(p, line, 4 * i, 4, 0, 0, rid));
+      end
+    end
+    drain(4000.0, $sformatf("same line behind %0d lines", ahead));
+  endtask
+
   // CASE 4
   // A grant later than the port's timeout. The status bit is set near the expiry, the entry keeps its
   // one request, drops a grant of the other generation and takes the late grant.
@@ -3003,6 +3025,17 @@ module tb_honiara_pwo;
     latency_probe();
   endtask
 
+  // A queue of 32 entries puts the pairs and chains behind 27 lines into entries 27 to 31.
+  task automatic test_same_line();
+    $display("CASE 3: same-line pairs and chains of three, each grant 30 fclk after its request");
+    set_traffic(full_rate());
+    set_latency(30 * fclk_ns, 30 * fclk_ns);
+    same_line_round(0);
+    same_line_round(27);
+    same_line_holds();
+    latency_probe();
+  endtask
+
   // Resets at random phases in mixed traffic, with grants held past the reset
   task automatic test_resets_port();
     $display("CASE 5: port resets alone at random phases in traffic, the ready fall and the first access after");
@@ -3445,6 +3478,7 @@ module tb_honiara_pwo;
       "grants":          test_grants();
       "settings":        test_settings();
       "framing":         test_framing();
+      "same_line":       test_same_line();
       "resets_port":     test_resets_port();
       "resets_fclk":     test_resets_fclk();
       "resets_cfg":      test_resets_cfg();
