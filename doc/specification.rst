@@ -2011,7 +2011,9 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - the register map and reset values, every byte strobe alone and together on every register, unused bits,
        an unmapped address, malformed TLPs on every port, settings changed under traffic, ``enable`` cleared in
        the middle of a paced TLP on every port (the TLP completes, then ``portN_ready`` stays low), then scan mode
-       with register accesses on ``scan_clk``
+       with register accesses on ``scan_clk``, and on every port a TLP of length 0 (1024 DW) at each addr[3:2],
+       with and without a beat inside it that carries sop and a one-beat header, and TLPs of 129 and 1023 DW,
+       each followed at once by good TLPs that must all be written, with ``sts_malformed`` set after each
      -
    * - ``+test=resets_port``
      - port resets at random phases in mixed traffic with grants held past the reset, minimum-length port
@@ -2044,6 +2046,11 @@ older request of its port for that line is ungranted, that no line is written wi
 bound for the lines whose traffic allows it. The fabric model keeps one holder per line, with each tag of the
 block and each other agent a holder of its own. Every run prints its largest latency (``FIGURE max_latency_ns``) and fails if no
 line fell under the latency check.
+
+``make bench-assert`` runs these twelve runs with the RTL's assertions compiled in, and ``+test=same_line`` with
+``QUEUE_DEPTH`` at 32 in a copy of ``pwo_port``, so that the assertions are also checked at the top of the allowed
+depth. It sends on every port same-line pairs and chains of three, each grant 30 fclk after its request, alone
+and behind 27 RO lines so that they take entries 27 to 31.
 
 Beyond the testbench, sign-off runs the bench on the synthesized and the final netlists, and measures coverage
 (from RTL freeze on) and the mutants that the bench catches. A mutant that survives is answered with a better
