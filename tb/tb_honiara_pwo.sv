@@ -1356,13 +1356,18 @@ module tb_honiara_pwo;
 
   // RO lines of one port, each complete and written while its grant is held, then granted youngest first at one
   // per fclk. Every line is unblocked at its grant and is judged from it, and no line depends on another.
-  // Twenty grants span 19 fclk, and twenty releases at one per 2 fclk span 38, so a port that releases at
-  // that rate misses the bound on some line of the burst in any order.
-  task automatic grant_burst(int p, int count);
+  // The port releases one line per 2 fclk, oldest ready first, so the line granted second leaves last, behind the
+  // first and every older line, 2 x count + 3 fclk after its grant.
+  // With `below` set, the two ports below the port in port order each send that many one-beat RO lines, written
+  // while their grants are held too and granted after the burst. The release arbiter then serves those two in
+  // turn and passes the burst's port over, which adds up to 2 x below fclk while the port above is idle.
+  task automatic grant_burst(int p, int count, int below);
     traffic_t k;
+    int lower [2];
     int lines;
-    int misses;
+    int late;
     realtime worst;
+    realtime limit;
     k = full_rate();
     k.len_min = 16;
     k.len_max = 16;
@@ -1373,27 +1378,66 @@ module tb_honiara_pwo;
     traffic[p] = k;
     wr_ready_mode = 0;
     set_latency(2 * fclk_ns, 2 * fclk_ns);
+    lower[0] = (p + 3) % 4;
+    lower[1] = (p + 2) % 4;
+    limit = (2 * count + 3 + 2 * below) * fclk_ns;
+
+    // lines written, grants held
+    // The lower ports send after the burst's port, so that no burst line completes among more than 8 lines of
+    // another port in 32 pclk, which would leave it unjudged.
     fabric.hold[p] = 1;
     feed[p] = count;
-    while (feed[p] > 0 || queue[p].size() > 0 || active[p] != null)
+    while (!ports_idle())
+      @(posedge fclk);
+    foreach (lower[i]) begin
+      fabric.hold[lower[i]] = 1;
+      for (int n = 0; n < below; n++) begin
+        queue[lower[i]].push_back(line_tlp(lower[i], next_line[lower[i]], 0, 4, 1, 0, 16'((lower[i] + 1) << 12)));
+        next_line[lower[i]] = next_line[lower[i]] + 46'd1;
+      end
+    end
+    while (!ports_idle())
       @(posedge fclk);
     repeat (60)
       @(posedge fclk);
-    lines = sb.grant_lines;
-    misses = sb.grant_misses;
-    worst = sb.max_grant_latency;
-    sb.max_grant_latency = 0;
+
+    // the burst, then the lower ports' grants
+    sb.recording = 1;
+    sb.granted_record.delete();
     fabric.reverse_due(p, fclk_count + 1);
     fabric.hold[p] = 0;
-    drain(2000.0, "grant burst");
-    $display("grant burst port %0d: %0d lines judged from their grant, %0d missed, largest %0.3f ns after the grant", p,
-             sb.grant_lines - lines, sb.grant_misses - misses, sb.max_grant_latency);
-    $display("FIGURE grant_burst_misses %0d", sb.grant_misses - misses);
-    if (sb.grant_lines - lines != count)
-      fail($sformatf("grant burst port %0d: %0d of %0d lines judged from their grant", p, sb.grant_lines - lines,
-                     count));
-    if (worst > sb.max_grant_latency)
-      sb.max_grant_latency = worst;
+    repeat (count)
+      @(posedge fclk);
+    foreach (lower[i])
+      fabric.hold[lower[i]] = 0;
+    drain(3000.0, "grant burst");
+    sb.recording = 0;
+
+    // every line of the burst against the derived figure
+    lines = 0;
+    late = 0;
+    worst = 0;
+    foreach (sb.granted_record[i]) begin
+      pwo_line line;
+      realtime latency;
+      line = sb.granted_record[i];
+      if (line.port != p)
+        continue;
+      latency = line.write_time - fclk_ns - line.latency_start;
+      lines++;
+      if (latency > worst)
+        worst = latency;
+      if (latency > limit + 0.001)
+        late++;
+    end
+    $display("grant burst port %0d, %0d lines below: %0d lines judged from their grant, largest %0.3f ns (%0.0f fclk) after the grant, derived %0.3f ns (%0.0f fclk)",
+             p, below, lines, worst, worst / fclk_ns, limit, limit / fclk_ns);
+    $display("FIGURE grant_burst_%0d_fclk %0.0f", below, worst / fclk_ns);
+    if (lines != count)
+      fail($sformatf("grant burst port %0d: %0d of %0d lines judged from their grant", p, lines, count));
+    if (late > 0)
+      fail($sformatf("grant burst port %0d, %0d lines below: %0d lines later than the derived %0.3f ns after their grant, largest %0.3f ns",
+                     p, below, late, limit, worst));
   endtask
 
   // Every port with complete, owned lines at once: the line writes rotate over the ports
@@ -3174,8 +3218,9 @@ module tb_honiara_pwo;
     end
     sb.recording = 0;
 
-    // grants back to back for one port's written lines
-    grant_burst(2, 20);
+    // grants back to back for one port's written lines, alone and with the two ports below it releasing
+    grant_burst(2, 24, 0);
+    grant_burst(2, 24, 18);
 
     // one port, every line ordered, grants out of order
     k = full_rate();
