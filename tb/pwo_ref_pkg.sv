@@ -1152,7 +1152,8 @@ package pwo_ref_pkg;
     // written; no port completed more than 8 lines in the last 32 pclk, at that time and at the last beat.
     // At the deadline it must further hold that fab_wr_ready stayed high from 16 fclk before the last beat
     // to the deadline and that no reset was asserted and no line yielded from 300 ns before the last beat
-    // to the deadline.
+    // to the deadline. A line owned at its last beat also needs the ports uncrowded at its deadline, since
+    // a burst of other lines after that beat is not sustained traffic.
     function bit crowded(realtime t);
       foreach (recent[p]) begin
         while (recent[p].size() > 0 && recent[p][0] <= t - 32 * pclk_ns)
@@ -1281,6 +1282,8 @@ package pwo_ref_pkg;
         foreach (yield_times[i])
           if (yield_times[i] > line.last_time - 300.0 && yield_times[i] <= line.latency_start + bound_ns)
             counts = 0;
+        if (line.latency_start <= line.last_time && crowded(line.latency_start + bound_ns))
+          counts = 0;
         if (!counts)
           continue;
         if (line.latency_start > line.last_time)

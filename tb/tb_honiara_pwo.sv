@@ -1440,6 +1440,130 @@ module tb_honiara_pwo;
                      p, below, late, limit, worst));
   endtask
 
+  // A two-line RO TLP of port `a` whose eighth beat is held back by 40 pclk, so that its second line is owned at its
+  // last beat, while each other port q sends lengths[q] one-beat RO TLPs to distinct lines back to back, starting
+  // starts[q] pclk before that beat. With `upper_after` set, the port above `a` in port order starts instead that
+  // many pclk after the port two below has sent its last beat. The line is flagged and waits only at the
+  // line-write arbiter (W5) and in the release queue (W6). The arbiter serves the two ports below `a` in port
+  // order in turn while both have lines, and after a line of the port above it serves `a`, so W5 is at most one
+  // write for each TLP of the two ports below, plus one. Every other push is a release grant, one per edge, so
+  // at most that edge's grant goes ahead of the line (W6 = 1). In zero-delay simulation the line reaches
+  // fab_wr_valid 6 + W5 + W6 fclk after the first fclk edge that follows the beat's FIFO write, one pclk after
+  // the beat, which is at most 1 pclk + (7 + W5 + W6) fclk after the beat.
+  task automatic owned_line_in_bursts(int a, int lengths [4], int starts [4], int upper_after, output realtime latency,
+                                      output int waits_seen, output int waits);
+    pwo_tlp t;
+    logic [51:6] line;
+    pwo_line found;
+    longint beats;
+    int upper;
+    int second_below;
+    int since;
+    realtime first_edge;
+    set_latency(1 * fclk_ns, 3 * fclk_ns);
+    wr_ready_mode = 0;
+    upper = (a + 1) % 4;
+    second_below = (a + 2) % 4;
+    t = line_tlp(a, next_line[a], 0, 32, 1, 0, 16'((a + 1) << 12));
+    t.gap[7] = 40;
+    line = next_line[a] + 46'd1;
+    next_line[a] = next_line[a] + 46'd4;
+    beats = beats_accepted[a];
+    queue[a].push_back(t);
+    while (beats_accepted[a] < beats + 7)
+      @(posedge pclk[a]);
+
+    // the eighth beat shows 41 pclk edges after the seventh is taken
+    since = -1;
+    for (int edge_count = 0; edge_count <= 120; edge_count++) begin
+      for (int q = 0; q < 4; q++) begin
+        bit go;
+        go = q == upper && upper_after >= 0 ? since == upper_after : edge_count == 41 - starts[q];
+        if (q != a && go)
+          for (int n = 0; n < lengths[q]; n++) begin
+            queue[q].push_back(line_tlp(q, next_line[q], 0, 4, 1, 0, 16'((q + 1) << 12)));
+            next_line[q] = next_line[q] + 46'd1;
+          end
+      end
+      if (since >= 0)
+        since++;
+      else if (edge_count > 41 - starts[second_below] && queue[second_below].size() == 0 && active[second_below] == null)
+        since = 0;
+      @(posedge pclk[a]);
+    end
+    drain(3000.0, "owned line in bursts");
+
+    waits = lengths[(a + 3) % 4] + lengths[second_below] + (lengths[upper] > 0 ? 1 : 0) + 1;
+    latency = 0;
+    waits_seen = 0;
+    found = null;
+    foreach (sb.recent_writes[i])
+      if (sb.recent_writes[i].port == a && sb.recent_writes[i].addr == line)
+        found = sb.recent_writes[i];
+    if (found == null) begin
+      fail($sformatf("owned line in bursts: port %0d line %h not written", a, line));
+      return;
+    end
+    latency = found.write_time - fclk_ns - found.last_time;
+    first_edge = fclk_ns * ($floor((found.last_time + pclk_ns[a]) / fclk_ns + 0.001) + 1);
+    waits_seen = int'((found.write_time - fclk_ns - first_edge) / fclk_ns + 0.5) - 6;
+    if (found.grant_time == 0 || found.grant_time > found.last_time)
+      fail($sformatf("owned line in bursts: port %0d line %h was not owned at its last beat", a, line));
+    else if (waits_seen > waits)
+      fail($sformatf("owned line in bursts: port %0d line %h waited %0d fclk at the line write and in the release queue, derived %0d (TLPs %0d %0d %0d %0d)",
+                     a, line, waits_seen, waits, lengths[0], lengths[1], lengths[2], lengths[3]));
+  endtask
+
+  // Random ports, lengths and starts first. Then the two ports below the port start 18 TLPs each at about its last
+  // beat, and the port above stays idle or sends one TLP as they finish.
+  task automatic bursts_around_owned_line();
+    realtime worst;
+    int worst_waits;
+    int worst_derived;
+    int a;
+    worst = 0;
+    worst_waits = 0;
+    worst_derived = 0;
+    for (int round = 0; round < 18; round++) begin
+      int lengths [4];
+      int starts [4];
+      int upper_after;
+      realtime latency;
+      int waits_seen;
+      int waits;
+      upper_after = -1;
+      if (round < 6) begin
+        a = $urandom_range(3);
+        for (int q = 0; q < 4; q++) begin
+          lengths[q] = $urandom_range(18, 10);
+          starts[q] = $urandom_range(28, 14);
+        end
+      end else begin
+        a = round % 4;
+        lengths[(a + 3) % 4] = 18;
+        lengths[(a + 2) % 4] = 18;
+        starts[(a + 3) % 4] = 1 + (round - 6) / 4;
+        starts[(a + 2) % 4] = 1 + (round - 6) / 4;
+        lengths[(a + 1) % 4] = round % 2;
+        upper_after = 7;
+      end
+      lengths[a] = 0;
+      owned_line_in_bursts(a, lengths, starts, upper_after, latency, waits_seen, waits);
+      $display("bursts round %0d port %0d, TLPs %0d %0d %0d %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk, derived %0d",
+               round, a, lengths[0], lengths[1], lengths[2], lengths[3], latency, waits_seen, waits);
+      if (latency > worst)
+        worst = latency;
+      if (waits_seen > worst_waits || (waits_seen == worst_waits && waits < worst_derived)) begin
+        worst_waits = waits_seen;
+        worst_derived = waits;
+      end
+    end
+    $display("FIGURE burst_latency_ns %0.3f", worst);
+    $display("FIGURE burst_waits_fclk %0d", worst_waits);
+    $display("owned line in bursts: largest %0.3f ns after the last beat, largest W5 + W6 %0d fclk, derived %0d for its TLPs",
+             worst, worst_waits, worst_derived);
+  endtask
+
   // Every port with complete, owned lines at once: the line writes rotate over the ports
   task automatic fairness_burst();
     traffic_t k;
@@ -3221,6 +3345,9 @@ module tb_honiara_pwo;
     // grants back to back for one port's written lines, alone and with the two ports below it releasing
     grant_burst(2, 24, 0);
     grant_burst(2, 24, 18);
+
+    // a line owned at its last beat while the other ports send bursts of one-beat TLPs
+    bursts_around_owned_line();
 
     // one port, every line ordered, grants out of order
     k = full_rate();
