@@ -328,6 +328,8 @@ test-bench-assert:
 
 test-bench-latency:
 	tests/cases/latency_grant/run.sh
+	THREADS=$(THREADS) tests/cases/latency_release/run.sh
+	THREADS=$(THREADS) tests/cases/latency_line_write/run.sh
 
 # The top's bump array follows its M9 straps.
 power-sources: $(TOP)/pdn.odb
