@@ -383,8 +383,9 @@ cycles this is 4.0 / 0.889 = 4.5 fclk per line. With all four ports at full rate
 4.5 fclk, which is 0.89 lines per cycle. The macro write port, the macro read port, the request channel and the
 write channel each move one line (or one request) per cycle, so each runs at 89%.
 
-* Round robin gives a waiting port a grant within 4 fclk, because at most three other ports go first. A port
-  needs one every 4.5 fclk.
+* With all four ports requesting, each arbiter gives a waiting port a grant within 4 fclk, because at most three
+  other ports go first. A port needs one every 4.5 fclk. With three ports requesting, two of them can take turns
+  and pass the third over for as long as both request (section Latency, subsection Arbiter order).
 * When every port has complete, owned and unblocked lines waiting and ``fab_wr_ready`` is high, the line-write
   grants rotate over the four ports. A granted port shows its next line in the cycle after its skip, so the
   rotation is not broken by the skip. Early release pushes the lines in grant order, so any four consecutive
@@ -509,7 +510,19 @@ the pclk edge that accepts the line's last beat, and the fclk edge at which ``fa
 grant. The line must have no uncommitted dependency at that edge. A line that is still blocked then is not bounded
 by this rule.
 
-The figures below hold in sustained traffic, in which every port completes at most one line per 4 pclk (section
+The block misses the bound in two cases, and the RTL stays as it is for the present layout:
+
+* A line owned after its last beat, counted from its grant, waits for the other ready lines of its port, which
+  leave at one per 2 fclk. It takes up to 51 fclk (45.34 ns) with the other ports idle, and up to 105 fclk
+  (93.35 ns) when the other ports send bursts of 18 one-beat TLPs (subsection Owned after the last beat).
+* A line owned at its last beat meets the bound only in sustained traffic. When the other ports send bursts of
+  one-beat TLPs, it waits at the line-write arbiter, up to 2 pclk + 46 fclk (42.89 ns) for bursts of 18 TLPs
+  (subsection Owned at the last beat).
+
+Both figures grow by 1 fclk for each further TLP that the two ports below the line's port send in their bursts,
+because of the arbiters' order (subsection Arbiter order), so outside the sustained rate there is no upper limit.
+
+The bound holds in sustained traffic, in which every port completes at most one line per 4 pclk (section
 Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
 write channel empty. A stall of ``fab_wr_ready`` leaves lines in the queue, and every later line waits behind them.
 Under release at the grant (subsection Release at the grant), which is not made, a late release still meets the
@@ -525,6 +538,26 @@ the block can shorten. From the grant edge on, the grant's own registers are cou
 port's crossing is for a line owned at its last beat. A line whose request leaves at its last beat, such as a
 one-beat line, is never owned at that beat, so its count always starts at its grant.
 
+Arbiter order
+^^^^^^^^^^^^^
+
+The line-write, release and RFO arbiters keep, for every port, the set of ports that go before it, and rewrite the
+sets at each grant from a compare of ``2'(other - grant_port - 1)`` with ``2'(port - grant_port - 1)``. A size
+cast keeps the sign of its operand, an ``int`` here, so the compare is signed. After a grant to port g the order
+is g - 1, g, g + 1, g + 2 (modulo 4), and not g + 1, g + 2, g + 3, g. Verilator and the slang front end of
+synthesis read the cast the same way, so the netlists have this order too.
+
+* With all four ports requesting, the grants turn through the ports in falling port order, and each port is
+  served once in every 4 fclk.
+* With three ports requesting, two neighbours x and x - 1 take turns for as long as both request, and x + 1
+  waits. After a grant to x the order starts at x - 1, and after a grant to x - 1 it starts at x - 2, which does
+  not request, then x - 1, which is skipped, then x.
+* A waiting port is thus served at once after a grant to the port above it, and otherwise only when one of the
+  two ports below it has nothing to offer.
+
+Sustained traffic seldom keeps two ports requesting for long, but bursts do. A compare of the two positions as
+unsigned 2-bit values gives the intended order and changes the top only.
+
 Owned at the last beat
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -533,7 +566,8 @@ Such a line carries the release flag and takes the stages above. The bound holds
 * Sustained traffic. Every port completes at most one line per 4 pclk on average, and each of its line buffers
   is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3)
   and at most three lines are ahead in the release queue (W6 at most 3). The latency is 2 pclk + 14 fclk
-  (14.45 ns), with one stage spare.
+  (14.45 ns), with one stage spare. The arbiter order can write a line of each of the two ports below twice
+  first when both have a second line waiting, which the testbench's runs have not shown to miss the bound.
 * Both line buffers of every port full. Seven lines can be written first: the six lines in the other ports'
   buffers and the port's own older line. W5 reaches 7. If the release queue also holds up to three lines of
   earlier releases, the latency is 2 pclk + 18 fclk (18.0 ns), which is outside the bound.
@@ -544,6 +578,16 @@ Such a line carries the release flag and takes the stages above. The bound holds
   (15.34 ns), the bound exactly, and one further line ahead in the release queue would take it outside. The
   ninth line itself is one beat long and is owned only after its last beat, so it is counted from its grant
   (below).
+* Bursts of one-beat TLPs on the other ports, outside sustained traffic. A one-beat line is never flagged, so
+  every other push is a release grant, at most one per edge, and the queue holds at most one line before the
+  line's own push. W6 is at most 1, the release grant pushed at the same edge. While the line waits, the
+  line-write arbiter serves the two ports below its port in turn, and a line of the port above is followed by the
+  line itself (subsection Arbiter order). W5 is therefore at most one write for each TLP of the two ports below,
+  plus one. With bursts of at most N TLPs per port the latency is at most 2 pclk + (10 + 2N) fclk, and
+  2 pclk + 46 fclk (42.89 ns) for N = 18, which is outside the bound. The two ports below reach it when they
+  start their N TLPs so that their first lines complete with the owned line, and the port above sends one TLP
+  whose line arrives as they finish. Bursts that start about 20 pclk before the last beat wait less, because the
+  ports below have written part of their lines by then.
 
 Without early release the same burst would reach 2 pclk + 19 fclk, because a blocked line needs its accept to be
 seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
@@ -593,11 +637,12 @@ the lines ahead in the release queue as before. A line that is already in the ma
 after its grant, 6 fclk (5.33 ns) without waits. A grant that reaches the entry after the flag is fixed but before
 the line is written moves G4 behind the macro write (F6). The grant edge is then no earlier than 2 fclk before the
 first offer, so the count from the grant is at most (8 + W5 + WP + WR + W6) fclk. In sustained traffic W5, WR and
-W6 are each at most 3, which with WP = 0 gives at most 17 fclk (15.11 ns), inside the bound.
+W6 are each at most 3 when no other port is served twice ahead of the line, which the arbiter order does not
+ensure when three ports request. With WP = 0 that gives at most 17 fclk (15.11 ns), inside the bound.
 
-WP has no bound in the RTL, which is a fault against the requirements (findings O2, O4 and O5 of *Honiara-PWO
-design review*). A port holds one release request, which offers the oldest ready entry and is granted at most once
-every 2 fclk (section Rate). Two cases follow from that.
+WP is a fault against the requirements (findings O2, O4 and O5 of *Honiara-PWO design review*). A port holds one
+release request, which offers the oldest ready entry and is granted at most once every 2 fclk (section Rate). Two
+cases follow from that.
 
 * Older lines first. A line owned after its last beat waits for every older line of its port that is ready
   before it leaves, even one that it does not depend on, such as a member of a strictly ordered chain that a late
@@ -609,6 +654,46 @@ every 2 fclk (section Rate). Two cases follow from that.
 
 Offering the lines owned after their last beat ahead of the others would remove the first case but not the
 second. The port must also release such lines faster than one per 2 fclk.
+
+The worst case for a line that is in the macros at its grant edge g is summed below. Every line that the port
+releases after the line is owned and before the line itself is older, or was already on ``rel_*``, so at most
+``QUEUE_DEPTH`` - 1 of them go first. The first of them is pushed at g + 3 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - stage
+     - fclk
+   * - G1 to G3, grant to owned entry
+     - 2
+   * - G4 and G5, first release grant of the port after that
+     - 1
+   * - WP, 23 further release grants of the port ahead of the line, 2 fclk each
+     - 46
+   * - WR, release arbiter
+     - 0 with the other ports idle, at most 3N with bursts of N one-beat TLPs on the other ports
+   * - G6 and G7, with W6 = 0
+     - 2
+   * - total
+     - 51 (45.34 ns), or 51 + 3N, 105 (93.35 ns) for N = 18
+
+The 51 fclk are reached by 24 single-line RO TLPs of one port, written while the fabric holds their grants and
+then granted on 24 consecutive edges, youngest first. The youngest line is released first and every older line
+next, so the line granted second leaves last.
+
+Each edge at which the port's request waits goes to a release grant of another port, so WR is at most the number
+of lines that the other ports release meanwhile. The two ports below take turns for as long as both request, and
+a grant to the port above is followed by the port's own (subsection Arbiter order), so the port above costs at most
+one edge between two grants of the port. In this traffic every push is a release grant, one per edge, so W6 is 0.
+With the two ports below releasing 18 one-beat lines each and the port above idle, WR is 36 and the line granted
+second leaves 87 fclk after its grant. The 105 fclk also need a line of the port above in every gap between two
+grants of the port, and the fabric would have to time the other ports' grants so that none of their requests
+falls on the edge at which the port is skipped. We have not built that traffic.
+
+Other traffic adds more. Early releases of other ports can hold six lines in the release queue, so that W6
+reaches 5 for a release grant, and two ports that keep their release requests up pass the port over for as long as
+they do. Outside sustained traffic a line counted from its grant therefore has no upper limit as built.
 
 The bound itself can be met at the block's pins, so the fault lies in the release path and not in the interface.
 A count starts either at a grant edge, and ``fab_gnt_valid`` carries at most one grant per fclk, or at the last
@@ -2027,9 +2112,15 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - every reset at its minimum length at once, from random traffic and across a crossing
      - L2, L3, R5
    * - ``+test=latency``
-     - the queue depth (``FIGURE queue_depth``), the O2 burst, twenty written RO lines of port 2 granted youngest
-       first on consecutive edges (``FIGURE grant_burst_misses``), a single-port strictly ordered stream with
-       grants out of order, the unloaded latency on every port (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
+     - the queue depth (``FIGURE queue_depth``), the O2 burst, 24 written RO lines of port 2 granted youngest
+       first on consecutive edges, alone and with ports 0 and 1 releasing 18 one-beat lines each, every line
+       checked against the 51 and 87 fclk of subsection Owned after the last beat (``FIGURE grant_burst_0_fclk``,
+       ``FIGURE grant_burst_18_fclk``), a line owned at its last beat while the other ports send bursts of
+       one-beat TLPs, in six rounds with random ports, lengths of 10 to 18 and starts 14 to 28 pclk before the
+       last beat and in twelve rounds placed as in subsection Owned at the last beat, its W5 + W6 checked against
+       the figure for the round's TLPs (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), a single-port
+       strictly ordered stream with grants out of order, the unloaded latency on every port
+       (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
        strictly ordered run of 24 lines on every port granted youngest first (``FIGURE chain_fclk_per_line``,
        at most 2), the line-write rotation of a four-port burst, and full rate at the covered ownership latency
        of 4 x ``QUEUE_DEPTH`` - 12 ns (``FIGURE edge_pclk_per_line``, at most 4.0)
@@ -2041,6 +2132,15 @@ older request of its port for that line is ungranted, that no line is written wi
 bound for the lines whose traffic allows it. The fabric model keeps one holder per line, with each tag of the
 block and each other agent a holder of its own. Every run prints its largest latency (``FIGURE max_latency_ns``) and fails if no
 line fell under the latency check.
+
+The testbench takes sustained traffic as no port completing more than 8 lines in 32 pclk at the start of the count
+and at the last beat, and for a line owned at its last beat also at its deadline. That admits short bursts above
+one line per 4 pclk, so it is looser than the traffic that the bound needs. A line owned at its last beat fails
+the run when it misses the bound, and a line counted from its grant is counted (``FIGURE grant_latency_misses``).
+
+In zero-delay simulation the synchroniser resolves at its first edge, so a line owned at its last beat reaches
+``fab_wr_valid`` exactly 6 + W5 + W6 fclk after the first fclk edge that follows its FIFO write, one pclk after the
+beat. The testbench takes W5 + W6 from the pins in this way.
 
 Beyond the testbench, sign-off runs the bench on the synthesized and the final netlists, and measures coverage
 (from RTL freeze on) and the mutants that the bench catches. A mutant that survives is answered with a better
