@@ -41,7 +41,9 @@ module pwo_line_write (
       if (grant != '0) begin
         for (int port = 0; port < 4; port++) begin
           for (int other = 0; other < 4; other++) begin
-            ahead_q[port][other] <= 2'(other - int'(grant_port) - 1) < 2'(port - int'(grant_port) - 1);
+            // A size cast keeps the sign of the int, so the positions are compared unsigned to keep the
+            // order round robin.
+            ahead_q[port][other] <= $unsigned(2'(other - int'(grant_port) - 1)) < $unsigned(2'(port - int'(grant_port) - 1));
           end
         end
       end
