@@ -261,16 +261,19 @@ The test command is
     make ci
 
 which runs `make bench` (lock, design, the twelve bench runs and coverage at both levels), `make bench-assert`
-(the same runs with the RTL's assertions compiled in), `make check-reset-x` (the four-state reset simulation),
-`make mutants`, the partition's flow through detailed placement (which stitches its scan chains), `make early`
-on both levels,
-`make check-floorplan` and the check's own bad-input test, and ends with a line `ci: N passed, N failed`.
+(the same runs with the RTL's assertions compiled in, and a same-line run with the partition's queue at 32
+entries), `make check-reset-x` (the four-state reset simulation), `make mutants`, the partition's flow through
+detailed placement (which stitches its scan chains), `make early` on both levels, `make test-reset-path` (each
+raw reset bounded at 889 ps through its synchroniser to a capture flop in the synthesized netlists, and no path
+without the preset and clear arcs), `make check-floorplan` and the check's own bad-input test, and ends with a
+line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each and then `make checks` (scan shift,
 four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR drop share, flat timing, the
 scan inputs' endpoints in func and each level's view against its own timing).
-`make test-checks`, `make test-bench-assert` and `make test-bench-latency` plant a bad input for each of the
-project's own checks. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
+`make test-checks` (with `make test-hold-fix`), `make test-bench-assert` and `make test-bench-latency` plant a bad
+input for each of the project's own checks and bench cases: the old length-0 framing, the old depth compare at
+32 entries, the hold-fix count without the ECO's delay cells and the latency checks' slower arbiters among them. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
 to `final-top`;
 `make eco-port` and `make eco-top` repair a level's routed database in both modes, route the changed nets
 again and write the `eco.odb` that final reads, with the slack per mode and corner before and after each
