@@ -30,7 +30,7 @@ COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 .PHONY: all signoff-run-port synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         cts-port global-route-port route-port eco-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
-        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency power-sources mutants ci \
+        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency test-arbiter-order power-sources mutants ci \
         clean FORCE
 
 all: final-top views-port
@@ -341,6 +341,10 @@ test-bench-latency:
 	tests/cases/latency_grant/run.sh
 	THREADS=$(THREADS) tests/cases/latency_release/run.sh
 	THREADS=$(THREADS) tests/cases/latency_line_write/run.sh
+
+# The line-write, release and RFO arbiters on the RTL and on a slang netlist, and the signed compare planted.
+test-arbiter-order:
+	tests/cases/arbiter_order/run.sh
 
 # The top's bump array follows its M9 straps.
 power-sources: $(TOP)/pdn.odb
