@@ -1408,16 +1408,21 @@ module tb_honiara_pwo;
   // per fclk. Every line is unblocked at its grant and is judged from it, and no line depends on another.
   // The port releases one line per 2 fclk, oldest ready first, so the line granted second leaves last, behind the
   // first and every older line, 2 x count + 3 fclk after its grant.
-  // With `below` set, the two ports below the port in port order each send that many one-beat RO lines, written
-  // while their grants are held too and granted after the burst. The release arbiter then serves those two in
-  // turn and passes the burst's port over, which adds up to 2 x below fclk while the port above is idle.
-  task automatic grant_burst(int p, int count, int below);
+  // With `chain` set, each other port holds a strictly ordered run of that many one-beat lines, all owned before
+  // the burst except the oldest, whose grant comes about `lead` edges before the burst's first. A run releases one
+  // line per grant of its port, so all four ports request at every edge, the round-robin release arbiter grants
+  // the port once per 4 fclk, and the line granted second leaves at most 4 x count + 3 fclk after its grant.
+  // Every line judged from its grant, of any port, is checked against that figure.
+  task automatic grant_burst(int p, int count, int chain, int lead, output realtime worst);
     traffic_t k;
-    int lower [2];
+    logic [51:6] heads [4];
+    int head_tags [4];
+    int heads_granted;
     int lines;
     int late;
-    realtime worst;
+    longint first;
     realtime limit;
+    string name;
     k = full_rate();
     k.len_min = 16;
     k.len_max = 16;
@@ -1428,22 +1433,25 @@ module tb_honiara_pwo;
     traffic[p] = k;
     wr_ready_mode = 0;
     set_latency(2 * fclk_ns, 2 * fclk_ns);
-    lower[0] = (p + 3) % 4;
-    lower[1] = (p + 2) % 4;
-    limit = (2 * count + 3 + 2 * below) * fclk_ns;
+    limit = ((chain > 0 ? 4 : 2) * count + 3) * fclk_ns;
+    name = chain > 0 ? $sformatf("grant burst port %0d, other ports' runs %0d edges ahead", p, lead)
+                     : $sformatf("grant burst port %0d, other ports idle", p);
 
     // lines written, grants held
-    // The lower ports send after the burst's port, so that no burst line completes among more than 8 lines of
+    // The other ports send after the burst's port, so that no burst line completes among more than 8 lines of
     // another port in 32 pclk, which would leave it unjudged.
     fabric.hold[p] = 1;
     feed[p] = count;
     while (!ports_idle())
       @(posedge fclk);
-    foreach (lower[i]) begin
-      fabric.hold[lower[i]] = 1;
-      for (int n = 0; n < below; n++) begin
-        queue[lower[i]].push_back(line_tlp(lower[i], next_line[lower[i]], 0, 4, 1, 0, 16'((lower[i] + 1) << 12)));
-        next_line[lower[i]] = next_line[lower[i]] + 46'd1;
+    for (int q = 0; q < 4; q++) begin
+      if (q == p || chain == 0)
+        continue;
+      fabric.hold[q] = 1;
+      heads[q] = next_line[q];
+      for (int n = 0; n < chain; n++) begin
+        queue[q].push_back(line_tlp(q, next_line[q], 0, 4, 0, 0, 16'((q + 1) << 12)));
+        next_line[q] = next_line[q] + 46'd1;
       end
     end
     while (!ports_idle())
@@ -1451,19 +1459,51 @@ module tb_honiara_pwo;
     repeat (60)
       @(posedge fclk);
 
-    // the burst, then the lower ports' grants
+    // each run owned behind its oldest line
+    if (chain > 0) begin
+      realtime start;
+      bit waiting;
+      for (int q = 0; q < 4; q++) begin
+        if (q == p)
+          continue;
+        head_tags[q] = fabric.find(q, heads[q]);
+        if (head_tags[q] < 0) begin
+          fail($sformatf("%s: port %0d's oldest line %h has no request", name, q, heads[q]));
+          return;
+        end
+        fabric.due[head_tags[q]] = fclk_count + 1000000;
+        fabric.hold[q] = 0;
+      end
+      start = $realtime;
+      do begin
+        @(posedge fclk);
+        waiting = 0;
+        for (int t = 0; t < 256; t++)
+          if (fabric.outstanding[t] && t[6:5] != p && t != head_tags[(t >> 5) & 3])
+            waiting = 1;
+      end while (waiting && $realtime - start < 1000.0);
+      if (waiting)
+        fail($sformatf("%s: the other ports' runs were not granted", name));
+      repeat (8)
+        @(posedge fclk);
+    end
+
+    // the runs' oldest lines, then the burst
     sb.recording = 1;
     sb.granted_record.delete();
-    fabric.reverse_due(p, fclk_count + 1);
+    first = fclk_count + lead + 6;
+    heads_granted = 0;
+    for (int q = 0; q < 4; q++)
+      if (q != p && chain > 0) begin
+        fabric.due[head_tags[q]] = first - lead - 2 + heads_granted;
+        heads_granted++;
+      end
+    fabric.reverse_due(p, first);
     fabric.hold[p] = 0;
-    repeat (count)
-      @(posedge fclk);
-    foreach (lower[i])
-      fabric.hold[lower[i]] = 0;
-    drain(3000.0, "grant burst");
+    drain(4000.0, name);
     sb.recording = 0;
 
-    // every line of the burst against the derived figure
+    // every line judged from its grant against the derived figure
     lines = 0;
     late = 0;
     worst = 0;
@@ -1471,49 +1511,41 @@ module tb_honiara_pwo;
       pwo_line line;
       realtime latency;
       line = sb.granted_record[i];
-      if (line.port != p)
-        continue;
       latency = line.write_time - fclk_ns - line.latency_start;
-      lines++;
+      if (line.port == p)
+        lines++;
       if (latency > worst)
         worst = latency;
       if (latency > limit + 0.001)
         late++;
     end
-    $display("grant burst port %0d, %0d lines below: %0d lines judged from their grant, largest %0.3f ns (%0.0f fclk) after the grant, derived %0.3f ns (%0.0f fclk)",
-             p, below, lines, worst, worst / fclk_ns, limit, limit / fclk_ns);
-    $display("FIGURE grant_burst_%0d_fclk %0.0f", below, worst / fclk_ns);
+    $display("%s: %0d lines judged from their grant, %0d of the port, largest %0.3f ns (%0.0f fclk) after the grant, derived %0.3f ns (%0.0f fclk)",
+             name, sb.granted_record.size(), lines, worst, worst / fclk_ns, limit, limit / fclk_ns);
     if (lines != count)
-      fail($sformatf("grant burst port %0d: %0d of %0d lines judged from their grant", p, lines, count));
+      fail($sformatf("%s: %0d of %0d lines judged from their grant", name, lines, count));
     if (late > 0)
-      fail($sformatf("grant burst port %0d, %0d lines below: %0d lines later than the derived %0.3f ns after their grant, largest %0.3f ns",
-                     p, below, late, limit, worst));
+      fail($sformatf("%s: %0d lines later than the derived %0.3f ns after their grant, largest %0.3f ns", name, late,
+                     limit, worst));
   endtask
 
   // A two-line RO TLP of port `a` whose eighth beat is held back by 40 pclk, so that its second line is owned at its
   // last beat, while each other port q sends lengths[q] one-beat RO TLPs to distinct lines back to back, starting
-  // starts[q] pclk before that beat. With `upper_after` set, the port above `a` in port order starts instead that
-  // many pclk after the port two below has sent its last beat. The line is flagged and waits only at the
-  // line-write arbiter (W5) and in the release queue (W6). The arbiter serves the two ports below `a` in port
-  // order in turn while both have lines, and after a line of the port above it serves `a`, so W5 is at most one
-  // write for each TLP of the two ports below, plus one. Every other push is a release grant, one per edge, so
-  // at most that edge's grant goes ahead of the line (W6 = 1). In zero-delay simulation the line reaches
-  // fab_wr_valid 6 + W5 + W6 fclk after the first fclk edge that follows the beat's FIFO write, one pclk after
-  // the beat, which is at most 1 pclk + (7 + W5 + W6) fclk after the beat.
-  task automatic owned_line_in_bursts(int a, int lengths [4], int starts [4], int upper_after, output realtime latency,
+  // starts[q] pclk before that beat. The line is flagged and waits only at the line-write arbiter (W5) and in the
+  // release queue (W6). Its port's first line is written long before, and the
+  // round-robin arbiter serves each other port at most once ahead of it, so W5 is at most 3. One-beat lines are
+  // never flagged, so every other push is a release grant, one per edge, and at most that edge's grant goes ahead
+  // of the line (W6 at most 1), whatever the lengths. In zero-delay simulation the line reaches fab_wr_valid
+  // 6 + W5 + W6 fclk after the first fclk edge that follows the beat's FIFO write, one pclk after the beat, which
+  // is at most 1 pclk + (7 + W5 + W6) fclk after the beat.
+  task automatic owned_line_in_bursts(int a, int lengths [4], int starts [4], output realtime latency,
                                       output int waits_seen, output int waits);
     pwo_tlp t;
     logic [51:6] line;
     pwo_line found;
     longint beats;
-    int upper;
-    int second_below;
-    int since;
     realtime first_edge;
     set_latency(1 * fclk_ns, 3 * fclk_ns);
     wr_ready_mode = 0;
-    upper = (a + 1) % 4;
-    second_below = (a + 2) % 4;
     t = line_tlp(a, next_line[a], 0, 32, 1, 0, 16'((a + 1) << 12));
     t.gap[7] = 40;
     line = next_line[a] + 46'd1;
@@ -1524,26 +1556,18 @@ module tb_honiara_pwo;
       @(posedge pclk[a]);
 
     // the eighth beat shows 41 pclk edges after the seventh is taken
-    since = -1;
-    for (int edge_count = 0; edge_count <= 120; edge_count++) begin
-      for (int q = 0; q < 4; q++) begin
-        bit go;
-        go = q == upper && upper_after >= 0 ? since == upper_after : edge_count == 41 - starts[q];
-        if (q != a && go)
+    for (int edge_count = 0; edge_count <= 41; edge_count++) begin
+      for (int q = 0; q < 4; q++)
+        if (q != a && edge_count == 41 - starts[q])
           for (int n = 0; n < lengths[q]; n++) begin
             queue[q].push_back(line_tlp(q, next_line[q], 0, 4, 1, 0, 16'((q + 1) << 12)));
             next_line[q] = next_line[q] + 46'd1;
           end
-      end
-      if (since >= 0)
-        since++;
-      else if (edge_count > 41 - starts[second_below] && queue[second_below].size() == 0 && active[second_below] == null)
-        since = 0;
       @(posedge pclk[a]);
     end
     drain(3000.0, "owned line in bursts");
 
-    waits = lengths[(a + 3) % 4] + lengths[second_below] + (lengths[upper] > 0 ? 1 : 0) + 1;
+    waits = 4;
     latency = 0;
     waits_seen = 0;
     found = null;
@@ -1564,24 +1588,20 @@ module tb_honiara_pwo;
                      a, line, waits_seen, waits, lengths[0], lengths[1], lengths[2], lengths[3]));
   endtask
 
-  // Random ports, lengths and starts first. Then the two ports below the port start 18 TLPs each at about its last
-  // beat, and the port above stays idle or sends one TLP as they finish.
+  // Random ports, lengths and starts first. Then the three other ports start 18 TLPs each together, 0 to 2 pclk
+  // before the last beat, so that their first lines reach the line-write arbiter with the owned line.
   task automatic bursts_around_owned_line();
     realtime worst;
     int worst_waits;
-    int worst_derived;
     int a;
     worst = 0;
     worst_waits = 0;
-    worst_derived = 0;
     for (int round = 0; round < 18; round++) begin
       int lengths [4];
       int starts [4];
-      int upper_after;
       realtime latency;
       int waits_seen;
       int waits;
-      upper_after = -1;
       if (round < 6) begin
         a = $urandom_range(3);
         for (int q = 0; q < 4; q++) begin
@@ -1590,28 +1610,24 @@ module tb_honiara_pwo;
         end
       end else begin
         a = round % 4;
-        lengths[(a + 3) % 4] = 18;
-        lengths[(a + 2) % 4] = 18;
-        starts[(a + 3) % 4] = 1 + (round - 6) / 4;
-        starts[(a + 2) % 4] = 1 + (round - 6) / 4;
-        lengths[(a + 1) % 4] = round % 2;
-        upper_after = 7;
+        for (int q = 0; q < 4; q++) begin
+          lengths[q] = 18;
+          starts[q] = (round - 6) / 4;
+        end
       end
       lengths[a] = 0;
-      owned_line_in_bursts(a, lengths, starts, upper_after, latency, waits_seen, waits);
+      owned_line_in_bursts(a, lengths, starts, latency, waits_seen, waits);
       $display("bursts round %0d port %0d, TLPs %0d %0d %0d %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk, derived %0d",
                round, a, lengths[0], lengths[1], lengths[2], lengths[3], latency, waits_seen, waits);
       if (latency > worst)
         worst = latency;
-      if (waits_seen > worst_waits || (waits_seen == worst_waits && waits < worst_derived)) begin
+      if (waits_seen > worst_waits)
         worst_waits = waits_seen;
-        worst_derived = waits;
-      end
     end
     $display("FIGURE burst_latency_ns %0.3f", worst);
     $display("FIGURE burst_waits_fclk %0d", worst_waits);
-    $display("owned line in bursts: largest %0.3f ns after the last beat, largest W5 + W6 %0d fclk, derived %0d for its TLPs",
-             worst, worst_waits, worst_derived);
+    $display("owned line in bursts: largest %0.3f ns after the last beat, largest W5 + W6 %0d fclk, derived 4",
+             worst, worst_waits);
   endtask
 
   // Every port with complete, owned lines at once: the line writes rotate over the ports
@@ -3463,9 +3479,20 @@ module tb_honiara_pwo;
     end
     sb.recording = 0;
 
-    // grants back to back for one port's written lines, alone and with the two ports below it releasing
-    grant_burst(2, 24, 0);
-    grant_burst(2, 24, 18);
+    // grants back to back for one port's written lines, alone and with every other port releasing a run
+    begin
+      realtime burst_worst;
+      realtime others_worst;
+      grant_burst(2, depth, 0, 0, burst_worst);
+      $display("FIGURE grant_burst_fclk %0.0f", burst_worst / fclk_ns);
+      others_worst = 0;
+      for (int lead = 1; lead <= 4; lead++) begin
+        grant_burst(2, depth, depth, lead, burst_worst);
+        if (burst_worst > others_worst)
+          others_worst = burst_worst;
+      end
+      $display("FIGURE grant_burst_others_fclk %0.0f", others_worst / fclk_ns);
+    end
 
     // a line owned at its last beat while the other ports send bursts of one-beat TLPs
     bursts_around_owned_line();

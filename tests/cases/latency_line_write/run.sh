@@ -7,8 +7,8 @@ mkdir -p $work/copy
 cp -r design.json rtl tb $work/copy/
 
 # BAD INPUT
-# The line-write arbiter grants in no cycle after a grant, so the two ports below a port take turns at half
-# the rate and a line owned at its last beat waits longer than the derived W5 + W6.
+# The line-write arbiter grants in no cycle after a grant, so the other ports' one-beat lines are written at
+# half the rate and a line owned at its last beat waits longer than the derived W5 + W6 of 4 fclk.
 sed -i "s/assign request = line_valid & ~line_accept & {4{queue_room}};/assign request = line_valid \& {4{line_accept == '0}} \& {4{queue_room}};/" \
   $work/copy/rtl/pwo_line_write.sv
 if cmp -s rtl/pwo_line_write.sv $work/copy/rtl/pwo_line_write.sv; then

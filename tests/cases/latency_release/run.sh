@@ -17,7 +17,7 @@ fi
 python3 scripts/bench_assert.py design.json --root $work/copy --out $work/run --threads ${THREADS:-2} --only latency \
   > $work/log 2>&1
 status=$?
-late="^ERROR .* grant burst port 2, 0 lines below: [0-9]+ lines later than the derived"
+late="^ERROR .* grant burst port 2, other ports idle: [0-9]+ lines later than the derived"
 if [ $status -ne 0 ] && grep -Eq "$late" $work/run/*.log; then
   echo "PASS the grant burst check fails on its bad input"
   echo "  $(grep -Ehm1 "$late" $work/run/*.log)"
