@@ -383,9 +383,9 @@ cycles this is 4.0 / 0.889 = 4.5 fclk per line. With all four ports at full rate
 one-beat TLPs included. The macro write port, the macro read port, the request channel and the
 write channel each move one line (or one request) per cycle, so each runs at 89%.
 
-* With all four ports requesting, each arbiter gives a waiting port a grant within 4 fclk, because at most three
-  other ports go first. A port needs one every 4.5 fclk. With three ports requesting, two of them can take turns
-  and pass the third over for as long as both request (section Latency, subsection Arbiter order).
+* Each arbiter serves the requesting ports in round robin, so a waiting port is granted after at most one grant to
+  each other port, within 4 fclk with all four ports requesting (section Latency, subsection Arbiter order). A port
+  needs one every 4.5 fclk.
 * When every port has complete, owned and unblocked lines waiting and ``fab_wr_ready`` is high, the line-write
   grants rotate over the four ports. A granted port shows its next line in the cycle after its skip, so the
   rotation is not broken by the skip. Early release pushes the lines in grant order, so any four consecutive
@@ -512,15 +512,17 @@ by this rule.
 
 The block misses the bound in two cases, and the RTL stays as it is for the present layout:
 
-* A line owned after its last beat, counted from its grant, waits for the other ready lines of its port, which
-  leave at one per 2 fclk. It takes up to 51 fclk (45.34 ns) with the other ports idle, and up to 105 fclk
-  (93.35 ns) when the other ports send bursts of 18 one-beat TLPs (subsection Owned after the last beat).
-* A line owned at its last beat meets the bound only in sustained traffic. When the other ports send bursts of
-  one-beat TLPs, it waits at the line-write arbiter, up to 2 pclk + 46 fclk (42.89 ns) for bursts of 18 TLPs
-  (subsection Owned at the last beat).
+* A line owned after its last beat, counted from its grant, waits for the other ready lines of its port. The port
+  releases one line per 2 fclk with the other ports idle, and one per 4 or 5 fclk when they release too. A line
+  that is in the macros at its grant takes up to 51 fclk (45.34 ns) with the other ports idle, up to 99 fclk
+  (88.01 ns) while they request release at every cycle, and at most 128 fclk (113.79 ns) in any traffic
+  (subsection Owned after the last beat).
+* A line owned at its last beat can wait at the line-write arbiter for as long as the release arbiter grants at
+  every edge while the release queue holds five lines (subsection Owned at the last beat). That wait is bounded
+  by the lines that the block holds written and not yet released, and we have not derived its exact figure.
 
-Both figures grow by 1 fclk for each further TLP that the two ports below the line's port send in their bursts,
-because of the arbiters' order (subsection Arbiter order), so outside the sustained rate there is no upper limit.
+With bursts of one-beat TLPs of any length on the other ports, a line owned at its last beat meets the bound. It
+takes at most 2 pclk + 12 fclk (12.67 ns).
 
 The bound holds in sustained traffic, in which every port completes at most one line per 4 pclk (section
 Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
@@ -542,21 +544,15 @@ Arbiter order
 ^^^^^^^^^^^^^
 
 The line-write, release and RFO arbiters keep, for every port, the set of ports that go before it, and rewrite the
-sets at each grant from a compare of ``2'(other - grant_port - 1)`` with ``2'(port - grant_port - 1)``. A size
-cast keeps the sign of its operand, an ``int`` here, so the compare is signed. After a grant to port g the order
-is g - 1, g, g + 1, g + 2 (modulo 4), and not g + 1, g + 2, g + 3, g. Verilator and the slang front end of
-synthesis read the cast the same way, so the netlists have this order too.
+sets at each grant from the ports' positions after the granted port, compared as unsigned 2-bit values. After a
+grant to port g the order is g + 1, g + 2, g + 3, g (modulo 4). Each arbiter also skips a port in the cycle after
+granting it (section Line life).
 
-* With all four ports requesting, the grants turn through the ports in falling port order, and each port is
-  served once in every 4 fclk.
-* With three ports requesting, two neighbours x and x - 1 take turns for as long as both request, and x + 1
-  waits. After a grant to x the order starts at x - 1, and after a grant to x - 1 it starts at x - 2, which does
-  not request, then x - 1, which is skipped, then x.
-* A waiting port is thus served at once after a grant to the port above it, and otherwise only when one of the
-  two ports below it has nothing to offer.
-
-Sustained traffic seldom keeps two ports requesting for long, but bursts do. A compare of the two positions as
-unsigned 2-bit values gives the intended order and changes the top only.
+* With two ports or more requesting at every cycle, every edge carries a grant, and the grants go round the
+  requesting ports in rising port order. Each of N requesting ports is granted once in every N grants.
+* A port that keeps requesting is granted after at most one grant to each other port. Its grants are at most
+  4 fclk apart while every other port requests at every cycle, and at most 5 fclk apart when the other ports
+  request only from the cycle after its skip.
 
 Owned at the last beat
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -566,8 +562,7 @@ Such a line carries the release flag and takes the stages above. The bound holds
 * Sustained traffic. Every port completes at most one line per 4 pclk on average, and each of its line buffers
   is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3)
   and at most three lines are ahead in the release queue (W6 at most 3). The latency is 2 pclk + 14 fclk
-  (14.45 ns), with one stage spare. The arbiter order can write a line of each of the two ports below twice
-  first when both have a second line waiting, which the testbench's runs have not shown to miss the bound.
+  (14.45 ns), with one stage spare.
 * Both line buffers of every port full. Seven lines can be written first: the six lines in the other ports'
   buffers and the port's own older line. W5 reaches 7. If the release queue also holds up to three lines of
   earlier releases, the latency is 2 pclk + 18 fclk (18.0 ns), which is outside the bound.
@@ -579,15 +574,20 @@ Such a line carries the release flag and takes the stages above. The bound holds
   ninth line itself is one beat long and is owned only after its last beat, so it is counted from its grant
   (below).
 * Bursts of one-beat TLPs on the other ports, outside sustained traffic. A one-beat line is never flagged, so
-  every other push is a release grant, at most one per edge, and the queue holds at most one line before the
-  line's own push. W6 is at most 1, the release grant pushed at the same edge. While the line waits, the
-  line-write arbiter serves the two ports below its port in turn, and a line of the port above is followed by the
-  line itself (subsection Arbiter order). W5 is therefore at most one write for each TLP of the two ports below,
-  plus one. With bursts of at most N TLPs per port the latency is at most 2 pclk + (10 + 2N) fclk, and
-  2 pclk + 46 fclk (42.89 ns) for N = 18, which is outside the bound. The two ports below reach it when they
-  start their N TLPs so that their first lines complete with the owned line, and the port above sends one TLP
-  whose line arrives as they finish. Bursts that start about 20 pclk before the last beat wait less, because the
-  ports below have written part of their lines by then.
+  every other push is a release grant, at most one per edge, and only the grant pushed at the line's own edge goes
+  ahead of it (W6 at most 1). The port has written its older lines by the time the line completes, because the
+  line's ownership takes longer than the three other line writes that the arbiter lets go first. W5 is therefore
+  at most 3, and the latency at most 2 pclk + 12 fclk (12.67 ns), whatever the lengths of the bursts. The other
+  ports reach it when each has a line on the line bus as the line completes and the last line write was of the
+  line's port.
+* Release queue at five lines. The line-write arbiter grants only while the queue holds at most four lines
+  (``line_room``). With ``fab_wr_ready`` high the queue pops one line per cycle, so five lines stay five while the
+  release arbiter grants at every edge, and no line is written meanwhile. Early releases of other ports pushed
+  at the same edges as release grants raise the count to five, and two ports with ready lines keep the release
+  arbiter granting at every edge. A flagged line then waits until their ready lines run out. They are lines
+  written before the wait began, because no line is written during it, so the wait is bounded by the
+  4 x ``QUEUE_DEPTH`` - 1 entries of the other lines. We have not derived the exact figure nor built this
+  traffic, and we have not shown that sustained traffic cannot reach it.
 
 Without early release the same burst would reach 2 pclk + 19 fclk, because a blocked line needs its accept to be
 seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
@@ -637,8 +637,8 @@ the lines ahead in the release queue as before. A line that is already in the ma
 after its grant, 6 fclk (5.33 ns) without waits. A grant that reaches the entry after the flag is fixed but before
 the line is written moves G4 behind the macro write (F6). The grant edge is then no earlier than 2 fclk before the
 first offer, so the count from the grant is at most (8 + W5 + WP + WR + W6) fclk. In sustained traffic W5, WR and
-W6 are each at most 3 when no other port is served twice ahead of the line, which the arbiter order does not
-ensure when three ports request. With WP = 0 that gives at most 17 fclk (15.11 ns), inside the bound.
+W6 are each at most 3, because the arbiters serve each other port at most once ahead of the line. With WP = 0 that
+gives at most 17 fclk (15.11 ns), inside the bound.
 
 WP is a fault against the requirements (findings O2, O4 and O5 of *Honiara-PWO design review*). A port holds one
 release request, which offers the oldest ready entry and is granted at most once every 2 fclk (section Rate). Two
@@ -657,43 +657,64 @@ second. The port must also release such lines faster than one per 2 fclk.
 
 The worst case for a line that is in the macros at its grant edge g is summed below. Every line that the port
 releases after the line is owned and before the line itself is older, or was already on ``rel_*``, so at most
-``QUEUE_DEPTH`` - 1 of them go first. The first of them is pushed at g + 3 at the earliest.
+``QUEUE_DEPTH`` - 1 of them go first, and the line is the port's 24th release grant from g + 3 on. The port
+requests release at every cycle from then on, except in the cycle after each of its grants.
+
+With ``fab_wr_ready`` high the release queue pops one line per cycle. Its count rises only at an edge that pushes
+both a release grant and an early release, and an early release needs a line-write grant two cycles before, while
+the queue held at most four lines. The queue therefore never holds more than six lines, ``queue_room`` stays high,
+and the release arbiter is never stopped. At most five lines are ahead of a release grant's push (W6).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
-   * - stage
-     - fclk
+   * - stage (fclk)
+     - other ports idle
+     - other ports request at every cycle
+     - any traffic
    * - G1 to G3, grant to owned entry
      - 2
-   * - G4 and G5, first release grant of the port after that
-     - 1
-   * - WP, 23 further release grants of the port ahead of the line, 2 fclk each
-     - 46
-   * - WR, release arbiter
-     - 0 with the other ports idle, at most 3N with bursts of N one-beat TLPs on the other ports
-   * - G6 and G7, with W6 = 0
      - 2
+     - 2
+   * - first release grant of the port, behind at most three other ports
+     - 1
+     - 3
+     - 4
+   * - WP and WR, 23 further release grants of the port
+     - 46 (2 each)
+     - 92 (4 each)
+     - 115 (5 each)
+   * - G6 and G7
+     - 2
+     - 2
+     - 2
+   * - W6
+     - 0
+     - 0
+     - 5
    * - total
-     - 51 (45.34 ns), or 51 + 3N, 105 (93.35 ns) for N = 18
+     - 51 (45.34 ns)
+     - 99 (88.01 ns)
+     - 128 (113.79 ns)
 
 The 51 fclk are reached by 24 single-line RO TLPs of one port, written while the fabric holds their grants and
 then granted on 24 consecutive edges, youngest first. The youngest line is released first and every older line
 next, so the line granted second leaves last.
 
-Each edge at which the port's request waits goes to a release grant of another port, so WR is at most the number
-of lines that the other ports release meanwhile. The two ports below take turns for as long as both request, and
-a grant to the port above is followed by the port's own (subsection Arbiter order), so the port above costs at most
-one edge between two grants of the port. In this traffic every push is a release grant, one per edge, so W6 is 0.
-With the two ports below releasing 18 one-beat lines each and the port above idle, WR is 36 and the line granted
-second leaves 87 fclk after its grant. The 105 fclk also need a line of the port above in every gap between two
-grants of the port, and the fabric would have to time the other ports' grants so that none of their requests
-falls on the edge at which the port is skipped. We have not built that traffic.
+While the other three ports request at every cycle, the port is granted once in every 4 grants. Its first request
+finds at most two of them ahead, because the port granted last goes behind it. We check the 99 fclk with the same burst while each other port releases a strictly ordered run of 24
+one-beat lines, owned behind its oldest line, whose grant comes just before the burst. A run offers its next line
+in the cycle of each commit, so its port requests at every cycle. That traffic reaches 97 fclk. No early release
+takes place in it, so W6 is 0.
 
-Other traffic adds more. Early releases of other ports can hold six lines in the release queue, so that W6
-reaches 5 for a release grant, and two ports that keep their release requests up pass the port over for as long as
-they do. Outside sustained traffic a line counted from its grant therefore has no upper limit as built.
+The 128 fclk need the other ports to request only from the cycle after each skip of the port, each with a single
+ready line whose grant the fabric times, and three of them ahead of the port's first request. They also need the
+release queue to hold six lines when the line is pushed. We have not built that traffic.
+
+A line that its grant reaches while it waits on the line bus also waits at the line-write arbiter (W5). That
+wait includes the stop of the line writes while the release queue holds five lines (subsection Owned at the last
+beat), which these figures do not bound.
 
 The bound itself can be met at the block's pins, so the fault lies in the release path and not in the interface.
 A count starts either at a grant edge, and ``fab_gnt_valid`` carries at most one grant per fclk, or at the last
@@ -2118,12 +2139,13 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
      - L2, L3, R5
    * - ``+test=latency``
      - the queue depth (``FIGURE queue_depth``), the O2 burst, 24 written RO lines of port 2 granted youngest
-       first on consecutive edges, alone and with ports 0 and 1 releasing 18 one-beat lines each, every line
-       checked against the 51 and 87 fclk of subsection Owned after the last beat (``FIGURE grant_burst_0_fclk``,
-       ``FIGURE grant_burst_18_fclk``), a line owned at its last beat while the other ports send bursts of
-       one-beat TLPs, in six rounds with random ports, lengths of 10 to 18 and starts 14 to 28 pclk before the
-       last beat and in twelve rounds placed as in subsection Owned at the last beat, its W5 + W6 checked against
-       the figure for the round's TLPs (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), a single-port
+       first on consecutive edges, alone and while every other port releases a strictly ordered run of 24 lines
+       (four starts), every line judged from its grant checked against the 51 and 99 fclk of subsection Owned
+       after the last beat (``FIGURE grant_burst_fclk``, ``FIGURE grant_burst_others_fclk``), a line owned at its
+       last beat while the other ports send bursts of one-beat TLPs, in six rounds with random ports, lengths of
+       10 to 18 and starts 14 to 28 pclk before the last beat and in twelve rounds in which the three other ports
+       start 18 TLPs each 0 to 2 pclk before it, its W5 + W6 checked against the 4 fclk of subsection Owned at the
+       last beat (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), a single-port
        strictly ordered stream with grants out of order, the unloaded latency on every port
        (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
        strictly ordered run of 24 lines on every port granted youngest first (``FIGURE chain_fclk_per_line``,
@@ -2137,6 +2159,12 @@ older request of its port for that line is ungranted, that no line is written wi
 bound for the lines whose traffic allows it. The fabric model keeps one holder per line, with each tag of the
 block and each other agent a holder of its own. Every run prints its largest latency (``FIGURE max_latency_ns``) and fails if no
 line fell under the latency check.
+
+The arbiter order test (``make test-arbiter-order``) builds the line-write, release and RFO arbiters from the RTL
+and from a netlist that Yosys synthesizes with the slang front end, as the flow does. With each set of three ports
+and with all four requesting at every cycle, from reset and after every other set, it requires the order of
+subsection Arbiter order at every edge. The same test fails on a copy whose arbiters compare the positions as
+signed values.
 
 ``make bench-assert`` runs these twelve runs with the RTL's assertions compiled in, and ``+test=same_line`` with
 ``QUEUE_DEPTH`` at 32 in a copy of ``pwo_port``, so that the assertions are also checked at the top of the allowed
