@@ -17,11 +17,15 @@ fi
 python3 scripts/bench_assert.py design.json --root $work/copy --out $work/run --threads ${THREADS:-2} --only latency \
   > $work/log 2>&1
 status=$?
+# The grant bursts' checks also fail on it, so the run can stop at its tenth error before it prints its figures,
+# and the misses are counted from their lines.
 miss="^LATENCY MISS .* granted at .* not on fab_wr by"
-count="^FIGURE grant_latency_misses [1-9]"
-if grep -Eq "$miss" $work/run/*.log && grep -Eq "$count" $work/run/*.log; then
-  echo "PASS the bad input gives grant latency misses: $(grep -Ehm1 "$count" $work/run/*.log)"
+late="^ERROR .* grant burst port 2, .* lines later than the derived"
+misses=$(cat $work/run/*.log | grep -Ec "$miss")
+if [ $status -ne 0 ] && [ "$misses" -gt 0 ] && grep -Eq "$late" $work/run/*.log; then
+  echo "PASS the bad input gives $misses grant latency misses and fails the grant bursts"
   echo "  $(grep -Ehm1 "$miss" $work/run/*.log)"
+  echo "  $(grep -Ehm1 "$late" $work/run/*.log)"
 else
   echo "FAIL the latency check gave no miss on its bad input (exit $status, see $work/log)"
   exit 1
