@@ -62,9 +62,15 @@ crossing's stages as whole cycles.
 
 The planted faults (``make test-bench-latency``) fail as they must::
 
-    PASS the bad input gives grant latency misses and fails the grant bursts
+    PASS the bad input gives 10 grant latency misses and fails the grant bursts
+      ERROR 2052.701 ns: grant burst port 2, other ports idle: 3 lines later than the derived 45.339 ns after their grant, largest 56.007 ns
     PASS the grant burst check fails on its bad input
+      ERROR 2044.700 ns: grant burst port 2, other ports idle: 5 lines later than the derived 45.339 ns after their grant, largest 65.786 ns
     PASS the owned-line burst check fails on its bad input
+      ERROR 4925.949 ns: owned line in bursts: port 3 line 3bfc395be099 waited 6 fclk at the line write and in the release queue, derived 4 (TLPs 18 17 13 0)
+
+``make bench-assert`` passed 12 of 12 runs and the same-line run at 32 entries. Sign-off's design and bench checks
+passed on both levels (20 of 20 bench items on the top, 16 of 16 on the partition).
 
 Not run or not checked
 ----------------------
