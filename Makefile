@@ -371,7 +371,7 @@ model:
 # Every step runs even after a failure, and the last line counts them. The
 # partition is placed through detailed placement, which stitches its chains,
 # so that its early run finds a path for the exception on its scan inputs.
-CI_STEPS = bench bench-assert check-reset-x mutants place-port early test-reset-path check-floorplan test-check-floorplan
+CI_STEPS = bench bench-assert test-arbiter-order check-reset-x mutants place-port early test-reset-path check-floorplan test-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
