@@ -66,7 +66,7 @@ set messages [utl::teeStringEnd]
 if { $failed } {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
   set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
-  if { $attempt >= 3 || [llength $pins] == 0 || [llength $passes] == 0 } {
+  if { $attempt >= 3 || [llength $pins] == 0 } {
     utl::error FLW 141 "second route stopped: $message"
   }
   foreach {line pin} $pins {
@@ -84,7 +84,13 @@ if { $failed } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  file copy -force [lindex $passes end] $::env(REPORT_DIR)/eco_reroute_markers.rpt
+  # A stop in the first pass leaves no pass report, and the nets that this
+  # session started from are still the ones to route.
+  if { [llength $passes] > 0 } {
+    file copy -force [lindex $passes end] $::env(REPORT_DIR)/eco_reroute_markers.rpt
+  } elseif { $markers != "eco_reroute_markers.rpt" } {
+    file copy -force $::env(REPORT_DIR)/$markers $::env(REPORT_DIR)/eco_reroute_markers.rpt
+  }
   write_db $::env(LEVEL_DIR)/eco_unclean.odb
   close [open $::env(LEVEL_DIR)/eco_reroute_again w]
   utl::error FLW 143 "second route stopped on DRT-1231 in attempt $attempt, routed again in a new session"
