@@ -341,6 +341,7 @@ test-bench-latency:
 	tests/cases/latency_grant/run.sh
 	THREADS=$(THREADS) tests/cases/latency_release/run.sh
 	THREADS=$(THREADS) tests/cases/latency_line_write/run.sh
+	THREADS=$(THREADS) tests/cases/latency_queue_stop/run.sh
 
 # The line-write, release and RFO arbiters on the RTL and on a slang netlist, and the signed compare planted.
 test-arbiter-order:

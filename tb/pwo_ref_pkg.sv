@@ -145,6 +145,7 @@ package pwo_ref_pkg;
     bit            passing_known;
     bit            surely_ro;         // attributes that let it pass for certain, fixed at allocation
     bit            surely_ido;
+    bit            apart;             // owned while a directed check judges its own lines
   endclass
 
   // SETTING HISTORY
@@ -733,6 +734,7 @@ package pwo_ref_pkg;
     pwo_line      ungranted[$];           // complete lines that wait for their grant
     pwo_line      granted_record[$];      // lines judged from their grant, kept while recording
     bit           recording;
+    bit           judged_apart;
     pwo_line      latest;                 // last line written
     pwo_line      recent_writes[$];       // lines written lately, in write order
     realtime      recent[PORTS][$];       // times of recent line completions
@@ -1192,6 +1194,7 @@ package pwo_ref_pkg;
         return;
       line.latency_start = t;
       line.latency_candidate = 1;
+      line.apart = judged_apart;
       candidates.push_back(line);
     endfunction
 
@@ -1285,7 +1288,7 @@ package pwo_ref_pkg;
             counts = 0;
         if (line.latency_start <= line.last_time && crowded(line.latency_start + bound_ns))
           counts = 0;
-        if (!counts)
+        if (!counts || line.apart)
           continue;
         if (line.latency_start > line.last_time)
           grant_lines++;

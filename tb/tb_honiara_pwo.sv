@@ -1630,6 +1630,136 @@ module tb_honiara_pwo;
              worst, worst_waits);
   endtask
 
+  // Every port holds a strictly ordered run of one-beat lines, owned behind its oldest line, `depth` lines on the
+  // other ports and `depth` - 6 on port `a`, sent at one line per 4 pclk. Port `a` then sends a six-line RO TLP whose lines are owned before
+  // their last beats, `gap` pclk each. The runs' oldest lines are granted as the TLP's first line completes. Each
+  // run releases one line per commit, so the release arbiter grants at every edge, and each flagged line of the
+  // TLP is pushed at the edge of a release grant. The queue climbs to five lines, line writes stop, and the next
+  // line of the TLP waits until the runs give out. Every line of the TLP fails the run past the waits derived from
+  // the runs' lines still to be written at its last beat: one per release grant, 3 other line writes, 2 edges of
+  // each of at most 4 stops and 5 in the release queue.
+  task automatic queue_stop(int a, int depth, int gap, output realtime latency, output int waits_seen,
+                            output int waits);
+    logic [51:6] heads [4];
+    int head_tags [4];
+    logic [51:6] run_lines [$];
+    int run_ports [$];
+    logic [51:6] lines [6];
+    pwo_tlp t;
+    longint beats;
+    realtime start;
+    bit waiting;
+    set_latency(1 * fclk_ns, 1 * fclk_ns);
+    wr_ready_mode = 0;
+
+    // runs written, every grant but the oldest's
+    for (int q = 0; q < 4; q++) begin
+      fabric.hold[q] = 1;
+      heads[q] = next_line[q];
+      for (int n = 0; n < (q == a ? depth - 6 : depth); n++) begin
+        pwo_tlp line;
+        line = line_tlp(q, next_line[q], 0, 4, 0, 0, 16'((q + 1) << 12));
+        line.gap[0] = 3;
+        queue[q].push_back(line);
+        run_lines.push_back(next_line[q]);
+        run_ports.push_back(q);
+        next_line[q] = next_line[q] + 46'd1;
+      end
+    end
+    while (!ports_idle())
+      @(posedge fclk);
+    repeat (60)
+      @(posedge fclk);
+    for (int q = 0; q < 4; q++) begin
+      head_tags[q] = fabric.find(q, heads[q]);
+      if (head_tags[q] < 0) begin
+        fail($sformatf("queue stop: port %0d's oldest line %h has no request", q, heads[q]));
+        return;
+      end
+      fabric.due[head_tags[q]] = fclk_count + 1000000;
+      fabric.hold[q] = 0;
+    end
+    start = $realtime;
+    do begin
+      @(posedge fclk);
+      waiting = 0;
+      for (int tag = 0; tag < 256; tag++)
+        if (fabric.outstanding[tag] && tag != head_tags[(tag >> 5) & 3])
+          waiting = 1;
+    end while (waiting && $realtime - start < 1000.0);
+    if (waiting)
+      fail("queue stop: the runs were not granted");
+    repeat (8)
+      @(posedge fclk);
+
+    // the TLP, then the runs' oldest lines as its first line completes
+    sb.judged_apart = 1;
+    t = line_tlp(a, next_line[a], 0, 96, 1, 0, 16'((a + 1) << 12));
+    for (int n = 0; n < 6; n++) begin
+      lines[n] = next_line[a] + 46'(n);
+      t.gap[4 * n + 3] = gap;
+    end
+    next_line[a] = next_line[a] + 46'd6;
+    beats = beats_accepted[a];
+    queue[a].push_back(t);
+    while (beats_accepted[a] < beats + 4)
+      @(posedge fclk);
+    for (int q = 0; q < 4; q++)
+      fabric.due[head_tags[q]] = fclk_count + q;
+    drain(4000.0, "queue stop");
+    sb.judged_apart = 0;
+
+    // each line of the TLP against the waits derived from the runs
+    latency = 0;
+    waits_seen = 0;
+    waits = 0;
+    for (int n = 0; n < 6; n++) begin
+      pwo_line found;
+      realtime first_edge;
+      int seen;
+      int left;
+      int derived;
+      found = null;
+      foreach (sb.recent_writes[i])
+        if (sb.recent_writes[i].port == a && sb.recent_writes[i].addr == lines[n])
+          found = sb.recent_writes[i];
+      if (found == null) begin
+        fail($sformatf("queue stop: port %0d line %h not written", a, lines[n]));
+        return;
+      end
+      if (found.grant_time == 0 || found.grant_time > found.last_time) begin
+        fail($sformatf("queue stop: port %0d line %h was not owned at its last beat", a, lines[n]));
+        return;
+      end
+      left = 0;
+      foreach (run_lines[i]) begin
+        bit written;
+        written = 0;
+        foreach (sb.recent_writes[j])
+          if (sb.recent_writes[j].port == run_ports[i] && sb.recent_writes[j].addr == run_lines[i]
+              && sb.recent_writes[j].write_time <= found.last_time)
+            written = 1;
+        if (!written)
+          left++;
+      end
+      derived = left + 3 + 2 * 4 + 5;
+      first_edge = fclk_ns * ($floor((found.last_time + pclk_ns[a]) / fclk_ns + 0.001) + 1);
+      seen = int'((found.write_time - fclk_ns - first_edge) / fclk_ns + 0.5) - 6;
+      $display("queue stop port %0d line %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk, derived %0d (%0d run lines to write)",
+               a, n, found.write_time - fclk_ns - found.last_time, seen, derived, left);
+      if (seen > derived)
+        fail($sformatf("queue stop: port %0d line %h waited %0d fclk at the line write and in the release queue, derived %0d",
+                       a, lines[n], seen, derived));
+      if (found.write_time - fclk_ns - found.last_time > latency) begin
+        latency = found.write_time - fclk_ns - found.last_time;
+        waits_seen = seen;
+        waits = derived;
+      end
+    end
+    if (latency <= sb.bound_ns + 0.001)
+      fail($sformatf("queue stop: no line of port %0d missed %0.3f ns, largest %0.3f ns", a, sb.bound_ns, latency));
+  endtask
+
   // Every port with complete, owned lines at once: the line writes rotate over the ports
   task automatic fairness_burst();
     traffic_t k;
@@ -3497,6 +3627,9 @@ module tb_honiara_pwo;
     // a line owned at its last beat while the other ports send bursts of one-beat TLPs
     bursts_around_owned_line();
 
+    // line writes stopped by five lines in the release queue
+    queue_stops(depth);
+
     // one port, every line ordered, grants out of order
     k = full_rate();
     k.ro_pct = 0;
@@ -3544,6 +3677,33 @@ module tb_honiara_pwo;
     $display("FIGURE edge_pclk_per_line %0.3f", rate);
     if (rate > 4.0)
       fail($sformatf("%0.3f pclk per line at %0.0f ns ownership latency", rate, 4.0 * depth - 12.0));
+    latency_probe();
+  endtask
+
+  // One round for each port's TLP
+  task automatic queue_stops(int depth);
+    realtime worst;
+    int worst_waits;
+    worst = 0;
+    worst_waits = 0;
+    for (int a = 0; a < 4; a++) begin
+      realtime latency;
+      int waits_seen;
+      int waits;
+      queue_stop(a, depth, 5, latency, waits_seen, waits);
+      $display("queue stop round port %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk, derived %0d", a, latency,
+               waits_seen, waits);
+      if (latency > worst) begin
+        worst = latency;
+        worst_waits = waits_seen;
+      end
+    end
+    $display("FIGURE queue_stop_latency_ns %0.3f", worst);
+    $display("FIGURE queue_stop_waits_fclk %0d", worst_waits);
+  endtask
+
+  task automatic test_queue_stop();
+    queue_stops(24);
     latency_probe();
   endtask
 
@@ -3683,6 +3843,7 @@ module tb_honiara_pwo;
       "resets_cfg":      test_resets_cfg();
       "resets_together": test_resets_together();
       "latency":         test_latency();
+      "queue_stop":      test_queue_stop();
       default:           fail({"unknown test ", test});
     endcase
 
