@@ -517,15 +517,15 @@ The block misses the bound in two cases, and the RTL stays as it is for the pres
   that is in the macros at its grant takes up to 51 fclk (45.34 ns) with the other ports idle, up to 99 fclk
   (88.01 ns) while they request release at every cycle, and at most 128 fclk (113.79 ns) in any traffic
   (subsection Owned after the last beat).
-* A line owned at its last beat can wait at the line-write arbiter for as long as the release arbiter grants at
-  every edge while the release queue holds five lines (subsection Owned at the last beat). That wait is bounded
-  by the lines that the block holds written and not yet released, and we have not derived its exact figure.
+* A line owned at its last beat waits at the line-write arbiter while the release queue holds five lines and the
+  release arbiter grants at every edge (subsection Release queue stop). It takes at most
+  2 pclk + (4 x ``QUEUE_DEPTH`` + 22) fclk, 106.90 ns at 24 entries, and sustained traffic reaches it.
 
 With bursts of one-beat TLPs of any length on the other ports, a line owned at its last beat meets the bound. It
 takes at most 2 pclk + 12 fclk (12.67 ns).
 
-The bound holds in sustained traffic, in which every port completes at most one line per 4 pclk (section
-Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
+Apart from the release queue stop, the bound holds in sustained traffic, in which every port completes at most
+one line per 4 pclk (section Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
 write channel empty. A stall of ``fab_wr_ready`` leaves lines in the queue, and every later line waits behind them.
 Under release at the grant (subsection Release at the grant), which is not made, a late release still meets the
 bound after a stall if at most 12 lines wait ahead of it in the queue when it is pushed, and a line that is flagged
@@ -580,14 +580,8 @@ Such a line carries the release flag and takes the stages above. The bound holds
   at most 3, and the latency at most 2 pclk + 12 fclk (12.67 ns), whatever the lengths of the bursts. The other
   ports reach it when each has a line on the line bus as the line completes and the last line write was of the
   line's port.
-* Release queue at five lines. The line-write arbiter grants only while the queue holds at most four lines
-  (``line_room``). With ``fab_wr_ready`` high the queue pops one line per cycle, so five lines stay five while the
-  release arbiter grants at every edge, and no line is written meanwhile. Early releases of other ports pushed
-  at the same edges as release grants raise the count to five, and two ports with ready lines keep the release
-  arbiter granting at every edge. A flagged line then waits until their ready lines run out. They are lines
-  written before the wait began, because no line is written during it, so the wait is bounded by the
-  4 x ``QUEUE_DEPTH`` - 1 entries of the other lines. We have not derived the exact figure nor built this
-  traffic, and we have not shown that sustained traffic cannot reach it.
+* Release queue at five lines. No line is written while the release arbiter keeps the queue at five lines,
+  and W5 then grows by one for each of its grants (subsection Release queue stop).
 
 Without early release the same burst would reach 2 pclk + 19 fclk, because a blocked line needs its accept to be
 seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
@@ -713,8 +707,8 @@ ready line whose grant the fabric times, and three of them ahead of the port's f
 release queue to hold six lines when the line is pushed. We have not built that traffic.
 
 A line that its grant reaches while it waits on the line bus also waits at the line-write arbiter (W5). That
-wait includes the stop of the line writes while the release queue holds five lines (subsection Owned at the last
-beat), which these figures do not bound.
+wait includes the stop of the line writes while the release queue holds five lines (subsection Release queue
+stop), which these figures leave out.
 
 The bound itself can be met at the block's pins, so the fault lies in the release path and not in the interface.
 A count starts either at a grant edge, and ``fab_gnt_valid`` carries at most one grant per fclk, or at the last
@@ -726,6 +720,58 @@ write channel beyond those already in the release queue. That fits in the slack 
 after the 6 fclk path from the grant and 7 fclk after the 2 pclk + 8 fclk path from the last beat. A counted line
 has no uncommitted dependency, so committing it ahead of every uncommitted line keeps the order rule. A line that
 is not counted, such as a chain member that a commit unblocks, has no bound under this rule and may wait.
+
+Release queue stop
+^^^^^^^^^^^^^^^^^^
+
+The line-write arbiter grants only while the queue count register holds at most four lines (``line_room``),
+because a flagged line is pushed one cycle after its grant. With ``fab_wr_ready`` high both skid entries stay
+empty and the queue pops one line at every edge at which it holds one. The count rises only at an edge that
+pushes a release grant and an early release together, and that early release comes from a line-write grant one
+edge earlier, made with at most four lines in the queue. The count therefore enters five only from four, and never
+passes six. While it is five or six no line is written, and it stays there exactly as long as the release arbiter
+grants at every edge. That needs two ports or more with ready lines, since a port is granted at most once per
+2 fclk.
+
+We bound the wait W5 of a line owned at its last beat from the cycle in which it is first offered, for a block
+of D = ``QUEUE_DEPTH`` entries per port.
+
+* Cycles with room. Each grants another port, so there are at most 3 (subsection Arbiter order).
+* Stops. A stop that begins during the wait follows a cycle with room, so there are at most 4. Only the first
+  edge of a stop can push an early release, and the count leaves the stop from five, so at most two edges of a
+  stop carry no release grant.
+* Release grants in the stops. Each pushes a written, owned and uncommitted line, and no line is written during a
+  stop. Each is a line of the 4D - 1 entries other than the line's own, except the five lines in the queue when
+  the first stop begins, or one of the at most 4 lines written during the wait and in the cycle before it. That
+  is at most 4D - 2.
+
+W5 is thus at most 3 + 2 x 4 + 4D - 2 = 4D + 9. The line is granted with at most four lines in the queue and
+pushed with at most five, of which one leaves at that edge, and a release grant at the same edge goes ahead of it,
+so W6 is at most 5. The latency is at most 2 pclk + (4D + 22) fclk, 106.90 ns at 24 entries and 135.35 ns at 32.
+A yield granted during the wait pushes its entry a second time and adds one fclk each. The testbench's latency
+assertion leaves out lines near a yield.
+
+Sustained traffic reaches the stop, because the ready lines were written earlier and are released when a grant or
+a commit arrives, whatever the rate at which they completed. The latency run builds it with every line sent at one
+line per 4 pclk or slower.
+
+* Every port holds a strictly ordered run of one-beat lines, owned behind its oldest line, 24 lines on three ports
+  and 18 on the fourth port, which then sends a six-line RO TLP whose lines are owned before their last beats
+  (5 pclk each).
+* The runs' oldest lines are granted as the TLP's first line completes. Each run releases one line per commit, so
+  the release arbiter grants at every edge, and each flagged line of the TLP is pushed at the edge of a release
+  grant. The queue reaches five lines after the fourth line.
+* The fifth line then waits until the runs give out. Each line of the TLP fails the run past the waits derived from
+  the runs' lines not yet written at its last beat: one per release grant, 3 for other line writes, 2 for each of 4
+  stops and 5 in the release queue.
+
+The fifth line reaches ``fab_wr_valid`` 54.52 ns after its last beat, with W5 + W6 of 55 fclk against the 77
+derived for it, on each port within one fclk.
+
+With ``fab_wr_ready`` toggling, the queue does not pop while the output register and both skid entries are full,
+so the count reaches five from single pushes and can reach eight, and every cycle of a stall adds to the wait.
+Such a line is outside the bound, which requires ``fab_wr_ready`` high since the queue last held at most one line
+with both skid entries empty.
 
 Release at the grant
 ^^^^^^^^^^^^^^^^^^^^
@@ -2145,7 +2191,10 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        last beat while the other ports send bursts of one-beat TLPs, in six rounds with random ports, lengths of
        10 to 18 and starts 14 to 28 pclk before the last beat and in twelve rounds in which the three other ports
        start 18 TLPs each 0 to 2 pclk before it, its W5 + W6 checked against the 4 fclk of subsection Owned at the
-       last beat (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), a single-port
+       last beat (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), the release queue stop of subsection
+       Release queue stop with the TLP on each port in turn, every line of it checked against the waits derived
+       from the runs and the largest required to miss the bound (``FIGURE queue_stop_latency_ns``,
+       ``FIGURE queue_stop_waits_fclk``, also alone as ``+test=queue_stop``), a single-port
        strictly ordered stream with grants out of order, the unloaded latency on every port
        (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
        strictly ordered run of 24 lines on every port granted youngest first (``FIGURE chain_fclk_per_line``,

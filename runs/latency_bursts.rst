@@ -3,8 +3,9 @@ Latency of lines in bursts
 
 The latency bound is listed as missed, with the worst figures that the design reaches. We derived them from the
 RTL with round-robin arbiters and checked each that a run can build in the latency run (specification, section
-Latency, subsections Arbiter order, Owned at the last beat and Owned after the last beat). The bench is that of
-2c7a99c, the arbiter order test 76969a0, and every run below was made with 3 threads on the RTL of 2e49c04.
+Latency, subsections Arbiter order, Owned at the last beat, Release queue stop and Owned after the last beat). The
+bench is that of 2c7a99c (067bdf7 for the release queue stop), the arbiter order test 76969a0, and every run below
+was made with 3 threads on the RTL of 2e49c04.
 
 Arbiter order
 -------------
@@ -44,6 +45,24 @@ W5 + W6 from the pins and fails past 4 fclk::
 
 The largest time after the last beat in the run was 9.763 ns, in a random round with W5 + W6 of 3 fclk.
 
+Release queue stop
+------------------
+
+Every port holds a strictly ordered run of one-beat lines owned behind its oldest line, sent at one line per
+4 pclk, and the fourth port then sends a six-line RO TLP whose lines are owned before their last beats. The runs'
+oldest lines are granted as its first line completes. The release arbiter then grants at every edge, each flagged
+line of the TLP is pushed at the edge of a release grant, and the queue reaches five lines after the fourth line.
+The fifth line waits at the line-write arbiter until the runs give out::
+
+    queue stop port 0 line 3: 10.159 ns after the last beat, W5 + W6 5 fclk, derived 86 (70 run lines to write)
+    queue stop port 0 line 4: 54.517 ns after the last beat, W5 + W6 55 fclk, derived 77 (61 run lines to write)
+    queue stop port 0 line 5: 46.424 ns after the last beat, W5 + W6 45 fclk, derived 68 (52 run lines to write)
+    FIGURE queue_stop_latency_ns 54.517
+
+Each round (the TLP on ports 0 to 3) gave 53.73 to 54.52 ns. The traffic is sustained, so the bound is missed in
+sustained traffic. A trace of the queue count register in a first form of the case showed five lines from the
+fourth flagged push on and release grants at every edge for 59 edges, and the fifth line offered for 52 of them.
+
 Figures
 -------
 
@@ -55,6 +74,8 @@ from the grant, other ports requesting at every cycle          99 fclk (88.01 ns
 from the grant, any traffic, line written before its grant     128 fclk (113.79 ns)  not built
 last beat, W5 + W6, one-beat bursts on the other ports         4 fclk                4 fclk
 last beat, count, one-beat bursts on the other ports           12.67 ns              9.763 ns
+last beat, count, release queue stop, any traffic              106.90 ns             not built
+last beat, W5 + W6, release queue stop, the run's case         77 fclk               55 fclk (54.52 ns)
 =============================================================  ====================  ====================
 
 The count of 2 pclk + 12 fclk lies above the measured time by up to one pclk and one fclk, because it takes the
@@ -77,7 +98,7 @@ Not run or not checked
 
 - The 128 fclk need the other ports' requests timed around each skip of the port and six lines in the release
   queue at the push. We did not build that traffic.
-- A line that waits on the line bus while the release queue holds five lines is not written for as long as the
-  release arbiter grants at every edge. We stated the bound by the entries but neither derived the figure nor
-  built the traffic, for lines owned at their last beat or lines counted from their grant.
+- The 106.90 ns of the release queue stop take every entry of the block written and ready in the stop. Our case
+  releases 90 run lines and reaches 55 of its 77 derived fclk. We did not build the stops of lines counted from
+  their grant.
 - The bench was not run on the netlists. The arbiter order was checked on netlists of the three arbiters alone.
