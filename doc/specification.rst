@@ -559,9 +559,10 @@ Owned at the last beat
 
 Such a line carries the release flag and takes the stages above. The bound holds whenever W5 + W6 is at most 7.
 
-* Sustained traffic. Every port completes at most one line per 4 pclk on average, and each of its line buffers
-  is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3)
-  and at most three lines are ahead in the release queue (W6 at most 3). The latency is 2 pclk + 14 fclk
+* Sustained traffic. Every port completes at most one line per 4 pclk on average, each of its line buffers
+  is free when its next line starts, and the release queue does not stop the line writes. Then at most one line
+  of each other port is written first (W5 at most 3) and at most three lines are ahead in the release queue
+  (W6 at most 3). The latency is 2 pclk + 14 fclk
   (14.45 ns), with one stage spare.
 * Both line buffers of every port full. Seven lines can be written first: the six lines in the other ports'
   buffers and the port's own older line. W5 reaches 7. If the release queue also holds up to three lines of
