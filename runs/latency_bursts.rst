@@ -90,7 +90,14 @@ The planted faults (``make test-bench-latency``) fail as they must::
     PASS the owned-line burst check fails on its bad input
       ERROR 4925.949 ns: owned line in bursts: port 3 line 3bfc395be099 waited 6 fclk at the line write and in the release queue, derived 4 (TLPs 18 17 13 0)
 
-``make bench-assert`` passed 12 of 12 runs and the same-line run at 32 entries. Sign-off's design and bench checks
+The release queue stop's check fails on a copy whose line-write room returns only after the queue has held at
+most four lines for 32 fclk (``+test=queue_stop``, 067bdf7)::
+
+    PASS the queue stop check fails on its bad input
+      ERROR 538.734 ns: queue stop: port 0 line 28e3ce77c016 waited 83 fclk at the line write and in the release queue, derived 76
+
+``make bench-assert`` passed 12 of 12 runs and the same-line run at 32 entries, before and with the release queue
+stop (64158e5). Sign-off's design and bench checks
 passed on both levels (20 of 20 bench items on the top, 16 of 16 on the partition).
 
 Not run or not checked
