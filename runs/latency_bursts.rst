@@ -91,7 +91,8 @@ The planted faults (``make test-bench-latency``) fail as they must::
       ERROR 4925.949 ns: owned line in bursts: port 3 line 3bfc395be099 waited 6 fclk at the line write and in the release queue, derived 4 (TLPs 18 17 13 0)
 
 The release queue stop's check fails on a copy whose line-write room returns only after the queue has held at
-most four lines for 32 fclk (``+test=queue_stop``, 067bdf7)::
+most four lines for 32 fclk (``+test=queue_stop``, 067bdf7). ``make test-bench-latency`` on 5b27791 gave the four
+plants' lines above and this one::
 
     PASS the queue stop check fails on its bad input
       ERROR 538.734 ns: queue stop: port 0 line 28e3ce77c016 waited 83 fclk at the line write and in the release queue, derived 76
