@@ -90,8 +90,11 @@ row names, and the runs from `runs/`.
 |---|---|---|---|
 | sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), ce47ee4 |
 | rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), ce47ee4 |
-| latency of a line owned at its last beat | 2 pclk + 15 fclk (15.34 ns) | 12.38 ns largest, 7.12 ns unloaded | all bench runs, 0942ff3 |
-| latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: 78 of 2,274 lines in 6 runs (7 of 20 in the grant burst), 43.56 ns largest; O2's ninth lines 5.33 ns | all bench runs (`bench_max_grant_latency_misses` 34), 0942ff3 |
+| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met while the release queue does not stop the line writes: 2 pclk + 14 fclk (14.45 ns) derived, 12.38 ns largest | all bench runs, 0942ff3; specification, Owned at the last beat |
+| latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`burst_latency_ns`), `runs/latency_bursts.rst` |
+| latency of a line owned at its last beat, release queue stop | 2 pclk + 15 fclk (15.34 ns) | miss: 54.52 ns (W5 + W6 55 fclk) in sustained traffic while five lines in the release queue stop the line writes; at most 2 pclk + 118 fclk (106.90 ns) derived at 24 entries | bench `+test=latency` (`queue_stop_latency_ns`), `runs/latency_bursts.rst` |
+| latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), at most 128 fclk (113.79 ns) in any traffic; a line still on the line bus also waits for the release queue stop | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
+| arbiter order | round robin | the line-write, release and RFO arbiters on the RTL and a synthesized netlist, every set of three ports and all four | `make test-arbiter-order`, 76969a0 |
 | bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, ce47ee4 |
 | bench runs with the RTL's assertions compiled in | all pass | 12 of 12 | `make ci`, ce47ee4 |
 | cycle identity of the age rows with the frozen RTL | every output, every cycle | 36 of 36 runs identical; a copy without the column clear differs in 33 | `tests/cases/age_rows/compare.sh`, b302b0d |
