@@ -108,6 +108,14 @@ from = ["fclk_rst_n", "pclk0_rst_n", "pclk1_rst_n", "pclk2_rst_n", "pclk3_rst_n"
 modes = ["func"]
 reason = "raw reset pins, asserted asynchronously and released through the reset synchronisers"
 
+# SCAN INPUTS
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the partitions' SI pins, which capture in shift alone (scan_en low in func), so the func SDC drops their setup"
+
 # PARTITION CROSSINGS
 [[crossing]]
 scheme = "other"
