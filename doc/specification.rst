@@ -2042,6 +2042,19 @@ Changes after the freeze
        entries on port 0. The design of the fifth form and the RTL are unchanged.
      - The review of the fifth form (design review, section Review of release at the grant with a chain request,
        findings J1 to J5, four minor and a note).
+   * - 89ca3af
+     - ``pwo_ingress`` takes the length decrement at ten bits, so a length of 0 frames 1024 DW at every
+       addr[3:2]. The tracker's ``hold_on_older_open_line`` compares the held entry number at integer width, so
+       it holds at 32 entries. The top's func SDC times the synchronisers' preset and clear arcs, so the reset
+       bound reaches the capture flops (section Resets).
+     - A length-0 TLP at addr[3:2] = 0 was framed as 512 beats and at 1 to 3 as one, with bytes from inside it
+       written; the assertion fired on every held entry at ``QUEUE_DEPTH`` 32; ``report_checks -from rst_n``
+       found no path past the synchronisers.
+   * - 2e49c04
+     - The line-write, release and RFO arbiters compare the ports' positions as unsigned 2-bit values, so their
+       order is round robin (subsection Arbiter order).
+     - With three ports requesting, the signed compare granted two of them in turn and never the third, so the
+       latency of a line owned at its last beat had no upper limit in bursts of one-beat TLPs.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
