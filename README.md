@@ -26,62 +26,37 @@ frozen RTL's in all twelve bench runs from three starts (`tests/cases/age_rows/c
 only the requirements and the specification found eight gaps in the specification's text and no fault in the
 RTL (`doc/design_review.rst`, section Review of the age-order change).
 
-- The layout figures come from three builds. The release build (`runs/release_1_0.rst`) ran `make signoff` in a
-  fresh clone of d75b1f7, found three faults in the ECO stage, and went on from that stage after each fix; its
-  commit is bc369a2 on the branch `release-1.0`, d75b1f7 with the three ECO fixes. Its partition's route, final
-  netlist and views are byte for byte those of the build of 5ae8dfc (`runs/build_5ae8dfc.rst`), and so is its
-  top's final netlist, after the same stop of the ECO's shift route on a pin without access point and the same
-  second-route session.
-  The build of 5ae8dfc took the partition from the route of the 755e922 rebuild (`runs/rebuild_new_machine.rst`)
-  and built the top again from its global placement; its top ECO was finished by the second-route session of
-  ce5c056. Each row below names its build.
-- Main carries changes after the release commit that no build has yet taken to sign-off: the functional SDC of
-  both levels drops setup from the scan inputs, whose every endpoint is an SI pin held by `scan_en`
-  (`runs/scan_inputs_func.rst`; on the 5ae8dfc databases the top's func setup goes from -28.1 ps on 11 scan
-  inputs to -6.7 ps on 5 functional endpoints), and the top's tree balances each partition's pclk pin to its
-  fclk pin in shift, keeps the divider east of the partitions and holds the fclk mux beside its pin
-  (`runs/honiara_pwo_scan_pins.rst`). A `make signoff` from a fresh clone of b420def (`runs/build_b420def.rst`)
-  routed both levels clean (the partition's route with 11 markers for its ECO to clear) and then stopped in the
-  partition's ECO on three faults of the flow, each fixed on main: the scan-pin trim read the partition's final
-  abstract, the ECO's shift session skipped its route when shift had nothing to repair (the netlist reached LVS
-  with 643 open nets), and the ECO's route and its second-route session both stopped on pins without access
-  point (DRT-1231). Its top global route reads fclk -73.2 ps at SS after repair against -25.0 ps in the release
-  build, on the partitions' `rfo_valid` into the metadata macro, which is not yet explained. The ECO fixes of the
-  release build are on main too.
-- Partition (release build, the same as 5ae8dfc). The ECO added a delay cell at each flop pin that hold repair
-  leaves, and its route ended clean after 19 passes. `signoff run` on the release build's final database ends
-  SIGNOFF OPEN with 25 checks passed, as `signoff run --record` did on 5ae8dfc, among them hold in both modes at every corner, routing, DRC, LVS, IR (0.20 %), power (8.54 mW),
-  electrical, gate-level runs, equivalence and crossings. Open are func setup at SS (-25.3 ps on 34 endpoints,
-  the RFO and release loops) and the bench's grant-latency goal. `signoff run --release` on the release build
-  ends FAIL on the same two items, with 25 passed.
-- Top (release build, the same as 5ae8dfc with the ECO of ce5c056). Global route read fclk -25.0 ps at SS after
-  repair (-76.2 ps on the rebuild) and the detailed route ended clean after nine passes. The ECO's shift session
-  stopped on a pin without access point (DRT-1231), its second route in the same session kept the first attempt's
-  wires and ended at 661 markers, and the ECO's second-route session (`eco_reroute.tcl`) unrouted the 271 nets in
-  the markers and routed them clean in seven passes. `signoff run` on the release build's final database ends
-  SIGNOFF OPEN with 25 checks passed (26 on ce5c056, where the lock was compared), among them electrical, DRC,
-  LVS, static IR (1.56 % against the top's 2 % share), routing, gate-level runs, equivalence, crossings and the
-  macros. Open are func setup at SS (-28.1 ps on 11 endpoints, the partitions' fclk scan inputs through shift
-  hold cells), shift hold at FF (-7.7 ps on 6), clock slew (66.3 ps against 60 at TT on the divider register's
-  clock pin), the levels item and the grant-latency goal. `signoff run --release` ends FAIL on the same four
-  items, with 25 passed.
-- `make handoff` ran on the release build's final databases without `-o`, and its manifest names bc369a2 with a
-  clean tree. Its hold-fix table gives 0.96 % in the partition and 2,183 cells (7.70 %) in the top, of which at
-  most 0.06 % and 0.50 % are needed in any mode and corner. Its comparison finds the partition's views bound the
-  partition at every timed pin, and the top's view every pin but the 88 rows of its cfg_clk pins (the tool's).
-  The `make checks` of the release build: scan shift, four-state reset, channels, SLVT share (15.9 % and
-  17.6 %), hold-fix area and IR (0.20 % and 1.56 % of the supply) pass; utilization (the partition's 57.3 % at
-  its floorplan), clocks (the top's own fclk skew 87.2 ps against 80 and cfg_clk insertion 423.6 ps against 420
-  at a reset synchroniser), flat timing (func setup -78.6 ps at SS, shift hold -31.9 ps at SS and -35.4 ps at
-  FF, skew across the hierarchy 110.3 ps against 100) and the view comparison (the top's cfg_clk pins) fail:
-  6 of 10 checks pass.
-- The partition's views bound the partition's own timing at every timed input and output at SS and FF. Each
-  clock-to-output arc of `write_timing_model` now has an early twin set to the earliest arrival
-  (`runs/pwo_port_views.rst`). The top view's AXI4-Lite pins are beyond the view writer.
-- The latency bound is applied to lines owned after their last beat, counted from their grant. O2's one-beat
-  ninth lines meet it (5.33 ns after the grant), but 78 lines in six runs miss it, up to 43.56 ns. The bound can
-  be met at the block's pins, but not by a port that releases one line per 2 fclk, in any order. That is a
-  design fault, open below.
+- The layout figures come from the build of 2e49c04 (`runs/build_2e49c04.rst`), a `make signoff` from a fresh
+  clone that lays out the repairs after release 1.0 once: the length-0 framing of `pwo_ingress`, the depth
+  compare of the tracker's assertion, the reset bound through the synchronisers' preset and clear arcs, and the
+  round-robin compare of the three arbiters. The build was started three times as these came in, each time going
+  on from the stages whose inputs had not changed. The partition's ECO stopped once on a fault of the
+  second-route session (a stop on DRT-1231 before its first pass report), fixed in 95c8f27; the two sessions of
+  the fixed script were run by hand on the build's database and the build went on from there. The flow and
+  RTL of the build are those of 64b24bb, and later commits change documents, sign-off rows and tests only.
+- Partition. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed, among them
+  hold in both modes at every corner (+7.7 ps at FF), routing, DRC, LVS, IR (0.23 %), power (8.54 mW),
+  electrical, gate-level runs, equivalence, crossings, coverage and mutants. Open are func setup at SS
+  (-40.1 ps on 56 endpoints, the RFO loop from `rfo_valid` into `rfo_addr`) and the bench's grant-latency goal.
+- Top. Every fclk endpoint meets setup at SS after the ECO. The sign-off run `--record` on the final database
+  failed on three items that the configuration then covered (the scan inputs' func crossing into the partitions'
+  SI pins, now listed; a pending row under which nothing failed, now removed; one data slew pin, now listed), and
+  the run on the same database with the corrected configuration is `build/signoff-honiara_pwo-final`
+  (verdict below). Open are func setup at SS (-75.8 ps on `port3_valid` into `u_port3`, through the ECO's
+  delay cell at the partition pin), output setup on `axil_phase` (-21.8 ps), shift hold (-11.3 ps at SS,
+  -8.4 ps at FF, on `axil_araddr[3]` into `u_cfg`), data slew on one pin of `u_line_mux` (352.8 ps against
+  320), the levels item and the grant-latency goal. DRC, LVS, IR (1.56 %), routing, gate-level runs,
+  equivalence, clocks (the divider's clock slew now meets 60 ps), coverage and mutants pass.
+- `make checks` on the build: scan shift, four-state reset, channels, SLVT share (16.2 % and 15.6 %), IR drop
+  share (0.23 % and 1.56 %) pass; the top's own fclk skew (73.5 ps) and cfg_clk insertion (365.7 ps) now meet
+  their limits. Utilization (57.3 % at the partition's floorplan), the partition's fclk skew (83.8 ps against
+  80), the top's hold-fix cells (9.38 % of its cell area against 8 %, now that the ECO's delay cells are
+  counted; at most 3.43 % needed in any mode and corner) and flat timing fail (figures in `signoff/pending`).
+- The latency bound is met in sustained traffic and with one-beat bursts on the other ports, and missed in two
+  cases that the latency run reaches and checks against their derived worst figures: a line owned at its last
+  beat while five lines in the release queue stop the line writes (54.52 ns reached, 106.90 ns derived), and a
+  line owned after its last beat, counted from its grant (51 fclk for one port's 24-line burst, 128 fclk
+  derived in any traffic). Both are faults of the top's and the partition's release path, open below.
 
 Every miss stands in `signoff/pending` with its figure. Figures below come from the run or commit that each
 row names, and the runs from `runs/`.
@@ -95,44 +70,44 @@ row names, and the runs from `runs/`.
 | latency of a line owned at its last beat, release queue stop | 2 pclk + 15 fclk (15.34 ns) | miss: 54.52 ns (W5 + W6 55 fclk) in sustained traffic while five lines in the release queue stop the line writes; at most 2 pclk + 118 fclk (106.90 ns) derived at 24 entries | bench `+test=latency` (`queue_stop_latency_ns`), `runs/latency_bursts.rst` |
 | latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), at most 128 fclk (113.79 ns) in any traffic; a line still on the line bus also waits for the release queue stop | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
 | arbiter order | round robin | the line-write, release and RFO arbiters on the RTL and a synthesized netlist, every set of three ports and all four | `make test-arbiter-order`, 76969a0 |
-| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, ce47ee4 |
-| bench runs with the RTL's assertions compiled in | all pass | 12 of 12 | `make ci`, ce47ee4 |
+| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, 64b24bb |
+| bench runs with the RTL's assertions compiled in | all pass | 12 of 12, and the same-line run at 32 entries | `make ci`, 64b24bb |
 | cycle identity of the age rows with the frozen RTL | every output, every cycle | 36 of 36 runs identical; a copy without the column clear differs in 33 | `tests/cases/age_rows/compare.sh`, b302b0d |
-| gate-level runs, partition | all pass from every start | 48 of 48 on the synthesized netlist of 77994dc; 24 of 24 on the synthesized and the final netlist | `signoff run --only gatesim`, b302b0d; `signoff run`, eaf46af |
-| gate-level runs, top | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run`, 3f0728b |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.3% (partition) | `make ci`, ce47ee4 |
-| mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, ce47ee4 |
-| mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, ce47ee4 |
+| gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of 2e49c04 |
+| gate-level runs, top | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of 2e49c04 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.3% (partition) | `make ci`, 64b24bb |
+| mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 64b24bb |
+| mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 64b24bb |
 | Murphi models | no error, under 5 minutes | pass, 431,629 states in 11 s and 163,366 in 5 s; the model of release at the grant (not made in the RTL), 881,172 states in three cuts in 73 to 77 s | `make model`, e710daf |
-| four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, ce47ee4 |
-| partition cells | about 24,500 planned | 26,783 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, 77994dc |
-| top's own cells | about 12,500 planned | 9,430 | `make synth-top`, 65a702e |
+| four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, 64b24bb |
+| partition cells | about 24,500 planned | 26,764 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, build of 2e49c04 |
+| top's own cells | about 12,500 planned | 9,424 | `make synth-top`, build of 2e49c04 |
 | partition outline | 56% at 2:1 | 121.824 x 61.020 um core, fixed at freeze; 57.3% at the floorplan with the age rows (listed) | `make check-floorplan`, 528526d |
 | top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
-| partition global route | no overflow | 0 (M2 63.9%, M3 49.4%) | `make global-route-port`, 77994dc |
-| partition detailed route | no violation | 1 short after 10 passes (755e922), cleared by the ECO's route (0 after 19 passes) | `make route-port`, 755e922 and release build; `make eco-port`, 5ae8dfc and release build |
-| partition setup, SS | no negative slack | -25.3 ps on 34 of 13,145 endpoints (the RFO and release loops), pclk met; -46.1 ps before the ECO (miss) | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition hold, FF | no negative slack | met in both modes, +6.1 ps (shift) | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition hold-fix cells | under 8% | 0.96% (45.6 um2); at most 0.06% needed per mode and corner | `make check-hold-fix`, release build bc369a2 |
-| partition DRC and LVS | clean | clean (DRC on 36 of 91 windows), no open, no short | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition static IR drop and power | within its 1% share | pass, 0.20%, 8.54 mW | `signoff run`, release build bc369a2 (as `--record` on 5ae8dfc) |
-| partition skew, SS | 80 ps per domain | fclk 51.8 ps, pclk 21.2 ps | `make check-clocks`, release build bc369a2 |
-| top global route | no overflow | 0 (fclk -25.0 ps at SS after repair; -76.2 ps on 755e922) | `make global-route-top`, 5ae8dfc on the partition's global-route views |
-| top detailed route | no violation | 0 after 9 passes; the ECO's route 0 after its second-route session (661 markers before it) | `make route-top`, 5ae8dfc; `make eco-top`, ce5c056 |
-| top setup and hold | no negative slack | func setup -28.1 ps (11 endpoints, the partitions' fclk scan inputs), output setup met; shift hold -7.7 ps at FF (6) (miss) | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
-| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | data slew, capacitance met; clock slew 66.3 ps at TT on `u_clocks/divide_q` (miss) | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
-| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
-| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run`, release build bc369a2 (as `--record` on ce5c056) |
-| top hold-fix cells | under 8% | 7.70% (2,183 cells, 159.2 um2); at most 0.50% needed per mode and corner | `make handoff` hold-fix table, release build bc369a2 |
-| cfg_clk insertion at top flops, SS | 420 ps | 423.6 ps at `u_clocks/u_cfg_rst_sync/u_first` (miss) | `make check-clocks`, release build bc369a2 |
+| partition global route | no overflow | 0; fclk -117.3 ps at SS after repair and a full route | `make global-route-port`, build of 2e49c04 |
+| partition detailed route | no violation | 16 markers after 10 passes, cleared by the ECO's second-route session (0 after 14 passes) | `make route-port` and `make eco-port`, build of 2e49c04 |
+| partition setup, SS | no negative slack | -40.1 ps on 56 of 13,137 endpoints (the RFO loop), pclk met; -107.2 ps before the ECO (miss) | `signoff run --record`, build of 2e49c04 |
+| partition hold, FF | no negative slack | met in both modes, +7.7 ps | `signoff run --record`, build of 2e49c04 |
+| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, build of 2e49c04 |
+| partition hold-fix cells | under 8% | 1.35% (879 cells, 64.1 um2, the ECO's delay cells counted); at most 0.14% needed per mode and corner | `make check-hold-fix`, build of 2e49c04 |
+| partition DRC and LVS | clean | clean, no open, no short | `signoff run --record`, build of 2e49c04 |
+| partition static IR drop and power | within its 1% share | pass, 0.23%, 8.54 mW | `signoff run --record`, build of 2e49c04 |
+| partition skew, SS | 80 ps per domain | fclk 83.8 ps (miss), pclk 27.3 ps | `make check-clocks`, build of 2e49c04 |
+| top global route | no overflow | 0; fclk -113.2 ps at SS after repair, the grant route's registers into the partitions | `make global-route-top`, build of 2e49c04 on the partition's global-route views |
+| top detailed route | no violation | 15 markers after 10 passes, cleared by the ECO's route (0 after 8 passes) | `make route-top` and `make eco-top`, build of 2e49c04 |
+| top setup and hold | no negative slack | fclk met; func setup -75.8 ps on `port3_valid` (1 endpoint), output setup -21.8 ps on `axil_phase`, shift hold -11.3 ps at SS and -8.4 ps at FF (3 to 6 endpoints) (miss) | `signoff run --record`, build of 2e49c04 |
+| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | clock slew and capacitance met; data slew 352.8 ps against 320 on one pin of `u_line_mux` (miss) | `signoff run --record`, build of 2e49c04 |
+| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, build of 2e49c04 |
+| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, build of 2e49c04 |
+| top hold-fix cells | under 8% | 9.38% (2,700 cells, 196.7 um2, the ECO's delay cells counted) (miss); at most 3.43% needed per mode and corner | `make check-hold-fix`, build of 2e49c04 |
+| cfg_clk insertion at top flops, SS | 420 ps | 365.7 ps at `u_clocks/u_cfg_rst_sync/u_first` | `make check-clocks`, build of 2e49c04 |
 | skew across the hierarchy | 100 ps | fclk 110.3 ps at SS (top flops from 400.2 ps, partition flops to 510.5 ps), 94.9 ps at FF; the top's own fclk flops 87.2 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, release build bc369a2 |
 | flat timing | no negative slack | func fclk setup -78.6 ps at SS (TNS -1,591.8 ps), shift hold -31.9 ps at SS and -35.4 ps at FF, on the partitions' pclk-to-fclk crossings (miss); func hold met (+5.1 ps at FF) | `make check-flat-timing`, release build bc369a2 |
 | partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make handoff`, release build bc369a2 |
 | top view against the top | every compared pin bounded | all 910 timed inputs and 736 outputs bounded at SS and FF; the AXI4-Lite pins and scan chain 35, on cfg_clk, have no arc (tool) | `make handoff`, release build bc369a2 |
-| SLVT share | at most 28% | 15.9% partition, 17.6% top | `make check-slvt`, release build bc369a2 |
-| channels | at most 12 um | 11.99 um | `make check-channels`, release build bc369a2 |
-| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, release build bc369a2 on the final netlists |
+| SLVT share | at most 28% | 16.2% partition, 15.6% top | `make check-slvt`, build of 2e49c04 |
+| channels | at most 12 um | 11.99 um | `make check-channels`, build of 2e49c04 |
+| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, build of 2e49c04 on the final netlists |
 
 ## Release 1.0
 
@@ -152,72 +127,60 @@ Every open item stands in `signoff/pending` with its figure and in the list belo
 
 ## Open
 
-- Partition setup. After the ECO the partition misses func setup at SS by 25.3 ps on 34 endpoints: the RFO loop
-  from `rfo_valid` into `rfo_addr` (-25.3 ps), `rel_grant` into the tracker's `offered_entry` (-24.4 ps) and the
-  release loop from `line_release` through the age-row release search (-22.4 ps). Moving the gated branches
-  later does not help, because the same registers start the loops, and a register on the RFO candidate vector met
-  the RFO loop at global route but left the release loop 42 to 62 ps short (`runs/pwo_port_rfo_retime.rst`,
-  taken back). A split of the commit decode took 1,260 more cells and overflowed at global route
+- Partition setup. After the ECO the partition misses func setup at SS by 40.1 ps on 56 endpoints, the RFO loop
+  from `rfo_valid` into `rfo_addr`; the release build missed by 25.3 ps on 34, the RFO loop and the release loop
+  from `line_release` and `rel_grant` into the tracker's `offered_entry`. Moving the gated branches later does
+  not help, because the same registers start the loops, and a register on the RFO candidate vector met the RFO
+  loop at global route but left the release loop 42 to 62 ps short (`runs/pwo_port_rfo_retime.rst`, taken
+  back). A split of the commit decode took 1,260 more cells and overflowed at global route
   (`runs/pwo_port_commit_split.rst`, taken back). Four attempts have missed this figure (the ECO with buffers,
   the candidate register, the commit split, the ECO by sizing), so it stays listed with its best figure and
   cause. What is left is a change of the budget split or of the interface (a registered `rel_grant` and
-  `line_accept`), which needs a review.
+  `line_accept`), which needs a review. The route of this build was 61 ps worse than the release build's before
+  the ECO, although the RTL of the partition differs only in the ingress framing, with its worst path a
+  `gnt_valid` net through a NOR3x1 driving 30.2 fF (`runs/build_2e49c04.rst`).
 - ECO stage. The func repair's estimate missed the routed result by 35 ps on the partition of 77994dc, because
   the router reroutes the resized cells' nets (`runs/eco.rst`). Each routed session's first two router passes
   still visit the whole die, and a hot spot adds late passes (19 passes in 44 minutes on the partition of
   5ae8dfc).
-- Run time. The release build is the first `make signoff` from a fresh clone. It reached the partition's
-  early views after 21 minutes and the top's route after 1 h 34 min, with the partition's route and ECO beside
-  it, but it stopped three times in the ECO stage and went on after each fix (`runs/release_1_0.rst`,
-  `runs/signoff_time.rst`). The build of b420def stopped in the ECO stage as well (`runs/build_b420def.rst`), so
-  no single run has yet been timed from start to end. From the release build's stages a run without those stops
-  takes about 4 h 10 min, since a route run again after DRT-1231 now stops after three passes and leaves its
-  markers to the second-route session (the in-session retry held 661 markers for 45 minutes on the top).
-- Latency of lines owned after their last beat. Such a line carries no release flag and leaves through its
-  port's release request, which always offers the oldest ready entry and releases one line per 2 fclk. It waits
-  for every older line of the port that is ready first, even one that it does not depend on (six are enough to
-  miss), and a burst of grants for one port outruns that rate in any order (thirteen grants on consecutive edges
-  are enough). The bound can be met at the pins, because each grant starts at most one count and the write
-  channel takes one line per fclk. The runs print each miss with what it waited for and count them
-  (`FIGURE grant_latency_misses`), and sign-off's goal on that figure fails, so the runs' other checks, coverage
-  and the mutant draws stay in force. The fix that the specification describes, release at the grant, is not
-  made. It has been worked over five forms, each reviewed from the requirements and the specification alone
-  (`doc/design_review.rst`). The first four drew serious findings (Q1 to Q4, R1 and R2, G1 and G2, H1), from
-  refusing or deferring late releases and from the release arbiter's count-of-one rule. The fifth form never
-  refuses a late release, because its release queue holds a reference to every entry of the block (96 entries),
-  and gives each port a second release request (`chain_valid`, `chain_entry`) so that lines waiting for commits
-  take consecutive edges. Its review found no serious fault (J1 to J4 minor, J5 a note), and the specification's
-  estimate of its cost is 7 partition pins, 12 flops and about 1,300 cells in the partition (60.3% of the frozen
-  core) and about 730 flops in the top. Its tracker model passes in three cuts (`make model`). Its RTL and its bench
-  cases, the bench written from the specification alone, are on the branch `grant-int`, where the bench
-  passes (20 of 20 and 16 of 16 items, 12 of 12 runs with assertions) and no line misses the bound from its
-  grant. The partition of that branch overflows at global route (422, in a column east of the tracker), so the
-  change is not taken; its chain set needs a placement of its own first
-  (`runs/grant_release_global_route.rst`, `runs/grant_latency.rst`).
+- Run time. The build of 2e49c04 was started three times as the repairs came in and went on from the stages
+  whose inputs had not changed, so no single run has yet been timed from start to end. Its top's detailed route
+  took 97 minutes beside other work, against 55 minutes on the build of b420def.
+- Latency. The release path misses the bound in two cases, both listed with their derived worst figures and
+  checked by the latency run (specification, section Latency; `runs/latency_bursts.rst`). A line owned after its
+  last beat carries no release flag and leaves through its port's release request, which offers the oldest ready
+  entry and is granted at most once every 2 fclk, so a line waits for the port's other ready lines: 51 fclk after
+  its grant for one port's 24-line burst granted youngest first, and at most 128 fclk in any traffic. While five
+  lines wait in the release queue and the release arbiter grants at every edge, no line is written, so a line
+  owned at its last beat waits too: 54.52 ns reached in sustained traffic, at most 106.90 ns derived. The fix
+  that the specification describes for the first case, release at the grant, has been worked over five forms,
+  each reviewed from the requirements and the specification alone (`doc/design_review.rst`); its fifth form's
+  RTL and bench cases are on the branch `grant-int`, where no line misses the bound from its grant, but that
+  partition overflows at global route (422, in a column east of the tracker), so it is not taken
+  (`runs/grant_release_global_route.rst`). The release queue stop has no fix yet. Until the arbiters were made
+  round robin (2e49c04), three requesting ports could starve one, and a line owned at its last beat had no
+  upper bound in bursts of one-beat TLPs; it now takes at most 12.67 ns there.
 - Partition utilization at the floorplan is 57.3% against the starting 56%, because the age rows added 276
   flops after the outline was frozen. The outline stays as frozen and the floorplan check lists the item.
-- Top ECO. On the 5ae8dfc build the shift session's route stopped on a pin without access point (DRT-1231), and
-  its second route in the same session kept the first attempt's wires and stayed at 661 markers. The ECO now
-  routes the marked nets again in a session of its own (ce5c056), which cleared them in seven passes and
-  50 minutes, and stops the in-session retry after three passes (9353762). On the partition of b420def that
-  session stopped on DRT-1231 itself, at its fourth pass with 785 markers, and a retry in the same session held
-  786 markers for eight passes, so after such a stop it now writes its database with the last pass's markers and
-  the Makefile routes them in a new session, up to three (13efd8d, `runs/build_b420def.rst`); run by hand on that
-  partition, the second session ended with no marker after 14 passes.
-- Top timing. The sign-off run of ce5c056 misses func setup at SS by 28.1 ps on 11 endpoints, the partitions'
-  fclk scan inputs (`scan_in[19]` into `u_port2` the worst). Each passes two to four HB2xp67 (about 160 ps)
-  that the clock tree and global route stages' shift hold repair placed against the partition's views of its
-  global route, whose SI pins ask more hold than the final views, where the partition's ECO has its own delay
-  cells. Shift hold misses by 7.7 ps at FF on 6 endpoints (`fab_req_ready` into `u_rfo_arb/fab_req_valid`
-  through a hold cell that drives 6.8 fF, and two scan inputs).
-- Top clocks. The divider register `u_clocks/divide_q` sees 66.3 ps of clock slew at TT against 60. The top's own
-  fclk flops spread 91.8 ps against 80 on the rebuild, from `u_release/rel_free[3]`, whose straggler buffer sits
-  115 um from its feeding buffer (120 ps at SS). Repeaters in that wire made the tree stage's estimate worse
-  (`runs/build_5ae8dfc.rst`).
-- Top hold cells. 2,183 delay cells are 7.70 % of the top's cell area, under the 8 % limit with little margin,
-  against at most 0.50 % needed in any mode and corner of the final database. 2,094 are in place after the
-  clock tree stage. Timing moves by about 85 ps from the tree to the global route on the rebuild, so the tree
-  stage repairs figures that the route does not keep.
+- ECO routes. The ECO's route can stop on a pin without access point (DRT-1231). A stop inside the shift session
+  is retried for three passes, and the markers left go to a second-route session of their own (`eco_reroute.tcl`),
+  which the Makefile runs again after a stop of its own, up to three times, also when the stop comes before its
+  first pass report (95c8f27). On this build's partition the second session routed 10,288 markers to none in
+  14 passes (45 minutes); the top's ECO route ended clean in 8 passes.
+- Top timing. Every fclk endpoint meets setup after the ECO. `port3_valid` misses its partition's input by
+  75.8 ps, because the ECO's delay cell at the partition pin (an HB1xp67) drives 7.5 fF of wire behind two delay
+  cells of the clock tree stage's shift hold repair. `axil_phase` misses output setup by 21.8 ps, and shift hold
+  misses by up to 11.3 ps at SS on `axil_araddr[3]` into `u_cfg`. At global route the grant route's per-port
+  registers into the partitions were the worst (-113.2 ps), placed near the fabric pins; placing them beside the
+  partition pins, as the `line_accept` registers are, is the next change for those paths.
+- Clocks. The partition's fclk flops spread 83.8 ps at SS against 80 (from `u_tracker/g_dep[14].waits_for[4]`
+  at 241.9 ps to `u_queue/g_field[10].addr[44]` at 325.7 ps). The top's own fclk skew (73.5 ps), the cfg_clk
+  insertion at top flops (365.7 ps) and the divider's clock slew now meet their limits. One data pin of
+  `u_line_mux` sees 352.8 ps of slew against 320.
+- Top hold cells. 2,700 delay cells take 9.38 % of the top's cell area against 8 %, counted now with the ECO's
+  delay cells at flop pins, against at most 3.43 % needed in any mode and corner (shift at FF). 2,379 are in
+  place after the clock tree stage's shift repair, which works on the partition's early views and on timing that
+  moves by about 85 ps up to the global route, so the tree stage repairs figures that the route does not keep.
 - Views. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated inside it, the tool's
   limit with the smallest case in `tests/cases/timing_model`. Every other timed pin of both levels' views is
   bounded at SS and FF.
@@ -226,6 +189,11 @@ Every open item stands in `signoff/pending` with its figure and in the list belo
   Timed one corner a session at global route it meets (+11.4 ps setup at SS). Timing repair at the top cuts
   `axil_phase`, because OpenSTA aborts where the divider register is both clock and data
   (`tests/cases/sta_abort/`).
+- Bench limits. With the partitions at 32 entries the whole bench passes with assertions except `+test=mixed
+  +seed=2`, which reaches its drain limit (12 us) with 180 yields where 24 entries give none; the run's limits
+  fit 24 entries, and the sign-off bench runs at 24. The bench takes sustained traffic as at most 8 lines per
+  port in 32 pclk, which admits short bursts above one line per 4 pclk. The release queue stop case fails its
+  run if the stop no longer occurs, so a fix of the stop must change that case.
 - One mutant survives in each draw. In the top's, the reset value of the flush synchroniser's first flop in
   `pwo_sync`, which no input within the specified minimum reset lengths reaches. In the partition's, one OR of
   the RFO multiplexer stuck at 0, which changes an output only if two bits of `rfo_select` are set; the
