@@ -12,7 +12,7 @@ Outline and pins
 
 The block is 209.196 by 333.720 um, taller than wide, with a core of 207.036 by 331.560 um. The outline was
 fixed at RTL freeze (*Honiara-PWO specification*, section RTL freeze and outlines), and the final databases of the
-release build (bc369a2) have that die.
+build of 2e49c04 have that die.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +136,9 @@ the mean clock arrival at the port registers. In the sign-off run at SS the top'
 30.4 ps of their mean (limit 44.45 ps). In the partition the fclk port registers lie within 37.1 ps (limit
 44.45 ps) and the pclk port registers within 11.3 ps (limit 50 ps).
 
-At the top the worst setup misses in ``func`` are on the scan inputs (see Scan), and in ``shift`` hold misses by
-7.7 ps at FF on 6 endpoints, in the top's sign-off run of ce5c056. The partition of the release build meets hold in
-both modes at every corner.
+In the top's sign-off run on the build of 2e49c04 every fclk endpoint meets setup in ``func``, ``port3_valid``
+misses its partition's input by 75.8 ps and ``axil_phase`` its output by 21.8 ps, and in ``shift`` hold misses by
+up to 11.3 ps at SS on ``axil_araddr[3]``. The partition meets hold in both modes at every corner.
 
 Clocks
 ======
@@ -154,7 +154,7 @@ Clocks
    * - ``fclk``
      - the fabric clock, east edge
      - 1.125 GHz
-     - 510.5 ps of insertion delay at the latest partition flop at SS, against 600 ps
+     - 523.4 ps of insertion delay at the latest partition flop at SS, against 600 ps
    * - ``pclk0`` to ``pclk3``
      - each root port controller, west edge
      - 1.0 GHz
@@ -174,10 +174,9 @@ held low while ``scan_mode`` is high, and ``scan_clk`` low while it is low.
 Insertion delay and skew
 ------------------------
 
-The figures below are at SS with extracted parasitics, from the final databases of the 5ae8dfc build with the
-top's ECO of ce5c056. The release build's partition is the same database. Each level
-alone is measured by ``make check-clocks`` from its own pins, and the whole block by ``make check-flat-timing``
-from the top pins.
+The figures below are at SS with extracted parasitics, from the final databases of the build of 2e49c04. Each
+level alone is measured by ``make check-clocks`` from its own pins, and the whole block by
+``make check-flat-timing`` from the top pins.
 
 .. list-table::
    :header-rows: 1
@@ -192,53 +191,51 @@ from the top pins.
    * - partition alone
      - fclk
      - 4,499
-     - 243.0 to 294.9
-     - 51.8
+     - 241.9 to 325.7
+     - 83.8 (miss)
      - 80
    * - partition alone
      - pclk
      - 2,014
-     - 222.4 to 243.6
-     - 21.2
+     - 225.6 to 252.9
+     - 27.3
      - 80
    * - top's own flops
      - fclk
      - 2,213
-     - 400.2 to 487.4
-     - 87.2 (miss)
+     - 396.0 to 469.6
+     - 73.5
      - 80
    * - top's own flops
      - pclk0 to pclk3
      - 2 each
-     - 266.5 to 268.6
+     - 266.5 to 269.0
      - 0.0
      - 80
    * - top's own flops
      - cfg_clk
      - 146
-     - 376.2 to 423.6
-     - 47.4
+     - 321.5 to 365.7
+     - 44.2
      - 80
    * - whole block
      - fclk
      - 17,996 and 2,213
-     - 400.2 to 510.5
-     - 110.3 (miss)
+     - 396.0 to 523.4
+     - 127.3 (miss)
      - 100
    * - whole block
      - pclk0 to pclk3
      - 2,014 and 2 each
-     - 266.1 to 298.2
-     - 29.9 to 30.3
+     - 266.0 to 308.8
+     - 38.8 to 40.4
      - 100
 
-The top's own fclk flops miss the specification's 80 ps. They run from 400.2 ps at ``u_release/fab_wr_data[183]``
-to 487.4 ps at ``u_release/rel_free[3]``, whose register stood 115 um from its leaf buffer. The divider register
-is left out of that skew (see AXI4-Lite and axil_phase). Across the hierarchy fclk misses its 100 ps at SS, with
-110.3 ps from the top's earliest flop to ``u_port2/u_queue/waiting[18]``. At FF the latest partition flop is
-clocked at 329.6 ps, with 94.9 ps of skew. The mean fclk arrival is 438.2 ps at the partition flops and 399.7 ps
-at the top's own flops, so the top's flops miss the 20 ps of the split in *Honiara-PWO specification*, section
-Insertion delay and skew (``make check-flat-timing``).
+The partition's fclk flops miss the specification's 80 ps, from 241.9 ps at ``u_tracker/g_dep[14].waits_for[4]``
+to 325.7 ps at ``u_queue/g_field[10].addr[44]``. The top's own flops meet it, and the cfg_clk insertion at the
+top's flops (365.7 ps) meets its 420 ps. Across the hierarchy fclk misses its 100 ps at SS, with 127.3 ps from
+the top's earliest flop (``u_release/g_skid[1].entry_q[188]``) to ``u_port2/u_queue/g_field[10].addr[44]``, and
+114.3 ps at FF.
 
 The top's tree balances its own flops to the mean flop latency that the partition's views carry
 (``make views-port``).
@@ -260,8 +257,7 @@ The top's tree balances its own flops to the mean flop latency that the partitio
      - 142.46
      - 113.81
 
-The top's sign-off run of ce5c056 fails the 60 ps clock slew limit, with 66.3 ps at TT on the divider register's
-clock pin (``u_clocks/divide_q``). The partition's worst clock slew is 39.5 ps.
+Clock slew meets the 60 ps limit at TT at both levels in the sign-off runs on the build of 2e49c04.
 
 Resets
 ======
@@ -313,7 +309,8 @@ launched from the divider's own register, and it is timed as an fclk signal with
 Insertion delay and skew (``make check-clocks``).
 
 In the sign-off run at SS the cfg_clk port registers lie within 27.7 ps of their mean, against 88.9 ps. In the
-flat timing of the 5ae8dfc build the cfg_clk paths meet setup by 66.4 ps at SS and hold by 6.2 ps at FF
+flat timing of the 5ae8dfc build the cfg_clk paths meet setup by 66.4 ps at SS and hold by 6.2 ps at FF. On the
+build of 2e49c04 ``axil_phase`` misses its output budget by 21.8 ps at SS, in the top's sign-off run and flat
 (``make check-flat-timing``).
 
 Scan
@@ -368,19 +365,14 @@ every chain of the final netlists.
      - cfg_clk
      - 144
 
-Only the two modes above are signed off. The scan inputs are also timed in ``func`` in the release, and the top's
-sign-off run of ce5c056 misses setup at SS by 28.1 ps on 11 of 6,597 endpoints, each a partition's fclk scan
-input (``scan_in[19]`` into ``u_port2`` the worst) through two to four of the top's shift hold cells. Output setup
-from the partitions' ``scan_out`` is met, because the scan pins stand beside the partitions. After the release,
-the functional constraints of both levels drop setup from the scan inputs, whose every endpoint is an SI pin that
-``scan_en`` deselects (*Honiara-PWO specification*, section Scan and clock gating). On the same databases the top
-then misses func setup by 6.7 ps on 5 functional endpoints.
+Only the two modes above are signed off. The functional constraints of both levels drop setup from the scan
+inputs, whose every endpoint is an SI pin that ``scan_en`` deselects (*Honiara-PWO specification*, section Scan
+and clock gating). Output setup from the partitions' ``scan_out`` is met, because the scan pins stand beside the
+partitions.
 
-In shift the top's sign-off run of ce5c056 misses hold by 7.7 ps at FF on 6 endpoints (``fab_req_ready`` into
-``u_rfo_arb/fab_req_valid``, and ``scan_in[14]`` and ``scan_in[6]`` into the partitions). The partition's run
-meets it. Timed flat, the 5ae8dfc block misses shift hold by 31.9 ps at SS and 35.4 ps at FF, on the crossings
-between each partition's pclk and fclk flops, because scan_clk reached the pclk pin of ``u_port2`` 37.6 ps ahead
-of its fclk pin (``make check-flat-timing``, ``runs/honiara_pwo_scan_pins.rst``).
+In shift the top's sign-off run on the build of 2e49c04 misses hold by up to 11.3 ps at SS and 8.4 ps at FF on
+3 to 6 endpoints (``axil_araddr[3]`` into ``u_cfg``). The partition's run meets it. Timed flat, the block misses
+shift hold by 35.2 ps at SS and 22.9 ps at FF (``make check-flat-timing``).
 
 Hand-off views
 ==============
@@ -408,9 +400,9 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools and writes them below
 ``build/honiara_pwo/`` and ``build/pwo_port/``. ``make handoff`` gathers them from the final databases, with the
-hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the release
-build names commit bc369a2 with a clean tree, and its final netlists are those of the 5ae8dfc build with the top's
-ECO of ce5c056, whose figures this note gives.
+hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the build of
+2e49c04 names commit 31bf59a with a clean tree. The hold-fix count takes every delay cell that the flow inserts for
+hold: the repair's cells, the ECO's cells at flop pins and the tree script's cells on ``axil_phase``.
 
 .. list-table::
    :header-rows: 1
@@ -422,21 +414,21 @@ ECO of ce5c056, whose figures this note gives.
      - share of cell area
      - most needed in any mode and corner
    * - partition
-     - 625
-     - 45.6 um2
-     - 0.96%
-     - 0.06%
+     - 879
+     - 64.1 um2
+     - 1.35%
+     - 0.14%
    * - top
-     - 2,183
-     - 159.2 um2
-     - 7.70%
-     - 0.50%
+     - 2,700
+     - 196.7 um2
+     - 9.38%
+     - 3.43%
 
-Both levels are under the specification's 8% (``make check-hold-fix``).
+The top is over the specification's 8% (``make check-hold-fix``), although at most 3.43% is needed in any mode
+and corner.
 
-The block is not signed off. The partition's sign-off run on the release build ends OPEN, and the top's on the
-5ae8dfc build with the ECO of ce5c056 ends OPEN too. Timed flat, that block misses ``func`` fclk setup by 78.6 ps
-at SS (TNS -1,591.8 ps), on the scan inputs first, and meets ``func`` hold by 5.1 ps at FF
+The block is not signed off. On the build of 2e49c04 the partition's sign-off run ends OPEN. Timed flat, the
+block misses ``func`` fclk setup by 35.1 ps at SS (TNS -2,147.2 ps) and meets ``func`` hold by 5.3 ps at FF
 (``make check-flat-timing``).
 
 The Liberty view's setup and hold arcs already contain the block's 5% on-chip derates, and its delay arcs

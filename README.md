@@ -10,7 +10,7 @@ and ten 128x64 two-port macros.
 ![Routed top](runs/honiara_pwo_routed_cells.png)
 
 The routed top after its ECO (207.036 x 331.560 um core), from `make routed-pictures-honiara_pwo` on the
-build of 5ae8dfc with the ECO of ce5c056, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
+build of 2e49c04, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
 against the west edge, the write multiplexer in the channel east of them, the data and metadata macros east of
 that, and the release logic and fabric interface against the east edge. The routed partition on its own is in
 `runs/pwo_port_routed.png` and `runs/pwo_port_routed_cells.png`, and the top with its full grid in
@@ -101,29 +101,25 @@ row names, and the runs from `runs/`.
 | top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, build of 2e49c04 |
 | top hold-fix cells | under 8% | 9.38% (2,700 cells, 196.7 um2, the ECO's delay cells counted) (miss); at most 3.43% needed per mode and corner | `make check-hold-fix`, build of 2e49c04 |
 | cfg_clk insertion at top flops, SS | 420 ps | 365.7 ps at `u_clocks/u_cfg_rst_sync/u_first` | `make check-clocks`, build of 2e49c04 |
-| skew across the hierarchy | 100 ps | fclk 110.3 ps at SS (top flops from 400.2 ps, partition flops to 510.5 ps), 94.9 ps at FF; the top's own fclk flops 87.2 ps against 80 (miss) | `make check-flat-timing`, `make check-clocks`, release build bc369a2 |
-| flat timing | no negative slack | func fclk setup -78.6 ps at SS (TNS -1,591.8 ps), shift hold -31.9 ps at SS and -35.4 ps at FF, on the partitions' pclk-to-fclk crossings (miss); func hold met (+5.1 ps at FF) | `make check-flat-timing`, release build bc369a2 |
-| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF, earliest outputs exactly (0.0 ps) with the early arcs | `make handoff`, release build bc369a2 |
-| top view against the top | every compared pin bounded | all 910 timed inputs and 736 outputs bounded at SS and FF; the AXI4-Lite pins and scan chain 35, on cfg_clk, have no arc (tool) | `make handoff`, release build bc369a2 |
+| skew across the hierarchy | 100 ps | fclk 127.3 ps at SS (top flops from 396.0 ps, partition flops to 523.4 ps), 114.3 ps at FF (miss); the top's own fclk flops 73.5 ps against 80 | `make check-flat-timing`, `make check-clocks`, build of 2e49c04 |
+| flat timing | no negative slack | func setup at SS fclk -35.1 ps (TNS -2,147.2 ps), pclk3 -139.0 ps (one endpoint), cfg_clk -21.8 ps; shift hold -35.2 ps at SS and -22.9 ps at FF (miss); func hold met (+5.3 ps at FF) | `make check-flat-timing`, build of 2e49c04 |
+| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF | `make handoff`, `make check-boundary`, build of 2e49c04 |
+| top view against the top | every compared pin bounded | every timed pin but the AXI4-Lite pins and scan chain 35, on cfg_clk, which have no arc (tool), and `cfg_rst_n`, bounded only by its exception | `make handoff`, `make check-boundary`, build of 2e49c04 |
 | SLVT share | at most 28% | 16.2% partition, 15.6% top | `make check-slvt`, build of 2e49c04 |
 | channels | at most 12 um | 11.99 um | `make check-channels`, build of 2e49c04 |
 | scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, build of 2e49c04 on the final netlists |
 
-## Release 1.0
+## Hand-off
 
-Release 1.0 is commit bc369a2 on the branch `release-1.0`, which is d75b1f7 with the three ECO fixes that its
-build found (`runs/release_1_0.rst`). The release is built by `make signoff` in a fresh clone of that commit and
-gathered by `make handoff` below `build/handoff/`: the GDS with the partitions merged, the LEF abstract, Liberty
+`make handoff` gathers below `build/handoff/` the GDS with the partitions merged, the LEF abstract, Liberty
 views at SS, TT and FF, the final netlists with and without supply pins, SPEF, the SDC of both modes, the hold-fix
-table by level, mode and corner, and a manifest. No view is committed. The hand-off of the release build names
-bc369a2 with a clean tree.
+table by level, mode and corner, and a manifest. No view is committed. On the build of 2e49c04 its manifest names
+31bf59a with a clean tree, whose flow and RTL are those of the build. Its hold-fix table gives 879 cells (1.35 %)
+in the partition and 2,700 (9.38 %) in the top, of which at most 0.14 % and 3.43 % are needed in any mode and
+corner.
 
-The design is not signed off. On the release build the partition's `signoff run` ends SIGNOFF OPEN with 25 checks
-passed and its `--release` run FAIL, both on func setup (-25.3 ps on 34 endpoints) and the grant-latency goal.
-The top's `signoff run` ends SIGNOFF OPEN with 25 checks passed, on func setup (-28.1 ps on 11
-scan inputs), shift hold (-7.7 ps at FF), the divider's clock slew (66.3 ps), the levels item and the same goal,
-and its `--release` run FAIL on those four items with 25 passed.
-Every open item stands in `signoff/pending` with its figure and in the list below.
+Release 1.0 is commit bc369a2 on the branch `release-1.0`, d75b1f7 with the three ECO fixes that its build found
+(`runs/release_1_0.rst`). It has neither the repairs of 2e49c04 nor the figures above.
 
 ## Open
 
