@@ -127,6 +127,14 @@ honiara_pwo    b420def     global        -73.2 / -1562.3 (52 ends)    0 / 0     
 honiara_pwo    b420def     detailed      6 passes, 55 min             .          .          .         0      .             .
 pwo_port       grant-int   synthesis     (release at the grant)       .          .          .         .      27,485        3,880
 pwo_port       grant-int   global        -163.4 before repair         0 / 0      .          422       .      .             .
+pwo_port       89ca3af     global        -137.3 / -8790.8 (140 ends)  0 / 0      0          0         .      .             .
+pwo_port       2e49c04     synthesis     .                            .          .          .         .      26,764        .
+pwo_port       2e49c04     global        -117.3 / -1675.2 (64 ends)   0 / 0      -31.8      0         .      .             .
+pwo_port       2e49c04     detailed      -107.2 / -7608.3 (255 ends)  0 / 0      0          .         16     .             .
+pwo_port       2e49c04     ECO           -40.1 (56 ends), sign-off    0 / 0      +7.7       .         0      29,692        4,734
+honiara_pwo    2e49c04     global        -113.2 / -3269.4 (93 ends)   0 / 0      -1.8       0         .      .             .
+honiara_pwo    2e49c04     detailed      10 passes, 97 min            .          .          .         15     .             .
+honiara_pwo    2e49c04     ECO           fclk met, sign-off           -75.8      -11.3      .         0      14,791        2,096
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -203,4 +211,7 @@ stages up to the ECO gave the 5ae8dfc figures again.
 The b420def rows are the build of ``build_b420def.rst``, a ``make signoff`` from a fresh clone that stopped in
 the partition's ECO on flow faults, fixed in bc76b68 and 13efd8d; the top's figures are the stage's own report
 with both corners loaded. The grant-int rows are the partition of release at the grant on its branch
-(``grant_release_global_route.rst``), whose global route stage was stopped in its repair.
+(``grant_release_global_route.rst``), whose global route stage was stopped in its repair. The 89ca3af and 2e49c04 rows are the build
+of ``build_2e49c04.rst``: the 89ca3af partition's global route kept the incremental route after repair, and
+from a320f61 on the stage routes the whole design again; the ECO rows are the sign-off runs on the final
+databases (setup at SS, hold the worst of both modes).
