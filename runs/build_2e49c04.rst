@@ -118,7 +118,8 @@ partition's plain run failed only its record check), and the records are committ
        slew now meets 60 ps) and electrical (352.8 ps of slew on ``u_line_mux/_1055_/C``). Open: slack, levels,
        goals.
    * - top, same database, corrected configuration
-     - see below
+     - SIGNOFF OPEN, 26 passed, record among them. Open: slack, electrical, levels, goals. Crossings and clocks
+       pass.
 
 The failed items were answered in the configuration only: a ``[[crossing]]`` entry for the scan inputs, the clocks
 row removed, and a row for the slew pin. The top's open slack items are ``port3_valid`` into ``u_port3``

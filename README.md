@@ -41,8 +41,8 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
 - Top. Every fclk endpoint meets setup at SS after the ECO. The sign-off run `--record` on the final database
   failed on three items that the configuration then covered (the scan inputs' func crossing into the partitions'
   SI pins, now listed; a pending row under which nothing failed, now removed; one data slew pin, now listed), and
-  the run on the same database with the corrected configuration is `build/signoff-honiara_pwo-final`
-  (verdict below). Open are func setup at SS (-75.8 ps on `port3_valid` into `u_port3`, through the ECO's
+  the run on the same database with the corrected configuration ends SIGNOFF OPEN with 26 checks passed. Open
+  are func setup at SS (-75.8 ps on `port3_valid` into `u_port3`, through the ECO's
   delay cell at the partition pin), output setup on `axil_phase` (-21.8 ps), shift hold (-11.3 ps at SS,
   -8.4 ps at FF, on `axil_araddr[3]` into `u_cfg`), data slew on one pin of `u_line_mux` (352.8 ps against
   320), the levels item and the grant-latency goal. DRC, LVS, IR (1.56 %), routing, gate-level runs,
