@@ -33,7 +33,8 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   on from the stages whose inputs had not changed. The partition's ECO stopped once on a fault of the
   second-route session (a stop on DRT-1231 before its first pass report), fixed in 95c8f27; the two sessions of
   the fixed script were run by hand on the build's database and the build went on from there. The flow and
-  RTL of the build are those of 64b24bb, and later commits change documents, sign-off rows and tests only.
+  RTL of the build are those of 64b24bb, and later commits change documents, the sign-off configuration and its
+  rows only.
 - Partition. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed, among them
   hold in both modes at every corner (+7.7 ps at FF), routing, DRC, LVS, IR (0.23 %), power (8.54 mW),
   electrical, gate-level runs, equivalence, crossings, coverage and mutants. Open are func setup at SS
