@@ -119,8 +119,9 @@ table by level, mode and corner, and a manifest. No view is committed. On the bu
 in the partition and 2,700 (9.38 %) in the top, of which at most 0.14 % and 3.43 % are needed in any mode and
 corner.
 
-Release 1.0 is commit bc369a2 on the branch `release-1.0`, d75b1f7 with the three ECO fixes that its build found
-(`runs/release_1_0.rst`). It has neither the repairs of 2e49c04 nor the figures above.
+Release 1.0 was built from bc369a2, d75b1f7 with the three ECO fixes that its build found (`runs/release_1_0.rst`),
+on a branch that is not part of this repository; main carries those fixes. It has neither the repairs of 2e49c04
+nor the figures above.
 
 ## Open
 
@@ -152,7 +153,8 @@ Release 1.0 is commit bc369a2 on the branch `release-1.0`, d75b1f7 with the thre
   owned at its last beat waits too: 54.52 ns reached in sustained traffic, at most 106.90 ns derived. The fix
   that the specification describes for the first case, release at the grant, has been worked over five forms,
   each reviewed from the requirements and the specification alone (`doc/design_review.rst`); its fifth form's
-  RTL and bench cases are on the branch `grant-int`, where no line misses the bound from its grant, but that
+  RTL and bench cases were made on a branch that is not part of this repository; there no line missed the bound
+  from its grant, but that
   partition overflows at global route (422, in a column east of the tracker), so it is not taken
   (`runs/grant_release_global_route.rst`). The release queue stop has no fix yet. Until the arbiters were made
   round robin (2e49c04), three requesting ports could starve one, and a line owned at its last beat had no
