@@ -48,12 +48,14 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   -8.4 ps at FF, on `axil_araddr[3]` into `u_cfg`), data slew on one pin of `u_line_mux` (352.8 ps against
   320), the levels item and the grant-latency goal. DRC, LVS, IR (1.56 %), routing, gate-level runs,
   equivalence, clocks (the divider's clock slew now meets 60 ps), coverage and mutants pass.
-- `make checks` on the build: scan shift, four-state reset, channels, SLVT share (16.2 % and 15.6 %), IR drop
-  share (0.23 % and 1.56 %) pass; the top's own fclk skew (73.5 ps) and cfg_clk insertion (365.7 ps) now meet
+- `make checks` on the build passes 6 of 11: scan shift, four-state reset, channels, SLVT share (16.2 % and
+  15.6 %), IR drop share (0.23 % and 1.56 %) and the scan inputs' func endpoints; the top's own fclk skew (73.5 ps) and cfg_clk insertion (365.7 ps) now meet
   their limits. Utilization (57.3 % at the partition's floorplan), the partition's fclk skew (83.8 ps against
   80), the top's hold-fix cells (9.38 % of its cell area against 8 %, now that the ECO's delay cells are
-  counted; at most 3.43 % needed in any mode and corner) and flat timing fail (figures in `signoff/pending`).
-- The latency bound is met in sustained traffic and with one-beat bursts on the other ports, and missed in two
+  counted; at most 3.43 % needed in any mode and corner), flat timing and the view comparison (the top's cfg_clk
+  pins, the tool's) fail (figures in `signoff/pending`).
+- The latency bound is met in sustained traffic while the release queue does not stop the line writes, and with
+  one-beat bursts on the other ports. It is missed in two
   cases that the latency run reaches and checks against their derived worst figures: a line owned at its last
   beat while five lines in the release queue stop the line writes (54.52 ns reached, 106.90 ns derived), and a
   line owned after its last beat, counted from its grant (51 fclk for one port's 24-line burst, 128 fclk
