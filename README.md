@@ -66,9 +66,9 @@ row names, and the runs from `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), ce47ee4 |
-| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), ce47ee4 |
-| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met while the release queue does not stop the line writes: 2 pclk + 14 fclk (14.45 ns) derived, 12.38 ns largest | all bench runs, 0942ff3; specification, Owned at the last beat |
+| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), sign-off run on the build of 2e49c04 |
+| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), sign-off run on the build of 2e49c04 |
+| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met while the release queue does not stop the line writes: 2 pclk + 14 fclk (14.45 ns) derived, 9.85 ns largest over the runs (the release queue stop case aside) | all bench runs (`bench_max_max_latency_ns`), sign-off run on the build of 2e49c04 |
 | latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`burst_latency_ns`), `runs/latency_bursts.rst` |
 | latency of a line owned at its last beat, release queue stop | 2 pclk + 15 fclk (15.34 ns) | miss: 54.52 ns (W5 + W6 55 fclk) in sustained traffic while five lines in the release queue stop the line writes; at most 2 pclk + 118 fclk (106.90 ns) derived at 24 entries | bench `+test=latency` (`queue_stop_latency_ns`), `runs/latency_bursts.rst` |
 | latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), at most 128 fclk (113.79 ns) in any traffic; a line still on the line bus also waits for the release queue stop | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
