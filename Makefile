@@ -30,7 +30,7 @@ COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 .PHONY: all signoff-run-port synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         cts-port global-route-port route-port eco-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
-        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency test-arbiter-order power-sources mutants ci \
+        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency test-arbiter-order test-release-wrap power-sources mutants ci \
         clean FORCE
 
 all: final-top views-port
@@ -347,6 +347,10 @@ test-bench-latency:
 test-arbiter-order:
 	tests/cases/arbiter_order/run.sh
 
+# The release queue's slot checks with lines queued past the pointer wrap, and the four-bit distance planted.
+test-release-wrap:
+	tests/cases/release_wrap/run.sh
+
 # The top's bump array follows its M9 straps.
 power-sources: $(TOP)/pdn.odb
 	DATABASE=$(CURDIR)/$(TOP)/pdn.odb OUTPUT=$(CURDIR)/$(TOP)/power_sources.toml \
@@ -372,7 +376,7 @@ model:
 # Every step runs even after a failure, and the last line counts them. The
 # partition is placed through detailed placement, which stitches its chains,
 # so that its early run finds a path for the exception on its scan inputs.
-CI_STEPS = bench bench-assert test-arbiter-order check-reset-x mutants place-port early test-reset-path check-floorplan test-check-floorplan
+CI_STEPS = bench bench-assert test-arbiter-order test-release-wrap check-reset-x mutants place-port early test-reset-path check-floorplan test-check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -172,7 +172,9 @@ module pwo_release (
       write_pointer_q <= write_pointer_q + 3'(first_push) + 3'(second_push);
       read_pointer_q <= read_pointer_q + 3'(pop);
       count_q <= count_next;
-      queue_room <= count_next <= 4'd6;
+      // Release grants stop one line below the line writes. With fab_wr_ready high the queue then never holds
+      // more than four lines, so release grants alone can never hold line_room low.
+      queue_room <= count_next <= 4'd3;
       line_room <= count_next <= 4'd4;
     end
   end
@@ -285,7 +287,8 @@ module pwo_release (
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      queued[slot] = 4'(3'(slot) - read_pointer_q) < count_q;
+      // The distance is taken at three bits, so it wraps with the pointers.
+      queued[slot] = 4'(3'(3'(slot) - read_pointer_q)) < count_q;
     end
   end
 

@@ -1631,15 +1631,12 @@ module tb_honiara_pwo;
   endtask
 
   // Every port holds a strictly ordered run of one-beat lines, owned behind its oldest line, `depth` lines on the
-  // other ports and `depth` - 6 on port `a`, sent at one line per 4 pclk. Port `a` then sends a six-line RO TLP whose lines are owned before
-  // their last beats, `gap` pclk each. The runs' oldest lines are granted as the TLP's first line completes. Each
-  // run releases one line per commit, so the release arbiter grants at every edge, and each flagged line of the
-  // TLP is pushed at the edge of a release grant. The queue climbs to five lines, line writes stop, and the next
-  // line of the TLP waits until the runs give out. Every line of the TLP fails the run past the waits derived from
-  // the runs' lines still to be written at its last beat: one per release grant, 3 other line writes, 2 edges of
-  // each of at most 4 stops and 5 in the release queue.
-  task automatic queue_stop(int a, int depth, int gap, output realtime latency, output int waits_seen,
-                            output int waits);
+  // other ports and `depth` - 6 on port `a`, sent at one line per 4 pclk. Port `a` then sends a six-line RO TLP whose
+  // lines are owned before their last beats, `gap` pclk each. The runs' oldest lines are granted as the TLP's first
+  // line completes. Each run releases one line per commit, so the release arbiter grants at every edge, and each
+  // flagged line of the TLP is pushed at the edge of a release grant. Every line of the TLP must reach fab_wr_valid
+  // within the bound of its last beat, and the runs must still have lines to write at that beat.
+  task automatic queue_stop(int a, int depth, int gap, output realtime latency, output int waits_seen);
     logic [51:6] heads [4];
     int head_tags [4];
     logic [51:6] run_lines [$];
@@ -1709,16 +1706,15 @@ module tb_honiara_pwo;
     drain(4000.0, "queue stop");
     sb.judged_apart = 0;
 
-    // each line of the TLP against the waits derived from the runs
+    // each line of the TLP against the bound, with run lines still to write
     latency = 0;
     waits_seen = 0;
-    waits = 0;
     for (int n = 0; n < 6; n++) begin
       pwo_line found;
       realtime first_edge;
+      realtime after_last;
       int seen;
       int left;
-      int derived;
       found = null;
       foreach (sb.recent_writes[i])
         if (sb.recent_writes[i].port == a && sb.recent_writes[i].addr == lines[n])
@@ -1742,22 +1738,22 @@ module tb_honiara_pwo;
         if (!written)
           left++;
       end
-      derived = left + 3 + 2 * 4 + 5;
+      after_last = found.write_time - fclk_ns - found.last_time;
       first_edge = fclk_ns * ($floor((found.last_time + pclk_ns[a]) / fclk_ns + 0.001) + 1);
       seen = int'((found.write_time - fclk_ns - first_edge) / fclk_ns + 0.5) - 6;
-      $display("queue stop port %0d line %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk, derived %0d (%0d run lines to write)",
-               a, n, found.write_time - fclk_ns - found.last_time, seen, derived, left);
-      if (seen > derived)
-        fail($sformatf("queue stop: port %0d line %h waited %0d fclk at the line write and in the release queue, derived %0d",
-                       a, lines[n], seen, derived));
-      if (found.write_time - fclk_ns - found.last_time > latency) begin
-        latency = found.write_time - fclk_ns - found.last_time;
+      $display("queue stop port %0d line %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk (%0d run lines to write)",
+               a, n, after_last, seen, left);
+      if (left == 0)
+        fail($sformatf("queue stop: the runs had no line left to write at the last beat of port %0d line %h", a,
+                       lines[n]));
+      if (after_last > sb.bound_ns + 0.001)
+        fail($sformatf("queue stop: port %0d line %h reached fab_wr_valid %0.3f ns after its last beat, bound %0.3f ns",
+                       a, lines[n], after_last, sb.bound_ns));
+      if (after_last > latency) begin
+        latency = after_last;
         waits_seen = seen;
-        waits = derived;
       end
     end
-    if (latency <= sb.bound_ns + 0.001)
-      fail($sformatf("queue stop: no line of port %0d missed %0.3f ns, largest %0.3f ns", a, sb.bound_ns, latency));
   endtask
 
   // Every port with complete, owned lines at once: the line writes rotate over the ports
@@ -3627,7 +3623,7 @@ module tb_honiara_pwo;
     // a line owned at its last beat while the other ports send bursts of one-beat TLPs
     bursts_around_owned_line();
 
-    // line writes stopped by five lines in the release queue
+    // a line owned at its last beat while three ports release at every edge
     queue_stops(depth);
 
     // one port, every line ordered, grants out of order
@@ -3680,24 +3676,24 @@ module tb_honiara_pwo;
     latency_probe();
   endtask
 
-  // One round for each port's TLP
+  // One round for each port's TLP, with 5 and 7 idle pclk before each line's last beat
   task automatic queue_stops(int depth);
     realtime worst;
     int worst_waits;
     worst = 0;
     worst_waits = 0;
-    for (int a = 0; a < 4; a++) begin
-      realtime latency;
-      int waits_seen;
-      int waits;
-      queue_stop(a, depth, 5, latency, waits_seen, waits);
-      $display("queue stop round port %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk, derived %0d", a, latency,
-               waits_seen, waits);
-      if (latency > worst) begin
-        worst = latency;
-        worst_waits = waits_seen;
+    for (int gap = 5; gap <= 7; gap += 2)
+      for (int a = 0; a < 4; a++) begin
+        realtime latency;
+        int waits_seen;
+        queue_stop(a, depth, gap, latency, waits_seen);
+        $display("queue stop round port %0d gap %0d: %0.3f ns after the last beat, W5 + W6 %0d fclk", a, gap, latency,
+                 waits_seen);
+        if (latency > worst) begin
+          worst = latency;
+          worst_waits = waits_seen;
+        end
       end
-    end
     $display("FIGURE queue_stop_latency_ns %0.3f", worst);
     $display("FIGURE queue_stop_waits_fclk %0d", worst_waits);
   endtask

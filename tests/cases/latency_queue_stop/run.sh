@@ -7,8 +7,8 @@ mkdir -p $work/copy
 cp -r design.json rtl tb $work/copy/
 
 # BAD INPUT
-# The line-write arbiter's room returns only after the release queue has held at most four lines for 32 fclk,
-# so the line that the queue stop holds waits 32 fclk longer than the waits derived from the runs.
+# Release grants take the queue up to seven lines, above the four of the line writes, so while three ports
+# release at every edge the count stays at five and no line is written.
 sed -i -f tests/cases/latency_queue_stop/plant.sed $work/copy/rtl/pwo_release.sv
 if cmp -s rtl/pwo_release.sv $work/copy/rtl/pwo_release.sv; then
   echo "FAIL the bad input was not planted"
@@ -17,7 +17,7 @@ fi
 python3 scripts/bench_assert.py design.json --root $work/copy --out $work/run --threads ${THREADS:-2} \
   --run "+test=queue_stop +seed=10" > $work/log 2>&1
 status=$?
-late="^ERROR .* queue stop: port [0-3] line [0-9a-f]+ waited [0-9]+ fclk"
+late="^ERROR .* queue stop: port [0-3] line [0-9a-f]+ reached fab_wr_valid [0-9.]+ ns after its last beat"
 if [ $status -ne 0 ] && grep -Eq "$late" $work/run/*.log; then
   echo "PASS the queue stop check fails on its bad input"
   echo "  $(grep -Ehm1 "$late" $work/run/*.log)"
