@@ -230,7 +230,9 @@ through the design as it then stood. Four needed a change, and one was already h
        ``write_after_read`` assertion in ``pwo_release`` (seen to fire with the free moved to the grant)
      - passes on 1cce4ea. ``+test=backpressure`` fills the release queue with early releases while short TLPs
        reuse the freed entries, and ``write_after_read`` holds in ``make bench-assert``. On a copy of the RTL
-       that frees an early release at its line accept, the assertion fired at 76 ns of the same run.
+       that frees an early release at its line accept, the assertion fired at 76 ns of the same run. Until bf36e1c
+       the assertion judged no slot past the pointer wrap. ``make test-release-wrap`` now plants a macro write and
+       a second push of a line queued past the wrap, and ``write_after_read`` and ``no_double_release`` fire.
    * - R3
      - Two writes of one port to line X take entries 4 and 5, and both request X. Under one holder per line, a
        grant to entry 5 first leaves entry 5 waiting for entry 4, which waits for X.

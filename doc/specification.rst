@@ -510,21 +510,17 @@ the pclk edge that accepts the line's last beat, and the fclk edge at which ``fa
 grant. The line must have no uncommitted dependency at that edge. A line that is still blocked then is not bounded
 by this rule.
 
-The block misses the bound in two cases, and the RTL stays as it is for the present layout:
-
-* A line owned after its last beat, counted from its grant, waits for the other ready lines of its port. The port
-  releases one line per 2 fclk with the other ports idle, and one per 4 or 5 fclk when they release too. A line
-  that is in the macros at its grant takes up to 51 fclk (45.34 ns) with the other ports idle, up to 99 fclk
-  (88.01 ns) while they request release at every cycle, and at most 128 fclk (113.79 ns) in any traffic
-  (subsection Owned after the last beat).
-* A line owned at its last beat waits at the line-write arbiter while the release queue holds five lines and the
-  release arbiter grants at every edge (subsection Release queue stop). It takes at most
-  2 pclk + (4 x ``QUEUE_DEPTH`` + 22) fclk, 106.90 ns at 24 entries, and sustained traffic reaches it.
+The block misses the bound in one case, and the RTL stays as it is for the present layout. A line owned after its
+last beat, counted from its grant, waits for the other ready lines of its port. The port releases one line per
+2 fclk with the other ports idle, and one per 4 or 5 fclk when they release too. A line that is in the macros at
+its grant takes up to 51 fclk (45.34 ns) with the other ports idle and up to 99 fclk (88.01 ns) while they request
+release at every cycle, in both cases one fclk more for each early release pushed during its wait
+(subsection Owned after the last beat).
 
 With bursts of one-beat TLPs of any length on the other ports, a line owned at its last beat meets the bound. It
 takes at most 2 pclk + 12 fclk (12.67 ns).
 
-Apart from the release queue stop, the bound holds in sustained traffic, in which every port completes at most
+The bound holds in sustained traffic, in which every port completes at most
 one line per 4 pclk (section Rate), with ``fab_wr_ready`` high since the release queue last held at most one line with both skid entries of the
 write channel empty. A stall of ``fab_wr_ready`` leaves lines in the queue, and every later line waits behind them.
 Under release at the grant (subsection Release at the grant), which is not made, a late release still meets the
@@ -559,10 +555,10 @@ Owned at the last beat
 
 Such a line carries the release flag and takes the stages above. The bound holds whenever W5 + W6 is at most 7.
 
-* Sustained traffic. Every port completes at most one line per 4 pclk on average, each of its line buffers
-  is free when its next line starts, and the release queue does not stop the line writes. Then at most one line
-  of each other port is written first (W5 at most 3) and at most three lines are ahead in the release queue
-  (W6 at most 3). The latency is 2 pclk + 14 fclk
+* Sustained traffic. Every port completes at most one line per 4 pclk on average and each of its line buffers
+  is free when its next line starts. Then at most one line of each other port is written first (W5 at most 3),
+  and the room rule of the release queue leaves at most three lines ahead of it (W6 at most 3, subsection
+  Release queue room), whatever the release traffic. The latency is 2 pclk + 14 fclk
   (14.45 ns), with one stage spare.
 * Both line buffers of every port full. Seven lines can be written first: the six lines in the other ports'
   buffers and the port's own older line. W5 reaches 7. If the release queue also holds up to three lines of
@@ -581,8 +577,8 @@ Such a line carries the release flag and takes the stages above. The bound holds
   at most 3, and the latency at most 2 pclk + 12 fclk (12.67 ns), whatever the lengths of the bursts. The other
   ports reach it when each has a line on the line bus as the line completes and the last line write was of the
   line's port.
-* Release queue at five lines. No line is written while the release arbiter keeps the queue at five lines,
-  and W5 then grows by one for each of its grants (subsection Release queue stop).
+* Release traffic. The release arbiter never holds back a line write while ``fab_wr_ready`` stays high, so
+  release grants at every edge add nothing to W5 and at most three lines to W6 (subsection Release queue room).
 
 Without early release the same burst would reach 2 pclk + 19 fclk, because a blocked line needs its accept to be
 seen, a release request, a grant and the macro read before it can leave. Early release removes those stages for
@@ -655,10 +651,10 @@ releases after the line is owned and before the line itself is older, or was alr
 ``QUEUE_DEPTH`` - 1 of them go first, and the line is the port's 24th release grant from g + 3 on. The port
 requests release at every cycle from then on, except in the cycle after each of its grants.
 
-With ``fab_wr_ready`` high the release queue pops one line per cycle. Its count rises only at an edge that pushes
-both a release grant and an early release, and an early release needs a line-write grant two cycles before, while
-the queue held at most four lines. The queue therefore never holds more than six lines, ``queue_room`` stays high,
-and the release arbiter is never stopped. At most five lines are ahead of a release grant's push (W6).
+With ``fab_wr_ready`` high the release queue holds at most four lines (subsection Release queue room). The release
+arbiter stops in a cycle that starts with four lines, and each such cycle follows an edge that pushed an early
+release, so the arbiter loses at most one cycle for each early release pushed during the wait (E below). A release
+grant is pushed with at most three lines in the queue, one of which leaves at that edge, so W6 is at most 2.
 
 .. list-table::
    :header-rows: 1
@@ -680,6 +676,10 @@ and the release arbiter is never stopped. At most five lines are ahead of a rele
      - 46 (2 each)
      - 92 (4 each)
      - 115 (5 each)
+   * - stops of the release arbiter
+     - E
+     - E
+     - E
    * - G6 and G7
      - 2
      - 2
@@ -687,11 +687,11 @@ and the release arbiter is never stopped. At most five lines are ahead of a rele
    * - W6
      - 0
      - 0
-     - 5
+     - 2
    * - total
-     - 51 (45.34 ns)
-     - 99 (88.01 ns)
-     - 128 (113.79 ns)
+     - 51 + E (45.34 ns with E = 0)
+     - 99 + E (88.01 ns with E = 0)
+     - 125 + E (111.13 ns with E = 0)
 
 The 51 fclk are reached by 24 single-line RO TLPs of one port, written while the fabric holds their grants and
 then granted on 24 consecutive edges, youngest first. The youngest line is released first and every older line
@@ -703,13 +703,16 @@ one-beat lines, owned behind its oldest line, whose grant comes just before the 
 in the cycle of each commit, so its port requests at every cycle. That traffic reaches 97 fclk. No early release
 takes place in it, so W6 is 0.
 
-The 128 fclk need the other ports to request only from the cycle after each skip of the port, each with a single
+The 125 fclk need the other ports to request only from the cycle after each skip of the port, each with a single
 ready line whose grant the fabric times, and three of them ahead of the port's first request. They also need the
-release queue to hold six lines when the line is pushed. We have not built that traffic.
+release queue to hold three lines when the line is pushed. We have not built that traffic.
 
-A line that its grant reaches while it waits on the line bus also waits at the line-write arbiter (W5). That
-wait includes the stop of the line writes while the release queue holds five lines (subsection Release queue
-stop), which these figures leave out.
+E has no fixed bound below the line rate of the ports. Every port can complete one line per 4 pclk, so early
+releases can take 8 of every 9 fclk of the write channel, and a late release then gets the rest. The write
+channel writes every line once, by either path, so this only delays released lines behind new ones and never
+lowers the rate. We have not derived a closed figure for E in any traffic.
+
+A line that its grant reaches while it waits on the line bus also waits at the line-write arbiter (W5).
 
 The bound itself can be met at the block's pins, so the fault lies in the release path and not in the interface.
 A count starts either at a grant edge, and ``fab_gnt_valid`` carries at most one grant per fclk, or at the last
@@ -722,57 +725,35 @@ after the 6 fclk path from the grant and 7 fclk after the 2 pclk + 8 fclk path f
 has no uncommitted dependency, so committing it ahead of every uncommitted line keeps the order rule. A line that
 is not counted, such as a chain member that a commit unblocks, has no bound under this rule and may wait.
 
-Release queue stop
+Release queue room
 ^^^^^^^^^^^^^^^^^^
 
-The line-write arbiter grants only while the queue count register holds at most four lines (``line_room``),
-because a flagged line is pushed one cycle after its grant. With ``fab_wr_ready`` high both skid entries stay
-empty and the queue pops one line at every edge at which it holds one. The count rises only at an edge that
-pushes a release grant and an early release together, and that early release comes from a line-write grant one
-edge earlier, made with at most four lines in the queue. The count therefore enters five only from four, and never
-passes six. While it is five or six no line is written, and it stays there exactly as long as the release arbiter
-grants at every edge. That needs two ports or more with ready lines, since a port is granted at most once per
-2 fclk.
+The release arbiter grants only while the queue count register holds at most three lines (``queue_room``), and
+the line-write arbiter only while it holds at most four (``line_room``), because a flagged line is pushed one cycle
+after its grant. A release grant is pushed at the edge that ends its cycle, ahead of an early release at the
+same edge.
 
-We bound the wait W5 of a line owned at its last beat from the cycle in which it is first offered, for a block
-of D = ``QUEUE_DEPTH`` entries per port.
-
-* Cycles with room. Each grants another port, so there are at most 3 (subsection Arbiter order).
-* Stops. A stop that begins during the wait follows a cycle with room, so there are at most 4. Only the first
-  edge of a stop can push an early release, and the count leaves the stop from five, so at most two edges of a
-  stop carry no release grant.
-* Release grants in the stops. Each pushes a written, owned and uncommitted line, and no line is written during a
-  stop. Each is a line of the 4D - 1 entries other than the line's own, except the five lines in the queue when
-  the first stop begins, or one of the at most 4 lines written during the wait and in the cycle before it. That
-  is at most 4D - 2.
-
-W5 is thus at most 3 + 2 x 4 + 4D - 2 = 4D + 9. The line is granted with at most four lines in the queue and
-pushed with at most five, of which one leaves at that edge, and a release grant at the same edge goes ahead of it,
-so W6 is at most 5. The latency is at most 2 pclk + (4D + 22) fclk, 106.90 ns at 24 entries and 135.35 ns at 32.
-A yield granted during the wait pushes its entry a second time and adds one fclk each. The testbench's latency
-assertion leaves out lines near a yield.
-
-Sustained traffic reaches the stop, because the ready lines were written earlier and are released when a grant or
-a commit arrives, whatever the rate at which they completed. The latency run builds it with every line sent at one
-line per 4 pclk or slower.
-
-* Every port holds a strictly ordered run of one-beat lines, owned behind its oldest line, 24 lines on three ports
-  and 18 on the fourth port, which then sends a six-line RO TLP whose lines are owned before their last beats
-  (5 pclk each).
-* The runs' oldest lines are granted as the TLP's first line completes. Each run releases one line per commit, so
-  the release arbiter grants at every edge, and each flagged line of the TLP is pushed at the edge of a release
-  grant. The queue reaches five lines after the fourth line.
-* The fifth line then waits until the runs give out. Each line of the TLP fails the run past the waits derived from
-  the runs' lines not yet written at its last beat: one per release grant, 3 for other line writes, 2 for each of 4
-  stops and 5 in the release queue.
-
-The fifth line reaches ``fab_wr_valid`` 54.52 ns after its last beat, with W5 + W6 of 55 fclk against the 77
-derived for it, on each port within one fclk.
+With ``fab_wr_ready`` high both skid entries stay empty, and the queue pops one line at every edge at which it
+holds one. The count then rises only at an edge that pushes a release grant and an early release together, which
+needs at most three lines before it, and a cycle that starts with four lines pushes no release grant. The count
+therefore never passes four, ``line_room`` stays high and no line write waits for room. An early release is
+pushed behind at most three lines and a release grant behind at most two, counting the release grant of the same
+edge and leaving out the line that the edge pops.
 
 With ``fab_wr_ready`` toggling, the queue does not pop while the output register and both skid entries are full,
-so the count reaches five from single pushes and can reach eight, and every cycle of a stall adds to the wait.
-Such a line is outside the bound, which requires ``fab_wr_ready`` high since the queue last held at most one line
-with both skid entries empty.
+so the count can reach six, and every cycle of a stall adds to the wait. Such a line is outside the bound, which
+requires ``fab_wr_ready`` high since the queue last held at most one line with both skid entries empty.
+
+The latency run checks the room rule in sustained traffic in which the release arbiter grants at every edge.
+
+* Every port holds a strictly ordered run of one-beat lines, owned behind its oldest line, 24 lines on three ports
+  and 18 on the fourth port, which then sends a six-line RO TLP whose lines are owned before their last beats,
+  with 5 or 7 idle pclk before each last beat.
+* The runs' oldest lines are granted on consecutive edges as the TLP's first line completes. Each run releases
+  one line per commit, so the release arbiter grants at every edge, and each flagged line of the TLP is pushed at
+  the edge of a release grant.
+* Every line of the TLP must reach ``fab_wr_valid`` within 2 pclk + 15 fclk of its last beat, and the runs must
+  still have lines to write at that beat.
 
 Release at the grant
 ^^^^^^^^^^^^^^^^^^^^
@@ -1372,9 +1353,10 @@ Release queue and write channel
 -------------------------------
 
 The release queue holds 8 entries of ``{port, entry}`` (7 bits). Two pushes can land in one cycle, the release
-arbiter's first and then the early release. Both arbiters grant only when the queue, counted from registered
-state, has room for two pushes, so the queue holds at most 6 entries before a granting cycle and at most 8 after
-it. The head is popped when the skid count plus the read in flight is below two.
+arbiter's first and then the early release. The release arbiter grants only while the count register shows at
+most three lines and the line-write arbiter only while it shows at most four, so the queue never holds more than
+six lines (section Latency, subsection Release queue room). The head is popped when the skid count plus the read
+in flight is below two.
 
 Release at the grant (section Latency), which is not made, changes the queue and the release arbiter.
 
@@ -2055,6 +2037,13 @@ Changes after the freeze
        order is round robin (subsection Arbiter order).
      - With three ports requesting, the signed compare granted two of them in turn and never the third, so the
        latency of a line owned at its last beat had no upper limit in bursts of one-beat TLPs.
+   * - bf36e1c
+     - ``pwo_release`` grants release requests only while the queue holds at most three lines, one below the line
+       writes' four (subsection Release queue room). The queue's slot checks take a slot's distance from the read
+       pointer at three bits, so slots past the wrap count as queued.
+     - With three ports releasing at every edge, the release grants held the queue at five lines and no line was
+       written, so a line owned at its last beat reached ``fab_wr_valid`` 54.0 ns after it; with the distance at
+       four bits, ``no_double_release`` and ``write_after_read`` checked no slot past the wrap.
 
 The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
 differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
@@ -2205,9 +2194,9 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        last beat while the other ports send bursts of one-beat TLPs, in six rounds with random ports, lengths of
        10 to 18 and starts 14 to 28 pclk before the last beat and in twelve rounds in which the three other ports
        start 18 TLPs each 0 to 2 pclk before it, its W5 + W6 checked against the 4 fclk of subsection Owned at the
-       last beat (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), the release queue stop of subsection
-       Release queue stop with the TLP on each port in turn, every line of it checked against the waits derived
-       from the runs and the largest required to miss the bound (``FIGURE queue_stop_latency_ns``,
+       last beat (``FIGURE burst_waits_fclk``, ``FIGURE burst_latency_ns``), the sustained case of subsection
+       Release queue room with the TLP on each port in turn and 5 and 7 idle pclk before each last beat, every
+       line of it checked against the bound (``FIGURE queue_stop_latency_ns``,
        ``FIGURE queue_stop_waits_fclk``, also alone as ``+test=queue_stop``), a single-port
        strictly ordered stream with grants out of order, the unloaded latency on every port
        (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
@@ -2228,6 +2217,12 @@ and from a netlist that Yosys synthesizes with the slang front end, as the flow 
 and with all four requesting at every cycle, from reset and after every other set, it requires the order of
 subsection Arbiter order at every edge. The same test fails on a copy whose arbiters compare the positions as
 signed values.
+
+The release queue's slot test (``make test-release-wrap``) runs ``pwo_release`` alone with its assertions compiled
+in. It queues lines across the pointer wrap (read pointer 6 with three lines, and 4 with five), then pushes the
+line in slot 0 again or writes its macro words, and requires ``no_double_release`` or ``write_after_read`` to
+fire, and neither to fire without the planted fault. The same test fails on a copy that takes the slot's distance
+at four bits.
 
 ``make bench-assert`` runs these twelve runs with the RTL's assertions compiled in, and ``+test=same_line`` with
 ``QUEUE_DEPTH`` at 32 in a copy of ``pwo_port``, so that the assertions are also checked at the top of the allowed

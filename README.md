@@ -54,12 +54,9 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   80), the top's hold-fix cells (9.38 % of its cell area against 8 %, now that the ECO's delay cells are
   counted; at most 3.43 % needed in any mode and corner), flat timing and the view comparison (the top's cfg_clk
   pins, the tool's) fail (figures in `signoff/pending`).
-- The latency bound is met in sustained traffic while the release queue does not stop the line writes, and with
-  one-beat bursts on the other ports. It is missed in two
-  cases that the latency run reaches and checks against their derived worst figures: a line owned at its last
-  beat while five lines in the release queue stop the line writes (54.52 ns reached, 106.90 ns derived), and a
-  line owned after its last beat, counted from its grant (51 fclk for one port's 24-line burst, 128 fclk
-  derived in any traffic). Both are faults of the top's and the partition's release path, open below.
+- The latency bound is met for a line owned at its last beat in sustained traffic, whatever the release traffic,
+  and with one-beat bursts on the other ports. It is missed for a line owned after its last beat, counted from
+  its grant (51 fclk for one port's 24-line burst), a fault of the partition's release path, open below.
 
 Every miss stands in `signoff/pending` with its figure. Figures below come from the run or commit that each
 row names, and the runs from `runs/`.
@@ -70,9 +67,10 @@ row names, and the runs from `runs/`.
 | rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), sign-off run on the build of 2e49c04 |
 | latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met while the release queue does not stop the line writes: 2 pclk + 14 fclk (14.45 ns) derived, 9.85 ns largest over the runs (the release queue stop case aside) | all bench runs (`bench_max_max_latency_ns`), sign-off run on the build of 2e49c04 |
 | latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`burst_latency_ns`), `runs/latency_bursts.rst` |
-| latency of a line owned at its last beat, release queue stop | 2 pclk + 15 fclk (15.34 ns) | miss: 54.52 ns (W5 + W6 55 fclk) in sustained traffic while five lines in the release queue stop the line writes; at most 2 pclk + 118 fclk (106.90 ns) derived at 24 entries | bench `+test=latency` (`queue_stop_latency_ns`), `runs/latency_bursts.rst` |
-| latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), at most 128 fclk (113.79 ns) in any traffic; a line still on the line bus also waits for the release queue stop | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
+| latency of a line owned at its last beat, three ports releasing at every edge | 2 pclk + 15 fclk (15.34 ns) | met: at most three lines ahead in the release queue and no wait for room derived; 9.81 ns largest, W5 + W6 at most 4 fclk, with the TLP on each port and 5 and 7 idle pclk before each last beat | bench `+test=queue_stop`, `runs/release_queue_room.rst` |
+| latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), each plus one fclk for every early release pushed during the wait; 125 fclk plus those in any traffic, with no closed bound derived | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
 | arbiter order | round robin | the line-write, release and RFO arbiters on the RTL and a synthesized netlist, every set of three ports and all four | `make test-arbiter-order`, 76969a0 |
+| release queue slot checks | every queued slot | `no_double_release` and `write_after_read` fire on a planted push and macro write of a line queued past the pointer wrap; neither fires with the four-bit distance planted | `make test-release-wrap`, bf36e1c |
 | bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, 64b24bb |
 | bench runs with the RTL's assertions compiled in | all pass | 12 of 12, and the same-line run at 32 entries | `make ci`, 64b24bb |
 | cycle identity of the age rows with the frozen RTL | every output, every cycle | 36 of 36 runs identical; a copy without the column clear differs in 33 | `tests/cases/age_rows/compare.sh`, b302b0d |
@@ -146,21 +144,17 @@ nor the figures above.
 - Run time. The build of 2e49c04 was started three times as the repairs came in and went on from the stages
   whose inputs had not changed, so no single run has yet been timed from start to end. Its top's detailed route
   took 97 minutes beside other work, against 55 minutes on the build of b420def.
-- Latency. The release path misses the bound in two cases, both listed with their derived worst figures and
-  checked by the latency run (specification, section Latency; `runs/latency_bursts.rst`). A line owned after its
-  last beat carries no release flag and leaves through its port's release request, which offers the oldest ready
-  entry and is granted at most once every 2 fclk, so a line waits for the port's other ready lines: 51 fclk after
-  its grant for one port's 24-line burst granted youngest first, and at most 128 fclk in any traffic. While five
-  lines wait in the release queue and the release arbiter grants at every edge, no line is written, so a line
-  owned at its last beat waits too: 54.52 ns reached in sustained traffic, at most 106.90 ns derived. The fix
-  that the specification describes for the first case, release at the grant, has been worked over five forms,
-  each reviewed from the requirements and the specification alone (`doc/design_review.rst`); its fifth form's
-  RTL and bench cases were made on a branch that is not part of this repository; there no line missed the bound
-  from its grant, but that
-  partition overflows at global route (422, in a column east of the tracker), so it is not taken
-  (`runs/grant_release_global_route.rst`). The release queue stop has no fix yet. Until the arbiters were made
-  round robin (2e49c04), three requesting ports could starve one, and a line owned at its last beat had no
-  upper bound in bursts of one-beat TLPs; it now takes at most 12.67 ns there.
+- Latency. A line owned after its last beat misses the bound, listed with its derived worst figures and checked
+  by the latency run (specification, section Latency; `runs/latency_bursts.rst`). It carries no release flag and
+  leaves through its port's release request, which offers the oldest ready entry and is granted at most once
+  every 2 fclk, so it waits for the port's other ready lines: 51 fclk after its grant for one port's 24-line burst
+  granted youngest first. The release arbiter also yields to early releases while the release queue holds four
+  lines (bf36e1c), so in traffic where new lines fill the write channel a late release waits one fclk more for
+  each, and no closed bound is derived for any traffic. The fix that the specification describes, release at the
+  grant, has been worked over five forms, each reviewed from the requirements and the specification alone
+  (`doc/design_review.rst`); its fifth form's RTL and bench cases were made on a branch that is not part of this
+  repository; there no line missed the bound from its grant, but that partition overflows at global route (422,
+  in a column east of the tracker), so it is not taken (`runs/grant_release_global_route.rst`).
 - Partition utilization at the floorplan is 57.3% against the starting 56%, because the age rows added 276
   flops after the outline was frozen. The outline stays as frozen and the floorplan check lists the item.
 - ECO routes. The ECO's route can stop on a pin without access point (DRT-1231). A stop inside the shift session
@@ -193,8 +187,7 @@ nor the figures above.
 - Bench limits. With the partitions at 32 entries the whole bench passes with assertions except `+test=mixed
   +seed=2`, which reaches its drain limit (12 us) with 180 yields where 24 entries give none; the run's limits
   fit 24 entries, and the sign-off bench runs at 24. The bench takes sustained traffic as at most 8 lines per
-  port in 32 pclk, which admits short bursts above one line per 4 pclk. The release queue stop case fails its
-  run if the stop no longer occurs, so a fix of the stop must change that case.
+  port in 32 pclk, which admits short bursts above one line per 4 pclk.
 - One mutant survives in each draw. In the top's, the reset value of the flush synchroniser's first flop in
   `pwo_sync`, which no input within the specified minimum reset lengths reaches. In the partition's, one OR of
   the RFO multiplexer stuck at 0, which changes an output only if two bits of `rfo_select` are set; the
