@@ -342,6 +342,7 @@ test-bench-latency:
 	THREADS=$(THREADS) tests/cases/latency_release/run.sh
 	THREADS=$(THREADS) tests/cases/latency_line_write/run.sh
 	THREADS=$(THREADS) tests/cases/latency_queue_stop/run.sh
+	THREADS=$(THREADS) tests/cases/flag_first_offer/run.sh
 
 # The line-write, release and RFO arbiters on the RTL and on a slang netlist, and the signed compare planted.
 test-arbiter-order:

@@ -2201,7 +2201,9 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        strictly ordered stream with grants out of order, the unloaded latency on every port
        (``FIGURE unloaded_latency_ns``, at most 7.22 ns), a
        strictly ordered run of 24 lines on every port granted youngest first (``FIGURE chain_fclk_per_line``,
-       at most 2), the line-write rotation of a four-port burst, and full rate at the covered ownership latency
+       at most 2), the line-write rotation of a four-port burst, the release flag held from the first offer of a
+       line that its grant reaches on the line bus while another port's early releases stop the line writes (at
+       least eight of them written ahead), and full rate at the covered ownership latency
        of 4 x ``QUEUE_DEPTH`` - 12 ns (``FIGURE edge_pclk_per_line``, at most 4.0)
      - O2, O3, O5, L5
 

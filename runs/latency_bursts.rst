@@ -7,6 +7,10 @@ Latency, subsections Arbiter order, Owned at the last beat, Release queue stop a
 bench is that of 2c7a99c (067bdf7 for the release queue stop), the arbiter order test 76969a0, and every run below
 was made with 3 threads on the RTL of 2e49c04.
 
+The release queue stop below was mended in bf36e1c, where the case is held to the bound and the any-traffic figure
+of 128 fclk for a line counted from its grant was withdrawn (``release_queue_room.rst``). The figures of this
+record are those of the RTL of 2e49c04.
+
 Arbiter order
 -------------
 

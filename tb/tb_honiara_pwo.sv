@@ -1967,8 +1967,8 @@ module tb_honiara_pwo;
   endtask
 
   // Fills the write channel and the release queue with lines of the other ports while fab_wr_ready is low.
-  // Early-released lines stop the line writes, which need room for four more pushes. Lines granted after
-  // their line write also fill the last two places through release requests, which then stops every commit.
+  // Early-released lines stop the line writes once the queue holds five. Lines granted after their line write
+  // fill it through release requests up to four, which then stops every commit.
   task automatic fill_release_queue(int p, int per_port, bit early, realtime quiet = 60.0);
     traffic_t k;
     realtime start;
@@ -2262,12 +2262,13 @@ module tb_honiara_pwo;
     end
   endtask
 
-  // The release flag is fixed when a line is first offered. While fab_wr_ready is low, port f fills the
-  // release queue through release requests, so no line of it waits on the line bus and its last line write
-  // leaves port f + 1 first in the rotation. Line L of port f + 1 completes without ownership and is granted
-  // while it waits, line M of port f + 2 is owned when it completes. When fab_wr_ready rises, L is written to
-  // the macros first and M one cycle later, but only M carries the flag, so M is pushed at its line write and
-  // L after its release request and grant.
+  // The release flag is fixed when a line is first offered. While fab_wr_ready is low, port f's early releases
+  // fill the write channel and five places of the release queue, so the line writes stop, and port f's last
+  // line write leaves port f + 1 first in the rotation. Line L of port f + 1 completes without ownership and is
+  // granted while it waits, line M of port f + 2 is owned when it completes. When fab_wr_ready rises, L is
+  // written to the macros first and M one cycle later, but only M carries the flag, so M is pushed at its line
+  // write and L after its release request and grant. At least eight lines of port f must leave ahead of both,
+  // or the line writes did not stop.
   task automatic flag_at_first_offer(int f);
     traffic_t k;
     pwo_tlp lines [2];
@@ -2275,17 +2276,18 @@ module tb_honiara_pwo;
     longint written [2];
     realtime start;
     string phase;
+    int mark;
+    int ahead;
     phase = $sformatf("release flag fixed at the first offer, port %0d filling", f);
     k = full_rate();
     k.len_min = 16;
     k.len_max = 16;
     k.ro_pct = 100;
+    k.hold_last = 10;
     wr_ready_mode = 3;
     set_latency(3 * fclk_ns, 3 * fclk_ns);
     traffic[f] = k;
     feed[f] = 12;
-    fabric.delay_cycles[f] = 40;
-    fabric.delay_next[f] = 12;
     start = $realtime;
     while ($realtime - start < 100.0) begin
       @(posedge fclk);
@@ -2311,14 +2313,26 @@ module tb_honiara_pwo;
     end
 
     wr_ready_mode = 0;
+    mark = write_port.size();
+    ahead = -1;
     repeat (100) begin
       @(posedge fclk);
       for (int i = 0; i < 2; i++)
         if (written[i] < 0 && fabric.block_holder(lines[i].addr[51:6]) < 0)
           written[i] = fclk_count;
+      if (ahead < 0 && (written[0] >= 0 || written[1] >= 0)) begin
+        ahead = 0;
+        for (int i = mark; i < write_port.size(); i++)
+          if (write_port[i] == f)
+            ahead++;
+      end
     end
+    $display("%s: %0d lines of port %0d written ahead of the two lines", phase, ahead, f);
     if (written[0] < 0 || written[1] < 0)
       fail({phase, ": the two lines were not written"});
+    else if (ahead < 8)
+      fail($sformatf("%s: only %0d lines of port %0d were written ahead of the two lines, so the line writes did not stop",
+                     phase, ahead, f));
     else if (written[0] < written[1])
       fail($sformatf("%s: port %0d's line, owned only after it was offered, was written %0d fclk before port %0d's flagged line",
                      phase, ports[0], written[1] - written[0], ports[1]));
