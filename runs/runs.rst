@@ -135,6 +135,9 @@ pwo_port       2e49c04     ECO           -40.1 (56 ends), sign-off    0 / 0     
 honiara_pwo    2e49c04     global        -113.2 / -3269.4 (93 ends)   0 / 0      -1.8       0         .      .             .
 honiara_pwo    2e49c04     detailed      10 passes, 97 min            .          .          .         15     .             .
 honiara_pwo    2e49c04     ECO           fclk met, sign-off           -75.8      -11.3      .         0      14,791        2,096
+honiara_pwo    bf36e1c     global        -80.2 / -1246.8 (72 ends)    0 / 0      0          0         .      .             .
+honiara_pwo    bf36e1c     detailed      -62.0 / -399.0 (21 ends)     0 / 0      -26.1      .         0      .             .
+honiara_pwo    bf36e1c     ECO           -16.0 (5 ends), sign-off     -75.8      -2.0       .         0      14,775        2,102
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -214,4 +217,7 @@ with both corners loaded. The grant-int rows are the partition of release at the
 (``grant_release_global_route.rst``), whose global route stage was stopped in its repair. The 89ca3af and 2e49c04 rows are the build
 of ``build_2e49c04.rst``: the 89ca3af partition's global route kept the incremental route after repair, and
 from a320f61 on the stage routes the whole design again; the ECO rows are the sign-off runs on the final
-databases (setup at SS, hold the worst of both modes).
+databases (setup at SS, hold the worst of both modes). The bf36e1c rows are the top of ``build_bf36e1c.rst``,
+laid out again for the release queue's room rule on the partition of the 2e49c04 rows, whose inputs had not
+changed; its global route hold counts fclk and scan_clk (cfg_clk reads -63.8 ps with both corners loaded, the
+pending row generated_clock_corners).

@@ -16,23 +16,23 @@ honiara_pwo,bench_max_grant_latency_ns,5.334
 honiara_pwo,bench_max_latency_ns,9.656
 honiara_pwo,bench_pclk_per_line,4
 honiara_pwo,bench_queue_depth,24
-honiara_pwo,bench_queue_stop_latency_ns,54.517
-honiara_pwo,bench_queue_stop_waits_fclk,55
-honiara_pwo,bench_unloaded_latency_ns,7.145
+honiara_pwo,bench_queue_stop_latency_ns,9.886
+honiara_pwo,bench_queue_stop_waits_fclk,4
+honiara_pwo,bench_unloaded_latency_ns,7.195
 honiara_pwo,bench_yields,0
-honiara_pwo,cell_area_um2,2095.83
+honiara_pwo,cell_area_um2,2101.6
 honiara_pwo,core_area_um2,68644.9
 honiara_pwo,die_area_um2,69812.9
 honiara_pwo,excepted_endpoints,112
 honiara_pwo,exceptions,10
-honiara_pwo,hold_slack_ns,-0.01126
+honiara_pwo,hold_slack_ns,-0.002006
 honiara_pwo,max_delays_ns,0.889
 honiara_pwo,period_ns,0.889
-honiara_pwo,power_mw,138.126
-honiara_pwo,setup_slack_ns,-0.075822
-honiara_pwo,synth_cells,9424
+honiara_pwo,power_mw,138.024
+honiara_pwo,setup_slack_ns,-0.075784
+honiara_pwo,synth_cells,9414
 honiara_pwo,timed_endpoints,17065
-honiara_pwo,wire_length_um,408150
+honiara_pwo,wire_length_um,406325
 pwo_port,bench_burst_latency_ns,9.763
 pwo_port,bench_burst_waits_fclk,4
 pwo_port,bench_chain_fclk_per_line,2
@@ -50,9 +50,9 @@ pwo_port,bench_max_grant_latency_ns,5.334
 pwo_port,bench_max_latency_ns,9.656
 pwo_port,bench_pclk_per_line,4
 pwo_port,bench_queue_depth,24
-pwo_port,bench_queue_stop_latency_ns,54.517
-pwo_port,bench_queue_stop_waits_fclk,55
-pwo_port,bench_unloaded_latency_ns,7.145
+pwo_port,bench_queue_stop_latency_ns,9.886
+pwo_port,bench_queue_stop_waits_fclk,4
+pwo_port,bench_unloaded_latency_ns,7.195
 pwo_port,bench_yields,0
 pwo_port,cell_area_um2,4733.69
 pwo_port,core_area_um2,7433.7
