@@ -12,7 +12,7 @@ Outline and pins
 
 The block is 209.196 by 333.720 um, taller than wide, with a core of 207.036 by 331.560 um. The outline was
 fixed at RTL freeze (*Honiara-PWO specification*, section RTL freeze and outlines), and the final databases of the
-build of 2e49c04 have that die.
+build of bf36e1c have that die.
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +133,13 @@ Port budgets
 
 The budgets at the pins are those of *Honiara-PWO specification*, section Port budgets. Sign-off counts them from
 the mean clock arrival at the port registers. In the sign-off run at SS the top's fclk port registers lie within
-30.4 ps of their mean (limit 44.45 ps). In the partition the fclk port registers lie within 37.1 ps (limit
+25.6 ps of their mean (limit 44.45 ps). In the partition the fclk port registers lie within 37.1 ps (limit
 44.45 ps) and the pclk port registers within 11.3 ps (limit 50 ps).
 
-In the top's sign-off run on the build of 2e49c04 every fclk endpoint meets setup in ``func``, ``port3_valid``
-misses its partition's input by 75.8 ps and ``axil_phase`` its output by 21.8 ps, and in ``shift`` hold misses by
-up to 11.3 ps at SS on ``axil_araddr[3]``. The partition meets hold in both modes at every corner.
+In the top's sign-off run on the build of bf36e1c five fclk endpoints miss setup in ``func`` by up to 16.0 ps,
+``port3_valid`` misses its partition's input by 75.8 ps and ``axil_phase`` its output by 25.9 ps, and in
+``shift`` hold misses by 2.0 ps at SS and 1.9 ps at FF on one endpoint each. The partition meets hold in both
+modes at every corner.
 
 Clocks
 ======
@@ -154,7 +155,7 @@ Clocks
    * - ``fclk``
      - the fabric clock, east edge
      - 1.125 GHz
-     - 523.4 ps of insertion delay at the latest partition flop at SS, against 600 ps
+     - 532.4 ps of insertion delay at the latest partition flop at SS, against 600 ps
    * - ``pclk0`` to ``pclk3``
      - each root port controller, west edge
      - 1.0 GHz
@@ -166,7 +167,7 @@ Clocks
    * - ``cfg_clk``
      - fclk divided by two inside the block
      - 562.5 MHz
-     - not a pin, 423.6 ps at its latest flop at SS, against 420 ps (a miss)
+     - not a pin, 359.0 ps at its latest flop at SS, against 420 ps
 
 The chip's clock tree should take the block's clock latency from its Liberty view. The functional clocks must be
 held low while ``scan_mode`` is high, and ``scan_clk`` low while it is low.
@@ -174,7 +175,7 @@ held low while ``scan_mode`` is high, and ``scan_clk`` low while it is low.
 Insertion delay and skew
 ------------------------
 
-The figures below are at SS with extracted parasitics, from the final databases of the build of 2e49c04. Each
+The figures below are at SS with extracted parasitics, from the final databases of the build of bf36e1c. Each
 level alone is measured by ``make check-clocks`` from its own pins, and the whole block by
 ``make check-flat-timing`` from the top pins.
 
@@ -203,39 +204,39 @@ level alone is measured by ``make check-clocks`` from its own pins, and the whol
    * - top's own flops
      - fclk
      - 2,213
-     - 396.0 to 469.6
-     - 73.5
+     - 402.1 to 464.1
+     - 61.9
      - 80
    * - top's own flops
      - pclk0 to pclk3
      - 2 each
-     - 266.5 to 269.0
+     - 266.6 to 269.2
      - 0.0
      - 80
    * - top's own flops
      - cfg_clk
      - 146
-     - 321.5 to 365.7
-     - 44.2
+     - 323.6 to 359.0
+     - 35.4
      - 80
    * - whole block
      - fclk
      - 17,996 and 2,213
-     - 396.0 to 523.4
-     - 127.3 (miss)
+     - 402.1 to 532.4
+     - 130.2 (miss)
      - 100
    * - whole block
      - pclk0 to pclk3
      - 2,014 and 2 each
-     - 266.0 to 308.8
-     - 38.8 to 40.4
+     - 266.2 to 308.1
+     - 37.6 to 40.0
      - 100
 
 The partition's fclk flops miss the specification's 80 ps, from 241.9 ps at ``u_tracker/g_dep[14].waits_for[4]``
 to 325.7 ps at ``u_queue/g_field[10].addr[44]``. The top's own flops meet it, and the cfg_clk insertion at the
-top's flops (365.7 ps) meets its 420 ps. Across the hierarchy fclk misses its 100 ps at SS, with 127.3 ps from
-the top's earliest flop (``u_release/g_skid[1].entry_q[188]``) to ``u_port2/u_queue/g_field[10].addr[44]``, and
-114.3 ps at FF.
+top's flops (359.0 ps) meets its 420 ps. Across the hierarchy fclk misses its 100 ps at SS, with 130.2 ps from
+the top's earliest flop (``u_release/g_skid[1].entry_q[342]``) to ``u_port2/u_queue/g_field[10].addr[44]``, and
+117.7 ps at FF.
 
 The top's tree balances its own flops to the mean flop latency that the partition's views carry
 (``make views-port``).
@@ -257,7 +258,7 @@ The top's tree balances its own flops to the mean flop latency that the partitio
      - 142.46
      - 113.81
 
-Clock slew meets the 60 ps limit at TT at both levels in the sign-off runs on the build of 2e49c04.
+Clock slew meets the 60 ps limit at TT at both levels in the sign-off runs on the build of bf36e1c.
 
 Resets
 ======
@@ -308,9 +309,9 @@ launched from the divider's own register, and it is timed as an fclk signal with
 5ae8dfc build the divider register is clocked at 153.2 ps at SS, ahead of the cfg_clk flops in section
 Insertion delay and skew (``make check-clocks``).
 
-In the sign-off run at SS the cfg_clk port registers lie within 27.7 ps of their mean, against 88.9 ps. In the
+In the sign-off run at SS the cfg_clk port registers lie within 21.5 ps of their mean, against 88.9 ps. In the
 flat timing of the 5ae8dfc build the cfg_clk paths meet setup by 66.4 ps at SS and hold by 6.2 ps at FF. On the
-build of 2e49c04 ``axil_phase`` misses its output budget by 21.8 ps at SS, in the top's sign-off run and flat
+build of bf36e1c ``axil_phase`` misses its output budget by 25.9 ps at SS, in the top's sign-off run and flat
 (``make check-flat-timing``).
 
 Scan
@@ -370,9 +371,9 @@ inputs, whose every endpoint is an SI pin that ``scan_en`` deselects (*Honiara-P
 and clock gating). Output setup from the partitions' ``scan_out`` is met, because the scan pins stand beside the
 partitions.
 
-In shift the top's sign-off run on the build of 2e49c04 misses hold by up to 11.3 ps at SS and 8.4 ps at FF on
-3 to 6 endpoints (``axil_araddr[3]`` into ``u_cfg``). The partition's run meets it. Timed flat, the block misses
-shift hold by 35.2 ps at SS and 22.9 ps at FF (``make check-flat-timing``).
+In shift the top's sign-off run on the build of bf36e1c misses hold by 2.0 ps at SS (``axil_araddr[2]`` into
+``u_cfg``) and 1.9 ps at FF (``fab_wr_ready`` into ``u_release``). The partition's run meets it. Timed flat, the
+block misses shift hold by 46.9 ps at SS and 26.7 ps at FF (``make check-flat-timing``).
 
 Hand-off views
 ==============
@@ -401,7 +402,7 @@ Hand-off views
 The Makefile builds every view from a clean checkout with the installed tools and writes them below
 ``build/honiara_pwo/`` and ``build/pwo_port/``. ``make handoff`` gathers them from the final databases, with the
 hold-fix table and a manifest, below ``build/handoff/``. No view is committed. The hand-off of the build of
-2e49c04 names commit 31bf59a with a clean tree. The hold-fix count takes every delay cell that the flow inserts for
+bf36e1c names commit 3526893 with a clean tree. The hold-fix count takes every delay cell that the flow inserts for
 hold: the repair's cells, the ECO's cells at flop pins and the tree script's cells on ``axil_phase``.
 
 .. list-table::
@@ -419,16 +420,16 @@ hold: the repair's cells, the ECO's cells at flop pins and the tree script's cel
      - 1.35%
      - 0.14%
    * - top
-     - 2,700
-     - 196.7 um2
-     - 9.38%
-     - 3.43%
+     - 2,621
+     - 190.9 um2
+     - 9.08%
+     - 4.11%
 
-The top is over the specification's 8% (``make check-hold-fix``), although at most 3.43% is needed in any mode
+The top is over the specification's 8% (``make check-hold-fix``), although at most 4.11% is needed in any mode
 and corner.
 
-The block is not signed off. On the build of 2e49c04 the partition's sign-off run ends OPEN. Timed flat, the
-block misses ``func`` fclk setup by 35.1 ps at SS (TNS -2,147.2 ps) and meets ``func`` hold by 5.3 ps at FF
+The block is not signed off. On the build of bf36e1c both levels' sign-off runs end OPEN. Timed flat, the
+block misses ``func`` fclk setup by 35.0 ps at SS (TNS -2,222.1 ps) and meets ``func`` hold by 6.3 ps at FF
 (``make check-flat-timing``).
 
 The Liberty view's setup and hold arcs already contain the block's 5% on-chip derates, and its delay arcs
@@ -445,8 +446,8 @@ things are not in the view and must be timed from the netlist, SPEF and SDC:
 What is an estimate
 ===================
 
-* The cell counts and areas of the specification are estimates. The final databases hold 29,800 placed cells in
-  the partition and 14,583 in the top (the sign-off run).
+* The cell counts and areas of the specification are estimates. The final databases of the build of bf36e1c hold
+  29,692 cells in the partition and 14,775 in the top (``make check-slvt``).
 * Macro timing rests on a typical-only Liberty view, derated by 10%, and stays an estimate after sign-off.
 * Power and static drop come from the sign-off run on the final databases with the activity of the testbench's
   workload run, 8.54 mW for the partition and 138 mW for the block at TT. They are estimates, because the

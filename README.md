@@ -10,7 +10,7 @@ and ten 128x64 two-port macros.
 ![Routed top](runs/honiara_pwo_routed_cells.png)
 
 The routed top after its ECO (207.036 x 331.560 um core), from `make routed-pictures-honiara_pwo` on the
-build of 2e49c04, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
+build of bf36e1c, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
 against the west edge, the write multiplexer in the channel east of them, the data and metadata macros east of
 that, and the release logic and fabric interface against the east edge. The routed partition on its own is in
 `runs/pwo_port_routed.png` and `runs/pwo_port_routed_cells.png`, and the top with its full grid in
@@ -26,36 +26,32 @@ frozen RTL's in all twelve bench runs from three starts (`tests/cases/age_rows/c
 only the requirements and the specification found eight gaps in the specification's text and no fault in the
 RTL (`doc/design_review.rst`, section Review of the age-order change).
 
-- The layout figures come from the build of 2e49c04 (`runs/build_2e49c04.rst`), a `make signoff` from a fresh
-  clone that lays out the repairs after release 1.0 once: the length-0 framing of `pwo_ingress`, the depth
-  compare of the tracker's assertion, the reset bound through the synchronisers' preset and clear arcs, and the
-  round-robin compare of the three arbiters. The build was started three times as these came in, each time going
-  on from the stages whose inputs had not changed. The partition's ECO stopped once on a fault of the
-  second-route session (a stop on DRT-1231 before its first pass report), fixed in 95c8f27; the two sessions of
-  the fixed script were run by hand on the build's database and the build went on from there. The flow and
-  RTL of the build are those of 64b24bb, and later commits change documents, the sign-off configuration and its
-  rows only.
+- The layout figures come from the build of bf36e1c (`runs/build_bf36e1c.rst`), one `make signoff` without a
+  stop (2 h 21 min) in a fresh clone, whose build folder started as a copy of that of 2e49c04. It lays out the
+  release queue's room rule of bf36e1c (`runs/release_queue_room.rst`). The partition's RTL, constraints and
+  flow were unchanged, so its stages were kept by their content hashes and its final database is that of the
+  build of 2e49c04 (`runs/build_2e49c04.rst`); the top was built again from synthesis. No ECO script or patch
+  is kept outside the build: `eco.tcl` and `eco_reroute.tcl` are stages of `make signoff`. The sign-off runs of
+  record used the bench of a7ba6a1, and later commits change documents, run records and pending rows only.
 - Partition. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed, among them
   hold in both modes at every corner (+7.7 ps at FF), routing, DRC, LVS, IR (0.23 %), power (8.54 mW),
   electrical, gate-level runs, equivalence, crossings, coverage and mutants. Open are func setup at SS
   (-40.1 ps on 56 endpoints, the RFO loop from `rfo_valid` into `rfo_addr`) and the bench's grant-latency goal.
-- Top. Every fclk endpoint meets setup at SS after the ECO. The sign-off run `--record` on the final database
-  failed on three items that the configuration then covered (the scan inputs' func crossing into the partitions'
-  SI pins, now listed; a pending row under which nothing failed, now removed; one data slew pin, now listed), and
-  the run on the same database with the corrected configuration ends SIGNOFF OPEN with 26 checks passed. Open
-  are func setup at SS (-75.8 ps on `port3_valid` into `u_port3`, through the ECO's
-  delay cell at the partition pin), output setup on `axil_phase` (-21.8 ps), shift hold (-11.3 ps at SS,
-  -8.4 ps at FF, on `axil_araddr[3]` into `u_cfg`), data slew on one pin of `u_line_mux` (352.8 ps against
-  320), the levels item and the grant-latency goal. DRC, LVS, IR (1.56 %), routing, gate-level runs,
-  equivalence, clocks (the divider's clock slew now meets 60 ps), coverage and mutants pass.
+- Top. `signoff run --record` on the final database ends SIGNOFF OPEN with 24 checks passed. Open are the
+  final netlist's gate-level runs from one of four random starts (an assertion's reset guard, below), func
+  setup at SS (-75.8 ps on `port3_valid` into `u_port3`, through delay cells at the partition pin; fclk
+  -16.0 ps on `rel_free_entry[18]` into `u_port3` and up to -11.5 ps on four clock gate enables of the release
+  queue), output setup on `axil_phase` (-25.9 ps), shift hold (-2.0 ps at SS, -1.9 ps at FF), data slew on two
+  pins of `u_line_mux` (338.2 ps against 320), the levels item and the grant-latency goal. DRC, LVS, IR
+  (1.56 %), routing, equivalence, crossings, clocks, coverage and mutants pass.
 - `make checks` on the build passes 6 of 11: scan shift, four-state reset, channels, SLVT share (16.2 % and
-  15.6 %), IR drop share (0.23 % and 1.56 %) and the scan inputs' func endpoints; the top's own fclk skew (73.5 ps) and cfg_clk insertion (365.7 ps) now meet
-  their limits. Utilization (57.3 % at the partition's floorplan), the partition's fclk skew (83.8 ps against
-  80), the top's hold-fix cells (9.38 % of its cell area against 8 %, now that the ECO's delay cells are
-  counted; at most 3.43 % needed in any mode and corner), flat timing and the view comparison (the top's cfg_clk
-  pins, the tool's) fail (figures in `signoff/pending`).
-- The latency bound is met for a line owned at its last beat in sustained traffic, whatever the release traffic,
-  and with one-beat bursts on the other ports. It is missed for a line owned after its last beat, counted from
+  13.5 %), IR drop share (0.23 % and 1.56 %) and the scan inputs' func endpoints; the top's own fclk skew
+  (61.9 ps) and cfg_clk insertion (359.0 ps) meet their limits. Utilization (57.3 % at the partition's
+  floorplan), the partition's fclk skew (83.8 ps against 80), the top's hold-fix cells (9.08 % of its cell area
+  against 8 %, at most 4.11 % needed in any mode and corner), flat timing and the view comparison (the top's
+  cfg_clk pins, the tool's) fail (figures in `signoff/pending`).
+- With `fab_wr_ready` high, the latency bound is met for a line owned at its last beat in sustained traffic,
+  whatever the release traffic, and with one-beat bursts on the other ports. It is missed for a line owned after its last beat, counted from
   its grant (51 fclk for one port's 24-line burst), a fault of the partition's release path, open below.
 
 Every miss stands in `signoff/pending` with its figure. Figures below come from the run or commit that each
@@ -63,65 +59,65 @@ row names, and the runs from `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), sign-off run on the build of 2e49c04 |
-| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), sign-off run on the build of 2e49c04 |
-| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met while the release queue does not stop the line writes: 2 pclk + 14 fclk (14.45 ns) derived, 9.85 ns largest over the runs (the release queue stop case aside) | all bench runs (`bench_max_max_latency_ns`), sign-off run on the build of 2e49c04 |
-| latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`burst_latency_ns`), `runs/latency_bursts.rst` |
-| latency of a line owned at its last beat, three ports releasing at every edge | 2 pclk + 15 fclk (15.34 ns) | met: at most three lines ahead in the release queue and no wait for room derived; 9.81 ns largest, W5 + W6 at most 4 fclk, with the TLP on each port and 5 and 7 idle pclk before each last beat | bench `+test=queue_stop`, `runs/release_queue_room.rst` |
+| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), sign-off run on the build of bf36e1c |
+| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), sign-off run on the build of bf36e1c |
+| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 14 fclk (14.45 ns) derived, 9.66 ns largest in the runs' latency check | all bench runs (`bench_max_latency_ns`), sign-off run on the build of bf36e1c |
+| latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`bench_burst_latency_ns`), sign-off run on the build of bf36e1c |
+| latency of a line owned at its last beat, three ports releasing at every edge | 2 pclk + 15 fclk (15.34 ns) | met: at most three lines ahead in the release queue and no wait for room derived; 9.89 ns largest, W5 + W6 at most 4 fclk, with the TLP on each port and 5 and 7 idle pclk before each last beat | bench `+test=latency` (`bench_queue_stop_latency_ns`), sign-off run on the build of bf36e1c; `runs/release_queue_room.rst` |
 | latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), each plus one fclk for every early release pushed during the wait; 125 fclk plus those in any traffic, with no closed bound derived | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
 | arbiter order | round robin | the line-write, release and RFO arbiters on the RTL and a synthesized netlist, every set of three ports and all four | `make test-arbiter-order`, 76969a0 |
 | release queue slot checks | every queued slot | `no_double_release` and `write_after_read` fire on a planted push and macro write of a line queued past the pointer wrap; neither fires with the four-bit distance planted | `make test-release-wrap`, bf36e1c |
-| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, 64b24bb |
-| bench runs with the RTL's assertions compiled in | all pass | 12 of 12, and the same-line run at 32 entries | `make ci`, 64b24bb |
+| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, 3526893 |
+| bench runs with the RTL's assertions compiled in | all pass | 12 of 12, and the same-line run at 32 entries | `make ci`, 3526893 |
 | cycle identity of the age rows with the frozen RTL | every output, every cycle | 36 of 36 runs identical; a copy without the column clear differs in 33 | `tests/cases/age_rows/compare.sh`, b302b0d |
-| gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of 2e49c04 |
-| gate-level runs, top | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of 2e49c04 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.3% (partition) | `make ci`, 64b24bb |
-| mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 64b24bb |
-| mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 64b24bb |
+| gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of bf36e1c |
+| gate-level runs, top | all pass from every start | 12 of 24: the synthesized netlist passes; the final netlist fails from one of four random starts, where an assertion's reset guard is set by the reset delay line's power-up state, and passes from the other three (miss) | `signoff run --record`, build of bf36e1c |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.3% (partition) | `make ci`, 3526893 |
+| mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 3526893 |
+| mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 3526893 |
 | Murphi models | no error, under 5 minutes | pass, 431,629 states in 11 s and 163,366 in 5 s; the model of release at the grant (not made in the RTL), 881,172 states in three cuts in 73 to 77 s | `make model`, e710daf |
-| four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, 64b24bb |
-| partition cells | about 24,500 planned | 26,764 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, build of 2e49c04 |
-| top's own cells | about 12,500 planned | 9,424 | `make synth-top`, build of 2e49c04 |
+| four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, 3526893 |
+| partition cells | about 24,500 planned | 26,764 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, build of 2e49c04 (kept in the build of bf36e1c) |
+| top's own cells | about 12,500 planned | 9,414 | `make synth-top`, build of bf36e1c |
 | partition outline | 56% at 2:1 | 121.824 x 61.020 um core, fixed at freeze; 57.3% at the floorplan with the age rows (listed) | `make check-floorplan`, 528526d |
 | top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
 | partition global route | no overflow | 0; fclk -117.3 ps at SS after repair and a full route | `make global-route-port`, build of 2e49c04 |
 | partition detailed route | no violation | 16 markers after 10 passes, cleared by the ECO's second-route session (0 after 14 passes) | `make route-port` and `make eco-port`, build of 2e49c04 |
-| partition setup, SS | no negative slack | -40.1 ps on 56 of 13,137 endpoints (the RFO loop), pclk met; -107.2 ps before the ECO (miss) | `signoff run --record`, build of 2e49c04 |
-| partition hold, FF | no negative slack | met in both modes, +7.7 ps | `signoff run --record`, build of 2e49c04 |
-| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, build of 2e49c04 |
-| partition hold-fix cells | under 8% | 1.35% (879 cells, 64.1 um2, the ECO's delay cells counted); at most 0.14% needed per mode and corner | `make check-hold-fix`, build of 2e49c04 |
-| partition DRC and LVS | clean | clean, no open, no short | `signoff run --record`, build of 2e49c04 |
-| partition static IR drop and power | within its 1% share | pass, 0.23%, 8.54 mW | `signoff run --record`, build of 2e49c04 |
-| partition skew, SS | 80 ps per domain | fclk 83.8 ps (miss), pclk 27.3 ps | `make check-clocks`, build of 2e49c04 |
-| top global route | no overflow | 0; fclk -113.2 ps at SS after repair, the grant route's registers into the partitions | `make global-route-top`, build of 2e49c04 on the partition's global-route views |
-| top detailed route | no violation | 15 markers after 10 passes, cleared by the ECO's route (0 after 8 passes) | `make route-top` and `make eco-top`, build of 2e49c04 |
-| top setup and hold | no negative slack | fclk met; func setup -75.8 ps on `port3_valid` (1 endpoint), output setup -21.8 ps on `axil_phase`, shift hold -11.3 ps at SS and -8.4 ps at FF (3 to 6 endpoints) (miss) | `signoff run --record`, build of 2e49c04 |
-| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | clock slew and capacitance met; data slew 352.8 ps against 320 on one pin of `u_line_mux` (miss) | `signoff run --record`, build of 2e49c04 |
-| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, build of 2e49c04 |
-| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, build of 2e49c04 |
-| top hold-fix cells | under 8% | 9.38% (2,700 cells, 196.7 um2, the ECO's delay cells counted) (miss); at most 3.43% needed per mode and corner | `make check-hold-fix`, build of 2e49c04 |
-| cfg_clk insertion at top flops, SS | 420 ps | 365.7 ps at `u_clocks/u_cfg_rst_sync/u_first` | `make check-clocks`, build of 2e49c04 |
-| skew across the hierarchy | 100 ps | fclk 127.3 ps at SS (top flops from 396.0 ps, partition flops to 523.4 ps), 114.3 ps at FF (miss); the top's own fclk flops 73.5 ps against 80 | `make check-flat-timing`, `make check-clocks`, build of 2e49c04 |
-| flat timing | no negative slack | func setup at SS fclk -35.1 ps (TNS -2,147.2 ps), pclk3 -139.0 ps (one endpoint), cfg_clk -21.8 ps; shift hold -35.2 ps at SS and -22.9 ps at FF (miss); func hold met (+5.3 ps at FF) | `make check-flat-timing`, build of 2e49c04 |
-| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF | `make handoff`, `make check-boundary`, build of 2e49c04 |
-| top view against the top | every compared pin bounded | every timed pin but the AXI4-Lite pins and scan chain 35, on cfg_clk, which have no arc (tool), and `cfg_rst_n`, bounded only by its exception | `make handoff`, `make check-boundary`, build of 2e49c04 |
-| SLVT share | at most 28% | 16.2% partition, 15.6% top | `make check-slvt`, build of 2e49c04 |
-| channels | at most 12 um | 11.99 um | `make check-channels`, build of 2e49c04 |
-| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, build of 2e49c04 on the final netlists |
+| partition setup, SS | no negative slack | -40.1 ps on 56 of 13,137 endpoints (the RFO loop), pclk met; -107.2 ps before the ECO (miss) | `signoff run --record`, build of bf36e1c |
+| partition hold, FF | no negative slack | met in both modes, +7.7 ps | `signoff run --record`, build of bf36e1c |
+| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, build of bf36e1c |
+| partition hold-fix cells | under 8% | 1.35% (879 cells, 64.1 um2, the ECO's delay cells counted); at most 0.14% needed per mode and corner | `make check-hold-fix`, build of bf36e1c |
+| partition DRC and LVS | clean | clean, no open, no short | `signoff run --record`, build of bf36e1c |
+| partition static IR drop and power | within its 1% share | pass, 0.23%, 8.54 mW | `signoff run --record`, build of bf36e1c |
+| partition skew, SS | 80 ps per domain | fclk 83.8 ps (miss), pclk 27.3 ps | `make check-clocks`, build of bf36e1c |
+| top global route | no overflow | 0; fclk -80.2 ps at SS after repair, the grant route's registers into the partitions | `make global-route-top`, build of bf36e1c on the partition's global-route views |
+| top detailed route | no violation | none after 9 passes (50 min); the ECO's route also clean after 9 passes | `make route-top` and `make eco-top`, build of bf36e1c |
+| top setup and hold | no negative slack | func setup -75.8 ps on `port3_valid`, fclk -16.0 ps (5 endpoints), output setup -25.9 ps on `axil_phase`, shift hold -2.0 ps at SS and -1.9 ps at FF (1 endpoint each) (miss) | `signoff run --record`, build of bf36e1c |
+| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | clock slew and capacitance met; data slew 338.2 ps against 320 on two pins of `u_line_mux` (miss) | `signoff run --record`, build of bf36e1c |
+| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, build of bf36e1c |
+| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, build of bf36e1c |
+| top hold-fix cells | under 8% | 9.08% (2,621 cells, 190.9 um2, the ECO's delay cells counted) (miss); at most 4.11% needed per mode and corner | `make check-hold-fix`, build of bf36e1c |
+| cfg_clk insertion at top flops, SS | 420 ps | 359.0 ps at `u_clocks/u_cfg_rst_sync/u_first` | `make check-clocks`, build of bf36e1c |
+| skew across the hierarchy | 100 ps | fclk 130.2 ps at SS (top flops from 402.1 ps, partition flops to 532.4 ps), 117.7 ps at FF (miss); the top's own fclk flops 61.9 ps against 80 | `make check-flat-timing`, `make check-clocks`, build of bf36e1c |
+| flat timing | no negative slack | func setup at SS fclk -35.0 ps (TNS -2,222.1 ps), pclk3 -137.7 ps (one endpoint), cfg_clk -25.9 ps; shift hold -46.9 ps at SS and -26.7 ps at FF (miss); func hold met (+6.3 ps at FF) | `make check-flat-timing`, build of bf36e1c |
+| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF | `make handoff`, `make check-boundary`, build of bf36e1c |
+| top view against the top | every compared pin bounded | every timed pin but the AXI4-Lite pins and scan chain 35, on cfg_clk, which have no arc (tool), and `cfg_rst_n`, bounded only by its exception | `make handoff`, `make check-boundary`, build of bf36e1c |
+| SLVT share | at most 28% | 16.2% partition, 13.5% top | `make check-slvt`, build of bf36e1c |
+| channels | at most 12 um | 11.99 um | `make check-channels`, build of bf36e1c |
+| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, build of bf36e1c on the final netlists |
 
 ## Hand-off
 
 `make handoff` gathers below `build/handoff/` the GDS with the partitions merged, the LEF abstract, Liberty
 views at SS, TT and FF, the final netlists with and without supply pins, SPEF, the SDC of both modes, the hold-fix
-table by level, mode and corner, and a manifest. No view is committed. On the build of 2e49c04 its manifest names
-31bf59a with a clean tree, whose flow and RTL are those of the build. Its hold-fix table gives 879 cells (1.35 %)
-in the partition and 2,700 (9.38 %) in the top, of which at most 0.14 % and 3.43 % are needed in any mode and
+table by level, mode and corner, and a manifest. No view is committed. On the build of bf36e1c its manifest names
+3526893 with a clean tree, whose flow and RTL are those of the build. Its hold-fix table gives 879 cells (1.35 %)
+in the partition and 2,621 (9.08 %) in the top, of which at most 0.14 % and 4.11 % are needed in any mode and
 corner.
 
 Release 1.0 was built from bc369a2, d75b1f7 with the three ECO fixes that its build found (`runs/release_1_0.rst`),
 on a branch that is not part of this repository; main carries those fixes. It has neither the repairs of 2e49c04
-nor the figures above.
+and bf36e1c nor the figures above.
 
 ## Open
 
@@ -134,16 +130,16 @@ nor the figures above.
   (`runs/pwo_port_commit_split.rst`, taken back). Four attempts have missed this figure (the ECO with buffers,
   the candidate register, the commit split, the ECO by sizing), so it stays listed with its best figure and
   cause. What is left is a change of the budget split or of the interface (a registered `rel_grant` and
-  `line_accept`), which needs a review. The route of this build was 61 ps worse than the release build's before
-  the ECO, although the RTL of the partition differs only in the ingress framing, with its worst path a
-  `gnt_valid` net through a NOR3x1 driving 30.2 fF (`runs/build_2e49c04.rst`).
+  `line_accept`), which needs a review. The partition's route (build of 2e49c04, kept since) was 61 ps worse than
+  the release build's before the ECO, although the RTL of the partition differs only in the ingress framing, with
+  its worst path a `gnt_valid` net through a NOR3x1 driving 30.2 fF (`runs/build_2e49c04.rst`).
 - ECO stage. The func repair's estimate missed the routed result by 35 ps on the partition of 77994dc, because
   the router reroutes the resized cells' nets (`runs/eco.rst`). Each routed session's first two router passes
   still visit the whole die, and a hot spot adds late passes (19 passes in 44 minutes on the partition of
   5ae8dfc).
-- Run time. The build of 2e49c04 was started three times as the repairs came in and went on from the stages
-  whose inputs had not changed, so no single run has yet been timed from start to end. Its top's detailed route
-  took 97 minutes beside other work, against 55 minutes on the build of b420def.
+- Run time. The build of bf36e1c ran `make signoff` without a stop in 2 h 21 min, with the partition's stages
+  kept from the build of 2e49c04; its top's detailed route took 50 minutes. No build of both levels from an
+  empty folder has been timed from start to end.
 - Latency. A line owned after its last beat misses the bound, listed with its derived worst figures and checked
   by the latency run (specification, section Latency; `runs/latency_bursts.rst`). It carries no release flag and
   leaves through its port's release request, which offers the oldest ready entry and is granted at most once
@@ -160,22 +156,30 @@ nor the figures above.
 - ECO routes. The ECO's route can stop on a pin without access point (DRT-1231). A stop inside the shift session
   is retried for three passes, and the markers left go to a second-route session of their own (`eco_reroute.tcl`),
   which the Makefile runs again after a stop of its own, up to three times, also when the stop comes before its
-  first pass report (95c8f27). On this build's partition the second session routed 10,288 markers to none in
-  14 passes (45 minutes); the top's ECO route ended clean in 8 passes.
-- Top timing. Every fclk endpoint meets setup after the ECO. `port3_valid` misses its partition's input by
-  75.8 ps, because the ECO's delay cell at the partition pin (an HB1xp67) drives 7.5 fF of wire behind two delay
-  cells of the clock tree stage's shift hold repair. `axil_phase` misses output setup by 21.8 ps, and shift hold
-  misses by up to 11.3 ps at SS on `axil_araddr[3]` into `u_cfg`. At global route the grant route's per-port
-  registers into the partitions were the worst (-113.2 ps), placed near the fabric pins; placing them beside the
-  partition pins, as the `line_accept` registers are, is the next change for those paths.
+  first pass report (95c8f27). On the partition's build (2e49c04) the second session routed 10,288 markers to
+  none in 14 passes (45 minutes); the top's ECO route of bf36e1c ended clean in 9 passes without a stop.
+- Top timing. After the ECO five fclk endpoints miss setup by up to 16.0 ps: `u_release/rel_free_entry[18]`
+  into `u_port3` and four clock gate enables of the release queue from `u_port0`'s `line_release`
+  (`runs/honiara_pwo_worst_paths.txt`). `port3_valid` misses its partition's input by 75.8 ps through delay
+  cells at the partition pin, as in the build of 2e49c04. `axil_phase` misses output setup by 25.9 ps, and shift
+  hold misses by 2.0 ps at SS and 1.9 ps at FF. At global route the grant route's per-port registers into the
+  partitions were the worst (-80.2 ps), placed near the fabric pins; placing them beside the partition pins, as
+  the `line_accept` registers are, is the next change for those paths.
+- Gate-level runs. Every run of the top's final netlist from the second of four random start states stops at
+  1.0 ns on the write queue's assertion `!rfo_ready || rfo_valid` in `u_port3`. The top's reset capture and delay
+  flops have no reset, so from a random power-up state they can show a partition one low `rst_n` edge before the
+  reset held at the pin reaches it; that edge sets the assertions' guard while the top's RFO arbiter is not yet
+  reset. With the error limit raised, three runs from that start fire the assertion once and end `BENCH PASS`.
+  The guard must wait for the reset that the pin holds, a change of the partition's RTL for its next layout
+  (`runs/build_bf36e1c.rst`).
 - Clocks. The partition's fclk flops spread 83.8 ps at SS against 80 (from `u_tracker/g_dep[14].waits_for[4]`
-  at 241.9 ps to `u_queue/g_field[10].addr[44]` at 325.7 ps). The top's own fclk skew (73.5 ps), the cfg_clk
-  insertion at top flops (365.7 ps) and the divider's clock slew now meet their limits. One data pin of
-  `u_line_mux` sees 352.8 ps of slew against 320.
-- Top hold cells. 2,700 delay cells take 9.38 % of the top's cell area against 8 %, counted now with the ECO's
-  delay cells at flop pins, against at most 3.43 % needed in any mode and corner (shift at FF). 2,379 are in
-  place after the clock tree stage's shift repair, which works on the partition's early views and on timing that
-  moves by about 85 ps up to the global route, so the tree stage repairs figures that the route does not keep.
+  at 241.9 ps to `u_queue/g_field[10].addr[44]` at 325.7 ps). The top's own fclk skew (61.9 ps), the cfg_clk
+  insertion at top flops (359.0 ps) and the divider's clock slew meet their limits. Two data pins of
+  `u_line_mux` see 338.2 ps and 336.3 ps of slew against 320.
+- Top hold cells. 2,621 delay cells take 9.08 % of the top's cell area against 8 %, counted with the ECO's
+  delay cells at flop pins, against at most 4.11 % needed in any mode and corner (shift at FF). Most are placed
+  by the clock tree stage's shift repair, which works on the partition's early views and on timing that moves by
+  about 85 ps up to the global route, so the tree stage repairs figures that the route does not keep.
 - Views. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated inside it, the tool's
   limit with the smallest case in `tests/cases/timing_model`. Every other timed pin of both levels' views is
   bounded at SS and FF.
@@ -227,7 +231,9 @@ The test command is
 
 which runs `make bench` (lock, design, the twelve bench runs and coverage at both levels), `make bench-assert`
 (the same runs with the RTL's assertions compiled in, and a same-line run with the partition's queue at 32
-entries), `make check-reset-x` (the four-state reset simulation), `make mutants`, the partition's flow through
+entries), `make test-arbiter-order` (the three arbiters' round robin on the RTL and a netlist),
+`make test-release-wrap` (the release queue's slot checks past the pointer wrap, in a bench of `pwo_release`),
+`make check-reset-x` (the four-state reset simulation), `make mutants`, the partition's flow through
 detailed placement (which stitches its scan chains), `make early` on both levels, `make test-reset-path` (each
 raw reset bounded at 889 ps through its synchroniser to a capture flop in the synthesized netlists, and no path
 without the preset and clear arcs), `make check-floorplan` and the check's own bad-input test, and ends with a
@@ -238,7 +244,8 @@ four-state reset, utilization, channels, clocks, hold-fix area, SLVT share, IR d
 scan inputs' endpoints in func and each level's view against its own timing).
 `make test-checks` (with `make test-hold-fix`), `make test-bench-assert` and `make test-bench-latency` plant a bad
 input for each of the project's own checks and bench cases: the old length-0 framing, the old depth compare at
-32 entries, the hold-fix count without the ECO's delay cells and the latency checks' slower arbiters among them. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
+32 entries, the hold-fix count without the ECO's delay cells, the latency checks' slower arbiters, the old
+release queue room and the release flag loaded while a line waits among them. Stage targets run from `synth-port` to `final-port` and `views-port`, and from `synth-top`
 to `final-top`;
 `make eco-port` and `make eco-top` repair a level's routed database in both modes, route the changed nets
 again and write the `eco.odb` that final reads, with the slack per mode and corner before and after each
