@@ -737,8 +737,8 @@ With ``fab_wr_ready`` high both skid entries stay empty, and the queue pops one 
 holds one. The count then rises only at an edge that pushes a release grant and an early release together, which
 needs at most three lines before it, and a cycle that starts with four lines pushes no release grant. The count
 therefore never passes four, ``line_room`` stays high and no line write waits for room. An early release is
-pushed behind at most three lines and a release grant behind at most two, counting the release grant of the same
-edge and leaving out the line that the edge pops.
+pushed behind at most three lines, the release grant of its own edge among them, and a release grant behind at
+most two, leaving out in both cases the line that the edge pops.
 
 With ``fab_wr_ready`` toggling, the queue does not pop while the output register and both skid entries are full,
 so the count can reach six, and every cycle of a stall adds to the wait. Such a line is outside the bound, which
