@@ -46,7 +46,13 @@ three lines ahead of it, and a release grant at most two.
 
 The partition's sign-off run of this build printed ``bench_queue_stop_latency_ns`` 9.886 and ``bench_queue_stop_waits_fclk`` 4, against 54.517 and 55 recorded on 2e49c04. ``make bench-assert`` on
 bf36e1c passed 12 of 12 runs and the same-line run at 32 entries. ``tests/cases/latency_queue_stop/run.sh`` plants
-the old threshold and requires the case to fail.
+the old threshold and requires the case to fail. ``make test-bench-latency THREADS=2`` on 4e5ad9a printed::
+
+    PASS the bad input gives 10 grant latency misses and fails the grant bursts
+    PASS the grant burst check fails on its bad input
+    PASS the owned-line burst check fails on its bad input
+    PASS the queue stop check fails on its bad input
+    PASS the first-offer flag check fails on its bad input
 
 The late releases now wait behind early releases while the queue holds four lines. The derived figures of the
 grant bursts (51 and 99 fclk) assume no early release during the wait and did not move in the runs
