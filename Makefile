@@ -30,7 +30,7 @@ COMMON_TCL = flow/scripts/open.tcl flow/scripts/stage.mk
 .PHONY: all signoff-run-port synth-port scan-port floorplan-port pins-port pdn-port global-place-port place-port \
         cts-port global-route-port route-port eco-port final-port views-port synth-top scan-top floorplan-top \
         macros-top pins-top pdn-top global-place-top place-top cts-top global-route-top route-top \
-        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency test-arbiter-order test-release-wrap power-sources mutants ci \
+        eco-top final-top signoff check-floorplan test-check-floorplan test-reset-path early early-port early-top model bench bench-assert test-bench-assert test-bench-latency bench-power-up test-power-up test-arbiter-order test-release-wrap power-sources mutants ci \
         clean FORCE
 
 all: final-top views-port
@@ -344,6 +344,15 @@ test-bench-latency:
 	THREADS=$(THREADS) tests/cases/latency_queue_stop/run.sh
 	THREADS=$(THREADS) tests/cases/flag_first_offer/run.sh
 
+# The power-up case from random start states, with the RTL's assertions from the first edge, and the
+# one-edge reset guard planted.
+bench-power-up:
+	python3 scripts/bench_assert.py design.json --out build/bench-power-up --threads $(THREADS) --random-starts 64 \
+	  --run "+test=power_up +seed=15"
+
+test-power-up:
+	THREADS=$(THREADS) tests/cases/power_up/run.sh
+
 # The line-write, release and RFO arbiters on the RTL and on a slang netlist, and the signed compare planted.
 test-arbiter-order:
 	tests/cases/arbiter_order/run.sh
@@ -377,7 +386,7 @@ model:
 # Every step runs even after a failure, and the last line counts them. The
 # partition is placed through detailed placement, which stitches its chains,
 # so that its early run finds a path for the exception on its scan inputs.
-CI_STEPS = bench bench-assert test-arbiter-order test-release-wrap check-reset-x mutants place-port early test-reset-path check-floorplan test-check-floorplan
+CI_STEPS = bench bench-assert bench-power-up test-power-up test-arbiter-order test-release-wrap check-reset-x mutants place-port early test-reset-path check-floorplan test-check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -145,10 +145,12 @@ module pwo_async_fifo #(
   // Checks wait for an edge that has seen their side's reset low, so a random power-up state is never judged.
   // The slot count is valid only after a fabric reset has held both pointers. From a random start the top's
   // reset delay flops and the capture flops can pulse write_rst_n low for up to seven pclk edges before that
-  // reset arrives, so the count is checked from the end of the first pointer reset of at least 8 edges.
+  // reset arrives, so the count is checked from the end of the first pointer reset of at least 8 edges. The
+  // same delay flops can pulse read_rst_n low for up to four edges, so the read side waits for 8 as well.
   logic       write_reset_seen = 1'b0;
   logic [3:0] write_reset_edges = '0;
   logic       pointer_reset_done = 1'b0;
+  logic [3:0] read_reset_edges = '0;
   logic       read_reset_seen = 1'b0;
 
   always_ff @(posedge write_clk) begin
@@ -165,7 +167,11 @@ module pwo_async_fifo #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
+    if (read_rst_n) begin
+      read_reset_edges <= '0;
+    end else if (read_reset_edges != 4'd8) begin
+      read_reset_edges <= read_reset_edges + 4'd1;
+    end else begin
       read_reset_seen <= 1'b1;
     end
   end

@@ -405,13 +405,20 @@ module pwo_commit_tracker #(
   end
 
   // INVARIANTS
-  // Checks wait for an edge that has seen rst_n low, so a random power-up state is never judged.
+  // Checks start in the first reset of at least 8 edges. rst_n comes from the top's reset delay flops, which
+  // have no reset, so after power-up it can pulse low for up to four edges while the top's logic still holds
+  // its random state.
+  logic [3:0]             reset_edges = '0;
   logic                   reset_seen = 1'b0;
   logic [QUEUE_DEPTH-1:0] request_allowed;
   logic [QUEUE_DEPTH-1:0] line_open_before;    // an older open entry holds the same line
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end

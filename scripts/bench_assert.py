@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="plusargs of a run in place of the design's runs")
     parser.add_argument("--parameter", action="append", default=[], metavar="MODULE.NAME=VALUE",
                         help="default of a parameter below the bench's top")
+    parser.add_argument("--random-starts", type=int, default=0, metavar="COUNT",
+                        help="run each entry from this many random power-up states")
     args = parser.parse_args()
 
     root = Path(args.root).resolve()
@@ -60,6 +62,7 @@ def main():
     models = [str(root / "rtl" / "models" / "fakeregfile_128x64.sv"), cell_models(str(out), sources)]
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+               *(["--x-initial", "unique", "--x-assign", "unique"] if args.random_starts else []),
                "--top-module", bench["top"], "--Mdir", str(out / "obj"),
                "-j", str(args.threads), *models, *sources]
     with open(out / "build.log", "w") as log:
@@ -76,8 +79,13 @@ def main():
     if not runs:
         print(f"FAIL no run matches {args.only}")
         return 1
+    # Each random start is its own run, with every flop and memory at a random value from its seed.
+    if args.random_starts:
+        runs = [f"{entry} +verilator+rand+reset+2 +verilator+seed+{start}"
+                for entry in runs for start in range(1, args.random_starts + 1)]
     for entry in runs:
-        name = ",".join(word.lstrip("+") for word in entry.split())
+        name = ",".join(word.lstrip("+").replace("verilator+rand+reset+2", "random").replace("verilator+seed+", "start=")
+                        for word in entry.split())
         log_path = out / f"{name}.log"
         with open(log_path, "w") as log:
             done = subprocess.run([str(program), *entry.split(), f"+period_ns={period}"], cwd=root,

@@ -1227,6 +1227,38 @@ module tb_honiara_pwo;
     wait_ready(400.0);
   endtask
 
+  // Power-up at the shortest spacing of the integration notes. Every reset pin rises for a moment first, so
+  // that the asynchronous resets see a falling edge from any start state.
+  task automatic power_up_run();
+    fclk_rst_n = 1;
+    pclk_rst_n = '1;
+    cfg_rst_n = 1;
+    #0.05;
+    fclk_rst_n = 0;
+    pclk_rst_n = '0;
+    cfg_rst_n = 0;
+    fclk_reset_edges = 0;
+    cfg_reset_edges = 0;
+    for (int p = 0; p < 4; p++) begin
+      reset_edges[p] = 0;
+      reset_kind[p] = 2'b11;
+      reset_time[p] = 0;
+    end
+
+    repeat (16)
+      @(posedge fclk);
+    #(drive_ns);
+    fclk_reset_release();
+    repeat (24)
+      @(posedge fclk);
+    #(drive_ns);
+    cfg_reset_release();
+    for (int p = 0; p < 4; p++)
+      port_reset_release(p);
+    #5;
+    wait_ready(400.0);
+  endtask
+
   // Waits until every TLP is written and every grant returned, then settles the lines that a
   // port reset may have lost.
   task automatic drain(realtime limit, string phase);
@@ -3712,6 +3744,15 @@ module tb_honiara_pwo;
     $display("FIGURE queue_stop_waits_fclk %0d", worst_waits);
   endtask
 
+  task automatic test_power_up();
+    $display("CASE 5: one TLP from each port after power-up at the shortest reset spacing");
+    set_traffic(mixed());
+    for (int p = 0; p < 4; p++)
+      feed[p] = 1;
+    drain(3000.0, "power-up");
+    latency_probe();
+  endtask
+
   task automatic test_queue_stop();
     queue_stops(24);
     latency_probe();
@@ -3839,7 +3880,10 @@ module tb_honiara_pwo;
       end
     join_none
     running = 1;
-    start_run();
+    if (test == "power_up")
+      power_up_run();
+    else
+      start_run();
     case (test)
       "workload":        test_workload();
       "mixed":           test_mixed();
@@ -3854,6 +3898,7 @@ module tb_honiara_pwo;
       "resets_together": test_resets_together();
       "latency":         test_latency();
       "queue_stop":      test_queue_stop();
+      "power_up":        test_power_up();
       default:           fail({"unknown test ", test});
     endcase
 

@@ -64,7 +64,7 @@ module wrap_tb;
       fault = "none";
     if (!$value$plusargs("read_pointer=%d", read_pointer))
       read_pointer = 6;
-    repeat (3) @(negedge clk);
+    repeat (16) @(negedge clk);   // the fabric reset's minimum length
     rst_n = 1'b1;
     for (int n = 0; n < read_pointer - 3; n++)
       push(7'h10 + 7'(n));
