@@ -2044,11 +2044,17 @@ Changes after the freeze
      - With three ports releasing at every edge, the release grants held the queue at five lines and no line was
        written, so a line owned at its last beat reached ``fab_wr_valid`` 54.0 ns after it; with the distance at
        four bits, ``no_double_release`` and ``write_after_read`` checked no slot past the wrap.
+   * - d7054fc
+     - The checks of ``pwo_write_queue``, ``pwo_commit_tracker``, ``pwo_line_asm``, ``pwo_release`` and the
+       FIFO's read side start in the first reset of at least 8 edges. Their reset comes from the reset delay
+       flops, which have no reset and can pulse it low for up to four edges after power-up. The netlists change
+       (partition 26,669 cells, top 9,408).
+     - Gate-level simulation of the routed top, every run from the second random start: ``pwo_write_queue.sv:307``
+       (``!rfo_ready || rfo_valid``) fails in ``u_port3`` at 1.0 ns, with every reset pin low. The RTL from
+       random starts failed in the same way in 12 of 64 runs of ``+test=power_up``.
 
-The same guard in the partition's modules drives no cell either, but Yosys then orders the module's objects
-differently and ABC maps it to 26,308 cells against the frozen 25,979. The partition's modules were first returned
-to the frozen text for that reason. The guard is now kept, because the top's gate-level runs failed from every
-start without it, and the partition is implemented from the 26,308-cell netlist.
+An assertion and its guard drive no cell, but Yosys removes the assertions only after its first passes, so a
+change to them changes the mapped netlist and the level is laid out again.
 
 Power
 =====
@@ -2206,6 +2212,10 @@ enables, and in which order they may appear. The testbench checks every ``fab_wr
        least eight of them written ahead), and full rate at the covered ownership latency
        of 4 x ``QUEUE_DEPTH`` - 12 ns (``FIGURE edge_pclk_per_line``, at most 4.0)
      - O2, O3, O5, L5
+   * - ``+test=power_up``
+     - power-up at the shortest spacing of section Power-up, every reset pin pulsed high and then low at time 0,
+       ``fclk_rst_n`` released after 16 fclk and the other resets 24 fclk later, then one TLP from each port
+     - L2
 
 Every run checks that no beat or AXI4-Lite handshake completes after the edge at which its ready must have
 fallen behind a reset, that no tag is reused while it is outstanding, that no entry requests a line while an
@@ -2226,10 +2236,15 @@ line in slot 0 again or writes its macro words, and requires ``no_double_release
 fire, and neither to fire without the planted fault. The same test fails on a copy that takes the slot's distance
 at four bits.
 
-``make bench-assert`` runs these twelve runs with the RTL's assertions compiled in, and ``+test=same_line`` with
+``make bench-assert`` runs these thirteen runs with the RTL's assertions compiled in, and ``+test=same_line`` with
 ``QUEUE_DEPTH`` at 32 in a copy of ``pwo_port``, so that the assertions are also checked at the top of the allowed
 depth. It sends on every port same-line pairs and chains of three, each grant 30 fclk after its request, alone
 and behind 27 RO lines so that they take entries 27 to 31.
+
+``make bench-power-up`` builds the bench with the assertions and with every flop and memory at a random initial
+value, and runs ``+test=power_up`` from 64 random start states. Every check must hold from the first edge, so no
+check may start before the logic that it judges has been reset. The same test fails on a copy whose checks start
+at the first edge that sees the reset low (``make test-power-up``).
 
 The testbench takes sustained traffic as no port completing more than 8 lines in 32 pclk at the start of the count
 and at the last beat, and for a line owned at its last beat also at its deadline. That admits short bursts above
