@@ -109,8 +109,7 @@
       "+test=resets_fclk +seed=7",
       "+test=resets_cfg +seed=8",
       "+test=resets_together +seed=9",
-      "+test=latency +seed=10",
-      "+test=power_up +seed=15"
+      "+test=latency +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

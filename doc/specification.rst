@@ -2236,13 +2236,14 @@ line in slot 0 again or writes its macro words, and requires ``no_double_release
 fire, and neither to fire without the planted fault. The same test fails on a copy that takes the slot's distance
 at four bits.
 
-``make bench-assert`` runs these thirteen runs with the RTL's assertions compiled in, and ``+test=same_line`` with
+``make bench-assert`` runs these twelve runs with the RTL's assertions compiled in, and ``+test=same_line`` with
 ``QUEUE_DEPTH`` at 32 in a copy of ``pwo_port``, so that the assertions are also checked at the top of the allowed
 depth. It sends on every port same-line pairs and chains of three, each grant 30 fclk after its request, alone
 and behind 27 RO lines so that they take entries 27 to 31.
 
-``make bench-power-up`` builds the bench with the assertions and with every flop and memory at a random initial
-value, and runs ``+test=power_up`` from 64 random start states. Every check must hold from the first edge, so no
+``+test=power_up`` is not among those runs, because sign-off takes at most twelve. ``make bench-power-up`` builds
+the bench with the assertions and with every flop and memory at a random initial value, and runs it from 64
+random start states. Every check must hold from the first edge, so no
 check may start before the logic that it judges has been reset. The same test fails on a copy whose checks start
 at the first edge that sees the reset low (``make test-power-up``).
 

@@ -33,8 +33,8 @@ Test
 high and then low at time 0, ``fclk_rst_n`` released after 16 fclk and the other resets 24 fclk later, then one
 TLP from each port and the latency probe. ``make bench-power-up`` builds the bench with ``--assert``,
 ``--x-initial unique`` and ``--x-assign unique``, and runs the case from random starts 1 to 64
-(``+verilator+rand+reset+2 +verilator+seed+N``). The RTL before the mend (84d2f5f) and after it, with the bench
-of d7054fc:
+(``+verilator+rand+reset+2 +verilator+seed+N``). The case is not one of the sign-off bench's runs, which the
+command limits to twelve. The RTL before the mend (84d2f5f) and after it, with the bench of d7054fc:
 
 .. list-table::
    :header-rows: 1

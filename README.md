@@ -231,7 +231,8 @@ The test command is
 
 which runs `make bench` (lock, design, the twelve bench runs and coverage at both levels), `make bench-assert`
 (the same runs with the RTL's assertions compiled in, and a same-line run with the partition's queue at 32
-entries), `make test-arbiter-order` (the three arbiters' round robin on the RTL and a netlist),
+entries), `make bench-power-up` (the power-up case with the assertions from 64 random start states) and
+`make test-power-up` (the same with the assertions' one-edge reset guard planted), `make test-arbiter-order` (the three arbiters' round robin on the RTL and a netlist),
 `make test-release-wrap` (the release queue's slot checks past the pointer wrap, in a bench of `pwo_release`),
 `make check-reset-x` (the four-state reset simulation), `make mutants`, the partition's flow through
 detailed placement (which stitches its scan chains), `make early` on both levels, `make test-reset-path` (each
