@@ -619,6 +619,7 @@ module honiara_pwo (
     .sts_drop_count (sts_drop_count)
   );
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks start when the first fclk reset of at least 8 edges ends. The reset delay register has no reset
   // of its own, so from a random power-up state fclk_rst_sync_n can pulse low for up to three edges before
@@ -640,6 +641,7 @@ module honiara_pwo (
 
   assert property (@(posedge fclk_root) disable iff (!fclk_reset_seen)
     fclk_rst_sync_n || !(port0_ready || port1_ready || port2_ready || port3_ready));
+`endif
 
   // SCAN
   // Chains are stitched after synthesis, which also connects the partitions' scan_out.

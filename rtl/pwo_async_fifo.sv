@@ -141,6 +141,7 @@ module pwo_async_fifo #(
   assign read_valid = !flush && read_gray != write_gray_sync;
   assign read_data = slot[read_ptr[2:0]];
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks wait for an edge that has seen their side's reset low, so a random power-up state is never judged.
   // The slot count is valid only after a fabric reset has held both pointers. From a random start the top's
@@ -180,5 +181,6 @@ module pwo_async_fifo #(
     !write_enable || write_used < 4'd8);
   assert property (@(posedge write_clk) disable iff (!write_reset_seen) write_rst_n || !write_enable);
   assert property (@(posedge read_clk) disable iff (!read_rst_n || !read_reset_seen) !read_enable || read_valid);
+`endif
 
 endmodule

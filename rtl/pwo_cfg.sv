@@ -200,6 +200,7 @@ module pwo_cfg (
     end
   end
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks wait for an edge that has seen rst_n low, so a random power-up state is never judged.
   logic reset_seen = 1'b0;
@@ -212,5 +213,6 @@ module pwo_cfg (
 
   assert property (@(posedge clk) disable iff (!reset_seen)
     logic_rst_n || !(axil_awready || axil_wready || axil_arready));
+`endif
 
 endmodule

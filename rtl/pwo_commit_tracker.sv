@@ -404,6 +404,7 @@ module pwo_commit_tracker #(
     end
   end
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks start in the first reset of at least 8 edges. rst_n comes from the top's reset delay flops, which
   // have no reset, so after power-up it can pulse low for up to four edges while the top's logic still holds
@@ -475,5 +476,6 @@ module pwo_commit_tracker #(
   // The rows give at most one oldest entry of a set only while every allocated pair is ordered one way round.
   one_oldest : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(rfo_select) && $onehot0(rel_select) && $onehot0(oldest));
+`endif
 
 endmodule

@@ -284,6 +284,7 @@ module pwo_ingress (
     end
   end
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Ready and both reset registers load from the same capture flops, so these hold from the second edge.
   // They wait for an edge that has seen pclk_logic_rst_n low, so a random power-up state is never judged.
@@ -297,5 +298,6 @@ module pwo_ingress (
 
   assert property (@(posedge pclk) disable iff (!reset_seen) pclk_logic_rst_n || !ready);
   assert property (@(posedge pclk) disable iff (!reset_seen) pclk_pointer_rst_n || !pclk_logic_rst_n);
+`endif
 
 endmodule

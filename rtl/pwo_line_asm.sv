@@ -179,6 +179,7 @@ module pwo_line_asm (
     assign line_be[16*k +: 16] = out_mask;
   end
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks start in the first reset of at least 8 edges. rst_n comes from the top's reset delay flops, which
   // have no reset, so after power-up it can pulse low for up to four edges while the top's logic still holds
@@ -199,5 +200,6 @@ module pwo_line_asm (
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !line_accept || line_valid);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !second_busy || line_valid);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(flush && beat_valid));
+`endif
 
 endmodule

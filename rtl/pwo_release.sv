@@ -274,6 +274,7 @@ module pwo_release (
   assign fab_wr_data = output_q.data;
   assign fab_wr_be = output_q.be;
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks start in the first reset of at least 8 edges. rst_n comes from the reset delay flops, which have no
   // reset, so after power-up it can pulse low for up to four edges while the partitions still hold their random
@@ -320,5 +321,6 @@ module pwo_release (
 
   skid_bounded : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(to_skid && skid_count_q == 2'd2));
+`endif
 
 endmodule

@@ -284,6 +284,7 @@ module pwo_write_queue #(
     end
   end
 
+`ifndef SYNTHESIS
   // INVARIANTS
   // Checks start in the first reset of at least 8 edges. rst_n comes from the top's reset delay flops, which
   // have no reset, so after power-up it can pulse low for up to four edges while the top's logic still holds
@@ -316,5 +317,6 @@ module pwo_write_queue #(
 
   offered_rfo_pending : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !rfo_valid || (rfo_onehot != '0 && (rfo_onehot & ~pending) == '0));
+`endif
 
 endmodule
