@@ -2047,14 +2047,16 @@ Changes after the freeze
    * - d7054fc
      - The checks of ``pwo_write_queue``, ``pwo_commit_tracker``, ``pwo_line_asm``, ``pwo_release`` and the
        FIFO's read side start in the first reset of at least 8 edges. Their reset comes from the reset delay
-       flops, which have no reset and can pulse it low for up to four edges after power-up. The netlists change
-       (partition 26,669 cells, top 9,408).
+       flops, which have no reset and can pulse it low for up to four edges after power-up.
      - Gate-level simulation of the routed top, every run from the second random start: ``pwo_write_queue.sv:307``
        (``!rfo_ready || rfo_valid``) fails in ``u_port3`` at 1.0 ns, with every reset pin low. The RTL from
        random starts failed in the same way in 12 of 64 runs of ``+test=power_up``.
-
-An assertion and its guard drive no cell, but Yosys removes the assertions only after its first passes, so a
-change to them changes the mapped netlist and the level is laid out again.
+   * - 2ca58f4
+     - Every module's checks and their guards stand inside ```ifndef SYNTHESIS``, so an edit to a check leaves the
+       netlists as they are. The netlists change once (partition 26,990 cells, top 9,416).
+     - The guard edit of d7054fc drives no cell but remapped both netlists, because Yosys removed the guards'
+       dead logic only after its first passes. That partition's first global route ended with 62 overflows,
+       and its incremental route after repair did not finish.
 
 Power
 =====

@@ -1,5 +1,5 @@
-Assertion guards at power-up (d7054fc)
-======================================
+Assertion guards at power-up (d7054fc, 2ca58f4)
+===============================================
 
 The sign-off runs of the build of bf36e1c stopped every run of the top's final netlist from the second random
 start at 1.0 ns, on ``pwo_write_queue``'s ``!rfo_ready || rfo_valid`` in ``u_port3`` (``build_bf36e1c.rst``).
@@ -72,6 +72,47 @@ passes again.
 Layout
 ------
 
-An assertion drives no cell, but Yosys removes the assertions only after its first passes, so the mapped
-netlists changed: the partition from 26,764 to 26,669 cells and the top's own from 9,414 to 9,408. Both levels
-were therefore laid out again from an empty build folder (``build_d7054fc.rst``).
+The guards drive no cell, and the flow's slang front end already drops the assertions, yet the guard edit
+remapped both netlists: the partition from 26,764 to 26,669 cells and the top's own from 9,414 to 9,408. The
+guards' counters and flops reached Yosys as dead logic, and their objects shift the names by which its later
+passes and ABC order the design. The first build of d7054fc, from an empty folder, stopped in the partition's
+global route. Its first route ended 30 passes with 62 overflows (M4 54), each gcell one track over, all in the two
+columns of the M5 straps at x = 49.98 and 55.38 um, across the whole height::
+
+    violation type: Horizontal congestion
+        comment: capacity:13 usage:14 overflow:1
+        bbox = (49.5900, 22.8000) - (50.1600, 23.3700) on Layer -
+
+The incremental route after ``repair_design``, which allows no overflow, was still searching after 45 minutes
+(``grt::GlobalRouter::endIncremental`` on the stack), so the run was stopped. The same placement routed again with
+100 passes, in a session of its own, still left 39 overflows. Before repair the route gave fclk -135.9 ps on
+1,193 endpoints, against -83.4 ps on 282 in the build of 2e49c04, from detours around the two columns.
+
+In 2ca58f4 each module's INVARIANTS section stands inside ```ifndef SYNTHESIS`` (the flow defines
+``SYNTHESIS``), so the checks no longer reach synthesis at all and a later edit to them leaves the netlists
+unchanged. That netlist was built from an empty folder (``build_2ca58f4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - partition netlist
+     - 2e49c04 (guards seen)
+     - d7054fc (guards seen)
+     - 2ca58f4 (guards left out)
+   * - cells after synthesis
+     - 26,764
+     - 26,669
+     - 26,990
+   * - first global route, overflow
+     - 0
+     - 62 after 30 passes, 39 after 100
+     - 0 (1 min 17 s)
+   * - routing resources used
+     - 43.7 %
+     - 44.0 %
+     - 44.1 %
+   * - fclk at SS after repair
+     - -117.3 ps (64 endpoints)
+     - not reached
+     - -28.5 ps (22 endpoints)
