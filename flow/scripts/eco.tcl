@@ -202,7 +202,19 @@ if { $failures == 0 } {
   # of them start the worst paths.
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  repair_design
+
+  # On the top of 2ca58f4 the route's global routes missed a pin of one net
+  # (u_release/_0044_), and repair_design stopped on RSZ-0074 when it built that
+  # net's tree from them. The session then estimates its changes from
+  # placement, as shift does.
+  if { [catch { repair_design } message] } {
+    if { $mode != "func" || [string first RSZ-0074 $message] < 0 } {
+      error $message
+    }
+    utl::warn FLW 119 "repair_design stopped on RSZ-0074, so func estimates its changes from placement"
+    est::set_parasitics_src placement
+    repair_design
+  }
   report_worst_slack -max -digits 1
   unset_dont_use [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_SL}]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence $::env(ECO_SETUP_MOVES)
