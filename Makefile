@@ -108,7 +108,11 @@ build/$(1)/eco.odb: build/$(1)/hash/eco
 	  build/$(1)/eco_func_slacks.txt build/$(1)/eco_unclean.odb build/$(1)/eco_reroute_again
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_shift_on_route ECO_MODE=shift ECO_INPUT=route.odb
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_func ECO_MODE=func ECO_INPUT=route.odb ECO_OUTPUT=eco_func.odb ECO_ROUTE=0 \
-	  ECO_FUNC_SLACKS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt
+	  ECO_FUNC_SLACKS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt \
+	  || { grep -q "ERROR RSZ-0074" build/$(1)/logs/eco_func.log && \
+	       $$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_func_from_placement ECO_MODE=func ECO_INPUT=route.odb \
+	         ECO_OUTPUT=eco_func.odb ECO_ROUTE=0 ECO_FUNC_SLACKS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt \
+	         ECO_FUNC_FROM_PLACEMENT=1; }
 	$$(ECO_MAKE) THREADS=$$($(1)_THREADS) LEVEL=$(1) LOG=eco_shift ECO_MODE=shift ECO_INPUT=eco_func.odb ECO_OUTPUT=eco.odb \
 	  ECO_HELD_ENDPOINTS=$$(CURDIR)/build/$(1)/eco_func_slacks.txt \
 	  || { [ -e build/$(1)/eco_unclean.odb ] && for attempt in 1 2 3; do \

@@ -174,10 +174,16 @@ source $::env(SCRIPT_DIR)/route_$::env(DESIGN_NAME).tcl
 if { ![grt::have_routes] } {
   utl::error FLW 112 "$input holds no global routes"
 }
-if { $mode == "func" } {
-  est::set_parasitics_src detailed_routing
-} else {
+
+# On the top of 2ca58f4 the routed database's global routes missed a pin of one
+# net (u_release/_0044_), and the func repair stopped on RSZ-0074 when it built
+# that net's tree from them. The Makefile then runs the func session again
+# with ECO_FUNC_FROM_PLACEMENT, which estimates its changes as shift does.
+set from_placement [expr { $mode != "func" || [info exists ::env(ECO_FUNC_FROM_PLACEMENT)] }]
+if { $from_placement } {
   est::set_parasitics_src placement
+} else {
+  est::set_parasitics_src detailed_routing
 }
 remove_fillers
 
@@ -185,7 +191,7 @@ remove_fillers
 # global route starts ahead of it and takes in the nets that it makes. A hold
 # cell that legalization did not move otherwise got no guide, and the router
 # left its output net open (net5533 of the partition, found by sign-off's LVS).
-if { $mode != "func" } {
+if { $from_placement } {
   global_route -start_incremental
 }
 
@@ -202,19 +208,7 @@ if { $failures == 0 } {
   # of them start the worst paths.
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-
-  # On the top of 2ca58f4 the route's global routes missed a pin of one net
-  # (u_release/_0044_), and repair_design stopped on RSZ-0074 when it built that
-  # net's tree from them. The session then estimates its changes from
-  # placement, as shift does.
-  if { [catch { repair_design } message] } {
-    if { $mode != "func" || [string first RSZ-0074 $message] < 0 } {
-      error $message
-    }
-    utl::warn FLW 119 "repair_design stopped on RSZ-0074, so func estimates its changes from placement"
-    est::set_parasitics_src placement
-    repair_design
-  }
+  repair_design
   report_worst_slack -max -digits 1
   unset_dont_use [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_SL}]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence $::env(ECO_SETUP_MOVES)
@@ -315,7 +309,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if { $mode == "func" } {
+if { !$from_placement } {
   global_route -start_incremental
 }
 detailed_placement
