@@ -415,3 +415,22 @@ grant-latency goal. Electrical passes (no slew miss), LVS finds no open and no
 short, hold is met in both modes (+6.7 ps at FF in shift, +8.0 ps in func), IR
 drop is 0.20 % and power 8.51 mW. An earlier run on the first complete
 ``eco.odb`` was stopped after its LVS found ``net5533`` open (above).
+
+Func session stopped on RSZ-0074
+--------------------------------
+
+On the top of 2ca58f4 the func session's ``repair_design`` stopped at its first iteration::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_release/rel_free\[1\]$_SDFF_PN0_/QN'
+    and net 'u_release/_0044_' at grid (135375, 198645): found route to 1 pins, expected 2
+
+The routed database's global routes of that net reach one of its two pins, and the func session estimates the
+nets that it changes from their global routes. A first mend (bd8e010) caught the stop inside the session and went
+on with estimates from placement. That session's repair ran, but the database that it wrote held no global
+routes, and the shift session stopped on ``FLW-112``. In 19b2fc4 the catch is taken back. When the func
+session's log holds ``RSZ-0074``, the Makefile runs it again from ``route.odb`` with ``ECO_FUNC_FROM_PLACEMENT``,
+and that session estimates its changes from placement and starts the incremental global route ahead of the
+repair, as the shift session does. On the top of 2ca58f4 it took the estimated func setup from -76.7 ps to
++12.4 ps with 5 buffers from ``repair_design``, 48 cells resized and 16 buffers for setup, and 27 hold buffers.
+Where no net is short of a pin, the func session is as before. Why the global routes of one net miss a pin was not
+found.

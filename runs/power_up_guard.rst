@@ -90,7 +90,9 @@ The incremental route after ``repair_design``, which allows no overflow, was sti
 
 In 2ca58f4 each module's INVARIANTS section stands inside ```ifndef SYNTHESIS`` (the flow defines
 ``SYNTHESIS``), so the checks no longer reach synthesis at all and a later edit to them leaves the netlists
-unchanged. That netlist was built from an empty folder (``build_2ca58f4.rst``).
+unchanged. That netlist was built from an empty folder (``build_2ca58f4.rst``), and in its sign-off runs
+every gate-level run of both levels passed from every start (24 of 24 at each level), the second random start
+of the top's final netlist among them.
 
 .. list-table::
    :header-rows: 1

@@ -138,6 +138,16 @@ honiara_pwo    2e49c04     ECO           fclk met, sign-off           -75.8     
 honiara_pwo    bf36e1c     global        -80.2 / -1246.8 (72 ends)    0 / 0      0          0         .      .             .
 honiara_pwo    bf36e1c     detailed      -62.0 / -399.0 (21 ends)     0 / 0      -26.1      .         0      .             .
 honiara_pwo    bf36e1c     ECO           -16.0 (5 ends), sign-off     -75.8      -2.0       .         0      14,775        2,102
+pwo_port       d7054fc     synthesis     .                            .          .          .         .      26,669        .
+pwo_port       d7054fc     global        stopped, incremental route   .          .          62        .      .             .
+pwo_port       2ca58f4     synthesis     .                            .          .          .         .      26,990        .
+pwo_port       2ca58f4     global        -28.5 / -321.9 (22 ends)     0 / 0      .          0         .      .             .
+pwo_port       2ca58f4     detailed      -68.6 / -1491.0 (85 ends)    0 / 0      0          .         19     .             .
+pwo_port       2ca58f4     ECO           -39.7 (67 ends), sign-off    0 / 0      +8.0       .         0      29,822        4,755
+honiara_pwo    2ca58f4     synthesis     .                            .          .          .         .      9,416 own     .
+honiara_pwo    2ca58f4     global        -122.0 / -563.3 (38 ends)    0 / 0      .          0         .      .             .
+honiara_pwo    2ca58f4     detailed      -76.7 / -1597.6 (83 ends)    0 / 0      -9.1       .         0      .             .
+honiara_pwo    2ca58f4     ECO           -45.2 (45 ends), sign-off    -194.1     -6.8       .         0      15,727        2,180
 =============  ==========  ============  ===========================  =========  =========  ========  =====  ============  ==========
 
 Records: ``pwo_port_cell_count.rst``, ``pwo_port_placement.rst``,
@@ -220,4 +230,9 @@ from a320f61 on the stage routes the whole design again; the ECO rows are the si
 databases (setup at SS, hold the worst of both modes). The bf36e1c rows are the top of ``build_bf36e1c.rst``,
 laid out again for the release queue's room rule on the partition of the 2e49c04 rows, whose inputs had not
 changed; its global route hold counts fclk and scan_clk (cfg_clk reads -63.8 ps with both corners loaded, the
-pending row generated_clock_corners).
+pending row generated_clock_corners). The d7054fc rows are the partition of the first build of the power-up
+guards, whose first global route ended 30 passes with 62 overflows and whose incremental route after repair was
+stopped after 45 minutes (``power_up_guard.rst``). The 2ca58f4 rows are the build of ``build_2ca58f4.rst``, both
+levels from an empty folder; the detailed rows are the ECO's own timing of the routed database (fclk, setup at SS;
+the top's hold is fclk at SS before repair), and the ECO rows the sign-off runs on the final databases, whose
+hold is the worst of both modes (the top's -6.8 ps is the shift output hold of ``axil_phase`` at FF).

@@ -10,7 +10,7 @@ and ten 128x64 two-port macros.
 ![Routed top](runs/honiara_pwo_routed_cells.png)
 
 The routed top after its ECO (207.036 x 331.560 um core), from `make routed-pictures-honiara_pwo` on the
-build of bf36e1c, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
+build of 2ca58f4, with the layers from M5 up left out so that the cells show. The four partitions stand in a column
 against the west edge, the write multiplexer in the channel east of them, the data and metadata macros east of
 that, and the release logic and fabric interface against the east edge. The routed partition on its own is in
 `runs/pwo_port_routed.png` and `runs/pwo_port_routed_cells.png`, and the top with its full grid in
@@ -26,30 +26,29 @@ frozen RTL's in all twelve bench runs from three starts (`tests/cases/age_rows/c
 only the requirements and the specification found eight gaps in the specification's text and no fault in the
 RTL (`doc/design_review.rst`, section Review of the age-order change).
 
-- The layout figures come from the build of bf36e1c (`runs/build_bf36e1c.rst`), one `make signoff` without a
-  stop (2 h 21 min) in a fresh clone, whose build folder started as a copy of that of 2e49c04. It lays out the
-  release queue's room rule of bf36e1c (`runs/release_queue_room.rst`). The partition's RTL, constraints and
-  flow were unchanged, so its stages were kept by their content hashes and its final database is that of the
-  build of 2e49c04 (`runs/build_2e49c04.rst`); the top was built again from synthesis. No ECO script or patch
-  is kept outside the build: `eco.tcl` and `eco_reroute.tcl` are stages of `make signoff`. The sign-off runs of
-  record used the bench of a7ba6a1, and later commits change documents, run records and pending rows only.
+- The layout figures come from the build of 2ca58f4 (`runs/build_2ca58f4.rst`), in which both levels were built
+  from an empty folder. It lays out the assertion guards of d7054fc, whose checks and guards no longer reach
+  synthesis since 2ca58f4 (`runs/power_up_guard.rst`). The build ran by stage targets and `make signoff` with
+  three stops: one by hand in the partition ECO's second route, which the route did not need, and two in the
+  top's ECO, mended in the flow (19b2fc4, `runs/eco.rst`). The sign-off runs of record were started by hand with
+  `--record` on the final databases, with the flow of 19b2fc4. No ECO script or patch is kept outside the build:
+  `eco.tcl` and `eco_reroute.tcl` are stages of `make signoff`.
 - Partition. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed, among them
-  hold in both modes at every corner (+7.7 ps at FF), routing, DRC, LVS, IR (0.23 %), power (8.54 mW),
-  electrical, gate-level runs, equivalence, crossings, coverage and mutants. Open are func setup at SS
-  (-40.1 ps on 56 endpoints, the RFO loop from `rfo_valid` into `rfo_addr`) and the bench's grant-latency goal.
-- Top. `signoff run --record` on the final database ends SIGNOFF OPEN with 24 checks passed. Open are the
-  final netlist's gate-level runs from one of four random starts (an assertion's reset guard, below), func
-  setup at SS (-75.8 ps on `port3_valid` into `u_port3`, through delay cells at the partition pin; fclk
-  -16.0 ps on `rel_free_entry[18]` into `u_port3` and up to -11.5 ps on four clock gate enables of the release
-  queue), output setup on `axil_phase` (-25.9 ps), shift hold (-2.0 ps at SS, -1.9 ps at FF), data slew on two
-  pins of `u_line_mux` (338.2 ps against 320), the levels item and the grant-latency goal. DRC, LVS, IR
-  (1.56 %), routing, equivalence, crossings, clocks, coverage and mutants pass.
-- `make checks` on the build passes 6 of 11: scan shift, four-state reset, channels, SLVT share (16.2 % and
-  13.5 %), IR drop share (0.23 % and 1.56 %) and the scan inputs' func endpoints; the top's own fclk skew
-  (61.9 ps) and cfg_clk insertion (359.0 ps) meet their limits. Utilization (57.3 % at the partition's
-  floorplan), the partition's fclk skew (83.8 ps against 80), the top's hold-fix cells (9.08 % of its cell area
-  against 8 %, at most 4.11 % needed in any mode and corner), flat timing and the view comparison (the top's
-  cfg_clk pins, the tool's) fail (figures in `signoff/pending`).
+  hold in both modes at every corner (+8.0 ps at FF), routing, DRC, LVS, IR (0.27 %), power (8.55 mW),
+  electrical, gate-level runs (24 of 24), equivalence, crossings, coverage and mutants. Open are func setup at SS
+  (-39.7 ps on 67 endpoints, the RFO loop from `rfo_valid` into `rfo_addr`) and the bench's grant-latency goal.
+- Top. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed. The gate-level runs pass from every
+  start (24 of 24). Open are func setup at SS (the port valid inputs into the partitions, -194.1 ps on
+  `port2_valid` and -73.9 to -87.4 ps on the other three, through delay cells at the partition pins; fclk
+  -45.2 ps from the grant route's registers into `u_port0`), `axil_phase` (output setup -5.8 ps, output hold in
+  shift -6.8 ps at FF), data slew (329.7 ps at SS on one pin of `u_line_mux`, 334.9 ps at FF on 16 scan enable
+  pins of `u_release`, against 320), the levels item and the grant-latency goal. DRC, LVS, IR (1.55 %), routing,
+  equivalence, crossings, clocks, coverage and mutants pass.
+- `make checks` on the build passes 7 of 11: scan shift, four-state reset, channels, clocks (the partition's
+  fclk skew 63.6 ps, the top's 72.2 ps, cfg_clk insertion 368.4 ps), SLVT share (16.2 % and 13.5 %), IR drop
+  share (0.27 % and 1.55 %) and the scan inputs' func endpoints. Utilization (57.6 % at the partition's
+  floorplan), the top's hold-fix cells (12.17 % of its cell area against 8 %, at most 2.97 % needed in any mode
+  and corner), flat timing and the view comparison (the top's cfg_clk pins, the tool's) fail (figures in `signoff/pending`).
 - With `fab_wr_ready` high, the latency bound is met for a line owned at its last beat in sustained traffic,
   whatever the release traffic, and with one-beat bursts on the other ports. It is missed for a line owned after its last beat, counted from
   its grant (51 fclk for one port's 24-line burst), a fault of the partition's release path, open below.
@@ -59,61 +58,61 @@ row names, and the runs from `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), sign-off run on the build of bf36e1c |
-| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), sign-off run on the build of bf36e1c |
-| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 14 fclk (14.45 ns) derived, 9.66 ns largest in the runs' latency check | all bench runs (`bench_max_latency_ns`), sign-off run on the build of bf36e1c |
-| latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`bench_burst_latency_ns`), sign-off run on the build of bf36e1c |
-| latency of a line owned at its last beat, three ports releasing at every edge | 2 pclk + 15 fclk (15.34 ns) | met: at most three lines ahead in the release queue and no wait for room derived; 9.89 ns largest, W5 + W6 at most 4 fclk, with the TLP on each port and 5 and 7 idle pclk before each last beat | bench `+test=latency` (`bench_queue_stop_latency_ns`), sign-off run on the build of bf36e1c; `runs/release_queue_room.rst` |
+| sustained rate, worst port | at most 4.0 pclk per line | 4.0 | bench `+test=workload` (`bench_pclk_per_line`), sign-off run on the build of 2ca58f4 |
+| rate at the covered ownership latency (84 ns) | at most 4.0 pclk per line | 4.0 | bench `+test=latency` (`bench_edge_pclk_per_line`), sign-off run on the build of 2ca58f4 |
+| latency of a line owned at its last beat, sustained traffic | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 14 fclk (14.45 ns) derived, 9.66 ns largest in the runs' latency check | all bench runs (`bench_max_latency_ns`), sign-off run on the build of 2ca58f4 |
+| latency of a line owned at its last beat, one-beat bursts on the other ports | 2 pclk + 15 fclk (15.34 ns) | met: 2 pclk + 12 fclk (12.67 ns) derived, 9.76 ns largest, W5 + W6 4 of 4 fclk reached | bench `+test=latency` (`bench_burst_latency_ns`), sign-off run on the build of 2ca58f4 |
+| latency of a line owned at its last beat, three ports releasing at every edge | 2 pclk + 15 fclk (15.34 ns) | met: at most three lines ahead in the release queue and no wait for room derived; 9.89 ns largest, W5 + W6 at most 4 fclk, with the TLP on each port and 5 and 7 idle pclk before each last beat | bench `+test=latency` (`bench_queue_stop_latency_ns`), sign-off run on the build of 2ca58f4; `runs/release_queue_room.rst` |
 | latency of a line owned after its last beat, from its grant | 2 pclk + 15 fclk (15.34 ns) | miss: for a line in the macros at its grant, 51 fclk (45.34 ns) derived and reached by one port's 24-line burst granted youngest first, 99 fclk (88.01 ns) derived with the other ports releasing at every cycle (97 reached), each plus one fclk for every early release pushed during the wait; 125 fclk plus those in any traffic, with no closed bound derived | bench `+test=latency` (`grant_burst_fclk`, `grant_burst_others_fclk`), `runs/latency_bursts.rst` |
 | arbiter order | round robin | the line-write, release and RFO arbiters on the RTL and a synthesized netlist, every set of three ports and all four | `make test-arbiter-order`, 76969a0 |
 | release queue slot checks | every queued slot | `no_double_release` and `write_after_read` fire on a planted push and macro write of a line queued past the pointer wrap; neither fires with the four-bit distance planted | `make test-release-wrap`, bf36e1c |
-| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, 3526893 |
-| bench runs with the RTL's assertions compiled in | all pass | 12 of 12, and the same-line run at 32 entries | `make ci`, 3526893 |
+| bench runs on the RTL | all pass | 12 of 12 at both levels (20 of 20 items top, 16 of 16 partition) | `make ci`, da346b6 |
+| bench runs with the RTL's assertions compiled in | all pass | 12 of 12, and the same-line run at 32 entries | `make ci`, da346b6 |
+| power-up from random start states, assertions from the first edge | no assertion fires | 64 of 64 starts (400 of 400 run once); with the one-edge reset guard planted 12 of 64 fail | `make bench-power-up`, `make test-power-up`, da346b6 |
 | cycle identity of the age rows with the frozen RTL | every output, every cycle | 36 of 36 runs identical; a copy without the column clear differs in 33 | `tests/cases/age_rows/compare.sh`, b302b0d |
-| gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of bf36e1c |
-| gate-level runs, top | all pass from every start | 12 of 24: the synthesized netlist passes; the final netlist fails from one of four random starts, where an assertion's reset guard is set by the reset delay line's power-up state, and passes from the other three (miss) | `signoff run --record`, build of bf36e1c |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.3% (partition) | `make ci`, 3526893 |
-| mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 3526893 |
-| mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, 3526893 |
+| gate-level runs, partition | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of 2ca58f4 |
+| gate-level runs, top | all pass from every start | 24 of 24 on the synthesized and the final netlist | `signoff run --record`, build of 2ca58f4 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top); 99.5% and 99.4% (partition) | `make ci`, da346b6 |
+| mutants, top draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, da346b6 |
+| mutants, partition draw | 26 of 30, 14 of 20 control | pass, 29 of 30 and 20 of 20, one survivor (below) | `make ci`, da346b6 |
 | Murphi models | no error, under 5 minutes | pass, 431,629 states in 11 s and 163,366 in 5 s; the model of release at the grant (not made in the RTL), 881,172 states in three cuts in 73 to 77 s | `make model`, e710daf |
-| four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, 3526893 |
-| partition cells | about 24,500 planned | 26,764 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, build of 2e49c04 (kept in the build of bf36e1c) |
-| top's own cells | about 12,500 planned | 9,414 | `make synth-top`, build of bf36e1c |
+| four-state reset | no control output unknown | pass, 13 of 13 outputs known in 3,382 samples | `make ci`, da346b6 |
+| partition cells | about 24,500 planned | 26,990 (`QUEUE_DEPTH` 24); 25,979 frozen | `make synth-port`, build of 2ca58f4 |
+| top's own cells | about 12,500 planned | 9,416 | `make synth-top`, build of 2ca58f4 |
 | partition outline | 56% at 2:1 | 121.824 x 61.020 um core, fixed at freeze; 57.3% at the floorplan with the age rows (listed) | `make check-floorplan`, 528526d |
 | top outline | 52% at 1.6:1, partitions as macros | 207.036 x 331.560 um core, 51.9% | `make floorplan-top`, 65a702e |
-| partition global route | no overflow | 0; fclk -117.3 ps at SS after repair and a full route | `make global-route-port`, build of 2e49c04 |
-| partition detailed route | no violation | 16 markers after 10 passes, cleared by the ECO's second-route session (0 after 14 passes) | `make route-port` and `make eco-port`, build of 2e49c04 |
-| partition setup, SS | no negative slack | -40.1 ps on 56 of 13,137 endpoints (the RFO loop), pclk met; -107.2 ps before the ECO (miss) | `signoff run --record`, build of bf36e1c |
-| partition hold, FF | no negative slack | met in both modes, +7.7 ps | `signoff run --record`, build of bf36e1c |
-| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, build of bf36e1c |
-| partition hold-fix cells | under 8% | 1.35% (879 cells, 64.1 um2, the ECO's delay cells counted); at most 0.14% needed per mode and corner | `make check-hold-fix`, build of bf36e1c |
-| partition DRC and LVS | clean | clean, no open, no short | `signoff run --record`, build of bf36e1c |
-| partition static IR drop and power | within its 1% share | pass, 0.23%, 8.54 mW | `signoff run --record`, build of bf36e1c |
-| partition skew, SS | 80 ps per domain | fclk 83.8 ps (miss), pclk 27.3 ps | `make check-clocks`, build of bf36e1c |
-| top global route | no overflow | 0; fclk -80.2 ps at SS after repair, the grant route's registers into the partitions | `make global-route-top`, build of bf36e1c on the partition's global-route views |
-| top detailed route | no violation | none after 9 passes (50 min); the ECO's route also clean after 9 passes | `make route-top` and `make eco-top`, build of bf36e1c |
-| top setup and hold | no negative slack | func setup -75.8 ps on `port3_valid`, fclk -16.0 ps (5 endpoints), output setup -25.9 ps on `axil_phase`, shift hold -2.0 ps at SS and -1.9 ps at FF (1 endpoint each) (miss) | `signoff run --record`, build of bf36e1c |
-| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | clock slew and capacitance met; data slew 338.2 ps against 320 on two pins of `u_line_mux` (miss) | `signoff run --record`, build of bf36e1c |
-| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, build of bf36e1c |
-| top static IR drop | within the top's 2% share | pass, 1.56% on the routed grid | `signoff run --record`, build of bf36e1c |
-| top hold-fix cells | under 8% | 9.08% (2,621 cells, 190.9 um2, the ECO's delay cells counted) (miss); at most 4.11% needed per mode and corner | `make check-hold-fix`, build of bf36e1c |
-| cfg_clk insertion at top flops, SS | 420 ps | 359.0 ps at `u_clocks/u_cfg_rst_sync/u_first` | `make check-clocks`, build of bf36e1c |
-| skew across the hierarchy | 100 ps | fclk 130.2 ps at SS (top flops from 402.1 ps, partition flops to 532.4 ps), 117.7 ps at FF (miss); the top's own fclk flops 61.9 ps against 80 | `make check-flat-timing`, `make check-clocks`, build of bf36e1c |
-| flat timing | no negative slack | func setup at SS fclk -35.0 ps (TNS -2,222.1 ps), pclk3 -137.7 ps (one endpoint), cfg_clk -25.9 ps; shift hold -46.9 ps at SS and -26.7 ps at FF (miss); func hold met (+6.3 ps at FF) | `make check-flat-timing`, build of bf36e1c |
-| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF | `make handoff`, `make check-boundary`, build of bf36e1c |
-| top view against the top | every compared pin bounded | every timed pin but the AXI4-Lite pins and scan chain 35, on cfg_clk, which have no arc (tool), and `cfg_rst_n`, bounded only by its exception | `make handoff`, `make check-boundary`, build of bf36e1c |
-| SLVT share | at most 28% | 16.2% partition, 13.5% top | `make check-slvt`, build of bf36e1c |
-| channels | at most 12 um | 11.99 um | `make check-channels`, build of bf36e1c |
-| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, build of bf36e1c on the final netlists |
+| partition global route | no overflow | 0; fclk -28.5 ps at SS after repair and a full route | `make global-route-port`, build of 2ca58f4 |
+| partition detailed route | no violation | 19 markers after 10 passes (31 min), cleared by the ECO (2 left by its shift session after 19 passes, none after 19 passes of the second-route session) | `make route-port` and `make eco-port`, build of 2ca58f4 |
+| partition setup, SS | no negative slack | -39.7 ps on 67 of 13,137 endpoints (the RFO loop), pclk met; -68.6 ps before the ECO (miss) | `signoff run --record`, build of 2ca58f4 |
+| partition hold, FF | no negative slack | met in both modes, +8.0 ps | `signoff run --record`, build of 2ca58f4 |
+| partition slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff run --record`, build of 2ca58f4 |
+| partition hold-fix cells | under 8% | 1.10% (52.2 um2, the ECO's delay cells counted); at most 0.06% needed per mode and corner | `make check-hold-fix`, build of 2ca58f4 |
+| partition DRC and LVS | clean | clean, no open, no short | `signoff run --record`, build of 2ca58f4 |
+| partition static IR drop and power | within its 1% share | pass, 0.27%, 8.55 mW | `signoff run --record`, build of 2ca58f4 |
+| partition skew, SS | 80 ps per domain | fclk 63.6 ps, pclk 23.9 ps | `make check-clocks`, build of 2ca58f4 |
+| top global route | no overflow | 0; fclk -122.0 ps at SS after repair, the input `fab_gnt_tag[1]` into the grant route's tag register | `make global-route-top`, build of 2ca58f4 on the partition's global-route views |
+| top detailed route | no violation | none after 6 passes (45 min); the ECO's route also clean after 7 passes (44 min) | `make route-top` and `make eco-top`, build of 2ca58f4 |
+| top setup and hold | no negative slack | func setup -194.1 ps on `port2_valid` and -73.9 to -87.4 ps on the other ports' valid pins (pclk), fclk -45.2 ps (45 endpoints), output setup -5.8 ps and output hold in shift -6.8 ps at FF on `axil_phase` (miss); fclk -76.7 ps and every pclk met before the ECO | `signoff run --record`, build of 2ca58f4 |
+| top slew, capacitance, fanout | Liberty and SDC limits, clock slew 60 ps | clock slew and capacitance met; data slew 329.7 ps at SS on one pin of `u_line_mux` and 334.9 ps at FF on 16 scan enable pins of `u_release`, against 320 (miss) | `signoff run --record`, build of 2ca58f4 |
+| top DRC and LVS | clean | clean (DRC on 143 of 714 windows), no open, no short | `signoff run --record`, build of 2ca58f4 |
+| top static IR drop | within the top's 2% share | pass, 1.55% on the routed grid | `signoff run --record`, build of 2ca58f4 |
+| top hold-fix cells | under 8% | 12.17% (265.2 um2, the ECO's delay cells counted) (miss); at most 2.97% needed per mode and corner | `make check-hold-fix`, build of 2ca58f4 |
+| cfg_clk insertion at top flops, SS | 420 ps | 368.4 ps at `u_clocks/u_cfg_rst_sync/u_first` | `make check-clocks`, build of 2ca58f4 |
+| skew across the hierarchy | 100 ps | fclk 116.5 ps at SS (top flops from 396.8 ps, partition flops to 513.2 ps), 100.4 ps at FF (miss); the top's own fclk flops 72.2 ps against 80 | `make check-flat-timing`, `make check-clocks`, build of 2ca58f4 |
+| flat timing | no negative slack | func setup at SS fclk -61.9 ps (TNS -3,047.7 ps), the port valid inputs pclk0 to pclk3 -133.5 to -272.5 ps, cfg_clk -5.8 ps; shift hold -42.6 ps at SS and -43.8 ps at FF (miss); func hold met (+4.2 ps at FF) | `make check-flat-timing`, build of 2ca58f4 |
+| partition views against the partition | every compared pin bounded | every timed input and output bounded at SS and FF | `make check-boundary`, build of 2ca58f4 |
+| top view against the top | every compared pin bounded | every timed pin but the AXI4-Lite pins and scan chain 35, on cfg_clk, which have no arc (tool), and `cfg_rst_n`, bounded only by its exception | `make check-boundary`, build of 2ca58f4 |
+| SLVT share | at most 28% | 16.2% partition, 13.5% top | `make check-slvt`, build of 2ca58f4 |
+| channels | at most 12 um | 11.99 um | `make check-channels`, build of 2ca58f4 |
+| scan shift | every chain shifts | 8 partition and 36 top chains | `make check-scan-shift`, build of 2ca58f4 on the final netlists |
 
 ## Hand-off
 
 `make handoff` gathers below `build/handoff/` the GDS with the partitions merged, the LEF abstract, Liberty
 views at SS, TT and FF, the final netlists with and without supply pins, SPEF, the SDC of both modes, the hold-fix
-table by level, mode and corner, and a manifest. No view is committed. On the build of bf36e1c its manifest names
-3526893 with a clean tree, whose flow and RTL are those of the build. Its hold-fix table gives 879 cells (1.35 %)
-in the partition and 2,621 (9.08 %) in the top, of which at most 0.14 % and 4.11 % are needed in any mode and
-corner.
+table by level, mode and corner, and a manifest. No view is committed. `make handoff` has not been run on the
+build of 2ca58f4; its last hand-off was of the build of bf36e1c (manifest 3526893), whose figures are not those
+above.
 
 Release 1.0 was built from bc369a2, d75b1f7 with the three ECO fixes that its build found (`runs/release_1_0.rst`),
 on a branch that is not part of this repository; main carries those fixes. It has neither the repairs of 2e49c04
@@ -121,8 +120,8 @@ and bf36e1c nor the figures above.
 
 ## Open
 
-- Partition setup. After the ECO the partition misses func setup at SS by 40.1 ps on 56 endpoints, the RFO loop
-  from `rfo_valid` into `rfo_addr`; the release build missed by 25.3 ps on 34, the RFO loop and the release loop
+- Partition setup. After the ECO the partition misses func setup at SS by 39.7 ps on 67 endpoints, the RFO loop
+  from `rfo_valid` into `rfo_addr` (build of 2ca58f4; 40.1 ps on 56 in the build of 2e49c04); the release build missed by 25.3 ps on 34, the RFO loop and the release loop
   from `line_release` and `rel_grant` into the tracker's `offered_entry`. Moving the gated branches later does
   not help, because the same registers start the loops, and a register on the RFO candidate vector met the RFO
   loop at global route but left the release loop 42 to 62 ps short (`runs/pwo_port_rfo_retime.rst`, taken
@@ -130,16 +129,16 @@ and bf36e1c nor the figures above.
   (`runs/pwo_port_commit_split.rst`, taken back). Four attempts have missed this figure (the ECO with buffers,
   the candidate register, the commit split, the ECO by sizing), so it stays listed with its best figure and
   cause. What is left is a change of the budget split or of the interface (a registered `rel_grant` and
-  `line_accept`), which needs a review. The partition's route (build of 2e49c04, kept since) was 61 ps worse than
-  the release build's before the ECO, although the RTL of the partition differs only in the ingress framing, with
-  its worst path a `gnt_valid` net through a NOR3x1 driving 30.2 fF (`runs/build_2e49c04.rst`).
+  `line_accept`), which needs a review. The partition's route of 2ca58f4 read -68.6 ps before the ECO, against
+  -107.2 ps in the build of 2e49c04.
 - ECO stage. The func repair's estimate missed the routed result by 35 ps on the partition of 77994dc, because
   the router reroutes the resized cells' nets (`runs/eco.rst`). Each routed session's first two router passes
   still visit the whole die, and a hot spot adds late passes (19 passes in 44 minutes on the partition of
   5ae8dfc).
-- Run time. The build of bf36e1c ran `make signoff` without a stop in 2 h 21 min, with the partition's stages
-  kept from the build of 2e49c04; its top's detailed route took 50 minutes. No build of both levels from an
-  empty folder has been timed from start to end.
+- Run time. The build of 2ca58f4 started from an empty folder but ran with three stops (`runs/build_2ca58f4.rst`),
+  so no build of both levels has yet run as one `make signoff` from an empty folder and been timed from start to
+  end. Its stages took 31 minutes for the partition's detailed route, 47 for the partition's ECO, 45 for the
+  top's detailed route and 47 for the top's ECO.
 - Latency. A line owned after its last beat misses the bound, listed with its derived worst figures and checked
   by the latency run (specification, section Latency; `runs/latency_bursts.rst`). It carries no release flag and
   leaves through its port's release request, which offers the oldest ready entry and is granted at most once
@@ -157,21 +156,19 @@ and bf36e1c nor the figures above.
   is retried for three passes, and the markers left go to a second-route session of their own (`eco_reroute.tcl`),
   which the Makefile runs again after a stop of its own, up to three times, also when the stop comes before its
   first pass report (95c8f27). On the partition's build (2e49c04) the second session routed 10,288 markers to
-  none in 14 passes (45 minutes); the top's ECO route of bf36e1c ended clean in 9 passes without a stop.
-- Top timing. After the ECO five fclk endpoints miss setup by up to 16.0 ps: `u_release/rel_free_entry[18]`
-  into `u_port3` and four clock gate enables of the release queue from `u_port0`'s `line_release`
-  (`runs/honiara_pwo_worst_paths.txt`). `port3_valid` misses its partition's input by 75.8 ps through delay
-  cells at the partition pin, as in the build of 2e49c04. `axil_phase` misses output setup by 25.9 ps, and shift
-  hold misses by 2.0 ps at SS and 1.9 ps at FF. At global route the grant route's per-port registers into the
-  partitions were the worst (-80.2 ps), placed near the fabric pins; placing them beside the partition pins, as
+  none in 14 passes (45 minutes). On the build of 2ca58f4 the partition's shift session left 2 markers, which the
+  second session cleared in 19 passes (20 minutes), and the top's ECO route ended clean in 7 passes. A func
+  session whose repair stops on RSZ-0074 (a net whose global routes miss a pin, one net of the top of 2ca58f4)
+  is run again with its changes estimated from placement (19b2fc4, `runs/eco.rst`); why that net's global
+  routes miss a pin was not found.
+- Top timing. After the ECO the four port valid inputs miss setup into their partitions, by 194.1 ps on
+  `port2_valid` and 73.9 to 87.4 ps on the others, through delay cells at the partition pins; every pclk path met
+  on the route. The ECO's func session, which estimated its changes from placement after RSZ-0074, read +12.4 ps
+  and left fclk at -45.2 ps on 45 endpoints (from -76.7 ps on the route), the worst from the grant route's
+  registers into `u_port0` (`runs/honiara_pwo_worst_paths.txt`). `axil_phase` misses output setup by 5.8 ps and
+  output hold in shift by 6.8 ps at FF. At global route an input, `fab_gnt_tag[1]` into the grant route's tag
+  register, was the worst (-122.0 ps); placing the grant route's per-port registers beside the partition pins, as
   the `line_accept` registers are, is the next change for those paths.
-- Gate-level runs. Every run of the top's final netlist from the second of four random start states stops at
-  1.0 ns on the write queue's assertion `!rfo_ready || rfo_valid` in `u_port3`. The top's reset capture and delay
-  flops have no reset, so from a random power-up state they can show a partition one low `rst_n` edge before the
-  reset held at the pin reaches it; that edge sets the assertions' guard while the top's RFO arbiter is not yet
-  reset. With the error limit raised, three runs from that start fire the assertion once and end `BENCH PASS`.
-  The guard must wait for the reset that the pin holds, a change of the partition's RTL for its next layout
-  (`runs/build_bf36e1c.rst`).
 - Clocks. The partition's fclk flops spread 83.8 ps at SS against 80 (from `u_tracker/g_dep[14].waits_for[4]`
   at 241.9 ps to `u_queue/g_field[10].addr[44]` at 325.7 ps). The top's own fclk skew (61.9 ps), the cfg_clk
   insertion at top flops (359.0 ps) and the divider's clock slew meet their limits. Two data pins of
