@@ -37,8 +37,8 @@ RTL (`doc/design_review.rst`, section Review of the age-order change).
   hold in both modes at every corner (+8.0 ps at FF), routing, DRC, LVS, IR (0.27 %), power (8.55 mW),
   electrical, gate-level runs (24 of 24), equivalence, crossings, coverage and mutants. Open are func setup at SS
   (-39.7 ps on 67 endpoints, the RFO loop from `rfo_valid` into `rfo_addr`) and the bench's grant-latency goal.
-- Top. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed. The gate-level runs pass from every
-  start (24 of 24). Open are func setup at SS (the port valid inputs into the partitions, -194.1 ps on
+- Top. `signoff run --record` on the final database ends SIGNOFF OPEN with 25 checks passed. The gate-level
+  runs pass from every start (24 of 24). Open are func setup at SS (the port valid inputs into the partitions, -194.1 ps on
   `port2_valid` and -73.9 to -87.4 ps on the other three, through delay cells at the partition pins; fclk
   -45.2 ps from the grant route's registers into `u_port0`), `axil_phase` (output setup -5.8 ps, output hold in
   shift -6.8 ps at FF), data slew (329.7 ps at SS on one pin of `u_line_mux`, 334.9 ps at FF on 16 scan enable
@@ -169,14 +169,14 @@ and bf36e1c nor the figures above.
   output hold in shift by 6.8 ps at FF. At global route an input, `fab_gnt_tag[1]` into the grant route's tag
   register, was the worst (-122.0 ps); placing the grant route's per-port registers beside the partition pins, as
   the `line_accept` registers are, is the next change for those paths.
-- Clocks. The partition's fclk flops spread 83.8 ps at SS against 80 (from `u_tracker/g_dep[14].waits_for[4]`
-  at 241.9 ps to `u_queue/g_field[10].addr[44]` at 325.7 ps). The top's own fclk skew (61.9 ps), the cfg_clk
-  insertion at top flops (359.0 ps) and the divider's clock slew meet their limits. Two data pins of
-  `u_line_mux` see 338.2 ps and 336.3 ps of slew against 320.
-- Top hold cells. 2,621 delay cells take 9.08 % of the top's cell area against 8 %, counted with the ECO's
-  delay cells at flop pins, against at most 4.11 % needed in any mode and corner (shift at FF). Most are placed
-  by the clock tree stage's shift repair, which works on the partition's early views and on timing that moves by
-  about 85 ps up to the global route, so the tree stage repairs figures that the route does not keep.
+- Clocks and slew. Every clock of both levels meets its skew limit in the build of 2ca58f4 (the partition's fclk
+  63.6 ps, the top's 72.2 ps, cfg_clk insertion 368.4 ps); the fclk skew across the hierarchy is 116.5 ps at SS
+  and 100.4 ps at FF against 100. One data pin of `u_line_mux` sees 329.7 ps of slew at SS, and 16 scan enable
+  pins of `u_release` see up to 334.9 ps at FF, against 320.
+- Top hold cells. The top's delay cells take 12.17 % of its cell area against 8 % (265.2 um2), counted with the
+  ECO's delay cells at flop pins, against at most 2.97 % needed in any mode and corner (shift at SS). Most are
+  placed by the clock tree stage's shift repair, which works on the partition's early views and on timing that
+  moves by about 85 ps up to the global route, so the tree stage repairs figures that the route does not keep.
 - Views. The top's view has no arcs at the AXI4-Lite pins, because cfg_clk is generated inside it, the tool's
   limit with the smallest case in `tests/cases/timing_model`. Every other timed pin of both levels' views is
   bounded at SS and FF.
